@@ -47,6 +47,7 @@ module tcm_port #(
     output logic        dfc_valid,
     output logic [15:0] dfc_up,
     output logic [15:0] dfc_down,
+    output logic        dfc_frame,
 
     // scan
     input  logic        scan_en,

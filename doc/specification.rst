@@ -1,0 +1,563 @@
+hambergite-tcm specification
+============================
+
+hambergite-tcm monitors the path and tandem-connection overhead of four
+STS-768/STM-256 ports in a 160 Gb/s SONET/SDH cross-connect framer. It sits
+between the pointer processors and the time-slot interchange. Each port is a
+``tcm_port`` partition that checks B3, C2, G1, J1 and N1 of its 768 STS-1
+slots, counts errors, integrates defects, rewrites B3, G1 and N1, and inserts
+path AIS. The ``tcm_top`` level holds the expected path and TC traces of all
+3,072 slots, the register-ring slave with access into the partitions, and the
+defect summary with the alarm outputs.
+
+The core clock is 1.0625 GHz (0.941 ns) at the SS corner (0.63 V, 100 C). The
+register ring runs at 200 MHz, asynchronous to the core. The ports and
+registers are listed in the interface description (:doc:`interface`), and the
+floorplan, clock tree, power grid and timing budgets in the physical
+description (:doc:`physical`).
+
+Lane format
+-----------
+
+Each port receives one 64-bit word per cycle at most, with ``ing_valid``,
+``ing_sof``, ``ing_toh`` and ``ing_poh``. There is no back-pressure. Every SPE
+is aligned to the system frame, so J1 of every slot sits in the first column
+after the transport overhead.
+
+Slots and groups
+~~~~~~~~~~~~~~~~
+
+A word carries eight bytes of eight consecutive slots. Byte lane ``l`` (0 to 7)
+is ``ing_data[8l+7:8l]``. The ``n``-th word of a 96-word column is group ``g =
+n mod 96`` and carries slots ``8g`` to ``8g+7``, so slot ``s`` is in group ``s
+div 8`` on lane ``s mod 8``.
+
+Slot ``s`` lies in third ``k = s div 256`` at position ``p = s mod 256``. The
+three slots of an STS-3c share ``p``. Every slot-ordered memory is split into
+three macros by ``k`` and addressed by ``p``, so the three thirds are handled in
+parallel.
+
+=========  ===============================  ===========================
+symbol     meaning                          range
+=========  ===============================  ===========================
+``s``      slot                             0 to 767
+``g``      group, ``s div 8``               0 to 95
+``l``      byte lane, ``s mod 8``           0 to 7
+``k``      third, ``s div 256``             0 to 2
+``p``      position, ``s mod 256``          0 to 255
+``w``      context word, ``p div 8``        0 to 31
+=========  ===============================  ===========================
+
+Rows and frames
+~~~~~~~~~~~~~~~
+
+Only valid words (``ing_valid`` = 1) count. A row is a run of 288 TOH words
+(``ing_toh`` = 1), a run of 96 POH words (``ing_poh`` = 1), and then payload
+words (both markers 0) in whole columns of 96. ``ing_sof`` marks the first TOH
+word of row 1. A frame is nine rows. Invalid words may appear anywhere, in any
+number.
+
+A full STS-768 row has 86 payload columns, which is 8,640 words, and a frame is
+77,760 words, or 58.5% of the 132,812 cycles of 125 us. The partition never
+counts words against these figures. It follows the markers, so shorter rows
+are legal down to the shortest legal row below, which lets a testbench run a
+76-frame TC multiframe in little time.
+
+The shortest legal row has two payload columns: 288 + 96 + 192 = 576 words.
+The reason is the overhead engine. Its walk for a row starts when that row's
+POH run ends and takes at most 380 cycles (see `Overhead engine`_). With at
+least 192 payload words and 288 TOH words between the end of one POH run and
+the start of the next, every walk ends before the next POH run arrives. The
+overhead queue then holds at most one run of 96 words, within its 128 entries.
+
+The POH column of a row carries these bytes, one per slot:
+
+===  ======  ==========================================
+row  byte    use here
+===  ======  ==========================================
+1    J1      path trace, taken with the B3 partial
+2    B3      BIP-8 check, rewritten with compensation
+3    C2      signal label
+4    G1      RDI-P check, REI-P and RDI-P insertion
+5-8  others  passed unchanged
+9    N1      tandem connection, rewritten per TC mode
+===  ======  ==========================================
+
+Row 4's TOH run holds the pointer bytes H1, H2 and H3 of every slot, in its
+first, second and third 96-word column.
+
+Frame checks
+~~~~~~~~~~~~
+
+After reset the partition is out of frame until the first ``ing_sof``. A frame
+is good from its ``ing_sof`` until one of these is seen:
+
+- a TOH run of other than 288 words, or a POH run of other than 96 words;
+- a POH run that does not follow a TOH run, or payload words that do not
+  follow a POH run;
+- payload that is not a whole number of columns, or fewer than two columns;
+- a tenth TOH run with no ``ing_sof`` (missing ``ing_sof``);
+- ``ing_sof`` on any word other than the first word of a TOH run, or
+  ``ing_sof`` before row 9 has ended (early ``ing_sof``);
+- ``ing_toh`` and ``ing_poh`` both set.
+
+Each is found on the first word that breaks the rule (for a short run, the
+first word after it). The frame is then discarded until the next ``ing_sof``.
+An early ``ing_sof`` that starts a TOH run discards the old frame and starts a
+new one at that word. In a discarded frame the lane forwards every word
+unchanged, with no rewrite and no AIS, and writes no partial, page S or queue
+entry, and the engine starts no further walk for that frame. A walk that is
+already running completes. The first B3 compare after a discarded frame is
+skipped (see `B3 check`_), because the partials no longer cover a whole SPE.
+
+Each discarded frame counts one malformed-frame event: the sticky bit
+``STATUS.FRAME_ERR``, the count ``FRAME_EVENTS.MALFORMED`` and one pulse on
+``dfc_frame``. The queue is empty again by the next ``ing_sof``.
+
+The system frame pulse ``fsync`` checks that frames keep coming. When two
+``fsync`` pulses arrive with no ``ing_sof`` between them, the partition counts
+a missing-frame event (``STATUS.FRAME_MISSING``, ``FRAME_EVENTS.MISSING`` and a
+pulse on ``dfc_frame``). The first ``fsync`` after reset only arms the check.
+
+Lane path
+---------
+
+The lane is a fixed six-stage pipeline, so a word driven on ``ing_*`` in cycle
+``n`` appears on ``egr_*`` in cycle ``n+6``, for every slot, path type,
+configuration and frame state. Markers travel with the data. Invalid words
+pass through unchanged, so the egress stream is the ingress stream six cycles
+later except for the bytes rewritten below.
+
+=====  ===========================================================
+stage  work
+=====  ===========================================================
+1      ingress register
+2      row and group tracking, frame checks, read addresses
+3      macro access (partials, compensation, page I)
+4      partial XOR, B3 compensation, insert selection
+5      insert multiplexers, compensation, page S and queue writes
+6      egress register
+=====  ===========================================================
+
+Rewrites
+~~~~~~~~
+
+Rewrites apply only to valid words of a good frame, and only once the
+initialization walk is done. For each byte of slot ``s``, in this order:
+
+1. If slot ``s`` has AIS active, every SPE byte (POH and payload, rows 1 to 9)
+   and every byte of row 4's TOH run (H1, H2 and H3) is sent as ``8'hFF``.
+   Nothing else is changed for that slot, and its compensation is not updated.
+2. Row 2 POH (B3) is sent as the received B3 XOR the slot's compensation.
+3. Row 4 POH (G1), where page I has ``g1_ins`` set, is sent as
+   ``{g1_rei[3:0], g1_rdi, G1[2:0]}``, keeping the received bits 6 to 8.
+4. Row 9 POH (N1), where page I has ``n1_ins`` set, is sent as ``n1_out``.
+
+Bit 1 of an overhead byte in ITU-T numbering is bit 7 here.
+
+AIS is set and cleared on frame boundaries. The engine writes the next AIS
+state of each slot into a set of 768 flags, and the lane copies all of them to
+the active flags at each ``ing_sof`` that starts a good frame.
+
+Compensation
+~~~~~~~~~~~~
+
+B3 of frame ``n+1`` covers SPE ``n``, which includes the B3, G1 and N1 bytes
+of frame ``n``. To keep upstream errors visible downstream, the lane sends the
+received B3 XOR the compensation ``C`` of the slot. ``C`` lives in the
+compensation macro (one word of eight bytes per group) and changes only where
+the lane rewrites G1 or N1: at row 4 and at row 9 the lane XORs the old and new
+byte into ``C``. The B3 rewrite itself needs no update, because the outgoing
+B3 of frame ``n`` already differs from the received one by the ``C`` that the
+outgoing B3 of frame ``n+1`` carries forward.
+
+Example: a slot has ``C = 8'h00``. In frame 5 the lane rewrites G1 from
+``8'h00`` to ``8'h10``, so ``C`` becomes ``8'h10``. In frame 6 a received B3 of
+``8'h3C`` is sent as ``8'h2C``, and an upstream error in SPE 5 still shows as a
+bad bit downstream. Any starting value of ``C`` is consistent from the second
+frame on, so only the first outgoing B3 after reset depends on the initial
+value, which the initialization walk sets to zero.
+
+B3 parity
+---------
+
+Partials
+~~~~~~~~
+
+The partials macro holds, for each group, the running BIP-8 of each of its
+eight slots over the received bytes of the current SPE. Every valid POH and
+payload word of a good frame is XORed into its group's word (read at stage 2,
+XOR at stage 4, write at stage 5). A same-group bypass forwards a write still
+in the pipeline to a read of the same group, so the result is right when one
+group is seen again within the pipeline depth.
+
+At the J1 word (row 1 POH) the partial read back is the BIP-8 of the previous
+SPE. The lane writes it with the J1 bytes into page S, and the partial restarts
+from the J1 bytes.
+
+Merge and accumulators
+~~~~~~~~~~~~~~~~~~~~~~
+
+The row 1 walk of the engine (see `Overhead engine`_) reads page S of the
+three thirds at each position ``p`` and forms the BIP-8 of each path:
+
+- an STS-1 path uses its own partial;
+- an STS-3c path (its three slots at ``p``, head in third 0) uses the XOR of
+  the three partials;
+- an STS-Nc path (N of 12 or more) uses an accumulator: each member slot's
+  partial is XORed into entry ``acc`` of the accumulator bank.
+
+The bank has ``ACC_PATHS`` entries of eight bits (48 here; the parameter allows
+24 to 96). It is cleared at the start of each row 1 walk. One walk step can
+update up to three entries, or the same entry three times, in one cycle. A
+fully concatenated port (an STS-768c) updates entry 0 on every step.
+
+A slot configured as an STS-Nc member with ``acc`` of ``ACC_PATHS`` or more is
+refused at configuration (see `Configuration`_): its ``B3_OFF`` bit is set, it
+adds nothing to the bank, and its path gets no B3 check. The sticky bit
+``STATUS.ACC_REFUSED`` is set.
+
+B3 check
+~~~~~~~~
+
+In the row 2 walk the engine compares, for each path head, the path's BIP-8
+with the received B3 byte from the queue. The number of differing bits (0 to
+8) is the frame's B3 violation count. It adds to the slot's B3 counter, goes
+into the outgoing G1 as REI-P when G1 insertion is on, and is kept for the TC
+compare of row 9 and the IEC of an originated TC.
+
+The compare is skipped for the whole port in the first good frame after reset
+and in the first good frame after a discarded frame. A skipped compare counts
+nothing, gives REI-P 0, adds no TC errors and gives IEC ``4'b1001``.
+
+Overhead engine
+---------------
+
+The engine works on whole POH runs. When the POH run of row 1, 2, 3, 4 or 9 of
+a good frame ends with 96 words, the engine walks positions 0 to 255 in order,
+one position per cycle, with the three slots of that position (one per third)
+side by side. Walks run one at a time, in arrival order. A walk is a fixed
+pipeline of about 20 cycles plus 256 steps, and it stalls for one cycle each
+time the lane takes a context macro that the walk needs, which happens at most
+96 times in a row. A walk therefore lasts at most 380 cycles.
+
+Only path heads are processed: an STS-1 slot, the third-0 slot of an STS-3c,
+and the STS-Nc member with ``head`` set. For other slots the engine keeps no
+path or TC state, and their defects read as zero.
+
+=====  ============================================================
+walk   work
+=====  ============================================================
+row 1  B3 merge and accumulate, J1 trace byte compare, TIM-P
+row 2  B3 check, B3 counter, REI-P and RDI-P for G1 insertion, IEC
+row 3  C2 acceptance, UNEQ-P, PLM-P, VC-AIS, AIS decision of heads
+row 4  RDI-P, AIS decision of STS-Nc members
+row 9  TC sink, TC counter, next frame's N1 (TC source)
+=====  ============================================================
+
+A configuration write takes effect at the next walk that visits the slot. Each
+walk updates the defects of the slots it visits, and reports every change to
+the top on ``dfc_*`` (see the interface description).
+
+Path defects
+~~~~~~~~~~~~
+
+=======  ===========================================================
+defect   rule
+=======  ===========================================================
+C2       a received value becomes the accepted C2 when it has been
+         received in 5 consecutive frames
+VC-AIS   accepted C2 is ``8'hFF`` (AIS-P in the slot status)
+UNEQ-P   accepted C2 is ``8'h00``
+PLM-P    accepted C2 is not ``8'h00``, ``8'h01`` or ``8'hFF``, differs
+         from the expected C2, and the expected C2 is not ``8'h01``
+TIM-P    with ``TIM_EN``: set after 3 consecutive mismatched J1 traces,
+         cleared after 3 consecutive matched ones; 0 without ``TIM_EN``
+RDI-P    received G1 bit 5 set in 5 consecutive frames; cleared when
+         clear in 5 consecutive frames
+=======  ===========================================================
+
+After reset the accepted C2 is ``8'h00`` with no frames counted, so UNEQ-P and
+the other defects read 0 until a value has been accepted. UNEQ-P and VC-AIS
+are raised only from an accepted value.
+
+J1 trace
+~~~~~~~~
+
+The path trace is a 16-byte message in G.707 form (ITU-T G.707, clause 9.2.2.2
+and the trace format of ITU-T G.831), one byte per frame. Its first byte has
+bit 1 set and carries the CRC-7; the others have bit 1 clear. The engine keeps
+a byte index per slot and aligns on the first byte: a received J1 with bit 1
+set is byte 0, and any other byte takes the next index. If byte 0 arrives when
+the index is not 0, the unfinished trace is dropped with no decision.
+
+Each J1 byte goes to the top with its index, which compares it with byte
+``index`` of the slot's expected path trace (see `Trace compare`_). A trace is
+mismatched when any of its 16 bytes differed. The decision is made when byte
+15 arrives, and feeds TIM-P.
+
+AIS insertion
+~~~~~~~~~~~~~
+
+Path AIS is inserted on every slot of a path while ``AIS_FORCE`` is set, or
+while ``AIS_AUTO`` is set and the head has UNEQ-P, PLM-P or TIM-P. The row 3
+walk takes the decision for heads and the STS-3c members at the same position,
+and stores it for STS-Nc paths by accumulator entry. The row 4 walk copies it
+to STS-Nc members. The new state becomes active at the next good frame's
+``ing_sof``. A slot of type off never has AIS.
+
+Tandem connection
+-----------------
+
+The N1 byte carries the tandem connection of ITU-T G.707, Annex D:
+
+=====  ========================================================
+bits   use
+=====  ========================================================
+1-4    IEC: 0001 to 1000 for 1 to 8 B3 violations at the TC
+       source, 1110 for incoming AIS, other codes for zero
+       (1001 is sent)
+5      TC-REI
+6      OEI
+7-8    76-frame multiframe
+=====  ========================================================
+
+In the multiframe, frames 1 to 8 carry the frame alignment signal (bits 7 and
+8 are ``11`` in frames 1 to 7 and ``10`` in frame 8), frames 9 to 72 carry the
+16-byte TC-APId (two bits a frame, bit 7 first, four frames a byte, in the
+trace format above), frame 73 carries TC-RDI in bit 8, frame 74 carries ODI in
+bit 7, and the other bits of frames 73 to 76 are reserved and sent as 0.
+
+Each head slot has a TC mode (``TC_MODE``): off, monitor, terminate or
+originate.
+
+======== ============================================================
+mode     behaviour
+======== ============================================================
+off      N1 passes, no TC sink
+monitor  TC sink, N1 passes
+terminate TC sink, N1 is sent as ``8'h00``
+originate no TC sink, N1 is generated here
+======== ============================================================
+
+TC sink
+~~~~~~~
+
+The row 9 walk takes the received N1 of each head slot in monitor or
+terminate mode:
+
+- TC errors: with IEC 1110 the frame has no TC errors. Otherwise the IEC gives
+  ``n`` (0001 to 1000 give 1 to 8, other codes 0), and the TC error count of the
+  frame is ``|v - n|``, where ``v`` is the B3 violation count from row 2 of the
+  same frame. It adds to the slot's TC counter. If the frame's B3 compare was
+  skipped, nothing is added.
+- Incoming AIS (INC-AIS): IEC of the last frame is 1110.
+- TC-UNEQ: N1 is ``8'h00`` in 5 consecutive frames; cleared when non-zero in
+  5 consecutive frames.
+- TC-REI and OEI: the values of the last frame, shown in the slot status.
+- Multiframe alignment: out of alignment, the engine counts frames with bits 7
+  and 8 equal to ``11`` (up to 7). A frame with ``10`` after at least seven
+  ``11`` frames is frame 8, and the slot is in alignment from there. In
+  alignment the frame number advances by one per frame, 76 after 1, and each
+  of frames 1 to 8 is checked against the alignment signal. When two
+  consecutive multiframes have an error in frames 1 to 8, alignment is lost at
+  the end of the second one's frame 8. LTC (loss of TC multiframe) is the
+  out-of-alignment state, for slots in monitor or terminate mode.
+- TC-APId: in alignment, frames 9 to 72 build the 16 bytes of the TC-APId,
+  one byte every four frames. Each finished byte goes to the top as TC trace byte
+  ``(frame - 9) div 4`` of the slot. A multiframe is mismatched when any of
+  its 16 bytes differed. With ``TC_TIM_EN``, TC-TIM is set after 3
+  consecutive mismatched multiframes and cleared after 3 matched ones; it is 0
+  without ``TC_TIM_EN``.
+- TC-RDI and ODI: bit 8 of frame 73 and bit 7 of frame 74 of the last
+  multiframe in alignment.
+
+After reset every slot is out of alignment with all counts at zero.
+
+TC source
+~~~~~~~~~
+
+In originate mode the port generates N1 for the slot. The port keeps one
+transmit frame number ``1`` to ``76`` for all its originated TCs. It advances at
+every ``ing_sof`` of a good frame (the first good frame after reset is frame
+1). N1 of a frame is:
+
+- IEC: the frame's B3 violation count coded 0001 to 1000, or 1001 for none or
+  a skipped compare (written by the row 2 walk);
+- TC-REI 0 and OEI 0;
+- bits 7 and 8: the multiframe of the transmit frame number, with the TC-APId
+  taken from the TC half of the slot's trace word (the same memory that holds
+  a sink's expected TC trace), TC-RDI from ``TC_RDI_TX`` and ODI from
+  ``TC_ODI_TX`` (written by the previous frame's row 9 walk).
+
+In terminate mode N1 is sent as ``8'h00`` from the frame after the row 9 walk
+that first sees the mode. Monitor and off modes clear the insertion from the
+next frame on.
+
+Trace compare
+-------------
+
+The top holds the expected traces in twelve 256x256 macros, one per port and
+third. The word at address ``p`` of macro (``q``, ``k``) belongs to slot ``s =
+256k + p`` of port ``q``. Bytes 0 to 15 of the word are the expected path trace
+and bytes 16 to 31 the expected TC trace, or for an originated TC the TC-APId
+to send. Byte ``i`` is bits ``[8i+7:8i]``.
+
+The partition's engine sends one request per walk step on ``trc_*``, for up to
+three slots of one position. The top reads the three macros of that port at
+address ``p``, compares each received byte with the expected byte of the
+requested kind and index, and answers with the match bits and the expected
+bytes exactly three cycles later. The trace compare of a port serves one
+request per cycle with no stall. Ring accesses to the trace memories use the
+cycles in which their port sends no request.
+
+Performance counters
+--------------------
+
+Each slot has two 16-bit counters: B3 violations and TC errors. They saturate
+at ``16'hFFFF`` and are counted only at path heads. On each ``sec_tick`` the
+counters of all 768 slots are copied to their snapshots and cleared, by a walk
+of 256 steps over the three counter macros. The walk yields to engine updates,
+so every counted error lands in exactly one second's snapshot: the one whose
+walk had not yet passed the slot when the error was added. A ``sec_tick`` that
+arrives during a snapshot walk is held and starts a new walk when the running
+one ends. With at most 8 errors a frame and 8,000 frames a second, a count
+stays below 65,535.
+
+Configuration
+-------------
+
+Each slot has a 32-bit configuration word in the configuration macros. After
+reset every word is zero (type off).
+
+=======  ============  =================================================
+bits     name          meaning
+=======  ============  =================================================
+1:0      TYPE          0 off, 1 STS-1, 2 STS-3c, 3 STS-Nc member
+2        HEAD          STS-Nc only: this member carries the POH
+9:3      ACC           STS-Nc only: accumulator entry
+10       B3_OFF        read-only: set when ACC is ``ACC_PATHS`` or more
+18:11    C2_EXP        expected C2
+20:19    TC_MODE       0 off, 1 monitor, 2 terminate, 3 originate
+21       TIM_EN        path trace mismatch enabled
+22       TC_TIM_EN     TC trace mismatch enabled
+23       AIS_FORCE     insert path AIS
+24       AIS_AUTO      insert path AIS on UNEQ-P, PLM-P or TIM-P
+25       G1_INS        insert REI-P and RDI-P into G1
+26       TC_RDI_TX     TC-RDI sent by an originated TC
+27       TC_ODI_TX     ODI sent by an originated TC
+31:28    reserved      written as 0, read as written
+=======  ============  =================================================
+
+All three slots of an STS-3c must be configured as STS-3c. Only the third-0
+slot's fields other than TYPE are used. For an STS-Nc, every member has type
+3 and the same ACC, and exactly one member has HEAD set. With G1 insertion on,
+the row 2 walk sets ``g1_rei`` to the B3 violation count and ``g1_rdi`` to the
+OR of VC-AIS, UNEQ-P and TIM-P.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+============  ============  =======  ======
+clock         port          period   mode
+============  ============  =======  ======
+core_clk      ``clk``       0.941 ns func
+ring_clk      ``ring_clk``  5.0 ns   func
+scan_clk      ``clk``       10 ns    shift
+scan_ring_clk ``ring_clk``  10 ns    shift
+============  ============  =======  ======
+
+Only ``ring_slave`` uses ``ring_clk``. Requests cross to the core by a toggle
+handshake with two-flop synchronizers and held data, described with the ring
+protocol in the interface description.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side. Both are
+asynchronous active-low inputs. Each is synchronized by two flops in its own
+domain, in the top and in each partition, and every other flop resets
+synchronously or not at all, because the ASAP7 scan flops have no
+asynchronous reset. Each reset is also synchronized into the other domain.
+
+================  =========================  ===============================
+reset             minimum low time           what it clears
+================  =========================  ===============================
+``rst_n``         24 core cycles and         all core logic, partitions and
+                  4 ring cycles              top, then the initialization
+                                             walk; the ring side answers
+                                             errors until it ends
+``ring_rst_n``    4 ring cycles              the ring side and both ends of
+                                             the handshake; the core keeps
+                                             its state and finishes any
+                                             access in flight
+================  =========================  ===============================
+
+24 core cycles cover the two synchronizer flops of each level, one cycle for
+the partition clock gate to open and one synchronous reset edge, with margin,
+and 4 ring cycles (20 ns, 21.3 core cycles) cover the ring side's two-flop
+synchronizer of the core reset and its reset edge. The ring reset needs the
+same 4 ring cycles for its own synchronizer, and the core side sees it within
+three core cycles.
+
+A reset of one domain alone behaves as follows:
+
+- ``rst_n`` alone. The core clears everything, including every macro by the
+  initialization walk. A ring request that was taken before the reset gets an
+  error response, because the core state it touched is cleared. Requests that
+  arrive while the core is in reset or initializing get an error response.
+- ``ring_rst_n`` alone. The ring side and both handshake ends clear, so no
+  old toggle can start a transfer. A core access that is in flight (for
+  example a partition register read waiting for its macro) is finished and its
+  result discarded. Until it has finished and the core has seen the ring
+  reset end, every new request gets an error response, so an old result can
+  never answer a new request.
+- Both together. As ``rst_n`` alone.
+
+Every write either lands once and is acknowledged, or is refused with an
+error response and leaves no trace. A request is never run twice.
+
+Initialization walk
+~~~~~~~~~~~~~~~~~~~
+
+Every macro starts with unknown contents. After ``rst_n`` is released, each
+partition and the top write every address of every macro in parallel, which
+takes 256 cycles: configuration to zero (type off), page I to no insertion,
+page S, the engine pages, counters, partials, compensation and the queue to
+zero, and the trace memories to zero. During the walk the lane forwards every
+word unchanged, the register port answers every access with an error, and
+``STATUS.INIT_DONE`` is 0. The first B3 compare after reset is skipped.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each partition gates its whole clock tree, port registers included, with one
+ICG at its clock root. The reset synchronizer is the only logic on the free
+branch. The gate is enabled by the OR of:
+
+- the ``ing_valid``, ``fsync``, ``sec_tick`` and ``reg_req`` input pins, taken
+  straight from the pins so that the word that opens the gate is captured in
+  the same cycle;
+- the partition's busy terms: any valid word in the lane pipeline, a walk
+  running or waiting, the initialization walk, a snapshot walk running or
+  pending, a register access in progress, and a trace response or defect
+  report still in flight;
+- the synchronized reset, so that reset reaches every flop;
+- ``test_mode`` (the ICG's test enable).
+
+The top gates ``trace_compare`` and the core side of ``ring_slave`` in the same
+way, while the ring-to-core synchronizers run free. With no traffic, no tick
+and a quiet ring, only the free branches toggle, which is how the idle
+standard-cell power stays within 15% of full load.
+
+Scan
+~~~~
+
+The modes are ``func`` and ``shift``. ``shift`` holds ``scan_en`` high, and
+``test_mode`` forces every clock gate open. Each partition has 8 chains. The
+top joins chain ``i`` of ``u_port0`` to ``u_port3`` with its own core flops
+into top chain ``i`` (0 to 7), and puts the ring-domain flops on chain 8.
+Chains invert, because the ASAP7 scan flop has only a QN output.
