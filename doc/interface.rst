@@ -52,9 +52,10 @@ the data.
 Lane timing
 ~~~~~~~~~~~
 
-A word on ``ing<q>_*`` in cycle ``n`` leaves on ``egr<q>_*`` in cycle ``n+6``.
-The latency is the same for every slot and mode, in reset and during the
-initialization walk too. The frame rules are in the specification.
+A valid word on ``ing<q>_*`` in cycle ``n`` leaves on ``egr<q>_*`` in cycle
+``n+6``, and ``egr<q>_valid`` is 0 in every other cycle. The other egress
+fields are defined only while ``egr<q>_valid`` is 1. The latency is the same
+for every slot and mode, in reset and during the initialization walk too. The frame rules are in the specification.
 
 Alarms
 ~~~~~~
@@ -94,8 +95,8 @@ error response is given for an undefined address, a write to a read-only
 register, a partition access refused by the partition, and a refused request.
 
 The core performs an access within 1,200 core cycles of taking it. The longest
-waits are a counter read behind an engine walk and a snapshot walk, and a
-trace write behind two walks of its port.
+waits are a counter read behind a row 2 or row 9 walk (628 cycles) and a
+snapshot walk (512 cycles), and a trace write behind two walks of its port.
 
 Address map
 ~~~~~~~~~~~

@@ -63,10 +63,10 @@ counts words against these figures. It follows the markers, so shorter rows
 are legal down to the shortest legal row below, which lets a testbench run a
 76-frame TC multiframe in little time.
 
-The shortest legal row has two payload columns: 288 + 96 + 192 = 576 words.
+The shortest legal row has four payload columns: 288 + 96 + 384 = 768 words.
 The reason is the overhead engine. Its walk for a row starts when that row's
-POH run ends and takes at most 380 cycles (see `Overhead engine`_). With at
-least 192 payload words and 288 TOH words between the end of one POH run and
+POH run ends and takes at most 628 cycles (see `Overhead engine`_). With at
+least 384 payload words and 288 TOH words between the end of one POH run and
 the start of the next, every walk ends before the next POH run arrives. The
 overhead queue then holds at most one run of 96 words, within its 128 entries.
 
@@ -95,7 +95,7 @@ is good from its ``ing_sof`` until one of these is seen:
 - a TOH run of other than 288 words, or a POH run of other than 96 words;
 - a POH run that does not follow a TOH run, or payload words that do not
   follow a POH run;
-- payload that is not a whole number of columns, or fewer than two columns;
+- payload that is not a whole number of columns, or fewer than four columns;
 - a tenth TOH run with no ``ing_sof`` (missing ``ing_sof``);
 - ``ing_sof`` on any word other than the first word of a TOH run, or
   ``ing_sof`` before row 9 has ended (early ``ing_sof``);
@@ -112,7 +112,9 @@ skipped (see `B3 check`_), because the partials no longer cover a whole SPE.
 
 Each discarded frame counts one malformed-frame event: the sticky bit
 ``STATUS.FRAME_ERR``, the count ``FRAME_EVENTS.MALFORMED`` and one pulse on
-``dfc_frame``. The queue is empty again by the next ``ing_sof``.
+``dfc_frame``. Queue entries written in a discarded frame with no walk
+started on them are dropped at once. A walk that is already running keeps its
+entries until it completes.
 
 The system frame pulse ``fsync`` checks that frames keep coming. When two
 ``fsync`` pulses arrive with no ``ing_sof`` between them, the partition counts
@@ -124,9 +126,11 @@ Lane path
 
 The lane is a fixed six-stage pipeline, so a word driven on ``ing_*`` in cycle
 ``n`` appears on ``egr_*`` in cycle ``n+6``, for every slot, path type,
-configuration and frame state. Markers travel with the data. Invalid words
-pass through unchanged, so the egress stream is the ingress stream six cycles
-later except for the bytes rewritten below.
+configuration and frame state. Markers travel with the data. The egress
+stream is the ingress stream six cycles later except for the bytes rewritten
+below, but only valid words are carried. While ``egr_valid`` is 0 the other
+egress fields are undefined, because a partition with its clock gated holds
+its egress register.
 
 =====  ===========================================================
 stage  work
@@ -156,8 +160,13 @@ initialization walk is done. For each byte of slot ``s``, in this order:
 Bit 1 of an overhead byte in ITU-T numbering is bit 7 here.
 
 AIS is set and cleared on frame boundaries. The engine writes the next AIS
-state of each slot into a set of 768 flags, and the lane copies all of them to
-the active flags at each ``ing_sof`` that starts a good frame.
+state of every slot of a path in its row 4 walk into a set of 768 flags. At
+each ``ing_sof`` that starts a good frame, the lane copies all of them to the
+active flags, unless a row 4 walk is still running, in which case the copy
+waits for the next good frame's ``ing_sof``. So the slots of an STS-Nc path
+always change together. The copy applies from the ``ing_sof`` word on, and
+words of the previous frame still in the pipeline keep the old flags.
+``rst_n`` clears both sets.
 
 Compensation
 ~~~~~~~~~~~~
@@ -177,6 +186,11 @@ Example: a slot has ``C = 8'h00``. In frame 5 the lane rewrites G1 from
 bad bit downstream. Any starting value of ``C`` is consistent from the second
 frame on, so only the first outgoing B3 after reset depends on the initial
 value, which the initialization walk sets to zero.
+
+A frame that is discarded before its row 2 POH run sends its B3 unchanged, so
+the old compensation no longer applies. The next good frame therefore sends
+its B3 bytes unchanged and writes zero into ``C`` at each of them, ahead of its
+own G1 and N1 updates. The same holds for the first good frame after reset.
 
 B3 parity
 ---------
@@ -215,7 +229,8 @@ fully concatenated port (an STS-768c) updates entry 0 on every step.
 A slot configured as an STS-Nc member with ``acc`` of ``ACC_PATHS`` or more is
 refused at configuration (see `Configuration`_): its ``B3_OFF`` bit is set, it
 adds nothing to the bank, and its path gets no B3 check. The sticky bit
-``STATUS.ACC_REFUSED`` is set.
+``STATUS.ACC_REFUSED`` is set. Such a path is treated in every frame as a
+skipped compare (see `B3 check`_).
 
 B3 check
 ~~~~~~~~
@@ -226,8 +241,10 @@ with the received B3 byte from the queue. The number of differing bits (0 to
 into the outgoing G1 as REI-P when G1 insertion is on, and is kept for the TC
 compare of row 9 and the IEC of an originated TC.
 
-The compare is skipped for the whole port in the first good frame after reset
-and in the first good frame after a discarded frame. A skipped compare counts
+The compare is skipped for the whole port in the first good frame after reset,
+in the first good frame after a discarded frame, and in a row 2 walk when a
+configuration write landed after the start of the same frame's row 1 walk
+(the merge may have used the old configuration). A skipped compare counts
 nothing, gives REI-P 0, adds no TC errors and gives IEC ``4'b1001``.
 
 Overhead engine
@@ -235,11 +252,14 @@ Overhead engine
 
 The engine works on whole POH runs. When the POH run of row 1, 2, 3, 4 or 9 of
 a good frame ends with 96 words, the engine walks positions 0 to 255 in order,
-one position per cycle, with the three slots of that position (one per third)
-side by side. Walks run one at a time, in arrival order. A walk is a fixed
-pipeline of about 20 cycles plus 256 steps, and it stalls for one cycle each
-time the lane takes a context macro that the walk needs, which happens at most
-96 times in a row. A walk therefore lasts at most 380 cycles.
+with the three slots of that position (one per third) side by side. Walks run
+one at a time, in arrival order. The walks of rows 1, 3 and 4 take one
+position per cycle. The walks of rows 2 and 9 take two cycles per position,
+because each counter update is a read and a write of the single-port counter
+macro. A walk is a fixed pipeline of at most 20 cycles plus its steps, and it
+stalls for one cycle each time the lane takes a context macro that the walk
+needs, which happens at most 96 times in a row. A walk therefore lasts at most
+20 + 512 + 96 = 628 cycles.
 
 Only path heads are processed: an STS-1 slot, the third-0 slot of an STS-3c,
 and the STS-Nc member with ``head`` set. For other slots the engine keeps no
@@ -301,10 +321,11 @@ AIS insertion
 
 Path AIS is inserted on every slot of a path while ``AIS_FORCE`` is set, or
 while ``AIS_AUTO`` is set and the head has UNEQ-P, PLM-P or TIM-P. The row 3
-walk takes the decision for heads and the STS-3c members at the same position,
-and stores it for STS-Nc paths by accumulator entry. The row 4 walk copies it
-to STS-Nc members. The new state becomes active at the next good frame's
-``ing_sof``. A slot of type off never has AIS.
+walk takes the decision of each head and keeps it, for STS-Nc paths by
+accumulator entry. The row 4 walk writes the decision into the next AIS flags
+of every slot of the path: the head, the STS-3c members at the same position
+and the STS-Nc members. The new state becomes active at the next good frame's
+``ing_sof`` (see `Rewrites`_). A slot of type off never has AIS.
 
 Tandem connection
 -----------------
@@ -394,6 +415,11 @@ In terminate mode N1 is sent as ``8'h00`` from the frame after the row 9 walk
 that first sees the mode. Monitor and off modes clear the insertion from the
 next frame on.
 
+N1 is prepared one frame ahead. After a frame with no row 9 walk (a discarded
+frame), the next frame sends the N1 prepared for the discarded one. Its bits 7
+and 8 are then one transmit frame behind, and its IEC comes from its own row 2
+walk.
+
 Trace compare
 -------------
 
@@ -417,7 +443,8 @@ Performance counters
 Each slot has two 16-bit counters: B3 violations and TC errors. They saturate
 at ``16'hFFFF`` and are counted only at path heads. On each ``sec_tick`` the
 counters of all 768 slots are copied to their snapshots and cleared, by a walk
-of 256 steps over the three counter macros. The walk yields to engine updates,
+of 256 steps over the three counter macros, two cycles a step, because each
+step reads and rewrites a counter word. The walk yields to engine updates,
 so every counted error lands in exactly one second's snapshot: the one whose
 walk had not yet passed the slot when the error was added. A ``sec_tick`` that
 arrives during a snapshot walk is held and starts a new walk when the running
@@ -515,10 +542,14 @@ A reset of one domain alone behaves as follows:
   result discarded. Until it has finished and the core has seen the ring
   reset end, every new request gets an error response, so an old result can
   never answer a new request.
-- Both together. As ``rst_n`` alone.
+- Both together. The core behaves as for ``rst_n`` alone and the ring side
+  as for ``ring_rst_n`` alone.
 
-Every write either lands once and is acknowledged, or is refused with an
-error response and leaves no trace. A request is never run twice.
+Outside a ring reset, every write either lands once and is acknowledged, or is
+refused with an error response and leaves no trace. A request that the ring
+side has taken when ``ring_rst_n`` is asserted gets no response, because the
+ring side is cleared, and a write among them can still land once. A request is
+never run twice, and no response answers a later request.
 
 Initialization walk
 ~~~~~~~~~~~~~~~~~~~
@@ -549,7 +580,9 @@ branch. The gate is enabled by the OR of:
 - ``test_mode`` (the ICG's test enable).
 
 The top gates ``trace_compare`` and the core side of ``ring_slave`` in the same
-way, while the ring-to-core synchronizers run free. With no traffic, no tick
+way. The enable of the core side of ``ring_slave`` also includes the core copy
+of ``ring_rst_n``, so that a ring reset alone reaches the core end of the
+handshake while the top is idle. The ring-to-core synchronizers run free. With no traffic, no tick
 and a quiet ring, only the free branches toggle, which is how the idle
 standard-cell power stays within 15% of full load.
 

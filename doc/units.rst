@@ -54,6 +54,10 @@ signal                 from  width  use
                                     (``k``, ``ais_wr_pos``)
 ``ais_wr_pos``         eng   8      position
 ``ais_wr_value``       eng   3      bit ``k``: the flag
+``ais_walk``           eng   1      a row 4 walk is running (the lane defers the
+                                    copy of the next flags while it is 1)
+``cfg_write_seen``     -     -      (inside the engine) a configuration write
+                                    after the row 1 walk started
 ``init_active``,       eng          see Initialization
 ``init_addr``,
 ``init_done``
@@ -94,8 +98,9 @@ signal                 from  width  use
 ``cnt_inc_value``      eng   12     ``[4k+3:4k]``: amount, 0 to 8
 =====================  ====  =====  ==============================================
 
-The counters accept one set of increments in every cycle with no
-back-pressure.
+The engine issues increments at most every second cycle (the walks of rows 2
+and 9 take two cycles a position), and the counters accept every one of them
+with no back-pressure: the other cycle is free for the read-modify-write.
 
 Register port to engine and counters
 ------------------------------------

@@ -1,0 +1,255 @@
+Design review
+=============
+
+The architecture plan and the specification were worked through case by case
+against the requirements, and every fault below is shown by the case that
+breaks it. Rows R1 to R9 restate the faults found in the plan together with
+the specification's answer, rows A and B are two further cases in the plan,
+and rows S1 to S11 are faults in the specification, each fixed by a change to
+the specification or the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 9 27 12
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1 clock gate, reset and wake
+     - With no traffic the gated flops see no clock edge. Reset never reaches
+       them, the gate enable stays unknown, a ring access to an idle port
+       never finishes and a ``sec_tick`` in an idle gap is lost.
+     - serious
+     - The reset synchronizer is alone on the free branch. The enable is the
+       OR of the ``ing_valid``, ``fsync``, ``sec_tick`` and ``reg_req`` pins,
+       the busy terms, the synchronized reset and ``test_mode``. S3 and S4
+       cover two cases that this leaves open.
+     - four-state Icarus run, idle, ring_reset
+   * - R2 port registers on two clock branches
+     - Ingress registers on the free branch and egress registers behind the
+       gate differ by 150 to 250 ps, against a port skew limit of about
+       30 ps.
+     - serious
+     - Every flop of the partition, port registers included, is behind the
+       one ICG at the clock root, and the wake is taken straight from the
+       pins.
+     - flow's placement and signoff runs
+   * - R3 one-sided resets on the ring crossing
+     - ``ring_rst_n`` alone clears the request toggle and the core runs a
+       transfer that the master never sent. ``rst_n`` alone clears the
+       acknowledge and a write is reported done but lost.
+     - serious
+     - Each reset is synchronized into the other domain and holds both
+       handshake ends, the ring side answers with errors until the core is
+       ready, and the minimum lengths are 24 core and 4 ring cycles for
+       ``rst_n`` and 4 ring cycles for ``ring_rst_n``. See S2 and S4.
+     - ring_reset
+   * - R4 queue framing and short rows
+     - A row with no payload leaves more than 128 words in the queue by
+       row 4, and a 95-word POH run shifts every later entry by one group.
+     - serious
+     - Rows follow the markers, a run of the wrong length or a short, early
+       or missing frame discards the frame, walks start only on whole
+       96-word runs, and the shortest row is derived from the walk length.
+       That derivation fails as written (S1), and so does the queue rule
+       at ``ing_sof`` (S11).
+     - frames
+   * - R5 macros never initialized
+     - Page I, partials and compensation start random, so AIS and rewrites
+       hit random slots and the first B3 compare flags most slots. The
+       installed macro models OR each write into the old word.
+     - serious
+     - A 256-cycle initialization walk writes every address after ``rst_n``
+       while the lane passes words unchanged and the register port refuses.
+       The first compare is skipped, and the wrappers use the project's own
+       models with plain writes.
+     - init, four-state Icarus run
+   * - R6 trace macro array congests M6
+     - With the logic column beside a row of four 256x256 macros, about 1,054
+       nets cross the nearest macro over about 984 usable M6 tracks.
+     - serious
+     - Not a matter for the specification. The top keeps the plan's central
+       logic column with two mirrored macro columns on each side.
+     - flow's placement run (global route overflow)
+   * - R7 top IR share
+     - At 1.3 to 1.4 W/mm2 and one feed point per 50 um bump, the top's drop
+       reaches 2.2 to 2.4%, over a 2% share.
+     - serious
+     - The 3% limit is split as 0.5% in a partition and 2.5% at the top, and
+       each bump is modelled as a 16 um pad feeding the M9 straps at several
+       points.
+     - flow's signoff run (IR at each level)
+   * - R8 ``fsync`` and ``sec_tick`` at both levels
+     - 330 ps at the top pin plus about 200 ps of wire to the far partition
+       leaves nothing for a partition timed at 330 ps.
+     - moderate
+     - Both are registered beside the top pins and reach all four partitions
+       after the same number of register stages.
+     - flow's signoff run (flat timing to ``u_port0`` and ``u_port3``)
+   * - R9 path beyond the accumulator bank
+     - With 48 entries the 49th STS-12c path indexes past the bank, which
+       reads X in RTL and an arbitrary entry in the netlist.
+     - moderate
+     - A member with ``ACC`` of ``ACC_PATHS`` or more gets ``B3_OFF``, adds
+       nothing to the bank and sets ``STATUS.ACC_REFUSED``, and ``ID[7:0]``
+       reports ``ACC_PATHS``. S8 covers the TC count of such a path.
+     - acc
+   * - A path AIS leaves a valid pointer in H1 to H3
+     - Holds for the plan. The lane read page I only on SPE words, so an AIS
+       slot kept its normal H1, H2 and H3 in row 4. Path AIS is all ones in
+       the pointer bytes as well, so a downstream pointer processor would
+       find a valid pointer over an all-ones SPE and never declare AIS-P.
+     - serious
+     - The AIS flags are 768 double-buffered flops in the lane, copied at
+       each good ``ing_sof``, and row 4's TOH bytes of an AIS slot are sent as
+       ``8'hFF``. The lane now reads page I only at the G1 and N1 words.
+     - c2_ais
+   * - B old access answers a new request after a ring reset
+     - Holds for the plan. A ring read of slot context waits in
+       ``port_regs`` behind the lane (up to 32 cycles) and a walk. A minimum
+       ``ring_rst_n`` pulse alone clears both handshake ends, but the
+       partition keeps the access. The next read gets the old response, or
+       its ``reg_req`` meets a busy port and is lost.
+     - serious
+     - Core-side access tracking is kept out of the ring reset. The old
+       access finishes and its result is dropped, and every new request gets
+       an error response until then. See S2.
+     - ring_reset
+   * - S1 counter updates at one position per cycle
+     - The counter macros are single-port, so each update is a read and a
+       write. A row 2 walk over 768 STS-1 slots, all in B3 error, gives each
+       counter macro 256 updates (512 accesses) in about 276 cycles, which
+       the counters cannot take without back-pressure. If the walk stalls
+       instead, it lasts up to 20 + 512 + 96 = 628 cycles, longer than the
+       480 cycles between POH runs at the stated shortest row of 576 words.
+       The row 9 walk then overlaps the next row 1 POH run, and the bound of
+       one run in the queue is lost.
+     - serious
+     - Walks of rows 2 and 9 take two cycles per position, and so does a
+       snapshot step. A walk lasts at most 628 cycles, the shortest legal
+       row has four payload columns (768 words, 672 cycles between runs), and
+       the counters take one set of increments every second cycle. The
+       1,200-cycle register wait still holds (628 + 512 and the boundary
+       registers).
+     - sts1 at the shortest row with every slot in error, frames
+   * - S2 writes taken before a ring reset
+     - A ring write to ``CONFIG`` is taken and waits in ``port_regs`` for the
+       end of a walk. ``ring_rst_n`` is pulsed alone. The core finishes the
+       write and drops the result, and the cleared ring side sends nothing,
+       so the write lands without being acknowledged or refused. The
+       specification says that never happens, and says that both resets
+       together act as ``rst_n`` alone, which would answer a request that the
+       cleared ring side no longer holds.
+     - moderate
+     - A request taken before a ring reset gets no response, and a write
+       among them can still land once. Both resets together act as ``rst_n``
+       on the core and as ``ring_rst_n`` on the ring side.
+     - ring_reset (a write in each ring cycle of a transfer, then a
+       read-back)
+   * - S3 invalid words while the partition clock is gated
+     - After the last valid word has left, the gate closes with an invalid
+       word in the egress register. The upstream keeps driving invalid words
+       with changing data, which are never captured, so ``egr_data`` is no
+       longer ``ing_data`` six cycles earlier. The specification and the
+       interface say that invalid words pass through unchanged, so a bench
+       that compares every egress field fails the idle run.
+     - moderate
+     - Only valid words are carried. ``egr_valid`` is 0 in every other cycle,
+       and the other egress fields are undefined while it is 0.
+     - idle
+   * - S4 ring reset on an idle top
+     - After an odd number of transfers both toggles are 1 and the core side
+       of ``ring_slave`` is gated. ``ring_rst_n`` alone clears the ring-side
+       toggle, but the core end behind the closed gate gets no reset edge if
+       its enable has only the synchronized ``rst_n``. The synchronized
+       toggle (0) then differs from the core copy (1), which wakes the gate
+       and runs a transfer that the master never sent, as in R3.
+     - moderate
+     - The enable of the core side of ``ring_slave`` also includes the core
+       copy of ``ring_rst_n``.
+     - ring_reset (ring reset alone on an idle top after odd and even
+       transfer counts)
+   * - S5 AIS flags at the frame boundary
+     - With back-to-back words the ``ing_sof`` word is found good at stage 2
+       while the last payload words of the old frame are at stages 3 and 4.
+       If the copy lands before they reach the insert selection, the last
+       word of the old frame (slots 760 to 767) takes the new AIS state. The
+       specification also does not say that the flags are reset, and the
+       first good frame after reset copies flags that nothing has written.
+     - minor
+     - The copy applies from the ``ing_sof`` word on, words of the old frame
+       keep the old flags, and ``rst_n`` clears both sets.
+     - c2_ais (AIS on and off with back-to-back words), four-state Icarus
+       run
+   * - S6 part of an STS-Nc path in AIS
+     - The row 3 walk writes the next flag of an STS-Nc head and the row 4
+       walk those of its members. If the frame is discarded between the row 3
+       and row 4 POH runs, or an early ``ing_sof`` follows the row 4 POH run
+       at once, the next good frame takes the head's new state with the
+       members' old one, and for one frame only part of the path carries AIS.
+     - minor
+     - At an ``ing_sof`` the lane copies the flags only if the row 4 walk of
+       the frame before has completed. Otherwise it keeps the active flags
+       for one more frame.
+     - c2_ais with an STS-12c path, frames
+   * - S7 configuration written between the row 1 and row 2 walks
+     - Slot 0 is written from off to STS-1 after the row 1 walk of a frame
+       and before its row 2 walk. The row 1 walk formed no BIP-8 for slot 0,
+       so the row 2 walk compares the received B3 with a stale value, counts
+       false violations, sends them as REI-P and adds TC errors.
+       Re-provisioning a live STS-12c member by member does the same with a
+       partly filled accumulator entry.
+     - minor
+     - A write that changes ``TYPE``, ``HEAD`` or ``ACC`` of any slot makes
+       the next row 2 walk skip the compare for the whole port.
+     - concat (re-provisioning a live STS-12c under clean traffic)
+   * - S8 TC count of a path with ``B3_OFF``
+     - A refused STS-Nc path in TC monitor mode has no B3 compare, so its
+       violation count is undefined. If it reads 0 while the TC source sends
+       IEC 0011, the sink adds 3 TC errors in every frame that do not exist.
+     - minor
+     - A path with ``B3_OFF`` is treated in every frame as a skipped compare.
+     - acc (refused path in TC monitor mode)
+   * - S9 compensation after a frame discarded before row 2
+     - A slot has ``C = 8'h10`` from G1 insertion. Frame 7 is discarded in
+       row 1, so its B3, G1 and N1 pass unchanged and ``C`` stays ``8'h10``.
+       Frame 8 is good, and its B3, which already matches SPE 7 as sent, goes
+       out XOR ``8'h10``. Every monitor downstream counts one false
+       violation.
+     - minor
+     - After a frame discarded before its row 2 POH run, the next good frame
+       sends its B3 bytes unchanged and writes zero into ``C`` at each of
+       them, ahead of its own G1 and N1 updates.
+     - frames (discard in row 1 with G1 insertion on, egress B3 recomputed by
+       the bench)
+   * - S10 originated N1 after a frame with no row 9 walk
+     - The row 9 walk of frame n-1 prepares N1 for frame n. Frame n is
+       discarded in row 3, so its own row 9 walk never runs, and frame n+1
+       sends the bits prepared for frame n. The transmit frame number has
+       advanced twice by then, so a bench that follows the stated rule
+       expects the bits of the later number.
+     - minor
+     - The frame after a frame with no row 9 walk sends the N1 prepared for
+       that frame, one transmit frame behind, with the IEC of its own row 2
+       walk. The far end sees one errored multiframe at most.
+     - tc (a discarded frame inside the multiframe)
+   * - S11 queue at the next ``ing_sof``
+     - A row 2 POH run of 96 words is followed at once by a TOH word with
+       ``ing_sof``. The frame is discarded for having no payload and a new
+       one starts, while the row 2 walk has just started and holds 96 queue
+       entries. The rule that the queue is empty again by the next
+       ``ing_sof`` does not hold.
+     - minor
+     - Entries of a discarded frame with no walk on them are dropped at once,
+       and a running walk keeps its entries until it completes.
+     - frames (queue occupancy assertions)
+
+Checked and found sound in the specification: the compensation arithmetic
+and its example, page S and page I never colliding in a context macro, three
+accumulator updates to one entry in a cycle, the trace round trip of three
+cycles, and the reset lengths in cycles of both clocks. Multiframe alignment
+cannot lock falsely, because every TC-APId byte after the first has bit 1
+clear and frames 73 to 76 carry a 0 in bit 7 or bit 8, so no run of seven
+``11`` frames occurs outside frames 1 to 8.
