@@ -56,8 +56,6 @@ signal                 from  width  use
 ``ais_wr_value``       eng   3      bit ``k``: the flag
 ``ais_walk``           eng   1      a row 4 walk is running (the lane defers the
                                     copy of the next flags while it is 1)
-``cfg_write_seen``     -     -      (inside the engine) a configuration write
-                                    after the row 1 walk started
 ``init_active``,       eng          see Initialization
 ``init_addr``,
 ``init_done``

@@ -79,4 +79,318 @@ module tcm_top (
     output logic [8:0]  scan_out
 );
 
+    logic              core_rst_n;
+    logic              init_done;
+
+    logic              fsync_pin;
+    logic              sec_tick_pin;
+    logic              fsync_port;
+    logic              sec_tick_port;
+
+    logic              access_write;
+    logic [17:0]       access_addr;
+    logic [31:0]       access_wdata;
+    logic              top_req;
+    logic              top_ack;
+    logic              top_err;
+    logic [31:0]       top_rdata;
+    logic              trace_start;
+    logic              trace_done;
+    logic [31:0]       trace_rdata;
+
+    logic [3:0]        reg_req;
+    logic [3:0]        reg_ack;
+    logic [3:0]        reg_err;
+    logic [3:0][31:0]  reg_rdata;
+
+    logic [3:0]        trc_req;
+    logic [3:0][7:0]   trc_pos;
+    logic [3:0][2:0]   trc_en;
+    logic [3:0][2:0]   trc_kind;
+    logic [3:0][11:0]  trc_index;
+    logic [3:0][23:0]  trc_byte;
+    logic [3:0]        trc_rsp_valid;
+    logic [3:0][2:0]   trc_rsp_match;
+    logic [3:0][23:0]  trc_rsp_byte;
+
+    logic [3:0]        dfc_valid;
+    logic [3:0][15:0]  dfc_up;
+    logic [3:0][15:0]  dfc_down;
+    logic [3:0]        dfc_frame;
+
+    logic [4:0][7:0]   scan_chain;
+    logic              unused_scan_in;
+
+    // The partitions synchronize rst_n themselves, and this copy serves the
+    // top's own core logic.
+    reset_sync u_core_reset_sync (
+        .clk       (clk),
+        .rst_n_raw (rst_n),
+        .rst_n     (core_rst_n)
+    );
+
+    // Frame sync and tick pass two registers, one beside the pins and one
+    // that fans out, so every partition sees them in the same cycle.
+    always_ff @(posedge clk) begin
+        fsync_pin <= fsync;
+        sec_tick_pin <= sec_tick;
+        fsync_port <= fsync_pin;
+        sec_tick_port <= sec_tick_pin;
+    end
+
+    // scan chains 0 to 7 through the four partitions
+    assign scan_chain[0] = scan_in[7:0];
+    assign scan_out[7:0] = scan_chain[4];
+
+    // Chain 8 is stitched through the ring-domain flops by the scan flow.
+    assign unused_scan_in = scan_in[8];
+    assign scan_out[8] = 1'b0;
+
+    // partitions
+    tcm_port u_port0 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .ing_valid     (ing0_valid),
+        .ing_sof       (ing0_sof),
+        .ing_toh       (ing0_toh),
+        .ing_poh       (ing0_poh),
+        .ing_data      (ing0_data),
+        .egr_valid     (egr0_valid),
+        .egr_sof       (egr0_sof),
+        .egr_toh       (egr0_toh),
+        .egr_poh       (egr0_poh),
+        .egr_data      (egr0_data),
+        .fsync         (fsync_port),
+        .sec_tick      (sec_tick_port),
+        .reg_req       (reg_req[0]),
+        .reg_write     (access_write),
+        .reg_addr      (access_addr[15:0]),
+        .reg_wdata     (access_wdata),
+        .reg_ack       (reg_ack[0]),
+        .reg_err       (reg_err[0]),
+        .reg_rdata     (reg_rdata[0]),
+        .trc_req       (trc_req[0]),
+        .trc_pos       (trc_pos[0]),
+        .trc_en        (trc_en[0]),
+        .trc_kind      (trc_kind[0]),
+        .trc_index     (trc_index[0]),
+        .trc_byte      (trc_byte[0]),
+        .trc_rsp_valid (trc_rsp_valid[0]),
+        .trc_rsp_match (trc_rsp_match[0]),
+        .trc_rsp_byte  (trc_rsp_byte[0]),
+        .dfc_valid     (dfc_valid[0]),
+        .dfc_up        (dfc_up[0]),
+        .dfc_down      (dfc_down[0]),
+        .dfc_frame     (dfc_frame[0]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_chain[0]),
+        .scan_out      (scan_chain[1])
+    );
+
+    tcm_port u_port1 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .ing_valid     (ing1_valid),
+        .ing_sof       (ing1_sof),
+        .ing_toh       (ing1_toh),
+        .ing_poh       (ing1_poh),
+        .ing_data      (ing1_data),
+        .egr_valid     (egr1_valid),
+        .egr_sof       (egr1_sof),
+        .egr_toh       (egr1_toh),
+        .egr_poh       (egr1_poh),
+        .egr_data      (egr1_data),
+        .fsync         (fsync_port),
+        .sec_tick      (sec_tick_port),
+        .reg_req       (reg_req[1]),
+        .reg_write     (access_write),
+        .reg_addr      (access_addr[15:0]),
+        .reg_wdata     (access_wdata),
+        .reg_ack       (reg_ack[1]),
+        .reg_err       (reg_err[1]),
+        .reg_rdata     (reg_rdata[1]),
+        .trc_req       (trc_req[1]),
+        .trc_pos       (trc_pos[1]),
+        .trc_en        (trc_en[1]),
+        .trc_kind      (trc_kind[1]),
+        .trc_index     (trc_index[1]),
+        .trc_byte      (trc_byte[1]),
+        .trc_rsp_valid (trc_rsp_valid[1]),
+        .trc_rsp_match (trc_rsp_match[1]),
+        .trc_rsp_byte  (trc_rsp_byte[1]),
+        .dfc_valid     (dfc_valid[1]),
+        .dfc_up        (dfc_up[1]),
+        .dfc_down      (dfc_down[1]),
+        .dfc_frame     (dfc_frame[1]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_chain[1]),
+        .scan_out      (scan_chain[2])
+    );
+
+    tcm_port u_port2 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .ing_valid     (ing2_valid),
+        .ing_sof       (ing2_sof),
+        .ing_toh       (ing2_toh),
+        .ing_poh       (ing2_poh),
+        .ing_data      (ing2_data),
+        .egr_valid     (egr2_valid),
+        .egr_sof       (egr2_sof),
+        .egr_toh       (egr2_toh),
+        .egr_poh       (egr2_poh),
+        .egr_data      (egr2_data),
+        .fsync         (fsync_port),
+        .sec_tick      (sec_tick_port),
+        .reg_req       (reg_req[2]),
+        .reg_write     (access_write),
+        .reg_addr      (access_addr[15:0]),
+        .reg_wdata     (access_wdata),
+        .reg_ack       (reg_ack[2]),
+        .reg_err       (reg_err[2]),
+        .reg_rdata     (reg_rdata[2]),
+        .trc_req       (trc_req[2]),
+        .trc_pos       (trc_pos[2]),
+        .trc_en        (trc_en[2]),
+        .trc_kind      (trc_kind[2]),
+        .trc_index     (trc_index[2]),
+        .trc_byte      (trc_byte[2]),
+        .trc_rsp_valid (trc_rsp_valid[2]),
+        .trc_rsp_match (trc_rsp_match[2]),
+        .trc_rsp_byte  (trc_rsp_byte[2]),
+        .dfc_valid     (dfc_valid[2]),
+        .dfc_up        (dfc_up[2]),
+        .dfc_down      (dfc_down[2]),
+        .dfc_frame     (dfc_frame[2]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_chain[2]),
+        .scan_out      (scan_chain[3])
+    );
+
+    tcm_port u_port3 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .ing_valid     (ing3_valid),
+        .ing_sof       (ing3_sof),
+        .ing_toh       (ing3_toh),
+        .ing_poh       (ing3_poh),
+        .ing_data      (ing3_data),
+        .egr_valid     (egr3_valid),
+        .egr_sof       (egr3_sof),
+        .egr_toh       (egr3_toh),
+        .egr_poh       (egr3_poh),
+        .egr_data      (egr3_data),
+        .fsync         (fsync_port),
+        .sec_tick      (sec_tick_port),
+        .reg_req       (reg_req[3]),
+        .reg_write     (access_write),
+        .reg_addr      (access_addr[15:0]),
+        .reg_wdata     (access_wdata),
+        .reg_ack       (reg_ack[3]),
+        .reg_err       (reg_err[3]),
+        .reg_rdata     (reg_rdata[3]),
+        .trc_req       (trc_req[3]),
+        .trc_pos       (trc_pos[3]),
+        .trc_en        (trc_en[3]),
+        .trc_kind      (trc_kind[3]),
+        .trc_index     (trc_index[3]),
+        .trc_byte      (trc_byte[3]),
+        .trc_rsp_valid (trc_rsp_valid[3]),
+        .trc_rsp_match (trc_rsp_match[3]),
+        .trc_rsp_byte  (trc_rsp_byte[3]),
+        .dfc_valid     (dfc_valid[3]),
+        .dfc_up        (dfc_up[3]),
+        .dfc_down      (dfc_down[3]),
+        .dfc_frame     (dfc_frame[3]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_chain[3]),
+        .scan_out      (scan_chain[4])
+    );
+
+    // top units
+    trace_compare u_trace (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
+        .init_done     (init_done),
+        .trc_req       (trc_req),
+        .trc_pos       (trc_pos),
+        .trc_en        (trc_en),
+        .trc_kind      (trc_kind),
+        .trc_index     (trc_index),
+        .trc_byte      (trc_byte),
+        .trc_rsp_valid (trc_rsp_valid),
+        .trc_rsp_match (trc_rsp_match),
+        .trc_rsp_byte  (trc_rsp_byte),
+        .ring_start    (trace_start),
+        .ring_write    (access_write),
+        .ring_port     (access_addr[17:16]),
+        .ring_third    (access_addr[15:14]),
+        .ring_pos      (access_addr[13:6]),
+        .ring_word     (access_addr[5:3]),
+        .ring_wdata    (access_wdata),
+        .ring_done     (trace_done),
+        .ring_rdata    (trace_rdata)
+    );
+
+    ring_slave u_ring (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .core_rst_n     (core_rst_n),
+        .test_mode      (test_mode),
+        .init_done      (init_done),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_resp   (ring_in_resp),
+        .ring_in_write  (ring_in_write),
+        .ring_in_err    (ring_in_err),
+        .ring_in_addr   (ring_in_addr),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_resp  (ring_out_resp),
+        .ring_out_write (ring_out_write),
+        .ring_out_err   (ring_out_err),
+        .ring_out_addr  (ring_out_addr),
+        .ring_out_data  (ring_out_data),
+        .access_write   (access_write),
+        .access_addr    (access_addr),
+        .access_wdata   (access_wdata),
+        .reg_req        (reg_req),
+        .reg_ack        (reg_ack),
+        .reg_err        (reg_err),
+        .reg_rdata      (reg_rdata),
+        .top_req        (top_req),
+        .top_ack        (top_ack),
+        .top_err        (top_err),
+        .top_rdata      (top_rdata),
+        .trace_start    (trace_start),
+        .trace_done     (trace_done),
+        .trace_rdata    (trace_rdata)
+    );
+
+    defect_summary u_defect (
+        .clk       (clk),
+        .rst_n     (core_rst_n),
+        .init_done (init_done),
+        .dfc_valid (dfc_valid),
+        .dfc_up    (dfc_up),
+        .dfc_down  (dfc_down),
+        .dfc_frame (dfc_frame),
+        .req       (top_req),
+        .write     (access_write),
+        .addr      (access_addr[15:0]),
+        .wdata     (access_wdata),
+        .ack       (top_ack),
+        .err       (top_err),
+        .rdata     (top_rdata),
+        .alm_path  (alm_path),
+        .alm_tc    (alm_tc),
+        .alm_frame (alm_frame)
+    );
+
 endmodule
