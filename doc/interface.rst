@@ -179,7 +179,9 @@ bit  name             type  meaning
 ===  ===============  ====  ==================================================
 
 Other bits read 0. A sticky bit whose set and clear meet in one cycle stays
-set. In FRAME_EVENTS, an event in the cycle of a clearing write counts 1.
+set. In FRAME_EVENTS, an event in the cycle of a clearing write counts 1. A
+write to ID, SNAPSHOT, LIVE or SLOT_STATUS is refused with ``reg_err`` and
+changes nothing. Writes to STATUS and FRAME_EVENTS are never refused.
 
 SLOT_STATUS (0 for slots that are not path heads):
 

@@ -120,6 +120,9 @@ The system frame pulse ``fsync`` checks that frames keep coming. When two
 ``fsync`` pulses arrive with no ``ing_sof`` between them, the partition counts
 a missing-frame event (``STATUS.FRAME_MISSING``, ``FRAME_EVENTS.MISSING`` and a
 pulse on ``dfc_frame``). The first ``fsync`` after reset only arms the check.
+Every valid word with ``ing_sof`` set counts for this check, whether or not it
+starts a good frame. An ``ing_sof`` word in the same cycle as ``fsync`` at the
+partition counts as arriving before the pulse.
 
 Lane path
 ---------
@@ -275,9 +278,23 @@ row 4  RDI-P, AIS decision of STS-Nc members
 row 9  TC sink, TC counter, next frame's N1 (TC source)
 =====  ============================================================
 
+A POH run ends at the next valid word that is not a POH word. The walk of
+that row starts at that word if the run had exactly 96 words and that word
+keeps the frame good. A run of 97 words, or one followed at once by a TOH word
+in a row other than 9, starts no walk.
+
 A configuration write takes effect at the next walk that visits the slot. Each
 walk updates the defects of the slots it visits, and reports every change to
-the top on ``dfc_*`` (see the interface description).
+the top on ``dfc_*`` (see the interface description). Each walk writes only
+its own status bits: row 1 TIM_P, row 3 VC_AIS, UNEQ_P, PLM_P and the accepted
+C2, row 4 RDI_P, and row 9 the TC bits (5 to 12 of SLOT_STATUS). A walk that
+visits a slot that is not a path head clears its bits and returns its state of
+that slot to the reset value. The row 9 walk does the same for the TC state of
+a head in TC mode off or originate.
+
+Consecutive frames, in the rules below, are the frames in which the walk of
+that row visited the slot. A discarded frame without that walk neither counts
+nor breaks a run.
 
 Path defects
 ~~~~~~~~~~~~
@@ -309,7 +326,11 @@ and the trace format of ITU-T G.831), one byte per frame. Its first byte has
 bit 1 set and carries the CRC-7; the others have bit 1 clear. The engine keeps
 a byte index per slot and aligns on the first byte: a received J1 with bit 1
 set is byte 0, and any other byte takes the next index. If byte 0 arrives when
-the index is not 0, the unfinished trace is dropped with no decision.
+the index is not 0, the unfinished trace is dropped with no decision. After
+reset the index is 0, so a first byte without bit 1 set is compared as byte 0.
+Without ``TIM_EN`` the TIM-P state and its count are held at zero, so the count
+of three traces starts when ``TIM_EN`` is set. ``TC_TIM_EN`` acts the same way
+on TC-TIM.
 
 Each J1 byte goes to the top with its index, which compares it with byte
 ``index`` of the slot's expected path trace (see `Trace compare`_). A trace is
@@ -326,6 +347,13 @@ accumulator entry. The row 4 walk writes the decision into the next AIS flags
 of every slot of the path: the head, the STS-3c members at the same position
 and the STS-Nc members. The new state becomes active at the next good frame's
 ``ing_sof`` (see `Rewrites`_). A slot of type off never has AIS.
+
+The head of a refused STS-Nc path (``B3_OFF``) is handled as a skipped compare,
+and its members other than the head take no AIS from the row 4 walk. The row 3
+walk clears the decision of every accumulator entry before it starts, so the
+members of an STS-Nc path with no head get no AIS. Slots 1 and 2 of an STS-3c
+follow the third-0 slot's decision only when that slot is configured as an
+STS-3c.
 
 Tandem connection
 -----------------
@@ -378,7 +406,9 @@ terminate mode:
 - TC-REI and OEI: the values of the last frame, shown in the slot status.
 - Multiframe alignment: out of alignment, the engine counts frames with bits 7
   and 8 equal to ``11`` (up to 7). A frame with ``10`` after at least seven
-  ``11`` frames is frame 8, and the slot is in alignment from there. In
+  ``11`` frames is frame 8, and the slot is in alignment from there. Any other
+  frame (``00``, ``01``, or ``10`` after fewer than seven ``11`` frames) sets
+  the count back to 0. In
   alignment the frame number advances by one per frame, 76 after 1, and each
   of frames 1 to 8 is checked against the alignment signal. When two
   consecutive multiframes have an error in frames 1 to 8, alignment is lost at
@@ -410,6 +440,12 @@ every ``ing_sof`` of a good frame (the first good frame after reset is frame
   taken from the TC half of the slot's trace word (the same memory that holds
   a sink's expected TC trace), TC-RDI from ``TC_RDI_TX`` and ODI from
   ``TC_ODI_TX`` (written by the previous frame's row 9 walk).
+
+N1 insertion starts in the frame after the row 9 walk that first sees
+originate mode. That walk writes bits 5 to 8 for the transmit frame number
+that follows the one current when the walk starts (the walk captures the
+number at its start, because the next ``ing_sof`` can arrive while it runs),
+and the row 2 walk of each frame writes the IEC.
 
 In terminate mode N1 is sent as ``8'h00`` from the frame after the row 9 walk
 that first sees the mode. Monitor and off modes clear the insertion from the
