@@ -281,7 +281,7 @@ row 9  TC sink, TC counter, next frame's N1 (TC source)
 A POH run ends at the next valid word that is not a POH word. The walk of
 that row starts at that word if the run had exactly 96 words and that word
 keeps the frame good. A run of 97 words, or one followed at once by a TOH word
-in a row other than 9, starts no walk.
+(a row with no payload), starts no walk.
 
 A configuration write takes effect at the next walk that visits the slot. Each
 walk updates the defects of the slots it visits, and reports every change to
