@@ -202,8 +202,8 @@ the specification or the interface description.
        Re-provisioning a live STS-12c member by member does the same with a
        partly filled accumulator entry.
      - minor
-     - A write that changes ``TYPE``, ``HEAD`` or ``ACC`` of any slot makes
-       the next row 2 walk skip the compare for the whole port.
+     - Any CONFIG write that lands after the start of a frame's row 1 walk
+       makes that frame's row 2 walk skip the compare for the whole port.
      - concat (re-provisioning a live STS-12c under clean traffic)
    * - S8 TC count of a path with ``B3_OFF``
      - A refused STS-Nc path in TC monitor mode has no B3 compare, so its

@@ -107,7 +107,11 @@ An early ``ing_sof`` that starts a TOH run discards the old frame and starts a
 new one at that word. In a discarded frame the lane forwards every word
 unchanged, with no rewrite and no AIS, and writes no partial, page S or queue
 entry, and the engine starts no further walk for that frame. A walk that is
-already running completes. The first B3 compare after a discarded frame is
+already running completes. When an early ``ing_sof`` starts a new frame while
+a row 1 or row 2 walk of the old frame is still running, the new frame's J1
+column can overwrite page S before the walk has read it, so the counts and
+REI-P of that walk are not defined; the counts of later frames are. The first
+B3 compare after a discarded frame is
 skipped (see `B3 check`_), because the partials no longer cover a whole SPE.
 
 Each discarded frame counts one malformed-frame event: the sticky bit
@@ -194,6 +198,9 @@ A frame that is discarded before its row 2 POH run sends its B3 unchanged, so
 the old compensation no longer applies. The next good frame therefore sends
 its B3 bytes unchanged and writes zero into ``C`` at each of them, ahead of its
 own G1 and N1 updates. The same holds for the first good frame after reset.
+A frame discarded inside its row 2 POH run keeps ``C``, so the slots after the
+break show one errored B3 downstream. A slot with AIS active keeps its ``C`` in
+that frame.
 
 B3 parity
 ---------
@@ -246,7 +253,8 @@ compare of row 9 and the IEC of an originated TC.
 
 The compare is skipped for the whole port in the first good frame after reset,
 in the first good frame after a discarded frame, and in a row 2 walk when a
-configuration write landed after the start of the same frame's row 1 walk
+write to any CONFIG word landed after the start of the same frame's row 1 walk,
+whether or not it changed the word
 (the merge may have used the old configuration). A skipped compare counts
 nothing, gives REI-P 0, adds no TC errors and gives IEC ``4'b1001``.
 
@@ -346,7 +354,8 @@ walk takes the decision of each head and keeps it, for STS-Nc paths by
 accumulator entry. The row 4 walk writes the decision into the next AIS flags
 of every slot of the path: the head, the STS-3c members at the same position
 and the STS-Nc members. The new state becomes active at the next good frame's
-``ing_sof`` (see `Rewrites`_). A slot of type off never has AIS.
+``ing_sof`` (see `Rewrites`_). A slot of type off gets no AIS from the next
+row 4 walk on.
 
 The head of a refused STS-Nc path (``B3_OFF``) is handled as a skipped compare,
 and its members other than the head take no AIS from the row 4 walk. The row 3

@@ -6,7 +6,7 @@ package tcm_model_pkg;
     localparam int GROUPS = 96;
     localparam int TOH_WORDS = 288;
     localparam int POH_WORDS = 96;
-    localparam int MIN_PAYLOAD_WORDS = 192;
+    localparam int MIN_PAYLOAD_WORDS = 384;
     localparam int MULTIFRAME = 76;
     localparam int MAX_ENTRIES = 128;
 
@@ -66,6 +66,7 @@ package tcm_model_pkg;
     // Lane: AIS flags, parity, compensation, page S, queue
     logic slot_ais_active [MAX_MODELS][SLOTS];
     logic slot_ais_next [MAX_MODELS][SLOTS];
+    logic slot_ais_decision [MAX_MODELS][SLOTS];
     logic [7:0] slot_partial [MAX_MODELS][SLOTS];
     logic [7:0] slot_compensation [MAX_MODELS][SLOTS];
     logic [7:0] slot_saved_partial [MAX_MODELS][SLOTS];
@@ -150,6 +151,9 @@ package tcm_model_pkg;
         int last_kind;
         bit skip_pending;
         bit skip_compare;
+        bit config_written;
+        bit restart_pending;
+        bit restart_compensation;
         int transmit_frame;
 
         // Frame events and sticky bits
@@ -182,6 +186,9 @@ package tcm_model_pkg;
             last_kind = KIND_NONE;
             skip_pending = 1'b1;
             skip_compare = 1'b1;
+            config_written = 1'b0;
+            restart_pending = 1'b1;
+            restart_compensation = 1'b0;
             transmit_frame = 0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
@@ -198,6 +205,7 @@ package tcm_model_pkg;
                 slot_trace[port][s] = 256'd0;
                 slot_ais_active[port][s] = 1'b0;
                 slot_ais_next[port][s] = 1'b0;
+                slot_ais_decision[port][s] = 1'b0;
                 slot_partial[port][s] = 8'd0;
                 slot_compensation[port][s] = 8'd0;
                 slot_saved_partial[port][s] = 8'd0;
@@ -383,6 +391,7 @@ package tcm_model_pkg;
             int group;
             bit [63:0] egress;
 
+            // Egress data of an invalid word is undefined at the partition.
             if (!valid)
                 return data;
 
@@ -474,6 +483,8 @@ package tcm_model_pkg;
             run_words = 1;
             skip_compare = skip_pending;
             skip_pending = 1'b0;
+            restart_compensation = restart_pending;
+            restart_pending = 1'b0;
             transmit_frame = transmit_frame % MULTIFRAME + 1;
             for (s = 0; s < SLOTS; s++)
                 slot_ais_active[port][s] = slot_ais_next[port][s];
@@ -482,6 +493,12 @@ package tcm_model_pkg;
         function void discard_frame();
             in_frame = 1'b0;
             skip_pending = 1'b1;
+
+            // Nothing of this frame's B3 went out rewritten, so the old
+            // compensation no longer matches what was sent.
+            if (row < 2 || (row == 2 && run_kind == KIND_TOH))
+                restart_pending = 1'b1;
+
             frame_error = 1'b1;
             malformed_count = saturating_add(malformed_count, 1);
             event_total++;
@@ -516,7 +533,11 @@ package tcm_model_pkg;
             // B3, G1 and N1 rewrites
             sent = received;
             case (row)
-                2: sent = received ^ slot_compensation[port][s];
+                2: begin
+                    if (restart_compensation)
+                        slot_compensation[port][s] = 8'd0;
+                    sent = received ^ slot_compensation[port][s];
+                end
                 4: if (slot_g1_insert[port][s])
                        sent = {slot_g1_rei[port][s], slot_g1_rdi[port][s], received[2:0]};
                 9: if (slot_n1_insert[port][s])
@@ -547,6 +568,7 @@ package tcm_model_pkg;
             int s;
             int entry;
 
+            config_written = 1'b0;
             for (e = 0; e < MAX_ENTRIES; e++)
                 entry_parity[port][e] = 8'd0;
 
@@ -615,7 +637,7 @@ package tcm_model_pkg;
                     slot_b3_checked[port][s] = 1'b0;
                     slot_b3_violations[port][s] = 4'd0;
                 end else begin
-                    checked = !skip_compare && !refused(s);
+                    checked = !skip_compare && !config_written && !refused(s);
                     // Icarus 13 miscounts $countones of an expression.
                     difference = path_parity(s) ^ slot_queue[port][s];
                     violations = checked ? $countones(difference) : 0;
@@ -666,7 +688,7 @@ package tcm_model_pkg;
                             || (config_bit(s, CFG_AIS_AUTO)
                                 && (status_bit(s, STATUS_UNEQ_P) || status_bit(s, STATUS_PLM_P)
                                     || status_bit(s, STATUS_TIM_P)));
-                    slot_ais_next[port][s] = decision;
+                    slot_ais_decision[port][s] = decision;
                     if (slot_type(s) == TYPE_STSNC && !refused(s))
                         entry_ais[port][entry_of(s)] = decision;
                 end else begin
@@ -675,14 +697,7 @@ package tcm_model_pkg;
                     put_status_bit(s, STATUS_UNEQ_P, 1'b0);
                     put_status_bit(s, STATUS_PLM_P, 1'b0);
                     put_status_c2(s, 8'd0);
-                    case (slot_type(s))
-                        TYPE_OFF:
-                            slot_ais_next[port][s] = 1'b0;
-                        TYPE_STS3C:
-                            slot_ais_next[port][s] = slot_type(s % POSITIONS) == TYPE_STS3C
-                                                  && slot_ais_next[port][s % POSITIONS];
-                        default: ;
-                    endcase
+                    slot_ais_decision[port][s] = 1'b0;
                 end
             end
         endfunction
@@ -722,9 +737,10 @@ package tcm_model_pkg;
             slot_c2_valid[port][s] = 1'b0;
         endfunction
 
-        // Row 4: RDI-P, AIS of STS-Nc members
+        // Row 4: RDI-P, next AIS flags of every slot
         function void walk_row4();
             int s;
+            int head;
             logic [7:0] g1;
             logic [4:0] filter;
 
@@ -739,12 +755,21 @@ package tcm_model_pkg;
                     put_status_bit(s, STATUS_RDI_P, 1'b0);
                 end
 
-                if (slot_type(s) == TYPE_STSNC) begin
-                    if (!refused(s))
-                        slot_ais_next[port][s] = entry_ais[port][entry_of(s)];
-                    else if (!is_head(s))
+                head = s % POSITIONS;
+                case (slot_type(s))
+                    TYPE_STS1:
+                        slot_ais_next[port][s] = slot_ais_decision[port][s];
+                    TYPE_STS3C:
+                        slot_ais_next[port][s] = slot_type(head) == TYPE_STS3C
+                                              && slot_ais_decision[port][head];
+                    TYPE_STSNC:
+                        if (!refused(s))
+                            slot_ais_next[port][s] = entry_ais[port][entry_of(s)];
+                        else
+                            slot_ais_next[port][s] = is_head(s) && slot_ais_decision[port][s];
+                    default:
                         slot_ais_next[port][s] = 1'b0;
-                end
+                endcase
             end
         endfunction
 
@@ -970,6 +995,7 @@ package tcm_model_pkg;
                     if (value[CFG_B3_OFF])
                         acc_refused = 1'b1;
                     slot_config[port][s] = value;
+                    config_written = 1'b1;
                     return {1'b0, 32'd0};
                 end
                 return {1'b0, slot_config[port][s]};

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/model
+out=${1:-$root/build/model}
 mkdir -p "$out"
 
 sources=(
