@@ -230,7 +230,9 @@ port               dir   width  use
 ``reg_rdata``      out   32     with ``reg_ack``: read data (0 on error)
 =================  ====  =====  ==================================================
 
-The top sends a new request only after the answer to the last one.
+The top sends a new request only after the answer to the last one. The
+partition answers every request; one that arrives while the partition is in
+reset is refused.
 
 Trace port
 ~~~~~~~~~~
@@ -279,9 +281,10 @@ register access                        waits for the end of the walk, so a write
                                        next walk
 counter macro: engine update,          engine first, then the snapshot walk, then
 snapshot walk and register read        the register read; every update lands once
-                                       and in exactly one second; a read returns
-                                       both counts of a slot from one moment,
-                                       before or after a given update (order free)
+                                       and in exactly one second; a read waits
+                                       until no update of its slot pair is on its
+                                       way and returns both counts from that
+                                       moment
 context macro: lane, engine walk and   lane first, then the walk, then the
 slot status read                       register read, which waits for the end of
                                        the walk so that all fields come from one

@@ -486,14 +486,16 @@ Performance counters
 --------------------
 
 Each slot has two 16-bit counters: B3 violations and TC errors. They saturate
-at ``16'hFFFF`` and are counted only at path heads. On each ``sec_tick`` the
-counters of all 768 slots are copied to their snapshots and cleared, by a walk
-of 256 steps over the three counter macros, two cycles a step, because each
-step reads and rewrites a counter word. The walk yields to engine updates,
-so every counted error lands in exactly one second's snapshot: the one whose
-walk had not yet passed the slot when the error was added. A ``sec_tick`` that
-arrives during a snapshot walk is held and starts a new walk when the running
-one ends. With at most 8 errors a frame and 8,000 frames a second, a count
+at ``16'hFFFF`` and are counted only at path heads. Each counter macro holds a
+live bank and a snapshot bank of 128 words, and a word holds the B3 and TC
+counts of two neighbouring positions, so that one read and one write serve two
+steps of a walk. At each ``sec_tick`` the banks swap roles, and a walk of 128
+steps then clears the new live bank in cycles that no update needs. Until the
+walk passes a slot, SNAPSHOT still shows the previous second and LIVE the
+running count. An update counts in the second whose walk had not yet passed
+its slot when the update reached the counters, one cycle after the engine
+issued it. A ``sec_tick`` during a walk is held and starts a new walk when the
+running one ends; further ticks during that walk are merged with it. With at most 8 errors a frame and 8,000 frames a second, a count
 stays below 65,535.
 
 Configuration
@@ -508,7 +510,8 @@ bits     name          meaning
 1:0      TYPE          0 off, 1 STS-1, 2 STS-3c, 3 STS-Nc member
 2        HEAD          STS-Nc only: this member carries the POH
 9:3      ACC           STS-Nc only: accumulator entry
-10       B3_OFF        read-only: set when ACC is ``ACC_PATHS`` or more
+10       B3_OFF        read-only: set when TYPE is 3 and ACC is
+                       ``ACC_PATHS`` or more; the written value is ignored
 18:11    C2_EXP        expected C2
 20:19    TC_MODE       0 off, 1 monitor, 2 terminate, 3 originate
 21       TIM_EN        path trace mismatch enabled
