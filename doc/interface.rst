@@ -86,17 +86,28 @@ The slave handles one request at a time:
   ``err`` = 1.
 - A request that arrives while another is being served is forwarded
   unchanged, so it returns to the master as a request, which means retry.
-- While ``ring_rst_n`` is active, or its synchronized copy has not yet
-  released, ``ring_out_valid`` is 0 and incoming frames are dropped.
+- From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the
+  second edge after it rises (one edge later where a synchronizer resolves
+  late), ``ring_out_valid`` is 0 and frames that arrive are dropped. A request
+  taken before the reset gets no response.
+- The slave counts as serving a request from taking it until the core side
+  has acknowledged the end of the transfer, at most three ring cycles after
+  the response is sent.
 
 A response has ``resp`` = 1, the request's ``write`` and ``addr``, ``err``,
 and in ``data`` the read data (0 on error) or the write data of a write. An
 error response is given for an undefined address, a write to a read-only
 register, a partition access refused by the partition, and a refused request.
+A request whose response has not yet been sent when the core reset reaches the
+ring side gets an error response, even if the core had answered it. An error
+response to a write carries its write data, and one to a read carries 0.
 
-The core performs an access within 1,200 core cycles of taking it. The longest
-waits are a counter read behind a row 2 or row 9 walk (628 cycles) and a
-snapshot walk (512 cycles), and a trace write behind two walks of its port.
+The core performs an access within 1,200 core cycles of taking it. The top
+adds at most 8 core cycles to a partition access, so a partition answers
+``reg_req`` within 1,192 cycles. A top register answers within 8 cycles. A
+trace access waits at most for the rest of one walk of its port, plus one free
+cycle for a read or nine for a write. The longest partition wait is a counter
+read behind an engine walk and a snapshot walk.
 
 Address map
 ~~~~~~~~~~~
@@ -253,6 +264,9 @@ port               dir   width  use
 
 A request on the partition's ``trc_*`` pins in cycle ``n`` is answered on its
 ``trc_rsp_*`` pins in cycle ``n+3``. The partition may request in every cycle.
+``trc_rsp_byte[8k+7:8k]`` is 0 where ``trc_en[k]`` is 0. A request during the
+top's initialization walk is answered with ``trc_rsp_match`` = 0 and
+``trc_rsp_byte`` = 0.
 
 Defect port
 ~~~~~~~~~~~
@@ -267,7 +281,8 @@ port               dir   width  use
 =================  ====  =====  ==================================================
 
 ``fsync`` and ``sec_tick`` reach all four partitions from the top after the
-same number of register stages.
+same number of register stages: a pulse on the top's pin in cycle ``n`` is on
+every partition's pin in cycle ``n+2``.
 
 Where requests meet
 -------------------
@@ -289,9 +304,15 @@ context macro: lane, engine walk and   lane first, then the walk, then the
 slot status read                       register read, which waits for the end of
                                        the walk so that all fields come from one
                                        moment
-trace macro: trace compare and ring    trace compare first; a ring write reads and
-                                       writes the whole line in free cycles, and a
-                                       compare between them sees the old line
+trace macro: trace compare and ring    trace compare first; a ring access to third
+                                       ``k`` of port ``q`` uses only cycles in which
+                                       that port requests no compare in third ``k``;
+                                       a read takes one such cycle, a write reads
+                                       the line's eight words into a line register
+                                       in eight such cycles with the new word in
+                                       place and writes the line back in a later
+                                       one; a compare before the write-back sees
+                                       the old line and one after it the new line
 ring request and reset                 see the specification, Resets
 a sticky bit set and cleared at once   stays set
 =====================================  ============================================

@@ -545,9 +545,13 @@ scan_clk      ``clk``       10 ns    shift
 scan_ring_clk ``ring_clk``  10 ns    shift
 ============  ============  =======  ======
 
-Only ``ring_slave`` uses ``ring_clk``. Requests cross to the core by a toggle
-handshake with two-flop synchronizers and held data, described with the ring
-protocol in the interface description.
+Only ``ring_slave`` uses ``ring_clk``. A request crosses to the core by a
+four-phase handshake. The ring side holds the request word and raises
+``request``, and the core side holds its answer and raises ``acknowledge``.
+Each level passes a two-flop synchronizer. The ring side lowers ``request``
+when it has taken the answer, and it takes no new request until
+``acknowledge`` has fallen. We use no toggle handshake, because a reset of one
+end would turn its toggle into a false transfer.
 
 Resets
 ~~~~~~
@@ -572,11 +576,15 @@ reset             minimum low time           what it clears
 ================  =========================  ===============================
 
 24 core cycles cover the two synchronizer flops of each level, one cycle for
-the partition clock gate to open and one synchronous reset edge, with margin,
-and 4 ring cycles (20 ns, 21.3 core cycles) cover the ring side's two-flop
-synchronizer of the core reset and its reset edge. The ring reset needs the
-same 4 ring cycles for its own synchronizer, and the core side sees it within
-three core cycles.
+the partition clock gate to open and one synchronous reset edge, with margin.
+The ring side must see a core reset for one ring cycle, or a request it has
+taken would wait for ever, and 4 ring cycles (20 ns) cover its two-flop
+synchronizer with margin. The ring reset needs 3 ring cycles (15 ns): the
+core side drops its ready signal, and the ring side sees it drop at most 20 ns
+after ``ring_rst_n`` falls, while the ring side leaves its own reset at the
+earliest 10 ns after ``ring_rst_n`` rises. 4 ring cycles give 10 ns of margin.
+A request which the ring side had taken just before its reset is never served
+afterwards, because the core side becomes ready only once ``request`` is low.
 
 A reset of one domain alone behaves as follows:
 

@@ -101,24 +101,24 @@ module tcm_top (
     logic [3:0]        reg_req;
     logic [3:0]        reg_ack;
     logic [3:0]        reg_err;
-    logic [3:0][31:0]  reg_rdata;
+    logic [127:0]      reg_rdata;
 
     logic [3:0]        trc_req;
-    logic [3:0][7:0]   trc_pos;
-    logic [3:0][2:0]   trc_en;
-    logic [3:0][2:0]   trc_kind;
-    logic [3:0][11:0]  trc_index;
-    logic [3:0][23:0]  trc_byte;
+    logic [31:0]       trc_pos;
+    logic [11:0]       trc_en;
+    logic [11:0]       trc_kind;
+    logic [47:0]       trc_index;
+    logic [95:0]       trc_byte;
     logic [3:0]        trc_rsp_valid;
-    logic [3:0][2:0]   trc_rsp_match;
-    logic [3:0][23:0]  trc_rsp_byte;
+    logic [11:0]       trc_rsp_match;
+    logic [95:0]       trc_rsp_byte;
 
     logic [3:0]        dfc_valid;
-    logic [3:0][15:0]  dfc_up;
-    logic [3:0][15:0]  dfc_down;
+    logic [63:0]       dfc_up;
+    logic [63:0]       dfc_down;
     logic [3:0]        dfc_frame;
 
-    logic [4:0][7:0]   scan_chain;
+    logic [39:0]       scan_chain;
     logic              unused_scan_in;
 
     // The partitions synchronize rst_n themselves, and this copy serves the
@@ -139,8 +139,8 @@ module tcm_top (
     end
 
     // scan chains 0 to 7 through the four partitions
-    assign scan_chain[0] = scan_in[7:0];
-    assign scan_out[7:0] = scan_chain[4];
+    assign scan_chain[7:0] = scan_in[7:0];
+    assign scan_out[7:0] = scan_chain[39:32];
 
     // Chain 8 is stitched through the ring-domain flops by the scan flow.
     assign unused_scan_in = scan_in[8];
@@ -168,24 +168,24 @@ module tcm_top (
         .reg_wdata     (access_wdata),
         .reg_ack       (reg_ack[0]),
         .reg_err       (reg_err[0]),
-        .reg_rdata     (reg_rdata[0]),
+        .reg_rdata     (reg_rdata[31:0]),
         .trc_req       (trc_req[0]),
-        .trc_pos       (trc_pos[0]),
-        .trc_en        (trc_en[0]),
-        .trc_kind      (trc_kind[0]),
-        .trc_index     (trc_index[0]),
-        .trc_byte      (trc_byte[0]),
+        .trc_pos       (trc_pos[7:0]),
+        .trc_en        (trc_en[2:0]),
+        .trc_kind      (trc_kind[2:0]),
+        .trc_index     (trc_index[11:0]),
+        .trc_byte      (trc_byte[23:0]),
         .trc_rsp_valid (trc_rsp_valid[0]),
-        .trc_rsp_match (trc_rsp_match[0]),
-        .trc_rsp_byte  (trc_rsp_byte[0]),
+        .trc_rsp_match (trc_rsp_match[2:0]),
+        .trc_rsp_byte  (trc_rsp_byte[23:0]),
         .dfc_valid     (dfc_valid[0]),
-        .dfc_up        (dfc_up[0]),
-        .dfc_down      (dfc_down[0]),
+        .dfc_up        (dfc_up[15:0]),
+        .dfc_down      (dfc_down[15:0]),
         .dfc_frame     (dfc_frame[0]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_chain[0]),
-        .scan_out      (scan_chain[1])
+        .scan_in       (scan_chain[7:0]),
+        .scan_out      (scan_chain[15:8])
     );
 
     tcm_port u_port1 (
@@ -209,24 +209,24 @@ module tcm_top (
         .reg_wdata     (access_wdata),
         .reg_ack       (reg_ack[1]),
         .reg_err       (reg_err[1]),
-        .reg_rdata     (reg_rdata[1]),
+        .reg_rdata     (reg_rdata[63:32]),
         .trc_req       (trc_req[1]),
-        .trc_pos       (trc_pos[1]),
-        .trc_en        (trc_en[1]),
-        .trc_kind      (trc_kind[1]),
-        .trc_index     (trc_index[1]),
-        .trc_byte      (trc_byte[1]),
+        .trc_pos       (trc_pos[15:8]),
+        .trc_en        (trc_en[5:3]),
+        .trc_kind      (trc_kind[5:3]),
+        .trc_index     (trc_index[23:12]),
+        .trc_byte      (trc_byte[47:24]),
         .trc_rsp_valid (trc_rsp_valid[1]),
-        .trc_rsp_match (trc_rsp_match[1]),
-        .trc_rsp_byte  (trc_rsp_byte[1]),
+        .trc_rsp_match (trc_rsp_match[5:3]),
+        .trc_rsp_byte  (trc_rsp_byte[47:24]),
         .dfc_valid     (dfc_valid[1]),
-        .dfc_up        (dfc_up[1]),
-        .dfc_down      (dfc_down[1]),
+        .dfc_up        (dfc_up[31:16]),
+        .dfc_down      (dfc_down[31:16]),
         .dfc_frame     (dfc_frame[1]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_chain[1]),
-        .scan_out      (scan_chain[2])
+        .scan_in       (scan_chain[15:8]),
+        .scan_out      (scan_chain[23:16])
     );
 
     tcm_port u_port2 (
@@ -250,24 +250,24 @@ module tcm_top (
         .reg_wdata     (access_wdata),
         .reg_ack       (reg_ack[2]),
         .reg_err       (reg_err[2]),
-        .reg_rdata     (reg_rdata[2]),
+        .reg_rdata     (reg_rdata[95:64]),
         .trc_req       (trc_req[2]),
-        .trc_pos       (trc_pos[2]),
-        .trc_en        (trc_en[2]),
-        .trc_kind      (trc_kind[2]),
-        .trc_index     (trc_index[2]),
-        .trc_byte      (trc_byte[2]),
+        .trc_pos       (trc_pos[23:16]),
+        .trc_en        (trc_en[8:6]),
+        .trc_kind      (trc_kind[8:6]),
+        .trc_index     (trc_index[35:24]),
+        .trc_byte      (trc_byte[71:48]),
         .trc_rsp_valid (trc_rsp_valid[2]),
-        .trc_rsp_match (trc_rsp_match[2]),
-        .trc_rsp_byte  (trc_rsp_byte[2]),
+        .trc_rsp_match (trc_rsp_match[8:6]),
+        .trc_rsp_byte  (trc_rsp_byte[71:48]),
         .dfc_valid     (dfc_valid[2]),
-        .dfc_up        (dfc_up[2]),
-        .dfc_down      (dfc_down[2]),
+        .dfc_up        (dfc_up[47:32]),
+        .dfc_down      (dfc_down[47:32]),
         .dfc_frame     (dfc_frame[2]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_chain[2]),
-        .scan_out      (scan_chain[3])
+        .scan_in       (scan_chain[23:16]),
+        .scan_out      (scan_chain[31:24])
     );
 
     tcm_port u_port3 (
@@ -291,24 +291,24 @@ module tcm_top (
         .reg_wdata     (access_wdata),
         .reg_ack       (reg_ack[3]),
         .reg_err       (reg_err[3]),
-        .reg_rdata     (reg_rdata[3]),
+        .reg_rdata     (reg_rdata[127:96]),
         .trc_req       (trc_req[3]),
-        .trc_pos       (trc_pos[3]),
-        .trc_en        (trc_en[3]),
-        .trc_kind      (trc_kind[3]),
-        .trc_index     (trc_index[3]),
-        .trc_byte      (trc_byte[3]),
+        .trc_pos       (trc_pos[31:24]),
+        .trc_en        (trc_en[11:9]),
+        .trc_kind      (trc_kind[11:9]),
+        .trc_index     (trc_index[47:36]),
+        .trc_byte      (trc_byte[95:72]),
         .trc_rsp_valid (trc_rsp_valid[3]),
-        .trc_rsp_match (trc_rsp_match[3]),
-        .trc_rsp_byte  (trc_rsp_byte[3]),
+        .trc_rsp_match (trc_rsp_match[11:9]),
+        .trc_rsp_byte  (trc_rsp_byte[95:72]),
         .dfc_valid     (dfc_valid[3]),
-        .dfc_up        (dfc_up[3]),
-        .dfc_down      (dfc_down[3]),
+        .dfc_up        (dfc_up[63:48]),
+        .dfc_down      (dfc_down[63:48]),
         .dfc_frame     (dfc_frame[3]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_chain[3]),
-        .scan_out      (scan_chain[4])
+        .scan_in       (scan_chain[31:24]),
+        .scan_out      (scan_chain[39:32])
     );
 
     // top units
