@@ -194,7 +194,8 @@ set. In FRAME_EVENTS, an event in the cycle of a clearing write counts 1. A
 write to ID, SNAPSHOT, LIVE or SLOT_STATUS is refused with ``reg_err`` and
 changes nothing. Writes to STATUS and FRAME_EVENTS are never refused.
 
-SLOT_STATUS (0 for slots that are not path heads):
+SLOT_STATUS shows the state left by the last walks, masked by the slot's
+configuration at the time of the read (0 for slots that are not path heads):
 
 =====  ============  ====================================================
 bits   name          meaning

@@ -65,10 +65,13 @@ are legal down to the shortest legal row below, which lets a testbench run a
 
 The shortest legal row has four payload columns: 288 + 96 + 384 = 768 words.
 The reason is the overhead engine. Its walk for a row starts when that row's
-POH run ends and takes at most 628 cycles (see `Overhead engine`_). With at
-least 384 payload words and 288 TOH words between the end of one POH run and
-the start of the next, every walk ends before the next POH run arrives. The
-overhead queue then holds at most one run of 96 words, within its 128 entries.
+POH run ends and takes at most 380 cycles (see `Overhead engine`_). Between
+the end of one POH run and the start of the next there are at least 384
+payload words and 288 TOH words, so every walk ends before the next POH run
+arrives, and the overhead queue holds at most one run of 96 words, within its
+128 entries. Two payload columns (480 cycles) would be enough for the walk as
+built. We take four (672 cycles) so that a walk could take nearly twice as
+long, for example two cycles a position, with no change to the frame rules.
 
 The POH column of a row carries these bytes, one per slot:
 
@@ -263,14 +266,14 @@ Overhead engine
 
 The engine works on whole POH runs. When the POH run of row 1, 2, 3, 4 or 9 of
 a good frame ends with 96 words, the engine walks positions 0 to 255 in order,
-with the three slots of that position (one per third) side by side. Walks run
-one at a time, in arrival order. The walks of rows 1, 3 and 4 take one
-position per cycle. The walks of rows 2 and 9 take two cycles per position,
-because each counter update is a read and a write of the single-port counter
-macro. A walk is a fixed pipeline of at most 20 cycles plus its steps, and it
-stalls for one cycle each time the lane takes a context macro that the walk
-needs, which happens at most 96 times in a row. A walk therefore lasts at most
-20 + 512 + 96 = 628 cycles.
+with the three slots of that position (one per third) side by side, one
+position per cycle. Walks run one at a time, in arrival order. A walk is a
+pipeline of ten stages plus 256 steps and takes 265 to 271 cycles from the end
+of its POH run. It holds for one cycle in every cycle in which the lane claims
+a context macro, which happens at most 96 times in a row, so a walk lasts at
+most 380 cycles, also when a register access delays its start. The counters
+keep up with one update a cycle because a counter word holds two neighbouring
+positions (see `Performance counters`_).
 
 Only path heads are processed: an STS-1 slot, the third-0 slot of an STS-3c,
 and the STS-Nc member with ``head`` set. For other slots the engine keeps no
@@ -291,8 +294,12 @@ that row starts at that word if the run had exactly 96 words and that word
 keeps the frame good. A run of 97 words, or one followed at once by a TOH word
 (a row with no payload), starts no walk.
 
-A configuration write takes effect at the next walk that visits the slot. Each
-walk updates the defects of the slots it visits, and reports every change to
+A configuration change takes effect at the next walk that updates the field
+concerned: row 1 for TIM_EN, row 2 for G1_INS and the B3 check, row 3 for
+C2_EXP and the AIS decision, row 4 for RDI-P and the AIS flags, and row 9 for
+the TC fields. A slot that stops being a path head loses each defect at the
+walk that owns it, so the defect counts follow within one frame. Each walk
+updates the defects of the slots it visits, and reports every change to
 the top on ``dfc_*`` (see the interface description). Each walk writes only
 its own status bits: row 1 TIM_P, row 3 VC_AIS, UNEQ_P, PLM_P and the accepted
 C2, row 4 RDI_P, and row 9 the TC bits (5 to 12 of SLOT_STATUS). A walk that
@@ -336,9 +343,10 @@ a byte index per slot and aligns on the first byte: a received J1 with bit 1
 set is byte 0, and any other byte takes the next index. If byte 0 arrives when
 the index is not 0, the unfinished trace is dropped with no decision. After
 reset the index is 0, so a first byte without bit 1 set is compared as byte 0.
-Without ``TIM_EN`` the TIM-P state and its count are held at zero, so the count
-of three traces starts when ``TIM_EN`` is set. ``TC_TIM_EN`` acts the same way
-on TC-TIM.
+Without ``TIM_EN`` no path trace byte is compared, the byte index is held at
+0 and the TIM-P state and its count are held at zero, so the trace state
+starts again when ``TIM_EN`` is set. ``TC_TIM_EN`` acts the same way on the TC
+trace of a sink and TC-TIM.
 
 Each J1 byte goes to the top with its index, which compares it with byte
 ``index`` of the slot's expected path trace (see `Trace compare`_). A trace is
@@ -424,7 +432,10 @@ terminate mode:
   the end of the second one's frame 8. LTC (loss of TC multiframe) is the
   out-of-alignment state, for slots in monitor or terminate mode.
 - TC-APId: in alignment, frames 9 to 72 build the 16 bytes of the TC-APId,
-  one byte every four frames. Each finished byte goes to the top as TC trace byte
+  one byte every four frames. Frame ``9 + 4i + j`` (``j`` = 0 to 3) carries
+  bits ``7 - 2j`` and ``6 - 2j`` of byte ``i`` (bit 7 being the byte's most
+  significant bit) in N1 bits 7 and 8, in that order, which are bits 1 and 0
+  of the byte as sent here. Each finished byte goes to the top as TC trace byte
   ``(frame - 9) div 4`` of the slot. A multiframe is mismatched when any of
   its 16 bytes differed. With ``TC_TIM_EN``, TC-TIM is set after 3
   consecutive mismatched multiframes and cleared after 3 matched ones; it is 0
