@@ -1,0 +1,130 @@
+// Row, run and group tracking of the ingress stream, with the frame checks.
+// Every valid word is classed as TOH, POH or payload, and a change of class
+// starts a new run. The group counts words modulo 96 within a run and the
+// column count saturates at three, which is all the length checks need.
+// A word is live when it belongs to a good frame, which only an ing_sof at
+// the first word of a TOH run can open, and only after initialization.
+module lane_frame_check (
+    input  logic       clk,
+    input  logic       rst,
+    input  logic       init_done,
+
+    input  logic       valid,
+    input  logic       sof,
+    input  logic       toh,
+    input  logic       poh,
+
+    output logic       live,
+    output logic       frame_start,
+    output logic       frame_discard,
+    output logic       run_end,
+    output logic [3:0] row,
+    output logic [6:0] group
+);
+
+    localparam logic [1:0] NONE    = 2'd0;
+    localparam logic [1:0] TOH     = 2'd1;
+    localparam logic [1:0] POH     = 2'd2;
+    localparam logic [1:0] PAYLOAD = 2'd3;
+
+    logic [1:0] last_kind;
+    logic [6:0] next_group;
+    logic [1:0] columns;
+    logic [3:0] row_count;
+    logic       in_frame;
+
+    // word class
+    logic       both_markers;
+    logic [1:0] kind;
+    logic       run_start;
+    logic       toh_opens;
+
+    assign both_markers = toh & poh;
+
+    always_comb begin
+        if (both_markers) begin
+            kind = NONE;
+        end else if (toh) begin
+            kind = TOH;
+        end else if (poh) begin
+            kind = POH;
+        end else begin
+            kind = PAYLOAD;
+        end
+    end
+
+    assign run_start = kind != last_kind;
+    assign toh_opens = run_start & (kind == TOH);
+
+    assign group = run_start ? 7'd0 : next_group;
+
+    always_comb begin
+        if (toh_opens) begin
+            row = sof ? 4'd1 : row_count + 4'd1;
+        end else begin
+            row = row_count;
+        end
+    end
+
+    // length of the run that just ended
+    logic toh_complete;
+    logic poh_complete;
+    logic payload_complete;
+
+    assign toh_complete     = (last_kind == TOH) & (columns == 2'd3) & (next_group == 7'd0);
+    assign poh_complete     = (last_kind == POH) & (columns == 2'd1) & (next_group == 7'd0);
+    assign payload_complete = (last_kind == PAYLOAD) & columns[1] & (next_group == 7'd0);
+
+    // rule breaks
+    logic overrun;
+    logic bad_toh_start;
+    logic bad_poh_start;
+    logic bad_payload_start;
+    logic missing_sof;
+    logic early_sof;
+    logic misplaced_sof;
+    logic breaks;
+    logic opens;
+
+    assign overrun           = !run_start & (((kind == TOH) & (columns == 2'd3)) | ((kind == POH) & (columns == 2'd1)));
+    assign bad_toh_start     = toh_opens & !payload_complete;
+    assign bad_poh_start     = run_start & (kind == POH) & !toh_complete;
+    assign bad_payload_start = run_start & (kind == PAYLOAD) & !poh_complete;
+    assign missing_sof       = toh_opens & !sof & (row_count == 4'd9);
+    assign early_sof         = toh_opens & sof & (row_count != 4'd9);
+    assign misplaced_sof     = sof & !toh_opens;
+
+    assign breaks = both_markers | overrun | bad_toh_start | bad_poh_start | bad_payload_start
+                  | missing_sof | early_sof | misplaced_sof;
+
+    assign opens = toh_opens & sof & init_done;
+
+    assign live          = valid & (opens | (in_frame & !breaks));
+    assign frame_start   = valid & opens;
+    assign frame_discard = valid & in_frame & breaks;
+    assign run_end       = live & run_start & (kind == PAYLOAD);
+
+    // run position
+    logic       column_end;
+    logic [1:0] run_columns;
+
+    assign column_end  = group == 7'd95;
+    assign run_columns = run_start ? 2'd0 : columns;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            last_kind  <= NONE;
+            next_group <= '0;
+            columns    <= '0;
+            row_count  <= '0;
+            in_frame   <= 1'b0;
+        end else if (valid) begin
+            last_kind  <= kind;
+            next_group <= column_end ? 7'd0 : group + 7'd1;
+            columns    <= (column_end && run_columns != 2'd3) ? run_columns + 2'd1 : run_columns;
+            row_count  <= row;
+            in_frame   <= opens | (in_frame & !breaks);
+        end
+    end
+
+endmodule
