@@ -105,7 +105,9 @@ is good from its ``ing_sof`` until one of these is seen:
 - ``ing_toh`` and ``ing_poh`` both set.
 
 Each is found on the first word that breaks the rule (for a short run, the
-first word after it). The frame is then discarded until the next ``ing_sof``.
+first word after it). That word belongs to the discarded frame: it is
+forwarded unchanged and updates nothing. The frame is then discarded until the
+next ``ing_sof``.
 An early ``ing_sof`` that starts a TOH run discards the old frame and starts a
 new one at that word. In a discarded frame the lane forwards every word
 unchanged, with no rewrite and no AIS, and writes no partial, page S or queue
@@ -214,9 +216,11 @@ Partials
 The partials macro holds, for each group, the running BIP-8 of each of its
 eight slots over the received bytes of the current SPE. Every valid POH and
 payload word of a good frame is XORed into its group's word (read at stage 2,
-XOR at stage 4, write at stage 5). A same-group bypass forwards a write still
-in the pipeline to a read of the same group, so the result is right when one
-group is seen again within the pipeline depth.
+XOR at stage 4, write at stage 5). The frame checks stop every partial and
+compensation update from the first word that breaks a rule, and within a good
+frame a group comes back only after 96 valid words, so no read-modify-write
+meets a write of its own group still in the pipeline. There is therefore no
+same-group bypass, and the RTL asserts that the case never arises.
 
 At the J1 word (row 1 POH) the partial read back is the BIP-8 of the previous
 SPE. The lane writes it with the J1 bytes into page S, and the partial restarts
@@ -235,7 +239,8 @@ three thirds at each position ``p`` and forms the BIP-8 of each path:
   partial is XORed into entry ``acc`` of the accumulator bank.
 
 The bank has ``ACC_PATHS`` entries of eight bits (48 here; the parameter allows
-24 to 96). It is cleared at the start of each row 1 walk. One walk step can
+24 to 96). It is cleared at the start of each row 1 walk, and a clear and
+additions in the same cycle leave the additions. One walk step can
 update up to three entries, or the same entry three times, in one cycle. A
 fully concatenated port (an STS-768c) updates entry 0 on every step.
 
@@ -627,7 +632,9 @@ takes 256 cycles: configuration to zero (type off), page I to no insertion,
 page S, the engine pages, counters, partials, compensation and the queue to
 zero, and the trace memories to zero. During the walk the lane forwards every
 word unchanged, the register port answers every access with an error, and
-``STATUS.INIT_DONE`` is 0. The first B3 compare after reset is skipped.
+``STATUS.INIT_DONE`` is 0. An ``ing_sof`` opens a good frame only when
+INIT_DONE is 1, so until then the partition is out of frame. The first B3
+compare after reset is skipped.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -63,8 +63,19 @@ signal                 from  width  use
 
 The lane claims a context macro one cycle ahead and the engine never drives a
 claimed macro in the claimed cycle. Page I is page 0 and page S page 1; page
-S of third ``k`` is stored in macro ``(k+2) mod 3``. The lane raises
-``lane_run_end`` after the last queue write of the run.
+S of third ``k`` is stored in macro ``(k+2) mod 3``.
+
+``lane_q_wr``, ``lane_run_end``, ``lane_frame_start`` and
+``lane_frame_discard`` refer to the word in stage 5, five cycles after it was
+on ``ing_*``, so they arrive in stream order. ``lane_run_end`` comes with the
+first payload word after the POH run. An early ``ing_sof`` raises
+``lane_frame_discard`` (old frame) and ``lane_frame_start`` in the same cycle.
+A write to the next AIS flags takes part in a copy if it is made no later than
+two cycles after the ``ing_sof`` is on the pins.
+
+A page I field holds ``n1_out`` in bits 7:0, ``n1_ins`` in bit 8, ``g1_rei``
+in bits 12:9, ``g1_rdi`` in bit 13 and ``g1_ins`` in bit 14; bit 15 is zero.
+Zero means no insertion.
 
 Engine to B3 parity
 -------------------
