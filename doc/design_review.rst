@@ -5,8 +5,9 @@ The architecture plan and the specification were worked through case by case
 against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
 the specification's answer, rows A and B are two further cases in the plan,
-and rows S1 to S11 are faults in the specification, each fixed by a change to
-the specification or the interface description.
+rows S1 to S11 are faults in the specification, each fixed by a change to
+the specification or the interface description, and rows C1 to C3 are later
+changes to the plan made while the units were built.
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +128,13 @@ the specification or the interface description.
        The row 9 walk then overlaps the next row 1 POH run, and the bound of
        one run in the queue is lost.
      - serious
-     - Walks of rows 2 and 9 take two cycles per position, and so does a
-       snapshot step. A walk lasts at most 628 cycles, the shortest legal
-       row has four payload columns (768 words, 672 cycles between runs), and
-       the counters take one set of increments every second cycle. The
-       1,200-cycle register wait still holds (628 + 512 and the boundary
-       registers).
+     - A counter word holds the counts of two neighbouring positions, so
+       one read and one write serve two walk steps and the counters take one
+       set of increments a cycle. The snapshot swaps a live and a snapshot
+       bank and clears the new live bank in free cycles. Walks stay at one
+       position a cycle (at most 380 cycles), and the shortest legal row was
+       raised to four payload columns (768 words, 672 cycles between runs),
+       which leaves room for a walk of twice that rate.
      - sts1 at the shortest row with every slot in error, frames
    * - S2 writes taken before a ring reset
      - A ring write to ``CONFIG`` is taken and waits in ``port_regs`` for the
@@ -245,6 +247,33 @@ the specification or the interface description.
      - Entries of a discarded frame with no walk on them are dropped at once,
        and a running walk keeps its entries until it completes.
      - frames (queue occupancy assertions)
+   * - C1 partial read-modify-write bypass dropped
+     - The plan asks for a same-group bypass on the partials. Under the frame
+       rules a group returns only after 96 valid words in a good frame, and
+       the word that breaks a rule (a 95-word POH run followed by payload,
+       for example) updates nothing, so no read meets a write of its own
+       group within the three-stage window.
+     - minor
+     - No bypass (about 600 cells saved). An assertion in ``b3_parity`` fires
+       if a read and a pending write of one group ever meet.
+     - lane unit test (hazard bench), frames
+   * - C2 ring crossing by a four-phase handshake
+     - With the plan's toggle handshake a reset of one end sets its toggle
+       back to 0 while the other end holds 1, which reads as a new transfer.
+     - serious
+     - Four-phase ``request`` and ``acknowledge`` levels, each through a
+       two-flop synchronizer, with held data. The core side becomes ready
+       only once ``request`` is low.
+     - ring_reset, the top unit test
+   * - C3 trace writes gathered into a line register
+     - A ring write merged into each of the twelve 256-bit lines needed a
+       merge multiplexer on every macro (about 3,700 cells) and two
+       consecutive free cycles.
+     - minor
+     - A write reads the line's eight words into one line register in free
+       cycles and writes it back later. A compare before the write-back sees
+       the old line.
+     - traces, ring_reset
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three
