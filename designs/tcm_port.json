@@ -1,23 +1,65 @@
 {
   "top": "tcm_port",
-  "files": ["rtl/common/*.sv", "rtl/port/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/port/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tcm_tb",
-    "files": ["rtl/top/*.sv", "model/tcm_model_pkg.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "model/tcm_model_pkg.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sts1",
+      "+test=concatenation",
+      "+test=traces_tandem",
+      "+test=c2_ais",
+      "+test=ring_reset",
+      "+test=idle",
+      "+test=frames",
+      "+test=init +verilator+rand+reset+2 +seed=7",
+      "+test=accumulators"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcm_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tcm_port/config.mk", "sdc": ["constraints/tcm_port.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tcm_port/config.mk",
+    "sdc": [
+      "constraints/tcm_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
