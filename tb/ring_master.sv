@@ -177,7 +177,8 @@ module ring_master
                     requests[i].result = RESULT_LOST;
                 end
             end
-            if (seen.valid === 1'b1) begin
+            // a frame already in the output register may leave in the first two cycles
+            if (seen.valid === 1'b1 && cycle - reset_fell_at + 1 > 2) begin
                 Reporter::error($sformatf("ring: %s sent in ring cycle %0d of ring_rst_n low", describe(seen),
                                           cycle - reset_fell_at + 1));
             end

@@ -1,10 +1,13 @@
 // Next and active path AIS flags of the 768 slots, held as 96 groups of eight.
-// The engine writes the next flags one position of each third at a time, the
-// initialization walk clears them, and all of them are copied to the active
-// flags when a good frame starts. The lane reads the eight active flags of
-// one group per cycle.
+// The engine writes the next flags one position of each third at a time, and
+// the lane copies all of them to the active flags when a good frame starts,
+// unless a row 4 walk is still running. The lane reads the eight active flags
+// of one group per cycle. Reset clears the active flags, and the
+// initialization walk that follows it clears the next flags before any frame
+// can copy them.
 module lane_ais_flags (
     input  logic       clk,
+    input  logic       rst,
 
     input  logic       init_active,
     input  logic [7:0] init_addr,
@@ -43,7 +46,11 @@ module lane_ais_flags (
     end
 
     always_ff @(posedge clk) begin
-        if (copy) begin
+        if (rst) begin
+            for (int g = 0; g < 96; g++) begin
+                active_flags[g] <= 8'd0;
+            end
+        end else if (copy) begin
             for (int g = 0; g < 96; g++) begin
                 active_flags[g] <= next_flags[g];
             end

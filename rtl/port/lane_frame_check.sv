@@ -1,9 +1,10 @@
 // Row, run and group tracking of the ingress stream, with the frame checks.
 // Every valid word is classed as TOH, POH or payload, and a change of class
 // starts a new run. The group counts words modulo 96 within a run and the
-// column count saturates at three, which is all the length checks need.
+// column count saturates at four, which is all the length checks need.
 // A word is live when it belongs to a good frame, which only an ing_sof at
-// the first word of a TOH run can open, and only after initialization.
+// the first word of a TOH run can open, and only after initialization. We
+// also keep here whether the next good frame must restart the compensation.
 module lane_frame_check (
     input  logic       clk,
     input  logic       rst,
@@ -18,6 +19,7 @@ module lane_frame_check (
     output logic       frame_start,
     output logic       frame_discard,
     output logic       run_end,
+    output logic       compensation_restart,
     output logic [3:0] row,
     output logic [6:0] group
 );
@@ -29,7 +31,7 @@ module lane_frame_check (
 
     logic [1:0] last_kind;
     logic [6:0] next_group;
-    logic [1:0] columns;
+    logic [2:0] columns;
     logic [3:0] row_count;
     logic       in_frame;
 
@@ -71,9 +73,9 @@ module lane_frame_check (
     logic poh_complete;
     logic payload_complete;
 
-    assign toh_complete     = (last_kind == TOH) & (columns == 2'd3) & (next_group == 7'd0);
-    assign poh_complete     = (last_kind == POH) & (columns == 2'd1) & (next_group == 7'd0);
-    assign payload_complete = (last_kind == PAYLOAD) & columns[1] & (next_group == 7'd0);
+    assign toh_complete     = (last_kind == TOH) & (columns == 3'd3) & (next_group == 7'd0);
+    assign poh_complete     = (last_kind == POH) & (columns == 3'd1) & (next_group == 7'd0);
+    assign payload_complete = (last_kind == PAYLOAD) & columns[2] & (next_group == 7'd0);
 
     // rule breaks
     logic overrun;
@@ -86,7 +88,7 @@ module lane_frame_check (
     logic breaks;
     logic opens;
 
-    assign overrun           = !run_start & (((kind == TOH) & (columns == 2'd3)) | ((kind == POH) & (columns == 2'd1)));
+    assign overrun           = !run_start & (((kind == TOH) & (columns == 3'd3)) | ((kind == POH) & (columns == 3'd1)));
     assign bad_toh_start     = toh_opens & !payload_complete;
     assign bad_poh_start     = run_start & (kind == POH) & !toh_complete;
     assign bad_payload_start = run_start & (kind == PAYLOAD) & !poh_complete;
@@ -106,10 +108,10 @@ module lane_frame_check (
 
     // run position
     logic       column_end;
-    logic [1:0] run_columns;
+    logic [2:0] run_columns;
 
     assign column_end  = group == 7'd95;
-    assign run_columns = run_start ? 2'd0 : columns;
+    assign run_columns = run_start ? 3'd0 : columns;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -121,9 +123,36 @@ module lane_frame_check (
         end else if (valid) begin
             last_kind  <= kind;
             next_group <= column_end ? 7'd0 : group + 7'd1;
-            columns    <= (column_end && run_columns != 2'd3) ? run_columns + 2'd1 : run_columns;
+            columns    <= (column_end && run_columns != 3'd4) ? run_columns + 3'd1 : run_columns;
             row_count  <= row;
             in_frame   <= opens | (in_frame & !breaks);
+        end
+    end
+
+    // compensation restart
+    logic b3_sent;
+    logic restart_pending;
+    logic restart_next;
+
+    // A frame lost before any of its B3 bytes went out rewritten leaves the
+    // old compensation stale. The discard can fall on the word that opens the
+    // next frame (early ing_sof), so the new frame takes the combined term.
+    assign restart_next = restart_pending | (frame_discard & !b3_sent);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            b3_sent              <= 1'b0;
+            restart_pending      <= 1'b1;
+            compensation_restart <= 1'b0;
+        end else if (valid) begin
+            if (opens) begin
+                b3_sent              <= 1'b0;
+                restart_pending      <= 1'b0;
+                compensation_restart <= restart_next;
+            end else begin
+                b3_sent         <= b3_sent | (live & (kind == POH) & (row == 4'd2));
+                restart_pending <= restart_next;
+            end
         end
     end
 

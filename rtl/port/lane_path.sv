@@ -54,6 +54,7 @@ module lane_path (
     input  logic [2:0]   ais_wr_en,
     input  logic [7:0]   ais_wr_pos,
     input  logic [2:0]   ais_wr_value,
+    input  logic         ais_walk,
 
     // B3 parity
     output logic [6:0]   parity_read_group,
@@ -97,23 +98,25 @@ module lane_path (
     logic       word_frame_start;
     logic       word_frame_discard;
     logic       word_run_end;
+    logic       word_restart;
     logic [3:0] word_row;
     logic [6:0] word_group;
 
     lane_frame_check u_frame_check (
-        .clk           (clk),
-        .rst           (rst),
-        .init_done     (init_done),
-        .valid         (s1_valid),
-        .sof           (s1_sof),
-        .toh           (s1_toh),
-        .poh           (s1_poh),
-        .live          (word_live),
-        .frame_start   (word_frame_start),
-        .frame_discard (word_frame_discard),
-        .run_end       (word_run_end),
-        .row           (word_row),
-        .group         (word_group)
+        .clk                  (clk),
+        .rst                  (rst),
+        .init_done            (init_done),
+        .valid                (s1_valid),
+        .sof                  (s1_sof),
+        .toh                  (s1_toh),
+        .poh                  (s1_poh),
+        .live                 (word_live),
+        .frame_start          (word_frame_start),
+        .frame_discard        (word_frame_discard),
+        .run_end              (word_run_end),
+        .compensation_restart (word_restart),
+        .row                  (word_row),
+        .group                (word_group)
     );
 
     // page I claim for the stage 3 read of G1 and N1 words
@@ -144,6 +147,7 @@ module lane_path (
     logic        s2_frame_start;
     logic        s2_frame_discard;
     logic        s2_run_end;
+    logic        s2_restart;
     logic [3:0]  s2_row;
     logic [6:0]  s2_group;
 
@@ -157,6 +161,7 @@ module lane_path (
         s2_frame_start   <= word_frame_start;
         s2_frame_discard <= word_frame_discard;
         s2_run_end       <= word_run_end;
+        s2_restart       <= word_restart;
         s2_row           <= word_row;
         s2_group         <= word_group;
     end
@@ -193,6 +198,7 @@ module lane_path (
     logic        s3_spe;
     logic        s3_j1;
     logic        s3_b3;
+    logic        s3_b3_clear;
     logic        s3_g1;
     logic        s3_n1;
     logic        s3_compensation_read;
@@ -213,6 +219,7 @@ module lane_path (
         s3_spe               <= s2_spe;
         s3_j1                <= s2_j1;
         s3_b3                <= s2_b3;
+        s3_b3_clear          <= s2_b3 & s2_restart;
         s3_g1                <= s2_g1;
         s3_n1                <= s2_n1;
         s3_compensation_read <= s2_b3 | s2_g1 | s2_n1;
@@ -228,17 +235,23 @@ module lane_path (
     assign compensation_read = s3_compensation_read;
 
     // The copy happens as the first word of the new frame leaves this
-    // stage, so every older word has already looked up its flags.
+    // stage, so every older word has already looked up its flags. It is
+    // skipped while a row 4 walk still writes the next flags, to avoid
+    // taking part of an STS-Nc path.
     logic [7:0] ais_lookup;
+    logic       ais_copy;
+
+    assign ais_copy = s3_frame_start & !ais_walk;
 
     lane_ais_flags u_ais_flags (
         .clk            (clk),
+        .rst            (rst),
         .init_active    (init_active),
         .init_addr      (init_addr),
         .write_enable   (ais_wr_en),
         .write_position (ais_wr_pos),
         .write_value    (ais_wr_value),
-        .copy           (s3_frame_start),
+        .copy           (ais_copy),
         .lookup_group   (s3_group),
         .lookup_flags   (ais_lookup)
     );
@@ -273,6 +286,7 @@ module lane_path (
     logic        s4_spe;
     logic        s4_j1;
     logic        s4_b3;
+    logic        s4_b3_clear;
     logic        s4_g1;
     logic        s4_n1;
     logic        s4_insert_word;
@@ -293,6 +307,7 @@ module lane_path (
         s4_spe           <= s3_spe;
         s4_j1            <= s3_j1;
         s4_b3            <= s3_b3;
+        s4_b3_clear      <= s3_b3_clear;
         s4_g1            <= s3_g1;
         s4_n1            <= s3_n1;
         s4_insert_word   <= s3_g1 | s3_n1;
@@ -307,10 +322,12 @@ module lane_path (
     assign parity_update_data  = s4_data;
     assign partial_update      = s4_spe;
     assign partial_restart     = s4_j1;
-    assign compensation_update = s4_insert_word;
+    assign compensation_update = s4_insert_word | s4_b3_clear;
 
     // Page I data arrive from the macro in this cycle, so the select is
-    // kept to a mux and an XOR ahead of the stage 5 registers.
+    // kept to a mux and an XOR ahead of the stage 5 registers. In a frame
+    // that restarts the compensation, B3 goes out as received and the old
+    // compensation is XORed back into itself, which writes zero.
     logic [63:0] s4_out;
 
     always_comb begin
@@ -327,14 +344,16 @@ module lane_path (
             end else begin
                 inserted = field[7:0];
             end
-            if (s4_b3) begin
+            if (s4_b3 && !s4_b3_clear) begin
                 s4_out[8 * l +: 8] = received ^ compensation_old[8 * l +: 8];
             end else if (insert) begin
                 s4_out[8 * l +: 8] = inserted;
             end else begin
                 s4_out[8 * l +: 8] = received;
             end
-            if (insert && !s4_ais[l]) begin
+            if (s4_b3_clear && !s4_ais[l]) begin
+                compensation_delta[8 * l +: 8] = compensation_old[8 * l +: 8];
+            end else if (insert && !s4_ais[l]) begin
                 compensation_delta[8 * l +: 8] = received ^ inserted;
             end else begin
                 compensation_delta[8 * l +: 8] = 8'd0;

@@ -37,6 +37,7 @@ module oh_engine #(
     output logic [2:0]   ais_wr_en,
     output logic [7:0]   ais_wr_pos,
     output logic [2:0]   ais_wr_value,
+    output logic         ais_walk,
 
     // accumulator bank
     output logic         acc_clear,
@@ -108,6 +109,9 @@ module oh_engine #(
 
     // configuration word
     localparam int CFG_WIDTH = 28;
+
+    // path field bit that carries a head's AIS decision from row 3 to row 4
+    localparam int AIS_NEXT = 11;
 
     // an STS-1, the third-0 slot of an STS-3c, or the STS-Nc member with HEAD
     function automatic logic path_head(input logic [2:0] type_and_head, input int third);
@@ -218,9 +222,11 @@ module oh_engine #(
     // ------------------------------------------------------------------
     // port-wide frame state
 
-    // The first B3 compare after reset or after a discarded frame is skipped,
-    // and the row 9 walk needs to know whether this frame's compare was.
+    // The row 2 compare is skipped for the whole port after reset, after a
+    // discarded frame, and after a CONFIG write that landed once the row 1
+    // walk had started, because the merge may have used the old word.
     logic       skip_pending;
+    logic       config_written;
     logic       compare_skipped;
     logic [6:0] send_frame;
 
@@ -308,7 +314,18 @@ module oh_engine #(
             skip_pending <= 1'b1;
         end else if (walk_start && pending_kind[0][B3]) begin
             skip_pending    <= 1'b0;
-            compare_skipped <= skip_pending;
+            compare_skipped <= skip_pending | config_written;
+        end
+    end
+
+    // The lane holds back its copy of the next AIS flags while this is set.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ais_walk <= 1'b0;
+        end else if (walk_start) begin
+            ais_walk <= pending_kind[0][G1];
+        end else if (advance && walk_ending) begin
+            ais_walk <= 1'b0;
         end
     end
 
@@ -1004,7 +1021,7 @@ module oh_engine #(
             .request_byte     (tc_request_byte[8 * k +: 8]),
             .status           (slot_field[1][16 * k +: 16]),
             .violations       (slot_field[2][16 * k + 9 +: 4]),
-            .violations_valid (!compare_skipped),
+            .violations_valid (slot_field[2][16 * k + 15]),
             .match            (answer[3 * k]),
             .expected_bits    (answer[3 * k + 1 +: 2]),
             .status_next      (tc_status_next[16 * k +: 16]),
@@ -1043,18 +1060,27 @@ module oh_engine #(
     );
 
     // carried to stage 5, where the insert page is read
-    logic [3:0] b3_carry [2][3];
+    localparam int CARRY_HEAD      = 4;
+    localparam int CARRY_CHECKED   = 3;
+    localparam int CARRY_G1_INSERT = 2;
+    localparam int CARRY_ORIGINATE = 1;
+    localparam int CARRY_RDI       = 0;
+
+    logic [4:0] b3_carry [2][3];
 
     always_ff @(posedge clk) begin
         if (advance) begin
             for (int k = 0; k < 3; k++) begin
-                b3_carry[0][k] <= {head[k], g1_insert[k], tc_mode[k] == 2'd3,
+                b3_carry[0][k] <= {head[k], b3_check[k], g1_insert[k], tc_mode[k] == 2'd3,
                                    slot_field[1][16 * k] | slot_field[1][16 * k + 1] | slot_field[1][16 * k + 3]};
                 b3_carry[1][k] <= b3_carry[0][k];
             end
         end
     end
 
+    // Bit 15 of the insert field tells the row 9 walk that this frame's
+    // compare was made for the slot. The lane ignores it. A slot that is no
+    // head keeps the N1 bits, which belong to the row 9 walk.
     logic [47:0] b3_insert_next;
 
     always_comb begin
@@ -1062,20 +1088,27 @@ module oh_engine #(
             logic [8:0] old;
             logic [3:0] count;
             logic [3:0] iec;
+            logic [4:0] carry;
             old   = slot_field[2][16 * k +: 9];
             count = b3_violations[4 * k +: 4];
             iec   = (count == 4'd0) ? 4'b1001 : count;
-            if (!b3_carry[1][k][3]) begin
-                b3_insert_next[16 * k +: 16] = 16'h0000;
+            carry = b3_carry[1][k];
+            if (!carry[CARRY_HEAD]) begin
+                b3_insert_next[16 * k +: 16] = {7'd0, old};
             end else begin
-                b3_insert_next[16 * k +: 16] = {1'b0, b3_carry[1][k][2], b3_carry[1][k][0], count, old[8],
-                                                b3_carry[1][k][1] ? iec : old[7:4], old[3:0]};
+                b3_insert_next[16 * k +: 16] = {carry[CARRY_CHECKED], carry[CARRY_G1_INSERT], carry[CARRY_RDI], count, old[8],
+                                                carry[CARRY_ORIGINATE] ? iec : old[7:4], old[3:0]};
             end
         end
     end
 
     // ------------------------------------------------------------------
-    // C2 walk: AIS decision one step after the label
+    // C2 walk: AIS decisions one step after the label
+    //
+    // Each head's decision goes into bit 11 of its path field, and an STS-Nc
+    // head's also into its accumulator entry. No flag is written here, so a
+    // frame lost between rows 3 and 4 leaves the next flags of every path as
+    // the last row 4 walk wrote them.
 
     logic [1:0] c2_type  [3];
     logic [6:0] c2_entry [3];
@@ -1095,29 +1128,25 @@ module oh_engine #(
         end
     end
 
-    logic [2:0] ais_decision;
-    logic [2:0] c2_ais_enable;
-    logic [2:0] c2_ais_value;
+    logic [2:0]  ais_decision;
+    logic [47:0] c2_path_next;
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             ais_decision[k] = c2_head[k] & (c2_force[k] | (c2_auto[k] & label_ais_cause[k]));
-        end
-        for (int k = 0; k < 3; k++) begin
-            c2_ais_enable[k] = c2_type[k] != 2'd3;
-            case (c2_type[k])
-                2'd1:    c2_ais_value[k] = ais_decision[k];
-                2'd2:    c2_ais_value[k] = (c2_type[0] == 2'd2) & ais_decision[0];
-                default: c2_ais_value[k] = 1'b0;
-            endcase
+            c2_path_next[16 * k +: 16]      = label_path_next[16 * k +: 16];
+            c2_path_next[16 * k + AIS_NEXT] = ais_decision[k];
         end
     end
 
-    // STS-Nc decisions by accumulator entry, for the G1 walk
+    // STS-Nc decisions by accumulator entry, cleared as each C2 walk starts
+    // so that an entry with no head decides no AIS
     logic [ACC_PATHS-1:0] path_ais;
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            path_ais <= '0;
+        end else if (walk_start && pending_kind[0][C2]) begin
             path_ais <= '0;
         end else if (advance && walk_kind[C2] && stage_valid[4]) begin
             for (int k = 0; k < 3; k++) begin
@@ -1131,10 +1160,11 @@ module oh_engine #(
     end
 
     // ------------------------------------------------------------------
-    // G1 walk: RDI-P and the AIS of STS-Nc members
+    // G1 walk: RDI-P and the next AIS flag of every slot
 
     logic [47:0] rdi_path_next;
-    logic [2:0]  g1_ais_enable;
+    logic [2:0]  g1_decision;
+    logic [2:0]  g1_entry_ais;
     logic [2:0]  g1_ais_value;
 
     always_comb begin
@@ -1157,13 +1187,25 @@ module oh_engine #(
             end else begin
                 rdi_path_next[16 * k + 8 +: 3] = count + 3'd1;
             end
-            g1_ais_enable[k] = path_type[k] == 2'd3;
-            g1_ais_value[k]  = 1'b0;
+            g1_decision[k]  = path[AIS_NEXT];
+            g1_entry_ais[k] = 1'b0;
             for (int e = 0; e < ACC_PATHS; e++) begin
                 if (acc_entry[k] == 7'(e)) begin
-                    g1_ais_value[k] = path_ais[e];
+                    g1_entry_ais[k] = path_ais[e];
                 end
             end
+        end
+    end
+
+    // A refused STS-Nc head keeps its own decision and its members get none.
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            case (path_type[k])
+                2'd1:    g1_ais_value[k] = g1_decision[k];
+                2'd2:    g1_ais_value[k] = (path_type[0] == 2'd2) & g1_decision[0];
+                2'd3:    g1_ais_value[k] = b3_off[k] ? head[k] & g1_decision[k] : g1_entry_ais[k];
+                default: g1_ais_value[k] = 1'b0;
+            endcase
         end
     end
 
@@ -1201,7 +1243,7 @@ module oh_engine #(
         case (1'b1)
             walk_kind[J1]: slot_field_next[2] = j1_path_next;
             walk_kind[B3]: slot_field_next[2] = b3_insert_next;
-            walk_kind[C2]: slot_field_next[2] = label_path_next;
+            walk_kind[C2]: slot_field_next[2] = c2_path_next;
             default:       slot_field_next[2] = n1_insert_next;
         endcase
     end
@@ -1262,31 +1304,22 @@ module oh_engine #(
     end
 
     // ------------------------------------------------------------------
-    // next AIS flags: C2 walk leaving stage 4, G1 walk leaving stage 3
+    // next AIS flags: G1 walk leaving stage 3
 
-    logic ais_c2;
     logic ais_g1;
 
-    assign ais_c2 = advance & walk_kind[C2] & stage_valid[4];
     assign ais_g1 = advance & walk_kind[G1] & stage_valid[EARLY];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             ais_wr_en <= 3'b000;
-        end else if (ais_c2) begin
-            ais_wr_en <= c2_ais_enable;
-        end else if (ais_g1) begin
-            ais_wr_en <= g1_ais_enable;
         end else begin
-            ais_wr_en <= 3'b000;
+            ais_wr_en <= {3{ais_g1}};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (ais_c2) begin
-            ais_wr_pos   <= stage_pos[4];
-            ais_wr_value <= c2_ais_value;
-        end else if (ais_g1) begin
+        if (ais_g1) begin
             ais_wr_pos   <= stage_pos[EARLY];
             ais_wr_value <= g1_ais_value;
         end
@@ -1434,6 +1467,17 @@ module oh_engine #(
             end else if (!cfg_req) begin
                 cfg_done <= 1'b0;
             end
+        end
+    end
+
+    // A write lands only between walks, so it never meets a walk start.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            config_written <= 1'b0;
+        end else if (cfg_start && cfg_write) begin
+            config_written <= 1'b1;
+        end else if (walk_start && pending_kind[0][J1]) begin
+            config_written <= 1'b0;
         end
     end
 

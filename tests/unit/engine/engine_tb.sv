@@ -33,6 +33,7 @@ module engine_tb;
     logic [2:0]   ais_wr_en;
     logic [7:0]   ais_wr_pos;
     logic [2:0]   ais_wr_value;
+    logic         ais_walk;
     logic         acc_clear;
     logic [2:0]   acc_add_en;
     logic [20:0]  acc_add_index;
@@ -93,6 +94,7 @@ module engine_tb;
         .ais_wr_en          (ais_wr_en),
         .ais_wr_pos         (ais_wr_pos),
         .ais_wr_value       (ais_wr_value),
+        .ais_walk           (ais_walk),
         .acc_clear          (acc_clear),
         .acc_add_en         (acc_add_en),
         .acc_add_index      (acc_add_index),
@@ -187,10 +189,17 @@ module engine_tb;
         return int'(config_word[s][20:19]);
     endfunction
 
+    // an STS-Nc member whose entry is beyond the bank
+    function automatic bit refused(input int s);
+        return config_word[s][1:0] == 2'd3 && config_word[s][10];
+    endfunction
+
     // slots with a role in the test
     localparam int SLOT_PLM      = 10;
     localparam int SLOT_TIM      = 11;
     localparam int SLOT_3C       = 20;
+    localparam int SLOT_AIS      = 30;
+    localparam int SLOT_AIS_LATE = 31;
     localparam int SLOT_NC_HEAD  = 41;
     localparam int SLOT_ORIGIN   = 100;
     localparam int SLOT_REFUSED  = 201;
@@ -276,6 +285,45 @@ module engine_tb;
         end
     end
 
+    // Only enabled traces are compared. A J1 byte with bit 1 set is byte 0,
+    // any other takes the next index, and the index stays at 0 while the
+    // slot has no TIM_EN.
+    int j1_index     [768];
+    int j1_requested [768];
+
+    initial begin
+        for (int s = 0; s < 768; s++) begin
+            j1_index[s]     = 0;
+            j1_requested[s] = 0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (trc_req && !rst) begin
+            for (int k = 0; k < 3; k++) begin
+                int s;
+                int index;
+                s = 256 * k + int'(trc_pos);
+                if (trc_en[k] && !trc_kind[k]) begin
+                    index = trc_byte[8 * k + 7] ? 0 : j1_index[s];
+                    j1_requested[s]++;
+                    if (!is_head(s) || !config_word[s][21]) begin
+                        fail($sformatf("path trace byte of slot %0d compared without TIM_EN", s));
+                    end
+                    if (int'(trc_index[4 * k +: 4]) != index) begin
+                        fail($sformatf("path trace byte of slot %0d compared as byte %0d, expected %0d", s, trc_index[4 * k +: 4], index));
+                    end
+                    j1_index[s] = (index + 1) % 16;
+                end
+                if (trc_en[k] && trc_kind[k]) begin
+                    if (!is_head(s) || !((tc_mode_of(s) == 3) || (tc_mode_of(s) != 0 && config_word[s][22]))) begin
+                        fail($sformatf("TC trace byte of slot %0d requested without TC_TIM_EN", s));
+                    end
+                end
+            end
+        end
+    end
+
     // ------------------------------------------------------------------
     // counters, AIS flags and defect sums seen at the outputs
 
@@ -284,6 +332,7 @@ module engine_tb;
     int          b3_expected [768];
     int          tc_expected [768];
     logic        next_ais [768];
+    int          ais_writes [768];
     int          defect_sum [8];
 
     initial begin
@@ -293,6 +342,7 @@ module engine_tb;
             b3_expected[s] = 0;
             tc_expected[s] = 0;
             next_ais[s]    = 1'b0;
+            ais_writes[s]  = 0;
         end
         for (int t = 0; t < 8; t++) begin
             defect_sum[t] = 0;
@@ -302,9 +352,9 @@ module engine_tb;
     // no unknown control output once reset has acted
     always_ff @(posedge clk) begin
         if (!rst) begin
-            if ((^{init_active, init_done, busy, dfc_valid, cnt_inc_en, ais_wr_en, acc_clear, acc_add_en,
+            if ((^{init_active, init_done, busy, dfc_valid, cnt_inc_en, ais_wr_en, ais_walk, acc_clear, acc_add_en,
                    trc_req, cfg_ack, sts_ack}) === 1'bx) begin
-                fail($sformatf("control output unknown: %b %b %b %b %b %b %b %b %b %b %b", init_active, init_done, busy, dfc_valid, cnt_inc_en, ais_wr_en, acc_clear, acc_add_en, trc_req, cfg_ack, sts_ack));
+                fail($sformatf("control output unknown: %b %b %b %b %b %b %b %b %b %b %b %b", init_active, init_done, busy, dfc_valid, cnt_inc_en, ais_wr_en, ais_walk, acc_clear, acc_add_en, trc_req, cfg_ack, sts_ack));
             end
         end
     end
@@ -323,6 +373,7 @@ module engine_tb;
                 end
                 if (ais_wr_en[k]) begin
                     next_ais[256 * k + int'(ais_wr_pos)] = ais_wr_value[k];
+                    ais_writes[256 * k + int'(ais_wr_pos)]++;
                 end
             end
             if (dfc_valid) begin
@@ -355,6 +406,33 @@ module engine_tb;
             walk_last_length = walk_clock - run_end_time.pop_front();
             if (walk_last_length > walk_longest) begin
                 walk_longest = walk_last_length;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // ais_walk: set only for a row 4 walk, and already set in the cycle
+    // before each write of a next AIS flag
+
+    int ais_walk_row     = 0;
+    int ais_walk_cycles  = 0;
+    int ais_walk_longest = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            if (ais_walk) begin
+                ais_walk_cycles <= ais_walk_cycles + 1;
+                if (ais_walk_cycles + 1 > ais_walk_longest) begin
+                    ais_walk_longest <= ais_walk_cycles + 1;
+                end
+                if (ais_walk_row != 4) begin
+                    fail($sformatf("ais_walk set in a row %0d walk", ais_walk_row));
+                end
+            end else begin
+                ais_walk_cycles <= 0;
+            end
+            if ((|ais_wr_en) && !(ais_walk && ais_walk_cycles >= 1)) begin
+                fail($sformatf("next AIS flag written in a row %0d walk with ais_walk %b for %0d cycles", ais_walk_row, ais_walk, ais_walk_cycles));
             end
         end
     end
@@ -442,9 +520,15 @@ module engine_tb;
     logic [7:0] path_trace [16];
     logic [7:0] tc_trace   [16];
 
-    int frame_starts = 0;
-    int row9_frames  = 0;
-    bit skip_next    = 1'b1;
+    int frame_starts  = 0;
+    int row9_frames   = 0;
+    bit skip_next     = 1'b1;
+    bit skip_compare  = 1'b1;
+
+    // CONFIG writes that land between the row 1 and row 2 walks: one that
+    // leaves its word as it was, and one to a slot of type off
+    localparam int FRAME_REWRITE = 9;
+    localparam int FRAME_OFF_WRITE = 10;
 
     function automatic logic [7:0] bip_of(input int s);
         logic [7:0] bip;
@@ -520,7 +604,7 @@ module engine_tb;
                 endcase
             end
             b3_byte[s]    = is_head(s) ? bip_of(s) ^ error : 8'($urandom);
-            violations[s] = skip_next ? 0 : ones(error);
+            violations[s] = (skip_compare || refused(s)) ? 0 : ones(error);
         end
         j1_byte[SLOT_PLM]     = path_trace[(frame - 1) % 16];
         j1_byte[SLOT_TIM]     = path_trace[(frame - 1) % 16];
@@ -540,10 +624,10 @@ module engine_tb;
     // expected counts of a frame whose walks all ran
     task automatic expect_counts(input int frame);
         for (int s = 0; s < 768; s++) begin
-            if (is_head(s) && !(config_word[s][1:0] == 2'd3 && config_word[s][10])) begin
+            if (is_head(s)) begin
                 b3_expected[s] += violations[s];
             end
-            if (is_head(s) && (tc_mode_of(s) == 1 || tc_mode_of(s) == 2) && !skip_next) begin
+            if (is_head(s) && (tc_mode_of(s) == 1 || tc_mode_of(s) == 2) && !skip_compare && !refused(s)) begin
                 logic [3:0] iec;
                 int         incoming;
                 iec = n1_byte[s][7:4];
@@ -580,6 +664,10 @@ module engine_tb;
             @(posedge clk);
         end
         repeat (20) @(posedge clk);
+        if (ais_walk !== 1'b0) begin
+            fail($sformatf("ais_walk still set after the row %0d walk", ais_walk_row));
+        end
+        ais_walk_row = 0;
     endtask
 
     function automatic logic [63:0] queue_word(input int row, input int group);
@@ -639,6 +727,12 @@ module engine_tb;
         lane_q_wr    <= 1'b0;
         lane_run_end <= 1'b1;
         lane_run_row <= 4'(row);
+        ais_walk_row = row;
+        if (row == 4) begin
+            for (int s = 0; s < 768; s++) begin
+                ais_writes[s] = 0;
+            end
+        end
         @(posedge clk);
         lane_run_end <= 1'b0;
     endtask
@@ -692,6 +786,96 @@ module engine_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // next AIS flags
+    //
+    // The row 3 walk decides for each head, and for each accumulator entry
+    // from its STS-Nc head, and the row 4 walk writes the flag of every slot.
+    // The defects behind AIS_AUTO are read back from SLOT_STATUS.
+
+    logic ais_decided   [768];
+    logic entry_decided [ACC_PATHS];
+    logic ais_expected  [768];
+
+    initial begin
+        for (int s = 0; s < 768; s++) begin
+            ais_decided[s]  = 1'b0;
+            ais_expected[s] = 1'b0;
+        end
+        for (int e = 0; e < ACC_PATHS; e++) begin
+            entry_decided[e] = 1'b0;
+        end
+    end
+
+    task automatic decide_ais();
+        for (int e = 0; e < ACC_PATHS; e++) begin
+            entry_decided[e] = 1'b0;
+        end
+        for (int s = 0; s < 768; s++) begin
+            logic        cause;
+            logic [31:0] word;
+            ais_decided[s] = 1'b0;
+            if (is_head(s)) begin
+                cause = 1'b0;
+                if (config_word[s][24]) begin
+                    read_status(s, word);
+                    cause = |word[3:1];
+                end
+                ais_decided[s] = config_word[s][23] | (config_word[s][24] & cause);
+                if (config_word[s][1:0] == 2'd3 && !refused(s)) begin
+                    entry_decided[config_word[s][9:3]] = ais_decided[s];
+                end
+            end
+        end
+    endtask
+
+    function automatic logic ais_of(input int s);
+        case (config_word[s][1:0])
+            2'd1:    return ais_decided[s];
+            2'd2:    return config_word[s % 256][1:0] == 2'd2 && ais_decided[s % 256];
+            2'd3:    return refused(s) ? is_head(s) && ais_decided[s] : entry_decided[config_word[s][9:3]];
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // After a frame with no row 4 walk the flags must be as they were.
+    task automatic check_ais_flags(input int frame, input bit walked);
+        int wrong;
+        wrong = 0;
+        for (int s = 0; s < 768; s++) begin
+            if (walked) begin
+                ais_expected[s] = ais_of(s);
+                if (ais_writes[s] != 1) begin
+                    wrong++;
+                    if (wrong <= 3) begin
+                        fail($sformatf("frame %0d: next AIS flag of slot %0d written %0d times by the row 4 walk", frame, s, ais_writes[s]));
+                    end
+                end
+            end
+            if (next_ais[s] !== ais_expected[s]) begin
+                wrong++;
+                if (wrong <= 3) begin
+                    fail($sformatf("frame %0d: next AIS flag of slot %0d is %b, expected %b", frame, s, next_ais[s], ais_expected[s]));
+                end
+            end
+        end
+    endtask
+
+    // every head with TIM_EN compared once in the row 1 walk, no other slot
+    task automatic check_trace_requests(input int frame);
+        for (int s = 0; s < 768; s++) begin
+            bit enabled;
+            enabled = is_head(s) && config_word[s][21];
+            if (j1_requested[s] != int'(enabled)) begin
+                fail($sformatf("frame %0d: %0d path trace compares for slot %0d", frame, j1_requested[s], s));
+            end
+            j1_requested[s] = 0;
+            if (!enabled) begin
+                j1_index[s] = 0;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // one frame
 
     int status_checks = 0;
@@ -703,6 +887,7 @@ module engine_tb;
     endtask
 
     task automatic run_frame(input int frame, input bit discard, input bit stall_b3, input bit stall_n1);
+        skip_compare = skip_next || frame == FRAME_REWRITE || frame == FRAME_OFF_WRITE;
         make_frame(frame);
 
         @(posedge clk);
@@ -714,6 +899,14 @@ module engine_tb;
         poh_run(1);
         wait_walk();
         report_walk(frame, 1);
+        check_trace_requests(frame);
+
+        if (frame == FRAME_REWRITE) begin
+            write_config(SLOT_TERM, config_word[SLOT_TERM]);
+        end
+        if (frame == FRAME_OFF_WRITE) begin
+            write_config(700, 32'd0);
+        end
 
         poh_run(2);
         if (stall_b3) begin
@@ -729,6 +922,7 @@ module engine_tb;
         poh_run(3);
         wait_walk();
         report_walk(frame, 3);
+        decide_ais();
 
         if (discard) begin
             @(posedge clk);
@@ -737,10 +931,11 @@ module engine_tb;
             lane_frame_discard <= 1'b0;
             skip_next = 1'b1;
             for (int s = 0; s < 768; s++) begin
-                if (is_head(s) && !(config_word[s][1:0] == 2'd3 && config_word[s][10])) begin
+                if (is_head(s)) begin
                     b3_expected[s] += violations[s];
                 end
             end
+            check_ais_flags(frame, 1'b0);
             return;
         end
 
@@ -748,6 +943,7 @@ module engine_tb;
         check_g1(frame);
         wait_walk();
         report_walk(frame, 4);
+        check_ais_flags(frame, 1'b1);
 
         poh_run(9);
         check_n1(frame);
@@ -811,8 +1007,9 @@ module engine_tb;
                 expected_tc[s][i]   = tc_trace[i];
             end
         end
-        expected_path[SLOT_TIM][5] = path_trace[5] ^ 8'h01;
-        expected_tc[SLOT_TERM][9]  = tc_trace[9] ^ 8'h20;
+        expected_path[SLOT_TIM][5]    = path_trace[5] ^ 8'h01;
+        expected_tc[SLOT_TERM][9]     = tc_trace[9] ^ 8'h20;
+        expected_tc[SLOT_REFUSED][3]  = tc_trace[3] ^ 8'h10;
         for (int i = 0; i < 16; i++) begin
             expected_tc[SLOT_ORIGIN][i] = 8'($urandom);
         end
@@ -830,14 +1027,24 @@ module engine_tb;
         for (int k = 0; k < 3; k++) begin
             write_config(256 * k + SLOT_3C, make_config(STS3C, 0, 0, 8'h01, 0, 0, 0, 1, 0, 0, 0, 0));
         end
+        // STS-3c slots in thirds 1 and 2 behind an STS-1 in third 0
+        write_config(SLOT_AIS, make_config(STS1, 0, 0, 8'h01, 0, 0, 0, 1, 0, 0, 0, 0));
+        write_config(SLOT_AIS + 256, make_config(STS3C, 0, 0, 8'h01, 0, 0, 0, 1, 0, 0, 0, 0));
+        write_config(SLOT_AIS + 512, make_config(STS3C, 0, 0, 8'h01, 0, 0, 0, 1, 0, 0, 0, 0));
+        write_config(SLOT_AIS_LATE, make_config(STS1, 0, 0, 8'h01, 0, 0, 0, 0, 0, 0, 0, 0));
         for (int p = 40; p < 44; p++) begin
             for (int k = 0; k < 3; k++) begin
                 write_config(256 * k + p, make_config(MEMBER, 256 * k + p == SLOT_NC_HEAD, 5, 8'h01, 0, 0, 0, 0, 1, 0, 0, 0));
             end
         end
+        // The refused head forces AIS and monitors a TC without TC_TIM_EN.
         for (int p = 200; p < 204; p++) begin
             for (int k = 0; k < 3; k++) begin
-                write_config(256 * k + p, make_config(MEMBER, 256 * k + p == SLOT_REFUSED, 50, 8'h01, 0, 0, 0, 0, 0, 0, 0, 0));
+                if (256 * k + p == SLOT_REFUSED) begin
+                    write_config(256 * k + p, make_config(MEMBER, 1, 50, 8'h01, 1, 0, 0, 1, 0, 0, 0, 0));
+                end else begin
+                    write_config(256 * k + p, make_config(MEMBER, 0, 50, 8'h01, 0, 0, 0, 0, 0, 0, 0, 0));
+                end
             end
         end
         write_config(SLOT_ORIGIN, make_config(STS1, 0, 0, 8'h01, 3, 0, 0, 0, 0, 0, 1, 0));
@@ -859,6 +1066,18 @@ module engine_tb;
             $display("running %0d frames", frames);
         end
         for (int frame = 1; frame <= frames; frame++) begin
+            // configuration that lands before the frame's row 1 walk
+            case (frame)
+                60:  write_config(SLOT_AIS_LATE, make_config(STS1, 0, 0, 8'h01, 0, 0, 0, 1, 0, 0, 0, 0));
+                80:  write_config(SLOT_TIM, make_config(STS1, 0, 0, 8'h01, 0, 0, 0, 0, 1, 0, 0, 0));
+                85:  write_config(SLOT_TIM, make_config(STS1, 0, 0, 8'h01, 0, 1, 0, 0, 1, 0, 0, 0));
+                100: write_config(SLOT_NC_HEAD, make_config(MEMBER, 0, 5, 8'h01, 0, 0, 0, 0, 1, 0, 0, 0));
+                101: write_config(SLOT_NC_HEAD, make_config(MEMBER, 1, 5, 8'h01, 0, 0, 0, 0, 1, 0, 0, 0));
+                110: write_config(SLOT_AIS, 32'd0);
+                226: write_config(SLOT_TERM, make_config(STS1, 0, 0, 8'h01, 2, 0, 0, 0, 0, 0, 0, 0));
+                default: ;
+            endcase
+
             run_frame(frame, frame == 60, frame == 30, frame == 31);
 
             if (frame == 4) begin
@@ -885,6 +1104,16 @@ module engine_tb;
                 end
                 if (next_ais[SLOT_NC_HEAD] !== 1'b0) begin
                     fail("AIS of the STS-Nc head before UNEQ-P");
+                end
+                if (next_ais[SLOT_AIS] !== 1'b1 || next_ais[SLOT_AIS + 256] !== 1'b0 || next_ais[SLOT_AIS + 512] !== 1'b0) begin
+                    fail("AIS of STS-3c slots behind an STS-1");
+                end
+                for (int p = 200; p < 204; p++) begin
+                    for (int k = 0; k < 3; k++) begin
+                        if (next_ais[256 * k + p] !== (256 * k + p == SLOT_REFUSED)) begin
+                            fail($sformatf("AIS of refused STS-Nc slot %0d", 256 * k + p));
+                        end
+                    end
                 end
                 expect_status(SLOT_MONITOR, 32'h0000_0020, 32'h0000_0020, "LTC before alignment");
             end
@@ -916,6 +1145,46 @@ module engine_tb;
             if (frame == 150) begin
                 // the monitor turns into an originating TC: its sink defects go
                 write_config(SLOT_MONITOR, make_config(STS1, 0, 0, 8'h01, 3, 0, 0, 0, 0, 0, 0, 0));
+            end
+
+            // AIS decided in row 3 of a frame discarded before row 4
+            if (frame == 60 && next_ais[SLOT_AIS_LATE] !== 1'b0) begin
+                fail("AIS flag changed in a frame with no row 4 walk");
+            end
+            if (frame == 61 && next_ais[SLOT_AIS_LATE] !== 1'b1) begin
+                fail("AIS flag not written by the next row 4 walk");
+            end
+
+            // TIM_EN off clears TIM-P, and on again starts a new trace at byte 0
+            if (frame == 80) begin
+                expect_status(SLOT_TIM, 32'h0000_0008, 32'h0000_0000, "TIM-P without TIM_EN");
+            end
+            if (frame == 143) begin
+                expect_status(SLOT_TIM, 32'h0000_0008, 32'h0000_0000, "TIM-P after two traces with TIM_EN again");
+            end
+            if (frame == 144) begin
+                expect_status(SLOT_TIM, 32'h0000_0008, 32'h0000_0008, "TIM-P after three traces with TIM_EN again");
+            end
+
+            // an STS-Nc without a head loses AIS, and gets it back five frames after its head returns
+            if (frame == 100 || frame == 104 || frame == 105) begin
+                for (int p = 40; p < 44; p++) begin
+                    for (int k = 0; k < 3; k++) begin
+                        if (next_ais[256 * k + p] !== (frame == 105)) begin
+                            fail($sformatf("frame %0d: AIS of STS-Nc member %0d", frame, 256 * k + p));
+                        end
+                    end
+                end
+            end
+            if (frame == 110 && next_ais[SLOT_AIS] !== 1'b0) begin
+                fail("AIS of a slot of type off");
+            end
+
+            if (frame == 225) begin
+                expect_status(SLOT_REFUSED, 32'h0000_0040, 32'h0000_0000, "TC-TIM without TC_TIM_EN");
+            end
+            if (frame == 226) begin
+                expect_status(SLOT_TERM, 32'h0000_0040, 32'h0000_0000, "TC-TIM after TC_TIM_EN is cleared");
             end
         end
 
@@ -953,13 +1222,14 @@ module engine_tb;
         if (b3_expected[SLOT_3C] == 0 || b3_expected[SLOT_NC_HEAD] == 0 || tc_expected[SLOT_MONITOR] == 0) begin
             fail("a path saw no errors");
         end
-        if (b3_count[SLOT_REFUSED] != 0) begin
+        if (b3_count[SLOT_REFUSED] != 0 || tc_count[SLOT_REFUSED] != 0) begin
             fail("refused STS-Nc path was counted");
         end
 
         $display("B3 counts: STS-1 %0d, STS-3c %0d, STS-12c %0d; TC counts: monitor %0d, terminate %0d",
                  b3_count[SLOT_PLM], b3_count[SLOT_3C], b3_count[SLOT_NC_HEAD], tc_count[SLOT_MONITOR], tc_count[SLOT_TERM]);
-        $display("%0d status checks, %0d trace requests, longest walk %0d cycles", status_checks, trc_requests, walk_longest);
+        $display("%0d status checks, %0d trace requests, longest walk %0d cycles, ais_walk up to %0d cycles",
+                 status_checks, trc_requests, walk_longest, ais_walk_longest);
         if (walk_longest > 380) begin
             fail($sformatf("a walk took %0d cycles", walk_longest));
         end

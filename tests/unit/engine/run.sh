@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rtl_engine/unit
+out=${BUILD_DIR:-$root/build/rtl_engine}/unit
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 

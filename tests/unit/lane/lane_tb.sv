@@ -50,6 +50,7 @@ module lane_tb;
     logic [2:0]   ais_wr_en = '0;
     logic [7:0]   ais_wr_pos = '0;
     logic [2:0]   ais_wr_value = '0;
+    logic         ais_walk = 1'b0;
     logic [6:0]   parity_read_group;
     logic         partial_read;
     logic         compensation_read;
@@ -96,11 +97,12 @@ module lane_tb;
     // ------------------------------------------------------------------
     // results
 
-    localparam int CHECKS = 9;
+    localparam int CHECKS = 10;
 
     string check_name [CHECKS] = '{"egress words", "queue and reports", "context accesses",
                                    "context claims", "missing fsync", "busy", "accumulators",
-                                   "page S contents", "engine never meets a claim"};
+                                   "page S contents", "engine never meets a claim",
+                                   "compensation contents"};
     int    mismatches [CHECKS];
     int    compared   [CHECKS];
 
@@ -222,6 +224,11 @@ module lane_tb;
     logic        model_good = 1'b0;
     logic        reset_request = 1'b1;
 
+    // compensation restart model
+    logic        restart_pending = 1'b1;
+    logic        frame_restart = 1'b0;
+    logic        b3_sent = 1'b0;
+
     // fsync model
     logic        fsync_armed = 1'b0;
     logic        sof_since_fsync = 1'b0;
@@ -245,6 +252,9 @@ module lane_tb;
     int seen_g1 = 0;
     int seen_n1 = 0;
     int seen_b3_changed = 0;
+    int seen_b3_cleared = 0;
+    int seen_ais_kept = 0;
+    int seen_copies_deferred = 0;
     int seen_run_ends = 0;
 
     // expected values by cycle, sixteen deep
@@ -319,6 +329,8 @@ module lane_tb;
         // the walk that follows it clears every macro and the next flags.
         if (reset_request && !rst) begin
             model_good = 1'b0;
+            restart_pending = 1'b1;
+            b3_sent = 1'b0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
             for (int s = 0; s < 768; s++) begin
@@ -363,12 +375,20 @@ module lane_tb;
             if (model_good && word_breaks) begin
                 discard = 1'b1;
                 model_good = 1'b0;
+                restart_pending = restart_pending || !b3_sent;
             end
             if (sof && word_first && init_done) begin
                 start = 1'b1;
                 model_good = 1'b1;
-                for (int s = 0; s < 768; s++) begin
-                    ais_active[s] = ais_next[s];
+                frame_restart = restart_pending;
+                restart_pending = 1'b0;
+                b3_sent = 1'b0;
+                if (ais_walk) begin
+                    seen_copies_deferred++;
+                end else begin
+                    for (int s = 0; s < 768; s++) begin
+                        ais_active[s] = ais_next[s];
+                    end
                 end
             end
         end
@@ -388,6 +408,10 @@ module lane_tb;
                     out[8 * l +: 8] = 8'hFF;
                     seen_ais_spe += int'(!toh);
                     seen_ais_pointer += int'(toh);
+                    seen_ais_kept += int'(poh && word_row == 2 && frame_restart && compensation[slot] != 8'd0);
+                end else if (poh && word_row == 2 && frame_restart) begin
+                    seen_b3_cleared += int'(compensation[slot] != 8'd0);
+                    compensation[slot] = 8'd0;
                 end else if (poh && word_row == 2) begin
                     out[8 * l +: 8] = received ^ compensation[slot];
                     seen_b3_changed += int'(compensation[slot] != 8'd0);
@@ -398,6 +422,7 @@ module lane_tb;
                     compensation[slot] = compensation[slot] ^ received ^ inserted;
                 end
             end
+            b3_sent = b3_sent || (poh && word_row == 2);
         end
 
         x_driven[index] = 1'b1;
@@ -655,6 +680,27 @@ module lane_tb;
             acc_running = 1'b0;
         end
     end
+
+    // ------------------------------------------------------------------
+    // compensation macro against the model, between frames
+
+    task automatic check_compensation();
+        int nonzero;
+        nonzero = 0;
+        for (int g = 0; g < 96; g++) begin
+            logic [63:0] expected;
+            for (int l = 0; l < 8; l++) begin
+                expected[8 * l +: 8] = compensation[8 * g + l];
+                nonzero += int'(compensation[8 * g + l] != 8'd0);
+            end
+            compared[9]++;
+            if (u_parity.u_compensation.u_macro.mem[g] !== expected) begin
+                mismatch(9, $sformatf("group %0d: %h, expected %h", g,
+                                      u_parity.u_compensation.u_macro.mem[g], expected));
+            end
+        end
+        $display("  compensation checked, %0d slots nonzero", nonzero);
+    endtask
 
     // ------------------------------------------------------------------
     // stimulus
