@@ -763,132 +763,205 @@ module lane_tb;
         // a frame during the walk is not rewritten, and the next one starts
         $display("frame during initialization");
         fsync_request = 1'b1;
-        good_frame(2);
+        good_frame(4);
 
         $display("clean frames with insertion and AIS");
         acc_steps = 3000;
         write_page_i(40);
         set_ais(40, 1'b1);
         fsync_request = 1'b1;
-        good_frame(2);
+        good_frame(4);
         fsync_request = 1'b1;
-        good_frame(3);
+        good_frame(5);
         write_page_i(30);
         set_ais(30, 1'b0);
-        good_frame(2);
+        good_frame(4);
         gap_percent = 40;
-        good_frame(2);
+        good_frame(4);
         gap_percent = 0;
-        good_frame(2);
+        good_frame(4);
+
+        $display("full-length frame");
+        good_frame(86);
 
         // The last groups of a frame, back to back with the next ing_sof,
         // still use the old flags.
         $display("AIS change at a frame boundary");
         for (int g = 93; g < 96; g++) set_ais_group(g, 1'b1);
-        good_frame(2);
+        good_frame(4);
         for (int g = 93; g < 96; g++) set_ais_group(g, 1'b0);
-        good_frame(2);
-        good_frame(2);
+        good_frame(4);
+        good_frame(4);
+
+        // The next flags written in one frame stay inactive for the whole
+        // of the next one, and a walk that ends before ing_sof delays nothing.
+        $display("row 4 walk running at ing_sof");
+        gap_percent = 5;
+        set_ais(40, 1'b1);
+        for (int r = 1; r <= 8; r++) good_row(r, 4);
+        ais_walk = 1'b1;
+        good_row(9, 4);
+        run(TOH, 288, 1, 0, -1);
+        ais_walk = 1'b0;
+        run(POH, 96, 1, -1, -1);
+        run(PAY, 384, 1, -1, -1);
+        set_ais(40, 1'b0);
+        for (int r = 2; r <= 9; r++) good_row(r, 4);
+        for (int r = 1; r <= 4; r++) good_row(r, 4);
+        ais_walk = 1'b1;
+        for (int r = 5; r <= 8; r++) good_row(r, 4);
+        ais_walk = 1'b0;
+        good_row(9, 4);
+        good_frame(4);
 
         // each malformation is followed by a clean frame
-        gap_percent = 5;
         $display("POH run of 95 words");
-        good_row(1, 2);
+        good_row(1, 4);
         run(TOH, 288, 2, -1, -1);
         run(POH, 95, 2, -1, -1);
-        run(PAY, 192, 2, -1, 0);
-        for (int r = 3; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 2, -1, 0);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
 
         $display("POH run of 97 words");
-        for (int r = 1; r <= 3; r++) good_row(r, 2);
+        for (int r = 1; r <= 3; r++) good_row(r, 4);
         run(TOH, 288, 4, -1, -1);
         run(POH, 97, 4, -1, 96);
-        run(PAY, 192, 4, -1, -1);
-        for (int r = 5; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 4, -1, -1);
+        for (int r = 5; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
 
-        $display("one payload column");
-        for (int r = 1; r <= 4; r++) good_row(r, 2);
+        $display("three payload columns");
+        for (int r = 1; r <= 4; r++) good_row(r, 4);
         run(TOH, 288, 5, -1, -1);
         run(POH, 96, 5, -1, -1);
-        run(PAY, 96, 5, -1, -1);
+        run(PAY, 288, 5, -1, -1);
         run(TOH, 288, 6, -1, 0);
         run(POH, 96, 6, -1, -1);
-        run(PAY, 192, 6, -1, -1);
-        for (int r = 7; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 6, -1, -1);
+        for (int r = 7; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
 
         $display("payload not in whole columns");
-        good_row(1, 2);
+        good_row(1, 4);
         run(TOH, 288, 2, -1, -1);
         run(POH, 96, 2, -1, -1);
-        run(PAY, 250, 2, -1, -1);
+        run(PAY, 440, 2, -1, -1);
         run(TOH, 288, 3, -1, 0);
         run(POH, 96, 3, -1, -1);
-        run(PAY, 192, 3, -1, -1);
-        for (int r = 4; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 3, -1, -1);
+        for (int r = 4; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
 
         $display("missing ing_sof");
         fsync_request = 1'b1;
-        good_frame(2);
+        good_frame(4);
         run(TOH, 288, 10, -1, 0);
         run(POH, 96, 10, -1, -1);
-        run(PAY, 192, 10, -1, -1);
+        run(PAY, 384, 10, -1, -1);
         fsync_request = 1'b1;
-        good_frame(2);
+        good_frame(4);
 
         $display("early ing_sof");
-        for (int r = 1; r <= 4; r++) good_row(r, 2);
+        for (int r = 1; r <= 4; r++) good_row(r, 4);
         run(TOH, 288, 1, 0, 0);
         run(POH, 96, 1, -1, -1);
-        run(PAY, 192, 1, -1, -1);
-        for (int r = 2; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 1, -1, -1);
+        for (int r = 2; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
 
         $display("ing_sof inside a TOH run");
-        for (int r = 1; r <= 2; r++) good_row(r, 2);
+        for (int r = 1; r <= 2; r++) good_row(r, 4);
         run(TOH, 288, 3, 100, 100);
         run(POH, 96, 3, -1, -1);
-        run(PAY, 192, 3, -1, -1);
-        for (int r = 4; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 3, -1, -1);
+        for (int r = 4; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
 
         $display("TOH and POH markers together");
-        for (int r = 1; r <= 8; r++) good_row(r, 2);
+        for (int r = 1; r <= 8; r++) good_row(r, 4);
         run(TOH, 288, 9, -1, -1);
         run(POH, 40, 9, -1, -1);
         run(BOTH, 1, 9, -1, 0);
         run(POH, 55, 9, -1, -1);
-        run(PAY, 192, 9, -1, -1);
-        good_frame(2);
+        run(PAY, 384, 9, -1, -1);
+        good_frame(4);
 
         $display("POH after payload and payload after TOH");
-        good_row(1, 2);
+        good_row(1, 4);
         run(TOH, 288, 2, -1, -1);
         run(POH, 96, 2, -1, -1);
-        run(PAY, 192, 2, -1, -1);
+        run(PAY, 384, 2, -1, -1);
         run(POH, 10, 2, -1, 0);
-        for (int r = 3; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
-        good_row(1, 2);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+        good_row(1, 4);
         run(TOH, 288, 2, -1, -1);
-        run(PAY, 192, 2, -1, 0);
-        for (int r = 3; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
+        run(PAY, 384, 2, -1, 0);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+
+        // A frame lost before its B3 bytes leaves the compensation stale, so
+        // the next good frame sends B3 as received and clears it, except in
+        // slots with AIS. The second lost frame breaks on its first B3 word.
+        $display("frames discarded before row 2 POH");
+        write_page_i(60);
+        set_ais(20, 1'b1);
+        good_frame(4);
+        good_frame(4);
+        idle(8);
+        check_compensation();
+        run(TOH, 288, 1, 0, -1);
+        run(POH, 95, 1, -1, -1);
+        run(PAY, 384, 1, -1, 0);
+        for (int r = 2; r <= 9; r++) good_row(r, 4);
+        good_row(1, 4);
+        run(TOH, 287, 2, -1, -1);
+        run(POH, 96, 2, -1, 0);
+        run(PAY, 384, 2, -1, -1);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_row(1, 4);
+        good_row(2, 4);
+        idle(8);
+        check_compensation();
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+
+        // The discard falls on the word that opens the next frame.
+        $display("early ing_sof at row 2");
+        good_row(1, 4);
+        run(TOH, 288, 1, 0, 0);
+        run(POH, 96, 1, -1, -1);
+        run(PAY, 384, 1, -1, -1);
+        good_row(2, 4);
+        idle(8);
+        check_compensation();
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+
+        $display("frame discarded inside its row 2 POH run");
+        good_row(1, 4);
+        run(TOH, 288, 2, -1, -1);
+        run(POH, 40, 2, -1, -1);
+        run(BOTH, 1, 2, -1, 0);
+        run(POH, 55, 2, -1, -1);
+        run(PAY, 384, 2, -1, -1);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+        idle(8);
+        check_compensation();
 
         $display("reset in mid-frame");
-        for (int r = 1; r <= 3; r++) good_row(r, 2);
+        for (int r = 1; r <= 3; r++) good_row(r, 4);
         run(TOH, 288, 4, -1, -1);
         run(POH, 40, 4, -1, -1);
         reset_request = 1'b1;
         run(POH, 56, 4, -1, -1);
         reset_request = 1'b0;
-        run(PAY, 192, 4, -1, -1);
-        for (int r = 5; r <= 9; r++) good_row(r, 2);
-        good_frame(2);
-        good_frame(2);
+        run(PAY, 384, 4, -1, -1);
+        for (int r = 5; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+        good_frame(4);
 
         $display("fsync with no frames");
         gap_percent = 0;
@@ -900,9 +973,10 @@ module lane_tb;
         idle(50);
         write_page_i(20);
         set_ais(20, 1'b1);
-        good_frame(2);
-        good_frame(2);
+        good_frame(4);
+        good_frame(4);
         idle(20);
+        check_compensation();
 
         // page S read back through the engine side
         for (int k = 0; k < 3; k++) begin
@@ -921,6 +995,8 @@ module lane_tb;
                  seen_starts, seen_discards, seen_missing, seen_run_ends);
         $display("stimulus: %0d AIS SPE bytes, %0d AIS pointer bytes, %0d G1 and %0d N1 inserted, %0d B3 compensated",
                  seen_ais_spe, seen_ais_pointer, seen_g1, seen_n1, seen_b3_changed);
+        $display("stimulus: %0d compensation bytes cleared, %0d kept under AIS, %0d AIS copies deferred",
+                 seen_b3_cleared, seen_ais_kept, seen_copies_deferred);
         begin
             int passed;
             int failed;
