@@ -290,7 +290,7 @@ walk   work
 row 1  B3 merge and accumulate, J1 trace byte compare, TIM-P
 row 2  B3 check, B3 counter, REI-P and RDI-P for G1 insertion, IEC
 row 3  C2 acceptance, UNEQ-P, PLM-P, VC-AIS, AIS decision of heads
-row 4  RDI-P, AIS decision of STS-Nc members
+row 4  RDI-P, next AIS flags of every slot
 row 9  TC sink, TC counter, next frame's N1 (TC source)
 =====  ============================================================
 
@@ -351,7 +351,8 @@ reset the index is 0, so a first byte without bit 1 set is compared as byte 0.
 Without ``TIM_EN`` no path trace byte is compared, the byte index is held at
 0 and the TIM-P state and its count are held at zero, so the trace state
 starts again when ``TIM_EN`` is set. ``TC_TIM_EN`` acts the same way on the TC
-trace of a sink and TC-TIM.
+trace of a sink and TC-TIM. When ``TC_TIM_EN`` is set inside a multiframe,
+the bytes before it count as matched in that multiframe's decision.
 
 Each J1 byte goes to the top with its index, which compares it with byte
 ``index`` of the slot's expected path trace (see `Trace compare`_). A trace is
@@ -420,8 +421,9 @@ terminate mode:
 - TC errors: with IEC 1110 the frame has no TC errors. Otherwise the IEC gives
   ``n`` (0001 to 1000 give 1 to 8, other codes 0), and the TC error count of the
   frame is ``|v - n|``, where ``v`` is the B3 violation count from row 2 of the
-  same frame. It adds to the slot's TC counter. If the frame's B3 compare was
-  skipped, nothing is added.
+  same frame. It adds to the slot's TC counter. A slot whose B3 compare was
+  not made in that frame's row 2 walk (a skipped compare, a refused path, or a
+  slot that became a sink head after it) adds nothing.
 - Incoming AIS (INC-AIS): IEC of the last frame is 1110.
 - TC-UNEQ: N1 is ``8'h00`` in 5 consecutive frames; cleared when non-zero in
   5 consecutive frames.
@@ -459,7 +461,8 @@ every ``ing_sof`` of a good frame (the first good frame after reset is frame
 1). N1 of a frame is:
 
 - IEC: the frame's B3 violation count coded 0001 to 1000, or 1001 for none or
-  a skipped compare (written by the row 2 walk);
+  a skipped compare, written by the row 2 walk for a head that is in
+  originate mode at that walk;
 - TC-REI 0 and OEI 0;
 - bits 7 and 8: the multiframe of the transmit frame number, with the TC-APId
   taken from the TC half of the slot's trace word (the same memory that holds

@@ -74,8 +74,9 @@ A write to the next AIS flags takes part in a copy if it is made no later than
 two cycles after the ``ing_sof`` is on the pins.
 
 A page I field holds ``n1_out`` in bits 7:0, ``n1_ins`` in bit 8, ``g1_rei``
-in bits 12:9, ``g1_rdi`` in bit 13 and ``g1_ins`` in bit 14; bit 15 is zero.
-Zero means no insertion.
+in bits 12:9, ``g1_rdi`` in bit 13 and ``g1_ins`` in bit 14. Bit 15 is set by
+the row 2 walk when the slot's B3 compare was made, and the row 9 walk reads
+it; the lane ignores it. Zero means no insertion.
 
 Engine to B3 parity
 -------------------
@@ -107,9 +108,9 @@ signal                 from  width  use
 ``cnt_inc_value``      eng   12     ``[4k+3:4k]``: amount, 0 to 8
 =====================  ====  =====  ==============================================
 
-The engine issues increments at most every second cycle (the walks of rows 2
-and 9 take two cycles a position), and the counters accept every one of them
-with no back-pressure: the other cycle is free for the read-modify-write.
+The engine issues at most one set of increments a cycle, in position order
+within a walk, and the counters accept every one of them with no
+back-pressure, because a counter word holds two neighbouring positions.
 
 Register port to engine and counters
 ------------------------------------

@@ -1307,14 +1307,16 @@ module oh_engine #(
     // next AIS flags: G1 walk leaving stage 3
 
     logic ais_g1;
+    logic ais_write;
 
-    assign ais_g1 = advance & walk_kind[G1] & stage_valid[EARLY];
+    assign ais_g1    = advance & walk_kind[G1] & stage_valid[EARLY];
+    assign ais_wr_en = {3{ais_write}};
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            ais_wr_en <= 3'b000;
+            ais_write <= 1'b0;
         end else begin
-            ais_wr_en <= {3{ais_g1}};
+            ais_write <= ais_g1;
         end
     end
 
@@ -1584,7 +1586,7 @@ module oh_engine #(
     // clock gate request
 
     assign busy = init_active | walk_active | (pending_count != 2'd0) | cfg_busy | cfg_ack | sts_busy | sts_ack
-                | trc_req | dfc_valid | (|cnt_inc_en) | (|acc_add_en) | acc_clear | (|ais_wr_en);
+                | trc_req | dfc_valid | (|cnt_inc_en) | (|acc_add_en) | acc_clear | ais_write;
 
     // ------------------------------------------------------------------
     // checks

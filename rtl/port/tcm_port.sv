@@ -101,6 +101,7 @@ module tcm_port #(
     logic [2:0]   ais_wr_en;
     logic [7:0]   ais_wr_pos;
     logic [2:0]   ais_wr_value;
+    logic         ais_walk;
     logic [6:0]   parity_read_group;
     logic         partial_read;
     logic         compensation_read;
@@ -149,6 +150,7 @@ module tcm_port #(
         .ais_wr_en           (ais_wr_en),
         .ais_wr_pos          (ais_wr_pos),
         .ais_wr_value        (ais_wr_value),
+        .ais_walk            (ais_walk),
         .parity_read_group   (parity_read_group),
         .partial_read        (partial_read),
         .compensation_read   (compensation_read),
@@ -235,6 +237,7 @@ module tcm_port #(
         .ais_wr_en          (ais_wr_en),
         .ais_wr_pos         (ais_wr_pos),
         .ais_wr_value       (ais_wr_value),
+        .ais_walk           (ais_walk),
         .acc_clear          (acc_clear),
         .acc_add_en         (acc_add_en),
         .acc_add_index      (acc_add_index),

@@ -205,6 +205,7 @@ module engine_tb;
     localparam int SLOT_REFUSED  = 201;
     localparam int SLOT_MONITOR  = 300;
     localparam int SLOT_TERM     = 600;
+    localparam int SLOT_TERM_OFF = 610;
 
     // ------------------------------------------------------------------
     // accumulator bank
@@ -356,6 +357,19 @@ module engine_tb;
                    trc_req, cfg_ack, sts_ack}) === 1'bx) begin
                 fail($sformatf("control output unknown: %b %b %b %b %b %b %b %b %b %b %b %b", init_active, init_done, busy, dfc_valid, cnt_inc_en, ais_wr_en, ais_walk, acc_clear, acc_add_en, trc_req, cfg_ack, sts_ack));
             end
+        end
+    end
+
+    // A counter word holds two neighbouring positions, so the increments of
+    // a walk must come in position order.
+    int increment_last_pos = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst && (|cnt_inc_en)) begin
+            if (int'(cnt_inc_pos) < increment_last_pos) begin
+                fail($sformatf("counter increment at position %0d after position %0d", cnt_inc_pos, increment_last_pos));
+            end
+            increment_last_pos = int'(cnt_inc_pos);
         end
     end
 
@@ -529,6 +543,9 @@ module engine_tb;
     // leaves its word as it was, and one to a slot of type off
     localparam int FRAME_REWRITE = 9;
     localparam int FRAME_OFF_WRITE = 10;
+
+    // a terminating head that becomes type off before this frame
+    localparam int FRAME_TERM_OFF = 120;
 
     function automatic logic [7:0] bip_of(input int s);
         logic [7:0] bip;
@@ -728,6 +745,7 @@ module engine_tb;
         lane_run_end <= 1'b1;
         lane_run_row <= 4'(row);
         ais_walk_row = row;
+        increment_last_pos = 0;
         if (row == 4) begin
             for (int s = 0; s < 768; s++) begin
                 ais_writes[s] = 0;
@@ -781,6 +799,14 @@ module engine_tb;
             field = insert_field[SLOT_TERM];
             if (field[8] !== 1'b1 || field[7:0] !== 8'h00) begin
                 fail($sformatf("frame %0d: terminated N1 field %h", frame, field));
+            end
+        end
+        // The N1 prepared by the last row 9 walk is still sent after the
+        // slot stopped being a head, because the row 2 walk leaves it alone.
+        if (frame == FRAME_TERM_OFF || frame == FRAME_TERM_OFF + 1) begin
+            field = insert_field[SLOT_TERM_OFF];
+            if (field !== ((frame == FRAME_TERM_OFF) ? 16'h0100 : 16'h0000)) begin
+                fail($sformatf("frame %0d: N1 field %h of a terminating slot turned off", frame, field));
             end
         end
     endtask
@@ -1050,6 +1076,7 @@ module engine_tb;
         write_config(SLOT_ORIGIN, make_config(STS1, 0, 0, 8'h01, 3, 0, 0, 0, 0, 0, 1, 0));
         write_config(SLOT_MONITOR, make_config(STS1, 0, 0, 8'h01, 1, 0, 1, 0, 0, 0, 0, 0));
         write_config(SLOT_TERM, make_config(STS1, 0, 0, 8'h01, 2, 0, 1, 0, 0, 0, 0, 0));
+        write_config(SLOT_TERM_OFF, make_config(STS1, 0, 0, 8'h01, 2, 0, 0, 0, 0, 0, 0, 0));
         for (int s = 500; s < 512; s++) begin
             write_config(s, make_config(STS1, 0, 0, 8'h01, 0, 0, 0, 0, 0, 0, 0, 0));
         end
@@ -1074,6 +1101,7 @@ module engine_tb;
                 100: write_config(SLOT_NC_HEAD, make_config(MEMBER, 0, 5, 8'h01, 0, 0, 0, 0, 1, 0, 0, 0));
                 101: write_config(SLOT_NC_HEAD, make_config(MEMBER, 1, 5, 8'h01, 0, 0, 0, 0, 1, 0, 0, 0));
                 110: write_config(SLOT_AIS, 32'd0);
+                FRAME_TERM_OFF: write_config(SLOT_TERM_OFF, 32'd0);
                 226: write_config(SLOT_TERM, make_config(STS1, 0, 0, 8'h01, 2, 0, 0, 0, 0, 0, 0, 0));
                 default: ;
             endcase
