@@ -592,6 +592,13 @@ package tcm_model_pkg;
             logic [255:0] line;
             logic [4:0] filter;
 
+            // without TIM_EN no byte is compared and the trace state starts again
+            if (!config_bit(s, CFG_TIM_EN)) begin
+                clear_trace(s);
+                put_status_bit(s, STATUS_TIM_P, 1'b0);
+                return;
+            end
+
             index = slot_j1_index[port][s];
             mismatch = slot_j1_mismatch[port][s];
             if (received[7]) begin
@@ -610,11 +617,6 @@ package tcm_model_pkg;
             end
             slot_j1_index[port][s] = index + 4'd1;
             slot_j1_mismatch[port][s] = mismatch;
-
-            if (!config_bit(s, CFG_TIM_EN)) begin
-                slot_tim_count[port][s] = 4'd0;
-                put_status_bit(s, STATUS_TIM_P, 1'b0);
-            end
         endfunction
 
         function void clear_trace(int s);
@@ -909,7 +911,7 @@ package tcm_model_pkg;
                 if ((frame - 9) % 4 == 3) begin
                     index = (frame - 9) / 4;
                     line = slot_trace[port][s];
-                    if (apid != line[8 * (16 + index) +: 8])
+                    if (config_bit(s, CFG_TC_TIM_EN) && apid != line[8 * (16 + index) +: 8])
                         slot_apid_mismatch[port][s] = 1'b1;
                     if (index == 15) begin
                         filter = persist(slot_tc_tim_count[port][s], status_bit(s, STATUS_TC_TIM),
