@@ -1,6 +1,8 @@
 // One STS-768 port: lane rewrite, B3 parity, overhead engine, tandem connection and counters
 module tcm_port #(
-    parameter int ACC_PATHS = 48
+    // The first synthesis counted 55,000 cells a partition at 48 entries, so
+    // we take the smallest bank the specification allows.
+    parameter int ACC_PATHS = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,
