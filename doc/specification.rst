@@ -238,7 +238,7 @@ three thirds at each position ``p`` and forms the BIP-8 of each path:
 - an STS-Nc path (N of 12 or more) uses an accumulator: each member slot's
   partial is XORed into entry ``acc`` of the accumulator bank.
 
-The bank has ``ACC_PATHS`` entries of eight bits (48 here; the parameter allows
+The bank has ``ACC_PATHS`` entries of eight bits (24 here; the parameter allows
 24 to 96). It is cleared at the start of each row 1 walk, and a clear and
 additions in the same cycle leave the additions. One walk step can
 update up to three entries, or the same entry three times, in one cycle. A
