@@ -242,7 +242,10 @@ The bank has ``ACC_PATHS`` entries of eight bits (24 here; the parameter allows
 24 to 96). It is cleared at the start of each row 1 walk, and a clear and
 additions in the same cycle leave the additions. One walk step can
 update up to three entries, or the same entry three times, in one cycle. A
-fully concatenated port (an STS-768c) updates entry 0 on every step.
+fully concatenated port (an STS-768c) updates entry 0 on every step. A port
+therefore carries at most 24 paths of STS-12c and above. The bank was set at
+the smallest size allowed because the first synthesis counted about 55,000
+cells a partition with 48 entries, against the 24,000 estimated.
 
 A slot configured as an STS-Nc member with ``acc`` of ``ACC_PATHS`` or more is
 refused at configuration (see `Configuration`_): its ``B3_OFF`` bit is set, it
