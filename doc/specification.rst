@@ -178,7 +178,8 @@ active flags, unless a row 4 walk is still running, in which case the copy
 waits for the next good frame's ``ing_sof``. So the slots of an STS-Nc path
 always change together. The copy applies from the ``ing_sof`` word on, and
 words of the previous frame still in the pipeline keep the old flags.
-``rst_n`` clears both sets.
+``rst_n`` clears the active flags, and the initialization walk that follows
+clears the next flags before any frame can copy them.
 
 Compensation
 ~~~~~~~~~~~~
@@ -199,7 +200,8 @@ bad bit downstream. Any starting value of ``C`` is consistent from the second
 frame on, so only the first outgoing B3 after reset depends on the initial
 value, which the initialization walk sets to zero.
 
-A frame that is discarded before its row 2 POH run sends its B3 unchanged, so
+A frame that is discarded before any of its B3 bytes has been sent, including
+one that breaks on the first word of its row 2 POH run, sends its B3 unchanged, so
 the old compensation no longer applies. The next good frame therefore sends
 its B3 bytes unchanged and writes zero into ``C`` at each of them, ahead of its
 own G1 and N1 updates. The same holds for the first good frame after reset.

@@ -71,7 +71,10 @@ on ``ing_*``, so they arrive in stream order. ``lane_run_end`` comes with the
 first payload word after the POH run. An early ``ing_sof`` raises
 ``lane_frame_discard`` (old frame) and ``lane_frame_start`` in the same cycle.
 A write to the next AIS flags takes part in a copy if it is made no later than
-two cycles after the ``ing_sof`` is on the pins.
+two cycles after the ``ing_sof`` is on the pins. The lane samples ``ais_walk``
+in the third cycle after the ``ing_sof`` word is on ``ing_*`` and copies at the
+end of that cycle, so ``ais_walk`` must be 1 in every cycle in which
+``ais_wr_en`` carries a row 4 write.
 
 A page I field holds ``n1_out`` in bits 7:0, ``n1_ins`` in bit 8, ``g1_rei``
 in bits 12:9, ``g1_rdi`` in bit 13 and ``g1_ins`` in bit 14. Bit 15 is set by

@@ -1,7 +1,8 @@
 // B3 partials and compensation of the 96 lane groups, and the accumulator bank.
 // The lane reads both macros in stage 3, this unit forms the new words in
 // stage 4 from the read data (partial XOR data, or a restart from the J1 bytes,
-// and compensation XOR the G1 or N1 change), and writes them from registers
+// and compensation XOR the lane's delta, which is a G1 or N1 change, or the
+// old word itself to clear it at B3), and writes them from registers
 // in stage 5. The initialization walk zeroes both macros through the same
 // write registers.
 module b3_parity #(

@@ -138,7 +138,7 @@ module lane_tb;
         );
 
         always @(negedge clk) begin
-            if (lane_here && stub_en[k]) begin
+            if (lane_here && stub_en[k] && !rst) begin
                 mismatch(8, $sformatf("lane and engine both drive macro %0d", k));
             end
         end
@@ -264,6 +264,7 @@ module lane_tb;
     logic         x_toh       [16];
     logic         x_poh       [16];
     logic [63:0]  x_data      [16];
+    logic         x_data_known[16];
     logic         x_queue     [16];
     logic [63:0]  x_queue_data[16];
     logic         x_run_end   [16];
@@ -325,9 +326,14 @@ module lane_tb;
         @(negedge clk);
         index = cycle & 15;
 
-        // A reset clears the frame state before this word is tracked, and
-        // the walk that follows it clears every macro and the next flags.
+        // A reset clears the frame state and the active flags before this
+        // word is tracked, and the walk that follows it clears every macro
+        // and the next flags. The two words ahead of it look up their AIS
+        // flags after the reset has cleared them, so their egress bytes are
+        // not modelled.
         if (reset_request && !rst) begin
+            x_data_known[(cycle - 1) & 15] = 1'b0;
+            x_data_known[(cycle - 2) & 15] = 1'b0;
             model_good = 1'b0;
             restart_pending = 1'b1;
             b3_sent = 1'b0;
@@ -336,6 +342,7 @@ module lane_tb;
             for (int s = 0; s < 768; s++) begin
                 page_i[s] = '0;
                 ais_next[s] = 1'b0;
+                ais_active[s] = 1'b0;
                 compensation[s] = '0;
                 partial[s] = '0;
             end
@@ -431,6 +438,7 @@ module lane_tb;
         x_toh[index] = toh;
         x_poh[index] = poh;
         x_data[index] = out;
+        x_data_known[index] = 1'b1;
         x_start[index] = start;
         x_discard[index] = discard;
         x_queue[index] = live && poh && (word_row == 2 || word_row == 3 || word_row == 4 || word_row == 9);
@@ -533,8 +541,8 @@ module lane_tb;
         earlier = (cycle - 6) & 15;
         if (cycle >= 6 && x_driven[earlier]) begin
             compared[0]++;
-            if ({egr_valid, egr_sof, egr_toh, egr_poh, egr_data}
-                    !== {x_valid[earlier], x_sof[earlier], x_toh[earlier], x_poh[earlier], x_data[earlier]}) begin
+            if ({egr_valid, egr_sof, egr_toh, egr_poh} !== {x_valid[earlier], x_sof[earlier], x_toh[earlier], x_poh[earlier]}
+                    || (x_data_known[earlier] && egr_data !== x_data[earlier])) begin
                 mismatch(0, $sformatf("egress %b%b%b%b %h, expected %b%b%b%b %h", egr_valid, egr_sof,
                                       egr_toh, egr_poh, egr_data, x_valid[earlier], x_sof[earlier],
                                       x_toh[earlier], x_poh[earlier], x_data[earlier]));
@@ -960,7 +968,14 @@ module lane_tb;
         reset_request = 1'b0;
         run(PAY, 384, 4, -1, -1);
         for (int r = 5; r <= 9; r++) good_row(r, 4);
-        good_frame(4);
+
+        // With the copy held off, the first frame shows the reset flags.
+        ais_walk = 1'b1;
+        run(TOH, 288, 1, 0, -1);
+        ais_walk = 1'b0;
+        run(POH, 96, 1, -1, -1);
+        run(PAY, 384, 1, -1, -1);
+        for (int r = 2; r <= 9; r++) good_row(r, 4);
         good_frame(4);
 
         $display("fsync with no frames");
