@@ -1,0 +1,37 @@
+# Simulation tests and the sign-off checks that CI runs
+
+SIGNOFF_OUT := build/signoff_ci
+
+.PHONY: test-wrappers test-model test-units bench fourstate
+test-wrappers:
+	bash tests/run_wrappers.sh
+
+test-model:
+	bash tests/unit/model/run_model_test.sh build/unit/model
+
+test-units: test-wrappers test-model
+	BUILD_DIR=build/unit/lane bash tests/unit/lane/run.sh
+	BUILD_DIR=build/unit/engine bash tests/unit/engine/run.sh
+	bash tests/unit/port/run.sh
+	BUILD_DIR=build/unit/top bash tests/unit/top/run.sh
+
+bench:
+	bash tb/run.sh
+
+fourstate:
+	FOURSTATE_OUT=build/unit/fourstate bash tests/fourstate/run.sh
+
+# Sign-off groups that need only the sources
+.PHONY: signoff-lock signoff-function-port signoff-function-top
+signoff-lock:
+	signoff lock
+
+signoff-function-port:
+	signoff run signoff/tcm_port.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/port
+
+signoff-function-top:
+	signoff run signoff/tcm_top.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/top
+
+# Everything a landing must pass
+.PHONY: ci
+ci: signoff-lock test-wrappers test-model fourstate signoff-function-port signoff-function-top
