@@ -45,7 +45,8 @@
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {
