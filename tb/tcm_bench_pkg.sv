@@ -294,6 +294,11 @@ package tcm_bench_pkg;
         shape_t shape;
         int shape_row;
 
+        // An early ing_sof may follow a last row cut short, with idle
+        // cycles in between, so that it lands a set time after a walk starts.
+        int last_row_payload;
+        int last_row_gap;
+
         // invalid words inside a frame, per thousand valid words
         int gap_rate;
 
@@ -304,6 +309,8 @@ package tcm_bench_pkg;
             have_previous_spe = 0;
             shape = SHAPE_CLEAN;
             shape_row = 1;
+            last_row_payload = PAYLOAD_WORDS;
+            last_row_gap = 0;
             gap_rate = 0;
             for (int s = 0; s < SLOTS; s++) begin
                 partial[s] = '0;
@@ -392,6 +399,14 @@ package tcm_bench_pkg;
             words.push_back(word);
         endfunction
 
+        local function void push_idle(ref lane_word_t words[$], input int count);
+            lane_word_t word;
+            word = '0;
+            repeat (count) begin
+                words.push_back(word);
+            end
+        endfunction
+
         local function bit [63:0] random_word();
             return {$urandom, $urandom};
         endfunction
@@ -441,6 +456,7 @@ package tcm_bench_pkg;
                         SHAPE_PAYLOAD_SHORT: payload_words = PAYLOAD_WORDS - GROUPS;
                         SHAPE_PAYLOAD_PARTIAL: payload_words = PAYLOAD_WORDS - 1;
                         SHAPE_TOH_SHORT: toh_words = TOH_WORDS - 1;
+                        SHAPE_EARLY_SOF: payload_words = last_row_payload;
                         default: ;
                     endcase
                 end
@@ -498,6 +514,9 @@ package tcm_bench_pkg;
                     fold(i % GROUPS, data);
                     push(words, 1'b0, 1'b0, 1'b0, data);
                 end
+                if (shape == SHAPE_EARLY_SOF && row == rows) begin
+                    push_idle(words, last_row_gap);
+                end
             end
 
             // per-frame state moves on
@@ -509,6 +528,8 @@ package tcm_bench_pkg;
             have_previous_spe = 1;
             frames_built++;
             shape = SHAPE_CLEAN;
+            last_row_payload = PAYLOAD_WORDS;
+            last_row_gap = 0;
         endfunction
     endclass
 

@@ -286,9 +286,10 @@
         end
     endtask
 
-    // C2 acceptance, UNEQ-P, PLM-P, VC-AIS, AIS insertion and RDI-P
+    // C2 acceptance, UNEQ-P, PLM-P, VC-AIS, AIS insertion and RDI-P, the same on every port
     task automatic test_c2_ais();
         bit [31:0] words [SLOTS];
+        bit [7:0] end_labels [8] = '{8'h02, 8'h05, 8'h00, 8'hFF, 8'h13, 8'h13, 8'h02, 8'h02};
         int frames = 11;
         watchdog_ns = 400_000.0;
         start_run();
@@ -299,54 +300,97 @@
         for (int s = 0; s < 16; s++) begin
             words[s] = sts1_config(8'h02);
         end
-        source[0].c2[0] = 8'h02;
-        source[0].c2[1] = 8'h00;
         words[1] |= CFG_G1_INS;
-        source[0].c2[2] = 8'h05;
-        source[0].c2[3] = 8'h05;
         words[3] = sts1_config(8'h01);
-        source[0].c2[4] = 8'h01;
-        source[0].c2[5] = 8'hFF;
         words[5] |= CFG_G1_INS;
         words[6] |= CFG_AIS_FORCE;
-        source[0].c2[7] = 8'h05;
         words[7] |= CFG_AIS_AUTO;
-        source[0].c2[8] = 8'h00;
         words[8] |= CFG_AIS_AUTO;
-        source[0].c2[9] = 8'h03;
-        source[0].g1[10] = 8'h08;
-        source[0].c2[12] = 8'h00;
         add_sts3c(words, 20, cfg_c2(8'h02) | CFG_AIS_FORCE);
         add_concatenated(words, 32, 4, 1, 32, cfg_c2(8'h02) | CFG_AIS_AUTO);
-        source[0].c2[32] = 8'h05;
-        configure(0, words);
+
+        // Labels at positions 248 to 255 of every third, the last word that a
+        // walk writes back. Only position 255 has AIS, so a flag written at
+        // the wrong position shows.
+        for (int k = 0; k < 3; k++) begin
+            for (int i = 0; i < 8; i++) begin
+                words[256 * k + 248 + i] = sts1_config(8'h02);
+            end
+            words[256 * k + 252] = sts1_config(8'h13);
+            words[256 * k + 253] = sts1_config(8'h93);
+            words[256 * k + 255] |= CFG_AIS_FORCE;
+        end
+
+        for (int q = 0; q < PORTS; q++) begin
+            source[q].c2[0] = 8'h02;
+            source[q].c2[1] = 8'h00;
+            source[q].c2[2] = 8'h05;
+            source[q].c2[3] = 8'h05;
+            source[q].c2[4] = 8'h01;
+            source[q].c2[5] = 8'hFF;
+            source[q].c2[7] = 8'h05;
+            source[q].c2[8] = 8'h00;
+            source[q].c2[9] = 8'h03;
+            source[q].g1[10] = 8'h08;
+            source[q].c2[12] = 8'h00;
+            source[q].c2[32] = 8'h05;
+            for (int k = 0; k < 3; k++) begin
+                for (int i = 0; i < 8; i++) begin
+                    source[q].c2[256 * k + 248 + i] = end_labels[i];
+                end
+            end
+            configure(q, words);
+
+            // Frame 0 stops after two payload columns of row 4, and the next
+            // ing_sof comes 288 cycles after the row 4 walk starts. A walk takes
+            // at most 271 cycles, so the AIS flags it wrote apply from frame 1.
+            source[q].shape = SHAPE_EARLY_SOF;
+            source[q].shape_row = 4;
+            source[q].last_row_payload = 2 * GROUPS;
+            source[q].last_row_gap = GROUPS;
+        end
 
         for (int f = 0; f < frames; f++) begin
-            source[0].c2[9] = (f == 4) ? 8'h07 : 8'h03;
-            if (f == 5) begin
-                source[0].c2[11] = 8'h06;
-                source[0].c2[12] = 8'h02;
+            for (int q = 0; q < PORTS; q++) begin
+                source[q].c2[9] = (f == 4) ? 8'h07 : 8'h03;
+                if (f == 5) begin
+                    source[q].c2[11] = 8'h06;
+                    source[q].c2[12] = 8'h02;
+                end
+                if (f == 6) begin
+                    source[q].g1[10] = 8'h00;
+                end
             end
-            if (f == 6) begin
-                source[0].g1[10] = 8'h00;
-            end
-            run_frames(4'b0001, 1);
+            run_frames(4'b1111, 1);
 
             if (f == 3 || f == 4 || f == 8 || f == 9 || f == 10) begin
+                bit accepted = (f >= 4);
                 settle();
-                for (int s = 0; s < 13; s++) begin
-                    bit [12:0] status = '0;
-                    bit accepted = (f >= 4);
-                    status[ST_UNEQ_P] = accepted && (s == 1 || s == 8 || (s == 12 && f < 9));
-                    status[ST_PLM_P] = accepted && (s == 2 || s == 7 || (s == 9 && f >= 9) || (s == 11 && f >= 9));
-                    status[ST_VC_AIS] = accepted && s == 5;
-                    status[ST_RDI_P] = (s == 10) && f >= 4 && f < 10;
-                    slot_expect(0, s, status, 13'h1FFF, $sformatf("after frame %0d", f));
+                for (int q = 0; q < PORTS; q++) begin
+                    for (int s = 0; s < 13; s++) begin
+                        bit [12:0] status = '0;
+                        status[ST_UNEQ_P] = accepted && (s == 1 || s == 8 || (s == 12 && f < 9));
+                        status[ST_PLM_P] = accepted && (s == 2 || s == 7 || (s == 9 && f >= 9) || (s == 11 && f >= 9));
+                        status[ST_VC_AIS] = accepted && s == 5;
+                        status[ST_RDI_P] = (s == 10) && f >= 4 && f < 10;
+                        slot_expect(q, s, status, 13'h1FFF, $sformatf("after frame %0d", f));
+                    end
+                    port_expect(q, REG_SLOT_STATUS + 16'd0, {8'(accepted ? 8'h02 : 8'h00), 16'h0}, 32'h00FF_0000,
+                                "accepted C2");
+                    port_expect(q, REG_SLOT_STATUS + 16'd32, {8'(accepted ? 8'h05 : 8'h00), 16'(accepted ? 4 : 0)},
+                                32'h00FF_1FFF, "STS-12c accepted C2 and PLM-P");
+                    for (int k = 0; k < 3; k++) begin
+                        for (int i = 0; i < 8; i++) begin
+                            bit [12:0] status = '0;
+                            status[ST_PLM_P] = accepted && (i == 1 || i == 5);
+                            status[ST_UNEQ_P] = accepted && i == 2;
+                            status[ST_VC_AIS] = accepted && i == 3;
+                            port_expect(q, REG_SLOT_STATUS + 16'(256 * k + 248 + i),
+                                        {8'h00, accepted ? end_labels[i] : 8'h00, 3'b000, status}, 32'h00FF_1FFF,
+                                        $sformatf("slot %0d label after frame %0d", 256 * k + 248 + i, f));
+                        end
+                    end
                 end
-                port_expect(0, REG_SLOT_STATUS + 16'd0, {8'(f >= 4 ? 8'h02 : 8'h00), 16'h0}, 32'h00FF_0000,
-                            "accepted C2");
-                port_expect(0, REG_SLOT_STATUS + 16'd32, {8'(f >= 4 ? 8'h05 : 8'h00), 16'(f >= 4 ? 4 : 0)},
-                            32'h00FF_1FFF, "STS-12c accepted C2 and PLM-P");
                 check_summary();
                 if (f == 4) begin
                     top_clear(TOP_DEFECT_STICKY, 32'hFFFF_FFFF);
@@ -358,25 +402,31 @@
             if (f == 6) begin
                 settle();
                 words[6] &= ~CFG_AIS_FORCE;
-                port_write(0, REG_CONFIG + 16'd6, words[6]);
+                for (int q = 0; q < PORTS; q++) begin
+                    port_write(q, REG_CONFIG + 16'd6, words[6]);
+                end
             end
         end
         settle();
 
-        for (int f = 0; f < frames; f++) begin
-            expect_ais(0, f, 6, f >= 1 && f <= 7);
-            expect_ais(0, f, 7, f >= 5);
-            expect_ais(0, f, 8, f >= 5);
-            expect_ais(0, f, 2, 1'b0);
-            expect_ais(0, f, 20, f >= 1);
-            expect_ais(0, f, 276, f >= 1);
-            expect_ais(0, f, 532, f >= 1);
-            for (int k = 0; k < 3; k++) begin
-                for (int p = 32; p < 36; p++) begin
-                    expect_ais(0, f, 256 * k + p, f >= 5);
+        for (int q = 0; q < PORTS; q++) begin
+            for (int f = 0; f < frames; f++) begin
+                expect_ais(q, f, 6, f >= 1 && f <= 7);
+                expect_ais(q, f, 7, f >= 5);
+                expect_ais(q, f, 8, f >= 5);
+                expect_ais(q, f, 2, 1'b0);
+                expect_ais(q, f, 20, f >= 1);
+                expect_ais(q, f, 276, f >= 1);
+                expect_ais(q, f, 532, f >= 1);
+                for (int k = 0; k < 3; k++) begin
+                    for (int p = 32; p < 36; p++) begin
+                        expect_ais(q, f, 256 * k + p, f >= 5);
+                    end
+                    expect_ais(q, f, 256 * k + 254, 1'b0);
+                    expect_ais(q, f, 256 * k + 255, f >= 1);
                 end
+                expect_g1(q, f, 1, 0, f >= 5);
             end
-            expect_g1(0, f, 1, 0, f >= 5);
         end
         check_summary();
     endtask
@@ -390,6 +440,7 @@
         bit [31:0] origin_words [SLOTS];
         trace_t apid [18];
         trace_t expected_path [10];
+        int far_traces [4] = '{286, 511, 542, 767};
         int tc_expected = 0;
         int b3_expected = 0;
         int frames = 225;
@@ -447,6 +498,21 @@
         sink_words[25] |= CFG_G1_INS;
         sink_words[26] |= CFG_AIS_AUTO;
         source[0].trace_index[29] = 5;
+
+        // Path traces in thirds 1 and 2 of ports 0 and 1. Slots 286 and 542
+        // send one stray byte ahead of each of their first three traces, so
+        // each of those traces starts with the unfinished one dropped. Slot
+        // 767 sends a wrong trace until frame 48.
+        foreach (far_traces[i]) begin
+            int s = far_traces[i];
+            trace_t expected = make_trace($sformatf("FAR PATH %0d", s));
+            for (int q = 0; q < 2; q++) begin
+                source[q].path_trace[s] = (s == 767) ? make_trace("SOMEWHERE ELSE") : expected;
+                trace_write(q, s, trace_line(expected, make_trace("")));
+            end
+            sink_words[s] = sts1_config(8'h02) | CFG_TIM_EN;
+            origin_words[s] = sink_words[s];
+        end
         configure(0, sink_words);
 
         // originated TCs, one of them an STS-3c
@@ -529,6 +595,19 @@
                 for (int i = 4; i < 9; i++) begin
                     source[0].path_trace[20 + i] = expected_path[i];
                 end
+                for (int q = 0; q < 2; q++) begin
+                    source[q].path_trace[767] = make_trace("FAR PATH 767");
+                end
+            end
+            for (int q = 0; q < 2; q++) begin
+                if (f == 0 || f == 17 || f == 34) begin
+                    source[q].trace_index[286] = 5;
+                    source[q].trace_index[542] = 5;
+                end
+                if (f == 1 || f == 18 || f == 35) begin
+                    source[q].trace_index[286] = 0;
+                    source[q].trace_index[542] = 0;
+                end
             end
 
             // B3 errors on port 1 for the originated IEC
@@ -574,6 +653,14 @@
                         bit [12:0] status = '0;
                         status[ST_TIM_P] = (f == 47 || f == 94) && i >= 4 && i <= 7;
                         slot_expect(0, 20 + i, status, 13'h1FFF, "path trace");
+                    end
+                    // port 1 stops after frame 76, with one right trace of slot 767
+                    for (int q = 0; q < 2; q++) begin
+                        foreach (far_traces[i]) begin
+                            bit [12:0] status = '0;
+                            status[ST_TIM_P] = far_traces[i] == 767 && ((q == 0) ? (f == 47 || f == 94) : f >= 47);
+                            slot_expect(q, far_traces[i], status, 13'h1FFF, "path trace in thirds 1 and 2");
+                        end
                     end
                     check_summary();
                 end
@@ -924,6 +1011,7 @@
         int released;
         bit [31:0] words [SLOTS];
         bit [7:0] masks [3][8];
+        int idle_probes [4] = '{0, 255, 511, 767};
         watchdog_ns = 300_000.0;
 
         wait_cycles(4);
@@ -995,6 +1083,27 @@
         for (int q = 0; q < PORTS; q++) begin
             port_expect(q, REG_FRAME_EVENTS, 32'h0001_0000, 32'hFFFF_FFFF, "missing frame while idle");
             port_expect(q, REG_STATUS, 32'h5, 32'h1F, "FRAME_MISSING while idle");
+        end
+        check_summary();
+
+        // rst_n alone while every partition has gated its clock must still
+        // clear them all, configuration and sticky bits included
+        for (int q = 0; q < PORTS; q++) begin
+            foreach (idle_probes[i]) begin
+                port_write(q, REG_CONFIG + 16'(idle_probes[i]), sts1_config(8'h5A) | CFG_AIS_FORCE);
+            end
+        end
+        wait_cycles(2000);
+        pulse_resets(1'b1, 1'b0);
+        wait_init_done();
+        for (int q = 0; q < PORTS; q++) begin
+            foreach (idle_probes[i]) begin
+                port_read(q, REG_CONFIG + 16'(idle_probes[i]), value);
+            end
+            port_read(q, REG_CONFIG + 16'd5, value);
+            port_expect(q, REG_STATUS, 32'h1, 32'h1F, "sticky bits after an idle reset");
+            port_expect(q, REG_FRAME_EVENTS, 32'h0, 32'hFFFF_FFFF, "frame events after an idle reset");
+            expect_counts(q, 3, 0, 0, 0, 0);
         end
         check_summary();
     endtask
@@ -1097,48 +1206,100 @@
     // no defects and no sticky bits, and the first B3 compare is skipped.
     task automatic test_init();
         bit [31:0] words [SLOTS];
+        bit [31:0] value;
+        bit sink [SLOTS];
+        int probes [$] = '{0, 6, 128, 254, 255, 256, 383, 511, 512, 700, 766, 767};
+        int frames = 3;
         watchdog_ns = 300_000.0;
-        start_run();
 
-        for (int q = 0; q < 2; q++) begin
-            foreach (words[s]) begin
-                words[s] = '0;
+        // The first frame of every port starts during the initialization
+        // walk, so the partition stays out of frame and its short POH run in
+        // row 2 counts as no event.
+        for (int q = 0; q < PORTS; q++) begin
+            source[q].shape = SHAPE_POH_SHORT;
+            source[q].shape_row = 2;
+        end
+        fork
+            start_run();
+            begin
+                wait (rst_n === 1'b1);
+                wait_cycles(40);
+                for (int q = 0; q < PORTS; q++) begin
+                    frames_pending[q] = 1;
+                end
             end
-            for (int s = 0; s < 64; s++) begin
-                words[s] = sts1_config(8'h02) | CFG_G1_INS | ((s % 4 == 1) ? cfg_tc(TC_ORIGINATE) : 32'h0);
+        join
+
+        // everything reads as cleared right after INIT_DONE
+        for (int q = 0; q < PORTS; q++) begin
+            foreach (probes[i]) begin
+                port_read(q, REG_CONFIG + 16'(probes[i]), value);
+                port_read(q, REG_LIVE + 16'(probes[i]), value);
+                port_read(q, REG_SNAPSHOT + 16'(probes[i]), value);
+                port_read(q, REG_SLOT_STATUS + 16'(probes[i]), value);
             end
-            for (int p = 64; p < 80; p++) begin
-                add_sts3c(words, p, cfg_c2(8'h02) | CFG_G1_INS);
+        end
+
+        // TC sinks at position 8w+6 of every third, whose IEC claims three
+        // errors in every frame, also in the first good frame with no compare
+        foreach (words[s]) begin
+            words[s] = '0;
+            sink[s] = 0;
+        end
+        for (int s = 0; s < 64; s++) begin
+            words[s] = sts1_config(8'h02) | CFG_G1_INS | ((s % 4 == 1) ? cfg_tc(TC_ORIGINATE) : 32'h0);
+        end
+        for (int p = 64; p < 80; p++) begin
+            add_sts3c(words, p, cfg_c2(8'h02) | CFG_G1_INS);
+        end
+        add_concatenated(words, 80, 4, 0, 80, cfg_c2(8'h02) | CFG_G1_INS | cfg_tc(TC_ORIGINATE));
+        add_concatenated(words, 96, 16, 1, 96, cfg_c2(8'h02) | CFG_G1_INS);
+        for (int k = 0; k < 3; k++) begin
+            sink[256 * k + 6] = 1;
+            sink[256 * k + 254] = 1;
+        end
+        foreach (sink[s]) begin
+            if (sink[s]) begin
+                words[s] = sts1_config(8'h02) | cfg_tc(TC_MONITOR);
             end
-            add_concatenated(words, 80, 4, 0, 80, cfg_c2(8'h02) | CFG_G1_INS | cfg_tc(TC_ORIGINATE));
-            add_concatenated(words, 96, 16, 1, 96, cfg_c2(8'h02) | CFG_G1_INS);
+        end
+        wait_frames_sent();
+        for (int q = 0; q < PORTS; q++) begin
             configure(q, words);
-            // the first frame's B3 is wrong everywhere, and its compare is skipped
-            foreach (source[q].plan.heads[i]) begin
-                source[q].b3_error[source[q].plan.heads[i]] = 8'hA5;
+            foreach (sink[s]) begin
+                if (sink[s]) begin
+                    source[q].n1_source[s] = N1_TC_SOURCE;
+                    source[q].tc_iec_count[s] = 3;
+                end
             end
         end
-        foreach (source[0].b3_error[s]) begin
-            source[0].b3_error[s] = 8'hA5;
-            source[1].b3_error[s] = 8'hA5;
+
+        // the first good frame's B3 is wrong everywhere, and its compare is skipped
+        for (int q = 0; q < PORTS; q++) begin
+            foreach (source[q].b3_error[s]) begin
+                source[q].b3_error[s] = 8'hA5;
+            end
         end
-        run_frames(4'b0011, 4);
+        run_frames(4'b1111, frames);
         settle();
 
-        for (int q = 0; q < 2; q++) begin
+        for (int q = 0; q < PORTS; q++) begin
             for (int s = 0; s < SLOTS; s++) begin
-                if (words[s] != 0) begin
+                if (sink[s]) begin
+                    port_read(q, REG_LIVE + 16'(s), value);
+                    port_read(q, REG_SLOT_STATUS + 16'(s), value);
+                end else if (words[s] != 0) begin
                     port_expect(q, REG_LIVE + 16'(s), 32'h0, 32'hFFFF_FFFF, "no counts after reset");
                     port_expect(q, REG_SLOT_STATUS + 16'(s), 32'h0, 32'hFFFF_FFFF, "no defects after reset");
                 end
             end
             port_expect(q, REG_STATUS, 32'h1, 32'hFFFF_FFFF, "no sticky bits after reset");
             port_expect(q, REG_FRAME_EVENTS, 32'h0, 32'hFFFF_FFFF, "no frame events after reset");
-            for (int f = 0; f < 4; f++) begin
+            for (int f = 1; f <= frames; f++) begin
                 for (int s = 0; s < 64; s++) begin
                     expect_g1(q, f, s, 0, 1'b0);
                 end
-                if (f > 0) begin
+                if (f > 1) begin
                     expect_n1(q, f, 1, {4'b1001, 2'b00, 2'b11});
                 end
             end
