@@ -111,8 +111,10 @@ next ``ing_sof``.
 An early ``ing_sof`` that starts a TOH run discards the old frame and starts a
 new one at that word. In a discarded frame the lane forwards every word
 unchanged, with no rewrite and no AIS, and writes no partial, page S or queue
-entry, and the engine starts no further walk for that frame. A walk that is
-already running completes. When an early ``ing_sof`` starts a new frame while
+entry, and the engine starts no walk for a POH run that ends after the
+discard. A walk is owed from the end of its POH run, so a walk that is waiting
+or already running when the frame is discarded completes, with the skip flag
+and transmit frame number of the moment its run ended. When an early ``ing_sof`` starts a new frame while
 a row 1 or row 2 walk of the old frame is still running, the new frame's J1
 column can overwrite page S before the walk has read it, so the counts and
 REI-P of that walk are not defined; the counts of later frames are. The first

@@ -189,9 +189,18 @@ module oh_engine #(
         endcase
     end
 
+    // port-wide skip flag and transmit frame number, taken as a run ends
+    logic       skip_pending;
+    logic [6:0] send_frame;
+    logic [6:0] start_send_frame;
+
+    assign start_send_frame = (send_frame == 7'd76) ? 7'd1 : send_frame + 7'd1;
+
     // pending walks, oldest first
     logic [4:0] pending_kind [2];
     logic [6:0] pending_base [2];
+    logic       pending_skip [2];
+    logic [6:0] pending_frame [2];
     logic [1:0] pending_count;
     logic       pending_push;
     logic       pending_pop;
@@ -202,17 +211,23 @@ module oh_engine #(
 
     always_ff @(posedge clk) begin
         if (pending_pop) begin
-            pending_kind[0] <= pending_kind[1];
-            pending_base[0] <= pending_base[1];
+            pending_kind[0]  <= pending_kind[1];
+            pending_base[0]  <= pending_base[1];
+            pending_skip[0]  <= pending_skip[1];
+            pending_frame[0] <= pending_frame[1];
         end
         if (pending_push) begin
-            pending_kind[pending_slot] <= run_kind;
-            pending_base[pending_slot] <= queue_write_pointer + 7'd32;
+            pending_kind[pending_slot]  <= run_kind;
+            pending_base[pending_slot]  <= queue_write_pointer + 7'd32;
+            pending_skip[pending_slot]  <= skip_pending;
+            pending_frame[pending_slot] <= start_send_frame;
         end
     end
 
+    // A walk is owed from the end of its run on, so a later discard of the
+    // frame does not drop it; its skip flag and frame number are taken then.
     always_ff @(posedge clk) begin
-        if (rst || lane_frame_discard) begin
+        if (rst) begin
             pending_count <= 2'd0;
         end else begin
             pending_count <= pending_count + {1'b0, pending_push} - {1'b0, pending_pop};
@@ -225,10 +240,8 @@ module oh_engine #(
     // The row 2 compare is skipped for the whole port after reset, after a
     // discarded frame, and after a CONFIG write that landed once the row 1
     // walk had started, because the merge may have used the old word.
-    logic       skip_pending;
     logic       config_written;
     logic       compare_skipped;
-    logic [6:0] send_frame;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -258,7 +271,7 @@ module oh_engine #(
 
     // Steps are numbered from 8 at position 0. Steps 6 and 7 only read the
     // first words, and the steps after 263 only write the last ones back.
-    assign walk_start  = !walk_active & (pending_count != 2'd0) & !lane_frame_discard & init_done & !registers_busy;
+    assign walk_start  = !walk_active & (pending_count != 2'd0) & init_done & !registers_busy;
     assign pending_pop = walk_start;
     assign advance     = walk_active & !hold;
     assign walk_ending = next_step > walk_last;
@@ -277,11 +290,9 @@ module oh_engine #(
         endcase
     endfunction
 
-    logic [6:0] start_send_frame;
     logic [1:0] start_send_pair;
 
-    assign start_send_frame = (send_frame == 7'd76) ? 7'd1 : send_frame + 7'd1;
-    assign start_send_pair  = start_send_frame[1:0] - 2'd1;
+    assign start_send_pair = pending_frame[0][1:0] - 2'd1;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -298,7 +309,7 @@ module oh_engine #(
             walk_kind       <= pending_kind[0];
             walk_base       <= pending_base[0];
             walk_last       <= last_step(pending_kind[0]);
-            walk_send_frame <= start_send_frame;
+            walk_send_frame <= pending_frame[0];
             walk_send_pair  <= start_send_pair;
             next_step       <= 9'd6;
         end else if (issue) begin
@@ -310,11 +321,15 @@ module oh_engine #(
         if (rst) begin
             skip_pending    <= 1'b1;
             compare_skipped <= 1'b1;
-        end else if (lane_frame_discard) begin
-            skip_pending <= 1'b1;
-        end else if (walk_start && pending_kind[0][B3]) begin
-            skip_pending    <= 1'b0;
-            compare_skipped <= skip_pending | config_written;
+        end else begin
+            if (lane_frame_discard) begin
+                skip_pending <= 1'b1;
+            end else if (pending_push && run_kind[B3]) begin
+                skip_pending <= 1'b0;
+            end
+            if (walk_start && pending_kind[0][B3]) begin
+                compare_skipped <= pending_skip[0] | config_written;
+            end
         end
     end
 
