@@ -1,7 +1,7 @@
 hambergite-tcm physical design
 ==============================
 
-Each ``tcm_port`` is a rectangular partition of about 222 x 148 um with twelve
+Each ``tcm_port`` is a rectangular partition of about 222 x 149 um with twelve
 SRAM macros. Nine large ones stand in a row along the north edge, and the lane
 band runs along the south part from the ingress pins on the west edge to the
 egress pins on the east edge, with the three register files in its middle.
@@ -12,22 +12,31 @@ has its supply pins on M6.
 The flow is ORFS synthesis followed by our own OpenROAD stages, each of which
 reads the previous stage's database from ``build/port/`` and writes its own:
 
-=============  ==========================  ==============================================
-stage          script                      result
-=============  ==========================  ==============================================
-synthesis      ``flow/tcm_port/config.mk``  ``1_synth.v``, the ORFS netlist
-floorplan      ``floorplan.tcl``           ``floorplan.odb``: outline, rows, tracks, ties
-macros         ``macros.tcl``              ``macros.odb``: the twelve macros, fixed
-pins           ``pins.tcl``                ``pins.odb``: every signal pin on its edge
-taps           ``taps.tcl``                ``taps.odb``: cut rows, end caps, well taps
-power grid     ``pdn.tcl``                 ``pdn.odb``: rails, straps, M6 supply pins
-scan           ``scan.tcl``                ``scan.odb``: scan flops and first chains
-global         ``global.tcl``              ``global.odb``: clock gate, placement, chains
-place          ``place.tcl``               ``place.odb``: repair, legal placement, checks
-=============  ==========================  ==============================================
+==========  ===========================  ==============================================
+stage       script                       result
+==========  ===========================  ==============================================
+synthesis   ``flow/tcm_port/config.mk``  ``1_synth.v``, the ORFS netlist
+floorplan   ``floorplan.tcl``            ``floorplan.odb``: outline, rows, tracks, ties
+macros      ``macros.tcl``               ``macros.odb``: the twelve macros, fixed
+pins        ``pins.tcl``                 ``pins.odb``: every signal pin on its edge
+taps        ``taps.tcl``                 ``taps.odb``: cut rows, end caps, well taps
+power grid  ``pdn.tcl``                  ``pdn.odb``: rails, straps, M6 supply pins
+scan        ``scan.tcl``                 ``scan.odb``: scan flops and first chains
+global      ``global.tcl``               ``global.odb``: clock gate, placement, chains
+place       ``place.tcl``                ``place.odb``: repair, legal placement, checks
+==========  ===========================  ==============================================
 
-``make port-place`` runs them all from a clean build, and ``make port-<stage>``
-restarts from the stage before. The run records are in ``runs/``.
+``make port-place`` runs them all from a clean build in about 12 minutes at
+four threads (3 for synthesis, 1.3 up to the scan stage, 4 for global
+placement and 3.6 for the place stage), and ``make port-<stage>`` restarts
+from the stage before. ``PORT_BUILD`` moves the databases to another folder.
+The stages before the place stage read the slow corner alone, since nothing
+there times hold. The place stage fails on an unconstrained endpoint, a
+macro outside the core, off the grid, overlapping another or in an
+orientation that its LEF forbids, and on a supply pin off its net or a grid
+that does not reach every cell. Every stage fails on a constraint that names
+nothing. ``make check-floorplan`` then holds the placed database to the
+floorplan below, and the run records are in ``runs/``.
 
 Outline
 -------
@@ -43,17 +52,17 @@ With the first complete netlist this gives:
 ==========================  ===================
 quantity                    value
 ==========================  ===================
-standard cells              6,925 um2
+standard cells              6,577 um2
 macros                      8,216 um2
-core                        222.372 x 148.230 um
-die                         224.532 x 150.390 um
+core                        219.942 x 146.610 um
+die                         222.102 x 148.770 um
 ==========================  ===================
 
 The architecture's first estimate of 196 x 131 um assumed 3,600 um2 of cells.
-The netlist has about 55,000 cells where 24,000 were estimated, mostly in the
-engine's page slots and the AIS flags of the lane, so every partition is 13%
-wider and taller than planned. The top's die grows by about 80 um in height to
-match.
+The netlist has about 52,400 cells where 24,000 were estimated, mostly in the
+engine's page slots and the AIS flags of the lane, so every partition is 12%
+wider and taller than planned. The four partitions add about 70 um to the
+height of the top's die.
 
 Macros
 ------
@@ -80,7 +89,7 @@ width, which is 0.5 / 0.036 + 0.9 / 0.048 = 32.6 tracks per um. A third's
 three macros have 267 + 139 + 75 = 481 signal pins, so a channel needs
 481 / 32.6 = 14.7 um of tracks plus a halo of 1.08 um on each side, 16.9 um
 in all. The core is wider than the six macros and three such channels, and the
-rest is shared equally between the channels, which come out at 39.2 um. The
+rest is shared equally between the channels, which come out at 38.4 um. The
 extra width holds the hold buffers of the macro inputs (about five per input
 at 50 ps) and the engine's registers.
 
@@ -136,17 +145,19 @@ clock entry, and the tree of the top reaches it with the shortest trunk.
 
 Power grid
 ----------
-
-=======  ======================  ===========  =========  ===========
-layer    use                     width (um)   pitch (um)  direction
-=======  ======================  ===========  =========  ===========
-M1, M2   rails on every row      0.018        0.54       horizontal
-M5       straps, over macros too 0.12         2.16       vertical
-M6       straps and supply pins  0.288        4.32       horizontal
-=======  ======================  ===========  =========  ===========
+======  =======================  ==========  ==========  ==========
+layer   use                      width (um)  pitch (um)  direction
+======  =======================  ==========  ==========  ==========
+M1, M2  rails on every row       0.018       0.54        horizontal
+M5      straps, over macros too  0.12        2.16        vertical
+M6      straps and supply pins   0.288       4.32        horizontal
+======  =======================  ==========  ==========  ==========
 
 The macro supply pins are M4 bars across each macro, joined by M5 straps of a
-macro grid and by those to M6. The M6 straps are the partition's supply pins,
+macro grid and by those to M6. The core's straps stop 0.54 um short of each
+macro, half the row halo, so that they pass the last rail of every cut row.
+With the full halo they stopped short of it in the pocket east of each
+configuration macro, and that row lost its supply (``runs/port-place-3``). The M6 straps are the partition's supply pins,
 so the top's M7 straps drop vias straight onto them. The partition's share of
 the static drop is 0.5%.
 
@@ -155,7 +166,10 @@ Placement
 
 The clock gate is fixed first, then the synthesis buffers are removed, every
 port gets a buffer, and global placement runs timing-driven at a target
-density of 0.55. Routability mode is off. Before the tree its estimate counts
+density of 0.55, with one timing-driven round at 30% overflow whose buffer
+trees are kept. Without them the slew repair of the place stage strings
+buffers in series along the wide enables of the engine, which cost a
+nanosecond (``runs/port-place-3``). Routability mode is off. Before the tree its estimate counts
 the gated clock net with all of its 7,700 sinks and reported a congestion of
 1.20, while the global router, with that net left out, found only 30
 overflowed tiles of about 150,000 (see ``runs/``). The place stage then
@@ -192,8 +206,9 @@ The stages of a synchronizer stay together and in order, so no chain ends on a
 first stage and a first stage feeds only its second stage. Where a chain
 changes clock net (from the free branch of the reset synchronizer to the gated
 tree, for example) a DLLx1 lockup latch clocked by the launching flop's clock
-goes in. With the first complete netlist there are 7,750 scan flops, 969 per
-chain, and two lockup latches.
+goes in. With the current netlist there are 7,539 scan flops, 942 to 944 per
+chain, and one lockup latch, where a chain enters the two flops of the reset
+synchronizer.
 
 Timing budgets
 --------------
@@ -209,17 +224,16 @@ Top level
 ~~~~~~~~~
 
 The top's budgets are the specification's:
-
-======================  =========  =======  ===========
-ports                   clock      input    output
-======================  =========  =======  ===========
-``ing*``                core       425 ps
-``egr*``                core                470 ps
-``fsync``, ``sec_tick`` core       330 ps
-``alm_*``               core                375 ps
-``ring_in_*``           ring       2250 ps
-``ring_out_*``          ring                2250 ps
-======================  =========  =======  ===========
+=======================  =====  =======  =======
+ports                    clock  input    output
+=======================  =====  =======  =======
+``ing*``                 core   425 ps
+``egr*``                 core            470 ps
+``fsync``, ``sec_tick``  core   330 ps
+``alm_*``                core            375 ps
+``ring_in_*``            ring   2250 ps
+``ring_out_*``           ring            2250 ps
+=======================  =====  =======  =======
 
 ``ring_clk`` and ``core_clk`` meet only in the toggle handshake of
 ``ring_slave``. Every path between them is bounded to one core period (941
@@ -247,8 +261,8 @@ the external budget:
 - ``egr_*`` output: 470 + 30 = 500 ps.
 
 The other signal ports (``reg_*``, ``trc_*``, ``dfc_*``, ``fsync``,
-``sec_tick`` and the scan ports) have a register on both sides of the
-boundary. The longest top route runs from the top's central logic column to
+``sec_tick``, ``scan_in`` and ``scan_out``) have a register on both sides of
+the boundary. The longest top route runs from the top's central logic column to
 ``u_port0``, which lies beyond ``u_port1``: about 160 um in the top region,
 150 um across ``u_port1`` on M7 and 90 um along the edge, some 400 um. On M7
 (12.5 ohm and 0.15 fF per um) with a repeater every 100 um this takes about
@@ -276,8 +290,11 @@ In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and
 in ``shift`` both at 1, with ``scan_clk`` (and ``scan_ring_clk`` at the top)
 at 10 ns. The flow itself leaves both free and times everything at
 ``core_clk``, which covers the shift paths at the faster clock and gives them
-hold repair. Its worst setup path can therefore be the ``scan_en`` tree, which
-has no setup requirement in either sign-off mode.
+hold repair. The two controls only change while the clock is slow or stopped,
+so their input delay is 0 ps at both levels. With the 400 ps of the other
+registered inputs, the 7,500-pin ``scan_en`` tree became the flow's worst
+setup path (-6.4 ps in ``runs/port-place-5``), although no sign-off mode
+times it.
 
 Threshold mix
 -------------
@@ -286,5 +303,6 @@ Synthesis maps with LVT first (flops, tie cells and clock buffers are LVT),
 then RVT and SLVT, and ABC takes SLVT wherever it is quicker, which gave
 25.5% SLVT cells against a limit of 25%. The place stage moves the SLVT cells
 with the most slack to LVT of the same footprint, down to a fifth of all
-cells, starting at 200 ps of slack. With the first complete netlist 1,822
-cells moved and the share fell to 22.1%, with setup slack unchanged.
+cells, starting at 200 ps of slack. On the current netlist 1,597 cells move
+and the share is 22.1%. On the first netlist the move left the worst setup
+slack unchanged.

@@ -27,11 +27,12 @@ signoff-lock:
 	signoff lock
 
 signoff-function-port:
-	signoff run signoff/tcm_port.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/port
+	signoff run signoff/tcm_port.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/port
 
 signoff-function-top:
-	signoff run signoff/tcm_top.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/top
+	signoff run signoff/tcm_top.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top
 
 # Everything a landing must pass
 .PHONY: ci
-ci: signoff-lock test-wrappers test-model fourstate signoff-function-port signoff-function-top
+ci: signoff-lock test-wrappers test-model fourstate signoff-function-port signoff-function-top \
+    port-place check-floorplan port-early top-early

@@ -1,0 +1,109 @@
+# hambergite-tcm build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
+PYTHON    := $(or $(PYTHON_EXE),python3)
+export TMPDIR := /tmp
+
+.PHONY: all
+all: port-place
+
+# ----------------------------------------------------------------------------
+# tcm_port: synthesis
+
+PORT_BUILD   ?= build/port
+export PORT_BUILD
+PORT_ORFS    := $(CURDIR)/$(PORT_BUILD)/orfs
+PORT_RESULTS := $(PORT_ORFS)/results/asap7/tcm_port/base
+PORT_RTL     := $(wildcard rtl/common/*.sv rtl/port/*.sv)
+PORT_SDC     := $(wildcard constraints/tcm_port.*.sdc)
+
+# DFFHQx4 has no scan twin, so flops are mapped to DFFHQN and swapped for
+# SDFH after synthesis. The platform overwrites DONT_USE_CELLS unless it is
+# given on make's command line.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_PORT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tcm_port/config.mk WORK_HOME=$(PORT_ORFS) \
+	FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+.PHONY: port-synth
+port-synth: $(PORT_BUILD)/1_synth.v
+
+$(PORT_BUILD)/1_synth.v: $(PORT_RTL) $(PORT_SDC) flow/tcm_port/config.mk
+	mkdir -p $(PORT_BUILD)/logs
+	rm -rf $(PORT_ORFS)
+	$(ORFS_PORT) $(PORT_RESULTS)/1_2_yosys.v > $(PORT_BUILD)/logs/synth.log 2>&1 || \
+		(tail -30 $(PORT_BUILD)/logs/synth.log; exit 1)
+	$(ORFS_PORT) vars >> $(PORT_BUILD)/logs/synth.log 2>&1
+	cp $(PORT_ORFS)/objects/asap7/tcm_port/base/vars.tcl $(PORT_BUILD)/orfs_vars.tcl
+	cp $(PORT_ORFS)/reports/asap7/tcm_port/base/synth_stat.txt $(PORT_BUILD)/synth_stat.txt
+	cp $(PORT_RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# tcm_port: floorplan to placement, one database per stage
+
+# Stage, its input, its script
+define port_stage
+$(PORT_BUILD)/$(1).odb: $(2) flow/tcm_port/$(1).tcl flow/tcm_port/open.tcl $(PORT_SDC)
+	$$(OPENROAD) flow/tcm_port/$(1).tcl > $(PORT_BUILD)/logs/$(1).log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/$(1).log; exit 1)
+	test -s $$@
+
+.PHONY: port-$(1)
+port-$(1): $(PORT_BUILD)/$(1).odb
+endef
+
+# Stages that source a helper file depend on it as well
+$(PORT_BUILD)/scan.odb $(PORT_BUILD)/global.odb: flow/tcm_port/chains.tcl
+$(PORT_BUILD)/global.odb $(PORT_BUILD)/place.odb: flow/tcm_port/spare_room.tcl
+$(PORT_BUILD)/place.odb: flow/tcm_port/checks.tcl
+
+$(eval $(call port_stage,floorplan,$(PORT_BUILD)/1_synth.v))
+$(eval $(call port_stage,macros,$(PORT_BUILD)/floorplan.odb))
+$(eval $(call port_stage,pins,$(PORT_BUILD)/macros.odb))
+$(eval $(call port_stage,taps,$(PORT_BUILD)/pins.odb))
+$(eval $(call port_stage,pdn,$(PORT_BUILD)/taps.odb))
+$(eval $(call port_stage,scan,$(PORT_BUILD)/pdn.odb))
+$(eval $(call port_stage,global,$(PORT_BUILD)/scan.odb))
+$(eval $(call port_stage,place,$(PORT_BUILD)/global.odb))
+
+# ----------------------------------------------------------------------------
+# tcm_port: checks
+
+.PHONY: check-floorplan
+check-floorplan: $(PORT_BUILD)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(PORT_BUILD)/place.odb
+
+.PHONY: port-early
+port-early: $(PORT_BUILD)/place.odb
+	signoff run signoff/tcm_port.toml --early $(PORT_BUILD)/place.odb --out $(PORT_BUILD)/early
+
+# ----------------------------------------------------------------------------
+# tcm_port: congestion map and layout picture, outside CI
+
+.PHONY: port-congestion
+port-congestion: $(PORT_BUILD)/place.odb
+	$(OPENROAD) flow/tcm_port/congestion.tcl > $(PORT_BUILD)/logs/congestion.log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/congestion.log; exit 1)
+	grep -A12 "Final congestion report" $(PORT_BUILD)/logs/congestion.log
+
+.PHONY: port-image
+port-image: $(PORT_BUILD)/place.odb
+	$(OPENROAD) -python scripts/layout_boxes.py $(PORT_BUILD)/place.odb $(PORT_BUILD)/reports/place_boxes.txt
+	$(PYTHON) scripts/layout_image.py $(PORT_BUILD)/reports/place_boxes.txt $(PORT_BUILD)/reports/place.png \
+		$(wildcard $(PORT_BUILD)/reports/congestion_tiles.txt)
+
+# ----------------------------------------------------------------------------
+# Cleaning
+
+.PHONY: clean-port
+clean-port:
+	rm -rf $(PORT_BUILD)
+
+# ----------------------------------------------------------------------------
+# tcm_top flow, simulation tests and the landing checks
+
+include flow/tcm_top/top.mk
+include tests/tests.mk

@@ -1,0 +1,187 @@
+# tcm_top global placement and scan stitching by location
+
+set stage_input build/top/scan.odb
+source flow/tcm_top/open.tcl
+source flow/tcm_top/chains.tcl
+
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_[lindex [split $::env(TAP_CELL_NAME) _] end]]
+
+# A cell on the free sites of the row nearest to a point, as close to it as
+# the row allows, fixed there
+proc place_beside {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < 4 * $width} continue
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 30 "No row near [um $x] [um $y] um for [$inst getName]"
+  }
+  set box [$best getBBox]
+  set site [$best getSpacing]
+  set occupied {}
+  foreach other [$::block getInsts] {
+    if {![$other isPlaced] || $other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend occupied [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set start [expr {[$box xMin] + ((min(max($x, [$box xMin]), [$box xMax]) - [$box xMin]) / $site) * $site}]
+  for {set step 0} {$step < 2000} {incr step} {
+    set candidate [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+    if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+    set free 1
+    foreach span $occupied {
+      if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$best getOrient]
+      $inst setLocation $candidate [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  utl::error FLW 31 "No free site near [um $x] [um $y] um for [$inst getName]"
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Alarm flops in the south margin
+# Each alarm output is a flop and its output inverter, which stand beside the
+# pin so that the 375 ps output budget is spent outside the die.
+set fixed 0
+foreach bterm [$block getBTerms] {
+  if {![string match alm_* [$bterm getName]]} continue
+  lassign [pin_centre $bterm] x y
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    place_beside $driver $x $y
+    incr fixed
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} break
+    if {![regexp {^(INV|BUF)} $master]} {
+      utl::error FLW 32 "[$bterm getName] is driven through $master, not straight from a flop"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# fsync and sec_tick are registered beside their pins, ahead of the register
+# that fans out to the four partitions.
+foreach name {fsync sec_tick} {
+  set bterm [$block findBTerm $name]
+  lassign [pin_centre $bterm] x y
+  set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  while {[llength $loads]} {
+    set next {}
+    foreach inst $loads {
+      place_beside $inst $x $y
+      incr fixed
+      if {[string match SDF* [[$inst getMaster] getName]]} continue
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getInst]
+        }
+      }
+    }
+    set loads $next
+  }
+}
+puts "Cells fixed beside their pins: $fixed"
+
+# Port buffers replace the netlist's own. The lane ports meet their
+# partition's pins at the die edge and get none.
+remove_buffers
+set_dont_touch [get_nets {ing* egr*}]
+buffer_ports
+
+# Logic region
+# The top's logic stays between u_port1 and u_port2. Left free, cells that
+# serve a far partition settle over the partition between, where no row
+# is, and placement does not converge. Port buffers and repeaters, which join
+# no group, may stand in the channels and margins.
+set region_box [list 0 [[[$block findInst u_port1] getBBox] yMax] \
+  [[$block getDieArea] xMax] [[[$block findInst u_port2] getBBox] yMin]]
+set region [odb::dbRegion_create $block logic]
+odb::dbBox_create $region {*}$region_box
+set group [odb::dbGroup_create $region logic]
+set members 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+  set port_buffer 0
+  if {[string match BUF* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set port_buffer 1
+      }
+    }
+  }
+  if {!$port_buffer} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "Cells in the logic region: $members"
+
+# The routability mode reads the partitions as tiles with no tracks and
+# inflates the top's few cells round after round, so placement is timing
+# driven only, and congestion is read by global routing afterwards. The
+# buffers of the timing-driven rounds are dropped, because they are sized for
+# the spread of an early iteration and double the depth of every path. The
+# low density spreads the logic along the whole logic column, beside the
+# macro pins that it serves.
+set density 0.35
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+
+# Chains by location
+# Each core chain takes a stripe of the top's core flops, west to east, and
+# runs north through it from u_port1's scan_out to u_port2's scan_in, one
+# clock net after the other, so that it needs a lockup latch only where its
+# clock net changes. The ring chain runs north through the ring flops.
+unstitch
+proc by_location {elements axis} {
+  set keyed [lmap element $elements {list [lindex [[lindex $element 0] getLocation] $axis] $element}]
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+proc by_clock {elements} {
+  set free [[$::block findBTerm clk] getNet]
+  set groups [dict create $free {}]
+  foreach element $elements {
+    dict lappend groups [clock_net [lindex $element 0]] $element
+  }
+  return [concat {*}[dict values $groups]]
+}
+set stripes [split_chains [by_location [scan_elements [scan_flops core]] 0] $chain_count]
+set latches 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set elements [by_clock [by_location [lindex $stripes $index] 1]]
+  incr latches [stitch $index $elements]
+  puts "Chain $index: [llength [concat {*}$elements]] top flops"
+}
+incr latches [stitch $ring_chain [by_location [scan_elements [scan_flops ring]] 1]]
+puts "Chain $ring_chain: [llength [scan_flops ring]] ring flops"
+puts "Lockup latches: $latches"
+global_connect
+
+write_db build/top/global.odb

@@ -1,0 +1,68 @@
+# Libraries, design and constraints for one stage of tcm_top
+
+source build/top/orfs_vars.tcl
+source $::env(PLATFORM_TCL)
+
+define_corners WC BC
+foreach corner {WC BC} {
+  foreach lib $::env(${corner}_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {[file extension $stage_input] eq ".v"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_lef $::env(PORT_LEF)
+  read_verilog $stage_input
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $stage_input
+}
+
+# A constraint that matches nothing stops the stage
+sta::redirect_string_begin
+read_sdc constraints/tcm_top.func.sdc
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {[regexp {not found} $sdc_messages]} {
+  utl::error FLW 20 "The constraints name objects that do not exist"
+}
+
+# Shift paths are timed at the functional clock, as in the partition's
+# stages, so scan_en and test_mode are left free here.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Both are static in either mode, and their setup is timed at the shift
+# clock in sign-off, so the flow checks only their hold.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+source $::env(SET_RC_TCL)
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+# They get the figures of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set microns [$block getDbUnitsPerMicron]
+
+if {[llength [$block getTrackGrids]]} {
+  source $::env(FASTROUTE_TCL)
+}
+
+proc um {value} {
+  return [expr {double($value) / $::microns}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::microns)}]
+}

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (WC)
+with ideal clocks, 5% derates and the 30 ps setup uncertainty, and hold is the
+worst of both corners with 8 ps of uncertainty. Overflow is the global
+router's, with the clock nets left out. Area is the placer's design area
+(cells, taps and macros) and its share of the core. No run has reached
+routing, so there is no DRC count yet.
+
+==============  =========  ========  ==========  =========  ========  ==============  =====================================
+run             stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  area (um2)      decided
+==============  =========  ========  ==========  =========  ========  ==============  =====================================
+port-place-1_   placement  +3.4      0           -12.4      not run   15,667 (48%)    SLVT at 25.5%: move SLVT to LVT
+port-place-2_   placement  -9.8      -24.9       -12.6      not run   15,657 (47%)    placer's buffering takes 7.5 minutes
+port-place-3_   placement  -1073     -3,656,019  -12.6      not run   15,660 (49%)    keep the placer's buffer trees, and
+                                                                                      cut straps closer to the macros
+port-place-4_   placement  +16.3     0           -12.4      1 tile    15,537 (48%)    current flow
+==============  =========  ========  ==========  =========  ========  ==============  =====================================
+
+.. _port-place-1: port-place-1.rst
+.. _port-place-2: port-place-2.rst
+.. _port-place-3: port-place-3.rst
+.. _port-place-4: port-place-4.rst

@@ -1,0 +1,33 @@
+"""List the die, macros, cells and pins of a database as boxes in um.
+
+Run as: openroad -python -exit scripts/layout_boxes.py DATABASE BOXES
+Each line is a kind (die, macro, cell, pin) and x1 y1 x2 y2.
+"""
+
+import sys
+
+import odb
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+scale = block.getDbUnitsPerMicron()
+
+
+def line(kind, box):
+    return f"{kind} {box.xMin() / scale:.3f} {box.yMin() / scale:.3f} {box.xMax() / scale:.3f} {box.yMax() / scale:.3f}\n"
+
+
+with open(sys.argv[2], "w") as boxes:
+    boxes.write(line("die", block.getDieArea()))
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            boxes.write(line("macro", inst.getBBox()))
+        elif master.getType() == "CORE" and inst.isPlaced():
+            boxes.write(line("cell", inst.getBBox()))
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                if bterm.getSigType() not in ("POWER", "GROUND"):
+                    boxes.write(line("pin", shape))
