@@ -55,7 +55,7 @@ $(PORT_BUILD)/$(1).odb: $(2) flow/tcm_port/$(1).tcl flow/tcm_port/open.tcl $(POR
 port-$(1): $(PORT_BUILD)/$(1).odb
 endef
 
-# Stages that source a helper file depend on it as well
+# Stages that source another file of the flow depend on it as well
 $(PORT_BUILD)/scan.odb $(PORT_BUILD)/global.odb: flow/tcm_port/chains.tcl
 $(PORT_BUILD)/global.odb $(PORT_BUILD)/place.odb: flow/tcm_port/spare_room.tcl
 $(PORT_BUILD)/place.odb: flow/tcm_port/checks.tcl

@@ -47,19 +47,19 @@ and rounds the height up to whole rows (0.27 um) and the width to whole sites
 (0.054 um). A margin of four rows (1.08 um) lies between core and die on every
 side.
 
-With the first complete netlist this gives:
+With the current netlist (52,181 cells) this gives:
 
 ==========================  ===================
 quantity                    value
 ==========================  ===================
-standard cells              6,577 um2
+standard cells              6,565 um2
 macros                      8,216 um2
 core                        219.942 x 146.610 um
 die                         222.102 x 148.770 um
 ==========================  ===================
 
 The architecture's first estimate of 196 x 131 um assumed 3,600 um2 of cells.
-The netlist has about 52,400 cells where 24,000 were estimated, mostly in the
+The netlist has about 52,200 cells where 24,000 were estimated, mostly in the
 engine's page slots and the AIS flags of the lane, so every partition is 12%
 wider and taller than planned. The four partitions add about 70 um to the
 height of the top's die.
@@ -89,14 +89,14 @@ width, which is 0.5 / 0.036 + 0.9 / 0.048 = 32.6 tracks per um. A third's
 three macros have 267 + 139 + 75 = 481 signal pins, so a channel needs
 481 / 32.6 = 14.7 um of tracks plus a halo of 1.08 um on each side, 16.9 um
 in all. The core is wider than the six macros and three such channels, and the
-rest is shared equally between the channels, which come out at 38.4 um. The
+rest is split equally between the channels, which come out at 38.4 um. The
 extra width holds the hold buffers of the macro inputs (about five per input
 at 50 ps) and the engine's registers.
 
 Lane band
 ~~~~~~~~~
 
-The band below the row is 64 um high. The three register files (128x64, 8.36
+The band below the row is 62.6 um high. The three register files (128x64, 8.36
 x 33.6 um) stand in its middle at mid height:
 
 ==============  ======  ==========================================================
@@ -145,6 +145,7 @@ clock entry, and the tree of the top reaches it with the shortest trunk.
 
 Power grid
 ----------
+
 ======  =======================  ==========  ==========  ==========
 layer   use                      width (um)  pitch (um)  direction
 ======  =======================  ==========  ==========  ==========
@@ -157,9 +158,9 @@ The macro supply pins are M4 bars across each macro, joined by M5 straps of a
 macro grid and by those to M6. The core's straps stop 0.54 um short of each
 macro, half the row halo, so that they pass the last rail of every cut row.
 With the full halo they stopped short of it in the pocket east of each
-configuration macro, and that row lost its supply (``runs/port-place-3``). The M6 straps are the partition's supply pins,
-so the top's M7 straps drop vias straight onto them. The partition's share of
-the static drop is 0.5%.
+configuration macro, and that row lost its supply (``runs/port-place-3``).
+The M6 straps are the partition's supply pins, so the top's M7 straps drop
+vias straight onto them. The partition's share of the static drop is 0.5%.
 
 Placement
 ---------
@@ -169,12 +170,13 @@ port gets a buffer, and global placement runs timing-driven at a target
 density of 0.55, with one timing-driven round at 30% overflow whose buffer
 trees are kept. Without them the slew repair of the place stage strings
 buffers in series along the wide enables of the engine, which cost a
-nanosecond (``runs/port-place-3``). Routability mode is off. Before the tree its estimate counts
-the gated clock net with all of its 7,700 sinks and reported a congestion of
-1.20, while the global router, with that net left out, found only 30
-overflowed tiles of about 150,000 (see ``runs/``). The place stage then
-repairs slew and capacitance, legalizes, and moves SLVT cells with slack to
-spare back to LVT.
+nanosecond (``runs/port-place-3``). Routability mode is off: before the tree
+its estimate counts the gated clock net with all of its 7,500 sinks and
+spends minutes on congestion that is not there. With the clock nets left out,
+the global router finds no overflow on the current placement
+(``runs/port-place-6``). The place stage then repairs slew and capacitance,
+legalizes, and moves SLVT cells with slack to spare back to LVT. It runs no
+setup repair, so the slack it reports is the RTL's own.
 
 Spare room for the late changes
 -------------------------------
@@ -185,8 +187,10 @@ multiplexers feed ``u_lane/s5_out``, the compensation write feeds
 ``u_regs/frame_err``, ``frame_missing`` and ``acc_refused``. The placer keeps
 two free sites on either side of each of those registers, and eight beside the
 status bits (``set_placement_padding`` in ``flow/tcm_port/spare_room.tcl``,
-sourced by every stage that places cells). With about 140 padded registers
-this leaves room for some 250 small cells next to the logic that changes.
+sourced by every stage that places cells). That is room for about 140 small
+cells next to the logic that changes, against the 200 that each change may
+add. In the current placement these 132 registers have 13 to 31 free sites
+beside them on average, since the band is not full.
 
 Scan
 ----
@@ -206,7 +210,7 @@ The stages of a synchronizer stay together and in order, so no chain ends on a
 first stage and a first stage feeds only its second stage. Where a chain
 changes clock net (from the free branch of the reset synchronizer to the gated
 tree, for example) a DLLx1 lockup latch clocked by the launching flop's clock
-goes in. With the current netlist there are 7,539 scan flops, 942 to 944 per
+goes in. With the current netlist there are 7,555 scan flops, 944 or 945 per
 chain, and one lockup latch, where a chain enters the two flops of the reset
 synchronizer.
 
@@ -224,6 +228,7 @@ Top level
 ~~~~~~~~~
 
 The top's budgets are the specification's:
+
 =======================  =====  =======  =======
 ports                    clock  input    output
 =======================  =====  =======  =======
@@ -303,6 +308,6 @@ Synthesis maps with LVT first (flops, tie cells and clock buffers are LVT),
 then RVT and SLVT, and ABC takes SLVT wherever it is quicker, which gave
 25.5% SLVT cells against a limit of 25%. The place stage moves the SLVT cells
 with the most slack to LVT of the same footprint, down to a fifth of all
-cells, starting at 200 ps of slack. On the current netlist 1,597 cells move
+cells, starting at 200 ps of slack. On the current netlist 584 cells move
 and the share is 22.1%. On the first netlist the move left the worst setup
 slack unchanged.

@@ -4,7 +4,7 @@ port-place-1: first complete netlist
 The first synthesis with every unit in place gave 55,328 cells and 6,758 um2
 of standard cells (14,974 um2 with the macros). The flow ran from synthesis to
 the place stage with timing-driven global placement and routability mode off
-(see ``port-place-3`` for the congestion check behind that).
+(``port-place-4`` has the congestion check behind that).
 
 Placement met setup with ideal clocks, but the threshold mix did not::
 

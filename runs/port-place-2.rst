@@ -14,9 +14,10 @@ netlist (7,755 scan flops). The share is within the limit, and setup misses by
     Threshold SL   11493 cells  22.1%
 
 The five failing endpoints all start at a register of
-``u_engine/u_trace_fifo`` and run through the TC compare of
-``u_engine/g_third[2].u_tc`` into the page write data of
-``u_engine/g_slot[1].u_slot`` (892.6 ps against 882.8 required). Eight levels
+``u_engine/u_trace_fifo``. Four end in the page write data of
+``u_engine/g_slot[1].u_slot`` and one at ``u_engine/dfc_valid``. The worst
+runs through the TC compare of ``u_engine/g_third[2].u_tc`` (892.6 ps against
+882.8 required). Eight levels
 of ``tc_unit`` logic and a 27 fF net from the trace FIFO to the third-2 TC unit
 make up most of it. This is for the engine's owners: a register between the
 trace response and the TC compare, or between the compare and the page write,

@@ -41,6 +41,75 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
 
+# Partition port budgets, derived from the top's in the physical description
+[[timing.port]]
+name = "ing_*"
+input_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "egr_*"
+output_ns = [0.0, 0.500]
+load_ff = 3
+
+[[timing.port]]
+name = "fsync"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sec_tick"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "trc_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "dfc_*"
+output_ns = [0.0, 0.400]
+load_ff = 3
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.400]
+load_ff = 3
+
+# Held by case analysis in both modes, so their delay is taken as written
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -11,7 +11,7 @@ ring slave and the defect summary. The specification is
 [doc/interface.rst](doc/interface.rst), and the floorplan and flow are in
 [doc/physical.rst](doc/physical.rst).
 
-![tcm_port after global placement](runs/img/port_place.png)
+![tcm_port after global placement](runs/img/port-place-4.png)
 
 ## Status
 
@@ -25,14 +25,21 @@ figure.
 |---|---|---|---|
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
-| bench runs | all pass | 10 of 10 | `signoff --only bench` |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff --only mutants`, first draw |
-| `tcm_port` cells (synthesis) | about 24,000 estimated | 55,328 at ACC_PATHS 48 | ORFS synthesis, runs/ |
-| core clock at SS, placed | WNS no worse than -47 ps | see runs/ | `make port-place` |
+| bench runs | all pass, under 40 s | 10 of 10, 30 s | `signoff --only bench` |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 26 of 30, 12 of 20 (open) | `signoff --only mutants` |
+| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 52,181 synthesized, ACC_PATHS 24 | `make port-synth` |
+| SLVT share | 25% at most | 22.1% of placed cells | `make port-place` |
+| `tcm_port` utilization | 46% at the start | 45.9% start, 48.1% placed | `make port-place` |
+| core clock at SS, placed `tcm_port` | WNS no worse than -47 ps | WNS -16.2 ps, TNS -30.2 ps | `make port-place`, runs/port-place-6 |
+| `tcm_top` placement | WNS no worse than -47 ps | not measured yet | |
 | routing, IR drop, idle power, DRC, LVS | specification | not run yet | |
 
-Figures come from the commit that this README belongs to, with the runs named
-in [runs/README.rst](runs/README.rst).
+The placed slack is at the slow corner with ideal clocks, 5% derates and the
+30 ps setup uncertainty, before clock tree synthesis.
+
+Figures come from commit 21bc70a and the runs named in
+[runs/README.rst](runs/README.rst).
 
 ## Test command
 
