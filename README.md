@@ -11,7 +11,7 @@ ring slave and the defect summary. The specification is
 [doc/interface.rst](doc/interface.rst), and the floorplan and flow are in
 [doc/physical.rst](doc/physical.rst).
 
-![tcm_port after global placement](runs/img/port-place-4.png)
+![tcm_port after global placement](runs/img/port-place-6.png)
 
 ## Status
 
