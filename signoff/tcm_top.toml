@@ -1,5 +1,10 @@
-include = "signoff/tcm_top.limits.toml"
+include = ["signoff/tcm_top.limits.toml", "signoff/tcm_top.$partition.toml"]
 design = "designs/tcm_top.json"
+
+# The partition is simulated and proved as RTL; early runs on the top's
+# netlist see it as a hardened block (-D partition=block)
+[vars]
+partition = "rtl"
 
 [files]
 synth = "build/top/1_synth.v"
@@ -39,6 +44,66 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
+
+# Drivers and loads of every port, and the scan and test ports, which the
+# specification leaves to the implementation
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+
+# The shift mode keeps the functional budgets, since its SDC sources the same
+# port file
+[[timing.port]]
+name = "ing*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "egr*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "fsync"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "sec_tick"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "alm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
 
 [power]
 workload = "test=workload"

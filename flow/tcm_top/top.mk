@@ -1,4 +1,4 @@
-# tcm_top: partition views, synthesis, floorplan to global placement, checks
+# tcm_top: partition views, synthesis, floorplan to placement, checks
 
 TOP_BUILD   := build/top
 TOP_ORFS    := $(CURDIR)/$(TOP_BUILD)/orfs
@@ -63,7 +63,6 @@ endef
 $(TOP_BUILD)/floorplan.odb: $(TOP_VIEWS)/tcm_port.lef $(TOP_VIEWS)/tcm_port_WC.lib $(TOP_VIEWS)/tcm_port_BC.lib
 $(TOP_BUILD)/scan.odb $(TOP_BUILD)/global.odb: flow/tcm_top/chains.tcl
 
-
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/1_synth.v))
 $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,taps,$(TOP_BUILD)/pins.odb))
@@ -73,18 +72,36 @@ $(eval $(call top_stage,global,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/global.odb))
 
 .PHONY: top-place
-top-place: $(TOP_BUILD)/global.odb
+top-place: $(TOP_BUILD)/place.odb
+
+# Bump feed points for the sign-off's power sources, from the M9 straps
+.PHONY: top-bumps
+top-bumps: flow/tcm_top/bumps.toml
+
+flow/tcm_top/bumps.toml: $(TOP_BUILD)/pdn.odb scripts/top_bumps.py
+	$(OPENROAD) -python scripts/top_bumps.py $(TOP_BUILD)/pdn.odb $@
+
+# Global route of the placed top: overflow over the trace macros, timing on
+# routed wire estimates, and a picture with the overflowed tiles
+.PHONY: top-congestion
+top-congestion: $(TOP_BUILD)/place.odb flow/tcm_top/congestion.tcl
+	$(OPENROAD) flow/tcm_top/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1 || \
+		(tail -40 $(TOP_BUILD)/logs/congestion.log; exit 1)
+	grep -E "^Congestion|^tns|^wns" $(TOP_BUILD)/logs/congestion.log
+	$(OPENROAD) -python scripts/layout_boxes.py $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place_boxes.txt
+	$(PYTHON) scripts/layout_image.py $(TOP_BUILD)/reports/place_boxes.txt $(TOP_BUILD)/reports/place.png \
+		$(TOP_BUILD)/reports/congestion_markers.txt
 
 # ----------------------------------------------------------------------------
 # tcm_top: checks
 
 .PHONY: check-top-floorplan
-check-top-floorplan: $(TOP_BUILD)/global.odb
-	$(OPENROAD) -python scripts/check_top_floorplan.py $(TOP_BUILD)/global.odb
+check-top-floorplan: $(TOP_BUILD)/place.odb flow/tcm_top/bumps.toml
+	$(OPENROAD) -python scripts/check_top_floorplan.py $(TOP_BUILD)/place.odb
 
 .PHONY: top-early
 top-early: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/tcm_top.toml --early $(TOP_BUILD)/1_synth.v --out $(TOP_BUILD)/early
+	signoff run signoff/tcm_top.toml -D partition=block --early $(TOP_BUILD)/1_synth.v --out $(TOP_BUILD)/early
 
 .PHONY: clean-top
 clean-top:

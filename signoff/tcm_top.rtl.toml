@@ -1,0 +1,1 @@
+# tcm_port stands as RTL in the top: nothing to add
