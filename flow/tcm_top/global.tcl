@@ -154,6 +154,11 @@ puts "Cells in the logic region: $members"
 set density 0.35
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
+# The legalizer keeps every cell outside the group out of the region, repair
+# buffers and lockup latches too, so the region ends with global placement.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
 # Chains by location
 # Each core chain takes a stripe of the top's core flops, west to east, and
 # runs north through it from u_port1's scan_out to u_port2's scan_in, one

@@ -43,6 +43,11 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 source $::env(SET_RC_TCL)
 
+# The top's long wires cross the partitions on M5 to M7, whose resistance is
+# about half of the platform's mean over all layers, so placement estimates
+# signals on M4 to M7.
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 # They get the figures of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1

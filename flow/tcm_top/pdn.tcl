@@ -46,15 +46,21 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# Rails and straps that reach the west and east edges of the die come out as
-# supply pins as well. Only the M9 straps, where the bumps land, stay pins.
+# The supply pins are the M9 straps, where the bumps land. pdngen also makes
+# pins of the rails and straps that reach the west and east edges of the
+# die, so the pins are made again from the M9 straps alone.
 foreach net_name {VDD VSS} {
-  foreach bterm [[$block findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set layers [lsort -unique [lmap box [$bpin getBoxes] {[$box getTechLayer] getName}]]
-      if {$layers ne "M9"} {
-        odb::dbBPin_destroy $bpin
-      }
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      $bpin setPlacementStatus FIRM
     }
   }
 }
