@@ -311,3 +311,246 @@ with the most slack to LVT of the same footprint, down to a fifth of all
 cells, starting at 200 ps of slack. On the current netlist 584 cells move
 and the share is 22.1%. On the first netlist the move left the worst setup
 slack unchanged.
+
+Top level
+---------
+
+The die is one column of the four partitions, 224.5 um wide and 887.0 um
+high. ``u_port0`` and ``u_port1`` stand in the south half mirrored about the
+x axis, and ``u_port2`` and ``u_port3`` in the north half unmirrored, so that
+every partition's interface edge faces the trace region between ``u_port1``
+and ``u_port2``. That region holds the twelve trace macros and the top's own
+logic. Every partition spans the die's width, so each port's lane pins lie on
+the die's west and east edges. The top routes signals up to M7, which is the
+only layer it has over a partition, and its grid runs on M7 to M9.
+
+The flow is ORFS synthesis with ``tcm_port`` as a black box, then our own
+stages in ``flow/tcm_top/``, each reading the previous database from
+``build/top/`` and writing its own:
+
+==========  ==============================  ================================================
+stage       script                          result
+==========  ==============================  ================================================
+views       ``abstract.tcl``,               ``views/tcm_port.lef`` and a Liberty view per
+            ``timing_model.tcl``            corner, from the partition's ``place.odb``
+synthesis   ``flow/tcm_top/config.mk``      ``1_synth.v``, the top's own logic
+floorplan   ``floorplan.tcl``               ``floorplan.odb``: die, rows, partitions, macros
+pins        ``pins.tcl``                    ``pins.odb``: every signal pin on its edge
+taps        ``taps.tcl``                    ``taps.odb``: cut rows, end caps, well taps
+power grid  ``pdn.tcl``                     ``pdn.odb``: rails, straps, M9 supply pins
+scan        ``scan.tcl``                    ``scan.odb``: scan flops and first chains
+global      ``global.tcl``                  ``global.odb``: fixed flops, placement, chains
+place       ``place.tcl``                   ``place.odb``: repair, legal placement, checks
+==========  ==============================  ================================================
+
+``make top-place`` runs them all (about 20 minutes at four threads once the
+partition is placed), ``make top-<stage>`` restarts from the stage before,
+``make check-top-floorplan`` holds the placed top to the plan below, and
+``make top-congestion`` routes it globally and draws it. ``make top-early``
+runs the sign-off's early checks on the synthesized netlist. Synthesis reads
+the partition's RTL as a black box, so it does not wait for the partition's
+layout, while the floorplan stage needs the partition's views.
+
+Each partition's Liberty view is written in a session with one corner and
+from the partition's constraints without ``set_driving_cell``. With several
+corners loaded, the fast view gets the slow clock-to-output, and a driving
+cell on the clock port adds about 25 ps to every arc. The abstract blocks
+every layer up to M6 whole, and it gets ``SYMMETRY X Y``, which
+``write_abstract_lef`` leaves out, since two copies are mirrored.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage reads the sizes of ``tcm_port`` and ``fakeram7_256x256``
+(33.25 x 84 um) from their LEFs and stacks the die from the south. Every
+block's corner lies on a 2.16 um grid, which is a whole number of rows (0.27
+um) and of M4 tracks (0.048 um), so the pins of the partitions and macros land
+on the top's tracks. A mirrored partition is 150.39 um high, which is no
+whole number of M4 pitches, so it moves up by 0.018 um more.
+
+==============================  ==============  ==========
+region, south to north          y (um)          size (um)
+==============================  ==============  ==========
+south margin                    0 to 4.34       4.34
+``u_port0`` (MX)                4.34 to 154.73  150.39
+channel                         154.73 to       5.13
+                                159.86
+``u_port1`` (MX)                159.86 to       150.39
+                                310.25
+trace region                    310.25 to       270.79
+                                581.04
+``u_port2`` (R0)                581.04 to       150.39
+                                731.43
+channel                         731.43 to       5.13
+                                736.56
+``u_port3`` (R0)                736.56 to       150.39
+                                886.95
+==============================  ==============  ==========
+
+Each gap between blocks is at least 4.32 um: two row halos of 1.08 um and
+eight rows, for the pin stacks of the partition whose interface edge faces it,
+and for repeaters. The south margin holds the alarm flops and the ring and
+alarm port buffers.
+
+The trace region has four macro columns of three, two on each side of a
+logic column:
+
+====================  ===============  =========  ======================================
+column, west to east  x (um)           turned     holds
+====================  ===============  =========  ======================================
+A                     0 to 33.25       MY         port 0, thirds 0 to 2 from the south
+channel               33.25 to 38.22
+B                     38.22 to 71.47   MY         port 1, thirds 0 to 2 from the south
+logic                 71.47 to 153.04             ``trace_compare``, ``ring_slave``,
+                                                  ``defect_summary``
+C                     153.04 to        R0         port 2, thirds 0 to 2 from the north
+                      186.29
+channel               186.29 to
+                      191.27
+D                     191.27 to        R0         port 3, thirds 0 to 2 from the north
+                      224.52
+====================  ===============  =========  ======================================
+
+The macros have all their pins on one long edge, so MY in the west columns
+and R0 in the east columns turn every pin edge toward the logic column. B
+and C face it directly, and A and D face the backs of B and C across a
+channel, so the nets of exactly one macro cross another on M6, which is the
+fix of the design review's finding on M6 over the trace macros. Rows of macros
+are 4.56 um apart, and 5.11 and 4.56 um separate them from ``u_port1`` and
+``u_port2``.
+
+The channel between two macro columns takes the pin stacks of the outer
+macro and the hold buffers in front of its 267 inputs, which we count at five
+per input (BUFx2, 0.087 um2) at half density along the macro's 84 um:
+2 x 1.08 + 5 x 267 x 0.087 / 0.5 / 84 = 4.94 um, rounded up to whole sites,
+4.97 um. The logic column then gets the rest of the width, 224.53 - 4 x 33.25
+- 2 x 4.97 = 81.6 um.
+
+Pins
+~~~~
+
+=============================================  =====  =====  ==========================================
+pins                                           edge   layer  place
+=============================================  =====  =====  ==========================================
+``ing<q>_*``                                   west   M4     on partition ``q``'s own ``ing_*`` pin
+``egr<q>_*``                                   east   M4     on partition ``q``'s own ``egr_*`` pin
+``scan_in[0:8]``                               west   M4     gap between ``u_port1`` and the macros
+``clk``, ``rst_n``, ``fsync``, ``sec_tick``,   west   M4     gap between macro rows 0 and 1
+``test_mode``, ``scan_en``
+``scan_out[0:8]``                              west   M4     gap between the macros and ``u_port2``
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,   south  M5     centred under the logic column, 0.576 um
+``ring_out_*``, ``alm_path``, ``alm_tc``,                    apart
+``alm_frame``
+=============================================  =====  =====  ==========================================
+
+A lane pin of the top lies exactly on its partition's pin, since the
+partition's edge is the die's edge. The top adds neither wire nor buffer to a
+lane, inside the 30 ps that the partition's budget leaves it. The west pins
+stand 0.384 um apart in the middle of their gap, where no macro covers M4.
+
+``fsync`` and ``sec_tick`` enter a flop fixed beside their pin, and each alarm
+output comes from a flop and inverter fixed in the south margin beside its pin,
+before placement.
+
+Power grid
+~~~~~~~~~~
+
+=======  =====================================  ==========  ==========  ==========
+layer    use                                    width (um)  pitch (um)  direction
+=======  =====================================  ==========  ==========  ==========
+M1, M2   rails of the top's rows                0.018       0.54        horizontal
+M5       straps in the top's rows               0.12        4.32        vertical
+M5       straps over each trace macro           0.12        2.16        vertical
+M6       straps in the top's rows               0.288       8.64        horizontal
+M7       straps down to the partitions' M6      0.544       10.8        vertical
+M8       straps                                 1.6         8.0         horizontal
+M9       straps and supply pins                 1.6         8.0         vertical
+=======  =====================================  ==========  ==========  ==========
+
+Each pitch holds one VDD and one VSS strap. The top's rows take half the
+partition's strap density on M5 and M6, since its cells are sparse. The M7
+pairs take about a tenth of the M7 tracks, which leaves nine tenths for the
+top's signals over the partitions, and they drop onto every partition's M6
+supply straps, 714 vias a rail and partition. The channels and the south
+margin are narrower than the M6 pitch, so M5 also joins M7 directly. The
+vias from V5 up are spread to a cut pitch of 0.078 um (0.114 um on V8),
+because the deck's cut spacing is wider than the technology LEF's. The
+platform gives M8 and M9 no resistance, which stops the grid analysis, so
+each stage sets the extraction rules' 8.4 and 8.9 ohm per um.
+
+The bumps stand on a 50 um grid for each rail, with the VSS grid offset by
+half a pitch in x and in y, 85 VDD and 72 VSS bumps on the die. Each is a
+16 um pad, and the M9 pitch puts two straps of its rail under it.
+``scripts/top_bumps.py`` reads the power grid and writes
+``flow/tcm_top/bumps.toml``, a ``[power]`` table with three feed points along
+each strap under each pad, 459 for VDD and 378 for VSS, for the sign-off's
+drop analysis (``make top-bumps``). The top's share of the static drop is
+2.5%, which has not been analysed yet.
+
+Placement
+~~~~~~~~~
+
+The synthesis buffers are removed and every port but the lanes gets a
+buffer. Global placement is timing driven at a target density of 0.35, with
+every cell of the top's logic held by a region to the trace region. Left
+free, 2,100 cells settled over ``u_port0`` and ``u_port1``, between their
+loads in the trace region and the pins of ``u_port0``, and the placer did not
+converge (``runs/top_global.rst``). The region is removed after global
+placement, because the legalizer keeps every cell outside its group out of a
+region, repair buffers too. The buffers of the timing-driven rounds are not
+kept, and routability mode is off, because its estimate reads the partitions
+as tiles with no tracks.
+
+The place stage repairs slew and capacitance, which puts about 3,100
+buffers on the long nets, the 256 write data nets to all twelve macros and
+the register buses to all four partitions above all. About 3,800 cells then
+stand over a partition or a macro, where no row is. They go to the nearest
+edge of that block beyond its halo, so the legalizer only slides them along
+the rows of a channel or a gap, and the repeaters of the wires across the
+partitions end up in the channels. The stage then repairs setup, legalizes
+again, moves SLVT cells with 200 ps of slack or more back to LVT until a
+fifth of the cells are SLVT, and checks the constraints, the blocks and the
+supplies as the partition's stage does.
+
+Scan
+~~~~
+
+The top's 1,696 flops become scan flops as in the partition. The 1,544 core
+flops are cut into eight stripes of equal count from west to east, and
+chain ``i`` runs from ``u_port1``'s ``scan_out[i]`` north through stripe
+``i``, one clock net after the other, into ``u_port2``'s ``scan_in[i]``, so
+each top chain passes ``u_port0`` to ``u_port3`` with 193 top flops between
+``u_port1`` and ``u_port2``. The 152 ring-domain flops form chain 8 from
+``scan_in[8]`` to ``scan_out[8]``. A DLLx1 lockup latch goes wherever a chain
+changes clock net and ahead of ``u_port2``, which is 20 latches.
+
+Results
+~~~~~~~
+
+On the current netlist and the partition views of its placement:
+
+=======================================  ==========================================
+quantity                                 value
+=======================================  ==========================================
+own cells after synthesis                16,090 (1,386 um2), 1,696 flops
+own cells placed                         17,575: ``u_trace`` 10,836, ``u_defect``
+                                         4,421, ``u_ring`` 1,646, the rest at the top
+SLVT share                               20.0%
+setup at SS, ideal clocks, placement     WNS +0.9 ps, TNS 0
+estimates
+hold, ideal clocks                       -0.6 ps
+overflow over the trace macros           none, in either direction
+overflow elsewhere                       211 horizontal tiles in the channels and
+                                         the south margin, and vertical tiles over
+                                         the partitions on M3 and M5
+=======================================  ==========================================
+
+The worst setup paths select one word of the twelve macros' read data into
+the ring access registers of ``trace_compare``. The vertical overflow is the
+global router's layer assignment: it puts nets that cross a partition on M3,
+which the abstract blocks, instead of M7 (``runs/top_place.rst``). Until
+those nets are on M7, the congestion figure elsewhere and the timing on
+routed estimates (-570 ps) do not describe the floorplan.
+
+Not done yet: the clock tree and hold repair, routing, the static drop at the
+bumps, and a timing view of the partition with its clock tree.

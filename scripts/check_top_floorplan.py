@@ -259,22 +259,38 @@ def check_registers(port_boxes):
 
 # Scan chains of the top's own flops
 
+def chain_loads(net, end):
+    """Scan inputs, lockup latches and the chain's end that a net reaches through buffers."""
+    found = []
+    if any(bterm == end for bterm in net.getBTerms()):
+        found.append((None, "end"))
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        master = inst.getMaster().getName()
+        if iterm == end:
+            found.append((None, "end"))
+        elif pin == "SI":
+            found.append((inst, "SI"))
+        elif master.startswith("DLL") and pin == "D":
+            found.append((inst, "D"))
+        elif master.startswith("BUF") and pin == "A":
+            output = inst.findITerm("Y").getNet()
+            if output is not None:
+                found.extend(chain_loads(output, end))
+    return found
+
+
 def follow(net, end, seen, index):
     chain = []
     while True:
-        if any(iterm == end for iterm in net.getITerms()) or any(bterm == end for bterm in net.getBTerms()):
-            return chain
-        targets = []
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            master = inst.getMaster().getName()
-            if pin == "SI" or (master.startswith("DLL") and pin == "D") or (master.startswith("BUF") and pin == "A"):
-                targets.append((inst, pin))
+        targets = chain_loads(net, end)
         if len(targets) != 1:
             fail("scan", f"chain {index} splits or stops at net {net.getName()} after {len(chain)} flops")
             return chain
         inst, pin = targets[0]
+        if pin == "end":
+            return chain
         if pin == "SI":
             if inst.getName() in seen:
                 fail("scan", f"{inst.getName()} is on two chains")
@@ -283,7 +299,7 @@ def follow(net, end, seen, index):
             chain.append(inst.getName())
             net = inst.findITerm("QN").getNet()
         else:
-            net = inst.findITerm("Q" if pin == "D" else "Y").getNet()
+            net = inst.findITerm("Q").getNet()
         if net is None:
             fail("scan", f"chain {index} stops at {inst.getName()}")
             return chain

@@ -4,7 +4,9 @@ set stage_input build/top/place.odb
 source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 
-global_route -allow_congestion -verbose \
+# The clock nets are left out, since the tree is not built yet
+file delete build/top/reports/congestion.rpt
+global_route -allow_congestion -skip_large_fanout_nets 500 -congestion_iterations 20 -verbose \
   -congestion_report_file build/top/reports/congestion.rpt
 
 # Overflowed tiles over the trace macros and elsewhere, each direction apart.
@@ -18,9 +20,10 @@ foreach inst [$block getInsts] {
     lappend traces [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-set report [open build/top/reports/congestion.rpt]
+# The router writes no report when nothing overflows.
 set markers [open build/top/reports/congestion_markers.txt w]
 set totals [dict create]
+set report [open [expr {[file exists build/top/reports/congestion.rpt] ? "build/top/reports/congestion.rpt" : "/dev/null"}]]
 while {[gets $report line] >= 0} {
   regexp {violation type: (\w+) congestion} $line -> direction
   regexp {overflow:(\d+)} $line -> overflow

@@ -62,6 +62,49 @@ repair_timing -setup -setup_margin 0
 move_off_blocks
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+
+# Threshold mix
+# ABC and the timing repair take SLVT wherever it is quicker, which put 29%
+# of the top's cells on SLVT. Cells with slack to spare go back to LVT of the
+# same footprint, the most slack first, until at most a fifth are SLVT.
+proc slvt_cells {} {
+  set found {}
+  foreach inst [get_cells -hierarchical *] {
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_SL $master]} continue
+    set slack 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    lappend found [list $slack $inst "[string range $master 0 end-2]L"]
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cell_count
+  }
+}
+set slvt_target [expr {int(0.20 * $cell_count)}]
+foreach least_slack {200 120 80 60} {
+  set candidates [slvt_cells]
+  set excess [expr {[llength $candidates] - $slvt_target}]
+  if {$excess <= 0} break
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate slack inst lvt_master
+    if {$slack < $least_slack || $swapped >= $excess} break
+    replace_cell $inst [lindex [get_lib_cells */$lvt_master] 0]
+    incr swapped
+  }
+  puts "Moved $swapped SLVT cells with at least $least_slack ps of slack to LVT"
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -87,6 +87,7 @@ flow/tcm_top/bumps.toml: $(TOP_BUILD)/pdn.odb scripts/top_bumps.py
 top-congestion: $(TOP_BUILD)/place.odb flow/tcm_top/congestion.tcl
 	$(OPENROAD) flow/tcm_top/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1 || \
 		(tail -40 $(TOP_BUILD)/logs/congestion.log; exit 1)
+	grep -E -A12 "Final congestion report" $(TOP_BUILD)/logs/congestion.log
 	grep -E "^Congestion|^tns|^wns" $(TOP_BUILD)/logs/congestion.log
 	$(OPENROAD) -python scripts/layout_boxes.py $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/place_boxes.txt
 	$(PYTHON) scripts/layout_image.py $(TOP_BUILD)/reports/place_boxes.txt $(TOP_BUILD)/reports/place.png \

@@ -32,7 +32,7 @@ figure.
 | SLVT share | 25% at most | 22.1% of placed cells | `make port-place` |
 | `tcm_port` utilization | 46% at the start | 45.9% start, 48.1% placed | `make port-place` |
 | core clock at SS, placed `tcm_port` | WNS no worse than -47 ps | WNS -16.2 ps, TNS -30.2 ps | `make port-place`, runs/port-place-6 |
-| `tcm_top` placement | WNS no worse than -47 ps | not measured yet | |
+| `tcm_top` placement | WNS no worse than -47 ps | WNS +0.9 ps, TNS 0; no overflow over the trace macros | `make top-place`, runs/top_place |
 | routing, IR drop, idle power, DRC, LVS | specification | not run yet | |
 
 The placed slack is at the slow corner with ideal clocks, 5% derates and the
