@@ -6,6 +6,19 @@ OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
 PYTHON    := $(or $(PYTHON_EXE),python3)
 export TMPDIR := /tmp
 
+# A stage is redone when the content of its inputs changes, not their dates:
+# each source file is stood in for by a hash file under build/hash, whose
+# date changes only when the source's content does.
+HASH_DIR := build/hash
+hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .sha1,$(1)))
+
+$(HASH_DIR)/%.sha1: % FORCE
+	@mkdir -p $(dir $@)
+	@sha1sum $< | cmp -s - $@ 2>/dev/null || sha1sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all
 all: port-place
 
@@ -31,7 +44,7 @@ ORFS_PORT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: port-synth
 port-synth: $(PORT_BUILD)/1_synth.v
 
-$(PORT_BUILD)/1_synth.v: $(PORT_RTL) $(PORT_SDC) flow/tcm_port/config.mk
+$(PORT_BUILD)/1_synth.v: $(call hashed,$(PORT_RTL) $(PORT_SDC) flow/tcm_port/config.mk)
 	mkdir -p $(PORT_BUILD)/logs
 	rm -rf $(PORT_ORFS)
 	$(ORFS_PORT) $(PORT_RESULTS)/1_2_yosys.v > $(PORT_BUILD)/logs/synth.log 2>&1 || \
@@ -46,7 +59,7 @@ $(PORT_BUILD)/1_synth.v: $(PORT_RTL) $(PORT_SDC) flow/tcm_port/config.mk
 
 # Stage, its input, its script
 define port_stage
-$(PORT_BUILD)/$(1).odb: $(2) flow/tcm_port/$(1).tcl flow/tcm_port/open.tcl $(PORT_SDC)
+$(PORT_BUILD)/$(1).odb: $(2) $$(call hashed,flow/tcm_port/$(1).tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	$$(OPENROAD) flow/tcm_port/$(1).tcl > $(PORT_BUILD)/logs/$(1).log 2>&1 || \
 		(tail -40 $(PORT_BUILD)/logs/$(1).log; exit 1)
 	test -s $$@
@@ -56,9 +69,9 @@ port-$(1): $(PORT_BUILD)/$(1).odb
 endef
 
 # Stages that source another file of the flow depend on it as well
-$(PORT_BUILD)/scan.odb $(PORT_BUILD)/global.odb: flow/tcm_port/chains.tcl
-$(PORT_BUILD)/global.odb $(PORT_BUILD)/place.odb: flow/tcm_port/spare_room.tcl
-$(PORT_BUILD)/place.odb: flow/tcm_port/checks.tcl
+$(PORT_BUILD)/scan.odb $(PORT_BUILD)/global.odb: $(call hashed,flow/tcm_port/chains.tcl)
+$(PORT_BUILD)/global.odb $(PORT_BUILD)/place.odb: $(call hashed,flow/tcm_port/spare_room.tcl)
+$(PORT_BUILD)/place.odb: $(call hashed,flow/tcm_port/checks.tcl)
 
 $(eval $(call port_stage,floorplan,$(PORT_BUILD)/1_synth.v))
 $(eval $(call port_stage,macros,$(PORT_BUILD)/floorplan.odb))
@@ -107,3 +120,5 @@ clean-port:
 
 include flow/tcm_top/top.mk
 include tests/tests.mk
+include flow/checks.mk
+include tests/scan/scan.mk

@@ -17,13 +17,13 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/tcm_port.lef $(TOP_VIEWS)/tcm_port_WC.lib $(TOP_VIEWS)/tcm_port_BC.lib
 
-$(TOP_VIEWS)/tcm_port.lef: $(PORT_BUILD)/place.odb flow/tcm_top/abstract.tcl
+$(TOP_VIEWS)/tcm_port.lef: $(PORT_BUILD)/place.odb $(call hashed,flow/tcm_top/abstract.tcl)
 	mkdir -p $(TOP_BUILD)/logs
 	$(OPENROAD) flow/tcm_top/abstract.tcl > $(TOP_BUILD)/logs/abstract.log 2>&1 || \
 		(tail -20 $(TOP_BUILD)/logs/abstract.log; exit 1)
 	test -s $@
 
-$(TOP_VIEWS)/tcm_port_%.lib: $(PORT_BUILD)/place.odb flow/tcm_top/timing_model.tcl $(PORT_SDC)
+$(TOP_VIEWS)/tcm_port_%.lib: $(PORT_BUILD)/place.odb $(call hashed,flow/tcm_top/timing_model.tcl $(PORT_SDC))
 	mkdir -p $(TOP_BUILD)/logs
 	VIEW_CORNER=$* $(OPENROAD) flow/tcm_top/timing_model.tcl > $(TOP_BUILD)/logs/model_$*.log 2>&1 || \
 		(tail -20 $(TOP_BUILD)/logs/model_$*.log; exit 1)
@@ -35,7 +35,7 @@ $(TOP_VIEWS)/tcm_port_%.lib: $(PORT_BUILD)/place.odb flow/tcm_top/timing_model.t
 .PHONY: top-synth
 top-synth: $(TOP_BUILD)/1_synth.v
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) flow/tcm_top/config.mk flow/tcm_top/synth_canonicalize.tcl
+$(TOP_BUILD)/1_synth.v: $(call hashed,$(TOP_RTL) $(TOP_SDC) flow/tcm_top/config.mk flow/tcm_top/synth_canonicalize.tcl)
 	mkdir -p $(TOP_BUILD)/logs
 	rm -rf $(TOP_ORFS)
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 || \
@@ -51,7 +51,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) flow/tcm_top/config.mk flow/tcm_to
 
 # Stage, its input, its script
 define top_stage
-$(TOP_BUILD)/$(1).odb: $(2) flow/tcm_top/$(1).tcl flow/tcm_top/open.tcl $(TOP_SDC)
+$(TOP_BUILD)/$(1).odb: $(2) $$(call hashed,flow/tcm_top/$(1).tcl flow/tcm_top/open.tcl $(TOP_SDC))
 	$$(OPENROAD) flow/tcm_top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 		(tail -40 $(TOP_BUILD)/logs/$(1).log; exit 1)
 	test -s $$@
@@ -61,7 +61,7 @@ top-$(1): $(TOP_BUILD)/$(1).odb
 endef
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_VIEWS)/tcm_port.lef $(TOP_VIEWS)/tcm_port_WC.lib $(TOP_VIEWS)/tcm_port_BC.lib
-$(TOP_BUILD)/scan.odb $(TOP_BUILD)/global.odb: flow/tcm_top/chains.tcl
+$(TOP_BUILD)/scan.odb $(TOP_BUILD)/global.odb: $(call hashed,flow/tcm_top/chains.tcl)
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/1_synth.v))
 $(eval $(call top_stage,pins,$(TOP_BUILD)/floorplan.odb))
@@ -78,7 +78,7 @@ top-place: $(TOP_BUILD)/place.odb
 .PHONY: top-bumps
 top-bumps: flow/tcm_top/bumps.toml
 
-flow/tcm_top/bumps.toml: $(TOP_BUILD)/pdn.odb scripts/top_bumps.py
+flow/tcm_top/bumps.toml: $(TOP_BUILD)/pdn.odb $(call hashed,scripts/top_bumps.py)
 	$(OPENROAD) -python scripts/top_bumps.py $(TOP_BUILD)/pdn.odb $@
 
 # Global route of the placed top: overflow over the trace macros, timing on

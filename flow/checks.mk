@@ -1,0 +1,1 @@
+# Own checks of the targets that the sign-off command does not measure

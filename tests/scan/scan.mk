@@ -1,0 +1,1 @@
+# Scan shift simulation through every chain of the final netlists
