@@ -240,12 +240,12 @@ ports                    clock  input    output
 ``ring_out_*``           ring            2250 ps
 =======================  =====  =======  =======
 
-``ring_clk`` and ``core_clk`` meet only in the toggle handshake of
+``ring_clk`` and ``core_clk`` meet only in the four-phase handshake of
 ``ring_slave``. Every path between them is bounded to one core period (941
 ps) with ``set_max_delay -ignore_clock_latency`` and has no hold check. The
-data are held from before the toggle until the acknowledge, and the toggle
-passes two synchronizer flops before the data are used, so a bound of one
-period keeps the data ahead of it. ``rst_n`` and ``ring_rst_n`` are
+data are held from before the request rises until the acknowledge has fallen,
+and each handshake line passes two synchronizer flops before the data are
+used, so a bound of one period keeps the data ahead of it. ``rst_n`` and ``ring_rst_n`` are
 asynchronous, reach only synchronizer first stages and are bounded the same
 way.
 
@@ -256,11 +256,13 @@ The partition's budgets follow from the top's and from the floorplan, in which
 every partition's west and east edges lie on the die's edges and its south
 edge faces the top region.
 
-``ing_*`` and ``egr_*`` pass through the top without a register. Between the
-top pin and the partition pin there is the top's port buffer and at most the
-12 um of the edge margin. The partition's own BUFx2 port buffer on ``rst_n``
+``ing_*`` and ``egr_*`` pass through the top without a register. We sized
+the allowance for a top port buffer and up to 12 um of wire between the top
+pin and the partition pin: the partition's own BUFx2 port buffer on ``rst_n``
 takes 33 ps at SS with 5.5 fF, so we allow 30 ps for the top's side on top of
-the external budget:
+the external budget. The top's floorplan later put each lane pin of the top
+exactly on its partition's pin (see the top level below), so the allowance is
+unused margin:
 
 - ``ing_*`` input: 425 + 30 = 455 ps,
 - ``egr_*`` output: 470 + 30 = 500 ps.
