@@ -96,7 +96,7 @@ changes to the plan made while the units were built.
      - A member with ``ACC`` of ``ACC_PATHS`` or more gets ``B3_OFF``, adds
        nothing to the bank and sets ``STATUS.ACC_REFUSED``, and ``ID[7:0]``
        reports ``ACC_PATHS``. S8 covers the TC count of such a path.
-     - acc
+     - accumulators
    * - A path AIS leaves a valid pointer in H1 to H3
      - Holds for the plan. The lane read page I only on SPE words, so an AIS
        slot kept its normal H1, H2 and H3 in row 4. Path AIS is all ones in
@@ -162,7 +162,7 @@ changes to the plan made while the units were built.
        and the other egress fields are undefined while it is 0.
      - idle
    * - S4 ring reset on an idle top
-     - After an odd number of transfers both toggles are 1 and the core side
+     - With the plan's toggle handshake, after an odd number of transfers both toggles are 1 and the core side
        of ``ring_slave`` is gated. ``ring_rst_n`` alone clears the ring-side
        toggle, but the core end behind the closed gate gets no reset edge if
        its enable has only the synchronized ``rst_n``. The synchronized
@@ -170,7 +170,8 @@ changes to the plan made while the units were built.
        and runs a transfer that the master never sent, as in R3.
      - moderate
      - The enable of the core side of ``ring_slave`` also includes the core
-       copy of ``ring_rst_n``.
+       copy of ``ring_rst_n``. The term is kept with the four-phase handshake
+       (C2), under which the idle case no longer fails.
      - ring_reset (ring reset alone on an idle top after odd and even
        transfer counts)
    * - S5 AIS flags at the frame boundary
@@ -206,14 +207,14 @@ changes to the plan made while the units were built.
      - minor
      - Any CONFIG write that lands after the start of a frame's row 1 walk
        makes that frame's row 2 walk skip the compare for the whole port.
-     - concat (re-provisioning a live STS-12c under clean traffic)
+     - concatenation (re-provisioning a live STS-12c under clean traffic)
    * - S8 TC count of a path with ``B3_OFF``
      - A refused STS-Nc path in TC monitor mode has no B3 compare, so its
        violation count is undefined. If it reads 0 while the TC source sends
        IEC 0011, the sink adds 3 TC errors in every frame that do not exist.
      - minor
      - A path with ``B3_OFF`` is treated in every frame as a skipped compare.
-     - acc (refused path in TC monitor mode)
+     - accumulators (refused path in TC monitor mode)
    * - S9 compensation after a frame discarded before row 2
      - A slot has ``C = 8'h10`` from G1 insertion. Frame 7 is discarded in
        row 1, so its B3, G1 and N1 pass unchanged and ``C`` stays ``8'h10``.
@@ -236,7 +237,7 @@ changes to the plan made while the units were built.
      - The frame after a frame with no row 9 walk sends the N1 prepared for
        that frame, one transmit frame behind, with the IEC of its own row 2
        walk. The far end sees one errored multiframe at most.
-     - tc (a discarded frame inside the multiframe)
+     - traces_tandem (a discarded frame inside the multiframe)
    * - S11 queue at the next ``ing_sof``
      - A row 2 POH run of 96 words is followed at once by a TOH word with
        ``ing_sof``. The frame is discarded for having no payload and a new
@@ -248,32 +249,80 @@ changes to the plan made while the units were built.
        and a running walk keeps its entries until it completes.
      - frames (queue occupancy assertions)
    * - C1 partial read-modify-write bypass dropped
-     - The plan asks for a same-group bypass on the partials. Under the frame
-       rules a group returns only after 96 valid words in a good frame, and
-       the word that breaks a rule (a 95-word POH run followed by payload,
-       for example) updates nothing, so no read meets a write of its own
-       group within the three-stage window.
+     - The plan gives the partials a same-group bypass. Without it, a word
+       whose group is still being updated in stage 4 or written in stage 5
+       reads the old word, as a one-word POH run followed at once by payload
+       would (both are group 0, one cycle apart). Such a word breaks a frame
+       rule and updates nothing, and within a good frame a group comes back
+       only after 96 valid words, so the case never reaches the partials or
+       the compensation word.
      - minor
-     - No bypass (about 600 cells saved). An assertion in ``b3_parity`` fires
-       if a read and a pending write of one group ever meet.
-     - lane unit test (hazard bench), frames
+     - No bypass (about 600 cells saved, not measured). Four assertions in
+       ``b3_parity`` fire if a read meets an update or a write of its own
+       group. Checked by reading ``lane_frame_check``, ``lane_path`` and
+       ``b3_parity``: only live words read or update, the group restarts at
+       every run, and the word that breaks a rule is not live. Checked by
+       simulation with random short, long, doubled and misplaced runs sent
+       back to back (two seeds of about 400 frames, of which about 260 were
+       discarded): all 2.5 million partial and 145,000 compensation reads
+       equalled what a bypass would give, the closest two updates of one
+       group were 96 cycles apart, and the 58 words that would have met
+       their group in flight were not live. The hazard bench trips only the
+       first assertion, so each of the four is now tripped on its own.
+     - lane unit test (hazard bench), frames, review cases
+       ``lane_runs_tb`` (which fails with the frame checks forced off) and
+       ``b3_assert_tb``
    * - C2 ring crossing by a four-phase handshake
-     - With the plan's toggle handshake a reset of one end sets its toggle
-       back to 0 while the other end holds 1, which reads as a new transfer.
+     - This replaces the plan's toggle handshake, in which a reset of one end
+       sets its toggle back to 0 while the other end holds 1, which reads as
+       a new transfer. With levels, a reset only returns ``request`` or
+       ``acknowledge`` to 0. The case left is a request that the ring side
+       takes while the core side is not ready. It would wait for ever,
+       because ``ready`` rises only once ``request`` is low. That needs a
+       ring reset shorter than 3 ring cycles, after which the ring side
+       still sees the old ``ready``, or a core reset that the ring side never
+       samples.
      - serious
      - Four-phase ``request`` and ``acknowledge`` levels, each through a
        two-flop synchronizer, with held data. The core side becomes ready
-       only once ``request`` is low.
-     - ring_reset, the top unit test
+       only once ``request`` is low, and the minimum reset lengths rule out
+       both cases above. Checked by simulation: each reset alone and both
+       together at their minimum lengths, started at every half core cycle
+       from the request until at least 30 ns after the answer, on a top
+       register, a partition register and a trace word, at eight ring clock
+       phases and once in four-state (13,851 resets). No write ran twice.
+       Under ``rst_n`` alone no write was lost, and none was answered ok
+       once the ring side had seen the reset. A refused write left no trace,
+       and the write sent in the first cycle after each reset was answered.
+       The slave was free again one ring cycle after each answer, within the
+       three cycles of the interface description. With ``rst_n`` hidden
+       from the ring side the slave hangs, and the review case fails.
+       Checked only by reading: late synchronizer resolution, the held data
+       against the one-period bound of the constraints, and scan.
+     - ring_reset, top unit test, review case ``ring_phase_tb``
    * - C3 trace writes gathered into a line register
-     - A ring write merged into each of the twelve 256-bit lines needed a
-       merge multiplexer on every macro (about 3,700 cells) and two
-       consecutive free cycles.
+     - The trace macro has no write mask, so a 32-bit ring write rewrites the
+       whole 256-bit line. Merging the word into each macro's read data
+       needed a merge multiplexer on every macro (about 3,700 cells) and two
+       consecutive free cycles, which a walk that requests every other cycle
+       never leaves.
      - minor
      - A write reads the line's eight words into one line register in free
        cycles and writes it back later. A compare before the write-back sees
-       the old line.
-     - traces, ring_reset
+       the old line. Checked by reading ``trace_compare`` and
+       ``top_trace_channel``: ring reads and the write-back use only cycles
+       in which no compare reads that macro, the capture cycle selects the
+       ring's word because its macro had no compare the cycle before, and
+       only one ring access runs at a time, so the shared line register and
+       write data are never claimed twice. In reset the walk writes address
+       0 in every cycle, so the unknown line of the first cycle is
+       overwritten with zeros. Checked by simulation in the trace compare
+       unit test (ring reads and writes among random compares on four
+       positions, behind alternating and walk-shaped requests, and held off
+       by a port that requests in every cycle) and in ring_reset, where half
+       of the writes hit by a reset are trace words, read back afterwards.
+       The cell figure was not checked.
+     - traces_tandem, ring_reset, top unit test
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three

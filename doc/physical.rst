@@ -243,8 +243,9 @@ ports                    clock  input    output
 ``ring_clk`` and ``core_clk`` meet only in the four-phase handshake of
 ``ring_slave``. Every path between them is bounded to one core period (941
 ps) with ``set_max_delay -ignore_clock_latency`` and has no hold check. The
-data are held from before the request rises until the acknowledge has fallen,
-and each handshake line passes two synchronizer flops before the data are
+request word is held from before ``request`` rises until the next request is
+taken, and the answer from before ``acknowledge`` rises until the next access
+finishes, and each handshake line passes two synchronizer flops before the data are
 used, so a bound of one period keeps the data ahead of it. ``rst_n`` and ``ring_rst_n`` are
 asynchronous, reach only synchronizer first stages and are bounded the same
 way.

@@ -219,8 +219,8 @@ Partials
 
 The partials macro holds, for each group, the running BIP-8 of each of its
 eight slots over the received bytes of the current SPE. Every valid POH and
-payload word of a good frame is XORed into its group's word (read at stage 2,
-XOR at stage 4, write at stage 5). The frame checks stop every partial and
+payload word of a good frame is XORed into its group's word (read in stage 3,
+XOR in stage 4, write in stage 5). The frame checks stop every partial and
 compensation update from the first word that breaks a rule, and within a good
 frame a group comes back only after 96 valid words, so no read-modify-write
 meets a write of its own group still in the pipeline. There is therefore no
@@ -505,8 +505,9 @@ three slots of one position. The top reads the three macros of that port at
 address ``p``, compares each received byte with the expected byte of the
 requested kind and index, and answers with the match bits and the expected
 bytes exactly three cycles later. The trace compare of a port serves one
-request per cycle with no stall. Ring accesses to the trace memories use the
-cycles in which their port sends no request.
+request per cycle with no stall. A ring access to the trace memory of
+third ``k`` uses the cycles in which its port requests no compare in that
+third.
 
 Performance counters
 --------------------
@@ -609,17 +610,18 @@ synchronizer with margin. The ring reset needs 3 ring cycles (15 ns): the
 core side drops its ready signal, and the ring side sees it drop at most 20 ns
 after ``ring_rst_n`` falls, while the ring side leaves its own reset at the
 earliest 10 ns after ``ring_rst_n`` rises. 4 ring cycles give 10 ns of margin.
-A request which the ring side had taken just before its reset is never served
-afterwards, because the core side becomes ready only once ``request`` is low.
+A request that the ring side took before its reset is never started after it,
+because the core side becomes ready only once ``request`` is low. An access
+that the core side had already started finishes, and its result is dropped.
 
 A reset of one domain alone behaves as follows:
 
 - ``rst_n`` alone. The core clears everything, including every macro by the
-  initialization walk. A ring request that was taken before the reset gets an
-  error response, because the core state it touched is cleared. Requests that
+  initialization walk. A ring request whose response has not been sent when
+  the reset reaches the ring side gets an error response, because the core state it touched is cleared. Requests that
   arrive while the core is in reset or initializing get an error response.
 - ``ring_rst_n`` alone. The ring side and both handshake ends clear, so no
-  old toggle can start a transfer. A core access that is in flight (for
+  request raised before the reset can start a transfer. A core access that is in flight (for
   example a partition register read waiting for its macro) is finished and its
   result discarded. Until it has finished and the core has seen the ring
   reset end, every new request gets an error response, so an old result can

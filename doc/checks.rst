@@ -1,0 +1,149 @@
+hambergite-tcm own checks
+=========================
+
+The sign-off command judges each level of the design on its own: slack in
+every mode and corner, skew at the port registers, power on the workload, IR
+drop, and the bench figures for lane throughput and latency through the goals
+of each level's limits. A few targets of the specification fall outside what
+it measures, or between the levels, since it times the top against the
+partition's Liberty view and never sees both netlists at once. We check those
+with the short scripts below, which ``make signoff`` runs after the sign-off
+runs of both levels.
+
+The lane latency (6 cycles, equal for every slot) needs no script of ours,
+because the sign-off command reads it from the bench at both levels
+(``bench_max_lane_latency_cycles`` and the spread goal).
+
+======================  ======================================  ==========================================  ==================================
+check                   target                                  input                                       make target
+======================  ======================================  ==========================================  ==================================
+partition floorplan     46% starting utilization, 1.5:1         ``build/port/floorplan.odb`` and            ``check-port-final-floorplan``
+                                                                ``6_final.odb``
+top channels            no channel wider than 12 um             ``build/top/6_final.odb``                   ``check-top-final-floorplan``
+threshold mix           SLVT at most 25% of cells               ``6_final.odb`` of both levels              ``check-vt-share``
+flat timing             no negative slack across the levels     sign-off netlists and SPEF of both levels   ``check-flat-timing``
+clocks across levels    top and partition trees balanced        sign-off netlists and SPEF of both levels   ``check-flat-clocks``
+idle power              idle at most 15% of full load           sign-off netlists, SPEF and the bench       ``check-idle-power``
+======================  ======================================  ==========================================  ==================================
+
+``make checks`` runs all six and fails at the end if any failed, and
+``make checks-selftest`` runs each script on the bad inputs in
+``tests/cases/checks/`` and passes only if every one fails for the reason it
+must. Every script fails when an input is missing or a report cannot be read.
+The scripts use two threads, and their outputs are under ``build/checks/``.
+
+Partition floorplan and top channels
+------------------------------------
+
+Both are the floorplan checks that CI runs on the placed databases,
+``scripts/check_floorplan.py`` and ``scripts/check_top_floorplan.py``, given
+the final database instead. The partition's check measures the starting
+utilization and the aspect ratio of the core on ``floorplan.odb`` beside the
+database it is given, and fails if the final core differs from the starting
+one, so the final outline is still the one that was sized at 46%. The top's
+check measures every gap between partitions, trace macros and the die edge,
+and fails on any gap wider than 12 um. Both also check their pins, macros,
+chains and layers again on the routed layout.
+
+The selftest gives the partition's check a core of 10.8 x 5.4 um
+(``port_aspect.def``), which it must fail with an aspect of 2.000.
+
+Threshold mix
+-------------
+
+``scripts/checks/vt_share.py`` counts the standard cells of each database by
+threshold (``_R``, ``_L``, ``_SL``), leaving out fill, taps, end caps and
+decaps, which switch nothing. It fails when SLVT cells are more than 25% of
+the cells of a level, or of the top with every copy of the partition counted.
+``make check-vt-share-placed`` runs it on the placed databases.
+
+The selftest gives it five cells of which three are SLVT
+(``slvt_heavy.def``) and a database that does not exist.
+
+Flat timing
+-----------
+
+``scripts/checks/flat_timing.tcl`` reads the final netlists of both levels as
+the sign-off run writes them (``build/signoff/tcm_port/layout/final.v`` and
+the top's), links ``tcm_top``, and reads the top's SPEF and the partition's
+SPEF once for each of ``u_port0`` to ``u_port3`` (``read_spef -path``). It
+then reads the top's SDC of the mode, which sets the specification's
+uncertainty and derates, and sets the partition's 10% SRAM derate, which the
+top's SDC does not name. The SEQ libraries are read from run-time copies
+without the ICG's ``when`` condition, since OpenSTA reads that condition as
+false once ``test_mode`` holds SE at 1 and would leave every gated register
+untimed in shift mode. Each mode (``func``, ``shift``) is timed at SS and FF
+in a session of its own.
+
+It fails on negative setup or hold slack anywhere in the design. It also
+reports every ``reg_*``, ``trc_*`` and ``dfc_*`` pin of every partition and
+``fsync`` and ``sec_tick`` by group, with the worst setup and hold slack
+through the group's pins, and fails in ``func`` on a pin that no path times,
+unless it is constant. The paths from ``fsync`` and ``sec_tick`` into
+``u_port0`` and ``u_port3`` (the design review's finding R8) are written to
+``build/checks/flat/timing_MODE-CORNER/``.
+
+Hold inside a partition reads 4 to 6 ps worse flat than in the partition's
+own run, so a partition with less hold margin than that fails here first.
+
+The selftest times four copies of a two-level netlist of a few flops against
+a 20 ps clock (``tests/cases/checks/flat/``), and reads a corner that has no
+SPEF.
+
+Clocks across the levels
+------------------------
+
+``scripts/checks/flat_clocks.tcl`` reads the same flat session and takes the
+late arrival of the rising clock edge at every register of the core clock. It
+reports the smallest, mean and largest insertion delay of the top's own
+registers and of each partition's, and fails if the mean of a partition is
+more than 30 ps from the mean of the top. The registered boundary paths were
+budgeted from a common mean arrival at both levels, and 30 ps is the sign-off
+command's bar for port registers on ASAP7. It runs in ``func`` at SS and FF.
+
+The SDCs set no clock slew limit of their own (``set_max_transition
+-clock_path``), so no slew is measured here. The script fails if one of them
+ever does.
+
+The selftest uses the same small netlist, whose partition clock passes four
+buffers (96 ps).
+
+Idle power
+----------
+
+The idle target is standard-cell power with no traffic and a quiet ring, at
+most 15% of full load. Full load is the bench's workload run
+(``+test=workload``) between its ``workload_start_ns`` and
+``workload_end_ns`` figures, and idle is a window of the ``+test=idle`` run.
+
+``scripts/checks/power_runs.sh`` does the simulation:
+
+#. ``cell_models.py`` writes zero-delay models of every ASAP7 cell from the
+   typical Liberty with Yosys, and a latch model for each ICG, which Yosys
+   cannot build from a statetable.
+#. The bench runs on the RTL inside ``power_activity.sv``, a shell that
+   dumps the design's ports. The workload run gives its window, and the idle
+   run's port dump gives the longest span in which no input but the two
+   clocks changes. The idle window starts 1,000 ns after the last input
+   change, time enough for every partition to finish its walks and close its
+   clock gate, and ends at the next change.
+#. The bench runs again on the final netlists of both levels, and each run
+   writes a SAIF of the whole design over its window. The bench is cycle
+   based, so the windows of the RTL runs hold for the netlists.
+
+``scripts/checks/idle_power.tcl`` then reads the flat session at the typical
+corner with its SPEF, annotates each SAIF (scope
+``power_activity/bench/dut``), and sums the power of every leaf cell by level,
+the top's own cells and each partition, with the SRAM macros apart. It fails
+if less than 95% of the pins get their activity from the SAIF, or if the
+idle standard-cell power of all levels together is more than 15% of full
+load. The activity of each ICG output is listed for both windows, so a gate
+that stays open in the idle window shows.
+
+We judge at the typical corner because the sign-off command's power check
+reads full load there, so the denominator is the signed figure. Leakage
+does not scale with activity and weighs most in the idle window, and it is
+highest at SS, so the same figures are reported at SS beside the judged ones.
+
+The selftest gives it the small netlist with the same activity in both
+windows, and gives the window search a port dump that never rests.
