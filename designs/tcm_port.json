@@ -36,7 +36,8 @@
       "+test=idle",
       "+test=frames",
       "+test=init +verilator+rand+reset+2 +verilator+noassert +seed=7",
-      "+test=accumulators"
+      "+test=accumulators",
+      "+test=ais_paths"
     ]
   },
   "spec": "doc/specification.rst",

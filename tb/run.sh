@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Builds the tcm_top testbench once with Verilator and runs every test
+# Builds the tcm_top testbench once with Verilator and runs every test, or the named ones
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
+out=${BENCH_OUT:-$root/build/bench}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 cd "$root" || exit 1
 
 # The kit's own cell model is used for the clock gate, read in place.
@@ -40,7 +41,25 @@ tests=(
     # they fire before reset has acted, so this one run leaves them out.
     "+test=init +verilator+rand+reset+2 +verilator+noassert +seed=7"
     "+test=accumulators"
+    "+test=ais_paths"
 )
+
+# Named runs alone, when given (tb/run.sh ais_paths frames)
+if (($# > 0)); then
+    chosen=()
+    for test in "${tests[@]}"; do
+        name=${test%% *}
+        for wanted in "$@"; do
+            [[ ${name#+test=} == "$wanted" ]] && chosen+=("$test")
+        done
+    done
+    if ((${#chosen[@]} != $#)); then
+        echo "unknown run among: $*"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+    tests=("${chosen[@]}")
+fi
 
 # A package glob that matches nothing is left out.
 files=()

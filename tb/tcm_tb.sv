@@ -619,6 +619,7 @@ module tcm_tb;
             "frames": test_frames();
             "init": test_init();
             "accumulators": test_accumulators();
+            "ais_paths": test_ais_paths();
             default: fail($sformatf("unknown test %s", test));
         endcase
         finish_bench();

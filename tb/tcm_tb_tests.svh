@@ -431,6 +431,75 @@
         check_summary();
     endtask
 
+    // Path AIS on every accumulator entry and in every group of eight slots.
+    // Port q carries 24 STS-12c paths with their heads in third q, so each
+    // entry's decision is taken once from every third, and STS-1 slots fill
+    // the groups above the paths. AIS is forced from the start, and after
+    // frame 2 it stays on the odd entries only. A row 4 walk writes the next
+    // flags in the middle of a frame, so any flag that reaches the lane
+    // before the next ing_sof shows in that frame's egress.
+    task automatic test_ais_paths();
+        bit [31:0] words [3][SLOTS];
+        bit on [3][SLOTS];
+        bit kept [3][SLOTS];
+        int frames = 6;
+        int paths;
+        watchdog_ns = 300_000.0;
+        start_run();
+
+        paths = (acc_paths > 24) ? 24 : acc_paths;
+        for (int q = 0; q < 3; q++) begin
+            foreach (words[q][s]) begin
+                words[q][s] = '0;
+                on[q][s] = 0;
+                kept[q][s] = 0;
+            end
+            for (int j = 0; j < paths; j++) begin
+                int head = 256 * q + 4 * j + j % 4;
+                add_concatenated(words[q], 4 * j, 4, j, head, cfg_c2(8'h02) | CFG_AIS_FORCE);
+                for (int k = 0; k < 3; k++) begin
+                    for (int p = 4 * j; p < 4 * j + 4; p++) begin
+                        on[q][256 * k + p] = 1;
+                        kept[q][256 * k + p] = j % 2 == 1;
+                    end
+                end
+            end
+            for (int i = 0; 4 * paths + 8 * i < 256; i++) begin
+                int p = 4 * paths + 8 * i + i % 8;
+                for (int k = 0; k < 3 && p < 256; k++) begin
+                    words[q][256 * k + p] = sts1_config(8'h02) | CFG_AIS_FORCE;
+                    on[q][256 * k + p] = 1;
+                end
+            end
+            configure(q, words[q]);
+        end
+
+        for (int f = 0; f < frames; f++) begin
+            run_frames(4'b0111, 1);
+            if (f == 2) begin
+                settle();
+                for (int q = 0; q < 3; q++) begin
+                    foreach (words[q][s]) begin
+                        if ((words[q][s] & CFG_AIS_FORCE) && !kept[q][s]) begin
+                            words[q][s] &= ~CFG_AIS_FORCE;
+                        end
+                    end
+                    configure(q, words[q]);
+                end
+            end
+        end
+        settle();
+
+        for (int q = 0; q < 3; q++) begin
+            for (int f = 0; f < frames; f++) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    expect_ais(q, f, s, (f >= 1 && f <= 3) ? on[q][s] : (f > 3 && kept[q][s]));
+                end
+            end
+        end
+        check_summary();
+    endtask
+
     // Path traces, TC traces and the tandem connection, in one run because
     // TC-TIM needs three whole multiframes. Port 0 carries the path traces
     // and every TC sink, fed by a TC source of the bench. Port 1 originates

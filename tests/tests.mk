@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff_ci
 
-.PHONY: test-wrappers test-model test-units bench fourstate
+.PHONY: test-wrappers test-model test-units bench bench-cases test-review fourstate
 test-wrappers:
 	bash tests/run_wrappers.sh
 
@@ -18,6 +18,14 @@ test-units: test-wrappers test-model
 bench:
 	bash tb/run.sh
 
+# Each faulty RTL change in tests/cases/verif must fail its named run
+bench-cases:
+	BUILD_DIR=build/verif/cases bash tests/unit/bench/run_cases.sh
+
+# Review cases of the later plan changes, about 10 minutes
+test-review:
+	BUILD_DIR=build/review bash tests/cases/review/run.sh
+
 fourstate:
 	FOURSTATE_OUT=build/unit/fourstate bash tests/fourstate/run.sh
 
@@ -27,10 +35,10 @@ signoff-lock:
 	signoff lock
 
 signoff-function-port:
-	signoff run signoff/tcm_port.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/port
+	signoff run signoff/tcm_port.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/port
 
 signoff-function-top:
-	signoff run signoff/tcm_top.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top
+	signoff run signoff/tcm_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top
 
 # Everything a landing must pass
 .PHONY: ci
