@@ -35,7 +35,7 @@ The scripts use two threads, and their outputs are under ``build/checks/``.
 Partition floorplan and top channels
 ------------------------------------
 
-Both are the floorplan checks that CI runs on the placed databases,
+Both are the floorplan checks of the placed databases,
 ``scripts/check_floorplan.py`` and ``scripts/check_top_floorplan.py``, given
 the final database instead. The partition's check measures the starting
 utilization and the aspect ratio of the core on ``floorplan.odb`` beside the
@@ -43,10 +43,15 @@ database it is given, and fails if the final core differs from the starting
 one, so the final outline is still the one that was sized at 46%. The top's
 check measures every gap between partitions, trace macros and the die edge,
 and fails on any gap wider than 12 um. Both also check their pins, macros,
-chains and layers again on the routed layout.
+chains and layers again on the routed layout, and the partition's check holds
+the final cells, taps and macros to its ceiling of 60% of the core.
 
 The selftest gives the partition's check a core of 10.8 x 5.4 um
-(``port_aspect.def``), which it must fail with an aspect of 2.000.
+(``port_aspect.def``), which it must fail with an aspect of 2.000, and the
+top's check four partitions of a stand-in abstract with a 20 um channel
+between ``u_port0`` and ``u_port1`` (``wide_channel.def``). The top's check
+reads the top's synthesis settings (``build/top/orfs_vars.tcl``), so that
+case needs the top synthesized first.
 
 Threshold mix
 -------------
@@ -145,5 +150,84 @@ reads full load there, so the denominator is the signed figure. Leakage
 does not scale with activity and weighs most in the idle window, and it is
 highest at SS, so the same figures are reported at SS beside the judged ones.
 
-The selftest gives it the small netlist with the same activity in both
-windows, and gives the window search a port dump that never rests.
+OpenSTA's SAIF reader refuses the instance names of a netlist written from a
+database (``u_trace/_1234_`` holds the divider), so ``activity.py`` turns
+each window's SAIF into a table of density and duty for every cell pin, and
+the script sets them pin by pin, matched by full name.
+
+The selftest gives it the small netlist with an idle window that is busier
+than its workload, and gives the window search a port dump that never rests.
+
+``make signoff``
+----------------
+
+``make signoff`` builds both levels to GDS and their hand-off views
+(``port-final``, ``port-gds``, ``port-handoff``, ``top-final``,
+``top-handoff``), runs ``signoff run signoff/tcm_port.toml`` and the top's
+whole run with ``-D partition=block``, then the six checks above and the scan
+shift simulation of each level (``scan-sim-port``, ``scan-sim-top``). Every
+step runs even after another failed, except a build whose input failed to
+build. The run fails at the end if any step failed, and a sign-off run
+counts only with SIGNOFF PASS. ``build/checks/signoff/summary.txt`` has one
+line a step with its result and time, and each step's log is beside it.
+
+What was run
+------------
+
+No sign-off output existed while these checks were written, and the
+partition's final database did not exist either, so the flat timing, the
+clock check and the idle power have not run on the final layout yet. They
+ran on netlists written from the placed databases and from the databases
+after clock tree synthesis (``cts.odb``), with parasitics estimated from the
+placement (``estimate_parasitics -placement``) standing in for the sign-off's
+SPEF. The figures below are estimates of that kind. The top's clock tree was
+balanced against the partition's timing views of its placement, before the
+partition had a tree. The placed databases have no clock tree, so their flat
+timing describes nothing and is left out.
+
+==========================  ==================================  ==============================================  =========
+check                       input                               result                                          time
+==========================  ==================================  ==============================================  =========
+partition floorplan         ``build/port/cts.odb``              start 45.87%, aspect 1.500, 49.27% after the    5 s
+                                                                tree (pass)
+top channels                ``build/top/6_final.odb``           widest gap 4.968 um (pass)                      6 s
+threshold mix               ``place.odb`` of both levels        ``tcm_port`` 21.99%, ``tcm_top`` 20.00%,        2 s
+                                                                all levels 21.84% SLVT (pass)
+threshold mix               ``tcm_port`` ``cts.odb``,           ``tcm_port`` 22.58%, ``tcm_top`` 19.05%,        2 s
+                            ``tcm_top`` ``6_final.odb``         all levels 22.29% SLVT (pass)
+flat timing, func, SS       ``cts.odb`` of both levels          setup WNS -436.1 ps, hold WNS -157.2 ps         4 min
+flat timing, func, FF       same                                setup WNS -180.2 ps, hold WNS -190.2 ps         4 min
+flat timing, shift, SS      same                                setup WNS -372.0 ps, hold WNS -157.2 ps         4 min
+flat timing, shift, FF      same                                setup WNS -90.8 ps, hold WNS -190.2 ps          4 min
+clocks, func, SS            same                                top mean 783.0 ps, ``u_port1`` and              4 min
+                                                                ``u_port2`` -122 ps, ``u_port0`` and
+                                                                ``u_port3`` -33 ps from it
+clocks, func, FF            same                                top mean 505.3 ps, partitions -49.9 to +41.1    4 min
+idle power, typical         placed netlists                     idle 13.29 mW, 9.2% of 145.27 mW (pass)         7.5 min
+idle power, slow            placed netlists                     idle 16.44 mW, 14.9% of 110.22 mW               10 min
+activity of both runs       placed netlists                     1,108,967 pins, idle window 22,581 to           42 min
+                                                                23,499 ns
+selftest                    ``tests/cases/checks/``             every case fails as it must                     80 s
+==========================  ==================================  ==============================================  =========
+
+The flat timing at SS shows the case of the design review's finding R8 in
+another place. The worst path from the registered ``fsync`` and ``sec_tick``
+ends at each partition's clock gate, whose enable takes them straight from
+the pin, and that gating check fails in ``u_port1`` to ``u_port3`` at SS
+(-146.2 ps into ``u_port3``). The top's tree clocks the ``fsync`` register at
+788 ps, through a chain of 29 delay buffers, and the partition's gate at
+358 ps, and 515 ps of wire and buffers lie between them. The
+worst setup paths are ``rst_n`` into the partitions' reset synchronizers and
+the ``reg_*`` requests into ``u_port2`` and ``u_port3``, and the worst hold
+paths are read data from ``u_port1`` and ``u_defect`` into ``ring_slave``.
+The clocks of ``u_port1`` and ``u_port2`` arrive 122 ps before the top's
+registers at SS. All of this must be read again on the routed layout with
+the routed partition's views.
+
+In the idle window every partition's clock gate passes no edge, and so do
+the gates of ``trace_compare`` and ``ring_slave``. The top's own cells take
+about 12 mW in both windows at the typical corner, which is almost all of the
+idle figure, because ``defect_summary`` and the free-running parts of the
+top are clocked all the time. At the slow corner the partitions' leakage
+brings the share to 14.9%, just within the limit, and the clock trees, which
+the placed netlists do not have yet, will add to both windows.
