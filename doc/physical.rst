@@ -214,6 +214,17 @@ goes in. With the current netlist there are 7,555 scan flops, 944 or 945 per
 chain, and one lockup latch, where a chain enters the two flops of the reset
 synchronizer.
 
+The chains are checked on the final netlists by ``make scan-sim-port`` and
+``make scan-sim-top``. The netlist is traced from each ``scan_out`` back to
+its ``scan_in``, which gives each chain's length and inversion and checks that
+every scan flop is on exactly one chain. A Verilator simulation with
+``scan_en`` and ``test_mode`` held high then shifts a random pattern through
+every chain at the shift clocks and checks that exactly that pattern comes out
+after exactly the traced length. ``make scan-sim-selftest`` cuts, swaps and
+disables chains of the partition netlist and passes only if the check fails
+those chains and no others. The simulation has zero delay, so shift timing is
+left to static timing analysis.
+
 Timing budgets
 --------------
 
