@@ -214,7 +214,7 @@ def check_pins(region):
                 break
 
 
-# Alarm flops in the south margin, fsync and sec_tick registered beside their pins
+# Alarm flops in the trace region, fsync and sec_tick registered beside their pins
 
 def driver_chain(net):
     found = []
@@ -231,7 +231,7 @@ def driver_chain(net):
 
 
 def check_registers(port_boxes):
-    margin_top = port_boxes["u_port0"][1]
+    region = (port_boxes["u_port1"][3], port_boxes["u_port2"][1])
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("alm_"):
             continue
@@ -240,8 +240,9 @@ def check_registers(port_boxes):
         if not flops:
             fail("registers", f"{bterm.getName()} is not driven by a flop")
             continue
-        if box_um(flops[0].getBBox())[3] > margin_top:
-            fail("registers", f"the flop of {bterm.getName()} is not in the south margin")
+        box = box_um(flops[0].getBBox())
+        if box[1] < region[0] or box[3] > region[1]:
+            fail("registers", f"the flop of {bterm.getName()} is not in the trace region")
     for name in ("fsync", "sec_tick"):
         bterm = block.findBTerm(name)
         pin = box_um(bterm.getBPins()[0].getBoxes()[0])

@@ -1,10 +1,12 @@
-include = ["signoff/tcm_top.limits.toml", "signoff/tcm_top.$partition.toml"]
+include = ["signoff/tcm_top.limits.toml", "signoff/tcm_top.$partition.toml", "flow/tcm_top/bumps.toml"]
 design = "designs/tcm_top.json"
 
-# The partition is simulated and proved as RTL; early runs on the top's
-# netlist see it as a hardened block (-D partition=block)
+# The partition is simulated and proved as RTL. Runs on the top's layout,
+# and the early runs on its netlist, see it as a hardened block
+# (-D partition=block), whose views are the routed partition's hand-off.
 [vars]
 partition = "rtl"
+port_views = "build/port/handoff"
 
 [files]
 synth = "build/top/1_synth.v"
@@ -38,6 +40,43 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan chains change clock net, and leave and enter the partitions, through
+# DLLx1 lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the launching clock is low"
+
+# Ring crossing
+# The four-phase handshake passes request, acknowledge and the core side's
+# ready through two-flop synchronizers, and the held request and answer
+# words are taken only once the level that guards them has been seen.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_access.acknowledge", "u_ring.u_access.ready", "u_ring.u_node.request"]
+reason = "handshake levels of the register ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.hold_write", "u_ring.u_node.hold_wdata", "u_ring.u_node.hold_addr"]
+reason = "request word, held by the ring side from before request rises until acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_access.rsp_rdata", "u_ring.u_access.rsp_err"]
+reason = "answer word, held by the core side from before acknowledge rises until request falls"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port*.rst_n"]
+reason = "each partition synchronizes rst_n by two flops of its own, behind its rst_n pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "outside pins, each synchronized by two flops in both domains and again in each partition"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -83,7 +83,8 @@ proc split_chains {elements count} {
 
 # Where chain i enters and leaves the top's own flops, with the clock net of
 # the flop before the entry. A core chain enters from u_port1's scan_out and
-# leaves into u_port2's scan_in, whose flops are clocked from the clk pin.
+# leaves into u_port2's scan_in, whose flops are clocked from the clk pin
+# through the partition's own tree.
 proc chain_ends {index} {
   if {$index == $::ring_chain} {
     set port [$::block findBTerm "scan_in\[$index\]"]
@@ -144,15 +145,20 @@ proc lockup {index count net clock} {
 }
 
 # Connect chain i through its elements, with lockup latches where the clock
-# net changes, the last one ahead of u_port2. New latches stand beside the
-# flop that launches into them, or the first flop of a chain.
+# net changes. A core chain also gets one where it leaves u_port1 and one
+# ahead of u_port2, because the partition's flops see the clock after its
+# own insertion delay and the top's flops after the top's tree, which are
+# balanced but not equal. New latches stand beside the flop that launches
+# into them, or the first flop of a chain.
 proc stitch {index elements} {
   lassign [chain_ends $index] net tail previous_clock
   set previous_inst ""
   set latches 0
+  set boundary [expr {$index != $::ring_chain}]
   foreach element $elements {
     foreach inst $element {
-      if {$previous_clock ne "" && [clock_net $inst] ne $previous_clock} {
+      if {$previous_clock ne "" && ($boundary || [clock_net $inst] ne $previous_clock)} {
+        set boundary 0
         lassign [lockup $index $latches $net $previous_clock] latch net
         set beside [expr {$previous_inst ne "" ? $previous_inst : $inst}]
         if {[$beside isPlaced]} {
@@ -167,7 +173,7 @@ proc stitch {index elements} {
       set previous_inst $inst
     }
   }
-  if {$index != $::ring_chain && $previous_clock ne [[$::block findBTerm clk] getNet]} {
+  if {$index != $::ring_chain} {
     lassign [lockup $index $latches $net $previous_clock] latch net
     if {[$previous_inst isPlaced]} {
       $latch setLocation {*}[$previous_inst getLocation]

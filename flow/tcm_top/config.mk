@@ -22,8 +22,8 @@ export PORT_MACROS      = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fake
 export ADDITIONAL_LEFS  = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS  = $(foreach macro,$(TOP_MACROS) $(PORT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Views of the partition, written from its placed database by top.mk
-export PORT_VIEWS       = $(PROJECT_DIR)/build/top/views
+# Hand-off views of the routed partition
+export PORT_VIEWS       = $(PROJECT_DIR)/build/port/handoff
 export PORT_LEF         = $(PORT_VIEWS)/tcm_port.lef
 export TOP_MACRO_LIBS   = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 

@@ -59,32 +59,11 @@ proc pin_centre {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Alarm flops in the south margin
-# Each alarm output is a flop and its output inverter, which stand beside the
-# pin so that the 375 ps output budget is spent outside the die.
+# The alarm flops are left to the placer, which keeps them in the trace
+# region. Fixed in the south margin, they put 13 sinks 400 um from the rest
+# of the tree, beyond u_port0 and u_port1 where no tree buffer can stand, and
+# were clocked 270 ps after the mean (runs/top-cts-1.rst).
 set fixed 0
-foreach bterm [$block getBTerms] {
-  if {![string match alm_* [$bterm getName]]} continue
-  lassign [pin_centre $bterm] x y
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    place_beside $driver $x $y
-    incr fixed
-    set master [[$driver getMaster] getName]
-    if {[string match SDF* $master]} break
-    if {![regexp {^(INV|BUF)} $master]} {
-      utl::error FLW 32 "[$bterm getName] is driven through $master, not straight from a flop"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
 
 # fsync and sec_tick are registered beside their pins, ahead of the register
 # that fans out to the four partitions.

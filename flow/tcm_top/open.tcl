@@ -23,23 +23,26 @@ if {[file extension $stage_input] eq ".v"} {
   read_db $stage_input
 }
 
-# A constraint that matches nothing stops the stage
-sta::redirect_string_begin
-read_sdc constraints/tcm_top.func.sdc
-set sdc_messages [sta::redirect_string_end]
-puts -nonewline $sdc_messages
-if {[regexp {not found} $sdc_messages]} {
-  utl::error FLW 20 "The constraints name objects that do not exist"
-}
-
+# Functional constraints. A constraint that matches nothing stops the stage.
 # Shift paths are timed at the functional clock, as in the partition's
-# stages, so scan_en and test_mode are left free here.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
-# Both are static in either mode, and their setup is timed at the shift
-# clock in sign-off, so the flow checks only their hold.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# stages, so scan_en and test_mode are left free here. Both are static in
+# either mode, and their setup is timed at the shift clock in sign-off, so
+# the flow checks only their hold. Stages after the clock tree set
+# ::clock_tree_built before they source this file, and the clock tree stage
+# reads the constraints a second time once its tree is built.
+proc read_constraints {} {
+  sta::redirect_string_begin
+  read_sdc constraints/tcm_top.func.sdc
+  set sdc_messages [sta::redirect_string_end]
+  puts -nonewline $sdc_messages
+  if {[regexp {not found} $sdc_messages]} {
+    utl::error FLW 20 "The constraints name objects that do not exist"
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+read_constraints
 
 source $::env(SET_RC_TCL)
 
@@ -71,3 +74,53 @@ proc um {value} {
 proc dbu {value} {
   return [expr {round($value * $::microns)}]
 }
+
+# Cells that repair or the tree builder put over a partition or a macro stand
+# where no row is, up to 75 um from the nearest one, which the legalizer's
+# search does not reach in reasonable time. They go first to the nearest edge
+# of that block beyond its halo, and the legalizer then only slides them
+# along the rows.
+proc move_off_blocks {} {
+  set halo [dbu 1.08]
+  set die [$::block getDieArea]
+  set blocks {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    foreach block_box $blocks {
+      lassign $block_box left bottom right top
+      if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+      set places {}
+      if {$bottom - $halo - $height >= [$die yMin]} {
+        lappend places [list [expr {$y - $bottom}] [$box xMin] [expr {$bottom - $halo - $height}]]
+      }
+      if {$top + $halo + $height <= [$die yMax]} {
+        lappend places [list [expr {$top - $y}] [$box xMin] [expr {$top + $halo}]]
+      }
+      if {$left - $halo - $width >= [$die xMin]} {
+        lappend places [list [expr {$x - $left}] [expr {$left - $halo - $width}] [$box yMin]]
+      }
+      if {$right + $halo + $width <= [$die xMax]} {
+        lappend places [list [expr {$right - $x}] [expr {$right + $halo}] [$box yMin]]
+      }
+      lassign [lindex [lsort -integer -index 0 $places] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  puts "Cells moved off blocks: $moved"
+}
+

@@ -4,54 +4,6 @@ set stage_input build/top/global.odb
 source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 
-# Cells that repair puts over a partition or a macro stand where no row is,
-# up to 75 um from the nearest one, which the legalizer's search does not
-# reach in reasonable time. They go first to the nearest edge of that block
-# beyond its halo, and the legalizer then only slides them along the rows.
-proc move_off_blocks {} {
-  set halo [dbu 1.08]
-  set die [$::block getDieArea]
-  set blocks {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set moved 0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    foreach block_box $blocks {
-      lassign $block_box left bottom right top
-      if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-      set places {}
-      if {$bottom - $halo - $height >= [$die yMin]} {
-        lappend places [list [expr {$y - $bottom}] [$box xMin] [expr {$bottom - $halo - $height}]]
-      }
-      if {$top + $halo + $height <= [$die yMax]} {
-        lappend places [list [expr {$top - $y}] [$box xMin] [expr {$top + $halo}]]
-      }
-      if {$left - $halo - $width >= [$die xMin]} {
-        lappend places [list [expr {$x - $left}] [expr {$left - $halo - $width}] [$box yMin]]
-      }
-      if {$right + $halo + $width <= [$die xMax]} {
-        lappend places [list [expr {$right - $x}] [expr {$right + $halo}] [$box yMin]]
-      }
-      lassign [lindex [lsort -integer -index 0 $places] 0] distance new_x new_y
-      $inst setLocation $new_x $new_y
-      incr moved
-      break
-    }
-  }
-  puts "Cells moved off blocks: $moved"
-}
-
 estimate_parasitics -placement
 repair_design
 move_off_blocks

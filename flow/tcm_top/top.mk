@@ -1,33 +1,19 @@
-# tcm_top: partition views, synthesis, floorplan to placement, checks
+# tcm_top: synthesis, floorplan to route, GDS, hand-off views and checks
 
 TOP_BUILD   := build/top
 TOP_ORFS    := $(CURDIR)/$(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/tcm_top/base
 TOP_RTL     := $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)
 TOP_SDC     := $(wildcard constraints/tcm_top.*.sdc)
-TOP_VIEWS   := $(TOP_BUILD)/views
 
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/tcm_top/config.mk WORK_HOME=$(TOP_ORFS) \
 	FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PORT_DONT_USE)'
 
 # ----------------------------------------------------------------------------
-# Partition views: abstract and one Liberty view a corner, from its placement
+# Partition views: the routed partition's hand-off views (port-handoff)
 
-.PHONY: top-views
-top-views: $(TOP_VIEWS)/tcm_port.lef $(TOP_VIEWS)/tcm_port_WC.lib $(TOP_VIEWS)/tcm_port_BC.lib
-
-$(TOP_VIEWS)/tcm_port.lef: $(PORT_BUILD)/place.odb $(call hashed,flow/tcm_top/abstract.tcl)
-	mkdir -p $(TOP_BUILD)/logs
-	$(OPENROAD) flow/tcm_top/abstract.tcl > $(TOP_BUILD)/logs/abstract.log 2>&1 || \
-		(tail -20 $(TOP_BUILD)/logs/abstract.log; exit 1)
-	test -s $@
-
-$(TOP_VIEWS)/tcm_port_%.lib: $(PORT_BUILD)/place.odb $(call hashed,flow/tcm_top/timing_model.tcl $(PORT_SDC))
-	mkdir -p $(TOP_BUILD)/logs
-	VIEW_CORNER=$* $(OPENROAD) flow/tcm_top/timing_model.tcl > $(TOP_BUILD)/logs/model_$*.log 2>&1 || \
-		(tail -20 $(TOP_BUILD)/logs/model_$*.log; exit 1)
-	test -s $@
+PORT_VIEW_FILES := $(addprefix $(PORT_HANDOFF)/,tcm_port.lef tcm_port_WC.lib tcm_port_BC.lib tcm_port.gds)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the top's own logic, with the partition as a black box
@@ -60,7 +46,9 @@ $(TOP_BUILD)/$(1).odb: $(2) $$(call hashed,flow/tcm_top/$(1).tcl flow/tcm_top/op
 top-$(1): $(TOP_BUILD)/$(1).odb
 endef
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_VIEWS)/tcm_port.lef $(TOP_VIEWS)/tcm_port_WC.lib $(TOP_VIEWS)/tcm_port_BC.lib
+# The floorplan reads the partition's abstract and every stage its Liberty
+# views, so a new set of views restarts the layout
+$(TOP_BUILD)/floorplan.odb: $(call hashed,$(filter-out %.gds,$(PORT_VIEW_FILES)))
 $(TOP_BUILD)/scan.odb $(TOP_BUILD)/global.odb: $(call hashed,flow/tcm_top/chains.tcl)
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/1_synth.v))
@@ -70,9 +58,66 @@ $(eval $(call top_stage,pdn,$(TOP_BUILD)/taps.odb))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,global,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/global.odb))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb))
+$(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb))
+$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb))
 
 .PHONY: top-place
 top-place: $(TOP_BUILD)/place.odb
+
+# Detailed routing takes more threads when the machine has them to spare
+$(TOP_BUILD)/route.odb: OPENROAD = openroad -no_init -exit -threads $(or $(TOP_ROUTE_CORES),$(NUM_CORES))
+
+# ----------------------------------------------------------------------------
+# GDS: the routed top streamed with the cells', macros' and partition's GDS.
+# The technology file is a run-time copy beside the DEF, because its LEF
+# paths count from the DEF's folder and a DEF streamed from elsewhere loses
+# its vias. The trace macros have no GDS in the kit and stay empty cells.
+
+TOP_LEFS = $(TECH_LEF_FILE) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_HANDOFF)/tcm_port.lef
+TOP_GDS_INPUTS = $(filter-out %_SRAM_220121a.gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)) \
+	$(PORT_HANDOFF)/tcm_port.gds
+TECH_LEF_FILE = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: top-gds
+top-gds: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_BUILD)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PORT_HANDOFF)/tcm_port.gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tcm_top \
+		-rd in_def=$(TOP_BUILD)/6_final.def \
+		-rd in_files="$(TOP_GDS_INPUTS)" \
+		-rd seal_file="" -rd layer_map="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(TOP_BUILD)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || \
+		(tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1)
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views: abstract, Liberty of each corner from a session of its own,
+# netlist, parasitics and constraints
+
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+
+.PHONY: top-handoff
+top-handoff: $(TOP_HANDOFF)/tcm_top.lef $(TOP_HANDOFF)/tcm_top_WC.lib $(TOP_HANDOFF)/tcm_top_BC.lib $(TOP_BUILD)/6_final.gds
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/tcm_top.gds
+
+$(TOP_HANDOFF)/tcm_top.lef: $(TOP_BUILD)/6_final.odb $(call hashed,flow/tcm_top/handoff.tcl $(TOP_SDC))
+	$(OPENROAD) flow/tcm_top/handoff.tcl > $(TOP_BUILD)/logs/handoff.log 2>&1 || \
+		(tail -20 $(TOP_BUILD)/logs/handoff.log; exit 1)
+	test -s $@
+
+$(TOP_HANDOFF)/tcm_top_%.lib: $(TOP_BUILD)/6_final.odb $(call hashed,flow/tcm_top/handoff.tcl $(TOP_SDC))
+	VIEW_CORNER=$* $(OPENROAD) flow/tcm_top/handoff.tcl > $(TOP_BUILD)/logs/handoff_$*.log 2>&1 || \
+		(tail -20 $(TOP_BUILD)/logs/handoff_$*.log; exit 1)
+	test -s $@
 
 # Bump feed points for the sign-off's power sources, from the M9 straps
 .PHONY: top-bumps
@@ -100,9 +145,13 @@ top-congestion: $(TOP_BUILD)/place.odb flow/tcm_top/congestion.tcl
 check-top-floorplan: $(TOP_BUILD)/place.odb flow/tcm_top/bumps.toml
 	$(OPENROAD) -python scripts/check_top_floorplan.py $(TOP_BUILD)/place.odb
 
+.PHONY: top-signoff
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/tcm_top.toml -D partition=block
+
 .PHONY: top-early
 top-early: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/tcm_top.toml -D partition=block --early $(TOP_BUILD)/1_synth.v --out $(TOP_BUILD)/early
+	signoff run signoff/tcm_top.toml -D partition=early --early $(TOP_BUILD)/1_synth.v --out $(TOP_BUILD)/early
 
 .PHONY: clean-top
 clean-top:

@@ -1,0 +1,27 @@
+# tcm_top detailed route and filler cells
+
+set ::clock_tree_built 1
+set stage_input build/top/grt.odb
+source flow/tcm_top/open.tcl
+file mkdir build/top/reports
+set_propagated_clock [all_clocks]
+
+# Detailed route on the global route's guides, which the database keeps,
+# between the layers that the platform's set_routing_layers gives (M2 to M7)
+detailed_route \
+  -output_drc build/top/reports/route_drc.rpt \
+  -output_maze build/top/reports/route_maze.log \
+  -drc_report_iter_step 5 \
+  -save_guide_updates \
+  -verbose 1
+
+# The kit's technology LEF has no antenna rules and the kit no diode cell,
+# so there is nothing to repair, and the check stays to show it.
+check_antennas
+
+# Fillers and decaps of the platform in every free site of the rows
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db build/top/route.odb
