@@ -462,9 +462,10 @@ partition's edge is the die's edge. The top adds neither wire nor buffer to a
 lane, inside the 30 ps that the partition's budget leaves it. The west pins
 stand 0.384 um apart in the middle of their gap, where no macro covers M4.
 
-``fsync`` and ``sec_tick`` enter a flop fixed beside their pin, and each alarm
-output comes from a flop and inverter fixed in the south margin beside its pin,
-before placement.
+``fsync`` and ``sec_tick`` enter a flop fixed beside their pin. The alarm
+flops were first fixed in the south margin beside their pins too, but the clock
+tree reached them 270 ps after the mean of the top's flops, so they are now
+placed freely and stand in the trace region with the rest of the top's logic.
 
 Power grid
 ~~~~~~~~~~
@@ -536,12 +537,21 @@ chain ``i`` runs from ``u_port1``'s ``scan_out[i]`` north through stripe
 each top chain passes ``u_port0`` to ``u_port3`` with 193 top flops between
 ``u_port1`` and ``u_port2``. The 152 ring-domain flops form chain 8 from
 ``scan_in[8]`` to ``scan_out[8]``. A DLLx1 lockup latch goes wherever a chain
-changes clock net and ahead of ``u_port2``, which is 20 latches.
+changes clock net, where a chain leaves ``u_port1`` and ahead of
+``u_port2``, which is 29 latches.
 
 Results
 ~~~~~~~
 
-On the current netlist and the partition views of its placement:
+Global routing gives a partition instance no capacity on any layer, M7
+included, whatever its abstract leaves free, so the global route stage
+rewrites the guides of the nets that cross a partition onto M7 over it, with
+via stacks in the channels (runs top-route-1 and top-route-2). The first
+detailed route of the top did not converge (15,517 violations after its first
+pass, mostly in the channels on M5 to M7), and the top has no routed database
+yet.
+
+On the netlist of the trial and the partition views of its placement:
 
 =======================================  ==========================================
 quantity                                 value
