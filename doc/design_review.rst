@@ -6,8 +6,8 @@ against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
 the specification's answer, rows A and B are two further cases in the plan,
 rows S1 to S11 are faults in the specification, each fixed by a change to
-the specification or the interface description, and rows C1 to C3 are later
-changes to the plan made while the units were built.
+the specification or the interface description, and rows C1 to C4 are later
+changes to the plan made while the units were built and placed.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,16 @@ changes to the plan made while the units were built.
        of the writes hit by a reset are trace words, read back afterwards.
        The cell figure was not checked.
      - traces_tandem, ring_reset, top unit test
+   * - C4 alarm flops placed in the trace region
+     - The plan fixes the alarm flops in the south margin beside their pins.
+       There the clock tree reached them 270 ps after the mean of the top's
+       flops, which the port-register skew of the sign-off does not allow.
+     - minor
+     - The flops are placed freely and stand in the trace region, so the
+       wire from each flop to its pin (about 40 um) now counts against the
+       375 ps output budget. The change still needs an independent review,
+       and its timing a routed top.
+     - top-cts-1 (placement and tree only)
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three
