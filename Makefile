@@ -83,6 +83,78 @@ $(eval $(call port_stage,global,$(PORT_BUILD)/scan.odb))
 $(eval $(call port_stage,place,$(PORT_BUILD)/global.odb))
 
 # ----------------------------------------------------------------------------
+# tcm_port: clock tree to the final database, outside CI
+
+$(PORT_BUILD)/cts.odb $(PORT_BUILD)/groute.odb: $(call hashed,flow/tcm_port/spare_room.tcl)
+
+$(eval $(call port_stage,cts,$(PORT_BUILD)/place.odb))
+$(eval $(call port_stage,groute,$(PORT_BUILD)/cts.odb))
+
+# Detailed routing alone runs on six threads
+ROUTE_CORES := 6
+
+$(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(call hashed,flow/tcm_port/droute.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	openroad -no_init -exit -threads $(ROUTE_CORES) flow/tcm_port/droute.tcl > $(PORT_BUILD)/logs/droute.log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/droute.log; exit 1)
+	test -s $@
+
+.PHONY: port-droute
+port-droute: $(PORT_BUILD)/droute.odb
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/droute.odb $(call hashed,flow/tcm_port/final.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	$(OPENROAD) flow/tcm_port/final.tcl > $(PORT_BUILD)/logs/final.log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/final.log; exit 1)
+	test -s $@
+
+.PHONY: port-final
+port-final: $(PORT_BUILD)/6_final.odb
+
+# The layout's own LEF paths in the run-time copy of the platform's .lyt
+# count from the DEF's folder, so the DEF stays beside the database.
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb $(call hashed,scripts/port_gds.py)
+	$(PYTHON) scripts/port_gds.py $(PORT_BUILD) > $(PORT_BUILD)/logs/gds.log 2>&1 || \
+		(tail -20 $(PORT_BUILD)/logs/gds.log; exit 1)
+	test -s $@
+
+.PHONY: port-gds
+port-gds: $(PORT_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# tcm_port: hand-off views for the top
+#
+# The top starts as soon as the abstract and both Liberty views exist, so
+# every file is written under a temporary name and renamed.
+
+PORT_HANDOFF := $(PORT_BUILD)/handoff
+
+.PHONY: port-handoff
+port-handoff: $(PORT_HANDOFF)/tcm_port.lef $(PORT_HANDOFF)/tcm_port_WC.lib $(PORT_HANDOFF)/tcm_port_BC.lib \
+	$(PORT_HANDOFF)/tcm_port.gds
+
+$(PORT_HANDOFF)/tcm_port.lef: $(PORT_BUILD)/6_final.odb $(call hashed,flow/tcm_port/handoff.tcl $(PORT_SDC))
+	mkdir -p $(PORT_HANDOFF)
+	$(OPENROAD) flow/tcm_port/handoff.tcl > $(PORT_BUILD)/logs/handoff.log 2>&1 || \
+		(tail -20 $(PORT_BUILD)/logs/handoff.log; exit 1)
+	test -s $@
+
+$(PORT_HANDOFF)/tcm_port_%.lib: $(PORT_HANDOFF)/tcm_port.lef $(call hashed,flow/tcm_port/views.tcl)
+	VIEW_CORNER=$* $(OPENROAD) flow/tcm_port/views.tcl > $(PORT_BUILD)/logs/views_$*.log 2>&1 || \
+		(tail -20 $(PORT_BUILD)/logs/views_$*.log; exit 1)
+	test -s $@
+
+$(PORT_HANDOFF)/tcm_port.gds: $(PORT_BUILD)/6_final.gds
+	mkdir -p $(PORT_HANDOFF)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# tcm_port: whole sign-off, outside CI
+
+.PHONY: port-signoff
+port-signoff: $(PORT_BUILD)/6_final.odb $(PORT_BUILD)/6_final.gds
+	signoff run signoff/tcm_port.toml -j $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
 # tcm_port: checks
 
 .PHONY: check-floorplan

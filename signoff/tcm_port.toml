@@ -1,5 +1,8 @@
 include = "signoff/tcm_port.limits.toml"
 design = "designs/tcm_port.json"
+# The gate-level runs and the decks of a 55,000-cell partition outlast the
+# default time-outs on a shared machine.
+patience = 2
 
 [files]
 synth = "build/port/1_synth.v"
