@@ -2,25 +2,38 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at the slow corner (WC)
-with ideal clocks, 5% derates and the 30 ps setup uncertainty, and hold is the
-worst of both corners with 8 ps of uncertainty. Overflow is the global
-router's, with the clock nets left out. Area is the placer's design area
-(cells, taps and macros) and its share of the core. No run has reached
-routing, so there is no DRC count yet.
+with 5% derates and the 30 ps setup uncertainty, and hold is the worst of
+both corners with 8 ps of uncertainty. Placement rows have ideal clocks,
+the others propagated clocks on the stage's parasitics (placement or global
+route estimates, or the extracted SPEF where the stage says so). Overflow is
+the global router's, with the clock nets left out at placement. DRC is the
+detailed router's marker count, and n/r marks a run that did not route.
+Area is the design area (cells, taps and macros) and its share of the core.
+The top-route-2 slack is a global-route estimate.
 
-==============  =========  ========  ==========  =========  ========  ============  ========================================
-run             stage      WNS (ps)  TNS (ps)    hold (ps)  overflow  area (um2)    decided
-==============  =========  ========  ==========  =========  ========  ============  ========================================
-port-place-1_   placement  +3.4      0           -12.4      not run   15,667 (48%)  SLVT at 25.5%: move SLVT to LVT
-port-place-2_   placement  -9.8      -24.9       -12.6      not run   15,657 (47%)  placer's buffering takes 7.5 minutes
-port-place-3_   placement  -1073     -3,656,019  -12.6      not run   15,660 (49%)  keep the placer's buffer trees, cut
-                                                                                    straps closer to the macros
-port-place-4_   placement  +16.3     0           -12.4      1 tile    15,537 (48%)  both fixes hold, 16.5 minutes
-port-place-5_   placement  -17.1     -177.3      -12.3      not run   15,514 (48%)  slow corner alone before the place stage
-port-place-6_   placement  -16.2     -30.2       -12.5      0         15,511 (48%)  test controls get the whole cycle
-top_global_     placement  -1,014.5  -380,059    not run    not run   not read      top logic held to the trace region
-top_place_      placement  +0.9      0           -0.6       182,511   171.6k (86%)  cells moved off blocks, region removed
-==============  =========  ========  ==========  =========  ========  ============  ========================================
+=============  =================  ========  ==========  =========  ========  ======  ============  ========================================
+run            stage              WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)    decided
+=============  =================  ========  ==========  =========  ========  ======  ============  ========================================
+port-place-1_  placement          +3.4      0           -12.4      not run   n/r     15,667 (48%)  SLVT at 25.5%: move SLVT to LVT
+port-place-2_  placement          -9.8      -24.9       -12.6      not run   n/r     15,657 (47%)  placer's buffering takes 7.5 minutes
+port-place-3_  placement          -1073     -3,656,019  -12.6      not run   n/r     15,660 (49%)  keep the placer's buffer trees, cut
+                                                                                                   straps closer to the macros
+port-place-4_  placement          +16.3     0           -12.4      1 tile    n/r     15,537 (48%)  both fixes hold, 16.5 minutes
+port-place-5_  placement          -17.1     -177.3      -12.3      not run   n/r     15,514 (48%)  slow corner alone before the place stage
+port-place-6_  placement          -16.2     -30.2       -12.5      0         n/r     15,511 (48%)  test controls get the whole cycle
+port-cts-1_    clock tree         -161.0    -161.0      +9.9       not run   n/r     15,907 (49%)  wake logic beside the gate, SLVT gate
+                                                                                                   and tree
+port-cts-2_    clock tree         -47.4     -47.4       +9.9       not run   n/r     15,888 (49%)  wake pins' port buffers to their pins
+port-cts-3_    clock tree         +5.1      0           +9.9       not run   n/r     15,887 (49%)  taken on to routing
+port-route-1_  global route       not read  not read    not read   9 tiles   n/r     not read      15% layer reserve
+port-route-2_  global route       -4.9      -4.9        +5.4       0         n/r     15,937 (49%)  on to detailed routing
+port-route-3_  routed, extracted  -91.5     -12,799     +3.6       0         3 (M4)  15,937 (49%)  page-slot paths need RTL register copies
+top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
+top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
+top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides
+top-cts-1_     clock tree         -122.4    -881.4      -30.0      not run   n/r     168.9k (87%)  alarm flops in the trace region
+top-route-2_   detailed route     -247.0    -69,125     -96.5      183,175   15,517  168.9k (87%)  stopped in pass 2, channels crowded
+=============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
 .. _port-place-2: port-place-2.rst
@@ -28,5 +41,14 @@ top_place_      placement  +0.9      0           -0.6       182,511   171.6k (86
 .. _port-place-4: port-place-4.rst
 .. _port-place-5: port-place-5.rst
 .. _port-place-6: port-place-6.rst
+.. _port-cts-1: port-cts-1.rst
+.. _port-cts-2: port-cts-2.rst
+.. _port-cts-3: port-cts-3.rst
+.. _port-route-1: port-route-1.rst
+.. _port-route-2: port-route-2.rst
+.. _port-route-3: port-route-3.rst
 .. _top_global: top_global.rst
 .. _top_place: top_place.rst
+.. _top-route-1: top-route-1.rst
+.. _top-cts-1: top-cts-1.rst
+.. _top-route-2: top-route-2.rst
