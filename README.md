@@ -11,43 +11,55 @@ ring slave and the defect summary. The specification is
 [doc/interface.rst](doc/interface.rst), and the floorplan and flow are in
 [doc/physical.rst](doc/physical.rst).
 
-![tcm_port after global placement](runs/img/port-place-6.png)
+![tcm_port routed](runs/img/port-route-3.png)
 
 ## Status
 
-The RTL, reference model and testbench are complete at full size, and the
-`tcm_port` flow runs through global placement. Nothing is signed off yet: no
-level has been routed, and no whole `signoff run` has been made. RTL freeze is
-not declared. Every miss stands in [signoff/pending](signoff/pending) with its
-figure.
+The RTL, reference model and testbench are complete at full size. `tcm_port`
+is routed to GDS but misses setup by 91.5 ps on extracted parasitics, and
+`tcm_top` is placed with its clock trees but not routed. Nothing is signed
+off. RTL freeze is not declared, because the partition's page-slot paths
+still call for an RTL change (registered copies of the engine's walk state
+for each page slot). Every miss stands in [signoff/pending](signoff/pending)
+with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
-| bench runs | all pass, under 40 s | 10 of 10, 30 s | `signoff --only bench` |
+| bench runs | all pass, under 40 s | 11 of 11, 36 s | `signoff --only bench` |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 26 of 30, 12 of 20 (open) | `signoff --only mutants` |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.5% | `signoff --only coverage` |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 52,181 synthesized, ACC_PATHS 24 | `make port-synth` |
-| SLVT share | 25% at most | 22.1% of placed cells | `make port-place` |
-| `tcm_port` utilization | 46% at the start | 45.9% start, 48.1% placed | `make port-place` |
-| core clock at SS, placed `tcm_port` | WNS no worse than -47 ps | WNS -16.2 ps, TNS -30.2 ps | `make port-place`, runs/port-place-6 |
-| `tcm_top` placement | WNS no worse than -47 ps | WNS +0.9 ps, TNS 0; no overflow over the trace macros | `make top-place`, runs/top_place |
-| routing, IR drop, idle power, DRC, LVS | specification | not run yet | |
+| `tcm_port` utilization and aspect | 46% at the start, 1.5:1 | 45.9% start, 1.500, 49% routed | `make port-final`, runs/port-route-3 |
+| SLVT share | 25% at most | 22.5% routed `tcm_port`, 19.1% `tcm_top` after the tree | runs/port-route-3, `make check-vt-share` |
+| core clock at SS, routed `tcm_port` | slack not negative | WNS -91.5 ps, TNS -12,799 ps (extracted, flow's figure); hold +3.6 ps at FF | runs/port-route-3 |
+| `tcm_port` routing | no overflow, no DRC | no overflow, 3 router markers (M4) | runs/port-route-3 |
+| `tcm_top` clock tree | slack not negative | WNS -122.4 ps (`ing<q>_valid` into the partitions' clock gates), hold -30.0 ps | runs/top-cts-1 |
+| `tcm_top` routing | no overflow, none over the trace macros | not routed: 15,517 violations after the first detailed pass; no overflow over the trace macros | runs/top-route-2 |
+| top channels | 12 um at most | 4.968 um widest | `make check-top-final-floorplan` on the clock tree database |
+| scan chains | every chain shifts | 8 of 8 `tcm_port`, 9 of 9 `tcm_top` chains, pre-route databases | `make scan-sim-port scan-sim-top` |
+| idle power | 15% of full load | 9.2% at TT, estimate on placed netlists with no clock tree | `make check-idle-power` |
+| whole sign-off, IR drop, DRC, LVS, flat timing | SIGNOFF PASS, specification | not yet read at either level | |
 
-The placed slack is at the slow corner with ideal clocks, 5% derates and the
-30 ps setup uncertainty, before clock tree synthesis.
-
-Figures come from commit 21bc70a and the runs named in
-[runs/README.rst](runs/README.rst).
+Figures come from commits b53357d to 3ae404d (the same RTL) and the runs named in
+[runs/README.rst](runs/README.rst). The routed partition's slack is the
+flow's own report on the extracted SPEF, not yet the sign-off's.
 
 ## Test command
 
 `make ci`, which `.ci/run` calls, runs the lock comparison, the wrapper and
 model self-tests, the four-state reset run, `signoff run --only
-lock,design,bench` and the mutants at both levels, the `tcm_port` flow through
-global placement with its floorplan check, and `signoff run --early` at each
-level.
+lock,design,bench,coverage,mutants` at both levels, the `tcm_port` flow
+through global placement with its floorplan check, and `signoff run --early`
+at each level.
+
+Outside CI, `make signoff` rebuilds both levels to GDS and runs the sign-off
+and the project's own checks (doc/checks.rst), `make scan-sim-selftest` and
+`make checks-selftest` show those checks failing on bad inputs, `make
+bench-cases` shows the bench failing on faulty RTL, and `make test-review`
+runs the review cases of the later plan changes.
 
 ## Tools
 
@@ -63,7 +75,7 @@ Verilog.
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top level |
 | `model/` | reference model of one port |
 | `tb/` | top-level testbench and macro models |
-| `tests/` | unit tests, the four-state run and the wrapper tests |
+| `tests/` | unit tests, review cases, scan simulation, the four-state run and the wrapper tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and the project's own OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and open items |
