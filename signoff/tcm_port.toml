@@ -117,3 +117,23 @@ driver = "BUFx2_ASAP7_75t_R"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Scan lockup latches, where a chain enters the reset synchronizer's free
+# clock branch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the launching clock is low"
+
+# CONFIG bit 10 (B3_OFF) is read-only and its written value is ignored
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]"]
+reason = "no partition register takes write data bit 10, because CONFIG.B3_OFF is read-only"
+
+# Reset input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by the two flops of u_clock.u_reset_sync on the free clock branch"

@@ -39,9 +39,10 @@ with its figure.
 | `tcm_top` clock tree | slack not negative | WNS -122.4 ps (`ing<q>_valid` into the partitions' clock gates), hold -30.0 ps | runs/top-cts-1 |
 | `tcm_top` routing | no overflow, none over the trace macros | not routed: 15,517 violations after the first detailed pass; no overflow over the trace macros | runs/top-route-2 |
 | top channels | 12 um at most | 4.968 um widest | `make check-top-final-floorplan` on the clock tree database |
-| scan chains | every chain shifts | 8 of 8 `tcm_port`, 9 of 9 `tcm_top` chains, pre-route databases | `make scan-sim-port scan-sim-top` |
+| scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition; 9 of 9 `tcm_top` chains on its clock tree database | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 9.2% at TT, estimate on placed netlists with no clock tree | `make check-idle-power` |
-| whole sign-off, IR drop, DRC, LVS, flat timing | SIGNOFF PASS, specification | not yet read at either level | |
+| `tcm_port` whole sign-off | SIGNOFF PASS | fails slack (setup -91.5 ps at SS), electrical (slew on 174 pins) and routing (3 markers); LVS, crossings, equivalence, clocks, power and constraints pass; IR drop 0.34% | `signoff run signoff/tcm_port.toml`, runs/port-route-3 |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | not run: the top is not routed | |
 
 Figures come from commits b53357d to 3ae404d (the same RTL) and the runs named in
 [runs/README.rst](runs/README.rst). The routed partition's slack is the
