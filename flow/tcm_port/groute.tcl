@@ -21,10 +21,13 @@ report_tns
 
 # Repair on global-route parasitics
 # Each repair is followed by legalization and an incremental route of the
-# nets that it touched.
+# nets that it touched. Extraction after detailed routing read setup up to
+# 87 ps worse than these estimates on the engine's wide fanouts and about
+# 40 ps worse on its context-address paths (runs/port-route-3), so setup
+# is repaired here with a 30 ps margin.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repair.rpt

@@ -804,32 +804,61 @@ module oh_engine #(
     assign slot_capture[1] = {ctx_rdata[2], ctx_rdata[1], ctx_rdata[0]};
     assign slot_capture[2] = {ctx_rdata[2], ctx_rdata[1], ctx_rdata[0]};
 
-    // stage at which each slot's fields are taken
+    // Stage at which each slot's fields are taken. The choice of stage and
+    // the half are registered: each register takes the value that the choice
+    // will have in the next cycle, from the inputs of walk_kind and of the
+    // stage registers, so that the half select and the step enable of a slot
+    // start at a flop instead of behind the walk kind's decode (its 768 loads
+    // a slot made that decode the longest path of the partition).
+    logic [4:0] walk_kind_d;
+    logic [7:0] stage_pos_d [STAGES];
+    logic [STAGES-1:0] stage_valid_d;
+    logic [2:0] slot_valid_q;
+    logic [2:0] slot_half_q;
+
+    assign walk_kind_d = walk_start ? pending_kind[0] : walk_kind;
+
     always_comb begin
-        slot_step[0] = advance & stage_valid[EARLY];
-        slot_half[0] = stage_pos[EARLY][3];
-        if (walk_kind[N1]) begin
-            slot_step[1] = advance & stage_valid[LATE];
-            slot_half[1] = stage_pos[LATE][3];
+        stage_valid_d = stage_valid;
+        if (rst) begin
+            stage_valid_d = '0;
+        end else if (advance) begin
+            stage_valid_d = walk_ending ? '0 : {stage_valid[STAGES-2:0], issue_real};
+        end
+        stage_pos_d[0] = advance ? issue_pos : stage_pos[0];
+        for (int i = 1; i < STAGES; i++) begin
+            stage_pos_d[i] = advance ? stage_pos[i-1] : stage_pos[i];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        slot_valid_q[0] <= stage_valid_d[EARLY];
+        slot_half_q[0]  <= stage_pos_d[EARLY][3];
+        if (walk_kind_d[N1]) begin
+            slot_valid_q[1] <= stage_valid_d[LATE];
+            slot_half_q[1]  <= stage_pos_d[LATE][3];
         end else begin
-            slot_step[1] = advance & stage_valid[EARLY];
-            slot_half[1] = stage_pos[EARLY][3];
+            slot_valid_q[1] <= stage_valid_d[EARLY];
+            slot_half_q[1]  <= stage_pos_d[EARLY][3];
         end
         case (1'b1)
-            walk_kind[B3]: begin
-                slot_step[2] = advance & stage_valid[5];
-                slot_half[2] = stage_pos[5][3];
+            walk_kind_d[B3]: begin
+                slot_valid_q[2] <= stage_valid_d[5];
+                slot_half_q[2]  <= stage_pos_d[5][3];
             end
-            walk_kind[C2]: begin
-                slot_step[2] = advance & stage_valid[4];
-                slot_half[2] = stage_pos[4][3];
+            walk_kind_d[C2]: begin
+                slot_valid_q[2] <= stage_valid_d[4];
+                slot_half_q[2]  <= stage_pos_d[4][3];
             end
             default: begin
-                slot_step[2] = advance & stage_valid[LATE];
-                slot_half[2] = stage_pos[LATE][3];
+                slot_valid_q[2] <= stage_valid_d[LATE];
+                slot_half_q[2]  <= stage_pos_d[LATE][3];
             end
         endcase
     end
+
+    assign slot_step = {3{advance}} & slot_valid_q;
+    assign slot_half = slot_half_q;
 
     for (genvar j = 0; j < 3; j++) begin : g_slot
         engine_page_slot u_slot (
