@@ -129,7 +129,7 @@ PORT_HANDOFF := $(PORT_BUILD)/handoff
 
 .PHONY: port-handoff
 port-handoff: $(PORT_HANDOFF)/tcm_port.lef $(PORT_HANDOFF)/tcm_port_WC.lib $(PORT_HANDOFF)/tcm_port_BC.lib \
-	$(PORT_HANDOFF)/tcm_port.gds
+	$(PORT_HANDOFF)/tcm_port_TC.lib $(PORT_HANDOFF)/tcm_port.gds
 
 $(PORT_HANDOFF)/tcm_port.lef: $(PORT_BUILD)/6_final.odb $(call hashed,flow/tcm_port/handoff.tcl $(PORT_SDC))
 	mkdir -p $(PORT_HANDOFF)

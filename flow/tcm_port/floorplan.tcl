@@ -17,16 +17,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at 46% utilization and 1.5:1, on whole rows and sites
-set utilization 0.46
-set aspect 1.5
+# The outline is fixed, since the top's floorplan, its channels and the
+# partition's pin positions all follow from it: the core of the first routed
+# partition (46% utilization and 1.5:1 for the netlist of runs/port-place-6),
+# on whole rows and sites. A netlist that would fill it beyond 48% stops here.
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
-puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width 219.942
+set core_height 146.610
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {$utilization > 0.48} {
+  utl::error FLW 1 [format "The netlist fills %.1f%% of the fixed core" [expr {100.0 * $utilization}]]
+}
 
 # A margin of four rows keeps the edge pins clear of the first cells.
 set margin 1.080

@@ -59,14 +59,17 @@ publish tcm_port.v
 write_sdc -no_timestamp $handoff/tcm_port.sdc.tmp
 publish tcm_port.sdc
 
-# Parasitics: ASAP7 has one set of extraction rules, so both corners get the
-# same extraction under their own names.
+# Parasitics: ASAP7 has one set of extraction rules, so every corner gets
+# the same extraction under its own name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $handoff/tcm_port_WC.spef.tmp
-file copy -force $handoff/tcm_port_WC.spef.tmp $handoff/tcm_port_BC.spef.tmp
-publish tcm_port_WC.spef
-publish tcm_port_BC.spef
+foreach corner {BC TC} {
+  file copy -force $handoff/tcm_port_WC.spef.tmp $handoff/tcm_port_$corner.spef.tmp
+}
+foreach corner {WC BC TC} {
+  publish tcm_port_$corner.spef
+}
 
 # The abstract last, with the rest in place
 publish tcm_port.lef

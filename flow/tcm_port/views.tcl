@@ -6,8 +6,17 @@ source $build/orfs_vars.tcl
 source $::env(PLATFORM_TCL)
 set handoff $build/handoff
 
-# One corner a session, or every view gets the slow clock-to-output
-foreach lib $::env(${corner}_LIB_FILES) {
+# One corner a session, or every view gets the slow clock-to-output. The
+# stages time WC and BC only, so the typical corner's list is made here from
+# the platform's typical cells and the macros' views.
+if {[info exists ::env(${corner}_LIB_FILES)]} {
+  set libs $::env(${corner}_LIB_FILES)
+} elseif {[info exists ::env(${corner}_NLDM_LIB_FILES)]} {
+  set libs [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  utl::error FLW 83 "No Liberty files for corner $corner"
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $build/6_final.odb
