@@ -85,6 +85,11 @@ set hold_buffers 5
 set channel_density 0.5
 set macro_channel [expr {2 * $halo + $hold_buffers * [input_pins $trace_master] * $buffer_area / $channel_density / $trace_height}]
 set macro_channel [expr {ceil($macro_channel / 0.054) * 0.054}]
+# At the 4.97 um that the hold buffers need, the first detailed route left
+# the densest M2 and M3 markers in these channels and along the macro pin
+# edges beside the logic column (runs/top-route-3), so each channel is
+# 10.8 um, inside the 12 um limit, and the logic column gives up the rest.
+set macro_channel [expr {max($macro_channel, 10.8)}]
 set column_x(A) 0.0
 set column_x(B) [expr {$trace_width + $macro_channel}]
 set column_x(D) [expr {floor(($die_width - $trace_width) / 0.054) * 0.054}]

@@ -61,7 +61,20 @@ proc add_guide {net layer via_layer x1 y1 x2 y2} {
   odb::dbGuide_create $net [dict get $::layers $layer] [dict get $::layers $via_layer] \
     [odb::new_Rect $x1 $y1 $x2 $y2] 0
 }
+# A gcell is 0.57 um wide, about nine M7 tracks, and the grid's M7 straps
+# (0.544 um, one every 5.4 um) fill whole columns of them. Confined to such a
+# column, the first detailed route left 3,757 markers over u_port1 alone, M6
+# shorts with the partition's obstruction and V6 and M7 spacing beside the
+# straps (runs/top-route-3). Each crossing's M7 guide and the via stack at
+# either end therefore span three gcells more on each side, where the router
+# finds free M7 tracks and jogs to them on M6 and M4 outside the partition.
+set spread [expr {3 * $gcell}]
+set die_right [[$block getDieArea] xMax]
+proc widened {x1 x2} {
+  return [list [expr {max(0, $x1 - $::spread)}] [expr {min($::die_right, $x2 + $::spread)}]]
+}
 proc via_stack {net from x1 x2 y} {
+  lassign [widened $x1 $x2] x1 x2
   set names {M3 M4 M5 M6 M7}
   for {set index [lsearch $names $from]} {$index < 4} {incr index} {
     add_guide $net [lindex $names $index] [lindex $names $index+1] $x1 $y $x2 [expr {$y + $::gcell}]
@@ -108,7 +121,8 @@ foreach net [$block getNets] {
       add_guide $net $layer $layer $x1 [lindex $piece 0] $x2 [lindex $piece 1]
     }
     foreach crossing $crossings {
-      add_guide $net M7 M7 $x1 [lindex $crossing 0] $x2 [lindex $crossing 1]
+      lassign [widened $x1 $x2] left right
+      add_guide $net M7 M7 $left [lindex $crossing 0] $right [lindex $crossing 1]
     }
     incr moved_guides
     set moved 1

@@ -63,6 +63,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set microns [$block getDbUnitsPerMicron]
 
+# One free site on either side of every cell, for the placer and the
+# legalizer. The global placement packed the logic column's busiest logic
+# into two dense clusters, where the first detailed route left its densest M2
+# and M3 markers (runs/top-route-3). The top's cells fill a small part of
+# the region, so the padding costs no overflow.
+set_placement_padding -global -left 1 -right 1
+
 if {[llength [$block getTrackGrids]]} {
   source $::env(FASTROUTE_TCL)
 }
