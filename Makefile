@@ -101,7 +101,16 @@ $(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(call hashed,flow/tcm_port/d
 .PHONY: port-droute
 port-droute: $(PORT_BUILD)/droute.odb
 
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/droute.odb $(call hashed,flow/tcm_port/final.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+# Repair on extracted parasitics and the router again on what changed
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(call hashed,flow/tcm_port/eco.tcl flow/tcm_port/wake_swap.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	openroad -no_init -exit -threads $(ROUTE_CORES) flow/tcm_port/eco.tcl > $(PORT_BUILD)/logs/eco.log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/eco.log; exit 1)
+	test -s $@
+
+.PHONY: port-eco
+port-eco: $(PORT_BUILD)/eco.odb
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/eco.odb $(call hashed,flow/tcm_port/final.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	$(OPENROAD) flow/tcm_port/final.tcl > $(PORT_BUILD)/logs/final.log 2>&1 || \
 		(tail -40 $(PORT_BUILD)/logs/final.log; exit 1)
 	test -s $@

@@ -41,18 +41,18 @@ floorplan below, and the run records are in ``runs/``.
 Outline
 -------
 
-The core is sized from the synthesized netlist at 46% utilization, counting
-standard cells and macros, at 1.5:1. The floorplan stage measures the netlist
-and rounds the height up to whole rows (0.27 um) and the width to whole sites
-(0.054 um). A margin of four rows (1.08 um) lies between core and die on every
-side.
-
-With the current netlist (52,181 cells) this gives:
+The outline is fixed, because the top's floorplan, its channels and the
+partition's pin positions all follow from it. It is the core that the first
+routed netlist (52,181 cells) gave at 46% utilization, counting standard cells
+and macros, at 1.5:1 on whole rows (0.27 um) and sites (0.054 um), with a
+margin of four rows (1.08 um) between core and die on every side. The
+floorplan stage measures the netlist and stops if it would fill more than 48%
+of the core; the netlist after the engine's page-slot change fills 45.8%.
 
 ==========================  ===================
 quantity                    value
 ==========================  ===================
-standard cells              6,565 um2
+standard cells              6,546 um2
 macros                      8,216 um2
 core                        219.942 x 146.610 um
 die                         222.102 x 148.770 um
@@ -225,6 +225,63 @@ disables chains of the partition netlist and passes only if the check fails
 those chains and no others. The simulation has zero delay, so shift timing is
 left to static timing analysis.
 
+Clock tree, routing and hand-off
+--------------------------------
+
+The stages after placement run outside CI, each from the database of the
+one before:
+
+==============  ===================  ================================================
+stage           script               result
+==============  ===================  ================================================
+clock tree      ``cts.tcl``          ``cts.odb``: tree, repair on propagated clocks
+global route    ``groute.tcl``       ``groute.odb``: guides, repair on their estimates
+detailed route  ``droute.tcl``       ``droute.odb``: fill, then the router
+ECO             ``eco.tcl``          ``eco.odb``: repair on extracted parasitics
+final           ``final.tcl``        ``6_final.odb``, DEF, SPEF of each corner
+GDS             ``port_gds.py``      ``6_final.gds`` through the platform's scripts
+hand-off        ``handoff.tcl``,     abstract, netlist, SPEF, SDC, and a Liberty view
+                ``views.tcl``        for each corner from a session of its own
+==============  ===================  ================================================
+
+**Clock tree.** The tree hangs below the one clock gate at the root, and the
+reset synchronizer's two flops are the only sinks on the free branch. The
+SRAM clock pins are taken off the gated net before the tree is built, since
+the tree builder would otherwise give the macros a tree of their own, clocked
+well ahead of the registers. After the tree each macro gets a buffer beside
+its clock pins, fed from the input of the nearest leaf buffer of the register
+tree. The gate's enable is timed against the clock at the root, while the
+wake pins count from the registers' mean arrival, so the gate is SLVT, the
+wake logic is moved beside it and the four wake pins' port buffers back to
+their pins beside it. The tree uses SLVT BUFx12 buffers and is sized on M5's
+wire resistance (19 ohm/um) rather than the platform's clock estimate of 51.
+
+**Routing.** The global router keeps 15% of every layer from M2 to M6 in
+reserve; at the platform's 25% it left nine overflowed tiles in the lane band
+(``runs/port-route-1``). Repair on its estimates keeps a setup margin of 30
+ps, since extraction read up to 87 ps more on the engine's wide fanouts
+(``runs/port-route-3``). Every row is filled before detailed routing, so that
+no filler or decap cell lands under a finished wire. The ECO stage extracts
+the routed database, moves the ``ing_valid``, ``fsync`` and ``sec_tick`` pins
+into the last OR gate of the clock gate's enable (``wake_swap.tcl``; an OR
+tree is the same function with its inputs in any place), repairs slew,
+capacitance, setup and hold on those parasitics, legalizes only the new and
+resized cells, and routes again the nets of every changed cell and every net
+that the detailed router left with a marker. Its first run repaired every
+miss on the repair's own estimate, but its router reported over a million
+markers a third of the way through its first pass and was stopped
+(``runs/port-route-4``). Until that is understood, ``PORT_ECO=0`` passes the
+routed database on unchanged, and the figures of ``runs/port-route-4`` are
+those of the detailed route itself.
+
+**Hand-off.** The abstract blocks M1 to M6 over the whole outline, pins
+aside, so the top routes over a partition on M7 alone. The Liberty views are
+written one corner a session (with several corners loaded the fast view gets
+the slow clock-to-output) and from a copy of the constraints without
+``set_driving_cell``, which the timing model would count into every arc.
+ASAP7 has one set of extraction rules, so each corner's SPEF is the same
+extraction.
+
 Timing budgets
 --------------
 
@@ -329,7 +386,7 @@ slack unchanged.
 Top level
 ---------
 
-The die is one column of the four partitions, 224.5 um wide and 887.0 um
+The die is one column of the four partitions, 222.10 um wide and 878.85 um
 high. ``u_port0`` and ``u_port1`` stand in the south half mirrored about the
 x axis, and ``u_port2`` and ``u_port3`` in the north half unmirrored, so that
 every partition's interface edge faces the trace region between ``u_port1``
@@ -345,8 +402,6 @@ stages in ``flow/tcm_top/``, each reading the previous database from
 ==========  ==============================  ================================================
 stage       script                          result
 ==========  ==============================  ================================================
-views       ``abstract.tcl``,               ``views/tcm_port.lef`` and a Liberty view per
-            ``timing_model.tcl``            corner, from the partition's ``place.odb``
 synthesis   ``flow/tcm_top/config.mk``      ``1_synth.v``, the top's own logic
 floorplan   ``floorplan.tcl``               ``floorplan.odb``: die, rows, partitions, macros
 pins        ``pins.tcl``                    ``pins.odb``: every signal pin on its edge
@@ -355,15 +410,27 @@ power grid  ``pdn.tcl``                     ``pdn.odb``: rails, straps, M9 suppl
 scan        ``scan.tcl``                    ``scan.odb``: scan flops and first chains
 global      ``global.tcl``                  ``global.odb``: fixed flops, placement, chains
 place       ``place.tcl``                   ``place.odb``: repair, legal placement, checks
+clock tree  ``cts.tcl``                     ``cts.odb``: trees, repair on propagated clocks
+global      ``grt.tcl``,                    ``grt.odb``: guides, crossings moved to M7
+route       ``crossings.tcl``
+detailed    ``route.tcl``                   ``route.odb``: detailed route, fill
+route
+ECO         ``eco.tcl``                     ``eco.odb``: repair on extracted parasitics
+final       ``final.tcl``                   ``6_final.odb``, DEF, netlist, SPEF
 ==========  ==============================  ================================================
 
-``make top-place`` runs them all (about 20 minutes at four threads once the
-partition is placed), ``make top-<stage>`` restarts from the stage before,
+``make top-place`` runs them all (about 15 minutes at four threads),
+``make top-<stage>`` restarts from the stage before,
 ``make check-top-floorplan`` holds the placed top to the plan below, and
 ``make top-congestion`` routes it globally and draws it. ``make top-early``
 runs the sign-off's early checks on the synthesized netlist. Synthesis reads
 the partition's RTL as a black box, so it does not wait for the partition's
-layout, while the floorplan stage needs the partition's views.
+layout, while the floorplan stage and every later stage read the routed
+partition's hand-off views (``make port-handoff``). The partition's outline
+is fixed, so its abstract keeps its size and pins from one partition run to
+the next. ``TOP_ROUTE_PASSES`` stops the detailed router after that many
+passes, and ``TOP_ECO=0`` passes the routed database on without the ECO,
+for a first pass whose routing is not clean.
 
 Each partition's Liberty view is written in a session with one corner and
 from the partition's constraints without ``set_driving_cell``. With several
@@ -385,20 +452,20 @@ whole number of M4 pitches, so it moves up by 0.018 um more.
 ==============================  ==============  ==========
 region, south to north          y (um)          size (um)
 ==============================  ==============  ==========
-south margin                    0 to 4.34       4.34
-``u_port0`` (MX)                4.34 to 154.73  150.39
-channel                         154.73 to       5.13
-                                159.86
-``u_port1`` (MX)                159.86 to       150.39
-                                310.25
-trace region                    310.25 to       270.79
-                                581.04
-``u_port2`` (R0)                581.04 to       150.39
-                                731.43
-channel                         731.43 to       5.13
-                                736.56
-``u_port3`` (R0)                736.56 to       150.39
-                                886.95
+south margin                    0 to 4.33       4.33
+``u_port0`` (MX)                4.33 to 153.10  148.77
+channel                         153.10 to       4.59
+                                157.69
+``u_port1`` (MX)                157.69 to       148.77
+                                306.46
+trace region                    306.46 to       270.26
+                                576.72
+``u_port2`` (R0)                576.72 to       148.77
+                                725.49
+channel                         725.49 to       4.59
+                                730.08
+``u_port3`` (R0)                730.08 to       148.77
+                                878.85
 ==============================  ==============  ==========
 
 Each gap between blocks is at least 4.32 um: two row halos of 1.08 um and
@@ -413,16 +480,16 @@ logic column:
 column, west to east  x (um)           turned     holds
 ====================  ===============  =========  ======================================
 A                     0 to 33.25       MY         port 0, thirds 0 to 2 from the south
-channel               33.25 to 38.22
-B                     38.22 to 71.47   MY         port 1, thirds 0 to 2 from the south
-logic                 71.47 to 153.04             ``trace_compare``, ``ring_slave``,
+channel               33.25 to 44.05
+B                     44.05 to 77.30   MY         port 1, thirds 0 to 2 from the south
+logic                 77.30 to 144.77             ``trace_compare``, ``ring_slave``,
                                                   ``defect_summary``
-C                     153.04 to        R0         port 2, thirds 0 to 2 from the north
-                      186.29
-channel               186.29 to
-                      191.27
-D                     191.27 to        R0         port 3, thirds 0 to 2 from the north
-                      224.52
+C                     144.77 to        R0         port 2, thirds 0 to 2 from the north
+                      178.02
+channel               178.02 to
+                      188.84
+D                     188.84 to        R0         port 3, thirds 0 to 2 from the north
+                      222.09
 ====================  ===============  =========  ======================================
 
 The macros have all their pins on one long edge, so MY in the west columns
@@ -430,15 +497,17 @@ and R0 in the east columns turn every pin edge toward the logic column. B
 and C face it directly, and A and D face the backs of B and C across a
 channel, so the nets of exactly one macro cross another on M6, which is the
 fix of the design review's finding on M6 over the trace macros. Rows of macros
-are 4.56 um apart, and 5.11 and 4.56 um separate them from ``u_port1`` and
+are 4.56 um apart, and 4.58 and 4.56 um separate them from ``u_port1`` and
 ``u_port2``.
 
 The channel between two macro columns takes the pin stacks of the outer
 macro and the hold buffers in front of its 267 inputs, which we count at five
 per input (BUFx2, 0.087 um2) at half density along the macro's 84 um:
 2 x 1.08 + 5 x 267 x 0.087 / 0.5 / 84 = 4.94 um, rounded up to whole sites,
-4.97 um. The logic column then gets the rest of the width, 224.53 - 4 x 33.25
-- 2 x 4.97 = 81.6 um.
+4.97 um. The first detailed route of the top left its densest M2 and M3
+markers in those 4.97 um channels and along the macro pin edges
+(``runs/top-route-3``), so each channel is now 10.8 um, inside the 12 um
+limit, and the logic column gets the rest of the width, 67.5 um.
 
 Pins
 ~~~~

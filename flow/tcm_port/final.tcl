@@ -1,6 +1,6 @@
 # tcm_port final database, DEF for the GDS, and timing on extracted parasitics
 
-set stage_input droute.odb
+set stage_input eco.odb
 set ::clock_tree_built 1
 source flow/tcm_port/open.tcl
 file mkdir $build/reports

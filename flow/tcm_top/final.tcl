@@ -1,7 +1,7 @@
 # tcm_top final database, netlist, parasitics and timing on extracted wires
 
 set ::clock_tree_built 1
-set stage_input build/top/route.odb
+set stage_input build/top/eco.odb
 source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 set_propagated_clock [all_clocks]

@@ -36,10 +36,11 @@ proc place_beside {inst x y} {
   set start [expr {[$box xMin] + ((min(max($x, [$box xMin]), [$box xMax]) - [$box xMin]) / $site) * $site}]
   for {set step 0} {$step < 2000} {incr step} {
     set candidate [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
-    if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+    if {$candidate - $site < [$box xMin] || $candidate + $width + $site > [$box xMax]} continue
     set free 1
+    # one free site on either side, the placement padding of open.tcl
     foreach span $occupied {
-      if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+      if {$candidate - $site < [lindex $span 1] && $candidate + $width + $site > [lindex $span 0]} {
         set free 0
         break
       }

@@ -69,6 +69,17 @@ set microns [$block getDbUnitsPerMicron]
 # and M3 markers (runs/top-route-3). The top's cells fill a small part of
 # the region, so the padding costs no overflow.
 set_placement_padding -global -left 1 -right 1
+# Cells fixed by the flow (the pin flops and the like) keep none: the legalizer
+# keeps the movable cells' padding clear of them.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && [[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isBlock]} {
+    lappend fixed_cells [string map {[ \\[ ] \\]} [$inst getName]]
+  }
+}
+if {[llength $fixed_cells]} {
+  set_placement_padding -instances [get_cells $fixed_cells] -left 0 -right 0
+}
 
 if {[llength [$block getTrackGrids]]} {
   source $::env(FASTROUTE_TCL)

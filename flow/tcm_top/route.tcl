@@ -7,13 +7,21 @@ file mkdir build/top/reports
 set_propagated_clock [all_clocks]
 
 # Detailed route on the global route's guides, which the database keeps,
-# between the layers that the platform's set_routing_layers gives (M2 to M7)
+# between the layers that the platform's set_routing_layers gives (M2 to M7).
+# A pass over the whole top takes over an hour while thousands of markers
+# remain, so TOP_ROUTE_PASSES can stop the router after that many passes and
+# keep what it has; the markers stay in the report and the later stages.
+set passes {}
+if {[info exists ::env(TOP_ROUTE_PASSES)] && $::env(TOP_ROUTE_PASSES) ne ""} {
+  set passes [list -droute_end_iter [expr {$::env(TOP_ROUTE_PASSES) - 1}]]
+  puts "Detailed route stops after $::env(TOP_ROUTE_PASSES) passes"
+}
 detailed_route \
   -output_drc build/top/reports/route_drc.rpt \
   -output_maze build/top/reports/route_maze.log \
   -drc_report_iter_step 5 \
   -save_guide_updates \
-  -verbose 1
+  -verbose 1 {*}$passes
 
 # The kit's technology LEF has no antenna rules and the kit no diode cell,
 # so there is nothing to repair, and the check stays to show it.

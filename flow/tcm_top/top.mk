@@ -61,13 +61,15 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/global.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb))
-$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb))
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
+$(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.tcl)
 
 .PHONY: top-place
 top-place: $(TOP_BUILD)/place.odb
 
 # Detailed routing takes more threads when the machine has them to spare
-$(TOP_BUILD)/route.odb: OPENROAD = openroad -no_init -exit -threads $(or $(TOP_ROUTE_CORES),$(NUM_CORES))
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: OPENROAD = openroad -no_init -exit -threads $(or $(TOP_ROUTE_CORES),$(NUM_CORES))
 
 # ----------------------------------------------------------------------------
 # GDS: the routed top streamed with the cells', macros' and partition's GDS.

@@ -1,0 +1,145 @@
+# tcm_port repair on extracted parasitics of the routed database (ECO)
+#
+# The global-route estimates missed what extraction finds on long and wide
+# nets (runs/port-route-3), so the last setup, slew and hold repairs are made
+# here on the routed database: extraction, repair, legalisation of the new and
+# resized cells only, then the router again on the nets that changed and on
+# those that the first detailed route left with a marker.
+
+set stage_input droute.odb
+set ::clock_tree_built 1
+source flow/tcm_port/open.tcl
+file mkdir $build/reports
+set_propagated_clock [all_clocks]
+
+proc extract_and_read {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build/$name.spef
+  foreach corner {WC BC} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+
+proc report_slack {title} {
+  puts "$title"
+  report_tns
+  report_wns
+  foreach corner {WC BC} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      puts [format "  worst %s slack at %s: %.1f ps" $side $corner [get_property $path slack]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+extract_and_read eco_before
+report_slack "Before repair (extracted)"
+
+# PORT_ECO=0 passes the routed database on unchanged. The first ECO on the
+# routed partition (runs/port-route-4) repaired every setup and hold miss on
+# paper, but its detailed route jumped to a million markers within a third
+# of its first pass and had to be stopped, so the stage stays optional until
+# that is understood.
+if {[info exists ::env(PORT_ECO)] && $::env(PORT_ECO) eq "0"} {
+  puts "ECO skipped: the routed database goes on unchanged"
+  write_db $build/eco.odb
+  exit
+}
+
+# Cells as they stand, to find what the repair adds, resizes or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Wake pins straight into the enable's last gate (wake_swap.tcl): the
+# ing_valid path to the clock gate was the worst after global route, 35 ps
+# short at SS, through two OR gates (runs/port-route-4)
+source flow/tcm_port/wake_swap.tcl
+wake_swap
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: those of every new, resized or moved cell, and those
+# with a marker from the detailed route
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set marked 0
+if {[file exists $build/reports/droute_drc.rpt]} {
+  set report [open $build/reports/droute_drc.rpt]
+  while {[gets $report line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      # The report escapes brackets as the database does
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 72 "Net $name of a router marker not found"
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr marked
+      }
+    }
+  }
+  close $report
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again, $marked of them for a marker"
+global_route -end_incremental
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+if {![design_is_routed]} {
+  utl::error FLW 71 "The design has unrouted nets after the ECO"
+}
+
+extract_and_read eco_after
+report_slack "After repair (extracted)"
+report_design_area
+
+write_db $build/eco.odb
