@@ -57,6 +57,22 @@ top's detailed route, so it was stopped. The cause is not known yet. The
 final database of this record is therefore the detailed route's own
 (``PORT_ECO=0``), without the ECO.
 
-Next: find why the ECO's router blows up (guides of the new nets after the
-incremental global route are the first suspect); keep the counter macros'
-read pins clear of the configuration macros' corners.
+The first final database of this run was written by the ECO stage after its
+own extraction, and sign-off's LVS found six M2 shapes of the database
+missing from the GDS (``gds/wires``, at 80.934 11.457 um and five more
+places). Extraction drops the router's patches, which ``final.tcl`` already
+avoids by writing first. The stage now writes its pass-through database
+before any extraction, and the final database, GDS and hand-off views were
+made again. The same loss is the first suspect for the ECO router's million
+markers: every untouched net had lost its patches when the router started.
+
+Sign-off (``signoff run signoff/tcm_port.toml``, whole) on the first of
+those databases, stopped after LVS: setup func SS -31.5 ps on 50 of 16,124
+endpoints, hold FF -4.1 ps on 2, slew over 0.32 ns on 159 pins at SS; lock,
+placement, size, structure, design, grid, equivalence, crossings, parasitics
+and corners passed. The whole run of the final database is recorded in
+``runs/signoff.csv``.
+
+Next: extract the routed database in a session of its own before the ECO
+repairs it, so that no patch is lost, and try the ECO again; keep the counter
+macros' read pins clear of the configuration macros' corners.

@@ -34,10 +34,9 @@ proc report_slack {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract_and_read eco_before
-report_slack "Before repair (extracted)"
-
-# PORT_ECO=0 passes the routed database on unchanged. The first ECO on the
+# PORT_ECO=0 passes the routed database on unchanged, written before any extraction,
+# which drops the router's patches (six M2 patches went missing from the GDS
+# when it was written after one). The first ECO on the
 # routed partition (runs/port-route-4) repaired every setup and hold miss on
 # paper, but its detailed route jumped to a million markers within a third
 # of its first pass and had to be stopped, so the stage stays optional until
@@ -47,6 +46,10 @@ if {[info exists ::env(PORT_ECO)] && $::env(PORT_ECO) eq "0"} {
   write_db $build/eco.odb
   exit
 }
+
+extract_and_read eco_before
+report_slack "Before repair (extracted)"
+
 
 # Cells as they stand, to find what the repair adds, resizes or moves
 set before [dict create]

@@ -33,10 +33,8 @@ proc report_slack {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract_and_read eco_before
-report_slack "Before repair (extracted)"
-
-# TOP_ECO=0 passes the routed database on unchanged, for a first pass whose
+# TOP_ECO=0 passes the routed database on unchanged, written before any extraction,
+# which drops the router's patches, for a first pass whose
 # detailed route was stopped with thousands of markers left, where one more
 # pass of the router over the whole top would take over an hour.
 if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
@@ -44,6 +42,10 @@ if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
   write_db build/top/eco.odb
   exit
 }
+
+extract_and_read eco_before
+report_slack "Before repair (extracted)"
+
 
 set before [dict create]
 foreach inst [$block getInsts] {

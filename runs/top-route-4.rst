@@ -1,0 +1,50 @@
+top-route-4: the top on the routed partition's views, 10.8 um channels
+======================================================================
+
+The top rebuilt from its floorplan with the changes of ``runs/top-route-3``:
+macro channels of 10.8 um (logic column 67.5 um), one free site on either
+side of every cell in placement, and each M7 crossing guide and the via
+stacks at its ends three gcells wider on either side. The partition views
+were the hand-off of the routed partition of ``runs/port-route-3``, whose
+outline and pins the fixed outline keeps for ``runs/port-route-4``. The
+stages ran one by one from a run-time script at four threads; logs are in
+``build/top/logs``.
+
+Die 222.10 x 878.85 um; 17,526 own cells, SLVT 20.0%; design area
+168,865 um2 (87% of the die, macros and partitions included).
+
+===========================================  ===============  ===============
+stage                                        setup WNS (SS)   hold WNS
+===========================================  ===============  ===============
+placement, ideal clocks                      +0.9 ps          -41.4 ps
+clock tree, placement estimates              -19.6 ps         -8.0 ps
+global route, its estimates                  -254.5 ps        -79.0 ps
+===========================================  ===============  ===============
+
+On the routed partition's views, whose clock insertion is 345 to 374 ps at SS
+against 443 to 491 ps in the clock-tree views used before, the tree no
+longer puts the partitions' registers ahead of the top's, and the
+``ing<q>_valid`` paths into the partitions' clock gates (-122.4 ps in
+``runs/top-cts-1``) are off the list of misses at the clock-tree stage. The
+worst paths after the tree end at trace macro inputs (``ce_in``,
+``addr_in``). The top's own clock tree still spans 278 to 698 ps at SS on
+placement estimates, trace macros included.
+
+Global route: 688 nets cross a partition and 689 guides were moved to M7.
+The router's own figures still count the crossings as overflow over the
+partitions (180,430 in all, 159,732 of it on M3); outside the partitions 40
+tiles overflow, none over the trace macros. Its timing estimates (-254.5 ps,
+on ``scan_out[1]`` and the alarm outputs) route those nets on M3 around the
+partitions and do not describe the layout.
+
+The first detailed route (six threads, no bound on passes) was stopped by
+us at 70% of its first pass, to run it again with a bound of one pass
+(``TOP_ROUTE_PASSES=1``), since a whole route would not end in the session.
+The two runs count alike: 902, 3,062, 3,729, 4,750, 6,819, 8,052 and 9,929
+markers at each tenth of the die up to 70%, and 10,069 at 80%, against 969,
+2,935, 5,153 (40%), 7,283 (50%) and 10,464 (80%) for the previous floorplan.
+The wider guides and channels took only about 4% off. The bounded run was
+then killed by the kernel at 80% when memory ran out (16.2 GB for the router
+beside the partition's sign-off run and hand-off views), and was started
+once more at eight threads. There is no routed top database from this
+floorplan in this record.

@@ -11,42 +11,49 @@ ring slave and the defect summary. The specification is
 [doc/interface.rst](doc/interface.rst), and the floorplan and flow are in
 [doc/physical.rst](doc/physical.rst).
 
-![tcm_port routed](runs/img/port-route-3.png)
+![tcm_port routed](runs/img/port-route-4.png)
 
 ## Status
 
+RTL freeze is declared at commit 2c2f472, which registers each engine page
+slot's step enable and half select (reason: the routed partition of
+runs/port-route-3 missed setup by 91.5 ps on those paths). Every later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
+
 The RTL, reference model and testbench are complete at full size. `tcm_port`
-is routed to GDS but misses setup by 91.5 ps on extracted parasitics, and
-`tcm_top` is placed with its clock trees but not routed. Nothing is signed
-off. RTL freeze is not declared, because the partition's page-slot paths
-still call for an RTL change (registered copies of the engine's walk state
-for each page slot). Every miss stands in [signoff/pending](signoff/pending)
-with its figure.
+is routed to GDS from committed scripts and has had a whole sign-off run; it
+misses setup by 31.5 ps, hold at FF by 4.1 ps and the slew limit on 159
+pins, and the router leaves three M4 markers. `tcm_top` is placed with its
+clock trees and globally routed on the routed partition's views; its
+detailed route has not yet produced a database (the first attempt of this
+floorplan was killed by the machine running out of memory). Nothing is
+signed off. Every miss stands in [signoff/pending](signoff/pending) with its
+figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
-| bench runs | all pass, under 40 s | 11 of 11, 36 s | `signoff --only bench` |
-| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.5% | `signoff --only coverage` |
-| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 52,181 synthesized, ACC_PATHS 24 | `make port-synth` |
-| `tcm_port` utilization and aspect | 46% at the start, 1.5:1 | 45.9% start, 1.500, 49% routed | `make port-final`, runs/port-route-3 |
-| SLVT share | 25% at most | 22.5% routed `tcm_port`, 19.1% `tcm_top` after the tree | runs/port-route-3, `make check-vt-share` |
-| core clock at SS, routed `tcm_port` | slack not negative | WNS -91.5 ps, TNS -12,799 ps (extracted, flow's figure); hold +3.6 ps at FF | runs/port-route-3 |
-| `tcm_port` routing | no overflow, no DRC | no overflow, 3 router markers (M4) | runs/port-route-3 |
-| `tcm_top` clock tree | slack not negative | WNS -122.4 ps (`ing<q>_valid` into the partitions' clock gates), hold -30.0 ps | runs/top-cts-1 |
-| `tcm_top` routing | no overflow, none over the trace macros | not routed: 15,517 violations after the first detailed pass; no overflow over the trace macros | runs/top-route-2 |
-| top channels | 12 um at most | 4.968 um widest | `make check-top-final-floorplan` on the clock tree database |
-| scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition; 9 of 9 `tcm_top` chains on its clock tree database | `make scan-sim-port scan-sim-top` |
+| bench runs | all pass, under 40 s | 11 of 11, 38 s | `signoff --only bench` |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 2c2f472 |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, commit 2c2f472 |
+| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commit 2c2f472 |
+| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 52,002 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-4 |
+| `tcm_port` utilization and aspect | 46% at the start, 1.5:1 | 45.8% start (fixed outline), 1.500, 49% routed | `make check-floorplan`, runs/port-route-4 |
+| SLVT share | 25% at most | 22.7% routed `tcm_port` | runs/port-route-4 |
+| core clock at SS, routed `tcm_port` | slack not negative | WNS -31.5 ps on 50 endpoints; hold -4.1 ps at FF | sign-off, runs/port-route-4 |
+| `tcm_port` routing | no overflow, no DRC | no overflow, 3 router markers (M4) | runs/port-route-4 |
+| `tcm_top` clock tree | slack not negative | WNS -19.6 ps, hold -8.0 ps on placement estimates with the routed partition's views | build of runs/top-route-4 |
+| `tcm_top` routing | no overflow, none over the trace macros | not routed; the first detailed pass of the previous floorplan left 15,517 markers (runs/top-route-3) | runs/top-route-3, runs/top-route-4 |
+| top channels | 12 um at most | 10.8 um macro channels | `flow/tcm_top/floorplan.tcl` |
+| scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each) on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on the clock tree database of runs/top-cts-1 | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 9.2% at TT, estimate on placed netlists with no clock tree | `make check-idle-power` |
-| `tcm_port` whole sign-off | SIGNOFF PASS | fails slack (setup -91.5 ps at SS), electrical (slew on 174 pins) and routing (3 markers); LVS, crossings, equivalence, clocks, power and constraints pass; IR drop 0.34% | `signoff run signoff/tcm_port.toml`, runs/port-route-3 |
+| `tcm_port` whole sign-off | SIGNOFF PASS | see runs/signoff.csv | `signoff run signoff/tcm_port.toml`, runs/port-route-4 |
 | `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | not run: the top is not routed | |
 
-Figures come from commits b53357d to 3ae404d (the same RTL) and the runs named in
-[runs/README.rst](runs/README.rst). The routed partition's slack is the
-flow's own report on the extracted SPEF, not yet the sign-off's.
+Figures come from commit 2c2f472 (RTL) and the flow of commits bcbd17b to
+d2e2b5c, through the runs named in [runs/README.rst](runs/README.rst).
 
 ## Test command
 
