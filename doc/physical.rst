@@ -615,10 +615,16 @@ Results
 Global routing gives a partition instance no capacity on any layer, M7
 included, whatever its abstract leaves free, so the global route stage
 rewrites the guides of the nets that cross a partition onto M7 over it, with
-via stacks in the channels (runs top-route-1 and top-route-2). The first
-detailed route of the top did not converge (15,517 violations after its first
-pass, mostly in the channels on M5 to M7), and the top has no routed database
-yet.
+via stacks at either edge (runs top-route-1 and top-route-2). Each moved
+guide spans three gcells more on either side on M7 and in its via stacks,
+since a 0.57 um gcell column can lie wholly under one of the grid's M7 straps
+(``crossings.tcl``). The first detailed pass of the earlier floorplan left
+15,517 markers: in columns over the partitions where a crossing had no free
+M7 track, and in the trace region in the 4.97 um macro channels, along the
+macro pin edges and in two dense clusters of cells (``runs/top-route-3``).
+With 10.8 um channels, placement padding and the wider guides, the first
+pass counted about 4% fewer up to 80% of the die (``runs/top-route-4``), and
+the top has no routed database yet.
 
 On the netlist of the trial and the partition views of its placement:
 

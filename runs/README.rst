@@ -35,6 +35,7 @@ top-route-1_   global route       not read  not read    not read   182,073   n/r
 top-cts-1_     clock tree         -122.4    -881.4      -30.0      not run   n/r     168.9k (87%)  alarm flops in the trace region
 top-route-2_   detailed route     -247.0    -69,125     -96.5      183,175   15,517  168.9k (87%)  stopped in pass 2, channels crowded
 top-route-3_   detailed route     not read  not read    not read   183,175   15,517  168.9k (87%)  markers read: M7 columns, channels, clusters
+top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r     168.9k (87%)  routed views, 10.8 um channels; route killed
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
@@ -56,3 +57,4 @@ top-route-3_   detailed route     not read  not read    not read   183,175   15,
 .. _top-cts-1: top-cts-1.rst
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
+.. _top-route-4: top-route-4.rst

@@ -22,9 +22,10 @@ change needs a reason from a report, a review or a failing test, named in its
 commit message.
 
 The RTL, reference model and testbench are complete at full size. `tcm_port`
-is routed to GDS from committed scripts and has had a whole sign-off run; it
-misses setup by 31.5 ps, hold at FF by 4.1 ps and the slew limit on 159
-pins, and the router leaves three M4 markers. `tcm_top` is placed with its
+is routed to GDS from committed scripts and has had a whole sign-off run
+(SIGNOFF OPEN): it misses setup by 31.5 ps, hold at FF by 4.1 ps and the
+slew limit on 159 pins, and the router leaves three M4 markers; every other
+check passes. `tcm_top` is placed with its
 clock trees and globally routed on the routed partition's views; its
 detailed route has not yet produced a database (the first attempt of this
 floorplan was killed by the machine running out of memory). Nothing is
@@ -35,7 +36,7 @@ figure.
 |---|---|---|---|
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
-| bench runs | all pass, under 40 s | 11 of 11, 38 s | `signoff --only bench` |
+| bench runs | all pass, under 40 s | 11 of 11, 37 s | `signoff --only bench`, commit 2c2f472 |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 2c2f472 |
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, commit 2c2f472 |
 | coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commit 2c2f472 |
@@ -49,7 +50,7 @@ figure.
 | top channels | 12 um at most | 10.8 um macro channels | `flow/tcm_top/floorplan.tcl` |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each) on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on the clock tree database of runs/top-cts-1 | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 9.2% at TT, estimate on placed netlists with no clock tree | `make check-idle-power` |
-| `tcm_port` whole sign-off | SIGNOFF PASS | see runs/signoff.csv | `signoff run signoff/tcm_port.toml`, runs/port-route-4 |
+| `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, among them LVS, DRC (0 deck markers), equivalence, gate-level simulation, clocks (port skew 25 ps at SS), power (100.2 mW at TT) and IR drop (0.34%); open: slack, electrical, routing | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-4 |
 | `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | not run: the top is not routed | |
 
 Figures come from commit 2c2f472 (RTL) and the flow of commits bcbd17b to
