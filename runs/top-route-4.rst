@@ -46,5 +46,46 @@ markers at each tenth of the die up to 70%, and 10,069 at 80%, against 969,
 The wider guides and channels took only about 4% off. The bounded run was
 then killed by the kernel at 80% when memory ran out (16.2 GB for the router
 beside the partition's sign-off run and hand-off views), and was started
-once more at eight threads. There is no routed top database from this
-floorplan in this record.
+once more at eight threads, which took 39 minutes and 17.3 GB for the pass.
+
+.. image:: img/top-route-4.png
+   :width: 200
+
+Grey: partitions and macros. Blue: cells. Red: the router's markers, each
+grown by 0.3 um.
+
+After its one pass the router left 16,262 markers (15,517 on the earlier
+floorplan)::
+
+    Viol/Layer   M2     M3     M4    M5    M6     V6     M7
+    Short        540    261    85    170   2,032  270    1,051
+    eolKeepOut   3,003  313    157   49    375    0      2,040
+    CutSpcTbl    0      0      0     0     0      1,492  0
+
+    trace region  7,075 (9,718 before)    u_port1  6,764 (3,757 before)
+    u_port2       1,468 (1,317 before)    u_port0    790   (693 before)
+
+The wider channels and the padding took a quarter off the trace region's
+markers, which still gather at the macro pin edges beside the logic column
+and in the dense clusters of cells there. Over the partitions the wider
+guides made it worse. The markers there stand in a few straight columns
+over the whole height of a partition, and those columns lie on the grid's
+M7 straps (one every 10.8 um from x = 2.0 um), where the straps drop V6
+arrays onto the partition's M6 supply pins every 4.32 um. Given room to
+move, the router jogs sideways over the partition, where only M6 could carry
+the jog, and stops beside the straps' via arrays. The crossing guides need
+to be kept straight and clear of the strap columns instead, with the jogs
+made outside the partitions.
+
+The final database (``TOP_ECO=0``, the routed database unchanged), its DEF,
+netlist and SPEF, and the GDS were made from this route; the first final
+stage stopped on a ``report_worst_slack`` option that it does not take, and
+the stage now reports each corner's worst slack as the partition's does.
+
+On the extracted routed database (``final.tcl``, with the router's markers
+still in it): setup at SS -224.6 ps, TNS -32,958 ps, worst on
+``u_trace/u_channel3/compare_read[1]``, whose path starts at the core reset
+synchronizer and fans out across the trace region; hold -48.4 ps at FF into
+the trace macro ``u_trace_q3_k0`` (``addr_in``, ``ce_in``); hold at SS
++21.0 ps. No ECO ran on it.
+

@@ -12,16 +12,21 @@ write_db build/top/6_final.odb
 write_def build/top/6_final.def
 write_verilog build/top/6_final.v
 
-# The kit has one set of extraction rules, used at both corners
+# The kit has one set of extraction rules, read at both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef build/top/6_final.spef
+foreach corner {WC BC} {
+  read_spef -corner $corner build/top/6_final.spef
+}
 
 report_tns
 report_wns
 foreach corner {WC BC} {
-  puts "Corner $corner"
-  report_worst_slack -max -scenes $corner
-  report_worst_slack -min -scenes $corner
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+    puts [format "Worst %s slack at %s: %.1f ps" $side $corner [get_property $path slack]]
+  }
 }
 report_checks -path_delay max -scenes WC -group_path_count 100 -format end > build/top/reports/final_setup_end.txt
 report_checks -path_delay max -scenes WC -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > build/top/reports/final_setup_paths.txt

@@ -91,7 +91,7 @@ $(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_B
 		--template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PORT_HANDOFF)/tcm_port.gds
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tcm_top \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tcm_top \
 		-rd in_def=$(TOP_BUILD)/6_final.def \
 		-rd in_files="$(TOP_GDS_INPUTS)" \
 		-rd seal_file="" -rd layer_map="" \
