@@ -342,14 +342,18 @@ def check_chains():
         fail("scan", f"chain segments of {min(lengths)} to {max(lengths)} flops are not balanced")
 
 
-def reaches_port(net, name):
+def reaches_port(net, name, depth=0):
+    """Whether a net reaches the top port NAME, directly or through buffers
+    (repair may put more than one between a partition pin and its port)."""
     if any(bterm.getName() == name for bterm in net.getBTerms()):
         return True
+    if depth >= 10:
+        return False
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if inst.getMaster().getName().startswith("BUF"):
             other = inst.findITerm("Y" if iterm.getMTerm().getName() == "A" else "A").getNet()
-            if other is not None and any(bterm.getName() == name for bterm in other.getBTerms()):
+            if other is not None and other != net and reaches_port(other, name, depth + 1):
                 return True
     return False
 

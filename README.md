@@ -25,10 +25,10 @@ The RTL, reference model and testbench are complete at full size. `tcm_port`
 is routed to GDS from committed scripts and has had a whole sign-off run
 (SIGNOFF OPEN): it misses setup by 31.5 ps, hold at FF by 4.1 ps and the
 slew limit on 159 pins, and the router leaves three M4 markers; every other
-check passes. `tcm_top` is placed with its
-clock trees and globally routed on the routed partition's views; its
-detailed route has not yet produced a database (the first attempt of this
-floorplan was killed by the machine running out of memory). Nothing is
+check passes. `tcm_top` is routed once, on the routed partition's
+views, with one bounded detailed pass that leaves 16,262 router markers, and
+streamed to GDS; on that database setup misses by 224.6 ps at SS and hold by
+48.4 ps at FF. Nothing is
 signed off. Every miss stands in [signoff/pending](signoff/pending) with its
 figure.
 
@@ -46,7 +46,7 @@ figure.
 | core clock at SS, routed `tcm_port` | slack not negative | WNS -31.5 ps on 50 endpoints; hold -4.1 ps at FF | sign-off, runs/port-route-4 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 3 router markers (M4) | runs/port-route-4 |
 | `tcm_top` clock tree | slack not negative | WNS -19.6 ps, hold -8.0 ps on placement estimates with the routed partition's views | build of runs/top-route-4 |
-| `tcm_top` routing | no overflow, none over the trace macros | not routed; the first detailed pass of the previous floorplan left 15,517 markers (runs/top-route-3) | runs/top-route-3, runs/top-route-4 |
+| `tcm_top` routing | no overflow, none over the trace macros | one bounded detailed pass: 16,262 markers (7,075 in the trace region, 6,764 over `u_port1`); global route overflow only over the partitions, none over the trace macros | runs/top-route-4 |
 | top channels | 12 um at most | 10.8 um macro channels | `flow/tcm_top/floorplan.tcl` |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each) on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on the clock tree database of runs/top-cts-1 | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 9.2% at TT, estimate on placed netlists with no clock tree | `make check-idle-power` |
