@@ -89,3 +89,19 @@ synchronizer and fans out across the trace region; hold -48.4 ps at FF into
 the trace macro ``u_trace_q3_k0`` (``addr_in``, ``ce_in``); hold at SS
 +21.0 ps. No ECO ran on it.
 
+Whole sign-off of this top (``signoff run signoff/tcm_top.toml -D
+partition=block --record``, with the hand-off views of ``runs/port-route-4``;
+figures in ``runs/signoff.csv``): SIGNOFF FAIL, 11 checks pass (lock,
+placement, size, structure, grid, crossings, macros, bench, coverage,
+mutants, goals). Six failed only because their pending rows, written before
+the top was routed, had nothing left to fail (antenna, power, corners, sdc,
+constrained, exceptions), and one on the design check (``tcm_port`` in the
+RTL but not among the macros that it reads). Open, each now with its row in
+``signoff/pending``: routing (16,262 markers), drc (1,015 deck markers in 17
+rules), lvs (395 shorts), parasitics (544 lane nets with no wire), slack
+(setup SS -224.6 ps, hold FF -48.4 ps), clocks (alarm port skew 71.0 ps at
+SS), electrical (slew on 480 pins), ir (3.67% on VDD against 2.5%), gatesim
+(an assertion of the partition's RTL at the first edge in every run), equiv
+and rtl (``u_port2/scan_in`` joined to the top's chains), and levels. Power
+at TT 476.5 mW, almost all of it in the macros' views.
+
