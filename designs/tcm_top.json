@@ -58,7 +58,8 @@
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "tcm_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -96,7 +96,9 @@ placement, size, structure, grid, crossings, macros, bench, coverage,
 mutants, goals). Six failed only because their pending rows, written before
 the top was routed, had nothing left to fail (antenna, power, corners, sdc,
 constrained, exceptions), and one on the design check (``tcm_port`` in the
-RTL but not among the macros that it reads). Open, each now with its row in
+RTL but not among the macros of ``designs/tcm_top.json``). The partition is
+now listed there, and the design check passes with it at both levels and
+in both of the top's partition modes (``--only design``). Open, each now with its row in
 ``signoff/pending``: routing (16,262 markers), drc (1,015 deck markers in 17
 rules), lvs (395 shorts), parasitics (544 lane nets with no wire), slack
 (setup SS -224.6 ps, hold FF -48.4 ps), clocks (alarm port skew 71.0 ps at

@@ -51,7 +51,7 @@ figure.
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each) on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on the clock tree database of runs/top-cts-1 | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 9.2% at TT, estimate on placed netlists with no clock tree | `make check-idle-power` |
 | `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, among them LVS, DRC (0 deck markers), equivalence, gate-level simulation, clocks (port skew 25 ps at SS), power (100.2 mW at TT) and IR drop (0.34%); open: slack, electrical, routing | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-4 |
-| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | SIGNOFF FAIL on the routed top of runs/top-route-4: 11 checks pass; open routing, drc (1,015), lvs (395 shorts), slack, clocks, electrical, ir (3.67%), gatesim, equiv, rtl, parasitics, levels; six stale pending rows and the design check failed. Flat timing on both final layouts: setup -107.5 ps at SS, hold -120.4 ps at SS and -100.1 ps at FF, at the partitions' `reg_*` and `dfc_*` pins; partitions clocked +29 to +68 ps after the top at SS | `signoff run signoff/tcm_top.toml -D partition=block --record` (runs/signoff.csv), `make check-flat-timing check-flat-clocks` |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | SIGNOFF FAIL on the routed top of runs/top-route-4: 11 checks pass; open routing, drc (1,015), lvs (395 shorts), slack, clocks, electrical, ir (3.67%), gatesim, equiv, rtl, parasitics, levels; six stale pending rows and the design check (the partition missing from the design's macro list, since added) failed. Flat timing on both final layouts: setup -107.5 ps at SS, hold -120.4 ps at SS and -100.1 ps at FF, at the partitions' `reg_*` and `dfc_*` pins; partitions clocked +29 to +68 ps after the top at SS | `signoff run signoff/tcm_top.toml -D partition=block --record` (runs/signoff.csv), `make check-flat-timing check-flat-clocks` |
 
 Figures come from commit 2c2f472 (RTL) and the flow of commits bcbd17b to
 21c077b, through the runs named in [runs/README.rst](runs/README.rst). The sign-off
