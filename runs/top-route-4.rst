@@ -37,8 +37,8 @@ tiles overflow, none over the trace macros. Its timing estimates (-254.5 ps,
 on ``scan_out[1]`` and the alarm outputs) route those nets on M3 around the
 partitions and do not describe the layout.
 
-The first detailed route (six threads, no bound on passes) was stopped by
-us at 70% of its first pass, to run it again with a bound of one pass
+The first detailed route (six threads, no bound on passes) was stopped at
+70% of its first pass, to run it again with a bound of one pass
 (``TOP_ROUTE_PASSES=1``), since a whole route would not end in the session.
 The two runs count alike: 902, 3,062, 3,729, 4,750, 6,819, 8,052 and 9,929
 markers at each tenth of the die up to 70%, and 10,069 at 80%, against 969,
