@@ -85,12 +85,27 @@ module b3_parity #(
     // the frame checks stop every update from the first bad word on, so a
     // read never meets a write of its own group still in flight. There is
     // no bypass, and these assertions hold that claim.
+    // The checks wait until a memory initialisation, which follows every
+    // reset, has run to its end: gate-level runs start every register at a
+    // random value. The initial values are for simulation; only the checks
+    // read them.
+    logic init_seen = 1'b0;
+    logic checks_on = 1'b0;
     always_ff @(posedge clk) begin
-        if (partial_read == 1'b1) begin
+        if (init_active) begin
+            init_seen <= 1'b1;
+        end
+        if (init_seen && !init_active) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (checks_on && partial_read == 1'b1) begin
             assert (!(partial_update && parity_update_group == parity_read_group));
             assert (!(partial_write && write_group == parity_read_group));
         end
-        if (compensation_read == 1'b1) begin
+        if (checks_on && compensation_read == 1'b1) begin
             assert (!(compensation_update && parity_update_group == parity_read_group));
             assert (!(compensation_write && write_group == parity_read_group));
         end

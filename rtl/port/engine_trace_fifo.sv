@@ -56,8 +56,22 @@ module engine_trace_fifo #(
         end
     end
 
+    // Checks wait until the reset has been high at two edges in a row:
+    // gate-level runs start every register at a random value, the reset
+    // synchronizer's too, so at the first edges the reset can read high
+    // once and then low while the state is still random. The initial values
+    // are for simulation; only the checks read these registers.
+    logic rst_before = 1'b0;
+    logic checks_on = 1'b0;
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        rst_before <= rst;
+        if (rst && rst_before) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && checks_on) begin
             assert (!(take && empty && !arrive));
             assert (!(push && !pop && count == 4'(DEPTH)));
         end

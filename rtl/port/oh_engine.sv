@@ -1641,8 +1641,22 @@ module oh_engine #(
         return offset < 7'd96;
     endfunction
 
+    // Checks wait until the reset has been high at two edges in a row:
+    // gate-level runs start every register at a random value, the reset
+    // synchronizer's too, so at the first edges the reset can read high
+    // once and then low while the state is still random. The initial values
+    // are for simulation; only the checks read these registers.
+    logic rst_before = 1'b0;
+    logic checks_on = 1'b0;
     always_ff @(posedge clk) begin
-        if (!rst && init_done) begin
+        rst_before <= rst;
+        if (rst && rst_before) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && checks_on && init_done) begin
             for (int k = 0; k < 3; k++) begin
                 assert (claim_now[k] == (lane_ctx_en && lane_ctx_macro == 2'(k)));
                 assert (!(claim_now[k] && ctx_en[k]));

@@ -405,9 +405,23 @@ module perf_counters (
     assign busy = tick || walk_running || walk_pending || inc_valid || line_valid
                   || (queue_count != 2'd0) || fetch_valid || store_valid || !read_idle;
 
+    // Checks wait until the reset has been high at two edges in a row:
+    // gate-level runs start every register at a random value, the reset
+    // synchronizer's too, so at the first edges the reset can read high
+    // once and then low while the state is still random. The initial values
+    // are for simulation; only the checks read these registers.
+    logic rst_before = 1'b0;
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+        rst_before <= rst;
+        if (rst && rst_before) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // Checks
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && checks_on) begin
             queue_overflow: assert (!(queue_push && queue_full && !queue_pop));
             counts_during_init: assert (!(init_active && (inc_valid || fetch_valid || store_valid
                                                           || (queue_count != 2'd0))));

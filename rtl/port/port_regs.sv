@@ -244,9 +244,23 @@ module port_regs #(
     // The answer flop and the event pulses need one more clock edge each.
     assign busy = request_valid || cfg_req || sts_req || cnt_rd_req || reg_ack || ev_malformed || ev_missing;
 
+    // Checks wait until the reset has been high at two edges in a row:
+    // gate-level runs start every register at a random value, the reset
+    // synchronizer's too, so at the first edges the reset can read high
+    // once and then low while the state is still random. The initial values
+    // are for simulation; only the checks read these registers.
+    logic rst_before = 1'b0;
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+        rst_before <= rst;
+        if (rst && rst_before) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // The top sends a new request only after the answer to the last one.
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && checks_on) begin
             request_overlap: assert (!(request_valid && (cfg_req || sts_req || cnt_rd_req || reg_ack)));
         end
     end
