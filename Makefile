@@ -90,8 +90,9 @@ $(PORT_BUILD)/cts.odb $(PORT_BUILD)/groute.odb: $(call hashed,flow/tcm_port/spar
 $(eval $(call port_stage,cts,$(PORT_BUILD)/place.odb))
 $(eval $(call port_stage,groute,$(PORT_BUILD)/cts.odb))
 
-# Detailed routing alone runs on six threads
-ROUTE_CORES := 6
+# Detailed routing and the ECO run on eight threads, as in the recorded runs
+# (a run repeats exactly only at the same thread count)
+ROUTE_CORES := 8
 
 $(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(call hashed,flow/tcm_port/droute.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/tcm_port/droute.tcl > $(PORT_BUILD)/logs/droute.log 2>&1 || \
@@ -101,8 +102,19 @@ $(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(call hashed,flow/tcm_port/d
 .PHONY: port-droute
 port-droute: $(PORT_BUILD)/droute.odb
 
+# The ECO stage passes the routed database on unchanged unless PORT_ECO=1:
+# its router has not yet converged on a repaired partition (runs/port-route-5)
+PORT_ECO ?= 0
+export PORT_ECO
+
+# Parasitics of the routed database, extracted in a session of their own
+$(PORT_BUILD)/droute.spef: $(PORT_BUILD)/droute.odb $(call hashed,flow/tcm_port/extract.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	$(OPENROAD) flow/tcm_port/extract.tcl > $(PORT_BUILD)/logs/extract.log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/extract.log; exit 1)
+	test -s $@
+
 # Repair on extracted parasitics and the router again on what changed
-$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(call hashed,flow/tcm_port/eco.tcl flow/tcm_port/wake_swap.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(PORT_BUILD)/droute.spef $(call hashed,flow/tcm_port/eco.tcl flow/tcm_port/wake_swap.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/tcm_port/eco.tcl > $(PORT_BUILD)/logs/eco.log 2>&1 || \
 		(tail -40 $(PORT_BUILD)/logs/eco.log; exit 1)
 	test -s $@

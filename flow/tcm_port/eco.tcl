@@ -12,12 +12,9 @@ source flow/tcm_port/open.tcl
 file mkdir $build/reports
 set_propagated_clock [all_clocks]
 
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::build/$name.spef
+proc read_parasitics {spef} {
   foreach corner {WC BC} {
-    read_spef -corner $corner $::build/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -34,20 +31,24 @@ proc report_slack {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# PORT_ECO=0 passes the routed database on unchanged, written before any extraction,
-# which drops the router's patches (six M2 patches went missing from the GDS
-# when it was written after one). The first ECO on the
-# routed partition (runs/port-route-4) repaired every setup and hold miss on
-# paper, but its detailed route jumped to a million markers within a third
-# of its first pass and had to be stopped, so the stage stays optional until
-# that is understood.
+# PORT_ECO=0, the Makefile's default, passes the routed database on
+# unchanged. Extraction drops the router's patches from the database in
+# memory (six M2 patches went missing from a GDS written after one), and the
+# first ECO, which extracted here before its repair, saw its detailed route
+# jump to a million markers within a third of the first pass
+# (runs/port-route-4). The parasitics are therefore extracted in a session of
+# their own (extract.tcl) and read from the file, and this stage extracts
+# only after its database is written. With that, the router's first pass
+# ended at 3,163 markers, but it then stayed at 1,091 for 60 passes, nearly
+# all within 20 um of a cell that the repair added or resized
+# (runs/port-route-5), so the stage is not yet used.
 if {[info exists ::env(PORT_ECO)] && $::env(PORT_ECO) eq "0"} {
   puts "ECO skipped: the routed database goes on unchanged"
   write_db $build/eco.odb
   exit
 }
 
-extract_and_read eco_before
+read_parasitics $build/droute.spef
 report_slack "Before repair (extracted)"
 
 
@@ -68,7 +69,7 @@ wake_swap
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 # Only new and resized cells move in legalisation
 set locked {}
@@ -133,7 +134,44 @@ dict for {name net} $touched {
 puts "ECO: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again, $marked of them for a marker"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) of a net
+# that the ECO did not touch: twice, 25 minutes into its first pass, at the
+# scan input of u_engine/g_third[1].u_label/accepted_late[6], whose cell and
+# neighbours the repair left as they were (runs/port-route-5). That pin's
+# net then loses its wires too and the router starts again, at most three
+# times. The pin's name is read from this stage's log.
+set eco_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build/logs/eco.log"}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set log [open $eco_log]
+  set text [read $log]
+  close $log
+  set cleared 0
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    # The log escapes brackets, as the database may or may not
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 $slash-1]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 73 "Instance of pin $pin not found"
+    }
+    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {!$cleared} {
+    error "DRT-1231 again on pins whose nets have no wires left"
+  }
+  puts "ECO: detailed route attempt $attempt stopped on DRT-1231; wires of $cleared more nets destroyed"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -141,8 +179,12 @@ if {![design_is_routed]} {
   utl::error FLW 71 "The design has unrouted nets after the ECO"
 }
 
-extract_and_read eco_after
+write_db $build/eco.odb
+
+# Timing of the result, extracted now that the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/eco_after.spef
+read_parasitics $build/eco_after.spef
 report_slack "After repair (extracted)"
 report_design_area
-
-write_db $build/eco.odb
