@@ -270,9 +270,17 @@ resized cells, and routes again the nets of every changed cell and every net
 that the detailed router left with a marker. Its first run repaired every
 miss on the repair's own estimate, but its router reported over a million
 markers a third of the way through its first pass and was stopped
-(``runs/port-route-4``). Until that is understood, ``PORT_ECO=0`` passes the
-routed database on unchanged, and the figures of ``runs/port-route-4`` are
-those of the detailed route itself.
+(``runs/port-route-4``): the stage had extracted the database in memory,
+which drops the router's patches. The parasitics now come from a session of
+their own (``extract.tcl``) and are read from the file. With that, the
+router ended its first pass at 3,163 markers, but then stayed at 1,091 for
+60 passes, nearly all within 20 um of a cell that the repair added or
+resized; twice it also stopped on a scan pin without an access point, of a
+net that the repair had not touched, and now destroys that net's wires and
+starts again (``runs/port-route-5``). Until the router converges on a
+repair, ``PORT_ECO=0`` (the default) passes the routed database on
+unchanged, and the partition's figures are those of the detailed route
+itself.
 
 **Hand-off.** The abstract blocks M1 to M6 over the whole outline, pins
 aside, so the top routes over a partition on M7 alone. The Liberty views are
@@ -615,16 +623,21 @@ Results
 Global routing gives a partition instance no capacity on any layer, M7
 included, whatever its abstract leaves free, so the global route stage
 rewrites the guides of the nets that cross a partition onto M7 over it, with
-via stacks at either edge (runs top-route-1 and top-route-2). Each moved
-guide spans three gcells more on either side on M7 and in its via stacks,
-since a 0.57 um gcell column can lie wholly under one of the grid's M7 straps
-(``crossings.tcl``). The first detailed pass of the earlier floorplan left
-15,517 markers: in columns over the partitions where a crossing had no free
-M7 track, and in the trace region in the 4.97 um macro channels, along the
-macro pin edges and in two dense clusters of cells (``runs/top-route-3``).
-With 10.8 um channels, placement padding and the wider guides, the first
-pass counted about 4% fewer up to 80% of the die (``runs/top-route-4``), and
-the top has no routed database yet.
+via stacks at either edge (runs top-route-1 and top-route-2). The first
+detailed pass of the earlier floorplan left 15,517 markers: in columns over
+the partitions where a crossing had no free M7 track, and in the trace region
+in the 4.97 um macro channels, along the macro pin edges and in two dense
+clusters of cells (``runs/top-route-3``). With 10.8 um channels, placement
+padding and each moved guide three gcells wider on either side, the router
+jogged sideways over the partitions, where only M6 could carry a jog, and
+left 6,764 markers over ``u_port1`` alone, in columns on the M7 straps
+(``runs/top-route-4``). Each crossing now keeps a straight M7 guide one
+gcell wide, in the nearest column that no strap comes within two tracks of
+and that carries fewer than six crossings over that partition; the jog from
+the net's own column to that one is made in the via stacks just outside the
+partition (``crossings.tcl``). On the floorplan of ``runs/top-route-4`` that
+put 690 crossings into 446 columns, six at most in one
+(``runs/top-route-5``).
 
 On the netlist of the trial and the partition views of its placement:
 
