@@ -29,6 +29,7 @@ port-route-1_  global route       not read  not read    not read   9 tiles   n/r
 port-route-2_  global route       -4.9      -4.9        +5.4       0         n/r     15,937 (49%)  on to detailed routing
 port-route-3_  routed, extracted  -91.5     -12,799     +3.6       0         3 (M4)  15,937 (49%)  page-slot paths need RTL register copies
 port-route-4_  routed, extracted  -31.5     -759        -4.1       0         3 (M4)  15,888 (49%)  page-slot registers; ECO route stopped
+port-route-5_  ECO, extracted     -12.6     -42.5       +3.9       0         1,091   15,896 (49%)  ECO router stuck at 1,091; ECO kept off
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides
@@ -36,6 +37,7 @@ top-cts-1_     clock tree         -122.4    -881.4      -30.0      not run   n/r
 top-route-2_   detailed route     -247.0    -69,125     -96.5      183,175   15,517  168.9k (87%)  stopped in pass 2, channels crowded
 top-route-3_   detailed route     not read  not read    not read   183,175   15,517  168.9k (87%)  markers read: M7 columns, channels, clusters
 top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r     168.9k (87%)  routed views, 10.8 um channels; route killed
+top-route-5_   detailed route     -225.3    -36,712     -53.3      180,355   45      168.9k (87%)  straight M7 crossings off the straps
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
@@ -51,6 +53,7 @@ top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r
 .. _port-route-2: port-route-2.rst
 .. _port-route-3: port-route-3.rst
 .. _port-route-4: port-route-4.rst
+.. _port-route-5: port-route-5.rst
 .. _top_global: top_global.rst
 .. _top_place: top_place.rst
 .. _top-route-1: top-route-1.rst
@@ -58,3 +61,4 @@ top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-route-4: top-route-4.rst
+.. _top-route-5: top-route-5.rst
