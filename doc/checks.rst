@@ -231,3 +231,17 @@ idle figure, because ``defect_summary`` and the free-running parts of the
 top are clocked all the time. At the slow corner the partitions' leakage
 brings the share to 14.9%, just within the limit, and the clock trees, which
 the placed netlists do not have yet, will add to both windows.
+
+On the final layouts, the same checks read as follows. Idle power, on the
+final netlists of ``runs/port-route-4`` and ``runs/top-route-4``: 4.10 mW,
+4.2% of 96.53 mW at the typical corner, and 10.69 mW, 12.4% of 86.53 mW at
+the slow one (pass); in the idle window every partition's clock gate and the
+gates of ``trace_compare`` and ``ring_slave`` pass no edge. Flat timing, on
+the final layouts of ``runs/port-route-4`` and ``runs/top-route-5``: func SS
+setup -73.3 ps and hold -112.7 ps, func FF hold -111.7 ps, shift SS setup
+-1.1 ps. The ``fsync`` and ``sec_tick`` paths into ``u_port0`` and
+``u_port3`` meet setup by 38.0 ps and more, and hold. Every partition's
+``reg_*`` and ``dfc_*`` pins miss hold, by up to 98.3 ps, because the
+partitions' registers are clocked 34.6 to 91.5 ps after the top's on average
+at SS (49.3 to 109.0 ps at FF), against the check's 30 ps, and the top's own
+sinks spread over 228.5 ps.

@@ -26,12 +26,12 @@ tcm_top,core_area_um2,195074
 tcm_top,die_area_um2,195194
 tcm_top,excepted_endpoints,396
 tcm_top,exceptions,10
-tcm_top,hold_slack_ns,-0.048355
+tcm_top,hold_slack_ns,-0.053327
 tcm_top,lane_latency_spread_cycles,0
 tcm_top,max_delays_ns,0.941
 tcm_top,period_ns,0.941
-tcm_top,power_mw,476.477
-tcm_top,setup_slack_ns,-0.224596
+tcm_top,power_mw,476.484
+tcm_top,setup_slack_ns,-0.225336
 tcm_top,synth_cells,16090
 tcm_top,timed_endpoints,15174
-tcm_top,wire_length_um,658865
+tcm_top,wire_length_um,658145

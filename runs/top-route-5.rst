@@ -75,3 +75,26 @@ Neither timing figure can move without the clock tree and the reset fanout
 being dealt with: the top's own registers are clocked from 516 to 676 ps at
 SS on ``top-route-4``'s final layout, the reset synchronizer at 652 ps,
 late in that range.
+
+Whole sign-off of this top (``signoff run signoff/tcm_top.toml -D
+partition=block --record``, with the hand-off views of ``port-route-4``;
+figures in ``runs/signoff.csv``): SIGNOFF OPEN, 19 checks pass. DRC now
+passes (no deck marker outside the 18 rules that stock blocks break too,
+against 1,015 on ``top-route-4``), and so does the gate-level simulation
+(22 of 22 runs, after commit 8bc961a). The router's markers leave 11 rule
+items open in the routing check (36 before) and 9 shorts in LVS (395
+before). Setup at SS -225.3 ps, at TT -26.2 ps; hold at SS -23.0 ps
+(``u_port2/dfc_down`` into ``u_defect``), at FF -53.3 ps; the shift mode
+meets setup (+114.6 ps at SS). Open besides: clocks (alarm port skew 67.4
+ps at SS), electrical (slew on 493 pins at SS, 544 unbuffered lane ports),
+parasitics (the same 544 lane nets with no wire), IR drop (3.67% on VDD),
+equiv and rtl (``u_port2/scan_in``) and levels. The first run of it failed
+only on the pending row of drc, which had nothing left to fail; the row was
+removed and the run repeated.
+
+Flat timing on the final layouts of ``port-route-4`` and this top (``make
+check-flat-timing check-flat-clocks``): func SS setup -73.3 ps (-107.5 on
+``top-route-4``), hold -112.7 ps; func FF hold -111.7 ps; shift SS setup
+-1.1 ps. The partitions' registers are clocked 34.6 to 91.5 ps after the
+top's on average at SS, and hold misses at their ``reg_*`` and ``dfc_*``
+pins follow from that.
