@@ -4,7 +4,7 @@ Design review
 The architecture plan and the specification were worked through case by case
 against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
-the specification's answer, rows A and B are two further cases in the plan,
+the specification's answer, rows A to E are further cases in the plan,
 rows S1 to S11 are faults in the specification, each fixed by a change to
 the specification or the interface description, and rows C1 to C4 are later
 changes to the plan made while the units were built and placed.
@@ -118,6 +118,55 @@ changes to the plan made while the units were built and placed.
        access finishes and its result is dropped, and every new request gets
        an error response until then. See S2.
      - ring_reset
+   * - D queue word overwritten before the engine reads it
+     - Does not hold for the specification. In the plan the queue frees words
+       in arrival order, but a walk needs words ``g``, ``g+32`` and ``g+64``
+       of a run at one step. If the row 2 walk is at group 22 when the row 3
+       POH run starts, 30 words are unread and 30 + 96 is within 128, yet
+       row 3's word 54 lands at address 22 before the walk has read it, and
+       C2 bytes are compared as B3.
+     - serious
+     - None needed. The shortest legal row has four payload columns, which
+       leaves at least 672 cycles from the end of one POH run to the start
+       of the next, and a walk lasts at most 380. Every walk has therefore
+       read its whole run before the next run is written, whatever the
+       order of its reads (the engine reads word ``w`` of third ``k`` at the
+       run's first address plus ``32k + w``). Checked by simulation at the
+       shortest row with no idle cycle, every slot an STS-1 in TC monitor
+       mode with all eight B3 bits in error in every frame, both counters
+       updated at every step, a snapshot, and SLOT_STATUS reads timed to
+       delay the walk starts (by 5 cycles at most). Every queued word was
+       read exactly once by its own walk before its address was written
+       again, at most 96 words were unread at any time, the last read of a
+       run came at most 257 cycles after the run ended, and no address was
+       written sooner than 484 cycles after its read. Counts, REI-P and
+       egress matched the reference model. The check and the engine's own
+       queue assertion both fail when a walk start is held back 700 cycles.
+     - review case ``port_frames_tb`` (queue_span)
+   * - E malformed row 1 followed by false B3 errors on every slot
+     - Does not hold for the specification. In the plan a 95-word J1 run
+       drops only row 1's overhead work, so the row 2 walk compares the B3
+       bytes with the parity left from the frame before. That gives about
+       four false errors per STS-1 slot in the counters, G1 and the IEC, and
+       group 95, which never restarted its partial, fails again in the next
+       frame. The plan skips a compare only after reset.
+     - moderate
+     - None needed. The frame is discarded from the first word after the
+       short run until the next ``ing_sof``, so rows 2 to 9 queue nothing
+       and start no walk. The compare of the first good frame after any
+       discarded frame, a missing ``ing_sof`` included, is skipped for the
+       whole port (nothing counted, REI-P 0, IEC ``1001``). That frame's J1
+       column restarts every group, group 95 included, so the next compare
+       covers one whole SPE. Checked by simulation with all 768 slots as
+       STS-1 heads, a 95-word J1 run in row 1 and later a frame without
+       ``ing_sof``, each followed by good frames, and B3 errors sent on seven
+       slots of groups 0, 37 and 95 in the second good frame after each. No
+       slot counted an error that was not sent, REI-P, IEC and TC counts
+       followed the errors sent, and egress and registers matched the
+       reference model. With the skip forced off, all 768 slots counted
+       false errors, about 6,200 in the two frames, or four per slot and
+       frame as the case says.
+     - review case ``port_frames_tb`` (row1_discard)
    * - S1 counter updates at one position per cycle
      - The counter macros are single-port, so each update is a read and a
        write. A row 2 walk over 768 STS-1 slots, all in B3 error, gives each

@@ -16,12 +16,13 @@ module b3_assert_tb;
     logic [63:0] partial_old;
     logic [63:0] compensation_old;
     logic [23:0] acc_rd_data;
+    logic        init_active = 1'b0;
 
     b3_parity #(
         .ACC_PATHS (24)
     ) u_parity (
         .clk                 (clk),
-        .init_active         (1'b0),
+        .init_active         (init_active),
         .init_addr           (7'd0),
         .parity_read_group   (parity_read_group),
         .partial_read        (partial_read),
@@ -49,6 +50,12 @@ module b3_assert_tb;
         int test_case;
         test_case = 1;
         void'($value$plusargs("case=%d", test_case));
+
+        // The checks start once a memory initialisation has ended
+        @(negedge clk);
+        init_active = 1'b1;
+        @(negedge clk);
+        init_active = 1'b0;
         repeat (3) @(negedge clk);
         if (test_case == 1 || test_case == 2) begin
             partial_update = 1'b1;

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Review cases of the later changes: lane runs without a bypass, the b3_parity assertions and ring resets by phase
+# Review cases: lane runs without a bypass, the b3_parity assertions, ring resets by phase, and the partition's
+# overhead queue and malformed frames at the shortest legal row
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -56,6 +57,14 @@ lane_rtl=(
     "$root"/rtl/port/b3_parity.sv
 )
 
+port_rtl=(
+    "$root"/tb/models/*.sv
+    "$root"/rtl/common/*.sv
+    "$root"/rtl/port/*.sv
+    "$root"/model/tcm_model_pkg.sv
+    "$root"/tb/tcm_bench_pkg.sv
+)
+
 ring_rtl=(
     "$root"/rtl/common/bit_sync.sv
     "$root"/rtl/common/reset_sync.sv
@@ -110,6 +119,47 @@ if build b3_assert b3_assert_tb --assert "${lane_rtl[0]}" "${lane_rtl[1]}" "${la
 else
     tail -n 20 "$out/b3_assert.build.log"
     result fail "b3_assert build"
+fi
+
+# partition at the shortest legal row: queue reuse under full load, and the frames after a malformed row 1
+if build port_frames port_frames_tb --assert --x-assign unique --x-initial unique --timescale 1ns/1ps \
+        "${port_rtl[@]}" "$here/port_frames_tb.sv" "$kit_cells"; then
+    port_runs=(
+        "queue_span 1 +status_offset=95"
+        "queue_span 2 +status_offset=70"
+        "row1_discard 1"
+        "row1_discard 2"
+    )
+    for entry in "${port_runs[@]}"; do
+        read -r test seed extra <<<"$entry"
+        log=$out/port_frames_${test}_seed$seed.log
+        # shellcheck disable=SC2086
+        "$out/port_frames/Vport_frames_tb" +test=$test +seed=$seed $extra +verilator+rand+reset+2 \
+            +verilator+seed+$seed >"$log" 2>&1
+        grep -E '^(      |FIGURE)' "$log"
+        summary_clean "$log" && result ok "$test, seed $seed" || result fail "$test, seed $seed"
+    done
+
+    # A walk held back past the next run must be caught by the engine's
+    # assertion and, with assertions off, by the queue check.
+    log=$out/port_frames_queue_fault.log
+    "$out/port_frames/Vport_frames_tb" +test=queue_span +fault=1 >"$log" 2>&1
+    grep -q 'oh_engine.sv:[0-9]*: Assertion failed' "$log" && result ok "late walk trips the engine's queue assertion" ||
+        result fail "late walk trips the engine's queue assertion"
+    log=$out/port_frames_queue_fault_noassert.log
+    "$out/port_frames/Vport_frames_tb" +test=queue_span +fault=1 +verilator+noassert >"$log" 2>&1
+    grep -q 'overwritten before the engine read it' "$log" && result ok "late walk fails the queue check" ||
+        result fail "late walk fails the queue check"
+
+    # Without the compare skip the frames after each discard count false errors.
+    log=$out/port_frames_row1_fault.log
+    "$out/port_frames/Vport_frames_tb" +test=row1_discard +fault=1 >"$log" 2>&1
+    grep -E '^      [1-9][0-9]* of 768 slots with a B3 count' "$log"
+    grep -q -E '^      [1-9][0-9]* of 768 slots with a B3 count' "$log" && result ok "compare without the skip fails" ||
+        result fail "compare without the skip fails"
+else
+    tail -n 20 "$out/port_frames.build.log"
+    result fail "port frames build"
 fi
 
 # ring resets at every half core cycle of a transfer, at several ring clock phases
