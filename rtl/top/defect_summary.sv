@@ -32,6 +32,8 @@ module defect_summary (
 
     localparam logic [31:0] ID = 32'h7C31_0004;
 
+    logic                   rst_n_q;
+
     logic [3:0]             report_valid;
     logic [63:0]            report_up;
     logic [63:0]            report_down;
@@ -54,6 +56,13 @@ module defect_summary (
     logic                   writable;
     logic [31:0]            read_value;
 
+    // The reset is copied here for the frame bits, the answer and the alarms,
+    // and once more in each entry, so that no reset net reaches more than a
+    // few tens of flops.
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // partition reports, registered beside the boundary
     always_ff @(posedge clk) begin
         report_valid <= dfc_valid;
@@ -65,12 +74,17 @@ module defect_summary (
     // Entry i = 8q + t holds defect type t of port q, with its count in
     // count[10i +: 10] and its two-bit report fields at report_up[2i +: 2].
     for (genvar i = 0; i < 32; i++) begin : entry
+        logic       rst_n_q;
         logic [2:0] change;
+
+        always_ff @(posedge clk) begin
+            rst_n_q <= rst_n;
+        end
 
         assign change = {1'b0, report_up[2*i +: 2]} - {1'b0, report_down[2*i +: 2]};
 
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!rst_n_q) begin
                 count[10*i +: 10] <= '0;
             end else if (report_valid[i/8]) begin
                 count[10*i +: 10] <= count[10*i +: 10] + {{7{change[2]}}, change};
@@ -79,6 +93,15 @@ module defect_summary (
 
         assign active[i] = count[10*i +: 10] != 10'd0;
         assign defect_raised[i] = report_valid[i/8] & (report_up[2*i +: 2] != 2'd0);
+
+        // defect sticky bit
+        always_ff @(posedge clk) begin
+            if (!rst_n_q) begin
+                defect_sticky[i] <= 1'b0;
+            end else begin
+                defect_sticky[i] <= defect_raised[i] | (defect_sticky[i] & ~defect_clear[i]);
+            end
+        end
     end
 
     // register decode
@@ -95,12 +118,10 @@ module defect_summary (
     assign defect_clear = {32{req & write & is_defect}} & wdata;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             frame_sticky <= '0;
-            defect_sticky <= '0;
         end else begin
             frame_sticky <= report_frame | (frame_sticky & ~frame_clear);
-            defect_sticky <= defect_raised | (defect_sticky & ~defect_clear);
         end
     end
 
@@ -121,7 +142,7 @@ module defect_summary (
 
     // Writes answer with zero data, since the ring returns the write data.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             ack <= 1'b0;
         end else begin
             ack <= req;
@@ -135,7 +156,7 @@ module defect_summary (
 
     // Types 0 to 4 are path defects and 5 to 7 TC defects.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             alm_path <= '0;
             alm_tc <= '0;
             alm_frame <= '0;

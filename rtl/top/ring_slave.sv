@@ -52,6 +52,7 @@ module ring_slave (
 );
 
     logic        ring_reset_n;
+    logic        rst_n_q;
     logic        core_reset_ring_n;
     logic        ring_reset_core_n;
     logic        ring_request;
@@ -86,6 +87,12 @@ module ring_slave (
         .rst_n_raw (ring_rst_n),
         .rst_n     (ring_reset_core_n)
     );
+
+    // The core side takes its own copy of core_rst_n on the free clock, so
+    // that the copy falls while the gate is closed and its hold term opens it.
+    always_ff @(posedge clk) begin
+        rst_n_q <= core_rst_n;
+    end
 
     // handshake synchronizers
     bit_sync u_request_sync (
@@ -142,7 +149,7 @@ module ring_slave (
 
     ring_access u_access (
         .clk          (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (rst_n_q),
         .ring_rst_n   (ring_reset_core_n),
         .init_done    (init_done),
         .wake         (wake),

@@ -8,6 +8,7 @@
 // initialization walk or a ring access), which trace_compare schedules.
 module top_trace_channel (
     input  logic              clk,
+    input  logic              free_clk,
     input  logic              rst_n,
     input  logic              init_done,
     output logic              busy,
@@ -38,6 +39,8 @@ module top_trace_channel (
     input  logic [767:0]      macro_rdata
 );
 
+    logic             rst_n_q;
+
     // request register
     logic             request_valid;
     logic [7:0]       request_pos;
@@ -55,10 +58,15 @@ module top_trace_channel (
     logic [23:0]      expected;
     logic [2:0]       match;
 
+    // The channel's reset copy runs on the free clock, as trace_compare's does.
+    always_ff @(posedge free_clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // A compare reads a third only when that third has a byte to compare, and
     // none is read before the initialization walk has finished.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             request_valid <= 1'b0;
             compare_read <= '0;
         end else begin

@@ -36,6 +36,7 @@ module trace_compare (
     output logic [31:0]       ring_rdata
 );
 
+    logic             rst_n_q;
     logic             gated_clk;
     logic             wake;
 
@@ -69,8 +70,15 @@ module trace_compare (
     logic [95:0]      macro_addr;
     logic [3071:0]    macro_rdata;
 
+    // Each reset copy runs on the free clock so that it follows rst_n while
+    // the gate is closed. All copies load rst_n on the same edges, so this
+    // one holds the gate open for every reset edge of the channels too.
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // clock gate
-    assign wake = ~rst_n | init_active | (|trc_req) | (|channel_busy) | ring_start | ring_pending | ring_done;
+    assign wake = ~rst_n_q | init_active | (|trc_req) | (|channel_busy) | ring_start | ring_pending | ring_done;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -81,7 +89,7 @@ module trace_compare (
 
     // initialization walk
     always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             init_active <= 1'b1;
             init_addr <= '0;
             init_done <= 1'b0;
@@ -104,7 +112,7 @@ module trace_compare (
     assign ring_finish = (ring_capture & ~ring_write) | ring_write_now;
 
     always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             ring_pending <= 1'b0;
             ring_capture <= 1'b0;
             ring_done <= 1'b0;
@@ -166,6 +174,7 @@ module trace_compare (
     // compare channels
     top_trace_channel u_channel0 (
         .clk              (gated_clk),
+        .free_clk         (clk),
         .rst_n            (rst_n),
         .init_done        (init_done),
         .busy             (channel_busy[0]),
@@ -192,6 +201,7 @@ module trace_compare (
 
     top_trace_channel u_channel1 (
         .clk              (gated_clk),
+        .free_clk         (clk),
         .rst_n            (rst_n),
         .init_done        (init_done),
         .busy             (channel_busy[1]),
@@ -218,6 +228,7 @@ module trace_compare (
 
     top_trace_channel u_channel2 (
         .clk              (gated_clk),
+        .free_clk         (clk),
         .rst_n            (rst_n),
         .init_done        (init_done),
         .busy             (channel_busy[2]),
@@ -244,6 +255,7 @@ module trace_compare (
 
     top_trace_channel u_channel3 (
         .clk              (gated_clk),
+        .free_clk         (clk),
         .rst_n            (rst_n),
         .init_done        (init_done),
         .busy             (channel_busy[3]),

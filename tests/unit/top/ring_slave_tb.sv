@@ -81,12 +81,20 @@ module ring_slave_tb;
         .rst_n     (core_rst_n)
     );
 
+    // The top's units take their reset from a registered copy of core_rst_n,
+    // as ring_slave's core side does, so the models below do the same.
+    logic unit_rst_n;
+
+    always @(posedge clk) begin
+        unit_rst_n <= core_rst_n;
+    end
+
     // initialization walk of the top
     logic init_done;
     int   init_count;
 
     always @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!unit_rst_n) begin
             init_count <= 0;
             init_done <= 1'b0;
         end else if (!init_done) begin
@@ -274,7 +282,7 @@ module ring_slave_tb;
         top_ack <= 1'b0;
         top_err <= 1'b0;
         top_rdata <= '0;
-        if (!core_rst_n) begin
+        if (!unit_rst_n) begin
             for (int a = 0; a < 32; a++) begin
                 top_memory[a] = '0;
             end
@@ -303,7 +311,7 @@ module ring_slave_tb;
 
     always @(posedge clk) begin
         trace_done <= 1'b0;
-        if (!core_rst_n) begin
+        if (!unit_rst_n) begin
             trace_busy = 1'b0;
             for (int q = 0; q < 4; q++) begin
                 for (int k = 0; k < 3; k++) begin

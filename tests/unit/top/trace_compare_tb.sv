@@ -342,7 +342,8 @@ module trace_compare_tb;
         end
 
         // reset, with requests during the initialization walk
-        // The pipeline has cleared three cycles after the synchronized reset.
+        // The pipeline has cleared four cycles after the synchronized reset,
+        // one of them for the channel's reset copy.
         set_modes(IDLE);
         cycles(6);
         checking = 1'b1;
