@@ -6,7 +6,7 @@ against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
 the specification's answer, rows A to E are further cases in the plan,
 rows S1 to S11 are faults in the specification, each fixed by a change to
-the specification or the interface description, and rows C1 to C4 are later
+the specification or the interface description, and rows C1 to C7 are later
 changes to the plan made while the units were built and placed.
 
 .. list-table::
@@ -377,11 +377,105 @@ changes to the plan made while the units were built and placed.
        There the clock tree reached them 270 ps after the mean of the top's
        flops, which the port-register skew of the sign-off does not allow.
      - minor
-     - The flops are placed freely and stand in the trace region, so the
-       wire from each flop to its pin (about 40 um) now counts against the
-       375 ps output budget. The change still needs an independent review,
-       and its timing a routed top.
-     - top-cts-1 (placement and tree only)
+     - The flops are placed freely and stand in the trace region. The review
+       found the wire to the south pins nearly ten times longer than the 40 um
+       first assumed, and the budget missed. On the routed top of
+       ``runs/top-route-5`` the flops stand 333 to 356 um above their pins, 360
+       to 401 um of route over ``u_port1`` and ``u_port0``, where a repeater
+       can stand only in the channel between them. From QN to the pin of
+       ``alm_tc[3]`` the route takes 371 ps at SS through an inverter, a
+       BUFx16f at the edge of the trace region, one in the channel and the port
+       buffer. The flops are clocked 45 to 71 ps after the register nearest the
+       mean arrival, so ``alm_tc[3]`` misses the 375 ps budget by 6.4 ps and
+       the alarm registers break the port skew limit (67.4 ps against 47.1 ps).
+       Open. The route cannot get shorter while the pins stay on the south
+       edge, so the fix lies in the top's clock tree: with the alarm flops
+       clocked at the mean, which the skew limit requires anyway, the same path
+       has 51 ps in hand.
+     - top-cts-1 (placement and tree only), sign-off of ``runs/top-route-5``
+       (output setup and port skew at SS), and the same paths read again with
+       OpenSTA on that layout and its parasitics
+   * - C5 one registered copy of the core reset per unit, compare channel and
+       defect entry
+     - Every copy in ``defect_summary`` loads ``core_rst_n`` on the free clock,
+       so synthesis merges its 33 copies into one, as it merges any two equal
+       registers of a module. The flow's netlist of the present RTL keeps 7 of
+       the 39 copies, and the one left in ``defect_summary`` resets 369 flops,
+       against the 17 at most that the specification states. Before the change
+       the synchronizer reset 408 flops, so the worst reset net barely shrinks.
+       The copies of ``ring_slave``, ``trace_compare`` and the four channels
+       survive only because each stands in a module of its own.
+     - moderate
+     - Each copy's ``always_ff`` gets ``(* keep *)``, so that synthesis keeps
+       its register. With the attribute on the two copy processes of
+       ``defect_summary``, the same synthesis keeps all 39 copies and none
+       resets more than 17 flops. Nothing else found. Worked through: the
+       partitions' flops enter and leave reset at the third core edge after
+       ``rst_n`` falls or rises and the top's at the fourth, and a reset of 24
+       core cycles gives every top flop, the gated ones included, 24 reset
+       edges. In the one cycle in which the partitions are in reset and the top
+       is not, a ``reg_req`` that the top issues meets a port in reset and the
+       access is cleared at the next edge without an acknowledge, and an
+       acknowledge can come only from an answer given before the partitions'
+       reset edge, as before. Trace requests and defect counts come only from
+       walks, which start hundreds of cycles after a partition's initialization
+       walk. The earliest report of all, a missing ``ing_sof`` after ``fsync``
+       in two consecutive cycles, reaches the top's report register two edges
+       after the top has left reset. Ring accesses are refused until the top's
+       walk has ended, so no port sees the extra cycle. All copies load on the
+       same free edges, so the wake term of ``trace_compare``'s own copy holds
+       the gate open for every reset edge of the channels. In shift the copies
+       are scan flops on the free net and join the free group of their chain
+       (see C7).
+     - review case ``reset_copies`` (fails on the present RTL, passes with the
+       attribute), ``ring_phase_tb`` on the changed ``ring_slave``
+   * - C6 edge strips for the lane port buffers
+     - The physical description says that the buffer and wire in the strip use
+       about half of the 30 ps that the lane budgets leave the top. Timed at SS
+       against the partition alone, with its Liberty views of
+       ``runs/port-route-4`` and 4.3 um of wire, the LVT BUFx2 that the flow
+       inserts takes 23.3 to 23.7 ps on ``ing_valid``, ``ing_sof`` and
+       ``ing_data[0]``, and 14.5 to 16.4 ps on the ``egr`` pins. An RVT BUFx2,
+       the driving cell of the constraints, takes 30.9 ps on the ingress side,
+       0.9 ps over.
+     - minor
+     - The description gives the ingress and egress figures, and the lane
+       buffers keep an LVT or SLVT master through repair. Nothing else found.
+       Worked through: the die is 230.742 x 878.850 um (202,788 um2 against the
+       206,000 um2 goal). Lane pins stand 0.864 um apart, at most one to a
+       strip row, and a strip row of 3.24 um between its end caps takes nine
+       BUFx2 with the placement padding. All 544 lane buffers of the global
+       stage stand in the strips, at most 4.3 um from their partition pin, and
+       every strip rail reaches an M5 strap inside its strip. At FF the buffer
+       adds 10.4 to 10.6 ps of hold slack at the ingress pins and 6.9 to 7.3 ps
+       at the egress pins. The eight blockages cover exactly the gaps between
+       two trace macros of a column, and the six system pins in the gap between
+       rows 0 and 1 get their buffers and the ``fsync`` and ``sec_tick`` flops
+       33 to 35 um away, beyond the blockage. That wire costs some tens of
+       picoseconds at SS, where the stage from the pin has several hundred to
+       spare (an estimate, not timed). The IR drop was not analysed again.
+     - OpenSTA on the partition's WC and BC views against the partition alone,
+       and the top's floorplan to global stages built from the change
+   * - C7 core chains through ``u_port0`` to ``u_port3`` in RTL order, then the
+       top's own flops
+     - None found.
+     - none
+     - Worked through: in the chains of the global stage, built on the netlist
+       from before C5, each core chain leaves ``u_port3`` through a DLLx1 on
+       the free net, passes the free flops and then one or two gated groups,
+       each behind a latch on the launching net, 21 latches in all (29 before).
+       No top flop launches into a partition any more, which removes the hop
+       that needed a latch ahead of ``u_port2``. The new direct link from
+       ``u_port1`` to ``u_port2`` holds in shift at FF. In the partition's BC
+       view the clock-to-``scan_out`` delay of a chain, less 5% of early
+       derate, exceeds the ``scan_in`` hold of the same chain by at least 87 ps
+       after the 8 ps uncertainty (chain 4), which covers the 60 ps by which
+       the partitions' clock arrivals differ at FF on ``runs/top-route-5``. The
+       exit latch after ``u_port3`` works as the one after ``u_port1`` did. The
+       partition pins keep the RTL's connections, and the ``scan_out`` ports,
+       which now differ from the RTL, are listed as inserted.
+     - chain order read back from the global stage's database. Not run: the
+       shift simulation of the new chains and shift hold on a built top.
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three

@@ -58,7 +58,9 @@ module defect_summary (
 
     // The reset is copied here for the frame bits, the answer and the alarms,
     // and once more in each entry, so that no reset net reaches more than a
-    // few tens of flops.
+    // few tens of flops. Synthesis would merge the copies, which all load the
+    // same net on the same clock, so each is kept.
+    (* keep *)
     always_ff @(posedge clk) begin
         rst_n_q <= rst_n;
     end
@@ -77,6 +79,7 @@ module defect_summary (
         logic       rst_n_q;
         logic [2:0] change;
 
+        (* keep *)
         always_ff @(posedge clk) begin
             rst_n_q <= rst_n;
         end

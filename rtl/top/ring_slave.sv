@@ -90,6 +90,7 @@ module ring_slave (
 
     // The core side takes its own copy of core_rst_n on the free clock, so
     // that the copy falls while the gate is closed and its hold term opens it.
+    (* keep *)
     always_ff @(posedge clk) begin
         rst_n_q <= core_rst_n;
     end

@@ -59,6 +59,7 @@ module top_trace_channel (
     logic [2:0]       match;
 
     // The channel's reset copy runs on the free clock, as trace_compare's does.
+    (* keep *)
     always_ff @(posedge free_clk) begin
         rst_n_q <= rst_n;
     end

@@ -73,6 +73,7 @@ module trace_compare (
     // Each reset copy runs on the free clock so that it follows rst_n while
     // the gate is closed. All copies load rst_n on the same edges, so this
     // one holds the gate open for every reset edge of the channels too.
+    (* keep *)
     always_ff @(posedge clk) begin
         rst_n_q <= rst_n;
     end

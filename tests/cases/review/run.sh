@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Review cases: lane runs without a bypass, the b3_parity assertions, ring resets by phase, and the partition's
-# overhead queue and malformed frames at the shortest legal row
+# Review cases: lane runs without a bypass, the b3_parity assertions, ring resets by phase, the partition's
+# overhead queue and malformed frames at the shortest legal row, and the top's reset copies after synthesis
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -192,6 +192,25 @@ if iverilog -g2012 -s ring_phase_tb -o "$out/ring_phase.vvp" "${ring_rtl[@]}" "$
 else
     tail -n 20 "$out/ring_phase_icarus.build.log"
     result fail "ring phase four-state build"
+fi
+
+# copies of the core reset after synthesis with the hierarchy kept, as the flow synthesizes the top
+seq_lib=${FLOW_HOME:-}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+top_rtl=("$root"/tb/models/*.sv "$root"/rtl/common/*.sv "$root"/rtl/port/*.sv "$root"/rtl/top/*.sv)
+rm -f "$out/reset_copies.json"
+if command -v yosys >/dev/null && [[ -f $seq_lib ]] &&
+    yosys -q -l "$out/reset_copies.yosys.log" -p "read_liberty -lib $seq_lib;
+        read_slang --keep-hierarchy --blackboxed-module tcm_port --blackboxed-module fakeram7_256x256 ${top_rtl[*]} --top tcm_top;
+        hierarchy -top tcm_top; synth -top tcm_top; flatten; opt_clean; write_json $out/reset_copies.json" \
+        >/dev/null 2>&1; then
+    log=$out/reset_copies.log
+    python3 "$here/reset_copies.py" "$out/reset_copies.json" >"$log" 2>&1
+    status=$?
+    grep -E '^(      |FIGURE|FAIL)' "$log"
+    ((status == 0)) && result ok "reset copies after synthesis" || result fail "reset copies after synthesis"
+else
+    tail -n 20 "$out/reset_copies.yosys.log" 2>/dev/null
+    result fail "reset copies synthesis"
 fi
 
 echo "$passed passed, $failed failed"
