@@ -53,7 +53,8 @@ def base_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-# Partitions: one column, edge to edge, interface edge toward the trace region
+# Partitions: one column between the edge strips, interface edge toward the
+# trace region
 
 def check_partitions():
     die = box_um(block.getDieArea())
@@ -66,8 +67,13 @@ def check_partitions():
         box = box_um(inst.getBBox())
         if inst.getOrient() != orient:
             fail("partitions", f"{name} is {inst.getOrient()}, not {orient}")
-        if abs(box[0] - die[0]) > 0.001 or abs(box[2] - die[2]) > 0.001:
-            fail("partitions", f"{name} spans x {box[0]:.3f} to {box[2]:.3f}, not the die's width")
+        west_strip = box[0] - die[0]
+        east_strip = die[2] - box[2]
+        if abs(west_strip - east_strip) > 0.001:
+            fail("partitions", f"{name} leaves strips of {west_strip:.3f} and {east_strip:.3f} um, not equal")
+        if min(west_strip, east_strip) < -0.001 or max(west_strip, east_strip) > CHANNEL_MAX_UM:
+            fail("partitions", f"{name} leaves edge strips of {west_strip:.3f} and {east_strip:.3f} um, "
+                 f"outside 0 to {CHANNEL_MAX_UM:.0f} um")
     boxes = {name: box_um(inst.getBBox()) for name, inst in ports.items()}
     order = sorted(boxes, key=lambda name: boxes[name][1])
     if order != list(PORT_ORIENT):
@@ -253,8 +259,10 @@ def check_registers(port_boxes):
         if len(loads) != 1:
             fail("registers", f"{name} does not enter exactly one flop")
             continue
+        # The pins lie between two trace macros of the west column, whose gap
+        # holds no cells, so the flop stands in the first row clear of it.
         box = box_um(loads[0].getBBox())
-        if abs(box[0] - pin[0]) > 20 or abs(box[1] - pin[1]) > 20:
+        if abs(box[0] - pin[0]) > 40 or abs(box[1] - pin[1]) > 5:
             fail("registers", f"the flop of {name} stands at {box[0]:.1f} {box[1]:.1f} um, not beside its pin")
 
 
@@ -314,18 +322,20 @@ def check_chains():
     seen = set()
     lengths = []
     for index in range(CHAIN_COUNT):
-        start = block.findInst("u_port1").findITerm(f"scan_out[{index}]")
-        end = block.findInst("u_port2").findITerm(f"scan_in[{index}]")
+        start = block.findInst("u_port3").findITerm(f"scan_out[{index}]")
+        end = block.findBTerm(f"scan_out[{index}]")
         if start.getNet() is None or end.getNet() is None:
-            fail("scan", f"chain {index} does not pass from u_port1 to u_port2")
+            fail("scan", f"chain {index} does not pass from u_port3 to scan_out[{index}]")
             continue
         chain = follow(start.getNet(), end, seen, index)
         lengths.append(len(chain))
-        for port in ("u_port0", "u_port3"):
-            pin = block.findInst(port).findITerm(f"scan_{'in' if port == 'u_port0' else 'out'}[{index}]")
-            name = f"scan_{'in' if port == 'u_port0' else 'out'}[{index}]"
-            if pin.getNet() is None or not reaches_port(pin.getNet(), name):
-                fail("scan", f"{port} is not on {name}")
+        pin = block.findInst("u_port0").findITerm(f"scan_in[{index}]")
+        if pin.getNet() is None or not reaches_port(pin.getNet(), f"scan_in[{index}]"):
+            fail("scan", f"u_port0 is not on scan_in[{index}]")
+        for source, sink in (("u_port0", "u_port1"), ("u_port1", "u_port2"), ("u_port2", "u_port3")):
+            net = block.findInst(source).findITerm(f"scan_out[{index}]").getNet()
+            if net is None or block.findInst(sink).findITerm(f"scan_in[{index}]") not in list(net.getITerms()):
+                fail("scan", f"chain {index} does not pass straight from {source} to {sink}")
     start = block.findBTerm(f"scan_in[{RING_CHAIN}]")
     end = block.findBTerm(f"scan_out[{RING_CHAIN}]")
     ring = follow(start.getNet(), end, seen, RING_CHAIN) if start.getNet() is not None else []

@@ -1,8 +1,8 @@
 # Scan chain stitching for tcm_top, used by the scan and global stages
 #
-# Chains 0 to 7 run through u_port0 to u_port3, and the top's own core flops
-# join each of them between u_port1 and u_port2, where the trace region lies.
-# Chain 8 holds the ring-domain flops alone.
+# Chains 0 to 7 run through u_port0 to u_port3 as the RTL connects them, and
+# the top's own core flops join each of them after u_port3, ahead of its
+# scan_out port. Chain 8 holds the ring-domain flops alone.
 
 set chain_count 8
 set ring_chain 8
@@ -82,9 +82,10 @@ proc split_chains {elements count} {
 }
 
 # Where chain i enters and leaves the top's own flops, with the clock net of
-# the flop before the entry. A core chain enters from u_port1's scan_out and
-# leaves into u_port2's scan_in, whose flops are clocked from the clk pin
-# through the partition's own tree.
+# the flop before the entry. A core chain enters from u_port3's scan_out,
+# whose flops are clocked from the clk pin through the partition's own tree,
+# and leaves at its scan_out port. The partition pins keep the RTL's
+# connections, which equivalence and the RTL check compare pin by pin.
 proc chain_ends {index} {
   if {$index == $::ring_chain} {
     set port [$::block findBTerm "scan_in\[$index\]"]
@@ -98,17 +99,16 @@ proc chain_ends {index} {
         set head [[$buffer findITerm Y] getNet]
       }
     }
-    return [list $head [ring_tail $index] ""]
+    return [list $head [chain_tail $index] ""]
   }
   set clock [[$::block findBTerm clk] getNet]
-  set source [[$::block findInst u_port1] findITerm "scan_out\[$index\]"]
-  set sink [[$::block findInst u_port2] findITerm "scan_in\[$index\]"]
-  return [list [$source getNet] $sink $clock]
+  set source [[$::block findInst u_port3] findITerm "scan_out\[$index\]"]
+  return [list [$source getNet] [chain_tail $index] $clock]
 }
 
-# The ring chain ends at the scan_out port or its buffer. The RTL ties that
-# port low, and the tie cell goes.
-proc ring_tail {index} {
+# A chain ends at its scan_out port or the port's buffer. The RTL ties the
+# ring chain's port low, and the tie cell goes.
+proc chain_tail {index} {
   set port [$::block findBTerm "scan_out\[$index\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {
@@ -145,11 +145,11 @@ proc lockup {index count net clock} {
 }
 
 # Connect chain i through its elements, with lockup latches where the clock
-# net changes. A core chain also gets one where it leaves u_port1 and one
-# ahead of u_port2, because the partition's flops see the clock after its
-# own insertion delay and the top's flops after the top's tree, which are
-# balanced but not equal. New latches stand beside the flop that launches
-# into them, or the first flop of a chain.
+# net changes. A core chain also gets one where it leaves u_port3, because
+# the partition's flops see the clock after its own insertion delay and the
+# top's flops after the top's tree, which are balanced but not equal. New
+# latches stand beside the flop that launches into them, or the first flop
+# of a chain.
 proc stitch {index elements} {
   lassign [chain_ends $index] net tail previous_clock
   set previous_inst ""
@@ -173,21 +173,13 @@ proc stitch {index elements} {
       set previous_inst $inst
     }
   }
-  if {$index != $::ring_chain} {
-    lassign [lockup $index $latches $net $previous_clock] latch net
-    if {[$previous_inst isPlaced]} {
-      $latch setLocation {*}[$previous_inst getLocation]
-      $latch setPlacementStatus PLACED
-    }
-    incr latches
-  }
   $tail disconnect
   $tail connect $net
   return $latches
 }
 
 # Take every chain of the top apart: SI pins, lockup latches and their nets,
-# and the core chains joined again straight from u_port1 to u_port2
+# and each core chain's scan_out port joined again straight to u_port3
 proc unstitch {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -202,8 +194,8 @@ proc unstitch {} {
     }
   }
   for {set index 0} {$index < $::chain_count} {incr index} {
-    set sink [[$::block findInst u_port2] findITerm "scan_in\[$index\]"]
-    $sink disconnect
-    $sink connect [[[$::block findInst u_port1] findITerm "scan_out\[$index\]"] getNet]
+    set tail [chain_tail $index]
+    $tail disconnect
+    $tail connect [[[$::block findInst u_port3] findITerm "scan_out\[$index\]"] getNet]
   }
 }

@@ -4,84 +4,15 @@ set stage_input build/top/place.odb
 source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 
-# Trace macros off the tree
-# The tree builder puts SRAMs and partitions on one macro tree and balances
-# it against the registers, which clocks an SRAM well before its flops. The
-# trace macros leave the tree here and join a leaf of their own register
-# tree once it is built, so the macro tree holds the four partition clock
-# pins alone, each with the insertion delay of its Liberty view.
-set trace_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-  set pin [$inst findITerm clk]
-  lappend trace_clocks $inst [$pin getNet]
-  $pin disconnect
-}
-
-# Clock wires are estimated on M4 and M5, where the tree is routed
+# Clock wires
+# The tree is routed on M4 and M5 in the top region, about 20 ohm/um against
+# the platform's clock estimate of 51. The branches into the partitions end
+# at a block pin, and the timer estimates them with the signal layers, M4 to
+# M7, which comes nearer the M7 of their crossings.
 set_wire_rc -clock -layers {M4 M5}
 
-# Both trees, with the LVT buffers of the clock flops
-set buffers [lmap size {4 6 12} {expr {"BUFx${size}f_ASAP7_75t_L"}}]
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list $buffers \
-  -sink_clustering_enable \
-  -repair_clock_nets
-
-# Trace macros onto their register tree
-# Each macro takes the leaf buffer of its old clock net that stands nearest
-# to its clock pin, which puts its clock edge with its own flops' edges.
-proc tree_leaves {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      set sinks 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
-        } else {
-          incr sinks
-        }
-      }
-      if {$sinks} {
-        lappend leaves $net
-      }
-    }
-    set nets $next
-  }
-  return $leaves
-}
-
-foreach {inst root} $trace_clocks {
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach net [tree_leaves $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 60 "No leaf of [$root getName] for [$inst getName]"
-  }
-  $pin connect $best
-  puts [format "%s clocked from %s, %.1f um from its driver" [$inst getName] [$best getName] [um $best_distance]]
-}
+# Trunk, taps, trees and trace macros
+source flow/tcm_top/clock.tcl
 
 # Tree buffers over a block go to its edge
 move_off_blocks
@@ -100,11 +31,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the tree
-# The hold margin covers the few picoseconds that flat timing finds beyond
-# the partition's Liberty view at the boundary.
-repair_design
+# With a 5 ps margin this repair left -8.0 ps on its estimates and
+# extraction read -53.3 ps at FF at the trace macros' inputs, under the old
+# tree (runs/top-route-5). Hold now keeps 15 ps, which also covers the few
+# picoseconds that flat timing finds beyond the partition's Liberty view.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 move_off_blocks
 detailed_placement
 optimize_mirroring

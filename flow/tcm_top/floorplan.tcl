@@ -72,12 +72,20 @@ set row_y(1) [snap_up [expr {$row_y(0) + $trace_height + $region_gap}]]
 set row_y(2) [snap_up [expr {$row_y(1) + $trace_height + $region_gap}]]
 set port_y(2) [snap_up [expr {$row_y(2) + $trace_height + $region_gap}]]
 set port_y(3) [snap_up [expr {$port_y(2) + $port_height + $channel}]]
-set die_width $port_width
 set die_height [expr {$port_y(3) + $port_height}]
+
+# Edge strips
+# The lane pins lie on the partitions' west and east edges. A strip on each
+# side holds one port buffer beside each lane pin, about 5 um of wire and
+# one BUFx2 from the die edge, which the 30 ps between the top's and the
+# partition's lane budgets covers.
+set edge_strip 4.32
+set die_width [expr {$port_width + 2 * $edge_strip}]
 
 # Macro columns, west to east: A and B mirrored about y with their pins east,
 # the logic column, C and D with their pins west. A sits flush with the west
-# edge and D with the east edge. The channel between A and B takes A's pin
+# edge and D with the east edge, which gives the logic column the strips'
+# width as well. The channel between A and B takes A's pin
 # stacks and the hold buffers in front of A's inputs, which we count at five
 # per input as for the partition's macros.
 set buffer_area [expr {0.324 * 0.27}]
@@ -100,8 +108,8 @@ if {$macro_channel > 12.0} {
   utl::error FLW 2 [format "Macro channel of %.2f um is wider than 12 um" $macro_channel]
 }
 
-# The partitions span the die's width, so the core does too, and rows
-# remain only where the top places cells. The core stops one row short of
+# The core spans the die's width, and rows remain only where the top places
+# cells. The core stops one row short of
 # the south and north edges, which keeps the outer rails and their vias
 # inside the die.
 set row_height 0.270
@@ -137,7 +145,7 @@ proc place_block {inst x y orient} {
 # Partitions, interface edge toward the trace region
 for {set q 0} {$q < 4} {incr q} {
   set orient [expr {$q < 2 ? "MX" : "R0"}]
-  place_block [lindex $ports $q] 0 $port_y($q) $orient
+  place_block [lindex $ports $q] $edge_strip $port_y($q) $orient
 }
 
 # Trace macros: port q, third k of u_trace_q<q>_k<k>. Ports 0 and 1 fill the
@@ -190,6 +198,24 @@ puts "Gaps south to north (margin, channel, region, rows, region, channel, margi
 puts [format "Macro columns at x %s, macro channel %.3f um for %d signal pins a macro" \
   $columns $macro_channel [signal_pins $trace_master]]
 puts [format "Logic column %.3f to %.3f um, %.3f um wide" $logic_left $logic_right [expr {$logic_right - $logic_left}]]
+
+# No cells between the macro rows
+# The gaps between two trace macros of a column get no M5 straps, since the
+# macros' halos leave too little of them, so rows there were fed along M1 and
+# M2 from the logic column alone and showed the top's worst drop (3.67%,
+# runs/top-route-5). Cells keep to the channels and the logic column.
+set gap_blockages 0
+foreach lower $traces {
+  set low [$lower getBBox]
+  foreach upper $traces {
+    set high [$upper getBBox]
+    if {[$high xMin] != [$low xMin] || [$high yMin] <= [$low yMax]} continue
+    if {[$high yMin] - [$low yMax] > [dbu [expr {2 * $region_gap}]]} continue
+    odb::dbBlockage_create $block [$low xMin] [$low yMax] [$low xMax] [$high yMin]
+    incr gap_blockages
+  }
+}
+puts "Placement blockages between macro rows: $gap_blockages"
 
 # Each constant load gets its own tie cell
 repair_tie_fanout [get_lib_pins */[join $::env(TIELO_CELL_AND_PORT) /]]

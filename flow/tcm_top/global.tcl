@@ -33,6 +33,12 @@ proc place_beside {inst x y} {
       lappend occupied [list [$other_box xMin] [$other_box xMax]]
     }
   }
+  foreach blockage [$::block getBlockages] {
+    set other_box [$blockage getBBox]
+    if {![$blockage isSoft] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend occupied [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
   set start [expr {[$box xMin] + ((min(max($x, [$box xMin]), [$box xMax]) - [$box xMin]) / $site) * $site}]
   for {set step 0} {$step < 2000} {incr step} {
     set candidate [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
@@ -89,11 +95,42 @@ foreach name {fsync sec_tick} {
 }
 puts "Cells fixed beside their pins: $fixed"
 
-# Port buffers replace the netlist's own. The lane ports meet their
-# partition's pins at the die edge and get none.
+# Port buffers replace the netlist's own
 remove_buffers
-set_dont_touch [get_nets {ing* egr*}]
 buffer_ports
+
+# Buffers of the west and east pins stand beside them, the lanes' in the
+# edge strips. Those of the system pins between the trace macro rows go to
+# the nearest free site of the gap's row, clear of its blockage, which the
+# placer would not find on its own.
+global_connect
+set edge_buffers 0
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] != [$die xMin] && [$box xMax] != [$die xMax]} continue
+  lassign [pin_centre $bterm] x y
+  place_beside $buffer $x $y
+  incr edge_buffers
+
+  # A lane buffer takes 23.7 ps of the lane's 30 ps at SS as the LVT BUFx2
+  # that buffer_ports puts in, and 30.9 ps as an RVT one, so repair and the
+  # threshold swaps leave it and its two nets as they are. Hold repair would
+  # otherwise try to put a buffer ahead of it and stop (RSZ-3009).
+  if {[string match ing* [$bterm getName]] || [string match egr* [$bterm getName]]} {
+    $buffer setDoNotTouch 1
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+puts "Port buffers fixed beside the west and east pins: $edge_buffers"
 
 # Logic region
 # The top's logic stays between u_port1 and u_port2. Left free, cells that
@@ -141,7 +178,7 @@ odb::dbRegion_destroy $region
 
 # Chains by location
 # Each core chain takes a stripe of the top's core flops, west to east, and
-# runs north through it from u_port1's scan_out to u_port2's scan_in, one
+# runs north through it from u_port3's scan_out to its scan_out port, one
 # clock net after the other, so that it needs a lockup latch only where its
 # clock net changes. The ring chain runs north through the ring flops.
 unstitch

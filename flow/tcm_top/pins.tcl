@@ -32,9 +32,7 @@ proc place_edge_pin {name edge position} {
   }
 }
 
-# Lanes
-# Each lane pin of the top sits on the partition's own pin, which lies on the
-# die edge, so the two meet without a wire of the top's.
+# Lanes, each level with its partition pin across the edge strip
 set placed {}
 for {set q 0} {$q < 4} {incr q} {
   set port [$block findInst u_port$q]

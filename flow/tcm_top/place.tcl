@@ -4,8 +4,13 @@ set stage_input build/top/global.odb
 source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 
+# Slew before routing
+# Extraction found 493 pins over the 0.32 ns slew limit at SS, most on the
+# dfc_*, reg_* and trc_* wires that cross a partition on M7 (runs/top-route-5).
+# Repair keeps a quarter of the limit in hand, and its repeaters over a
+# partition go to the channel at its edge.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 move_off_blocks
 detailed_placement
 

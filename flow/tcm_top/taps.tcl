@@ -11,4 +11,22 @@ tapcell -distance 25 \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo -halo_width_y $halo
 
+# No taps or end caps under the blockages between the trace macro rows,
+# where no other cell may stand
+set tap_master $::env(TAP_CELL_NAME)
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "Taps and end caps removed under blockages: $removed"
+
 write_db build/top/taps.odb
