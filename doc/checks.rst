@@ -24,9 +24,10 @@ threshold mix           SLVT at most 25% of cells               ``6_final.odb`` 
 flat timing             no negative slack across the levels     sign-off netlists and SPEF of both levels   ``check-flat-timing``
 clocks across levels    top and partition trees balanced        sign-off netlists and SPEF of both levels   ``check-flat-clocks``
 idle power              idle at most 15% of full load           sign-off netlists, SPEF and the bench       ``check-idle-power``
+top IR drop             top's share of the drop, 2.5%           sign-off's ``ir/*.voltage.csv`` of the top  ``check-top-ir``
 ======================  ======================================  ==========================================  ==================================
 
-``make checks`` runs all six and fails at the end if any failed, and
+``make checks`` runs all seven and fails at the end if any failed, and
 ``make checks-selftest`` runs each script on the bad inputs in
 ``tests/cases/checks/`` and passes only if every one fails for the reason it
 must. Every script fails when an input is missing or a report cannot be read.
@@ -112,6 +113,26 @@ ever does.
 
 The selftest uses the same small netlist, whose partition clock passes four
 buffers (96 ps).
+
+Top IR drop
+-----------
+
+The static drop limit of 3% per rail is shared out as 0.5% inside a
+partition and 2.5% at the top. The sign-off's analysis of the top feeds
+every cell from its own rail, but it draws each partition's whole current
+at one node at the partition's centre, on the top's M8 and M9 straps above
+it, while the layout feeds the partition over every M7 strap that crosses
+its M6 straps. That one node then shows the top's worst drop (3.4 to 3.6%
+on ``runs/top-route-5``), which the layout does not have. The sign-off's
+``ir`` check stays open for it with a pending row.
+
+``scripts/checks/top_ir.py`` reads the sign-off's ``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv`` of the top, which hold the voltage at every
+cell and macro terminal, leaves the four partition nodes out (it prints
+them), and fails if the worst drop of the remaining terminals on either rail
+is over 2.5% of the 0.7 V supply. The partition's own drop is judged by its
+own sign-off run. The selftest gives it a report with a cell 2.86% down and
+one with its files missing.
 
 Idle power
 ----------

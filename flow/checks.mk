@@ -85,10 +85,19 @@ check-idle-power: power-activity
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Static drop of the top's own cells against the top's share of the limit.
+# The sign-off's analysis draws each partition's current at one node at its
+# centre, so those four nodes are listed and left to the partition's own run.
+
+.PHONY: check-top-ir
+check-top-ir:
+	$(PYTHON) scripts/checks/top_ir.py $(TOP_SIGNOFF)
+
+# ----------------------------------------------------------------------------
 # Every own check, each run whatever the others gave
 
 OWN_CHECKS := check-port-final-floorplan check-top-final-floorplan check-vt-share check-flat-timing \
-	check-flat-clocks check-idle-power
+	check-flat-clocks check-idle-power check-top-ir
 
 .PHONY: checks
 checks:
@@ -147,6 +156,10 @@ checks-selftest:
 	$(call expect_fail,flat_clocks,FAIL u_port0 registers are clocked +96.2 ps, \
 		$(CASE_FLAT) CHECK_SDC=$(CASES)/flat/tcm_top.func.sdc CHECK_OUT=$(SELFTEST)/flat_clocks \
 		$(CHECK_STA) scripts/checks/flat_clocks.tcl)
+	$(call expect_fail,top_ir,FAIL VDD: drop 2.86% at u_defect/_4633_, \
+		$(PYTHON) scripts/checks/top_ir.py $(CASES)/ir_drop)
+	$(call expect_fail,top_ir_missing,FAIL .*VDD.voltage.csv is missing, \
+		$(PYTHON) scripts/checks/top_ir.py $(SELFTEST)/missing)
 	$(call expect_fail,idle_window,no quiet span, \
 		$(PYTHON) scripts/checks/activity.py window $(CASES)/busy_ports.vcd $(CASES)/busy_bench.txt)
 	$(PYTHON) scripts/checks/cell_models.py $(SELFTEST)/power/cells.v

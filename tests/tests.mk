@@ -35,12 +35,19 @@ signoff-lock:
 	signoff lock
 
 signoff-function-port:
-	signoff run signoff/tcm_port.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/port
+	signoff run signoff/tcm_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/port
 
 signoff-function-top:
-	signoff run signoff/tcm_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top
+	signoff run signoff/tcm_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top
 
 # Everything a landing must pass
-.PHONY: ci
-ci: signoff-lock test-wrappers test-model fourstate signoff-function-port signoff-function-top \
-    port-place check-floorplan port-early top-early
+# The short tests run first. The two levels' sign-off groups, the partition
+# flow and the top's synthesis are independent, so they then run side by
+# side, on six threads each for the mutant draws and four for the flow.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-parallel
+ci: signoff-lock test-wrappers test-model fourstate
+	$(MAKE) --no-print-directory -j 4 --output-sync=target SIGNOFF_JOBS=6 ci-parallel
+
+ci-parallel: signoff-function-port signoff-function-top port-place check-floorplan port-early top-early
