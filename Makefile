@@ -85,16 +85,17 @@ $(eval $(call port_stage,place,$(PORT_BUILD)/global.odb))
 # ----------------------------------------------------------------------------
 # tcm_port: clock tree to the final database, outside CI
 
-$(PORT_BUILD)/cts.odb $(PORT_BUILD)/groute.odb: $(call hashed,flow/tcm_port/spare_room.tcl)
+$(PORT_BUILD)/cts.odb $(PORT_BUILD)/groute.odb $(PORT_BUILD)/grepair.odb: $(call hashed,flow/tcm_port/spare_room.tcl)
 
 $(eval $(call port_stage,cts,$(PORT_BUILD)/place.odb))
 $(eval $(call port_stage,groute,$(PORT_BUILD)/cts.odb))
+$(eval $(call port_stage,grepair,$(PORT_BUILD)/groute.odb))
 
 # Detailed routing and the ECO run on eight threads, as in the recorded runs
 # (a run repeats exactly only at the same thread count)
 ROUTE_CORES := 8
 
-$(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(call hashed,flow/tcm_port/droute.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+$(PORT_BUILD)/droute.odb: $(PORT_BUILD)/grepair.odb $(call hashed,flow/tcm_port/droute.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/tcm_port/droute.tcl > $(PORT_BUILD)/logs/droute.log 2>&1 || \
 		(tail -40 $(PORT_BUILD)/logs/droute.log; exit 1)
 	test -s $@

@@ -21,6 +21,7 @@ ASPECT = 1.5
 PLACED_UTILIZATION_MAX = 0.60
 HALO_UM = 1.08
 NORTH_ROW_GAP_UM = 2.5
+STACK_GAP_UM = 2 * HALO_UM
 CHAIN_COUNT = 8
 TOP_LAYER = "M6"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -200,8 +201,11 @@ def check_macros():
             fail("macros", f"{macro.getName()} is not at the north edge")
     for macro in macros:
         if macro.getMaster().getName() == "fakeram7_256x32":
-            above = [o for o in north if o.getMaster().getName() == "fakeram_256x64"
-                     and abs(boxes[o.getName()][1] - boxes[macro.getName()][3]) < 0.05
+            # the stack keeps a gap of two halos between the macros' pin
+            # corners, which may be short by the M4 snap of 0.048 um
+            gap = [boxes[o.getName()][1] - boxes[macro.getName()][3] for o in north]
+            above = [o for o, space in zip(north, gap) if o.getMaster().getName() == "fakeram_256x64"
+                     and STACK_GAP_UM - 0.05 < space < STACK_GAP_UM + 0.05
                      and abs(boxes[o.getName()][0] - boxes[macro.getName()][0]) < 0.05]
             if not above:
                 fail("macros", f"{macro.getName()} has no 256x64 macro stacked over it")

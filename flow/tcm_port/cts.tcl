@@ -60,7 +60,35 @@ puts "Wake logic cells moved beside the clock gate: $wake_cells"
 
 # The placer drew the wake pins' port buffers toward their other loads, up
 # to 100 um away, and the pin wire alone took 74 ps. They go back to their
-# pins, which lie beside the gate.
+# pins, which lie beside the gate. The repeaters that the placement repair
+# put on those long wires go first, or the path runs out to them and back
+# (-39.4 ps at the gate's enable in runs/port-route-6).
+set repeaters {}
+foreach port {ing_valid fsync sec_tick reg_req} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[regexp {^(.*/)?(wire|max_length|load_slew)\d+$} $name]} {
+          lappend repeaters $name
+        } elseif {![regexp {^input\d+$} $name]} {
+          continue
+        }
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
+  }
+}
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+puts "Repeaters removed from the wake pins' wires: [llength $repeaters]"
+
 foreach port {ing_valid fsync sec_tick reg_req} {
   set bterm [$block findBTerm $port]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -162,10 +190,13 @@ report_worst_slack -min
 report_tns
 
 # Repair
-# Every fakeram input needs about 50 ps of hold at each corner. The margin
-# of 10 ps covers the gap between placement estimates and extraction.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Every fakeram input needs about 50 ps of hold at each corner. The hold
+# margin here is 10 ps, and the global route stage adds the rest on better
+# estimates: at 15 ps this stage put in 3,812 hold buffers, against 1,974
+# at 10, and global routing overflowed. The setup margin covers the 35 ps
+# that global routing lost in runs/port-route-4.
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

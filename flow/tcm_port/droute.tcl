@@ -1,6 +1,6 @@
 # tcm_port fill and detailed route
 
-set stage_input groute.odb
+set stage_input grepair.odb
 set ::clock_tree_built 1
 source flow/tcm_port/open.tcl
 file mkdir $build/reports

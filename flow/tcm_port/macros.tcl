@@ -99,7 +99,11 @@ for {set k 0} {$k < 3} {incr k} {
   set upper [lindex $counters $k]
   set lower [lindex $config $k]
   put $upper $x [expr {$core_top - [height_of $upper]}] R0
-  put $lower $x [expr {[um [[$upper getBBox] yMin]] - [height_of $lower]}] R0
+
+  # Both macros have their pins on the west edge, and the lower one's
+  # corner touching the upper one's lowest read data pins left three M4
+  # shorts there (runs/port-route-4), so the stack keeps a gap of two halos.
+  put $lower $x [expr {[um [[$upper getBBox] yMin]] - 2 * $halo - [height_of $lower]}] R0
   set x [expr {$x + [width_of $upper] + 2 * $halo}]
 }
 

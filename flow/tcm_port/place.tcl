@@ -5,8 +5,14 @@ source flow/tcm_port/open.tcl
 source flow/tcm_port/spare_room.tcl
 file mkdir $build/reports
 
+# Slew and wire length
+# Extraction read up to 0.40 ns of slew where placement estimates stayed
+# under the 0.32 ns limit, mostly on long wires from the context macros'
+# read data and on the engine's wide fanouts (runs/port-route-4). Repair
+# keeps a quarter of the limit in hand and buffers every wire over 100 um.
+# At 60 um it added 1,946 buffers, and global routing then overflowed.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
