@@ -79,8 +79,10 @@ North row
 For each third ``k`` the row holds the slot context macro (256x128, turned MY
 so that its pins face east), a channel, and the counter macro (256x64) stacked
 over the configuration macro (256x32), both in R0 with their pins facing west.
-All three macros of a third therefore share one channel, in which the engine's
-logic for that third sits. The three thirds stand side by side, back to back,
+The stack keeps a gap of two halos (2.16 um) between its two macros, because
+the lower macro's corner beside the upper one's lowest read data pins left
+three M4 shorts there (``runs/port-route-4``). All three macros of a third
+therefore share one channel, in which the engine's logic for that third sits. The three thirds stand side by side, back to back,
 with two halos between them.
 
 The channel width comes from the pins that must leave it to the south. A
@@ -236,6 +238,7 @@ stage           script               result
 ==============  ===================  ================================================
 clock tree      ``cts.tcl``          ``cts.odb``: tree, repair on propagated clocks
 global route    ``groute.tcl``       ``groute.odb``: guides, repair on their estimates
+setup repair    ``grepair.tcl``      ``grepair.odb``: guides again, setup repair
 detailed route  ``droute.tcl``       ``droute.odb``: fill, then the router
 ECO             ``eco.tcl``          ``eco.odb``: repair on extracted parasitics
 final           ``final.tcl``        ``6_final.odb``, DEF, SPEF of each corner
@@ -256,11 +259,24 @@ wake logic is moved beside it and the four wake pins' port buffers back to
 their pins beside it. The tree uses SLVT BUFx12 buffers and is sized on M5's
 wire resistance (19 ohm/um) rather than the platform's clock estimate of 51.
 
-**Routing.** The global router keeps 15% of every layer from M2 to M6 in
-reserve; at the platform's 25% it left nine overflowed tiles in the lane band
-(``runs/port-route-1``). Repair on its estimates keeps a setup margin of 30
-ps, since extraction read up to 87 ps more on the engine's wide fanouts
-(``runs/port-route-3``). Every row is filled before detailed routing, so that
+**Routing.** The global router keeps 30% of M2, 20% of M3 and 15% of M4 to
+M6 in reserve. At the platform's 25% it left nine overflowed tiles in the
+lane band (``runs/port-route-1``), and at a flat 15% the detailed router met
+28,640 markers in its first pass, nine tenths of them on M2 and M3, and took
+2 h 21 min (``runs/port-route-4``). Every repair from the place stage on
+keeps a quarter of the slew limit and a fifth of the capacitance limit in
+hand and buffers every wire over 100 um, since extraction read up to 0.40 ns
+of slew where the estimates stayed under 0.32. Repair on the global router's
+estimates keeps a setup margin of 40 ps, since extraction read up to 87 ps
+more on the engine's wide fanouts (``runs/port-route-3``), and a hold margin
+of 15 ps, 5 ps more than in ``runs/port-route-4``, whose extraction read hold
+4.1 ps short at FF, since flat timing reads another 4 to 6 ps less inside a
+partition. At 25 ps, 7,349 endpoints fell short and the repair did not finish
+its first round in 15 minutes. The hold buffers of that repair crowd the page
+slots, and its incremental route then sends a few slot nets the long way
+round (one register input read 406 ps of slew and -112.5 ps in
+``runs/port-route-6``), so the next stage routes globally again and repairs
+setup once more with a 20 ps margin. Every row is filled before detailed routing, so that
 no filler or decap cell lands under a finished wire. The ECO stage extracts
 the routed database, moves the ``ing_valid``, ``fsync`` and ``sec_tick`` pins
 into the last OR gate of the clock gate's enable (``wake_swap.tcl``; an OR
@@ -289,6 +305,104 @@ the slow clock-to-output) and from a copy of the constraints without
 ``set_driving_cell``, which the timing model would count into every arc.
 ASAP7 has one set of extraction rules, so each corner's SPEF is the same
 extraction.
+
+Functional ECOs
+---------------
+
+The two late changes are made on the routed partition, each on the database
+before it: ECO 1 (incoming-AIS transparency) on the base partition, and ECO 2
+(the sticky loss of TC multiframe) on the result of ECO 1. Macros, pins, the
+power grid and the clock tree stay as they are. ``make port-eco1`` and ``make
+port-eco`` run the stages of ``flow/tcm_port/eco.mk`` on the patched source
+trees of ``make eco-src``, and ``ECO_START`` names the database that ECO 1
+starts from (by default the base partition's ``6_final.odb``). Each revision
+has a folder of its own under ``build/eco_phys`` (``eco1`` and ``eco``):
+
+===========  ====================  ==================================================
+stage        script                result
+===========  ====================  ==================================================
+synthesis    ``config.mk``         ``1_synth.v`` of the patched tree, made as the base's
+patch        ``eco_cones.py``      ``patch.tcl``, the change to the netlist, and
+                                   ``patch.rpt``
+placement    ``eco_change.tcl``    ``placed.odb``: the patch, with the new cells legal
+route        ``eco_route.py``,     ``routed.odb``: the changed nets routed
+             ``eco_route.tcl``
+final        ``eco_finish.tcl``    ``6_final.odb``, DEF, SPEF and the timing report
+GDS          ``port_gds.py``       ``6_final.gds``
+count        ``eco_count.py``      ``count.txt``: cells added and moved
+===========  ====================  ==================================================
+
+**Patch.** No tool computes a functional patch, so ``eco_cones.py`` derives it
+from the netlists. A sink is a register input, a macro or clock gate input or
+an output port, and it has the same name in every netlist, because register
+names follow the RTL (``u_lane/s5_out[4]`` is the same register before and
+after). The base netlist, the new one and the start database are simulated
+on 65,536 random patterns at the register, port and macro outputs, with the
+same values for the same names, and a sink whose patterns differ between the
+base and the new netlist has changed.
+
+Where the new function of a sink only sets or only clears the old one, as for
+every sink of ECO 1, the old logic stays and one OR2 or AND2 gate adds a
+condition. The sinks of one change share that condition, which is built as
+an AND of existing nets, chosen one at a time by how many wrong patterns each
+clears. In ECO 1 the four IEC bits of each lane share one condition and the
+eight compensation bits of each lane another. Other sinks, new registers
+among them, get a copy of their fan-in cone from the new netlist. Its leaves
+are existing nets with the same function: a register, port or macro output,
+or any other net that computes the same. Cells that drive nothing afterwards
+are removed.
+
+Random patterns can miss a change behind a wide decode. The STATUS read of
+ECO 2 differs only when the 16-bit register address is 1, which happens in
+one pattern of 65,536. ABC's ``cec`` therefore proves first that the start
+database computes its own netlist at every sink, and then that the patched
+database computes the new netlist. A difference stops the round: its
+counterexample and 255 neighbours of it, each leaf flipped with a chance of
+1 in 32, join the patterns, and the patch is made again from the start.
+
+A new register becomes the scan twin of its synthesized flop and is named
+with the ECO's prefix (``u_regs/eco2_ltc_lost``). Its clock pin joins the leaf
+net of the nearest scan flop on the same clock tree, and it enters that
+flop's chain between the flop and its successor. That chain then has one flop
+more and changes its inversion, which the scan simulation traces.
+
+**Placement.** New cells start at the mean place of what they connect to.
+Every row was filled before routing, so the spare room beside the changed
+registers holds filler and decap cells. Those within about 4 um of a new cell
+are taken out, every other cell is LOCKED for the legalizer, and the rows are
+filled again under the ECO's prefix (``eco1_FILLER_*``). Only new cells move.
+
+**Route.** The detailed router on the whole routed partition takes about 24
+GB and reroutes nets that the ECO did not touch. The route therefore holds
+every untouched net as a special net, which both routers leave alone, and
+copies its shapes as special wiring in the 10 um tiles that the changed nets
+reach, which is all that the routers see of it. Held wiring on M1 and M2 over
+a new cell is freed and routed again as well, because the cell's pins would
+have no access under it. A pin left without access (DRT-1231), a marker that
+the router does not clear in five passes, or a wire beyond the copied tiles
+frees the held nets there or adds those tiles, and the changed nets route
+again, at most six rounds. At the end the held nets become plain nets again,
+and the stage stops if any of their wires changed. Each round is a router
+session of its own on two threads, because the detailed router runs on one
+thread when it is called from Python, and at four threads it grew to 13 GB.
+
+**Count.** ``scripts/eco_count.py`` compares the final database with the
+start. Added cells are those that the start lacks, and moved cells those whose
+place or orientation changed. Filler, decap and tap cells are counted apart,
+since the ECO takes them out and places them again. The count fails above
+200 added or 400 moved cells, and ``make eco-count-selftest`` shows it failing
+on a database with 401 cells moved and on one with 201 cells added, and
+passing on the start database itself.
+
+**Sign-off.** Each revision has its own configuration,
+``signoff/tcm_port.eco1.toml`` and ``signoff/tcm_port.eco.toml``, with the
+locked limits of the base. Its design description is written by
+``eco_design.py`` from the base's, with the sources of the patched tree and
+the bench runs that the patches add. Its ``[frozen]`` table keeps ports, pin
+shapes and order, outline, clock tree and placement against the start
+database, except for the filler cells taken out and the new registers on the
+clock tree, and its goals are at most 200 cells added and 400 moved.
+``make port-eco1-signoff`` and ``make port-eco-signoff`` run them.
 
 Timing budgets
 --------------
@@ -330,16 +444,16 @@ Partition
 ~~~~~~~~~
 
 The partition's budgets follow from the top's and from the floorplan, in which
-every partition's west and east edges lie on the die's edges and its south
-edge faces the top region.
+every partition's west and east edges lie one edge strip (4.32 um) inside
+the die's edges and its south edge faces the top region.
 
 ``ing_*`` and ``egr_*`` pass through the top without a register. We sized
 the allowance for a top port buffer and up to 12 um of wire between the top
 pin and the partition pin: the partition's own BUFx2 port buffer on ``rst_n``
 takes 33 ps at SS with 5.5 fF, so we allow 30 ps for the top's side on top of
-the external budget. The top's floorplan later put each lane pin of the top
-exactly on its partition's pin (see the top level below), so the allowance is
-unused margin:
+the external budget. The top's floorplan puts one port buffer for each lane
+in the edge strip, level with both pins (see the top level below), which
+uses up to 23.7 ps of it at SS:
 
 - ``ing_*`` input: 425 + 30 = 455 ps,
 - ``egr_*`` output: 470 + 30 = 500 ps.
@@ -399,8 +513,9 @@ high. ``u_port0`` and ``u_port1`` stand in the south half mirrored about the
 x axis, and ``u_port2`` and ``u_port3`` in the north half unmirrored, so that
 every partition's interface edge faces the trace region between ``u_port1``
 and ``u_port2``. That region holds the twelve trace macros and the top's own
-logic. Every partition spans the die's width, so each port's lane pins lie on
-the die's west and east edges. The top routes signals up to M7, which is the
+logic. Every partition spans the die's width less an edge strip of 4.32 um
+on either side, which holds the port buffers of its lane pins on the die's
+west and east edges. The top routes signals up to M7, which is the
 only layer it has over a partition, and its grid runs on M7 to M9.
 
 The flow is ORFS synthesis with ``tcm_port`` as a black box, then our own
@@ -534,9 +649,17 @@ pins                                           edge   layer  place
 ``alm_frame``
 =============================================  =====  =====  ==========================================
 
-A lane pin of the top lies exactly on its partition's pin, since the
-partition's edge is the die's edge. The top adds neither wire nor buffer to a
-lane, inside the 30 ps that the partition's budget leaves it. The west pins
+A lane pin of the top lies level with its partition's pin, one edge strip
+away. Each lane gets an LVT BUFx2 port buffer fixed in the strip beside its
+pin, at most 4.3 um from the partition pin. Against the partition's Liberty
+view at SS the top's side of an ingress lane takes 23.3 to 23.7 ps and of an
+egress lane 14.5 to 16.4 ps, inside the 30 ps that the partition's budget
+leaves the top. An RVT buffer would take 30.9 ps on ingress, so the lane
+buffers are kept out of repair and the threshold swaps. The buffers of the west system pins are fixed beside
+their pins in the same way. The gaps between two trace macros of a column
+are placement blockages: the macros' halos leave too little of them for M5
+straps, so rows there were fed along M1 and M2 from the logic column alone
+and showed the top's worst drop (3.67%, ``runs/top-route-5``). The west pins
 stand 0.384 um apart in the middle of their gap, where no macro covers M4.
 
 ``fsync`` and ``sec_tick`` enter a flop fixed beside their pin. The alarm
@@ -609,13 +732,109 @@ Scan
 
 The top's 1,696 flops become scan flops as in the partition. The 1,544 core
 flops are cut into eight stripes of equal count from west to east, and
-chain ``i`` runs from ``u_port1``'s ``scan_out[i]`` north through stripe
-``i``, one clock net after the other, into ``u_port2``'s ``scan_in[i]``, so
-each top chain passes ``u_port0`` to ``u_port3`` with 193 top flops between
-``u_port1`` and ``u_port2``. The 152 ring-domain flops form chain 8 from
-``scan_in[8]`` to ``scan_out[8]``. A DLLx1 lockup latch goes wherever a chain
-changes clock net, where a chain leaves ``u_port1`` and ahead of
-``u_port2``, which is 29 latches.
+chain ``i`` passes ``u_port0`` to ``u_port3`` as the RTL connects them, then
+runs from ``u_port3``'s ``scan_out[i]`` north through stripe ``i``, one
+clock net after the other, to the ``scan_out[i]`` port. The partition pins
+thus keep the RTL's connections, which the equivalence and RTL checks compare
+pin by pin. The 152 ring-domain flops form chain 8 from ``scan_in[8]`` to
+``scan_out[8]``. A DLLx1 lockup latch goes wherever a chain changes clock
+net and where it leaves ``u_port3``.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters on the west edge beside the trace region. A trunk of
+our own (``clock.tcl``, which the clock tree stage sources) brings it to the
+four partition clock pins at nearly the same time on every corner, and to
+one tap for the top's own tree. The tree builder works only below that tap.
+Every buffer of the trunk and of the top's tree is the partition's SLVT
+BUFx12, except the branch buffers and the macro tree's upper buffers, which
+drive long wires and are BUFx24.
+
+========================  ==========================================  ==========================
+buffer                    place                                       drives
+========================  ==========================================  ==========================
+``clock_root``            row nearest the ``clk`` pin                 the centre
+``clock_centre``          halfway between the two forks               two legs and the top's tap
+``clock_leg_<side>_<i>``  evenly along the line from centre to fork   the next leg buffer
+``clock_fork_<side>``     halfway between its two branch buffers      two branch buffers
+``clock_branch_<port>``   row nearest the partition's clock pin       a far pin, or a stage
+``clock_stage_<port>``    beside the branch buffer of a near pin      the near pin
+``clock_top``             centroid of the top's group roots           the group roots
+========================  ==========================================  ==========================
+
+The legs have as many steps as keep their mean step under 70 um, three on
+the present floorplan. The pins of ``u_port0`` and ``u_port3`` face the
+channel beyond ``u_port1`` and ``u_port2``, so their branch wire crosses the
+near partition on M7, about 150 um where no buffer can stand. Such a
+crossing extracted at 1.9 kohm and 10 fF on the routed top of
+``runs/top-route-5``, about 15 ps at the pin. A near branch gets one buffer
+stage more instead, which takes 21 ps at SS and 14 ps at FF, so the two
+kinds of branch differ by about 6 ps at SS and 1 ps at FF. Matching the
+crossing with an equal length of wire in the top region was tried first,
+and in the placement estimate its 155 um gave the near pins 100 ps of slew.
+That estimate takes the crossings at the mean of M4 to M7 and puts the far
+pins 12 ps (SS) and 18 ps (FF) after the near ones.
+
+The top's registers fall into groups by the root above them: the free
+registers, whose root buffer stands at their centroid, the ``trace_compare``
+and ``ring_slave`` clock gates, and the twelve trace macros. Each gate moves
+to the centroid of its registers and becomes SLVT, as the partition's gate
+is, which also gives its enable 20 ps less setup. The tree builder makes
+trees only below the free root, the gates and the ring clock's pin
+(``clock_tree_synthesis -clk_nets``), since it would otherwise buffer the
+trunk again. Where it stands an inner buffer on the nearest free row beside a
+trace macro, the buffer moves to the row nearest the middle of its driver
+and loads, because that row can lie on the far side of the macro. The
+macros get a small tree of their own on the trace gate: a root at their
+centroid, a buffer for the columns on either side, one for each column and
+one beside each clock pin. Hung on a leaf of the register tree, as before,
+their pins saw 95 ps of slew.
+
+The target of every group is the mean arrival at the four partition pins
+plus the insertion in the partitions' timing views. A view gives the
+earliest and latest register arrival for either clock edge, and we take the
+mean of the four, 333.0 ps at SS and 227.7 ps at FF. The partition's own
+netlist and parasitics, with 40 ps of slew at its clock pin, give its
+registers a mean late arrival of 338.5 and 231.1 ps. The stage then measures
+each group's mean at both corners, tries a chain of buffers ahead of the tap
+to learn the delay of a stage (20.6 ps at SS, 13.6 ps at FF), and keeps the
+chain ahead of the tap and the shorter chains ahead of each group root that
+leave the smallest error at the worse corner. The chain scales by 0.66 from
+SS to FF and the partitions' path by 0.69, so the groups end up to 14 ps
+late at SS and up to 15 ps early at FF. The trunk, the gates and the group
+roots are then fixed in place.
+
+On the placed database of ``runs/top-route-4`` with the views of
+``runs/port-route-4``, the chain ahead of the tap has 11 stages, and the
+groups' trims are 1 (free), 0 (trace gate), 2 (ring gate) and 1 (macros).
+Arrivals are late arrivals on placement parasitics in the stage's database,
+and a partition's registers are taken at its pin arrival plus the view's
+insertion:
+
+===========================================  ====================  ====================
+quantity                                     builder alone         trunk and taps
+===========================================  ====================  ====================
+top's registers at SS                        563 to 716 ps         552 to 610 ps
+top's registers at FF                        327 to 441 ps         368 to 413 ps
+partitions against the top's mean, SS        -43 to -29 ps         -15 to +2 ps
+partitions against the top's mean, FF        -10 to +17 ps         +2 to +24 ps
+alarm registers against the mean, SS         +51 to +80 ps         +4 to +10 ps
+clock pins over 60 ps of slew, SS            180                   10
+setup WNS after the stage's repair           -24.1 ps              +1.0 ps
+hold WNS after the stage's repair            -11.2 ps              -9.4 ps
+hold buffers                                 1,138                 79
+===========================================  ====================  ====================
+
+The ten pins over 60 ps are the far partition pins (94 ps) and the two
+repeaters of the ring clock's crossings (117 ps), all on M7 crossings that
+the estimate takes at the mean of M4 to M7, one inner and three leaf buffers
+of the ring gate's tree and two leaf buffers of the trace gate's tree (up
+to 108 ps). Read back from the stage's database, the worst hold path is the
+lane input ``ing0_valid`` at FF (-10.9 ps), whose budget counts from the
+top's mean while ``u_port0`` sits 24 ps later, and the lane nets take no
+buffer. None of these figures has been checked on a routed layout, where
+flat timing measures them.
 
 Results
 ~~~~~~~
@@ -664,5 +883,6 @@ which the abstract blocks, instead of M7 (``runs/top_place.rst``). Until
 those nets are on M7, the congestion figure elsewhere and the timing on
 routed estimates (-570 ps) do not describe the floorplan.
 
-Not done yet: the clock tree and hold repair, routing, the static drop at the
-bumps, and a timing view of the partition with its clock tree.
+These are the figures of the first placement. The clock tree, routing,
+static drop and sign-off figures of the later layouts are in the run records
+(``runs/top-route-*.rst``) and the table of runs.
