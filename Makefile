@@ -213,6 +213,7 @@ clean-port:
 # tcm_top flow, simulation tests and the landing checks
 
 include flow/tcm_top/top.mk
+include eco/eco.mk
 include tests/tests.mk
 include flow/checks.mk
 include tests/scan/scan.mk

@@ -112,16 +112,16 @@ read behind an engine walk and a snapshot walk.
 Address map
 ~~~~~~~~~~~
 
-=============  ==============================================================
-``addr``       target
-=============  ==============================================================
-``00_00_xxxx`` top registers, ``addr[15:0]``; ``addr[17:16]`` must be 0
-``01_qq_xxxx`` partition ``q``, register ``addr[15:0]``
-``10_qq_...``  trace memory of port ``q``: ``addr[15:14]`` = third ``k`` (0 to
-               2), ``addr[13:6]`` = position ``p``, ``addr[5:3]`` = word ``w``
-               of the line, ``addr[2:0]`` must be 0
-``11_...``     undefined
-=============  ==============================================================
+==============  ==============================================================
+``addr``        target
+==============  ==============================================================
+``00_00_xxxx``  top registers, ``addr[15:0]``; ``addr[17:16]`` must be 0
+``01_qq_xxxx``  partition ``q``, register ``addr[15:0]``
+``10_qq_...``   trace memory of port ``q``: ``addr[15:14]`` = third ``k`` (0 to
+                2), ``addr[13:6]`` = position ``p``, ``addr[5:3]`` = word ``w``
+                of the line, ``addr[2:0]`` must be 0
+``11_...``      undefined
+==============  ==============================================================
 
 Top registers
 ~~~~~~~~~~~~~
@@ -285,6 +285,29 @@ port               dir   width  use
 same number of register stages: a pulse on the top's pin in cycle ``n`` is on
 every partition's pin in cycle ``n+2``.
 
+Revision eco
+------------
+
+The eco revision (specification, Revision eco) differs from base at the ports
+and registers in these points only.
+
+====================  ========================================================
+port or register      eco revision
+====================  ========================================================
+N1 on ``egr_data``    bits 7 to 4 are ``1110`` whenever the received N1 has
+                      IEC ``1110`` and the slot has no active AIS, in every TC
+                      mode; bits 3 to 0 are as in base
+B3 on ``egr_data``    sent as received in the frame after such an N1, because
+                      that N1 writes the slot's compensation to zero
+STATUS bit 4          LTC_LOST, W1C: a TC sink of the port lost multiframe
+                      alignment
+====================  ========================================================
+
+LTC_LOST is set by the loss itself, not by the LTC state, so a slot that
+stays out of alignment sets it only if it had been in alignment before.
+``rst_n`` clears it and ``ring_rst_n`` leaves it. A clearing write and a loss
+in the same cycle leave it set, as for the other sticky bits.
+
 Where requests meet
 -------------------
 
@@ -315,5 +338,6 @@ trace macro: trace compare and ring    trace compare first; a ring access to thi
                                        one; a compare before the write-back sees
                                        the old line and one after it the new line
 ring request and reset                 see the specification, Resets
-a sticky bit set and cleared at once   stays set
+a sticky bit set and cleared at once   stays set, LTC_LOST of the eco revision
+                                       included
 =====================================  ============================================

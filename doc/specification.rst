@@ -410,14 +410,14 @@ bit 7, and the other bits of frames 73 to 76 are reserved and sent as 0.
 Each head slot has a TC mode (``TC_MODE``): off, monitor, terminate or
 originate.
 
-======== ============================================================
-mode     behaviour
-======== ============================================================
-off      N1 passes, no TC sink
-monitor  TC sink, N1 passes
-terminate TC sink, N1 is sent as ``8'h00``
-originate no TC sink, N1 is generated here
-======== ============================================================
+=========  ============================================================
+mode       behaviour
+=========  ============================================================
+off        N1 passes, no TC sink
+monitor    TC sink, N1 passes
+terminate  TC sink, N1 is sent as ``8'h00``
+originate  no TC sink, N1 is generated here
+=========  ============================================================
 
 TC sink
 ~~~~~~~
@@ -563,14 +563,14 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-============  ============  =======  ======
-clock         port          period   mode
-============  ============  =======  ======
-core_clk      ``clk``       0.941 ns func
-ring_clk      ``ring_clk``  5.0 ns   func
-scan_clk      ``clk``       10 ns    shift
-scan_ring_clk ``ring_clk``  10 ns    shift
-============  ============  =======  ======
+=============  ============  ========  ======
+clock          port          period    mode
+=============  ============  ========  ======
+core_clk       ``clk``       0.941 ns  func
+ring_clk       ``ring_clk``  5.0 ns    func
+scan_clk       ``clk``       10 ns     shift
+scan_ring_clk  ``ring_clk``  10 ns     shift
+=============  ============  ========  ======
 
 Only ``ring_slave`` uses ``ring_clk``. A request crosses to the core by a
 four-phase handshake. The ring side holds the request word and raises
@@ -589,6 +589,18 @@ domain, in the top and in each partition, and every other flop resets
 synchronously or not at all, because the ASAP7 scan flops have no
 asynchronous reset. Each reset is also synchronized into the other domain.
 
+In the top, the core reset synchronizer drives only registered copies of the
+reset, and each copy resets a small group of flops beside it. ``ring_slave``
+has one copy for its core side, ``trace_compare`` one for its own logic and
+one in each compare channel, and ``defect_summary`` one for its registers and
+alarms and one in each of its 32 count entries. No copy resets more than 17
+flops. The copies run on the free clock, so they follow the reset while a
+clock gate is closed. The top's logic therefore enters and leaves reset one
+cycle after the partitions. Nothing at a port sees that cycle, because ring
+accesses are refused until the top's initialization walk has ended, and a
+partition sends trace requests only from engine walks, which start after its
+own initialization walk.
+
 ================  =========================  ===============================
 reset             minimum low time           what it clears
 ================  =========================  ===============================
@@ -602,8 +614,11 @@ reset             minimum low time           what it clears
                                              access in flight
 ================  =========================  ===============================
 
-24 core cycles cover the two synchronizer flops of each level, one cycle for
-the partition clock gate to open and one synchronous reset edge, with margin.
+24 core cycles cover the two synchronizer flops of each level, the top's reset
+copy, one cycle for a clock gate to open and one synchronous reset edge, with
+margin. A partition's flops see the reset at the third core edge after
+``rst_n`` falls and the top's at the fourth, or one edge later where a
+synchronizer resolves late.
 The ring side must see a core reset for one ring cycle, or a request it has
 taken would wait for ever, and 4 ring cycles (20 ns) cover its two-flop
 synchronizer with margin. The ring reset needs 3 ring cycles (15 ns): the
@@ -666,11 +681,13 @@ branch. The gate is enabled by the OR of:
 - ``test_mode`` (the ICG's test enable).
 
 The top gates ``trace_compare`` and the core side of ``ring_slave`` in the same
-way. The enable of the core side of ``ring_slave`` also includes the core copy
-of ``ring_rst_n``, so that a ring reset alone reaches the core end of the
-handshake while the top is idle. The ring-to-core synchronizers run free. With no traffic, no tick
-and a quiet ring, only the free branches toggle, which is how the idle
-standard-cell power stays within 15% of full load.
+way, with the unit's reset copy in place of the synchronized reset. The enable
+of the core side of ``ring_slave`` also includes the core copy of
+``ring_rst_n``, so that a ring reset alone reaches the core end of the
+handshake while the top is idle. The ring-to-core synchronizers and the top's
+reset copies run free. With no traffic, no tick and a quiet ring, only the
+free branches toggle, which is how the idle standard-cell power stays within
+15% of full load.
 
 Scan
 ~~~~
@@ -680,3 +697,82 @@ The modes are ``func`` and ``shift``. ``shift`` holds ``scan_en`` high, and
 top joins chain ``i`` of ``u_port0`` to ``u_port3`` with its own core flops
 into top chain ``i`` (0 to 7), and puts the ring-domain flops on chain 8.
 Chains invert, because the ASAP7 scan flop has only a QN output.
+
+Revision eco
+------------
+
+Two changes came after netlist freeze and are made on the routed partition.
+Both revisions ship: ``base`` is everything above, and ``eco`` adds the two
+changes below, incoming-AIS transparency first and the sticky loss of TC
+multiframe second. Everything that this section does not name is the same in
+both revisions, the lane latency and the register map included.
+
+Incoming-AIS transparency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the eco revision a slot whose N1 arrives with IEC ``1110`` (incoming AIS,
+bits 7 to 4 here) passes the incoming AIS on. For each live N1 byte of a slot
+without active AIS whose received bits 7 to 4 are ``1110``:
+
+1. The outgoing N1 carries IEC ``1110``. Bits 3 to 0 are what the slot's TC
+   mode sends in base (see `TC source`_), so the byte passes unchanged in
+   modes off and monitor, goes out as ``8'hE0`` in terminate mode, and in
+   originate mode carries ``1110`` with the generated TC-REI, OEI and
+   multiframe bits.
+2. The slot's compensation byte ``C`` is written to zero at that N1, whatever
+   it held, in place of the usual update.
+
+This holds for every slot on every lane, whatever its type or TC mode. A slot
+that inserts nothing at N1 sees only the second change. Path AIS still comes
+first (rule 1 of `Rewrites`_), so a slot with AIS active sends all ones and
+keeps its ``C``. The TC sink is not changed.
+
+The compensation has to be cleared rather than left alone, because it is a
+running sum. A slot whose ``C`` holds ``8'h3C`` when its received IEC becomes
+``1110`` would otherwise keep sending B3 XOR ``8'h3C`` in every later frame.
+With ``C`` written to zero at N1 of frame ``n``, the B3 of frame ``n+1``
+leaves exactly as received, and while the incoming AIS lasts every B3 does,
+because each N1 clears the G1 change that row 4 has just added. Downstream,
+the bits that this port changed in SPE ``n`` then show as B3 errors, which is
+the price of transparency. When the IEC is no longer ``1110``, ``C`` builds up
+again from zero.
+
+Example: a slot in terminate mode with G1 insertion has ``C = 8'h3C`` after
+frame 9. Its N1 of frame 10 arrives as ``8'hE5``. The lane sends N1 as
+``8'hE0`` and writes ``C = 8'h00``, and the received B3 of frame 11 is sent
+unchanged.
+
+Sticky loss of TC multiframe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the eco revision, bit 4 of STATUS is LTC_LOST, a sticky bit of the port.
+It is set when a TC sink of the port loses multiframe alignment, that is
+when the row 9 walk takes a head in monitor or terminate mode out of
+alignment at frame 8 of the second of two consecutive multiframes with an
+error in frames 1 to 8 (see `TC sink`_). It records the transition, not the
+state. A
+slot that has been out of alignment since reset, or since it became a sink,
+never sets it, however long it shows LTC. A slot in alignment that stops
+being a sink (a new TC mode or configuration) returns to the reset state
+without setting it.
+
+The bit is set at the walk step of the slot's position, so it reads 1 once
+that walk has ended. Software clears it by writing STATUS with bit 4 set, as
+for bits 1 to 3, and a write with bit 4 clear leaves it. When a loss and a
+clearing write meet in one cycle, the bit stays set, so a loss is never lost
+to a clear.
+
+============== ==================================================================
+reset          LTC_LOST
+============== ==================================================================
+``rst_n``      cleared; every slot starts out of alignment, so the bit stays 0
+               until a sink has aligned and lost alignment again
+``ring_rst_n`` unchanged, because the ring reset does not reach the partition; a
+               read after it returns the value held before it
+============== ==================================================================
+
+A multiframe is 76 frames, so a loss comes at least 160 frames after a sink
+first sees frame 1. It aligns at frame 8, finishes that multiframe, needs one
+whole multiframe with an error in frames 1 to 8, and loses alignment at frame
+8 of the next one. At the shortest legal row (6,912 words a frame) that is
+about 1.1 million words.
