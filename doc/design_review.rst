@@ -118,6 +118,18 @@ changes to the plan made while the units were built and placed.
        access finishes and its result is dropped, and every new request gets
        an error response until then. See S2.
      - ring_reset
+   * - C ECO 1 freezes the B3 compensation
+     - The compensation byte is a running sum, read at B3 and updated at G1
+       and N1. If ECO 1 only skipped the write at N1 for a slot whose
+       received IEC is 1110, a byte holding 3C would stay 3C, and the lane
+       would keep sending B3 XOR 3C in every later frame with IEC 1110,
+       where B3 must leave as received.
+     - serious
+     - The eco revision writes zero to the slot's compensation byte at that
+       N1, so the next frame's B3 leaves exactly as received (specification,
+       Revision eco). The base revision does not have ECO 1.
+     - eco bench run ``incoming_ais`` (``make eco-bench``), with the byte at
+       3C before the incoming AIS; a patch that only skips the write fails it
    * - D queue word overwritten before the engine reads it
      - Does not hold for the specification. In the plan the queue frees words
        in arrival order, but a walk needs words ``g``, ``g+32`` and ``g+64``
