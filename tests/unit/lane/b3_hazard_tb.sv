@@ -48,6 +48,11 @@ module b3_hazard_tb;
     // Group 5 is read in stage 3 while group 5 is updated in stage 4, as
     // two words of one group on consecutive cycles would do.
     initial begin
+        // The checks start once a memory initialisation has ended
+        @(negedge clk);
+        init_active = 1'b1;
+        @(negedge clk);
+        init_active = 1'b0;
         repeat (3) @(negedge clk);
         parity_read_group = 7'd5;
         partial_read = 1'b1;
