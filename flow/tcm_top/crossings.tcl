@@ -7,13 +7,13 @@
 # or more goes to M7 between the gcells just outside the partition's edges,
 # where a via stack from its own layer to M7 joins the pieces that stay. A
 # guide that stops at a partition pin reaches only the pin's edge gcell and
-# stays.
+# stays, and so does one in the edge strips beside the partitions.
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
 set crossing_ports {}
 foreach port [$block getInsts] {
   if {[[$port getMaster] getName] eq "tcm_port"} {
     set box [$port getBBox]
-    lappend crossing_ports [list [$box yMin] [$box yMax]]
+    lappend crossing_ports [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
   }
 }
 set layers {}
@@ -108,7 +108,8 @@ proc move_crossings {nets} {
       set pieces [list [list $y1 $y2]]
       set crossings {}
       foreach port $ports {
-        lassign $port bottom top
+        lassign $port bottom top left right
+        if {$x2 <= $left || $x1 >= $right} continue
         set kept {}
         foreach piece $pieces {
           lassign $piece low high
