@@ -73,4 +73,10 @@ Tried and taken back on the way:
   where the path from ``fsync`` ran out to the placement repair's repeaters
   and back once the port buffer had moved to its pin.
 
-Sign-off of the final database is in ``runs/signoff.csv``.
+Sign-off (``signoff run signoff/tcm_port.toml``, whole) of the final
+database passed lock, placement, size, structure, grid, design,
+equivalence, electrical (no slew miss), parasitics, corners, crossings and
+LVS, and left slack open: setup func SS -61.9 ps on 47 of 16,124 endpoints
+and hold FF -0.8 ps on two (``scan_in[4]`` into a lane AIS flag's scan
+input). The kernel then stopped the run, short of memory beside the top's
+detailed route and the partition ECO's, before the remaining checks.

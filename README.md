@@ -11,7 +11,13 @@ ring slave and the defect summary. The specification is
 [doc/interface.rst](doc/interface.rst), and the floorplan and flow are in
 [doc/physical.rst](doc/physical.rst).
 
-![tcm_port routed](runs/img/port-route-4.png)
+![tcm_port routed](runs/img/port-route-6.png)
+
+The integration notes for the chip team are in
+[doc/integration.rst](doc/integration.rst): pins by edge and layer, clocks
+and the partitions' insertion delay, resets and their minimum lengths, port
+budgets, the power feed, scan chains, and the choice between the `base` and
+`eco` revisions.
 
 ## Status
 
@@ -19,53 +25,64 @@ RTL freeze is declared at commit 2c2f472, which registers each engine page
 slot's step enable and half select (reason: the routed partition of
 runs/port-route-3 missed setup by 91.5 ps on those paths). Every later RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit message. The one change since, commit 8bc961a, touches only the
-partition's simulation checks, which now wait until a reset has acted
-(reason: every gate-level run of the top, whose partitions simulate as RTL
-there, failed on them at its first edges). The partition's layout is built
-from the RTL of 2c2f472; sign-off's rtl and equiv checks pass it against
-the RTL of 8bc961a (`signoff run signoff/tcm_port.toml --only rtl,equiv`),
-and a rebuild from the current RTL (`make signoff`) synthesizes it anew.
+commit message. The changes since are commit 8bc961a, whose partition
+checks wait until a reset has acted (failing test: every gate-level run of
+the top), and commits 6ebbe7d and 88b8fab, which give the top's units
+registered copies of the synchronized core reset, kept through synthesis
+(report: the top's setup of -225.3 ps in runs/top-route-5 from one reset net
+to 352 loads; review case `reset_copies`).
 
-The RTL, reference model and testbench are complete at full size. `tcm_port`
-is routed to GDS from committed scripts and has had a whole sign-off run
-(SIGNOFF OPEN): it misses setup by 31.5 ps, hold at FF by 4.1 ps and the
-slew limit on 159 pins, and the router leaves three M4 markers; every other
-check passes (runs/port-route-4). The ECO stage that should repair those
-misses on the routed partition does not converge yet (runs/port-route-5) and
-is off. `tcm_top` is routed on the routed partition's views, with four
-bounded detailed passes that leave 45 router markers, all in the trace
-region, and streamed to GDS; on that database setup misses by 225.3 ps at SS
-and hold by 53.3 ps at FF, and its whole sign-off run is SIGNOFF OPEN with
-19 checks passing, DRC among them (runs/top-route-5). Nothing is signed off. Every miss stands in
+Two revisions ship. `base` is the frozen design. `eco` adds ECO 1
+(incoming-AIS transparency) and ECO 2 (sticky loss of TC multiframe) as
+patches in [eco/](eco/README.rst) to copies of the frozen RTL, model and
+bench; both patched benches pass (`make eco-bench`). The physical ECO
+scripts on the routed partition (`flow/tcm_port/eco.mk`) are being written
+and have not yet produced an `eco` layout.
+
+Nothing is signed off. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
+
+- `tcm_port` (runs/port-route-6): routed with no marker, slew and hold met,
+  and its sign-off misses only slack: setup -61.9 ps at SS on one macro
+  address path and 46 page-slot registers, hold -0.8 ps at FF on two scan
+  inputs. Its whole run was stopped by the kernel, short of memory, after
+  13 checks (all passed but slack) and runs again.
+- `tcm_top`: the floorplan with edge strips and lane port buffers, the reset
+  copies, the RTL's scan order at the partition pins and the top's own clock
+  trunk reach global route (runs/top-route-6); its detailed route was killed
+  twice when the machine ran out of memory beside the partition's runs and
+  runs again on its own. The last top routed and signed off is runs/top-route-5,
+  with the old floorplan and tree (SIGNOFF OPEN, 19 checks passing).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
-| bench runs | all pass, under 40 s | 11 of 11, 37 s | `signoff --only bench`, commit 2c2f472 |
-| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commits 2c2f472 and 8bc961a |
+| bench runs, `base` | all pass, under 40 s | 11 of 11 | `signoff --only bench`, commit 88b8fab |
+| bench runs, `eco` | all pass, under 40 s | 12 of 12 (`eco1` 12 of 12) | `make eco-bench`, commit 156ea56 |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 88b8fab |
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, commits 2c2f472 and 8bc961a |
-| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 2c2f472 and 8bc961a |
-| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 52,002 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-4 |
-| `tcm_port` utilization and aspect | 46% at the start, 1.5:1 | 45.8% start (fixed outline), 1.500, 49% routed | `make check-floorplan`, runs/port-route-4 |
-| SLVT share | 25% at most | 22.7% routed `tcm_port`, 19.0% of the top's own cells, 22.4% of the top with its partitions | `make check-vt-share`, runs/port-route-4 and runs/top-route-5 |
-| core clock at SS, routed `tcm_port` | slack not negative | WNS -31.5 ps on 50 endpoints; hold -4.1 ps at FF | sign-off, runs/port-route-4 |
-| `tcm_port` routing | no overflow, no DRC | no overflow, 3 router markers (M4) | runs/port-route-4 |
-| `tcm_top` clock tree | slack not negative | WNS -19.6 ps, hold -8.0 ps on placement estimates with the routed partition's views | runs/top-route-4, repeated in runs/top-route-5 |
-| `tcm_top` routing | no overflow, none over the trace macros | four bounded detailed passes: 45 markers, all in the trace region, none over the partitions (16,262 after the one pass of runs/top-route-4); global route overflow only over the partitions (the router's own count), none over the trace macros | runs/top-route-5 |
-| top channels | 12 um at most | 10.8 um macro channels | `flow/tcm_top/floorplan.tcl` |
-| scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each) on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on the final databases of runs/top-route-4 and runs/port-route-4 | `make scan-sim-port scan-sim-top` |
-| idle power | 15% of full load | 4.2% at TT (4.10 of 96.53 mW), 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
-| `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, among them LVS, DRC (0 deck markers), equivalence, gate-level simulation, clocks (port skew 25 ps at SS), power (100.2 mW at TT) and IR drop (0.34%); open: slack, electrical, routing | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-4 |
-| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | SIGNOFF OPEN on the routed top of runs/top-route-5: 19 checks pass, among them DRC (no deck marker outside the rules that stock blocks break too), gate-level simulation (22 of 22 runs), crossings and power (476.5 mW at TT); open: routing (45 markers), lvs (9 shorts), slack, clocks, electrical, ir (3.67%), equiv, rtl, parasitics, levels. Flat timing on the final layouts of runs/port-route-4 and runs/top-route-5: setup -73.3 ps at SS, hold -112.7 ps at SS and -111.7 ps at FF, at the partitions' `reg_*`, `trc_*` and `dfc_*` pins; partitions clocked +35 to +92 ps after the top at SS | `signoff run signoff/tcm_top.toml -D partition=block --record` (runs/signoff.csv), `make check-flat-timing check-flat-clocks` |
+| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 8bc961a and 88b8fab |
+| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,970 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-6 |
+| `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51% routed | `make check-floorplan`, runs/port-route-6 |
+| `tcm_top` outline | die at most 206,000 um2, channels and strips 12 um at most | 230.742 x 878.850 um (202,788 um2), 10.8 um macro channels, 4.32 um edge strips | `check_top_floorplan.py` on the placed top, runs/top-route-6 |
+| SLVT share | 25% at most | 21.1% routed `tcm_port`; 20.0% of the top's own placed cells | final stage, runs/port-route-6; place stage, runs/top-route-6 |
+| core clock at SS, routed `tcm_port` | slack not negative | WNS -61.9 ps (one macro address path), 47 endpoints; hold -0.8 ps at FF on 2 scan inputs | sign-off, runs/port-route-6 |
+| `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
+| `tcm_top` clock tree | slack not negative | WNS -2.3 ps, hold +0.4 ps on placement estimates, 390 hold buffers | runs/top-route-6 |
+| `tcm_top` routing | no overflow, none over the trace macros | global route: 93 overflow in 75 tiles outside the partitions, none over the trace macros; detailed route not finished (runs/top-route-6); 45 markers after four bounded passes on the old floorplan (runs/top-route-5) | runs/top-route-6, runs/top-route-5 |
+| scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
+| idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
+| `tcm_port` whole sign-off | SIGNOFF PASS | stopped short of memory after 13 checks: lock, placement, size, structure, grid, design, equivalence, electrical (slew met), parasitics, corners, crossings and LVS pass; slack open. On runs/port-route-4: SIGNOFF OPEN, 25 checks pass | `signoff run signoff/tcm_port.toml`, runs/port-route-6; runs/signoff.csv |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | not run on runs/top-route-6. On runs/top-route-5 (old floorplan and tree): SIGNOFF OPEN, 19 checks pass; open: routing (45 markers), lvs, slack (-225.3 ps), clocks, electrical, ir (3.67%), equiv, rtl, parasitics, levels. Flat timing there: setup -73.3 ps at SS, hold -112.7 ps | runs/signoff.csv, `make check-flat-timing check-flat-clocks` |
+| ECO size | 200 cells added, 400 moved, each ECO | not measured yet | `flow/tcm_port/eco.mk` |
 
-Figures come from the RTL of commit 2c2f472 (both layouts) and of commit
-8bc961a (bench, coverage, mutants, and the top's gate-level runs), and the
-flow of commits bcbd17b to ed1bd54, through the runs named in
-[runs/README.rst](runs/README.rst). The sign-off figures of both levels are in
-[runs/signoff.csv](runs/signoff.csv).
+Figures come from the RTL of commit 8bc961a (partition layout of
+runs/port-route-6), of commit 88b8fab (top layout of runs/top-route-6,
+the top's bench, coverage and mutants) and of commit 2c2f472 (the older
+layouts named), and the flow up to commit 6677b30, through the runs
+named in [runs/README.rst](runs/README.rst). The sign-off figures of both
+levels are in [runs/signoff.csv](runs/signoff.csv).
 
 ## Test command
 
@@ -73,7 +90,11 @@ flow of commits bcbd17b to ed1bd54, through the runs named in
 model self-tests, the four-state reset run, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the `tcm_port` flow
 through global placement with its floorplan check, and `signoff run --early`
-at each level.
+at each level. After the short tests, the two levels' sign-off groups, the
+partition flow and the top's synthesis run side by side (`make -j 4`). A
+clean clone of commit 4b7cbdf with an empty HOME ran it in 19.9 minutes
+(1,193 s), while the partition's sign-off and the top's detailed route ran
+on the same machine.
 
 Outside CI, `make signoff` rebuilds both levels to GDS and runs the sign-off
 and the project's own checks (doc/checks.rst), `make scan-sim-selftest` and
