@@ -73,10 +73,27 @@ Tried and taken back on the way:
   where the path from ``fsync`` ran out to the placement repair's repeaters
   and back once the port buffer had moved to its pin.
 
-Sign-off (``signoff run signoff/tcm_port.toml``, whole) of the final
-database passed lock, placement, size, structure, grid, design,
-equivalence, electrical (no slew miss), parasitics, corners, crossings and
-LVS, and left slack open: setup func SS -61.9 ps on 47 of 16,124 endpoints
-and hold FF -0.8 ps on two (``scan_in[4]`` into a lane AIS flag's scan
-input). The kernel then stopped the run, short of memory beside the top's
-detailed route and the partition ECO's, before the remaining checks.
+Sign-off (``signoff run signoff/tcm_port.toml --record``, whole) of the
+final database: SIGNOFF OPEN, 27 checks pass and slack alone is open. The
+first whole run was stopped by the kernel, short of memory beside the top's
+detailed route and the partition ECO's, after 13 checks; the second ran with
+the top's route stopped.
+
+=========================  =======================  =======================
+figure                     port-route-6             port-route-4
+=========================  =======================  =======================
+setup, func SS             -61.9 ps, 47 endpoints   -31.5 ps, 50 endpoints
+setup, func TT / FF        +137.8 / +189.0 ps       +97.6 / +150.8 ps
+hold, func FF / SS         -0.8 ps (2) / +12.5 ps   -4.1 ps / +10.2 ps
+setup, shift SS            +511.4 ps                +523.3 ps
+slew over 0.32 ns at SS    none                     159 pins
+router markers             0                        3 (M4)
+DRC deck markers           0                        0
+IR drop                    0.39% (2.7 mV)           0.34%
+power at TT                100.8 mW                 100.2 mW
+port skew at SS            13.9 ps                  25 ps
+cell area, utilization     8,140 um2, 51.2%         7,524 um2, 49%
+=========================  =======================  =======================
+
+The two hold misses at FF are ``scan_in[4]`` into a lane AIS flag's scan
+input, by 0.8 ps, in both modes.

@@ -43,10 +43,9 @@ Nothing is signed off. Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 - `tcm_port` (runs/port-route-6): routed with no marker, slew and hold met,
-  and its sign-off misses only slack: setup -61.9 ps at SS on one macro
-  address path and 46 page-slot registers, hold -0.8 ps at FF on two scan
-  inputs. Its whole run was stopped by the kernel, short of memory, after
-  13 checks (all passed but slack) and runs again.
+  and its whole sign-off run is SIGNOFF OPEN with 27 checks passing and
+  slack alone open: setup -61.9 ps at SS on one macro address path and 46
+  page-slot registers, hold -0.8 ps at FF on two scan inputs.
 - `tcm_top`: the floorplan with edge strips and lane port buffers, the reset
   copies, the RTL's scan order at the partition pins and the top's own clock
   trunk reach global route (runs/top-route-6); its detailed route was killed
@@ -61,7 +60,7 @@ Nothing is signed off. Every miss stands in
 | bench runs, `base` | all pass, under 40 s | 11 of 11 | `signoff --only bench`, commit 88b8fab |
 | bench runs, `eco` | all pass, under 40 s | 12 of 12 (`eco1` 12 of 12) | `make eco-bench`, commit 156ea56 |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 88b8fab |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, commits 2c2f472 and 8bc961a |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off of runs/port-route-6, commit 8bc961a |
 | coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 8bc961a and 88b8fab |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,970 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-6 |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51% routed | `make check-floorplan`, runs/port-route-6 |
@@ -73,7 +72,7 @@ Nothing is signed off. Every miss stands in
 | `tcm_top` routing | no overflow, none over the trace macros | global route: 93 overflow in 75 tiles outside the partitions, none over the trace macros; detailed route not finished (runs/top-route-6); 45 markers after four bounded passes on the old floorplan (runs/top-route-5) | runs/top-route-6, runs/top-route-5 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
-| `tcm_port` whole sign-off | SIGNOFF PASS | stopped short of memory after 13 checks: lock, placement, size, structure, grid, design, equivalence, electrical (slew met), parasitics, corners, crossings and LVS pass; slack open. On runs/port-route-4: SIGNOFF OPEN, 25 checks pass | `signoff run signoff/tcm_port.toml`, runs/port-route-6; runs/signoff.csv |
+| `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, among them routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), electrical (no slew miss), clocks (port skew 13.9 ps at SS), power (100.8 mW at TT) and IR drop (0.39%); open: slack | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-6 |
 | `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | not run on runs/top-route-6. On runs/top-route-5 (old floorplan and tree): SIGNOFF OPEN, 19 checks pass; open: routing (45 markers), lvs, slack (-225.3 ps), clocks, electrical, ir (3.67%), equiv, rtl, parasitics, levels. Flat timing there: setup -73.3 ps at SS, hold -112.7 ps | runs/signoff.csv, `make check-flat-timing check-flat-clocks` |
 | ECO size | 200 cells added, 400 moved, each ECO | not measured yet | `flow/tcm_port/eco.mk` |
 
