@@ -332,6 +332,15 @@ GDS          ``port_gds.py``       ``6_final.gds``
 count        ``eco_count.py``      ``count.txt``: cells added and moved
 ===========  ====================  ==================================================
 
+Where it stands: on the development database (the routed partition of
+``runs/port-route-4``), ECO 1's patch adds 136 cells (an OR or AND condition
+on the 64 compensation bits and on the IEC bits of the eight lanes' N1
+registers), ABC's ``cec`` proves the patched database equal to the new
+netlist at every sink, and the placement stage legalizes it. The route
+stage's first router session failed there, so no ECO database, count or
+sign-off exists yet, and ``flow/tcm_port/eco.mk`` is not yet included by the
+Makefile.
+
 **Patch.** No tool computes a functional patch, so ``eco_cones.py`` derives it
 from the netlists. A sink is a register input, a macro or clock gate input or
 an output port, and it has the same name in every netlist, because register

@@ -1,0 +1,134 @@
+# tcm_port ECOs on the routed partition, outside CI
+
+ECO_PORT_BUILD ?= build/eco_phys
+ECO_SRC        ?= build/eco/src
+ECO_START      ?= $(PORT_BUILD)/6_final.odb
+ECO_START_SYNTH ?= $(PORT_BUILD)/1_synth.v
+ECO_OPENROAD    = nice openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+ECO_PYTHON      = nice openroad -no_init -no_splash -exit -threads $(NUM_CORES) -python
+
+# The routers of an ECO run on two threads. At four, the detailed router
+# grew past 13 GB on ECO 1.
+ECO_ROUTE_PYTHON = nice openroad -no_init -no_splash -exit -threads 2 -python
+
+# Each ECO synthesizes its patched tree as the base is synthesized, in an
+# ORFS work folder of its own. The recipe lists the tree's files when it
+# runs, after the tree is made.
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tcm_port/config.mk \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+eco_sources = $(sort $(wildcard $(CURDIR)/$(ECO_SRC)/$(1)/rtl/common/*.sv)) \
+	$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/$(1)/rtl/port/*.sv))
+
+# Revision folder, its patched tree, cell prefix, start database, start netlist
+define eco_stage
+$(ECO_PORT_BUILD)/$(1)/1_synth.v: $(ECO_SRC)/$(2)/.applied $$(call hashed,flow/tcm_port/config.mk $(PORT_SDC))
+	mkdir -p $(ECO_PORT_BUILD)/$(1)/logs
+	rm -rf $(ECO_PORT_BUILD)/$(1)/orfs
+	nice $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO_PORT_BUILD)/$(1)/orfs FLOW_VARIANT=$(1) \
+		VERILOG_FILES="$$(call eco_sources,$(2))" \
+		$(CURDIR)/$(ECO_PORT_BUILD)/$(1)/orfs/results/asap7/tcm_port/$(1)/1_2_yosys.v \
+		> $(ECO_PORT_BUILD)/$(1)/logs/synth.log 2>&1 || (tail -30 $(ECO_PORT_BUILD)/$(1)/logs/synth.log; exit 1)
+	$(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO_PORT_BUILD)/$(1)/orfs FLOW_VARIANT=$(1) \
+		VERILOG_FILES="$$(call eco_sources,$(2))" vars >> $(ECO_PORT_BUILD)/$(1)/logs/synth.log 2>&1
+	cp $(ECO_PORT_BUILD)/$(1)/orfs/objects/asap7/tcm_port/$(1)/vars.tcl $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl
+	cp $(ECO_PORT_BUILD)/$(1)/orfs/results/asap7/tcm_port/$(1)/1_2_yosys.v $$@
+
+$(ECO_PORT_BUILD)/$(1)/start.odb: $(4)
+	mkdir -p $(ECO_PORT_BUILD)/$(1)
+	ln -sfn $(abspath $(4)) $$@
+
+# Both netlists as the database reads them, and the patch between them
+$(ECO_PORT_BUILD)/$(1)/start.json: $(5) $(ECO_PORT_BUILD)/$(1)/1_synth.v $$(call hashed,flow/tcm_port/eco_cones.py)
+	$(ECO_PYTHON) flow/tcm_port/eco_cones.py netlist $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $(5) $$@ \
+		> $(ECO_PORT_BUILD)/$(1)/logs/start_netlist.log 2>&1 || (tail -20 $(ECO_PORT_BUILD)/$(1)/logs/start_netlist.log; exit 1)
+
+$(ECO_PORT_BUILD)/$(1)/new.json: $(ECO_PORT_BUILD)/$(1)/1_synth.v $$(call hashed,flow/tcm_port/eco_cones.py)
+	$(ECO_PYTHON) flow/tcm_port/eco_cones.py netlist $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $$< $$@ \
+		> $(ECO_PORT_BUILD)/$(1)/logs/new_netlist.log 2>&1 || (tail -20 $(ECO_PORT_BUILD)/$(1)/logs/new_netlist.log; exit 1)
+
+$(ECO_PORT_BUILD)/$(1)/patch.tcl: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BUILD)/$(1)/start.json \
+		$(ECO_PORT_BUILD)/$(1)/new.json $$(call hashed,flow/tcm_port/eco_cones.py)
+	rm -f $$@
+	$(ECO_PYTHON) flow/tcm_port/eco_cones.py patch $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $(ECO_PORT_BUILD)/$(1)/start.odb \
+		$(ECO_PORT_BUILD)/$(1)/start.json $(ECO_PORT_BUILD)/$(1)/new.json $(3) $(ECO_PORT_BUILD)/$(1) \
+		> $(ECO_PORT_BUILD)/$(1)/logs/patch.log 2>&1 || (tail -30 $(ECO_PORT_BUILD)/$(1)/logs/patch.log; exit 1)
+	test -s $$@
+
+# Design description of the revision for its sign-off, with the bench runs
+# that its patches add
+$(ECO_PORT_BUILD)/$(1)/design.json: designs/tcm_port.json $(ECO_SRC)/$(2)/.applied $$(call hashed,flow/tcm_port/eco_design.py)
+	mkdir -p $(ECO_PORT_BUILD)/$(1)
+	$(PYTHON) flow/tcm_port/eco_design.py $(ECO_SRC)/$(2) $$@ $(ECO_RUNS_$(1))
+
+# The patched database placed, its changed nets routed, and the final
+# database with its extraction
+$(ECO_PORT_BUILD)/$(1)/placed.odb: $(ECO_PORT_BUILD)/$(1)/patch.tcl \
+		$$(call hashed,flow/tcm_port/eco_change.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	ECO_NAME=$(3) PORT_BUILD=$(ECO_PORT_BUILD)/$(1) \
+		$(ECO_OPENROAD) flow/tcm_port/eco_change.tcl > $(ECO_PORT_BUILD)/$(1)/logs/change.log 2>&1 || \
+		(tail -40 $(ECO_PORT_BUILD)/$(1)/logs/change.log; exit 1)
+	test -s $$@
+
+$(ECO_PORT_BUILD)/$(1)/routed.odb: $(ECO_PORT_BUILD)/$(1)/placed.odb $$(call hashed,flow/tcm_port/eco_route.py flow/tcm_port/eco_route.tcl)
+	mkdir -p $(ECO_PORT_BUILD)/$(1)/reports
+	$(ECO_ROUTE_PYTHON) flow/tcm_port/eco_route.py $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $$< \
+		$(ECO_PORT_BUILD)/$(1)/route_nets.txt $(ECO_PORT_BUILD)/$(1)/eco_cells.txt $$@ $(ECO_PORT_BUILD)/$(1)/reports \
+		> $(ECO_PORT_BUILD)/$(1)/logs/route.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/route.log; exit 1)
+	test -s $$@
+
+$(ECO_PORT_BUILD)/$(1)/6_final.odb: $(ECO_PORT_BUILD)/$(1)/routed.odb \
+		$$(call hashed,flow/tcm_port/eco_finish.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	PORT_BUILD=$(ECO_PORT_BUILD)/$(1) $(ECO_OPENROAD) flow/tcm_port/eco_finish.tcl \
+		> $(ECO_PORT_BUILD)/$(1)/logs/finish.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/finish.log; exit 1)
+	test -s $$@
+
+$(ECO_PORT_BUILD)/$(1)/6_final.gds: $(ECO_PORT_BUILD)/$(1)/6_final.odb $$(call hashed,scripts/port_gds.py)
+	$(PYTHON) scripts/port_gds.py $(ECO_PORT_BUILD)/$(1) > $(ECO_PORT_BUILD)/$(1)/logs/gds.log 2>&1 || \
+		(tail -20 $(ECO_PORT_BUILD)/$(1)/logs/gds.log; exit 1)
+	test -s $$@
+
+$(ECO_PORT_BUILD)/$(1)/count.txt: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BUILD)/$(1)/6_final.odb \
+		$$(call hashed,scripts/eco_count.py)
+	$(ECO_PYTHON) scripts/eco_count.py $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BUILD)/$(1)/6_final.odb > $$@.tmp 2>&1 || \
+		(grep -v '^  ' $$@.tmp | tail -12; exit 1)
+	mv $$@.tmp $$@
+	grep -v '^  ' $$@ | tail -8
+endef
+
+ECO_RUNS_eco1 := +test=incoming_ais
+ECO_RUNS_eco  := +test=incoming_ais +test=ltc_sticky
+
+$(eval $(call eco_stage,eco1,eco1,eco1,$(ECO_START),$(ECO_START_SYNTH)))
+$(eval $(call eco_stage,eco,eco,eco2,$(ECO_PORT_BUILD)/eco1/6_final.odb,$(ECO_PORT_BUILD)/eco1/1_synth.v))
+
+.PHONY: port-eco1 port-eco
+port-eco1: $(addprefix $(ECO_PORT_BUILD)/eco1/,6_final.odb 6_final.gds count.txt design.json)
+port-eco: port-eco1 $(addprefix $(ECO_PORT_BUILD)/eco/,6_final.odb 6_final.gds count.txt design.json)
+
+# Whole sign-off of each revision
+.PHONY: port-eco1-signoff port-eco-signoff
+port-eco1-signoff: port-eco1
+	signoff run signoff/tcm_port.eco1.toml -j $(NUM_CORES) -D eco_build=$(ECO_PORT_BUILD) -D tree=$(ECO_SRC)/eco1 \
+		-D start=$(ECO_START)
+
+port-eco-signoff: port-eco
+	signoff run signoff/tcm_port.eco.toml -j $(NUM_CORES) -D eco_build=$(ECO_PORT_BUILD) -D tree=$(ECO_SRC)/eco
+
+# The count must fail on a database with one cell more moved or added than
+# an ECO may, and pass on the start database itself
+ECO_CASES := $(ECO_PORT_BUILD)/count_cases
+
+.PHONY: eco-count-selftest
+eco-count-selftest: $(ECO_START) $(call hashed,scripts/eco_count.py flow/tcm_port/eco_count_case.tcl)
+	mkdir -p $(ECO_CASES)
+	CASE_INPUT=$(ECO_START) CASE_OUTPUT=$(ECO_CASES)/moved.odb CASE_MOVES=401 CASE_ADDITIONS=0 \
+		$(ECO_OPENROAD) flow/tcm_port/eco_count_case.tcl > $(ECO_CASES)/moved_case.log 2>&1
+	CASE_INPUT=$(ECO_START) CASE_OUTPUT=$(ECO_CASES)/added.odb CASE_MOVES=0 CASE_ADDITIONS=201 \
+		$(ECO_OPENROAD) flow/tcm_port/eco_count_case.tcl > $(ECO_CASES)/added_case.log 2>&1
+	$(ECO_PYTHON) scripts/eco_count.py $(ECO_START) $(ECO_START) > $(ECO_CASES)/same.txt 2>&1
+	! $(ECO_PYTHON) scripts/eco_count.py $(ECO_START) $(ECO_CASES)/moved.odb > $(ECO_CASES)/moved.txt 2>&1
+	grep -q 'ECO COUNT FAIL: 401 cells moved, limit 400$$' $(ECO_CASES)/moved.txt
+	! $(ECO_PYTHON) scripts/eco_count.py $(ECO_START) $(ECO_CASES)/added.odb > $(ECO_CASES)/added.txt 2>&1
+	grep -q 'ECO COUNT FAIL: 201 cells added, limit 200$$' $(ECO_CASES)/added.txt
+	@echo "eco_count fails both bad databases and passes the start database"

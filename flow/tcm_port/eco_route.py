@@ -1,0 +1,290 @@
+"""Route of the nets that an ECO changed, with every other net held in place.
+
+Run with openroad -python:
+  eco_route.py ORFS_VARS PLACED.odb ROUTE_NETS.txt NEW_CELLS.txt ROUTED.odb REPORTS
+"""
+
+import os
+import re
+import subprocess
+import sys
+
+import odb
+import openroad
+
+vars_path, placed_path, nets_path, cells_path, routed_path, reports = sys.argv[1:7]
+PASSES = 5
+TILE = 10000
+GRID = 2000
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
+def read(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+db, block = read(placed_path)
+with open(nets_path) as text:
+    to_route = {line.strip() for line in text if line.strip()}
+for name in to_route:
+    if block.findNet(name) is None:
+        raise SystemExit(f"Net {name} to route not found")
+
+
+# A held net keeps its wires and becomes special, which both routers leave
+# alone. Within the tiles that the changed nets reach, a copy of its shapes
+# as special wiring is what they see of it. The detailed router of the whole
+# routed partition takes about 24 GB and moves untouched nets, while in this
+# way it routes only the changed ones.
+def wire_shapes(net):
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if not shape.isVia():
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                continue
+            via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+            x, y = shape.getViaXY()
+            for box in via.getBoxes():
+                found.append((box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                               y + box.yMax()))
+    return found
+
+
+held = {}
+shapes = {}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in to_route:
+        continue
+    if net.getWire() is None:
+        continue
+    name = net.getName()
+    held[name] = net.getWire().length()
+    for shape in wire_shapes(net):
+        layer, x_min, y_min, x_max, y_max = shape
+        for i in range(x_min // GRID, x_max // GRID + 1):
+            for j in range(y_min // GRID, y_max // GRID + 1):
+                shapes.setdefault((layer, i, j), []).append((layer, (name, x_min, y_min, x_max, y_max)))
+    net.setSpecial()
+    net.clearGuides()
+print(f"Nets held: {len(held)}, to route: {len(to_route)}")
+routed_at_start = len(to_route)
+layer_names = sorted({layer for layer, _, _ in shapes})
+
+
+def blocking(layers, x_min, y_min, x_max, y_max):
+    found = set()
+    for layer in layers:
+        for i in range(x_min // GRID, x_max // GRID + 1):
+            for j in range(y_min // GRID, y_max // GRID + 1):
+                for _, (name, left, bottom, right, top) in shapes.get((layer, i, j), []):
+                    if left < x_max and right > x_min and bottom < y_max and top > y_min:
+                        found.add(name)
+    return {name for name in found if block.findNet(name).isSpecial()}
+
+
+def free(names):
+    for name in names:
+        net = block.findNet(name)
+        net.destroySWires()
+        net.clearSpecial()
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        to_route.add(name)
+
+
+covered = set()
+copied = set()
+
+
+def cover(x_min, y_min, x_max, y_max):
+    """Copies of the held shapes in the tiles of a box, once a tile"""
+    tiles = {(i, j) for i in range(x_min // TILE, x_max // TILE + 1) for j in range(y_min // TILE, y_max // TILE + 1)}
+    count = 0
+    tech = block.getDataBase().getTech()
+    for tile_x, tile_y in tiles - covered:
+        left, bottom, right, top = tile_x * TILE, tile_y * TILE, (tile_x + 1) * TILE, (tile_y + 1) * TILE
+        for layer in layer_names:
+            for i in range(left // GRID, right // GRID + 1):
+                for j in range(bottom // GRID, top // GRID + 1):
+                    for item in shapes.get((layer, i, j), []):
+                        name, x_lo, y_lo, x_hi, y_hi = item[1]
+                        if item in copied or not (x_lo < right and x_hi > left and y_lo < top and y_hi > bottom):
+                            continue
+                        net = block.findNet(name)
+                        if not net.isSpecial():
+                            continue
+                        swire = net.getFirstSWire() or odb.dbSWire_create(net, "ROUTED")
+                        odb.dbSBox_create(swire, tech.findLayer(layer), x_lo, y_lo, x_hi, y_hi, "NONE")
+                        copied.add(item)
+                        count += 1
+        covered.add((tile_x, tile_y))
+    return count
+
+
+def reach(name, margin):
+    """The box of a net's pins and wires, grown by a margin"""
+    net = block.findNet(name)
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    if net.getWire() is not None:
+        boxes.append(net.getWire().getBBox())
+    return (min(b.xMin() for b in boxes) - margin, min(b.yMin() for b in boxes) - margin,
+            max(b.xMax() for b in boxes) + margin, max(b.yMax() for b in boxes) + margin)
+
+
+# Held wiring over a new cell on the pin layers goes too, since the cell's
+# pins would have no access under it
+pin_layers = [layer.getName() for layer in block.getDataBase().getTech().getLayers()
+              if layer.getRoutingLevel() in (1, 2) or layer.getType() == "CUT" and layer.getLowerLayer() is not None
+              and layer.getLowerLayer().getRoutingLevel() == 1]
+margin = 100
+with open(cells_path) as text:
+    for line in text:
+        inst = block.findInst(line.strip())
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        free(blocking(pin_layers, box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+print(f"Nets freed over the new cells: {len(to_route) - routed_at_start}, to route: {len(to_route)}")
+
+
+def plain_route():
+    return {name.replace("\\", "") for name in to_route}
+
+
+# A pin that the held wiring leaves without access (DRT-1231), a marker that
+# the router does not clear in its first passes, or a wire beyond the tiles
+# with copied shapes, frees the held nets there or covers those tiles, and
+# the changed nets route again, at most six rounds. A marker with no held
+# net near it gets more passes instead. Each round is a router session of
+# its own (eco_route.tcl), because the detailed router runs on one thread
+# only when called from Python.
+passes = PASSES
+for attempt in range(1, 7):
+    copies = sum(cover(*reach(name, 5000)) for name in sorted(to_route))
+    report = os.path.join(reports, f"route_drc_{attempt}.rpt")
+    round_input = os.path.join(reports, f"route_{attempt}_in.odb")
+    round_output = os.path.join(reports, f"route_{attempt}_out.odb")
+    error_path = os.path.join(reports, f"route_{attempt}_error.txt")
+    print(f"Round {attempt}: {len(to_route)} nets to route, {len(covered)} tiles covered, {copies} more shapes copied")
+
+    # Filler, decap and tap cells leave the routers' copy and come back after
+    # it, since the detailed router's memory grew past 11 GB with them.
+    hidden = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() not in ("CORE_SPACER", "CORE_WELLTAP") and not FILL.match(master.getName()):
+            continue
+        supplies = {iterm.getMTerm().getName(): iterm.getNet().getName() for iterm in inst.getITerms()
+                    if iterm.getNet() is not None}
+        hidden.append((inst.getName(), master.getName(), inst.getLocation(), inst.getOrient(),
+                       inst.getPlacementStatus(), supplies))
+        odb.dbInst_destroy(inst)
+    print(f"Round {attempt}: {len(hidden)} filler, decap and tap cells out of the routers' copy")
+    odb.write_db(db, round_input)
+    odb.dbDatabase.destroy(db)
+
+    environment = dict(os.environ, ECO_VARS=vars_path, ECO_ROUTE_INPUT=round_input, ECO_ROUTE_OUTPUT=round_output,
+                       ECO_ROUTE_DRC=report, ECO_ROUTE_ERROR=error_path, ECO_ROUTE_PASSES=str(passes))
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(openroad.thread_count()),
+               "flow/tcm_port/eco_route.tcl"]
+    with open(os.path.join(reports, f"route_{attempt}.log"), "w") as log:
+        if subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode:
+            raise SystemExit(f"Router session {attempt} failed, see its log in {reports}")
+    os.remove(round_input)
+    db, block = read(round_output)
+    for name, master, location, orient, status, supplies in hidden:
+        inst = odb.dbInst_create(block, db.findMaster(master), name)
+        inst.setOrient(orient)
+        inst.setLocation(*location)
+        inst.setPlacementStatus(status)
+        for pin, net in supplies.items():
+            inst.findITerm(pin).connect(block.findNet(net))
+    with open(error_path) as text:
+        failed = text.read().strip()
+
+    freed = set()
+    markers = outside = 0
+    if failed:
+        pins = re.findall(r"Pin (\S+) does not have access point", failed)
+        if not pins:
+            raise SystemExit(f"Detailed route failed: {failed}")
+        for pin in pins:
+            inst_name, _, pin_name = pin.rpartition("/")
+            inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
+            if inst is None:
+                raise SystemExit(f"Instance of pin {pin} not found")
+            box = inst.getBBox()
+            freed |= blocking(pin_layers, box.xMin() - 300, box.yMin() - 300, box.xMax() + 300, box.yMax() + 300)
+        print(f"Round {attempt}: DRT-1231 at {len(pins)} pins")
+        if not freed:
+            raise SystemExit(f"Round {attempt}: no held net found at the pins without access")
+    else:
+        unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
+        if unrouted:
+            raise SystemExit(f"Detailed route left {len(unrouted)} nets without wires, {unrouted[0]} first")
+        before = len(covered)
+        for name in to_route:
+            box = block.findNet(name).getWire().getBBox()
+            cover(box.xMin() - 1000, box.yMin() - 1000, box.xMax() + 1000, box.yMax() + 1000)
+        outside = len(covered) - before
+
+        # Markers between held shapes alone were there before the ECO
+        markers = held_markers = 0
+        sources = []
+        routed_names = plain_route()
+        with open(report) as text:
+            for line in text:
+                if line.strip().startswith("srcs:"):
+                    sources = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", line)]
+                found = re.search(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)"
+                                  r" on Layer (\S+)", line)
+                if not found:
+                    continue
+                if not any(name in routed_names for name in sources):
+                    held_markers += 1
+                    continue
+                markers += 1
+                x_min, y_min, x_max, y_max = (round(float(found.group(n)) * 1000) for n in range(1, 5))
+                freed |= blocking([found.group(5)], x_min - 200, y_min - 200, x_max + 200, y_max + 200)
+        print(f"Round {attempt}: {markers} markers on routed nets, {held_markers} between held shapes alone, "
+              f"{outside} tiles reached beyond the copied shapes")
+        if markers == 0 and outside == 0:
+            break
+    if markers and not freed:
+        passes = min(64, passes * 3)
+        print(f"Round {attempt}: no held net near the markers, {passes} passes next")
+    os.remove(round_output)
+    free(freed)
+    for name in to_route:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"Round {attempt}: {len(freed)} held nets freed")
+else:
+    raise SystemExit("The changed nets did not route clean in six rounds")
+
+# The held nets go back to plain nets with their own wires
+changed = []
+kept = 0
+for name, length in held.items():
+    net = block.findNet(name)
+    if not net.isSpecial():
+        continue
+    net.destroySWires()
+    net.clearSpecial()
+    kept += 1
+    if net.getWire() is None or net.getWire().length() != length:
+        changed.append(name)
+if changed:
+    raise SystemExit(f"{len(changed)} held nets lost or changed their wires, {changed[0]} first")
+print(f"Routed: {len(to_route)} nets, {kept} held nets unchanged")
+odb.write_db(db, routed_path)
+os.remove(round_output)
