@@ -9,7 +9,9 @@ are in ``build/top/logs``. It did not reach detailed routing: the first
 detailed route was stopped by the crossings fault below, and the next two
 were killed by the kernel when the machine ran out of memory beside the
 partition's detailed route and sign-off (16.6 GB for the top at 70% of its
-first pass, 26.8 GB for the partition). The route runs again on its own.
+first pass, 26.8 GB for the partition). A third detailed route at eight threads, beside the partition's sign-off,
+left 7,963 markers after its first pass (7,334 in ``top-route-5``) and had
+not finished its second when this record was written.
 
 What changed, with the figures of this run:
 
