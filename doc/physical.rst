@@ -384,16 +384,21 @@ filled again under the ECO's prefix (``eco1_FILLER_*``). Only new cells move.
 **Route.** The detailed router on the whole routed partition takes about 24
 GB and reroutes nets that the ECO did not touch. The route therefore holds
 every untouched net as a special net, which both routers leave alone, and
-copies its shapes as special wiring in the 10 um tiles that the changed nets
-reach, which is all that the routers see of it. Held wiring on M1 and M2 over
-a new cell is freed and routed again as well, because the cell's pins would
-have no access under it. A pin left without access (DRT-1231), a marker that
-the router does not clear in five passes, or a wire beyond the copied tiles
-frees the held nets there or adds those tiles, and the changed nets route
-again, at most six rounds. At the end the held nets become plain nets again,
-and the stage stops if any of their wires changed. Each round is a router
-session of its own on two threads, because the detailed router runs on one
-thread when it is called from Python, and at four threads it grew to 13 GB.
+copies its shapes as special wiring into the 10 um tiles that the changed
+nets reach, so that the routers see it as fixed. Held wiring on M1 and M2
+over a new cell is freed and routed again too, because the cell's pins would
+have no access under it. The pins of held nets are taken off them for the
+routers' session, since the detailed router cannot save the access points of
+pins on special nets (DRT-0300, or a crash in ``dbITerm::setAccessPoint``).
+
+A pin left without access (DRT-1231), a marker that the router does not
+clear in five passes, or a wire beyond the copied tiles frees the held nets
+there or adds those tiles, and the nets with markers route again, at most
+six rounds. A marker with no held net near it gets more passes instead. At
+the end the held nets become plain nets again, and the stage stops if any of
+their wires changed. Each round is a router session of its own on two
+threads: from Python the detailed router runs on one thread, and at four it
+grew past 13 GB.
 
 **Count.** ``scripts/eco_count.py`` compares the final database with the
 start. Added cells are those that the start lacks, and moved cells those whose

@@ -16,7 +16,6 @@ vars_path, placed_path, nets_path, cells_path, routed_path, reports = sys.argv[1
 PASSES = 5
 TILE = 10000
 GRID = 2000
-FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def read(path):
@@ -175,19 +174,17 @@ for attempt in range(1, 7):
     error_path = os.path.join(reports, f"route_{attempt}_error.txt")
     print(f"Round {attempt}: {len(to_route)} nets to route, {len(covered)} tiles covered, {copies} more shapes copied")
 
-    # Filler, decap and tap cells leave the routers' copy and come back after
-    # it, since the detailed router's memory grew past 11 GB with them.
-    hidden = []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.getType() not in ("CORE_SPACER", "CORE_WELLTAP") and not FILL.match(master.getName()):
+    # The pins of held nets are taken off them in the routers' copy and put
+    # back after it: the detailed router fails to save the access points of
+    # pins on special nets (DRT-0300, or a crash in dbITerm::setAccessPoint).
+    pins_held = []
+    for name in held:
+        net = block.findNet(name)
+        if not net.isSpecial():
             continue
-        supplies = {iterm.getMTerm().getName(): iterm.getNet().getName() for iterm in inst.getITerms()
-                    if iterm.getNet() is not None}
-        hidden.append((inst.getName(), master.getName(), inst.getLocation(), inst.getOrient(),
-                       inst.getPlacementStatus(), supplies))
-        odb.dbInst_destroy(inst)
-    print(f"Round {attempt}: {len(hidden)} filler, decap and tap cells out of the routers' copy")
+        for iterm in list(net.getITerms()):
+            pins_held.append((iterm.getInst().getName(), iterm.getMTerm().getName(), name))
+            iterm.disconnect()
     odb.write_db(db, round_input)
     odb.dbDatabase.destroy(db)
 
@@ -200,17 +197,13 @@ for attempt in range(1, 7):
             raise SystemExit(f"Router session {attempt} failed, see its log in {reports}")
     os.remove(round_input)
     db, block = read(round_output)
-    for name, master, location, orient, status, supplies in hidden:
-        inst = odb.dbInst_create(block, db.findMaster(master), name)
-        inst.setOrient(orient)
-        inst.setLocation(*location)
-        inst.setPlacementStatus(status)
-        for pin, net in supplies.items():
-            inst.findITerm(pin).connect(block.findNet(net))
+    for inst_name, pin, name in pins_held:
+        block.findInst(inst_name).findITerm(pin).connect(block.findNet(name))
     with open(error_path) as text:
         failed = text.read().strip()
 
     freed = set()
+    marked = set()
     markers = outside = 0
     if failed:
         pins = re.findall(r"Pin (\S+) does not have access point", failed)
@@ -252,6 +245,7 @@ for attempt in range(1, 7):
                     held_markers += 1
                     continue
                 markers += 1
+                marked |= {name for name in to_route if name.replace("\\", "") in sources}
                 x_min, y_min, x_max, y_max = (round(float(found.group(n)) * 1000) for n in range(1, 5))
                 freed |= blocking([found.group(5)], x_min - 200, y_min - 200, x_max + 200, y_max + 200)
         print(f"Round {attempt}: {markers} markers on routed nets, {held_markers} between held shapes alone, "
@@ -261,13 +255,14 @@ for attempt in range(1, 7):
     if markers and not freed:
         passes = min(64, passes * 3)
         print(f"Round {attempt}: no held net near the markers, {passes} passes next")
+    # The next round keeps the wires of the nets that met no marker
     os.remove(round_output)
     free(freed)
-    for name in to_route:
+    for name in marked if not failed else to_route:
         net = block.findNet(name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
-    print(f"Round {attempt}: {len(freed)} held nets freed")
+    print(f"Round {attempt}: {len(freed)} held nets freed, {len(marked)} routed nets with markers to route again")
 else:
     raise SystemExit("The changed nets did not route clean in six rounds")
 
