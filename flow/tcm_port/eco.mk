@@ -72,6 +72,7 @@ $(ECO_PORT_BUILD)/$(1)/placed.odb: $(ECO_PORT_BUILD)/$(1)/patch.tcl \
 
 $(ECO_PORT_BUILD)/$(1)/routed.odb: $(ECO_PORT_BUILD)/$(1)/placed.odb $$(call hashed,flow/tcm_port/eco_route.py flow/tcm_port/eco_route.tcl)
 	mkdir -p $(ECO_PORT_BUILD)/$(1)/reports
+	rm -f $(ECO_PORT_BUILD)/$(1)/reports/route_*
 	$(ECO_ROUTE_PYTHON) flow/tcm_port/eco_route.py $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $$< \
 		$(ECO_PORT_BUILD)/$(1)/route_nets.txt $(ECO_PORT_BUILD)/$(1)/eco_cells.txt $$@ $(ECO_PORT_BUILD)/$(1)/reports \
 		> $(ECO_PORT_BUILD)/$(1)/logs/route.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/route.log; exit 1)

@@ -58,23 +58,35 @@ def wire_shapes(net):
 
 
 held = {}
-shapes = {}
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in to_route:
         continue
     if net.getWire() is None:
         continue
-    name = net.getName()
-    held[name] = net.getWire().length()
-    for shape in wire_shapes(net):
-        layer, x_min, y_min, x_max, y_max = shape
-        for i in range(x_min // GRID, x_max // GRID + 1):
-            for j in range(y_min // GRID, y_max // GRID + 1):
-                shapes.setdefault((layer, i, j), []).append((layer, (name, x_min, y_min, x_max, y_max)))
+    held[net.getName()] = net.getWire().length()
     net.setSpecial()
     net.clearGuides()
 print(f"Nets held: {len(held)}, to route: {len(to_route)}")
 routed_at_start = len(to_route)
+
+
+# Held shapes by layer and place, made again after each router session,
+# since they take 1.5 GB that the session needs
+def index_shapes():
+    found = {}
+    for name in held:
+        net = block.findNet(name)
+        if not net.isSpecial():
+            continue
+        for shape in wire_shapes(net):
+            layer, x_min, y_min, x_max, y_max = shape
+            for i in range(x_min // GRID, x_max // GRID + 1):
+                for j in range(y_min // GRID, y_max // GRID + 1):
+                    found.setdefault((layer, i, j), []).append((layer, (name, x_min, y_min, x_max, y_max)))
+    return found
+
+
+shapes = index_shapes()
 layer_names = sorted({layer for layer, _, _ in shapes})
 
 
@@ -131,11 +143,12 @@ def cover(x_min, y_min, x_max, y_max):
 def reach(name, margin):
     """The box of a net's pins and wires, grown by a margin"""
     net = block.findNet(name)
-    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    boxes = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in
+             [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]]
     if net.getWire() is not None:
-        boxes.append(net.getWire().getBBox())
-    return (min(b.xMin() for b in boxes) - margin, min(b.yMin() for b in boxes) - margin,
-            max(b.xMax() for b in boxes) + margin, max(b.yMax() for b in boxes) + margin)
+        boxes += [shape[1:] for shape in wire_shapes(net)]
+    return (min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
+            max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin)
 
 
 # Held wiring over a new cell on the pin layers goes too, since the cell's
@@ -187,18 +200,23 @@ for attempt in range(1, 7):
             iterm.disconnect()
     odb.write_db(db, round_input)
     odb.dbDatabase.destroy(db)
+    shapes = None
 
     environment = dict(os.environ, ECO_VARS=vars_path, ECO_ROUTE_INPUT=round_input, ECO_ROUTE_OUTPUT=round_output,
                        ECO_ROUTE_DRC=report, ECO_ROUTE_ERROR=error_path, ECO_ROUTE_PASSES=str(passes))
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(openroad.thread_count()),
                "flow/tcm_port/eco_route.tcl"]
-    with open(os.path.join(reports, f"route_{attempt}.log"), "w") as log:
-        if subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode:
-            raise SystemExit(f"Router session {attempt} failed, see its log in {reports}")
+    # A round whose output is there already, from a driver that stopped
+    # after it, is not routed again
+    if not os.path.exists(error_path):
+        with open(os.path.join(reports, f"route_{attempt}.log"), "w") as log:
+            if subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode:
+                raise SystemExit(f"Router session {attempt} failed, see its log in {reports}")
     os.remove(round_input)
     db, block = read(round_output)
     for inst_name, pin, name in pins_held:
         block.findInst(inst_name).findITerm(pin).connect(block.findNet(name))
+    shapes = index_shapes()
     with open(error_path) as text:
         failed = text.read().strip()
 
@@ -225,8 +243,7 @@ for attempt in range(1, 7):
             raise SystemExit(f"Detailed route left {len(unrouted)} nets without wires, {unrouted[0]} first")
         before = len(covered)
         for name in to_route:
-            box = block.findNet(name).getWire().getBBox()
-            cover(box.xMin() - 1000, box.yMin() - 1000, box.xMax() + 1000, box.yMax() + 1000)
+            cover(*reach(name, 1000))
         outside = len(covered) - before
 
         # Markers between held shapes alone were there before the ECO
