@@ -64,19 +64,43 @@ global_route -start_incremental
 # Wake pins straight into the enable's last gate (wake_swap.tcl): the
 # ing_valid path to the clock gate was the worst after global route, 35 ps
 # short at SS, through two OR gates (runs/port-route-4)
+# Made only where the enable still misses: on port-route-6 it met timing
+# without the swap, and every changed net is one more for the router.
 source flow/tcm_port/wake_swap.tcl
-wake_swap
+set enable_path [lindex [find_timing_paths -to [get_pins u_clock/u_clock_gate/u_icg/ENA] -path_delay max -scenes WC] 0]
+if {[get_property $enable_path slack] < 5} {
+  wake_swap
+} else {
+  puts [format "Wake swap not needed: the enable has %.1f ps" [get_property $enable_path slack]]
+}
 
+# Plain repair_design: the stages before kept margins, and only a real
+# slew or capacitance miss is mended here. Hold keeps 6 ps, the 4 to 6 ps
+# that flat timing reads worse inside a block ('signoff help closing').
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 6
+
+# A threshold swap keeps the cell's footprint and pins: the kit's three
+# flavours of a cell differ only in the suffix of its name
+proc flavour_of {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+proc kept_footprint {inst} {
+  set name [$inst getName]
+  if {![dict exists $::before $name]} {
+    return 0
+  }
+  lassign [dict get $::before $name] master location
+  return [expr {[flavour_of $master] eq [flavour_of [[$inst getMaster] getName]]}]
+}
 
 # Only new and resized cells move in legalisation
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {![kept_footprint $inst]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -92,10 +116,16 @@ check_placement -verbose
 # with a marker from the detailed route
 set touched [dict create]
 set changed_cells 0
+set swapped_in_place 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   incr changed_cells
+  # A threshold swap in place keeps its wires
+  if {[kept_footprint $inst] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    incr swapped_in_place
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -131,7 +161,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again, $marked of them for a marker"
+puts "ECO: $changed_cells new, resized or moved cells, $swapped_in_place of them threshold swaps in place; [dict size $touched] nets to route again, $marked of them for a marker"
 global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) of a net
@@ -141,8 +171,15 @@ global_route -end_incremental
 # net then loses its wires too and the router starts again, at most three
 # times. The pin's name is read from this stage's log.
 set eco_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build/logs/eco.log"}]
+# The router keeps the wires of the nets that were not touched, and on
+# port-route-5 it stayed at 1,091 markers from its fifth pass to its 64th,
+# nearly all within 20 um of a changed cell. It therefore gets a bounded
+# number of passes here; what it leaves goes to a whole detailed route from
+# the global route's guides below.
+file delete -force $build/reports/eco_drc.rpt
+set eco_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 6}]
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} break
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_passes} message]} break
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
@@ -171,6 +208,39 @@ for {set attempt 1} {1} {incr attempt} {
     error "DRT-1231 again on pins whose nets have no wires left"
   }
   puts "ECO: detailed route attempt $attempt stopped on DRT-1231; wires of $cleared more nets destroyed"
+}
+proc count_markers {report_file} {
+  if {![file exists $report_file]} {
+    utl::error FLW 74 "The router wrote no marker report $report_file"
+  }
+  set report [open $report_file]
+  set count [regexp -all {violation type:} [read $report]]
+  close $report
+  return $count
+}
+set markers [count_markers $build/reports/eco_drc.rpt]
+puts "ECO: $markers markers after the bounded detailed route"
+if {$markers > 0} {
+  # Every signal wire goes, and the router starts again from the guides,
+  # which the incremental global route has brought up to date for the
+  # changed nets ('signoff help closing': slack stayed within 7 ps of the
+  # first route on a block rerouted so).
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of all $destroyed signal nets destroyed; detailed route again from the guides"
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  set markers [count_markers $build/reports/eco_drc.rpt]
+  puts "ECO: $markers markers after the whole detailed route"
+  if {$markers > 0} {
+    utl::error FLW 75 "The ECO's detailed route left $markers markers"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -327,6 +327,14 @@ foreach side {below above} {
     if {![dict get $crossing $name]} {
       set branch [add_buffer clock_stage_$name [output_net $branch] {} [dict get $branch_points $name]]
       lappend trunk $branch
+    } else {
+      # The crossing ends in a buffer on the row beside the pin. Driving the
+      # pin itself, the crossing (2.85 kohm, 32 fF extracted) reached it with
+      # 224 ps of slew at FF, and the far partitions' registers came 70 to
+      # 80 ps after the near ones' at SS and FF alike (runs/top-route-6).
+      set end_point [nearest_point [pin_point $pin] [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+      set branch [add_buffer clock_end_$name [output_net $branch] {} $end_point]
+      lappend trunk $branch
     }
     $pin disconnect
     $pin connect [output_net $branch]
@@ -562,6 +570,10 @@ proc measure {} {
     set pins 0
     dict for {name iterm} $::partition_pins {
       set time [dict get [late_arrival [get_pins $name/[[$iterm getMTerm] getName]]] $corner]
+      # A far pin counts with what extraction adds to its crossing (below)
+      if {[info exists ::crossing_excess] && [dict get $::crossing $name]} {
+        set time [expr {$time + [dict get $::crossing_excess $corner]}]
+      }
       dict set means $name $corner $time
       set pins [expr {$pins + $time}]
     }
@@ -619,6 +631,93 @@ dict for {name inst} $roots {
   dict set delays $name {}
 }
 set_propagated_clock [all_clocks]
+
+# Branch trims
+# The placement estimate of a crossing reads faster than its extraction, so
+# the near partitions' single stage left them 70 to 80 ps ahead of the far
+# ones (runs/top-route-6). Each near branch now gets the number of stages,
+# one to six, that brings the near pins' mean arrival nearest the far pins'
+# at the worse corner. The far pins count at the placement estimate plus
+# what extraction added to the far pins beyond the near ones on top-route-6:
+# at SS the far pins read 18 to 29 ps later than their estimate and the
+# near ones 13 to 19 ps earlier, at FF 31 to 40 ps later and 2 to 7 ps
+# earlier, about 40 ps apart at both corners (crossing_excess, ps).
+set crossing_excess {WC 40.0 BC 40.0}
+proc pin_arrivals {} {
+  estimate_parasitics -placement
+  report_checks -path_delay max > /dev/null
+  set arrivals {}
+  dict for {name iterm} $::partition_pins {
+    dict set arrivals $name [late_arrival [get_pins $name/[[$iterm getMTerm] getName]]]
+  }
+  return $arrivals
+}
+proc side_means {arrivals} {
+  set means {}
+  foreach corner $::corners {
+    foreach kind {near far} {
+      set values {}
+      dict for {name times} $arrivals {
+        if {[dict get $::crossing $name] != ($kind eq "far")} continue
+        set time [dict get $times $corner]
+        if {$kind eq "far"} {
+          set time [expr {$time + [dict get $::crossing_excess $corner]}]
+        }
+        lappend values $time
+      }
+      dict set means $kind $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $means
+}
+set near_names {}
+dict for {name iterm} $partition_pins {
+  if {![dict get $crossing $name]} {
+    lappend near_names $name
+  }
+}
+set trims_added {}
+proc add_trim {name} {
+  set pin [dict get $::partition_pins $name]
+  set index [llength [dict get $::trims_added $name]]
+  set inst [add_buffer clock_trim_${name}_$index [$pin getNet] [list $pin] [dict get $::branch_points $name]]
+  dict lappend ::trims_added $name $inst
+  lappend ::trunk $inst
+}
+foreach name $near_names {
+  dict set trims_added $name {}
+}
+set untrimmed [side_means [pin_arrivals]]
+foreach name $near_names {
+  add_trim $name
+}
+legalize
+set trimmed [side_means [pin_arrivals]]
+set best_trim {}
+foreach corner $corners {
+  dict set trim_stage $corner [expr {[dict get $trimmed near $corner] - [dict get $untrimmed near $corner]}]
+  puts [format "Branch trim stage at %s: %.1f ps; far pins %.1f ps after the near ones untrimmed" $corner \
+    [dict get $trim_stage $corner] [expr {[dict get $untrimmed far $corner] - [dict get $untrimmed near $corner]}]]
+}
+for {set count 1} {$count <= 6} {incr count} {
+  set worst 0
+  foreach corner $corners {
+    set error [expr {abs([dict get $untrimmed far $corner] - [dict get $untrimmed near $corner] - $count * [dict get $trim_stage $corner])}]
+    set worst [expr {max($worst, $error)}]
+  }
+  if {$best_trim eq "" || $worst < [lindex $best_trim 1] - 0.5} {
+    set best_trim [list $count $worst]
+  }
+}
+lassign $best_trim trim_count trim_error
+foreach name $near_names {
+  while {[llength [dict get $trims_added $name]] < $trim_count} {
+    add_trim $name
+  }
+}
+legalize
+puts [format "Branch trims: %d stages on each near branch, %.1f ps off at worst (estimate)" $trim_count $trim_error]
+
 set before [measure]
 report_means "Mean register arrival, no delay" $before
 

@@ -206,4 +206,5 @@ puts "Chain $ring_chain: [llength [scan_flops ring]] ring flops"
 puts "Lockup latches: $latches"
 global_connect
 
+rename_port_named_nets
 write_db build/top/global.odb

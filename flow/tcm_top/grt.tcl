@@ -33,6 +33,37 @@ file delete $report_file
 global_route -congestion_iterations 5 -verbose -allow_congestion \
   -congestion_report_file $report_file
 
+# Repair on the global route's wires
+# The clock tree stage repairs on placement estimates (signal wires on M4 to
+# M7), which read -2.3 ps; this stage's estimates then read -228.6 ps and
+# extraction of the routed top -231.4 ps on the same paths (runs/top-route-6):
+# the ring's access address through the trace region into the trace macros'
+# addresses, an INVx1 with 29 fF and 355 ps of slew among them, the
+# partitions' reg_addr pins and the trace ring read registers. The estimates
+# of this stage agree with extraction there, so the repair is made here, on
+# the router's own wires and before the crossings go to M7, with margins for
+# the rest of the difference. Hold keeps the tree stage's 15 ps.
+# The router's incremental mode, which the repair would use to keep its
+# wires up to date, spends its time on the partitions' false overflow: over
+# 20 minutes in one round of hold repair on top-route-5, and 35 minutes for
+# one -end_incremental after the repair of top-route-7's first attempt. The
+# repair therefore works on this route's wires and on placement estimates
+# for the nets that it changes, and a fresh global route follows it.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 15
+move_off_blocks
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+file delete $report_file
+global_route -congestion_iterations 5 -verbose -allow_congestion \
+  -congestion_report_file $report_file
+
 # Crossings onto M7 (crossings.tcl)
 source flow/tcm_top/crossings.tcl
 move_crossings [$block getNets]

@@ -142,3 +142,35 @@ proc move_off_blocks {} {
   puts "Cells moved off blocks: $moved"
 }
 
+
+# A net that bears a top port's name but is no longer that port's: the scan
+# stage moves each chain's scan_out port from the net of u_port3's scan_out
+# to the last top flop's, and the old net kept the name. The netlist then
+# joined it to the port by name as well, so that u_port3 and the port's
+# buffer drove scan_out together (sign-off's structure check on
+# runs/top-route-6). Such a net gets the name of its driver's pin.
+proc rename_port_named_nets {} {
+  set renamed 0
+  foreach port [$::block getBTerms] {
+    set name [$port getName]
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$port getNet] eq $net} continue
+    set new_name ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set new_name "[[$pin getInst] getName]_[[$pin getMTerm] getName]"
+        break
+      }
+    }
+    if {$new_name eq ""} {
+      set new_name "${name}_old"
+    }
+    set new_name [string map {/ _ [ _ ] _} $new_name]
+    while {[$::block findNet $new_name] ne "NULL"} {
+      append new_name _n
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  puts "Nets renamed that bore a port's name: $renamed"
+}

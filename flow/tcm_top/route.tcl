@@ -6,6 +6,13 @@ source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 set_propagated_clock [all_clocks]
 
+# Taps beside the blockages between the trace macro rows, for databases
+# placed before the taps stage added them (gap_taps.tcl), and no net that
+# bears a top port's name without being that port's (chains.tcl)
+source flow/tcm_top/gap_taps.tcl
+add_gap_taps_placed
+rename_port_named_nets
+
 # Detailed route on the global route's guides, which the database keeps,
 # between the layers that the platform's set_routing_layers gives (M2 to M7).
 # A pass over the whole top takes over an hour while thousands of markers

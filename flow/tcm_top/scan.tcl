@@ -57,4 +57,5 @@ foreach name $kept {
   puts "  not scanned: $name"
 }
 
+rename_port_named_nets
 write_db build/top/scan.odb

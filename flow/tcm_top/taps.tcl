@@ -29,4 +29,8 @@ foreach blockage [$block getBlockages] {
 }
 puts "Taps and end caps removed under blockages: $removed"
 
+# The rows beyond each blockage keep a tap at its ends (gap_taps.tcl)
+source flow/tcm_top/gap_taps.tcl
+add_gap_taps
+
 write_db build/top/taps.odb
