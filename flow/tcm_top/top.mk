@@ -65,6 +65,7 @@ $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.tcl)
 $(TOP_BUILD)/cts.odb: $(call hashed,flow/tcm_top/clock.tcl)
+$(TOP_BUILD)/taps.odb $(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/gap_taps.tcl)
 
 .PHONY: top-place
 top-place: $(TOP_BUILD)/place.odb
