@@ -103,9 +103,10 @@ $(PORT_BUILD)/droute.odb: $(PORT_BUILD)/grepair.odb $(call hashed,flow/tcm_port/
 .PHONY: port-droute
 port-droute: $(PORT_BUILD)/droute.odb
 
-# The ECO stage passes the routed database on unchanged unless PORT_ECO=1:
-# its router has not yet converged on a repaired partition (runs/port-route-5)
-PORT_ECO ?= 0
+# The ECO stage repairs the routed partition by threshold swaps in place
+# and, only where those leave a miss, with new cells and the router
+# (runs/port-route-7). PORT_ECO=0 passes the routed database on unchanged.
+PORT_ECO ?= 1
 export PORT_ECO
 
 # Parasitics of the routed database, extracted in a session of their own
@@ -114,8 +115,9 @@ $(PORT_BUILD)/droute.spef: $(PORT_BUILD)/droute.odb $(call hashed,flow/tcm_port/
 		(tail -40 $(PORT_BUILD)/logs/extract.log; exit 1)
 	test -s $@
 
-# Repair on extracted parasitics and the router again on what changed
-$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(PORT_BUILD)/droute.spef $(call hashed,flow/tcm_port/eco.tcl flow/tcm_port/wake_swap.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+# Repair on extracted parasitics: threshold swaps in place, then new cells
+# and the router only where a miss is left
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(PORT_BUILD)/droute.spef $(call hashed,flow/tcm_port/eco.tcl flow/vt_swaps.tcl flow/tcm_port/wake_swap.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/tcm_port/eco.tcl > $(PORT_BUILD)/logs/eco.log 2>&1 || \
 		(tail -40 $(PORT_BUILD)/logs/eco.log; exit 1)
 	test -s $@

@@ -58,6 +58,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Threshold swaps first (vt_swaps.tcl)
+# On port-route-6 the router, given 85 nets of 42 resized, cloned and new
+# cells, ended its first pass with 1,405 markers and took 30 minutes a pass
+# over the whole partition, and on port-route-5 it never converged. Swaps in
+# place need no router, and only what they leave goes on to the repair with
+# new cells and the router. Hold keeps 6 ps, the 4 to 6 ps that flat timing
+# reads worse inside a block.
+source flow/vt_swaps.tcl
+swap_thresholds 5 6
+report_slack "After threshold swaps (extracted wires)"
+
+set moved_or_new 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr moved_or_new
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation] || [flavour_of $master] ne [flavour_of [[$inst getMaster] getName]]} {
+    incr moved_or_new
+  }
+}
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -scenes WC -sort_by_slack] 0] slack]
+set worst_hold [get_property [lindex [find_timing_paths -path_delay min -scenes BC -sort_by_slack] 0] slack]
+if {$moved_or_new == 0 && $worst_setup >= 0 && $worst_hold >= 0} {
+  puts "ECO: threshold swaps in place only; the wires stay as routed"
+  write_db $build/eco.odb
+  exit
+}
+puts [format "ECO: %d cells new, moved or resized; setup %.1f ps, hold %.1f ps after the swaps" $moved_or_new $worst_setup $worst_hold]
+
 remove_fillers
 global_route -start_incremental
 
@@ -83,10 +115,6 @@ repair_timing -hold -hold_margin 6
 
 # A threshold swap keeps the cell's footprint and pins: the kit's three
 # flavours of a cell differ only in the suffix of its name
-proc flavour_of {master_name} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
-  return $base
-}
 proc kept_footprint {inst} {
   set name [$inst getName]
   if {![dict exists $::before $name]} {

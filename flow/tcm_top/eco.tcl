@@ -43,8 +43,30 @@ if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
   exit
 }
 
-extract_and_read eco_before
+foreach corner {WC BC} {
+  read_spef -corner $corner build/top/route.spef
+}
 report_slack "Before repair (extracted)"
+
+# Threshold swaps first (vt_swaps.tcl), which need no router. The same
+# margins as at the partition: 5 ps of setup, and 6 ps of hold for what
+# flat timing reads beyond the partition's view.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+source flow/vt_swaps.tcl
+swap_thresholds 5 6
+report_slack "After threshold swaps (extracted wires)"
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -scenes WC -sort_by_slack] 0] slack]
+set worst_hold [get_property [lindex [find_timing_paths -path_delay min -scenes BC -sort_by_slack] 0] slack]
+# TOP_ECO=swaps keeps the swaps alone even where a miss is left: the repair
+# with new cells below reroutes the whole top, over two hours
+if {($worst_setup >= 0 && $worst_hold >= 0) || ([info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "swaps")} {
+  puts [format "ECO: threshold swaps in place only, the wires stay as routed; setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+  write_db build/top/eco.odb
+  exit
+}
 
 
 set before [dict create]

@@ -67,6 +67,17 @@ $(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.
 $(TOP_BUILD)/cts.odb: $(call hashed,flow/tcm_top/clock.tcl)
 $(TOP_BUILD)/taps.odb $(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/gap_taps.tcl)
 
+# The ECO stage reads the routed database's parasitics from a session of
+# their own, and keeps its threshold swaps alone unless TOP_ECO=repair
+# (runs/top-route-7)
+TOP_ECO ?= swaps
+export TOP_ECO
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call hashed,flow/tcm_top/extract.tcl flow/tcm_top/open.tcl $(TOP_SDC))
+	$(OPENROAD) flow/tcm_top/extract.tcl > $(TOP_BUILD)/logs/extract.log 2>&1 || \
+		(tail -40 $(TOP_BUILD)/logs/extract.log; exit 1)
+	test -s $@
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef $(call hashed,flow/vt_swaps.tcl)
+
 .PHONY: top-place
 top-place: $(TOP_BUILD)/place.odb
 
