@@ -8,12 +8,12 @@ tcm_port,core_area_um2,32245.7
 tcm_port,die_area_um2,33042.1
 tcm_port,excepted_endpoints,4
 tcm_port,exceptions,6
-tcm_port,hold_slack_ns,-0.000786
+tcm_port,hold_slack_ns,0.003348
 tcm_port,lane_latency_spread_cycles,0
 tcm_port,max_delays_ns,0.941
 tcm_port,period_ns,0.941
-tcm_port,power_mw,100.771
-tcm_port,setup_slack_ns,-0.061873
+tcm_port,power_mw,100.775
+tcm_port,setup_slack_ns,0.016322
 tcm_port,synth_cells,51958
 tcm_port,timed_endpoints,32638
 tcm_port,wire_length_um,544020
