@@ -78,8 +78,7 @@ figure                     port-route-6          port-route-7
 verdict                    SIGNOFF OPEN (slack)  SIGNOFF PASS
 setup, func SS / TT / FF   -61.9 / +137.8 /      +16.3 / +137.8 /
                            +189.0 ps             +188.7 ps
-hold, func FF / TT / SS    -0.8 / ... / +12.5    +3.3 / +13.7 /
-                           ps                    +24.9 ps
+hold, func FF / SS         -0.8 / +12.5 ps       +3.3 / +24.9 ps
 setup, shift SS            +511.4 ps             +511.4 ps
 port skew at SS            13.9 ps               13.9 ps
 power at TT                100.8 mW              100.8 mW
