@@ -118,9 +118,10 @@ foreach bterm [$block getBTerms] {
   incr edge_buffers
 
   # A lane buffer takes 23.7 ps of the lane's 30 ps at SS as the LVT BUFx2
-  # that buffer_ports puts in, and 30.9 ps as an RVT one, so repair and the
-  # threshold swaps leave it and its two nets as they are. Hold repair would
-  # otherwise try to put a buffer ahead of it and stop (RSZ-3009).
+  # that buffer_ports puts in, and 30.9 ps as an RVT one, so repair leaves
+  # it and its two nets as they are. Hold repair would otherwise try to put
+  # a buffer ahead of it and stop (RSZ-3009). Only the ECO's hold swaps may
+  # change its flavour, where setup keeps its margin.
   if {[string match ing* [$bterm getName]] || [string match egr* [$bterm getName]]} {
     $buffer setDoNotTouch 1
     foreach iterm [$buffer getITerms] {
