@@ -9,7 +9,7 @@ route estimates, or the extracted SPEF where the stage says so). Overflow is
 the global router's, with the clock nets left out at placement. DRC is the
 detailed router's marker count, and n/r marks a run that did not route.
 Area is the design area (cells, taps and macros) and its share of the core.
-The top-route-2 and top-route-6 slack is a global-route estimate, and (1)
+The top-route-2 slack is a global-route estimate, and (1)
 marks overflow outside the partitions only, where the router's own count over
 the partitions is its false capacity there (top-route-1).
 
@@ -33,6 +33,7 @@ port-route-3_  routed, extracted  -91.5     -12,799     +3.6       0         3 (
 port-route-4_  routed, extracted  -31.5     -759        -4.1       0         3 (M4)  15,888 (49%)  page-slot registers; ECO route stopped
 port-route-5_  ECO, extracted     -12.6     -42.5       +3.9       0         1,091   15,896 (49%)  ECO router stuck at 1,091; ECO kept off
 port-route-6_  routed, extracted  -61.9     -422        -1.1       0         0       16,506 (51%)  slew met, routed clean in 1 h 36 min
+port-route-7_  ECO, extracted     +16.3     0           +3.3       0         0       16,506 (51%)  threshold swaps in place: SIGNOFF PASS
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides
@@ -41,7 +42,8 @@ top-route-2_   detailed route     -247.0    -69,125     -96.5      183,175   15,
 top-route-3_   detailed route     not read  not read    not read   183,175   15,517  168.9k (87%)  markers read: M7 columns, channels, clusters
 top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r     168.9k (87%)  routed views, 10.8 um channels; route killed
 top-route-5_   detailed route     -225.3    -36,712     -53.3      180,355   45      168.9k (87%)  straight M7 crossings off the straps
-top-route-6_   global route       -228.6    -31,668     -15.8      93 (1)    n/r     169.4k (84%)  strips, reset copies, own clock trunk
+top-route-6_   detailed route     -231.4    -24,982     -47.5      93 (1)    0       169.4k (84%)  strips, reset copies, own clock trunk
+top-route-7_   ECO, extracted     -32.4     -50.3       +6.4       45 (1)    0       169.6k (84%)  repair at global route, far branches
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
@@ -59,6 +61,7 @@ top-route-6_   global route       -228.6    -31,668     -15.8      93 (1)    n/r
 .. _port-route-4: port-route-4.rst
 .. _port-route-5: port-route-5.rst
 .. _port-route-6: port-route-6.rst
+.. _port-route-7: port-route-7.rst
 .. _top_global: top_global.rst
 .. _top_place: top_place.rst
 .. _top-route-1: top-route-1.rst
@@ -68,3 +71,4 @@ top-route-6_   global route       -228.6    -31,668     -15.8      93 (1)    n/r
 .. _top-route-4: top-route-4.rst
 .. _top-route-5: top-route-5.rst
 .. _top-route-6: top-route-6.rst
+.. _top-route-7: top-route-7.rst

@@ -13,6 +13,9 @@ ring slave and the defect summary. The specification is
 
 ![tcm_port routed](runs/img/port-route-6.png)
 
+`tcm_port` as routed in runs/port-route-6 and signed off in runs/port-route-7,
+whose ECO changed no wire.
+
 The integration notes for the chip team are in
 [doc/integration.rst](doc/integration.rst): pins by edge and layer, clocks
 and the partitions' insertion delay, resets and their minimum lengths, port
@@ -39,19 +42,29 @@ bench; both patched benches pass (`make eco-bench`). The physical ECO
 scripts on the routed partition (`flow/tcm_port/eco.mk`) are being written
 and have not yet produced an `eco` layout.
 
-Nothing is signed off. Every miss stands in
+`tcm_port` is signed off: its whole sign-off run on runs/port-route-7 gives
+**SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults
+and record have nothing to judge). `tcm_top` is not: what is open stands in
 [signoff/pending](signoff/pending) with its figure.
 
-- `tcm_port` (runs/port-route-6): routed with no marker, slew and hold met,
-  and its whole sign-off run is SIGNOFF OPEN with 27 checks passing and
-  slack alone open: setup -61.9 ps at SS on one macro address path and 46
-  page-slot registers, hold -0.8 ps at FF on two scan inputs.
-- `tcm_top`: the floorplan with edge strips and lane port buffers, the reset
-  copies, the RTL's scan order at the partition pins and the top's own clock
-  trunk reach global route (runs/top-route-6); its detailed route was killed
-  twice when the machine ran out of memory beside the partition's runs and
-  runs again on its own. The last top routed and signed off is runs/top-route-5,
-  with the old floorplan and tree (SIGNOFF OPEN, 19 checks passing).
+- `tcm_port` (runs/port-route-6 routed, runs/port-route-7 signed off): the
+  ECO stage repaired the routed partition by 270 threshold swaps in place,
+  no cell added or moved and no wire changed. Setup at SS +16.3 ps, hold at
+  FF +3.3 ps, no router marker, DRC and LVS clean, IR drop 0.39%, 100.8 mW
+  at TT.
+- `tcm_top` (runs/top-route-7): routed with no marker, and a sign-off run
+  without drc and the function checks passes routing, LVS, equivalence,
+  RTL match, parasitics, structure, placement, levels and gate-level
+  simulation. Open: setup -21.2 ps at SS on the wake inputs `ing0_valid`
+  and `ing3_valid` of the far partitions, clock slew 61.2 ps at TT on one
+  pin (limit 60), slew over 0.32 ns on 11 pins, and the IR drop at each
+  partition's single node in the analysis (a `tool:` row; the top's own
+  check stands in and passes). Flat clocks pass at SS and FF; flat timing
+  fails (the `rst_n` wire to the partitions, the `dfc_*` hold, and hold at
+  macro inputs at FF).
+- Not yet done: the physical ECO 1 and ECO 2 (no `eco` layout), `make
+  handoff` for both revisions, a whole `make signoff` from a clean
+  checkout with its wall time, and release 1.0.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -65,23 +78,23 @@ Nothing is signed off. Every miss stands in
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,970 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-6 |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51% routed | `make check-floorplan`, runs/port-route-6 |
 | `tcm_top` outline | die at most 206,000 um2, channels and strips 12 um at most | 230.742 x 878.850 um (202,788 um2), 10.8 um macro channels, 4.32 um edge strips | `check_top_floorplan.py` on the placed top, runs/top-route-6 |
-| SLVT share | 25% at most | 21.1% routed `tcm_port`; 20.0% of the top's own placed cells | final stage, runs/port-route-6; place stage, runs/top-route-6 |
-| core clock at SS, routed `tcm_port` | slack not negative | WNS -61.9 ps (one macro address path), 47 endpoints; hold -0.8 ps at FF on 2 scan inputs | sign-off, runs/port-route-6 |
+| SLVT share | 25% at most | 21.2% `tcm_port`; 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-6 |
+| core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF | sign-off, runs/port-route-7 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
-| `tcm_top` clock tree | slack not negative | WNS -2.3 ps, hold +0.4 ps on placement estimates, 390 hold buffers | runs/top-route-6 |
-| `tcm_top` routing | no overflow, none over the trace macros | global route: 93 overflow in 75 tiles outside the partitions, none over the trace macros; detailed route not finished (runs/top-route-6); 45 markers after four bounded passes on the old floorplan (runs/top-route-5) | runs/top-route-6, runs/top-route-5 |
+| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -20.9 to +18.3 ps at SS, +9.3 to +24.6 ps at FF | `make check-flat-clocks`, runs/top-route-7 |
+| `tcm_top` routing | no overflow, none over the trace macros | global route: 45 overflow in 42 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 03 min at 8 threads | runs/top-route-7 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
-| `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, among them routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), electrical (no slew miss), clocks (port skew 13.9 ps at SS), power (100.8 mW at TT) and IR drop (0.39%); open: slack | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-6 |
-| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | not run on runs/top-route-6. On runs/top-route-5 (old floorplan and tree): SIGNOFF OPEN, 19 checks pass; open: routing (45 markers), lvs, slack (-225.3 ps), clocks, electrical, ir (3.67%), equiv, rtl, parasitics, levels. Flat timing there: setup -73.3 ps at SS, hold -112.7 ps | runs/signoff.csv, `make check-flat-timing check-flat-clocks` |
-| ECO size | 200 cells added, 400 moved, each ECO | not measured yet | `flow/tcm_port/eco.mk` |
+| `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), slack, electrical, clocks (port skew 13.9 ps at SS), power (100.8 mW at TT), IR drop (0.39%) and the rest | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-7 |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run on runs/top-route-7. Without drc, bench, coverage and mutants: 20 checks pass; open: slack (-21.2 ps at SS on 2 endpoints), clocks (one pin at 61.2 ps of slew), electrical (11 pins), ir (tool row). Flat timing: setup -292.0 ps at SS (`rst_n`), hold -36.8 ps at SS, -70.0 ps at FF | runs/top-route-7, `make check-flat-timing` |
+| ECO size | 200 cells added, 400 moved, each ECO | functional ECOs not yet laid out; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` |
 
 Figures come from the RTL of commit 8bc961a (partition layout of
-runs/port-route-6), of commit 88b8fab (top layout of runs/top-route-6,
-the top's bench, coverage and mutants) and of commit 2c2f472 (the older
-layouts named), and the flow up to commit 6677b30, through the runs
-named in [runs/README.rst](runs/README.rst). The sign-off figures of both
-levels are in [runs/signoff.csv](runs/signoff.csv).
+runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layout of
+runs/top-route-7, the top's bench, coverage and mutants) and of commit
+2c2f472 (the older layouts named), and the flow up to commit 348abf8,
+through the runs named in [runs/README.rst](runs/README.rst). The sign-off
+figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
 
 ## Test command
 
