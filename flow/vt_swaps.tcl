@@ -33,7 +33,7 @@ proc driver_cells {path} {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {$inst eq "NULL" || ([$inst isDoNotTouch] && !$::swap_dont_touch)} continue
     lappend cells [list $inst $pin]
   }
   return $cells
@@ -55,6 +55,9 @@ proc swap_flavour {inst pin step check} {
   if {$other eq "NULL"} {
     return 0
   }
+  # The database refuses a new master for a dont_touch cell (ODB-0368)
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $other
   if {$check eq "hold"} {
     set through [find_timing_paths -through $pin -path_delay min -scenes BC]
@@ -65,14 +68,21 @@ proc swap_flavour {inst pin step check} {
   }
   if {[llength $through] && [get_property [lindex $through 0] slack] < $keep} {
     $inst swapMaster $master
+    $inst setDoNotTouch $kept
     return 0
   }
+  $inst setDoNotTouch $kept
   return 1
 }
 
-proc swap_thresholds {setup_margin hold_margin} {
+# Cells kept from repair by dont_touch (the top's lane port buffers) may
+# take part in hold swaps when allow_dont_touch is 1: a swap in place
+# neither moves nor rebuffers them.
+set swap_dont_touch 0
+proc swap_thresholds {setup_margin hold_margin {allow_dont_touch 0}} {
   set ::setup_margin $setup_margin
   set ::hold_margin $hold_margin
+  set ::swap_dont_touch 0
 
   # Setup: every cell of every failing path, once a round
   set setup_swaps 0
@@ -97,6 +107,7 @@ proc swap_thresholds {setup_margin hold_margin} {
   puts "Setup repaired by $setup_swaps threshold swaps in place"
 
   # Hold: the cell nearest the endpoint that can give it, a path a round
+  set ::swap_dont_touch $allow_dont_touch
   set hold_swaps 0
   for {set round 0} {$round < 20} {incr round} {
     set paths [find_timing_paths -path_delay min -scenes BC -sort_by_slack -group_path_count 200 -slack_max $hold_margin]
@@ -114,5 +125,6 @@ proc swap_thresholds {setup_margin hold_margin} {
     incr hold_swaps $swapped
     if {!$swapped} break
   }
+  set ::swap_dont_touch 0
   puts "Hold repaired by $hold_swaps threshold swaps in place"
 }

@@ -43,7 +43,7 @@ top-route-3_   detailed route     not read  not read    not read   183,175   15,
 top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r     168.9k (87%)  routed views, 10.8 um channels; route killed
 top-route-5_   detailed route     -225.3    -36,712     -53.3      180,355   45      168.9k (87%)  straight M7 crossings off the straps
 top-route-6_   detailed route     -231.4    -24,982     -47.5      93 (1)    0       169.4k (84%)  strips, reset copies, own clock trunk
-top-route-7_   ECO, extracted     -32.4     -50.3       +6.4       45 (1)    0       169.6k (84%)  repair at global route, far branches
+top-route-7_   ECO, extracted     0.0       0           +4.3       45 (1)    0       169.6k (84%)  repair at global route, far branches
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst

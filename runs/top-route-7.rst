@@ -39,72 +39,95 @@ What changed
   =============  =====  =====  =====  ===  ===  ===  ===  ===
 
 - **ECO.** Extracted (``extract.tcl``) and repaired by threshold swaps in
-  place (``vt_swaps.tcl``): 183 swaps for setup and 3 for hold took the
-  top from -53.8 ps to -32.4 ps at SS and from +0.5 ps to +6.4 ps of hold
-  at FF, with two endpoints left, ``u_port0/ing_valid`` and
-  ``u_port3/ing_valid``.
+  place (``vt_swaps.tcl``), no cell added or moved. In its first form, 183
+  swaps for setup and 3 for hold took the top from -53.8 ps to -32.4 ps at
+  SS and from +0.5 ps to +6.4 ps of hold at FF, with two endpoints left,
+  ``u_port0/ing_valid`` and ``u_port3/ing_valid`` (sign-off -21.2 ps).
+  Those wake inputs miss because the far partitions' registers come early
+  at SS (below), so the final form first gives each such partition's
+  branch slower flavours, one buffer and one step at a time, after the
+  wake input's own port buffer goes to SLVT, until the wake input meets
+  setup: ``u_port0`` end buffer to RVT and branch buffer to LVT, ``u_port3``
+  port buffer to SLVT and both branch buffers to LVT. Then 168 swaps for
+  setup and 9 for hold, the lane port buffers allowed in the hold swaps
+  (182 swaps in all against the routed database). The flow's own timing
+  then read setup 0.0 ps at SS and hold +4.3 ps at FF. A step that took
+  ``u_port3``'s end buffer to RVT as well passed its wake input by 18.2
+  ps but left -7.5 ps of hold at its lane inputs.
 
 Sign-off
 --------
 
 ``signoff run signoff/tcm_top.toml -D partition=block --only ...``
-(everything but drc, bench, coverage and mutants, 21 min at six cores) on
-the swapped database, with the partition of ``port-route-7``:
+(everything but drc, bench, coverage and mutants, about 17 min at six
+cores) with the partition of ``port-route-7``, on both forms of the ECO:
 
-==============  ========  ==================================================
-check           result    what
-==============  ========  ==================================================
-routing, lvs    pass      no marker, no short, every n-well tapped
-equiv, rtl      pass
-parasitics      pass
-structure       pass      no net bears a port's name
-placement       pass      every cell within 30 um of a tap
-levels          pass      the partition's whole run passes
-gatesim         pass      22 of 22 items
-slack           open      setup SS -21.2 ps on two endpoints, ``ing0_valid``
-                          and ``ing3_valid`` into the far partitions; every
-                          hold item passes
-clocks          open      clock slew 61.2 ps at TT on one ``trace_compare``
-                          register pin (limit 60)
-electrical      open      slew over 0.32 ns on 11 pins at SS (242 before),
-                          worst 0.377 ns at ``wire19842/A``
-ir              open      VSS 4.67% at each partition's one node (below)
-power           pass
-others          pass      lock, size, design, crossings, grid, corners,
-                          exceptions, constrained, sdc, macros
-==============  ========  ==================================================
+==============  ==========================  ==================================
+check           swaps only                  final form
+==============  ==========================  ==================================
+slack           setup SS -21.2 ps on        hold FF -4.9 ps on 24 lane inputs
+                ``ing0_valid`` and          of ``u_port3`` (``ing3_data[3]``
+                ``ing3_valid``; hold passes worst); every setup item passes
+clocks          clock slew 61.2 ps at TT    the same
+                on one ``trace_compare``
+                register pin (limit 60)
+electrical      slew over 0.32 ns on 11     the same
+                pins at SS (242 on
+                top-route-6), worst 0.377
+                ns at ``wire19842/A``
+ir              VSS 4.67% at each           the same
+                partition's one node
+routing, lvs    pass (no marker, no short,  pass
+                every n-well tapped)
+equiv, rtl,     pass                        pass
+parasitics,
+structure,
+placement,
+levels, gatesim
+others          pass                        pass
+==============  ==========================  ==================================
 
-Flat clocks (``make check-flat-clocks``, this run and ``port-route-7``)
-pass at both corners:
+"Others" are lock, size, design, crossings, grid, corners, exceptions,
+constrained, sdc, macros and power. Goals report an error in these runs
+only because the bench, which measures their figures, was left out.
+The flow's timing read hold +4.3 ps at FF where sign-off reads -4.9 ps on
+the lane inputs of ``u_port3``; the difference was not read.
 
-=========  ===========  ===========
-level      SS           FF
-=========  ===========  ===========
-u_port0    -20.9 ps     +9.3 ps
-u_port1    +14.4 ps     +19.1 ps
-u_port2    +18.3 ps     +21.7 ps
-u_port3    -3.8 ps      +24.6 ps
-=========  ===========  ===========
+Flat clocks (``make check-flat-clocks``, with ``port-route-7``), mean
+register arrival against the top's mean:
 
-(mean register arrival against the top's mean; 87.0 and 94.5 ps for the
-far partitions on ``top-route-6``). The far pins read 20 to 40 ps before
-the near ones at SS after extraction, and about level at FF: the five
-near stages are cells, which slow down at SS, and the crossings are wire.
-That is what the wake inputs of the far partitions miss, since their
-budget counts from the mean register arrival.
+=========  =============  =============  ==============
+level      top-route-6    swaps only     final form
+           SS / FF        SS / FF        SS / FF
+=========  =============  =============  ==============
+u_port0    +87.0 / +88.6  -20.9 / +9.3   +15.1 / +25.0
+u_port1    +13.4 / +18.4  +14.4 / +19.1  +14.3 / +19.1
+u_port2    +15.7 / +19.5  +18.3 / +21.7  +18.3 / +21.6
+u_port3    +94.5 / +94.4  -3.8 / +24.6   +12.3 / +30.5
+=========  =============  =============  ==============
 
-Flat timing (``make check-flat-timing``) still fails:
+The swaps-only form passes at both corners; the final form passes at SS
+and misses at FF by 0.5 ps on ``u_port3``. The far pins read 20 to 40 ps
+before the near ones at SS and about level at FF: the five near stages
+are cells, which slow down at SS, and the crossings are wire, so no number
+of stages matches both corners. The branch flavours move the far
+partitions later at SS more than at FF, which closes the wake inputs and
+narrows the lane inputs' hold window at FF.
+
+Flat timing (``make check-flat-timing``) still fails, nearly the same on
+both forms:
 
 ==============  ================  ===================================
-run             WNS               where
+run             final form        where
 ==============  ================  ===================================
-func SS setup   -292.0 ps         ``rst_n`` into each partition's
+func SS setup   -304.7 ps         ``rst_n`` into each partition's
                                   reset synchronizer (bound of 941 ps)
-func SS hold    -36.8 ps          ``dfc_*`` of ``u_port1`` to
-                                  ``u_port3`` (-25.0 to -10.0 ps)
-func FF hold    -70.0 ps          ``dfc_*`` (-29.1 ps) and ``trc_*``
-                                  (-8.0 ps) pins, and inside the
-                                  partitions
+func SS hold    -36.8 ps          ``dfc_*`` of ``u_port1`` and
+                                  ``u_port2`` (-25.0 ps)
+func FF setup   -20.7 ps          ``rst_n``
+func FF hold    -70.0 ps          the trace macros' and the partition
+                                  macros' inputs; ``dfc_*`` -29.1 ps,
+                                  ``trc_*`` to -13.9 ps
 ==============  ================  ===================================
 
 The ``rst_n`` miss is the top's wire to the partitions: ``input332``
@@ -112,7 +135,9 @@ The ``rst_n`` miss is the top's wire to the partitions: ``input332``
 after 390 ps of wire. The sign-off at the top reads that pin through the
 partition's view and passes it, and its slew check does not list that
 pin, so only flat timing shows it. No repair stage put a repeater on this
-net; why has not been read yet.
+net; why has not been read yet. The hold misses at the macro inputs at FF
+are not seen by either level's own sign-off, which both pass hold there;
+that difference was not read either.
 
 IR drop
 -------

@@ -55,13 +55,13 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 - `tcm_top` (runs/top-route-7): routed with no marker, and a sign-off run
   without drc and the function checks passes routing, LVS, equivalence,
   RTL match, parasitics, structure, placement, levels and gate-level
-  simulation. Open: setup -21.2 ps at SS on the wake inputs `ing0_valid`
-  and `ing3_valid` of the far partitions, clock slew 61.2 ps at TT on one
-  pin (limit 60), slew over 0.32 ns on 11 pins, and the IR drop at each
-  partition's single node in the analysis (a `tool:` row; the top's own
-  check stands in and passes). Flat clocks pass at SS and FF; flat timing
-  fails (the `rst_n` wire to the partitions, the `dfc_*` hold, and hold at
-  macro inputs at FF).
+  simulation, and every setup item. Open: hold -4.9 ps at FF on 24 lane
+  inputs of `u_port3`, clock slew 61.2 ps at TT on one pin (limit 60), slew
+  over 0.32 ns on 11 pins, and the IR drop at each partition's single node
+  in the analysis (a `tool:` row; the top's own check stands in and
+  passes). Flat clocks pass at SS and miss by 0.5 ps at FF (`u_port3`
+  +30.5 ps); flat timing fails (the `rst_n` wire to the partitions, the
+  `dfc_*` hold, and hold at macro inputs at FF).
 - Not yet done: the physical ECO 1 and ECO 2 (no `eco` layout), `make
   handoff` for both revisions, a whole `make signoff` from a clean
   checkout with its wall time, and release 1.0.
@@ -81,18 +81,18 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 | SLVT share | 25% at most | 21.2% `tcm_port`; 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-6 |
 | core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF | sign-off, runs/port-route-7 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
-| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -20.9 to +18.3 ps at SS, +9.3 to +24.6 ps at FF | `make check-flat-clocks`, runs/top-route-7 |
+| `tcm_top` clock tree | partitions within 30 ps of the top's mean | +12.3 to +18.3 ps at SS, +19.1 to +30.5 ps at FF | `make check-flat-clocks`, runs/top-route-7 |
 | `tcm_top` routing | no overflow, none over the trace macros | global route: 45 overflow in 42 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 03 min at 8 threads | runs/top-route-7 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
 | `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), slack, electrical, clocks (port skew 13.9 ps at SS), power (100.8 mW at TT), IR drop (0.39%) and the rest | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-7 |
-| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run on runs/top-route-7. Without drc, bench, coverage and mutants: 20 checks pass; open: slack (-21.2 ps at SS on 2 endpoints), clocks (one pin at 61.2 ps of slew), electrical (11 pins), ir (tool row). Flat timing: setup -292.0 ps at SS (`rst_n`), hold -36.8 ps at SS, -70.0 ps at FF | runs/top-route-7, `make check-flat-timing` |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run on runs/top-route-7. Without drc, bench, coverage and mutants: 20 checks pass; open: slack (hold -4.9 ps at FF on 24 lane inputs; setup passes), clocks (one pin at 61.2 ps of slew), electrical (11 pins), ir (tool row). Flat timing: setup -304.7 ps at SS (`rst_n`), hold -36.8 ps at SS, -70.0 ps at FF | runs/top-route-7, `make check-flat-timing` |
 | ECO size | 200 cells added, 400 moved, each ECO | functional ECOs not yet laid out; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` |
 
 Figures come from the RTL of commit 8bc961a (partition layout of
 runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layout of
 runs/top-route-7, the top's bench, coverage and mutants) and of commit
-2c2f472 (the older layouts named), and the flow up to commit 348abf8,
+2c2f472 (the older layouts named), and the flow up to the commit of runs/top-route-7's final form,
 through the runs named in [runs/README.rst](runs/README.rst). The sign-off
 figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
 
