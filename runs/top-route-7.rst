@@ -3,7 +3,7 @@ top-route-7: repair at global route, far branches ended beside their pins, thres
 
 The top from the placement of ``top-route-6`` (same synthesis, floorplan,
 strips, chains and placement), with the flow of commits d54b3a5 to
-f3be635 from the clock tree stage on, on the views of ``port-route-7``
+4d2d1f9 from the clock tree stage on, on the views of ``port-route-7``
 from its final stage on. Logs are in ``build/top/logs``.
 
 .. image:: img/top-route-7.png

@@ -92,7 +92,7 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 Figures come from the RTL of commit 8bc961a (partition layout of
 runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layout of
 runs/top-route-7, the top's bench, coverage and mutants) and of commit
-2c2f472 (the older layouts named), and the flow up to the commit of runs/top-route-7's final form,
+2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9,
 through the runs named in [runs/README.rst](runs/README.rst). The sign-off
 figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
 
