@@ -112,8 +112,12 @@ Inside the block each partition gates its whole tree with one ICG at its
 root, and the top gates ``trace_compare`` and the core side of
 ``ring_slave`` in the same way. The core clock enters on the west edge beside
 the trace region. A trunk of fixed buffers brings it to the four partition
-clock pins at nearly the same time at every corner, and to one tap for the
-top's own trees. A chain of buffers ahead of the tap and shorter chains
+clock pins and to one tap for the top's own trees. The pins of ``u_port0``
+and ``u_port3`` lie a whole partition away, across ``u_port1`` and
+``u_port2`` on M7, and each of those crossings ends in a buffer beside its
+pin. The near branches carry five buffer stages to match the crossings.
+Stages are cells and the crossings wire, so the match holds at one corner
+only, and the far partitions come earlier at SS than at FF. A chain of buffers ahead of the tap and shorter chains
 ahead of each group of the top's registers delay those registers to the
 mean arrival at the four partition pins plus the mean insertion delay in
 the partitions' timing views. The top is built on those views, not on the
@@ -133,12 +137,11 @@ quantity                                            SS                 TT       
 partition view, earliest register (rise, fall)      277.0, 299.0 ps    218.0, 229.3 ps  186.1, 192.0 ps     hand-off views of port-route-4
 partition view, latest register (rise, fall)        363.0, 392.9 ps    293.5, 315.6 ps  257.3, 275.5 ps     same
 partition view, mean of the four                    333.0 ps           264.1 ps         227.7 ps            same
-trunk buffer stage                                  20.6 ps            not measured     13.6 ps             placed top of top-route-4
-stages ahead of the top's tap                       11                                                      same
-top's own registers after ``clk``                   516 to 676 ps      not measured     not measured        final layout of top-route-4
-partitions' registers against the top's mean        +34.6 to +91.5 ps  not measured     +49.3 to +109.0 ps  flat clocks on port-route-4
-                                                                                                            and top-route-5
-spread of the top's own registers                   228.5 ps           not measured     not measured        same
+trunk buffer stage                                  20.6 ps            not measured     13.6 ps             clock tree stage of top-route-7
+stages ahead of the top's tap                       15                                                      same
+partitions' registers against the top's mean        +12.3 to +18.3 ps  not measured     +19.1 to +30.5 ps   flat clocks on port-route-7
+                                                                                                            and top-route-7
+spread of the top's own registers                   113.4 ps           not measured     79.7 ps             same
 ==================================================  =================  ===============  ==================  ===============================
 
 On the routed layouts the partitions' registers are clocked later than the

@@ -277,26 +277,27 @@ slots, and its incremental route then sends a few slot nets the long way
 round (one register input read 406 ps of slew and -112.5 ps in
 ``runs/port-route-6``), so the next stage routes globally again and repairs
 setup once more with a 20 ps margin. Every row is filled before detailed routing, so that
-no filler or decap cell lands under a finished wire. The ECO stage extracts
-the routed database, moves the ``ing_valid``, ``fsync`` and ``sec_tick`` pins
-into the last OR gate of the clock gate's enable (``wake_swap.tcl``; an OR
-tree is the same function with its inputs in any place), repairs slew,
-capacitance, setup and hold on those parasitics, legalizes only the new and
-resized cells, and routes again the nets of every changed cell and every net
-that the detailed router left with a marker. Its first run repaired every
-miss on the repair's own estimate, but its router reported over a million
-markers a third of the way through its first pass and was stopped
-(``runs/port-route-4``): the stage had extracted the database in memory,
-which drops the router's patches. The parasitics now come from a session of
-their own (``extract.tcl``) and are read from the file. With that, the
-router ended its first pass at 3,163 markers, but then stayed at 1,091 for
-60 passes, nearly all within 20 um of a cell that the repair added or
-resized; twice it also stopped on a scan pin without an access point, of a
-net that the repair had not touched, and now destroys that net's wires and
-starts again (``runs/port-route-5``). Until the router converges on a
-repair, ``PORT_ECO=0`` (the default) passes the routed database on
-unchanged, and the partition's figures are those of the detailed route
-itself.
+no filler or decap cell lands under a finished wire. The ECO stage repairs the routed partition on its extracted parasitics,
+which come from a session of their own (``extract.tcl``), because extraction
+drops the router's patches from the database it runs in. We repair by
+threshold swaps in place first (``flow/vt_swaps.tcl``). The kit's three
+flavours of a cell share footprint and pins, so a swap changes no wire and
+needs no router. Each cell on a path under 5 ps of setup slack at SS takes
+the next faster flavour unless a hold path through it falls under 6 ps at
+FF, and on each path under 6 ps of hold the cell nearest the endpoint takes
+the next slower flavour unless its setup falls under 5 ps. On
+``runs/port-route-7`` 270 swaps took setup from -61.9 ps to +16.3 ps and hold
+from -1.1 ps to +3.4 ps, with no cell added or moved.
+
+Only where swaps leave a miss does the stage go on to the older repair:
+the wake pins into the last OR gate of the clock gate's enable
+(``wake_swap.tcl``, where the enable misses), repair with new and resized
+cells, legalization of those alone, and the router again on their nets. That
+router has not converged on this partition. It stayed at 1,091 markers for
+60 passes on ``runs/port-route-5``, and on the repair of ``port-route-6`` it
+ended its first pass at 1,405 markers at 30 minutes a pass, so it is bounded
+to six passes and then routes every net again from the guides.
+``PORT_ECO=0`` passes the routed database on unchanged.
 
 **Hand-off.** The abstract blocks M1 to M6 over the whole outline, pins
 aside, so the top routes over a partition on M7 alone. The Liberty views are
@@ -566,8 +567,14 @@ layout, while the floorplan stage and every later stage read the routed
 partition's hand-off views (``make port-handoff``). The partition's outline
 is fixed, so its abstract keeps its size and pins from one partition run to
 the next. ``TOP_ROUTE_PASSES`` stops the detailed router after that many
-passes, and ``TOP_ECO=0`` passes the routed database on without the ECO,
-for a first pass whose routing is not clean.
+passes. The top's ECO stage reads the routed top's parasitics from
+``extract.tcl`` and repairs by threshold swaps in place as the partition's
+does, after stepping the far partitions' branch buffers to slower flavours
+where their wake inputs (``ing<q>_valid``) miss setup, and its hold swaps
+may change the lane port buffers' flavour too. ``TOP_ECO=swaps``, the
+default, keeps the swaps even where a miss is left, since a repair with new
+cells would reroute the whole top, and ``TOP_ECO=0`` passes the routed
+database on without the ECO.
 
 Each partition's Liberty view is written in a session with one corner and
 from the partition's constraints without ``set_driving_cell``. With several
