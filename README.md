@@ -104,9 +104,8 @@ lock,design,bench,coverage,mutants` at both levels, the `tcm_port` flow
 through global placement with its floorplan check, and `signoff run --early`
 at each level. After the short tests, the two levels' sign-off groups, the
 partition flow and the top's synthesis run side by side (`make -j 4`). A
-clean clone of commit 4b7cbdf with an empty HOME ran it in 19.9 minutes
-(1,193 s), while the partition's sign-off and the top's detailed route ran
-on the same machine.
+clean clone of commit 8af3720 with an empty HOME ran it in 14.4 minutes
+(865 s) on this machine, with no other run beside it.
 
 Outside CI, `make signoff` rebuilds both levels to GDS and runs the sign-off
 and the project's own checks (doc/checks.rst), `make scan-sim-selftest` and
