@@ -153,6 +153,19 @@ checks-selftest:
 	$(call expect_fail,flat_timing_missing,FAIL .*FF.spef is missing, \
 		PORT_SIGNOFF=$(CASES)/flat/tcm_port TOP_SIGNOFF=$(CASES)/flat/tcm_top CHECK_MODE=func CHECK_CORNER=FF \
 		CHECK_OUT=$(SELFTEST)/flat_missing $(CHECK_STA) scripts/checks/flat_timing.tcl)
+	for net in ack_all request_q; do \
+		mkdir -p $(SELFTEST)/flat_$$net && cp -r $(CASES)/flat/tcm_port $(CASES)/flat/tcm_top $(SELFTEST)/flat_$$net/ && \
+		awk -v net=$$net '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+			$(CASES)/flat/tcm_top/parasitics/SS.spef > $(SELFTEST)/flat_$$net/tcm_top/parasitics/SS.spef || exit 1; \
+	done
+	$(call expect_fail,flat_unannotated,FAIL 1 drivers with loads have no parasitics, \
+		PORT_SIGNOFF=$(SELFTEST)/flat_ack_all/tcm_port TOP_SIGNOFF=$(SELFTEST)/flat_ack_all/tcm_top CHECK_MODE=func \
+		CHECK_CORNER=SS CHECK_SDC=$(CASES)/flat/tcm_top.func.sdc CHECK_OUT=$(SELFTEST)/flat_unannotated \
+		$(CHECK_STA) scripts/checks/flat_timing.tcl)
+	$(call expect_fail,flat_partial,FAIL 1 drivers have part of their parasitics, \
+		PORT_SIGNOFF=$(SELFTEST)/flat_request_q/tcm_port TOP_SIGNOFF=$(SELFTEST)/flat_request_q/tcm_top CHECK_MODE=func \
+		CHECK_CORNER=SS CHECK_SDC=$(CASES)/flat/tcm_top.func.sdc CHECK_OUT=$(SELFTEST)/flat_partial \
+		$(CHECK_STA) scripts/checks/flat_clocks.tcl)
 	$(call expect_fail,flat_clocks,FAIL u_port0 registers are clocked +96.2 ps, \
 		$(CASE_FLAT) CHECK_SDC=$(CASES)/flat/tcm_top.func.sdc CHECK_OUT=$(SELFTEST)/flat_clocks \
 		$(CHECK_STA) scripts/checks/flat_clocks.tcl)

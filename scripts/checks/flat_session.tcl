@@ -65,17 +65,18 @@ foreach inst $partitions {
   }
 }
 
+# Each SPEF names its own divider in its header, and the reader maps it to
+# the timer's. Setting the timer's divider to the file's instead leaves the
+# escaped flat names of the netlists unmatched, and nearly every net without
+# parasitics (seen with the sign-off's SPEF, whose divider is '|').
 proc read_parasitics {} {
   foreach {file path} [list $::top_spef "" $::port_spef u_port0 $::port_spef u_port1 \
                          $::port_spef u_port2 $::port_spef u_port3] {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    sta::set_path_divider $divider
     if {$path eq ""} {
       read_spef $file
     } else {
       read_spef -path $path $file
     }
-    sta::set_path_divider /
   }
 }
 read_parasitics
@@ -94,4 +95,54 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # The SDC's loads are timed only once the parasitics are read after them
 read_parasitics
-report_parasitic_annotation > $out/parasitics.txt
+report_parasitic_annotation -report_unannotated > $out/parasitics.txt
+
+# Every driver that has a load must have its parasitics, whole: a net left
+# without them is timed as if it had no wire. The report lists each driver
+# at one space, and under a partly annotated one the loads it misses at two.
+# Drivers with no load (dummy clock loads, unused tie outputs) are left out.
+set source [open $out/parasitics.txt]
+set report [split [read $source] \n]
+close $source
+set section ""
+set counts {}
+set unannotated {}
+set partial {}
+foreach line $report {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+    set section $kind
+    dict set counts $kind $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
+    lappend unannotated $name
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "partially unannotated"} {
+    lappend partial $name
+  } elseif {![regexp {^(  \S+)?$} $line]} {
+    stop "parasitic annotation report line not understood: $line"
+  }
+}
+if {[dict size $counts] != 2 || [dict get $counts unannotated] != [llength $unannotated]
+    || [dict get $counts "partially unannotated"] != [llength $partial]} {
+  stop "parasitic annotation report not read whole ([llength $unannotated] and [llength $partial] drivers listed)"
+}
+if {[llength $partial] > 0} {
+  stop "[llength $partial] drivers have part of their parasitics, [lindex $partial 0] first"
+}
+set loaded {}
+foreach name $unannotated {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    stop "unannotated driver $name not found in the netlist"
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                    + [llength [get_ports -quiet -of_objects $net]] > 0} {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded] > 0} {
+  stop "[llength $loaded] drivers with loads have no parasitics, [lindex $loaded 0] first"
+}
+puts "parasitics: every driver with a load annotated ([llength $unannotated] without a load left out)"
