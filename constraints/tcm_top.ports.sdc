@@ -54,6 +54,14 @@ set ring_outputs [get_ports {ring_out_*}]
 set_output_delay {*}$ring_outside -max 2250 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# Slew limit
+# The partition's views carry no slew limit on their pins, and the partition
+# was closed with a BUFx2 driving each input. Without a limit of the design's
+# own, long top wires reach a far partition's pins with over 1 ns of slew,
+# which the views clamp, so repair never sees it. The cells' own limit is set
+# for the whole design, the only object besides ports and clocks that takes it.
+set_max_transition 320 [current_design]
+
 # Test controls
 # scan_en and test_mode are held in both modes and only change while the clocks
 # are slow or stopped, so they get the whole cycle.
