@@ -6,8 +6,8 @@ against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
 the specification's answer, rows A to E are further cases in the plan,
 rows S1 to S11 are faults in the specification, each fixed by a change to
-the specification or the interface description, and rows C1 to C7 are later
-changes to the plan made while the units were built and placed.
+the specification or the interface description, and rows C1 to C8 are later
+changes to the plan made while the units were built, placed and routed.
 
 .. list-table::
    :header-rows: 1
@@ -389,24 +389,31 @@ changes to the plan made while the units were built and placed.
        There the clock tree reached them 270 ps after the mean of the top's
        flops, which the port-register skew of the sign-off does not allow.
      - minor
-     - The flops are placed freely and stand in the trace region. The review
-       found the wire to the south pins nearly ten times longer than the 40 um
-       first assumed, and the budget missed. On the routed top of
-       ``runs/top-route-5`` the flops stand 333 to 356 um above their pins, 360
-       to 401 um of route over ``u_port1`` and ``u_port0``, where a repeater
-       can stand only in the channel between them. From QN to the pin of
-       ``alm_tc[3]`` the route takes 371 ps at SS through an inverter, a
-       BUFx16f at the edge of the trace region, one in the channel and the port
-       buffer. The flops are clocked 45 to 71 ps after the register nearest the
-       mean arrival, so ``alm_tc[3]`` misses the 375 ps budget by 6.4 ps and
-       the alarm registers break the port skew limit (67.4 ps against 47.1 ps).
-       Open. The route cannot get shorter while the pins stay on the south
-       edge, so the fix lies in the top's clock tree: with the alarm flops
-       clocked at the mean, which the skew limit requires anyway, the same path
-       has 51 ps in hand.
+     - The flops are placed freely and stand in the trace region. On the
+       routed top of ``runs/top-route-5`` they stood 333 to 356 um above their
+       pins and were clocked 45 to 71 ps after the register nearest the mean
+       arrival, so ``alm_tc[3]`` missed the 375 ps budget by 6.4 ps and the
+       alarm registers broke the port skew limit (67.4 ps against 47.1 ps).
+       Met on ``runs/top-route-7``, where the flops still stand 335 to 360
+       um above their pins. The top's own tree clocks them with the rest of
+       the free group, 4.6 to 12.8 ps after the mean arrival of the top's
+       registers at SS (630.7 ps), 4.7 to 12.2 ps at TT and 4.5 to 11.9 ps at
+       FF, well inside the 47.05 ps port skew limit. The port skew check of
+       that run passes with 28.9 ps at worst, on a ``trace_compare``
+       register. The repair at global route of that run put repeaters on the
+       alarm nets, and every alarm output meets its budget. At SS
+       ``alm_path[2]`` is the worst with 67.3 ps in hand (389.3 ps from QN to
+       the pin through an inverter and six buffers), and ``alm_tc[3]`` has
+       210.0 ps. TT and FF keep at least 136.4 and 177.2 ps, output hold keeps
+       at least 191.5 ps (FF), and none of the 11 pins over the slew limit at
+       SS lies on an alarm net. The integration notes still list the miss of
+       ``runs/top-route-5`` as open. Not checked: the alarm paths of any other
+       layout, and flat timing of these paths.
      - top-cts-1 (placement and tree only), sign-off of ``runs/top-route-5``
-       (output setup and port skew at SS), and the same paths read again with
-       OpenSTA on that layout and its parasitics
+       and ``runs/top-route-7`` (output setup and hold and port skew at SS,
+       TT and FF), and OpenSTA on the final database and parasitics of
+       ``runs/top-route-7`` at SS and FF (clock arrival of every alarm flop,
+       paths to ``alm_path[2]``, ``alm_tc[0]`` and ``alm_tc[3]``)
    * - C5 one registered copy of the core reset per unit, compare channel and
        defect entry
      - Every copy in ``defect_summary`` loads ``core_rst_n`` on the free clock,
@@ -488,6 +495,82 @@ changes to the plan made while the units were built and placed.
        which now differ from the RTL, are listed as inserted.
      - chain order read back from the global stage's database. Not run: the
        shift simulation of the new chains and shift hold on a built top.
+   * - C8 top clock trunk, with far and near branches balanced to the
+       partitions' views
+     - The far branches (``u_port0`` and ``u_port3``) are a wire across the
+       near partition and a buffer beside the pin, and the near ones carry a
+       stage and five trims, so they cannot match at both corners. On the
+       routed top of ``runs/top-route-7`` the crossing wire alone takes 41.5
+       and 51.8 ps at SS and 40.5 and 51.0 ps at FF. From the fork to the pin
+       (early path) a near branch takes 132.4 ps at SS and 87.9 ps at FF, the
+       far ones 131.4 and 125.2 ps at SS but 92.6 and 94.9 ps at FF. In late
+       arrival the far pins come 1.5 to 8.2 ps before the near ones at SS
+       (336.1 and 338.8 ps against 340.3 and 344.3 ps) and 2.7 to 10.4 ps after
+       them at FF (229.8 and 234.9 ps against 224.5 and 227.1 ps). The wake
+       input ``ing<q>_valid`` is timed against the clock pin (81.0 ps of setup
+       in the WC view) with its budget counted from the top's mean, so it needs
+       the pin late enough at SS. The lane inputs (162.9 ps of hold in the BC
+       view, a hold budget of 0 ps) need it early enough at FF. For ``u_port3``
+       that leaves 12.7 ps of setup at SS and -4.9 ps of hold at FF
+       (``ing3_data[3]``). The sign-off misses hold at FF on 24 lane inputs, 23
+       of ``u_port3`` and ``ing0_data[3]`` of ``u_port0`` (-1.8 ps), while the
+       lanes of the near partitions pass by 1.2 and 3.9 ps. Every recorded
+       flavour of the ``u_port3`` branch fails one of the two: as built it gave
+       -6.7 ps of setup and +0.1 ps of hold, in the final form +12.7 and -4.9
+       ps, and with an RVT end buffer +18.2 and -7.5 ps (the flow's own
+       timing). The ECO steps a far branch on the wake input's slack alone, and
+       the hold swaps after it cannot mend the lanes, because the port buffer
+       of ``ing3_data[3]`` is already an RVT BUFx2.
+
+       The balance target is the mean of the four clock tree path values of the
+       partition's view, 340.3 ps at SS and 235.7 ps at FF in the views of
+       ``runs/port-route-7``. Timed alone on its sign-off database and
+       parasitics with the pin slew that the top delivers (12 to 21 ps at SS, 8
+       to 14 ps at FF), the partition's registers have a mean late arrival of
+       321.9 to 324.0 ps at SS and 217.5 to 218.5 ps at FF, which is 16 to 18
+       ps below that target. The clock tree stage assumes 6 ps at most, and
+       even at the 40 ps of slew that the physical description cites the gap is
+       11.6 and 13.1 ps. The top's registers have a mean late arrival of 668.0
+       ps at SS and 435.6 ps at FF. With the view's figure the partitions'
+       registers read +8.4 to +16.6 ps from that mean at SS and +24.6 to +35.0
+       ps at FF, so ``u_port3`` is 5.0 ps over the 30 ps limit of the flat
+       clock check. With the partition's own arrival they read -7.9 to -1.8 ps
+       at SS and +6.4 to +17.8 ps at FF, which passes.
+     - serious
+     - Open. The wake inputs pass at both corners, with 15.4, 11.4, 15.2 and
+       12.7 ps of setup at SS and 7.7, 14.6, 11.9 and 2.8 ps of hold at FF for
+       ``u_port0`` to ``u_port3``. The lane inputs keep at least 229 ps of
+       setup at SS, so the hold that the far lanes lack at FF can come from
+       delay on those lane nets rather than from the clock branch. That needs
+       new cells and the router. The balance needs the partition's mean
+       register arrival written with its views in place of the mean of the four
+       values. The flat clock check, once its SPEF reading was corrected, reads
+       -8.1 to -2.1 ps at SS and +6.3 to +17.8 ps at FF on the same layouts,
+       within the 30 ps limit and close to the figures here. The flat figures
+       recorded before that fix (+12.3 to +18.3 ps at SS, +19.1 to +30.5 ps at
+       FF) were timed without wires. Found to
+       match the layout: 15 stages of 20.4 to 21.1 ps ahead of the top's tap at
+       SS, and legs of three steps. Found not to match: the physical
+       description (top level, Clock tree) still gives one extra stage on a
+       near branch, a crossing of about 15 ps, branches 6 ps apart at SS and 1
+       ps at FF, views of 333.0 and 227.7 ps, and a table with no end or trim
+       buffer in which every buffer but the BUFx24 is SLVT. The layout has a
+       stage and five trims on each near branch, LVT branch buffers on both far
+       branches, and an RVT end buffer on ``u_port0`` and an LVT one on
+       ``u_port3``. The same description's floorplan puts the alarm flops in
+       the south margin (see C4). The integration notes (Clocks) give the views
+       of ``runs/port-route-4`` and not the 340.3 and 235.7 ps that the top was
+       balanced to, and a spread of the top's registers of 79.7 ps at FF, where
+       the sign-off reads 49.4 ps. Not checked: TT and the shift mode, the ring clock's tree, the trace macros' tree,
+       the clock slew of 61.2 ps at TT on one ``trace_compare`` pin, and the
+       estimates inside the clock tree stage (trim count and the 40 ps
+       allowance for a crossing).
+     - OpenSTA on the final database and parasitics of ``runs/top-route-7`` at
+       SS and FF (arrival at each partition clock pin and at every register of
+       the top, wake and lane paths of each partition), the partition of
+       ``runs/port-route-7`` timed alone at SS and FF, and sign-off of
+       ``runs/top-route-7`` in its swaps-only and final forms (slack and clocks
+       at SS, TT and FF), and ``make check-flat-clocks`` on the same layouts.
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three
