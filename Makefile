@@ -212,10 +212,12 @@ clean-port:
 	rm -rf $(PORT_BUILD)
 
 # ----------------------------------------------------------------------------
-# tcm_top flow, simulation tests and the landing checks
+# tcm_top flow, simulation tests, the landing checks and the hand-off sets
 
 include flow/tcm_top/top.mk
 include eco/eco.mk
+include flow/tcm_port/eco.mk
 include tests/tests.mk
 include flow/checks.mk
 include tests/scan/scan.mk
+include flow/handoff.mk

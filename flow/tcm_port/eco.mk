@@ -7,9 +7,9 @@ ECO_START_SYNTH ?= $(PORT_BUILD)/1_synth.v
 ECO_OPENROAD    = nice openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ECO_PYTHON      = nice openroad -no_init -no_splash -exit -threads $(NUM_CORES) -python
 
-# The routers of an ECO run on two threads. At four, the detailed router
-# grew past 13 GB on ECO 1.
-ECO_ROUTE_PYTHON = nice openroad -no_init -no_splash -exit -threads 2 -python
+# The routers of an ECO run on eight threads, pinned, at about 14 GB for the
+# detailed router of ECO 1
+ECO_ROUTE_PYTHON = nice openroad -no_init -no_splash -exit -threads 8 -python
 
 # Each ECO synthesizes its patched tree as the base is synthesized, in an
 # ORFS work folder of its own. The recipe lists the tree's files when it

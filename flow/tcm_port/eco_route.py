@@ -39,6 +39,10 @@ for name in to_route:
 # way it routes only the changed ones.
 def wire_shapes(net):
     found = []
+    # A net whose wire the router session dropped has no shapes to read
+    # (the wire iterator crashes on it); the final check counts it as changed
+    if net.getWire() is None:
+        return found
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
     path = odb.dbWirePath()
@@ -190,11 +194,18 @@ for attempt in range(1, 7):
     # The pins of held nets are taken off them in the routers' copy and put
     # back after it: the detailed router fails to save the access points of
     # pins on special nets (DRT-0300, or a crash in dbITerm::setAccessPoint).
+    # The router session also drops the wires of special nets. Each held
+    # net's wire is detached for it, kept by its id in the database, and
+    # attached again after it.
     pins_held = []
+    wires_held = {}
     for name in held:
         net = block.findNet(name)
         if not net.isSpecial():
             continue
+        wire = net.getWire()
+        wires_held[name] = wire.getId()
+        wire.detach()
         for iterm in list(net.getITerms()):
             pins_held.append((iterm.getInst().getName(), iterm.getMTerm().getName(), name))
             iterm.disconnect()
@@ -216,6 +227,16 @@ for attempt in range(1, 7):
     db, block = read(round_output)
     for inst_name, pin, name in pins_held:
         block.findInst(inst_name).findITerm(pin).connect(block.findNet(name))
+    lost = []
+    for name, wire_id in wires_held.items():
+        net = block.findNet(name)
+        wire = odb.dbWire_getWire(block, wire_id)
+        if net.getWire() is not None or wire is None or wire.getNet() is not None or wire.length() != held[name]:
+            lost.append(name)
+            continue
+        wire.attach(net)
+    if lost:
+        raise SystemExit(f"Round {attempt}: {len(lost)} held nets could not get their wires back, {lost[0]} first")
     shapes = index_shapes()
     with open(error_path) as text:
         failed = text.read().strip()
