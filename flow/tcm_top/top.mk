@@ -63,7 +63,7 @@ $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
-$(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.tcl)
+$(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.tcl flow/tcm_top/far_branches.tcl flow/vt_swaps.tcl)
 $(TOP_BUILD)/cts.odb: $(call hashed,flow/tcm_top/clock.tcl)
 $(TOP_BUILD)/taps.odb $(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/gap_taps.tcl)
 
@@ -90,11 +90,21 @@ $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: OPENROAD = openroad -no_init -exit 
 # paths count from the DEF's folder and a DEF streamed from elsewhere loses
 # its vias. The trace macros have no GDS in the kit and stay empty cells.
 
-TOP_LEFS = $(TECH_LEF_FILE) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PORT_HANDOFF)/tcm_port.lef
-TOP_GDS_INPUTS = $(filter-out %_SRAM_220121a.gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)) \
-	$(PORT_HANDOFF)/tcm_port.gds
+TOP_CELL_LEFS = $(TECH_LEF_FILE) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+TOP_LEFS = $(TOP_CELL_LEFS) $(PORT_HANDOFF)/tcm_port.lef
+TOP_CELL_GDS = $(filter-out %_SRAM_220121a.gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds))
 TECH_LEF_FILE = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# Technology file, partition GDS, output, log
+stream_top = GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tcm_top \
+	-rd in_def=$(TOP_BUILD)/6_final.def \
+	-rd in_files="$(TOP_CELL_GDS) $(2)" \
+	-rd seal_file="" -rd layer_map="" \
+	-rd out_file=$(3) \
+	-rd tech_file=$(1) \
+	-r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1 || \
+	(tail -20 $(4); rm -f $(3); exit 1)
 
 .PHONY: top-gds
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -104,14 +114,7 @@ $(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_B
 		--template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PORT_HANDOFF)/tcm_port.gds
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tcm_top \
-		-rd in_def=$(TOP_BUILD)/6_final.def \
-		-rd in_files="$(TOP_GDS_INPUTS)" \
-		-rd seal_file="" -rd layer_map="" \
-		-rd out_file=$@ \
-		-rd tech_file=$(TOP_BUILD)/klayout.lyt \
-		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || \
-		(tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1)
+	$(call stream_top,$(TOP_BUILD)/klayout.lyt,$(PORT_HANDOFF)/tcm_port.gds,$@,$(TOP_BUILD)/logs/gds.log)
 	test -s $@
 
 # ----------------------------------------------------------------------------
@@ -121,16 +124,18 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PO
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
 .PHONY: top-handoff
-top-handoff: $(TOP_HANDOFF)/tcm_top.lef $(TOP_HANDOFF)/tcm_top_WC.lib $(TOP_HANDOFF)/tcm_top_BC.lib $(TOP_BUILD)/6_final.gds
+top-handoff: $(TOP_HANDOFF)/tcm_top.lef $(TOP_HANDOFF)/tcm_top_WC.lib $(TOP_HANDOFF)/tcm_top_TC.lib \
+	$(TOP_HANDOFF)/tcm_top_BC.lib $(TOP_BUILD)/6_final.gds
 	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/tcm_top.gds
 
 $(TOP_HANDOFF)/tcm_top.lef: $(TOP_BUILD)/6_final.odb $(call hashed,flow/tcm_top/handoff.tcl $(TOP_SDC))
-	$(OPENROAD) flow/tcm_top/handoff.tcl > $(TOP_BUILD)/logs/handoff.log 2>&1 || \
+	TOP_BUILD=$(TOP_BUILD) TOP_HANDOFF=$(TOP_HANDOFF) $(OPENROAD) flow/tcm_top/handoff.tcl > $(TOP_BUILD)/logs/handoff.log 2>&1 || \
 		(tail -20 $(TOP_BUILD)/logs/handoff.log; exit 1)
 	test -s $@
 
-$(TOP_HANDOFF)/tcm_top_%.lib: $(TOP_BUILD)/6_final.odb $(call hashed,flow/tcm_top/handoff.tcl $(TOP_SDC))
-	VIEW_CORNER=$* $(OPENROAD) flow/tcm_top/handoff.tcl > $(TOP_BUILD)/logs/handoff_$*.log 2>&1 || \
+$(TOP_HANDOFF)/tcm_top_%.lib: $(TOP_BUILD)/6_final.odb $(PORT_HANDOFF)/tcm_port_%.lib $(call hashed,flow/tcm_top/handoff.tcl $(TOP_SDC))
+	VIEW_CORNER=$* TOP_BUILD=$(TOP_BUILD) TOP_HANDOFF=$(TOP_HANDOFF) PORT_VIEWS=$(PORT_HANDOFF) \
+		$(OPENROAD) flow/tcm_top/handoff.tcl > $(TOP_BUILD)/logs/handoff_$*.log 2>&1 || \
 		(tail -20 $(TOP_BUILD)/logs/handoff_$*.log; exit 1)
 	test -s $@
 
