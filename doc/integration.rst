@@ -128,8 +128,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. A chip path into or out of the block is
 therefore timed with the block's insertion delay added on the block's side,
 as the min and max clock tree paths of a Liberty view give it. The
-partition's views carry them. The top's own Liberty view has not been
-written yet.
+partition's views carry them, and so do the top's own (see `Hand-off files`_).
 
 ==================================================  =================  ===============  ==================  ===============================
 quantity                                            SS                 TT               FF                  from
@@ -389,28 +388,73 @@ with their parasitics.
 Hand-off files
 --------------
 
-``make handoff`` builds both revisions at both levels and writes each set
-under ``build/handoff/<revision>/<level>/``, where the revision is ``base``
-or ``eco`` and the level is ``tcm_port`` or ``tcm_top``. The corners are SS,
-TT and FF, which the platform calls WC, TC and BC.
+``make handoff`` writes one set of files for each revision and level under
+``build/handoff/<revision>/<level>/``, where the revision is ``base`` or
+``eco`` and the level is ``tcm_port`` or ``tcm_top``. The corners are SS, TT
+and FF, which the platform and the file names call WC, TC and BC. Below,
+``<level>`` is ``tcm_port`` or ``tcm_top`` and ``<corner>`` is one of WC, TC
+and BC.
 
-==============  ===========================================================  ==================
-view            content                                                      one for each
-==============  ===========================================================  ==================
-GDS             the routed layout, the top's with the partition's inside     level
-LEF             abstract with the pins, every used layer blocked whole       level
-Liberty         timing model with the clock tree paths, written one corner   corner (SS, TT, FF)
-                at a time
-netlist         Verilog of the routed layout, without fill, taps and decaps  level
-SPEF            extracted parasitics, the same extraction under each         corner
-                corner's name, since ASAP7 has one set of extraction rules
-SDC             the constraints of the mode and the port file they read      mode (func, shift)
-timing reports  setup and hold                                               mode and corner
-IR reports      static drop                                                  rail
-==============  ===========================================================  ==================
+==============================================  ============================================================
+file                                            content
+==============================================  ============================================================
+``<level>.gds``                                 the routed layout (the top's holds the partition's layout of
+                                                the same revision)
+``<level>.lef``                                 abstract with the pins, every used layer blocked over the
+                                                whole outline
+``<level>_<corner>.lib``                        timing model with the clock tree paths, each corner written
+                                                in a session of its own from the constraints without
+                                                ``set_driving_cell``
+``<level>.v``                                   netlist of the routed layout (the partition's without fill,
+                                                taps and decaps)
+``<level>_<corner>.spef``                       extracted parasitics, the same extraction under each
+                                                corner's name, since ASAP7 has one set of extraction rules
+``<level>.func.sdc``, ``<level>.shift.sdc``     constraints of each mode
+``<level>.ports.sdc``                           port budgets and loads, which both modes read
+``timing/<mode>_<corner>_setup.rpt``            setup paths of the sign-off run, for ``func`` and ``shift``
+``timing/<mode>_<corner>_hold.rpt``             hold paths of the sign-off run, for ``func`` and ``shift``
+``ir/VDD.log``, ``ir/VSS.log``                  static drop of each rail in the sign-off run
+``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``  voltage at every supply pin of each rail
+==============================================  ============================================================
 
-The views are written from the latest routed databases, none of which has
-passed sign-off.
+The views are made by the rules that the top itself uses (``port-handoff``
+and ``top-handoff``), and for the eco partition by the same scripts on its
+final database. The reports are copied from a whole sign-off run of the
+same revision and level, whose output folder is a make variable:
+
+========  ========  =================================  ===============================
+revision  level     variable                           default
+========  ========  =================================  ===============================
+base      tcm_port  ``HANDOFF_SIGNOFF_base_tcm_port``  ``build/signoff/tcm_port``
+base      tcm_top   ``HANDOFF_SIGNOFF_base_tcm_top``   ``build/signoff/tcm_top``
+eco       tcm_port  ``HANDOFF_SIGNOFF_eco_tcm_port``   ``build/signoff/tcm_port.eco``
+eco       tcm_top   ``HANDOFF_SIGNOFF_eco_tcm_top``    ``build/signoff/tcm_top.eco``
+========  ========  =================================  ===============================
+
+Each set has its own target as well, for example ``make handoff-base-tcm_top
+HANDOFF_SIGNOFF_base_tcm_top=build/signoff/tcm_top_b`` packs the base top
+with the reports of a run written to another folder. A set is written only
+when every one of its files exists and is not empty. Otherwise the step
+names each missing or empty file, removes the set's folder and fails, so
+that no file of an older set is left to stand in. ``make handoff-selftest``
+shows it failing on a sign-off folder without its reports and on one with
+an empty report.
+
+The eco top is the base top's layout with the eco partition in each of the
+four places. Its abstract, netlist, parasitics and constraints are
+therefore those of base. Its Liberty views are written again with the eco
+partition's views, and its GDS is streamed with the eco partition's GDS.
+The top was laid out on the base partition's abstract, so
+``handoff-eco-tcm_top`` fails unless the eco partition's abstract is the
+same file. No rule runs the eco top's sign-off yet.
+
+The base sets have been written from port-route-7 and top-route-7, with the
+reports of their sign-off runs. The top's run left out drc and the function
+checks, and its misses are listed in the README. The eco sets wait for the
+eco layout. Their rules have been checked with ``make -n``, and the eco
+top's rules have been run once with the base partition's views in place of
+the eco ones, which gave the same Liberty views as base and a GDS of the
+same size.
 
 Open items
 ----------
@@ -455,6 +499,4 @@ synchronizer, which the worst setup path starts from. The edge strips give
 every lane a buffer and a wire, the placement blockages between trace macro
 rows keep cells out of the worst drop, and the new chain order keeps the
 RTL's connection at ``u_port2``. The bump feed points must be written again
-for the wider die. The eco revision
-has no layout or sign-off run, and no Liberty view of the top has been
-written for either revision.
+for the wider die. The eco revision has no layout or sign-off run yet.

@@ -62,9 +62,12 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
   passes). Flat clocks pass at SS and miss by 0.5 ps at FF (`u_port3`
   +30.5 ps); flat timing fails (the `rst_n` wire to the partitions, the
   `dfc_*` hold, and hold at macro inputs at FF).
-- Not yet done: the physical ECO 1 and ECO 2 (no `eco` layout), `make
-  handoff` for both revisions, a whole `make signoff` from a clean
-  checkout with its wall time, and release 1.0.
+- Hand-off: `make handoff` has written the `base` sets of both levels,
+  from runs/port-route-7 and runs/top-route-7 with their sign-off reports.
+  The `eco` sets wait for the `eco` layout.
+- Not yet done: the physical ECO 1 and ECO 2 (no `eco` layout), the `eco`
+  hand-off sets and a sign-off rule for the `eco` top, a whole `make
+  signoff` from a clean checkout with its wall time, and release 1.0.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -108,10 +111,13 @@ clean clone of commit 8af3720 with an empty HOME ran it in 14.4 minutes
 (865 s) on this machine, with no other run beside it.
 
 Outside CI, `make signoff` rebuilds both levels to GDS and runs the sign-off
-and the project's own checks (doc/checks.rst), `make scan-sim-selftest` and
-`make checks-selftest` show those checks failing on bad inputs, `make
-bench-cases` shows the bench failing on faulty RTL, and `make test-review`
-runs the review cases of the later plan changes.
+and the project's own checks (doc/checks.rst), and `make handoff` writes the
+hand-off sets of both revisions at both levels under `build/handoff/` (see
+the integration notes, Hand-off files). `make scan-sim-selftest` and `make
+checks-selftest` show those checks failing on bad inputs, `make
+handoff-selftest` shows the packing refusing a sign-off folder without its
+reports, `make bench-cases` shows the bench failing on faulty RTL, and
+`make test-review` runs the review cases of the later plan changes.
 
 ## Tools
 
