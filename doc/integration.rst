@@ -112,17 +112,22 @@ Inside the block each partition gates its whole tree with one ICG at its
 root, and the top gates ``trace_compare`` and the core side of
 ``ring_slave`` in the same way. The core clock enters on the west edge beside
 the trace region. A trunk of fixed buffers brings it to the four partition
-clock pins and to one tap for the top's own trees. The pins of ``u_port0``
-and ``u_port3`` lie a whole partition away, across ``u_port1`` and
-``u_port2`` on M7, and each of those crossings ends in a buffer beside its
-pin. The near branches carry five buffer stages to match the crossings.
-Stages are cells and the crossings wire, so the match holds at one corner
-only, and the far partitions come earlier at SS than at FF. A chain of buffers ahead of the tap and shorter chains
-ahead of each group of the top's registers delay those registers to the
-mean arrival at the four partition pins plus the mean insertion delay in
-the partitions' timing views. The top is built on those views, not on the
-partitions' netlists, so the balance holds only as far as the views
-describe the routed partition.
+clock pins and to one tap for the top's own trees (physical design, Top
+level, Clock tree). The pins of ``u_port0`` and ``u_port3`` lie a whole
+partition away, across ``u_port1`` and ``u_port2`` on M7, and each of those
+crossings ends in a buffer beside its pin. Each near branch carries one
+stage and five trim buffers instead. The trims are cells and the crossings
+wire, so the match holds at one corner only. On top-route-7 the far pins
+come 1.5 to 8.2 ps before the near ones at SS and 2.7 to 10.4 ps after them
+at FF. The buffers of a far branch take slower flavours until the wake input
+``ing<q>_valid`` of its partition meets setup at SS, which costs the lane
+inputs of that partition hold at FF. A chain of 15 buffers ahead of the tap
+and shorter chains ahead of each group of the top's registers delay those
+registers to the mean arrival at the four partition pins plus the
+partitions' insertion delay. The flow takes that delay as the mean of the
+four clock tree path values of the partition's timing view. The top is
+built on those views, not on the partitions' netlists, so the balance holds
+only as far as the views describe the routed partition.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. A chip path into or out of the block is
@@ -130,22 +135,45 @@ therefore timed with the block's insertion delay added on the block's side,
 as the min and max clock tree paths of a Liberty view give it. The
 partition's views carry them, and so do the top's own (see `Hand-off files`_).
 
-==================================================  =================  ===============  ==================  ===============================
-quantity                                            SS                 TT               FF                  from
-==================================================  =================  ===============  ==================  ===============================
-partition view, earliest register (rise, fall)      277.0, 299.0 ps    218.0, 229.3 ps  186.1, 192.0 ps     hand-off views of port-route-4
-partition view, latest register (rise, fall)        363.0, 392.9 ps    293.5, 315.6 ps  257.3, 275.5 ps     same
-partition view, mean of the four                    333.0 ps           264.1 ps         227.7 ps            same
-trunk buffer stage                                  20.6 ps            not measured     13.6 ps             clock tree stage of top-route-7
-stages ahead of the top's tap                       15                                                      same
-partitions' registers against the top's mean        +12.3 to +18.3 ps  not measured     +19.1 to +30.5 ps   flat clocks on port-route-7
-                                                                                                            and top-route-7
-spread of the top's own registers                   113.4 ps           not measured     79.7 ps             same
-==================================================  =================  ===============  ==================  ===============================
+==============================================  =================  ===============  =================  ====================================
+quantity                                        SS                 TT               FF                 from
+==============================================  =================  ===============  =================  ====================================
+partition view, earliest register (rise, fall)  278.5, 300.6 ps    219.5, 231.0 ps  187.7, 193.8 ps    hand-off views of port-route-7
+partition view, latest register (rise, fall)    373.9, 408.1 ps    306.1, 331.8 ps  270.4, 291.1 ps    same
+partition view, mean of the four                340.3 ps           272.1 ps         235.7 ps           same
+partition alone, mean register arrival          321.9 to 324.0 ps  not measured     217.5 to 218.5 ps  port-route-7 timed alone with the
+                                                                                                       top's pin slew (design review,
+                                                                                                       row C8)
+trunk buffer stage                              20.4 to 21.1 ps    not measured     13.6 ps            top-route-7 (FF: estimate of the
+                                                                                                       clock tree stage)
+stages ahead of the top's tap                   15                                                     top-route-7
+spread of the top's own registers               113.2 ps           67.0 ps          49.4 ps            sign-off of top-route-7
+partitions' registers against the top's mean    -8.1 to -2.1 ps    not measured     +6.3 to +17.8 ps   flat clocks on port-route-7 and
+                                                                                                       top-route-7 (limit 30 ps)
+==============================================  =================  ===============  =================  ====================================
 
-On the routed layouts the partitions' registers are clocked later than the
-top's by more than the 30 ps that the registered boundary paths were
-budgeted with, and the top's own registers spread widely. Both are open (see `Open items`_).
+A partition's own registers arrive 16 to 18 ps earlier on average than the
+mean of its view's four values. Flat timing reads both netlists with their
+parasitics, and on the layouts of port-route-7 and top-route-7 it puts the
+partitions' registers within the 30 ps limit of the top's mean at both
+corners. The flat figures recorded before commit ae15733 (+12.3 to +18.3 ps
+at SS and +19.1 to +30.5 ps at FF) were timed without wires, because the
+flat check did not read the SPEF files correctly until then. The spread of
+the top's own registers at SS comes mostly from the 20 scan lockup latches,
+which the tree reaches last. The top's flops alone spread 59.5 ps at SS and
+45.5 ps at FF in the same sign-off run.
+
+Two points are open on top-route-7 (design review, row C8). At ``u_port3``
+the wake input's setup at SS and the lane inputs' hold at FF pull the far
+branch in opposite directions. The wake input keeps 12.7 ps of setup, while
+23 lane inputs of ``u_port3`` miss hold at FF by up to 4.9 ps
+(``ing3_data[3]``) and ``ing0_data[3]`` of ``u_port0`` misses by 1.8 ps. The
+flow now slows the far branches at global route, ahead of hold repair, so
+that delay cells can go on the lane nets, and no layout has been built that
+way yet. The balance target is still the mean of the view's four values.
+Timed through the view, ``u_port3``'s registers read +35.0 ps from the top's
+mean at FF, over the 30 ps limit, so the partition's mean register arrival
+must be written with its views before the balance can use it.
 
 Resets
 ------
@@ -476,8 +504,6 @@ top routing and LVS        45 router markers in the trace region, 9 shorts      
 top setup                  -225.3 ps at SS on 463 endpoints, from the core reset synchronizer    top-route-5
                            through four BUFx24 into ``trace_compare``, and -26.2 ps at TT
 top hold                   -53.3 ps at FF into the trace macros, -23.0 ps at SS                  top-route-5
-alarm outputs              ``alm_tc[3]`` misses its 375 ps by 6.4 ps, port skew of the alarm     top-route-5
-                           registers 67.4 ps against 47.1 ps at SS
 clock slew                 95.1 ps at TT on 12 ``trace_compare`` register pins (limit 60 ps)     top-route-5
 top slew                   over 0.32 ns on 493 pins at SS                                        top-route-5
 lane pins                  544 lane pins meet the partition pin with no buffer and no wire, so   top-route-5
@@ -489,9 +515,13 @@ scan chain order           ``u_port2/scan_in[0:7]`` differ from the RTL in the e
 flat timing, func          setup -73.3 ps at SS, hold -112.7 ps at SS and -111.7 ps at FF,       port-route-4 and
                            with the hold misses at every partition's ``reg_*`` and ``dfc_*``     top-route-5
                            pins and at ``u_port0``'s ``trc_*`` pins
-flat clocks                partitions clocked late against the top (see `Clocks`_)               port-route-4 and
-                                                                                                 top-route-5
 =========================  ====================================================================  ==================
+
+The alarm outputs, which missed on top-route-5 (``alm_tc[3]`` by 6.4 ps, and
+the alarm registers' port skew of 67.4 ps against 47.1 ps), meet their
+budget and the port skew limit on top-route-7 (design review, row C4). The
+flat clock check passes on port-route-7 and top-route-7, and the open points
+of the clock trunk are given under `Clocks`_.
 
 Some of these have fixes in the flow or the RTL that no layout carries yet.
 The top's registered reset copies split the fanout of the reset

@@ -569,9 +569,10 @@ is fixed, so its abstract keeps its size and pins from one partition run to
 the next. ``TOP_ROUTE_PASSES`` stops the detailed router after that many
 passes. The top's ECO stage reads the routed top's parasitics from
 ``extract.tcl`` and repairs by threshold swaps in place as the partition's
-does, after stepping the far partitions' branch buffers to slower flavours
-where their wake inputs (``ing<q>_valid``) miss setup, and its hold swaps
-may change the lane port buffers' flavour too. ``TOP_ECO=swaps``, the
+does. It first steps the far partitions' branch buffers to slower flavours
+where their wake inputs (``ing<q>_valid``) miss setup, as the global route
+stage does before its hold repair (see Clock tree), and its hold swaps may
+change the lane port buffers' flavour too. ``TOP_ECO=swaps``, the
 default, keeps the swaps even where a miss is left, since a repair with new
 cells would reroute the whole top, and ``TOP_ECO=0`` passes the routed
 database on without the ECO.
@@ -614,8 +615,7 @@ channel                         725.49 to       4.59
 
 Each gap between blocks is at least 4.32 um: two row halos of 1.08 um and
 eight rows, for the pin stacks of the partition whose interface edge faces it,
-and for repeaters. The south margin holds the alarm flops and the ring and
-alarm port buffers.
+and for repeaters. The south margin holds the ring and alarm port buffers.
 
 The trace region has four macro columns of three, two on each side of a
 logic column:
@@ -687,6 +687,11 @@ stand 0.384 um apart in the middle of their gap, where no macro covers M4.
 flops were first fixed in the south margin beside their pins too, but the clock
 tree reached them 270 ps after the mean of the top's flops, so they are now
 placed freely and stand in the trace region with the rest of the top's logic.
+On ``runs/top-route-7`` they stand 335 to 360 um above their pins and are
+clocked with the free registers, 4.6 to 12.8 ps after the mean arrival of the
+top's registers at SS. The repair at global route of that run put repeaters
+on their nets, and every alarm output meets its budget there,
+``alm_path[2]`` with the least slack (67.3 ps at SS).
 
 Power grid
 ~~~~~~~~~~
@@ -766,96 +771,214 @@ Clock tree
 
 The core clock enters on the west edge beside the trace region. A trunk of
 our own (``clock.tcl``, which the clock tree stage sources) brings it to the
-four partition clock pins at nearly the same time on every corner, and to
-one tap for the top's own tree. The tree builder works only below that tap.
-Every buffer of the trunk and of the top's tree is the partition's SLVT
-BUFx12, except the branch buffers and the macro tree's upper buffers, which
-drive long wires and are BUFx24.
+four partition clock pins and to one tap for the top's own trees, and the
+tree builder works only below that tap. The trunk is built from the
+partition's SLVT BUFx12, so that it follows the partitions' trees from one
+corner to the other. The branch buffers and the upper buffers of the macro
+tree drive long wires and are BUFx24. Only the far branches take slower
+flavours later, in the global route and ECO stages (below). The buffers of
+the routed top of ``runs/top-route-7`` are these, where ``<side>`` is
+``below`` or ``above`` the clock port and ``<x>`` is a macro column's
+position in um:
 
-========================  ==========================================  ==========================
-buffer                    place                                       drives
-========================  ==========================================  ==========================
-``clock_root``            row nearest the ``clk`` pin                 the centre
-``clock_centre``          halfway between the two forks               two legs and the top's tap
-``clock_leg_<side>_<i>``  evenly along the line from centre to fork   the next leg buffer
-``clock_fork_<side>``     halfway between its two branch buffers      two branch buffers
-``clock_branch_<port>``   row nearest the partition's clock pin       a far pin, or a stage
-``clock_stage_<port>``    beside the branch buffer of a near pin      the near pin
-``clock_top``             centroid of the top's group roots           the group roots
-========================  ==========================================  ==========================
+===================================  =========================================  ============================================  ===================
+buffer                               place                                      drives                                        cell on top-route-7
+===================================  =========================================  ============================================  ===================
+``clock_root``                       row nearest the ``clk`` pin                the centre                                    BUFx12, SLVT
+``clock_centre``                     halfway between the two forks              the first leg buffer of each side and the     BUFx12, SLVT
+                                                                                chain ahead of the tap
+``clock_leg_<side>_<i>``             evenly along the line from centre to fork  the next leg buffer, the last one the fork    BUFx12, SLVT
+``clock_fork_<side>``                halfway between its two branch buffers     two branch buffers                            BUFx12, SLVT
+``clock_branch_<port>``              row of the top region nearest the          a near branch's stage, or a far crossing      BUFx24, SLVT on the near, LVT on the far branches
+                                     partition's clock pin
+``clock_end_<port>``                 row beside a far partition's clock pin     the far pin                                   BUFx12, RVT on ``u_port0``, LVT on ``u_port3``
+``clock_stage_<port>``               beside the branch buffer of a near pin     the first trim                                BUFx12, SLVT
+``clock_trim_<port>_<i>``            beside the branch buffer of a near pin     the next trim, the last one the near pin      BUFx12, SLVT
+``clock_delay_top_<i>``              beside the tap                             the next delay buffer, the last one the tap   BUFx12, SLVT
+``clock_top``                        centroid of the group roots                the group roots, each through its own chain   BUFx12, SLVT
+``clock_delay_<group>_<i>``          beside its group root                      the next delay buffer, the last one the root  BUFx12, SLVT
+``clock_free``                       centroid of the free registers             the builder's tree of the free registers      BUFx12, SLVT
+``u_trace/u_clock_gate/u_icg``       centroid of the gate's registers           the builder's tree of those registers,        ICGx5, SLVT
+                                                                                and the macro tree through its chain
+``u_ring/u_core_clock_gate/u_icg``   centroid of the gate's registers           the builder's tree of those registers         ICGx5, SLVT
+``clock_macros_u_trace``             centroid of the trace macros' clock pins   the west and the east buffer                  BUFx24, SLVT
+``clock_macros_u_trace_west``        centroid of the clock pins west of         the column buffers of that side               BUFx24, SLVT
+                                     the root
+``clock_macros_u_trace_east``        centroid of the clock pins east of         the column buffers of that side               BUFx24, SLVT
+                                     the root
+``clock_macros_u_trace_column_<x>``  middle of the column's clock pins          the buffers of the column's three macros      BUFx24, SLVT
+``clock_macros_u_trace_<i>``         beside one macro's clock pin               that macro                                    BUFx12, SLVT
+===================================  =========================================  ============================================  ===================
 
-The legs have as many steps as keep their mean step under 70 um, three on
-the present floorplan. The pins of ``u_port0`` and ``u_port3`` face the
-channel beyond ``u_port1`` and ``u_port2``, so their branch wire crosses the
-near partition on M7, about 150 um where no buffer can stand. Such a
-crossing extracted at 1.9 kohm and 10 fF on the routed top of
-``runs/top-route-5``, about 15 ps at the pin. A near branch gets one buffer
-stage more instead, which takes 21 ps at SS and 14 ps at FF, so the two
-kinds of branch differ by about 6 ps at SS and 1 ps at FF. Matching the
-crossing with an equal length of wire in the top region was tried first,
-and in the placement estimate its 155 um gave the near pins 100 ps of slew.
-That estimate takes the crossings at the mean of M4 to M7 and puts the far
-pins 12 ps (SS) and 18 ps (FF) after the near ones.
+Each leg from the centre to a fork has as many steps as keep its mean step
+under 70 um. On top-route-7 a leg is 162.4 um long and has three steps, two
+leg buffers and the fork. The gap beside the ``clk`` pin is a placement
+blockage, so the root stands in the channel between macro columns A and B
+level with the pin, and the legs run north and south in that channel. The
+forks stand at the west end of the gaps beside ``u_port1`` and ``u_port2``,
+with the branch buffers of both partitions of their side next to them.
+
+Far and near branches
+^^^^^^^^^^^^^^^^^^^^^
+
+The pins of ``u_port0`` and ``u_port3`` face the channels beyond ``u_port1``
+and ``u_port2``, so their branch wire crosses the near partition on M7, about
+153 um where no buffer can stand. Each such crossing ends in
+``clock_end_<port>``, which stands in the channel beside the pin and drives
+it over a few microns. Driving the pin itself, the crossing of
+``runs/top-route-6`` reached it with 224 ps of slew at FF. On
+``runs/top-route-7`` the two crossings extracted at about 2.3 and 3.2 kohm
+with 35 and 28 fF, and the wire alone takes 41.5 and 51.8 ps at SS and 40.5
+and 51.0 ps at FF.
+
+A near branch has its branch buffer, one stage and a number of trims, all
+beside the branch buffer, and the clock tree stage chooses that number. It
+measures one trim stage on placement estimates (20.5 ps at SS and 13.5 ps at
+FF on top-route-7). It counts the far pins at their estimate plus 40 ps,
+which is what extraction of top-route-6 added to the far pins beyond the near
+ones, and keeps the count from one to six that leaves the smallest error at
+the worse corner. On top-route-7 that is five trims, 17.2 ps off at worst on
+the estimates.
+
+The trims are cells and the crossings are wire, and cells slow down more
+than wire from FF to SS. No count matches both corners, so the far pins come
+early at SS and late at FF. On the final database and parasitics of
+top-route-7, the early path from the fork to the pin and the late arrival at
+each pin are as follows (design review, row C8):
+
+==================================  ================  ================
+quantity                            SS                FF
+==================================  ================  ================
+crossing wire alone                 41.5, 51.8 ps     40.5, 51.0 ps
+fork to pin, near branch            132.4 ps          87.9 ps
+fork to pin, far branches           131.4, 125.2 ps   92.6, 94.9 ps
+late arrival at the near pins       340.3, 344.3 ps   224.5, 227.1 ps
+late arrival at the far pins        336.1, 338.8 ps   229.8, 234.9 ps
+==================================  ================  ================
+
+Two kinds of partition input depend on the far pins. The wake input
+``ing_valid`` feeds the clock gate's enable, which is timed against the
+clock at the partition's pin (81.0 ps of setup in the WC view), while its
+budget counts from the top's mean register arrival. It therefore needs its
+partition's pin late enough at SS. The lane inputs need 162.9 ps of hold in
+the BC view against a hold budget of 0 ps, so they need the pin early enough
+at FF.
+
+``far_branches.tcl`` slows a far branch only as far as its wake input needs.
+Where a partition's wake input has less setup slack at SS than a margin, its
+port buffer first goes to SLVT if the input keeps 6 ps of hold at FF. Then
+the end buffer and the branch buffer take slower flavours in turn, one step
+at a time (end to LVT, branch to LVT, end to RVT, branch to RVT), until the
+wake input has its margin. The steps run twice. The global route stage runs
+them with a margin of 10 ps after its setup repair and before its hold
+repair, which can still put delay cells on the lane inputs that the steps
+make early at FF. The ECO stage runs them again on the extracted wires with
+no margin, ahead of its threshold swaps.
+
+The top of top-route-7 was routed before the global route stage made these
+steps, so its ECO made them all after routing. ``u_port0`` took an SLVT port
+buffer, an LVT branch buffer and an RVT end buffer, and ``u_port3`` an SLVT
+port buffer and LVT end and branch buffers. That ECO kept to threshold swaps,
+so the lane nets took no new cells, and the hold swaps could not mend the
+lanes of ``u_port3``, because the port buffer of ``ing3_data[3]`` is already
+an RVT BUFx2. Every recorded flavour of the ``u_port3`` branch fails one of
+the two checks:
+
+=========================================  ============  ===========  ==================
+``u_port3`` branch                         wake setup    lane hold    timing
+                                           at SS         at FF
+=========================================  ============  ===========  ==================
+as built, both SLVT (swaps-only form)      -6.7 ps       +0.1 ps      sign-off
+end and branch buffers LVT (final form)    +12.7 ps      -4.9 ps      sign-off
+end buffer RVT as well                     +18.2 ps      -7.5 ps      the flow's ECO stage
+=========================================  ============  ===========  ==================
+
+In the final form the wake inputs of ``u_port0`` to ``u_port3`` keep 15.4,
+11.4, 15.2 and 12.7 ps of setup at SS and 7.7, 14.6, 11.9 and 2.8 ps of hold
+at FF. Sign-off misses hold at FF on 24 lane inputs, 23 of ``u_port3``
+(``ing3_data[3]`` worst) and ``ing0_data[3]`` (-1.8 ps), while the lanes of
+the near partitions pass by 1.2 and 3.9 ps. The lane inputs keep at least
+229 ps of setup at SS, so the hold they lack can come from delay cells on the
+lane nets, which is what the step at global route allows. No layout has been
+built with it yet.
+
+Groups of the top's registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The top's registers fall into groups by the root above them: the free
-registers, whose root buffer stands at their centroid, the ``trace_compare``
-and ``ring_slave`` clock gates, and the twelve trace macros. Each gate moves
-to the centroid of its registers and becomes SLVT, as the partition's gate
-is, which also gives its enable 20 ps less setup. The tree builder makes
-trees only below the free root, the gates and the ring clock's pin
-(``clock_tree_synthesis -clk_nets``), since it would otherwise buffer the
-trunk again. Where it stands an inner buffer on the nearest free row beside a
-trace macro, the buffer moves to the row nearest the middle of its driver
-and loads, because that row can lie on the far side of the macro. The
-macros get a small tree of their own on the trace gate: a root at their
-centroid, a buffer for the columns on either side, one for each column and
-one beside each clock pin. Hung on a leaf of the register tree, as before,
-their pins saw 95 ps of slew.
+registers, whose root buffer ``clock_free`` stands at their centroid, the
+``trace_compare`` and ``ring_slave`` clock gates, and the twelve trace
+macros. Each gate moves to the centroid of its registers and becomes SLVT,
+as the partition's gate is, which also gives its enable 20 ps less setup.
+The tree builder makes trees only below the free root, the gates and the
+ring clock's pin (``clock_tree_synthesis -clk_nets``), since it would
+otherwise buffer the trunk again. Where it stands an inner buffer on the
+nearest free row beside a trace macro, the buffer moves to the row nearest
+the middle of its driver and loads, because that row can lie on the far side
+of the macro. The macros get a small tree of their own on the trace gate. It
+has a root at their centroid, a buffer for the columns on either side, one
+for each column and one beside each clock pin. Hung on a leaf of the
+register tree, as before, their pins saw 95 ps of slew.
 
-The target of every group is the mean arrival at the four partition pins
-plus the insertion in the partitions' timing views. A view gives the
+Every group is balanced to the mean arrival at the four partition pins plus
+the insertion delay in the partitions' timing views. A view gives the
 earliest and latest register arrival for either clock edge, and we take the
-mean of the four, 333.0 ps at SS and 227.7 ps at FF. The partition's own
-netlist and parasitics, with 40 ps of slew at its clock pin, give its
-registers a mean late arrival of 338.5 and 231.1 ps. The stage then measures
-each group's mean at both corners, tries a chain of buffers ahead of the tap
-to learn the delay of a stage (20.6 ps at SS, 13.6 ps at FF), and keeps the
-chain ahead of the tap and the shorter chains ahead of each group root that
-leave the smallest error at the worse corner. The chain scales by 0.66 from
-SS to FF and the partitions' path by 0.69, so the groups end up to 14 ps
-late at SS and up to 15 ps early at FF. The trunk, the gates and the group
-roots are then fixed in place.
+mean of the four values, which is 340.3 ps at SS and 235.7 ps at FF in the
+views of ``runs/port-route-7``. The stage measures each group's mean arrival
+on placement estimates, tries a chain of buffers ahead of the tap to learn
+the delay of a stage, and keeps the chain ahead of the tap and the shorter
+chains ahead of each group root that leave the smallest error at the worse
+corner. The trunk, the gates and the group roots are then fixed in place. On
+top-route-7 a stage took 20.6 ps at SS and 13.6 ps at FF, and the stage kept
+15 stages ahead of the tap and chains of 3 (free), 0 (trace gate), 3 (ring
+gate) and 2 (macros) ahead of the group roots, 23.5 ps off at worst. The
+mean late arrival of each group in that stage, on placement estimates:
 
-On the placed database of ``runs/top-route-4`` with the views of
-``runs/port-route-4``, the chain ahead of the tap has 11 stages, and the
-groups' trims are 1 (free), 0 (trace gate), 2 (ring gate) and 1 (macros).
-Arrivals are late arrivals on placement parasitics in the stage's database,
-and a partition's registers are taken at its pin arrival plus the view's
-insertion:
+========================  ==================  ==================
+group                     no delay, SS / FF   balanced, SS / FF
+========================  ==================  ==================
+free registers            333.6 / 211.5 ps    703.0 / 454.8 ps
+``ring_slave`` gate       324.1 / 212.3 ps    695.4 / 456.9 ps
+``trace_compare`` gate    391.4 / 246.7 ps    698.2 / 449.2 ps
+trace macros              359.5 / 236.9 ps    707.1 / 465.2 ps
+target                    691.8 / 473.7 ps    691.7 / 473.7 ps
+========================  ==================  ==================
 
-===========================================  ====================  ====================
-quantity                                     builder alone         trunk and taps
-===========================================  ====================  ====================
-top's registers at SS                        563 to 716 ps         552 to 610 ps
-top's registers at FF                        327 to 441 ps         368 to 413 ps
-partitions against the top's mean, SS        -43 to -29 ps         -15 to +2 ps
-partitions against the top's mean, FF        -10 to +17 ps         +2 to +24 ps
-alarm registers against the mean, SS         +51 to +80 ps         +4 to +10 ps
-clock pins over 60 ps of slew, SS            180                   10
-setup WNS after the stage's repair           -24.1 ps              +1.0 ps
-hold WNS after the stage's repair            -11.2 ps              -9.4 ps
-hold buffers                                 1,138                 79
-===========================================  ====================  ====================
+On the routed layout the 15 stages ahead of the tap take 20.4 to 21.1 ps
+each at SS. The final form of top-route-7 gives these clock figures:
 
-The ten pins over 60 ps are the far partition pins (94 ps) and the two
-repeaters of the ring clock's crossings (117 ps), all on M7 crossings that
-the estimate takes at the mean of M4 to M7, one inner and three leaf buffers
-of the ring gate's tree and two leaf buffers of the trace gate's tree (up
-to 108 ps). Read back from the stage's database, the worst hold path is the
-lane input ``ing0_valid`` at FF (-10.9 ps), whose budget counts from the
-top's mean while ``u_port0`` sits 24 ps later, and the lane nets take no
-buffer. None of these figures has been checked on a routed layout, where
-flat timing measures them.
+===============================================  ===================  ===================  ===================================
+quantity                                         SS                   FF                   from
+===============================================  ===================  ===================  ===================================
+top's registers, mean late arrival               668.0 ps             435.6 ps             OpenSTA on the final database
+spread of the top's registers                    113.2 ps             49.4 ps              sign-off, clocks
+partitions' registers against the top's mean     -8.1 to -2.1 ps      +6.3 to +17.8 ps     ``make check-flat-clocks`` (limit
+                                                                                           30 ps), with ``runs/port-route-7``
+the same with the view's insertion in place      +8.4 to +16.6 ps     +24.6 to +35.0 ps    design review, row C8
+of the partition's registers
+partition alone, mean late register arrival      321.9 to 324.0 ps    217.5 to 218.5 ps    ``runs/port-route-7``, with 12 to
+                                                                                           21 ps (SS) and 8 to 14 ps (FF) of
+                                                                                           slew at its clock pin
+===============================================  ===================  ===================  ===================================
+
+The spread at SS is set by the 20 scan lockup latches, which the tree
+reaches last (up to 715.0 ps in sign-off). Without them the top's flops
+spread 59.5 ps at SS and 45.5 ps at FF.
+
+Two points are open on top-route-7. At ``u_port3`` the lane inputs' hold at
+FF and the wake input's setup at SS pull the far branch in opposite
+directions, and no flavour of its buffers meets both. The step at global
+route is meant to close this with delay on the lane nets, and has not been
+run on a layout. The balance target is the mean of the view's four values,
+while the partition's own registers arrive 16 to 18 ps earlier on average.
+The clock tree stage assumes that the two lie within 6 ps, and even at 40 ps
+of slew at the clock pin the gap is 11.6 ps at SS and 13.1 ps at FF. The
+flat check passes with the partition's own arrivals, but timed through the
+view ``u_port3`` reads 35.0 ps at FF, over the 30 ps limit. The target needs
+the partition's mean register arrival, written with its views. TT, the shift
+mode, the ring clock's tree, the trace macros' tree and the clock slew of
+61.2 ps at TT on one ``trace_compare`` register pin (limit 60 ps) are not
+covered here.
 
 Results
 ~~~~~~~
