@@ -13,7 +13,10 @@ import odb
 import openroad
 
 vars_path, placed_path, nets_path, cells_path, routed_path, reports = sys.argv[1:7]
-PASSES = 5
+# The router stops early once no marker is left. Its later passes take a
+# minute or two each on ECO 1, and with five a round the freed held nets
+# brought more markers each round (25, 121, 189).
+PASSES = 40
 TILE = 10000
 GRID = 2000
 
@@ -291,7 +294,7 @@ for attempt in range(1, 7):
         if markers == 0 and outside == 0:
             break
     if markers and not freed:
-        passes = min(64, passes * 3)
+        passes = min(64, passes * 2)
         print(f"Round {attempt}: no held net near the markers, {passes} passes next")
     # The next round keeps the wires of the nets that met no marker
     os.remove(round_output)

@@ -54,17 +54,16 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100
-
-# The far branches are slowed here, where hold repair can still put delay
-# cells on the lane inputs that this makes early at FF. After routing, the
-# ECO's threshold swaps alone had too little room for them (hold -4.9 ps at
-# FF on u_port3's lanes, runs/top-route-7).
-source flow/vt_swaps.tcl
-set wake_margin 10
-source flow/tcm_top/far_branches.tcl
 repair_timing -hold -hold_margin 15
 move_off_blocks
-detailed_placement
+
+# Two repeaters of the slew repair found no site within the legalizer's
+# default search of 100 rows on the first attempt of top-route-8, so a
+# failed legalization is tried again with a wider one.
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement again with a wider search: $message"
+  detailed_placement -max_displacement {2000 400}
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
