@@ -7,7 +7,9 @@
 # or more goes to M7 between the gcells just outside the partition's edges,
 # where a via stack from its own layer to M7 joins the pieces that stay. A
 # guide that stops at a partition pin reaches only the pin's edge gcell and
-# stays, and so does one in the edge strips beside the partitions.
+# stays, and so does one in the edge strips beside the partitions, including
+# a gcell that overlaps a partition's edge by less than half (its moved form
+# lost the via stack at the end inside the strip, DRT-0218 on top-route-8).
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
 set crossing_ports {}
 foreach port [$block getInsts] {
@@ -109,7 +111,8 @@ proc move_crossings {nets} {
       set crossings {}
       foreach port $ports {
         lassign $port bottom top left right
-        if {$x2 <= $left || $x1 >= $right} continue
+        set centre [expr {($x1 + $x2) / 2}]
+        if {$centre <= $left || $centre >= $right} continue
         set kept {}
         foreach piece $pieces {
           lassign $piece low high
