@@ -296,8 +296,27 @@ for attempt in range(1, 7):
     if markers and not freed:
         passes = min(64, passes * 2)
         print(f"Round {attempt}: no held net near the markers, {passes} passes next")
-    # The next round keeps the wires of the nets that met no marker
+    # Nets that met no marker are held from here on, so that the next round
+    # routes only the marked and freed nets. Without this every round routed
+    # all changed nets again, and each round's first pass undid the last.
     os.remove(round_output)
+    settled = sorted(name for name in to_route if name not in marked and block.findNet(name).getWire() is not None)
+    if not failed:
+        for name in settled:
+            net = block.findNet(name)
+            held[name] = net.getWire().length()
+            net.setSpecial()
+            net.clearGuides()
+            to_route.discard(name)
+        shapes = index_shapes()
+        tech = block.getDataBase().getTech()
+        for name in settled:
+            swire = None
+            net = block.findNet(name)
+            for layer, x_lo, y_lo, x_hi, y_hi in wire_shapes(net):
+                swire = swire or net.getFirstSWire() or odb.dbSWire_create(net, "ROUTED")
+                odb.dbSBox_create(swire, tech.findLayer(layer), x_lo, y_lo, x_hi, y_hi, "NONE")
+        print(f"Round {attempt}: {len(settled)} routed nets held from now on")
     free(freed)
     for name in marked if not failed else to_route:
         net = block.findNet(name)
