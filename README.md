@@ -39,8 +39,10 @@ Two revisions ship. `base` is the frozen design. `eco` adds ECO 1
 (incoming-AIS transparency) and ECO 2 (sticky loss of TC multiframe) as
 patches in [eco/](eco/README.rst) to copies of the frozen RTL, model and
 bench; both patched benches pass (`make eco-bench`). The physical ECO
-scripts on the routed partition (`flow/tcm_port/eco.mk`) are being written
-and have not yet produced an `eco` layout.
+stages on the routed partition (`make port-eco1`, `make port-eco`) patch,
+place and route ECO 1 on runs/port-route-7 (136 cells added, none moved);
+its route had not yet finished clean at this commit, so no `eco` layout,
+count or sign-off exists yet.
 
 `tcm_port` is signed off: its whole sign-off run on runs/port-route-7 gives
 **SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults
@@ -58,16 +60,28 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
   simulation, and every setup item. Open: hold -4.9 ps at FF on 24 lane
   inputs of `u_port3`, clock slew 61.2 ps at TT on one pin (limit 60), slew
   over 0.32 ns on 11 pins, and the IR drop at each partition's single node
-  in the analysis (a `tool:` row; the top's own check stands in and
-  passes). Flat clocks pass at SS and miss by 0.5 ps at FF (`u_port3`
-  +30.5 ps); flat timing fails (the `rst_n` wire to the partitions, the
-  `dfc_*` hold, and hold at macro inputs at FF).
+  in the analysis (a `tool:` row, tried again with signoff 1.6d; the top's
+  own check stands in and passes).
+- Flat timing and clocks: the flat scripts had read every SPEF with the
+  wrong divider, so all flat figures before commit ae15733 were timed
+  without wires; they now fail on any loaded net without parasitics. On
+  the layouts of runs/port-route-7 and runs/top-route-7 the flat clocks pass
+  (partitions -8.1 to -2.1 ps from the top's mean at SS, +6.3 to +17.8 ps
+  at FF). Flat timing fails setup at SS by 331.1 ps (`rst_n`) and 175.8 ps
+  (`reg_*` into `u_port3`), because the top's wires reach the far
+  partitions' pins with over 1 ns of slew, which the partition views clamp
+  and the top's repair never saw. The top's constraints now set a design
+  slew limit of 320 ps (commit b6726bf), and runs/top-route-8 rebuilds the
+  top from its clock tree with it.
+- Design review: row C4 (alarm flops) is met on runs/top-route-7, and row
+  C8 (the top's clock trunk) records the lane-hold against wake-setup
+  conflict at `u_port3` and the view-mean balance target as open.
 - Hand-off: `make handoff` has written the `base` sets of both levels,
   from runs/port-route-7 and runs/top-route-7 with their sign-off reports.
   The `eco` sets wait for the `eco` layout.
-- Not yet done: the physical ECO 1 and ECO 2 (no `eco` layout), the `eco`
-  hand-off sets and a sign-off rule for the `eco` top, a whole `make
-  signoff` from a clean checkout with its wall time, and release 1.0.
+- Not yet done: the `eco` layout and its sign-off and hand-off sets, a
+  sign-off rule for the `eco` top, a whole `make signoff` from a clean
+  checkout with its wall time, a whole top sign-off run, and release 1.0.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -84,19 +98,21 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 | SLVT share | 25% at most | 21.2% `tcm_port`; 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-6 |
 | core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF | sign-off, runs/port-route-7 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
-| `tcm_top` clock tree | partitions within 30 ps of the top's mean | +12.3 to +18.3 ps at SS, +19.1 to +30.5 ps at FF | `make check-flat-clocks`, runs/top-route-7 |
+| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -8.1 to -2.1 ps at SS, +6.3 to +17.8 ps at FF | `make check-flat-clocks` (commit ae15733), runs/port-route-7 and runs/top-route-7 |
 | `tcm_top` routing | no overflow, none over the trace macros | global route: 45 overflow in 42 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 03 min at 8 threads | runs/top-route-7 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
 | `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), slack, electrical, clocks (port skew 13.9 ps at SS), power (100.8 mW at TT), IR drop (0.39%) and the rest | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-7 |
-| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run on runs/top-route-7. Without drc, bench, coverage and mutants: 20 checks pass; open: slack (hold -4.9 ps at FF on 24 lane inputs; setup passes), clocks (one pin at 61.2 ps of slew), electrical (11 pins), ir (tool row). Flat timing: setup -304.7 ps at SS (`rst_n`), hold -36.8 ps at SS, -70.0 ps at FF | runs/top-route-7, `make check-flat-timing` |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run on runs/top-route-7. Without drc, bench, coverage and mutants: 20 checks pass; open: slack (hold -4.9 ps at FF on 24 lane inputs; setup passes), clocks (one pin at 61.2 ps of slew), electrical (11 pins), ir (tool row). Flat timing: setup -331.1 ps at SS (`rst_n`; `reg_*` -175.8 ps), hold +24.2 ps at SS and -10.5 ps at FF (`ing3_data`) | runs/top-route-7, `make check-flat-timing` (commit ae15733) |
 | ECO size | 200 cells added, 400 moved, each ECO | functional ECOs not yet laid out; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` |
 
 Figures come from the RTL of commit 8bc961a (partition layout of
 runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layout of
 runs/top-route-7, the top's bench, coverage and mutants) and of commit
 2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9,
-through the runs named in [runs/README.rst](runs/README.rst). The sign-off
+through the runs named in [runs/README.rst](runs/README.rst). The flat
+timing and clock figures come from the flat checks of commit ae15733 on
+those layouts. The sign-off
 figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
 
 ## Test command
