@@ -1,5 +1,5 @@
 top-route-8: design slew limit for the partition pins, from the clock tree on
-==========================================================================
+=============================================================================
 
 The top from the clock tree database of ``top-route-7`` (same synthesis,
 floorplan, strips, chains, placement and tree), with the constraints of
