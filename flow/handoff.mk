@@ -129,3 +129,25 @@ handoff-selftest:
 		sh scripts/handoff_package.sh $(HANDOFF_SELFTEST)/set $(call HANDOFF_CASE,empty_report))
 	@if [ -f $(HANDOFF_SELFTEST)/failed ]; then echo "handoff-selftest: FAIL"; exit 1; fi
 	@echo "handoff-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of the eco top: the base top's layout with the eco
+# partition's views and GDS, and the patched sources for the bench and the
+# checks that read RTL
+
+TOP_ECO_DESIGN := $(ECO_PORT_BUILD)/top_eco/design.json
+
+$(TOP_ECO_DESIGN): designs/tcm_top.json $(ECO_SRC)/eco/.applied $(call hashed,flow/tcm_port/eco_design.py)
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/tcm_port/eco_design.py --base designs/tcm_top.json $(ECO_SRC)/eco $@ $(ECO_RUNS_eco)
+
+$(ECO_PORT_HANDOFF)/tcm_port.gds: $(ECO_PORT_FINAL)/6_final.gds
+	mkdir -p $(ECO_PORT_HANDOFF)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+.PHONY: top-eco-signoff
+top-eco-signoff: $(TOP_ECO_DESIGN) $(call handoff_libs,$(ECO_PORT_HANDOFF),tcm_port) $(ECO_PORT_HANDOFF)/tcm_port.lef \
+		$(ECO_PORT_HANDOFF)/tcm_port.gds $(TOP_ECO_HANDOFF)/tcm_top.gds
+	signoff run signoff/tcm_top.toml -j $(NUM_CORES) -D partition=block -D port_views=$(ECO_PORT_HANDOFF) \
+		-D top_gds=$(TOP_ECO_HANDOFF)/tcm_top.gds -D top_design=$(TOP_ECO_DESIGN) --out $(HANDOFF_SIGNOFF_eco_tcm_top)

@@ -1,17 +1,22 @@
 include = ["signoff/tcm_top.limits.toml", "signoff/tcm_top.$partition.toml", "flow/tcm_top/bumps.toml"]
-design = "designs/tcm_top.json"
+design = "$top_design"
 
 # The partition is simulated and proved as RTL. Runs on the top's layout,
 # and the early runs on its netlist, see it as a hardened block
 # (-D partition=block), whose views are the routed partition's hand-off.
+# The eco revision keeps the top's layout with the eco partition's views and
+# GDS and the patched sources (-D port_views=... -D top_gds=... -D
+# top_design=..., make top-eco-signoff).
 [vars]
 partition = "rtl"
 port_views = "build/port/handoff"
+top_gds = "build/top/6_final.gds"
+top_design = "designs/tcm_top.json"
 
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"

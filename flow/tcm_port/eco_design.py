@@ -1,14 +1,18 @@
 """Design description of an ECO revision, on the sources of its patched tree.
 
-Run as: python3 flow/tcm_port/eco_design.py TREE OUT.json [RUN ...]
+Run as: python3 flow/tcm_port/eco_design.py [--base DESIGN.json] TREE OUT.json [RUN ...]
 """
 
 import json
 import os
 import sys
 
-tree, out, runs = sys.argv[1], sys.argv[2], sys.argv[3:]
-with open("designs/tcm_port.json") as text:
+arguments = sys.argv[1:]
+base = "designs/tcm_port.json"
+if arguments[:1] == ["--base"]:
+    base, arguments = arguments[1], arguments[2:]
+tree, out, runs = arguments[0], arguments[1], arguments[2:]
+with open(base) as text:
     design = json.load(text)
 
 
