@@ -333,14 +333,16 @@ GDS          ``port_gds.py``       ``6_final.gds``
 count        ``eco_count.py``      ``count.txt``: cells added and moved
 ===========  ====================  ==================================================
 
-Where it stands: on the development database (the routed partition of
-``runs/port-route-4``), ECO 1's patch adds 136 cells (an OR or AND condition
-on the 64 compensation bits and on the IEC bits of the eight lanes' N1
-registers), ABC's ``cec`` proves the patched database equal to the new
-netlist at every sink, and the placement stage legalizes it. The route
-stage's first router session failed there, so no ECO database, count or
-sign-off exists yet, and ``flow/tcm_port/eco.mk`` is not yet included by the
-Makefile.
+Where it stands: on the routed partition of ``runs/port-route-7``, ECO 1's
+patch adds 136 cells (an OR or AND condition on the 64 compensation bits and
+on the IEC bits of the eight lanes' N1 registers), ABC's ``cec`` proves the
+patched database equal to the new netlist at every sink, and the placement
+stage legalizes it with no cell of the start moved. Its route reached two
+markers after the first round and had not finished clean when these notes
+were written, so no ECO database, count or sign-off exists yet. The final
+stage, run on the base database in place of a routed ECO, reproduces the
+sign-off's slack of ``runs/port-route-7`` (setup +16.3 ps at SS, hold +3.4
+ps at FF).
 
 **Patch.** No tool computes a functional patch, so ``eco_cones.py`` derives it
 from the netlists. A sink is a register input, a macro or clock gate input or
@@ -392,14 +394,23 @@ have no access under it. The pins of held nets are taken off them for the
 routers' session, since the detailed router cannot save the access points of
 pins on special nets (DRT-0300, or a crash in ``dbITerm::setAccessPoint``).
 
+The router session also drops the wires of special nets, so each held
+net's wire is detached before the session, kept in the database by its id,
+and attached again after it. A round stops if a held wire does not come back
+unchanged.
+
 A pin left without access (DRT-1231), a marker that the router does not
-clear in five passes, or a wire beyond the copied tiles frees the held nets
-there or adds those tiles, and the nets with markers route again, at most
-six rounds. A marker with no held net near it gets more passes instead. At
-the end the held nets become plain nets again, and the stage stops if any of
-their wires changed. Each round is a router session of its own on two
-threads: from Python the detailed router runs on one thread, and at four it
-grew past 13 GB.
+clear in a round's 40 passes, or a wire beyond the copied tiles frees the
+held nets there or adds those tiles, and the nets with markers route again,
+at most six rounds. Nets that met no marker become held nets for the next
+round, so that a round routes only the marked and freed nets. Without that,
+every round routed all changed nets again and its first pass undid the last
+(ECO 1: 25, 121 and 189 markers after rounds of five passes). A marker with
+no held net near it gets more passes instead. At the end the held nets
+become plain nets again, and the stage stops if any of their wires changed.
+Each round is a router session of its own on eight threads (about 14 GB on
+ECO 1), because the detailed router runs on one thread when called from
+Python. Its later passes take one or two minutes each.
 
 **Count.** ``scripts/eco_count.py`` compares the final database with the
 start. Added cells are those that the start lacks, and moved cells those whose
