@@ -426,8 +426,9 @@ locked limits of the base. Its design description is written by
 ``eco_design.py`` from the base's, with the sources of the patched tree and
 the bench runs that the patches add. Its ``[frozen]`` table keeps ports, pin
 shapes and order, outline, clock tree and placement against the start
-database, except for the filler cells taken out and the new registers on the
-clock tree, and its goals are at most 200 cells added and 400 moved.
+database, except for ECO 2's new registers on the clock tree (the check
+leaves filler and decap cells out), and its goals are at most 200 cells
+added and 400 moved.
 ``make port-eco1-signoff`` and ``make port-eco-signoff`` run them.
 
 Timing budgets

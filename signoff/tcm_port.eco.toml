@@ -18,8 +18,8 @@ gds = "$eco_build/eco/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "eco1_FILLER_*", "*eco2_*"]
-reason = "Filler and decap cells within a few microns of a new cell are taken out to make room for it, and the rows are filled again under new names (eco2_FILLER_*). The new registers (eco2_*) join existing leaves of the clock tree."
+except = ["*eco2_*"]
+reason = "The new registers (eco2_*) join existing leaves of the clock tree."
 
 # At most 200 cells added and 400 moved
 [[goal]]

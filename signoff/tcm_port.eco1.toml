@@ -18,8 +18,6 @@ gds = "$eco_build/eco1/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "Filler and decap cells within a few microns of a new cell are taken out to make room for it, and the rows are filled again under new names (eco1_FILLER_*)."
 
 # At most 200 cells added and 400 moved
 [[goal]]
