@@ -44,7 +44,8 @@ top-route-4_   clock tree         -19.6     -60.2       -8.0       180,430   n/r
 top-route-5_   detailed route     -225.3    -36,712     -53.3      180,355   45      168.9k (87%)  straight M7 crossings off the straps
 top-route-6_   detailed route     -231.4    -24,982     -47.5      93 (1)    0       169.4k (84%)  strips, reset copies, own clock trunk
 top-route-7_   ECO, extracted     0.0       0           +4.3       45 (1)    0       169.6k (84%)  repair at global route, far branches
-top-route-8_   global route       -162.5    not read    +6.9       49 (1)    n/r     169.7k (84%)  design slew limit, 1,091 repeaters
+top-route-8_   ECO, extracted     -10.2     -68.5       -4.2       49 (1)    0       169.7k (84%)  design slew limit: flat setup halved,
+                                                                                                   26 partition pins still over it
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst

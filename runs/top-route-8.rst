@@ -84,5 +84,67 @@ Failed attempts
   after the repair (the tool reads the script as it goes), which cost one
   repeat of the stage.
 
-Not yet run at this record: detailed route to the end, extraction, ECO,
-sign-off and flat checks of this layout.
+Detailed route, ECO and sign-off
+--------------------------------
+
+The detailed route took 2 h 10 min at eight threads, beside the partition's
+ECO router, with 19.4 GB at its peak:
+
+=============  =====  =====  =====  ===  ===  ===  ===  ===
+pass           1      2      3      4    5    6    7    8
+=============  =====  =====  =====  ===  ===  ===  ===  ===
+top-route-8    9,323  2,020  1,519  62   10   8    8    0
+=============  =====  =====  =====  ===  ===  ===  ===  ===
+
+The ECO's far-branch steps gave ``u_port0``'s end buffer RVT and its branch
+buffer LVT, ``u_port1``'s branch buffer LVT, and ``u_port3``'s port buffer
+SLVT and end buffer LVT; then 146 swaps for setup and 59 for hold. The
+flow's own timing read setup -10.2 ps at SS and hold -4.2 ps at FF.
+
+Sign-off without drc and the function groups (``signoff run
+signoff/tcm_top.toml -D partition=block --only ...``, 20 checks pass,
+routing, LVS, equivalence, RTL, gate-level simulation and power among
+them):
+
+===================  =========================================  =========================================
+check                top-route-7 (final form)                   top-route-8
+===================  =========================================  =========================================
+setup, SS            pass                                       -10.2 ps, 8 endpoints
+                                                                (``u_trace/ring_line`` from
+                                                                ``ring_capture_word[0]``)
+hold, FF             -4.9 ps, 24 endpoints (``ing3_data``)      -12.6 ps, 70 endpoints (``ing3_data``)
+``rst_n`` bound      pass                                       +106.3 ps
+slew over 0.32 ns    11 pins at SS (0.377 ns)                   26 pins at SS, ``u_port3/reg_wdata[4]``
+                                                                worst (0.563 ns), now seen with the limit
+clock slew, TT       61.2 ps, one pin                           62.7 ps, the same pin
+IR drop              4.67% VSS (tool row)                       4.67% VSS (tool row)
+===================  =========================================  =========================================
+
+Flat checks (commit ae15733) on this layout and ``port-route-7``:
+
+=====================  ===================  ======================================
+check                  top-route-7          top-route-8
+=====================  ===================  ======================================
+flat setup, SS         -331.1 ps            -157.6 ps (``rst_n`` into ``u_port3``),
+                                            ``reg_*`` into ``u_port3`` -58.6 ps,
+                                            ``fsync`` -33.9 ps
+flat hold, SS          +24.2 ps             +25.5 ps
+flat setup, FF         -39.2 ps             0.0 ps
+flat hold, FF          -10.5 ps             -19.1 ps (``ing3_data``)
+flat clocks, SS        -8.1 to -2.1 ps      -9.9 to +2.5 ps
+=====================  ===================  ======================================
+
+The slew limit halved the flat setup miss and made the far partitions'
+pins visible to sign-off, but the repair at global route still leaves 26
+pins over it. Its estimates take the crossings before they move to M7, and
+the routed crossing over ``u_port2`` then reaches ``u_port3``'s pins with
+0.56 ns. A repeater in the 4.6 um channel between ``u_port2`` and
+``u_port3``, placed after the crossings are known, is the next step. The
+flat ``rst_n`` miss counts the input's reference (the mean clock arrival,
+676 ps at SS) into the one-period bound, where the top's own sign-off passes
+the same net by 106.3 ps. The difference was not resolved. The lanes of
+``u_port3`` miss hold at FF by more than on ``top-route-7`` (-12.6 against
+-4.9 ps) with the same branch conflict (design review, row C8), and the new
+setup miss on the trace ring line was not read further.
+
+Not run: drc, the function groups and a whole run with ``--record``.

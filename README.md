@@ -39,10 +39,12 @@ Two revisions ship. `base` is the frozen design. `eco` adds ECO 1
 (incoming-AIS transparency) and ECO 2 (sticky loss of TC multiframe) as
 patches in [eco/](eco/README.rst) to copies of the frozen RTL, model and
 bench; both patched benches pass (`make eco-bench`). The physical ECO
-stages on the routed partition (`make port-eco1`, `make port-eco`) patch,
-place and route ECO 1 on runs/port-route-7 (136 cells added, none moved);
-its route had not yet finished clean at this commit, so no `eco` layout,
-count or sign-off exists yet.
+stages on the routed partition (`make port-eco1`, `make port-eco`) made
+ECO 1 on runs/port-route-7: 136 cells added and none moved (count pass),
+routed with no marker, setup +3.1 ps at SS and hold +0.6 ps at FF in the
+flow's own timing. Its whole sign-off run was under way at this commit.
+ECO 2 (59 cells added, 4 removed in its patch) was being routed, so no
+`eco` layout, `eco` sign-off or `eco` hand-off set exists yet.
 
 `tcm_port` is signed off: its whole sign-off run on runs/port-route-7 gives
 **SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults
@@ -54,25 +56,28 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
   no cell added or moved and no wire changed. Setup at SS +16.3 ps, hold at
   FF +3.3 ps, no router marker, DRC and LVS clean, IR drop 0.39%, 100.8 mW
   at TT.
-- `tcm_top` (runs/top-route-7): routed with no marker, and a sign-off run
-  without drc and the function checks passes routing, LVS, equivalence,
-  RTL match, parasitics, structure, placement, levels and gate-level
-  simulation, and every setup item. Open: hold -4.9 ps at FF on 24 lane
-  inputs of `u_port3`, clock slew 61.2 ps at TT on one pin (limit 60), slew
-  over 0.32 ns on 11 pins, and the IR drop at each partition's single node
-  in the analysis (a `tool:` row, tried again with signoff 1.6d; the top's
-  own check stands in and passes).
+- `tcm_top` (runs/top-route-8, rebuilt from the clock tree of
+  runs/top-route-7 with a design slew limit of 320 ps): routed with no
+  marker, and a sign-off run without drc and the function checks passes
+  routing, LVS, equivalence, RTL match, parasitics, structure, placement,
+  levels, power and gate-level simulation. Open: setup -10.2 ps at SS on 8
+  trace ring endpoints, hold -12.6 ps at FF on 70 lane inputs of
+  `u_port3`, clock slew 62.7 ps at TT on one pin (limit 60), slew over
+  0.32 ns on 26 pins (the far partitions' pins, which the limit now shows),
+  and the IR drop at each partition's single node in the analysis (a
+  `tool:` row, tried again with signoff 1.6d; the top's own check stands
+  in and passes). runs/top-route-7 had setup met and hold -4.9 ps.
 - Flat timing and clocks: the flat scripts had read every SPEF with the
   wrong divider, so all flat figures before commit ae15733 were timed
-  without wires; they now fail on any loaded net without parasitics. On
-  the layouts of runs/port-route-7 and runs/top-route-7 the flat clocks pass
-  (partitions -8.1 to -2.1 ps from the top's mean at SS, +6.3 to +17.8 ps
-  at FF). Flat timing fails setup at SS by 331.1 ps (`rst_n`) and 175.8 ps
-  (`reg_*` into `u_port3`), because the top's wires reach the far
-  partitions' pins with over 1 ns of slew, which the partition views clamp
-  and the top's repair never saw. The top's constraints now set a design
-  slew limit of 320 ps (commit b6726bf), and runs/top-route-8 rebuilds the
-  top from its clock tree with it.
+  without wires; they now fail on any loaded net without parasitics. The
+  flat clocks pass (on runs/top-route-8 the partitions sit -9.9 to +2.5 ps
+  from the top's mean at SS). Flat timing on runs/top-route-7 missed setup
+  at SS by 331.1 ps, because the top's wires reached the far partitions'
+  pins with over 1 ns of slew, which the partition views clamp. With the
+  slew limit, runs/top-route-8 misses by 157.6 ps (`rst_n`, counted from the
+  mean clock arrival in the flat run while the top's own sign-off passes it
+  by 106.3 ps) and 58.6 ps (`reg_*` into `u_port3`), and hold at FF by
+  19.1 ps (`ing3_data`).
 - Design review: row C4 (alarm flops) is met on runs/top-route-7, and row
   C8 (the top's clock trunk) records the lane-hold against wake-setup
   conflict at `u_port3` and the view-mean balance target as open.
@@ -98,19 +103,20 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 | SLVT share | 25% at most | 21.2% `tcm_port`; 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-6 |
 | core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF | sign-off, runs/port-route-7 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
-| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -8.1 to -2.1 ps at SS, +6.3 to +17.8 ps at FF | `make check-flat-clocks` (commit ae15733), runs/port-route-7 and runs/top-route-7 |
-| `tcm_top` routing | no overflow, none over the trace macros | global route: 45 overflow in 42 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 03 min at 8 threads | runs/top-route-7 |
+| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -9.9 to +2.5 ps at SS (runs/top-route-8); -8.1 to -2.1 ps at SS, +6.3 to +17.8 ps at FF (runs/top-route-7) | `make check-flat-clocks` (commit ae15733), with runs/port-route-7 |
+| `tcm_top` routing | no overflow, none over the trace macros | global route: 49 overflow in 46 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 10 min at 8 threads | runs/top-route-8 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
 | `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), slack, electrical, clocks (port skew 13.9 ps at SS), power (100.8 mW at TT), IR drop (0.39%) and the rest | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-7 |
-| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run on runs/top-route-7. Without drc, bench, coverage and mutants: 20 checks pass; open: slack (hold -4.9 ps at FF on 24 lane inputs; setup passes), clocks (one pin at 61.2 ps of slew), electrical (11 pins), ir (tool row). Flat timing: setup -331.1 ps at SS (`rst_n`; `reg_*` -175.8 ps), hold +24.2 ps at SS and -10.5 ps at FF (`ing3_data`) | runs/top-route-7, `make check-flat-timing` (commit ae15733) |
-| ECO size | 200 cells added, 400 moved, each ECO | functional ECOs not yet laid out; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` |
+| `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run. Without drc and the function groups, runs/top-route-8: 20 checks pass; open: slack (setup -10.2 ps at SS, hold -12.6 ps at FF), clocks (one pin at 62.7 ps), electrical (26 pins), ir (tool row). Flat timing: setup -157.6 ps at SS (`rst_n`), hold -19.1 ps at FF | runs/top-route-8, `make check-flat-timing` |
+| ECO size | 200 cells added, 400 moved, each ECO | ECO 1: 136 added, 0 moved; ECO 2 not yet laid out; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` (`make port-eco1`) |
 
 Figures come from the RTL of commit 8bc961a (partition layout of
-runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layout of
-runs/top-route-7, the top's bench, coverage and mutants) and of commit
-2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9,
-through the runs named in [runs/README.rst](runs/README.rst). The flat
+runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layouts of
+runs/top-route-7 and runs/top-route-8, the top's bench, coverage and
+mutants) and of commit
+2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9
+(runs/top-route-7) or 201b8d5 (runs/top-route-8, ECO 1), through the runs named in [runs/README.rst](runs/README.rst). The flat
 timing and clock figures come from the flat checks of commit ae15733 on
 those layouts. The sign-off
 figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
@@ -124,7 +130,8 @@ through global placement with its floorplan check, and `signoff run --early`
 at each level. After the short tests, the two levels' sign-off groups, the
 partition flow and the top's synthesis run side by side (`make -j 4`). A
 clean clone of commit 8af3720 with an empty HOME ran it in 14.4 minutes
-(865 s) on this machine, with no other run beside it.
+(865 s) on this machine, with no other run beside it, and a clean clone of
+commit f9e2beb in 22.1 minutes at low priority beside two routing jobs.
 
 Outside CI, `make signoff` rebuilds both levels to GDS and runs the sign-off
 and the project's own checks (doc/checks.rst), and `make handoff` writes the
