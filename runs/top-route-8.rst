@@ -132,6 +132,7 @@ flat hold, SS          +24.2 ps             +25.5 ps
 flat setup, FF         -39.2 ps             0.0 ps
 flat hold, FF          -10.5 ps             -19.1 ps (``ing3_data``)
 flat clocks, SS        -8.1 to -2.1 ps      -9.9 to +2.5 ps
+flat clocks, FF        +6.3 to +17.8 ps     +1.3 to +25.5 ps
 =====================  ===================  ======================================
 
 The slew limit halved the flat setup miss and made the far partitions'

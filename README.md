@@ -71,7 +71,7 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
   wrong divider, so all flat figures before commit ae15733 were timed
   without wires; they now fail on any loaded net without parasitics. The
   flat clocks pass (on runs/top-route-8 the partitions sit -9.9 to +2.5 ps
-  from the top's mean at SS). Flat timing on runs/top-route-7 missed setup
+  from the top's mean at SS and +1.3 to +25.5 ps at FF). Flat timing on runs/top-route-7 missed setup
   at SS by 331.1 ps, because the top's wires reached the far partitions'
   pins with over 1 ns of slew, which the partition views clamp. With the
   slew limit, runs/top-route-8 misses by 157.6 ps (`rst_n`, counted from the
@@ -103,7 +103,7 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 | SLVT share | 25% at most | 21.2% `tcm_port`; 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-6 |
 | core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF | sign-off, runs/port-route-7 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
-| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -9.9 to +2.5 ps at SS (runs/top-route-8); -8.1 to -2.1 ps at SS, +6.3 to +17.8 ps at FF (runs/top-route-7) | `make check-flat-clocks` (commit ae15733), with runs/port-route-7 |
+| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -9.9 to +2.5 ps at SS, +1.3 to +25.5 ps at FF (runs/top-route-8); -8.1 to -2.1 ps at SS, +6.3 to +17.8 ps at FF (runs/top-route-7) | `make check-flat-clocks` (commit ae15733), with runs/port-route-7 |
 | `tcm_top` routing | no overflow, none over the trace macros | global route: 49 overflow in 46 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 10 min at 8 threads | runs/top-route-8 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
 | idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
