@@ -1,0 +1,76 @@
+port-eco-1: ECO 1 (incoming-AIS transparency) on the routed partition
+=====================================================================
+
+``make port-eco1`` on the final database of ``port-route-7``, with the flow
+of commits b3c36d8 to c217095 (``flow/tcm_port/eco.mk``). Logs are in
+``build/eco_phys/eco1/logs``, the router's sessions in
+``build/eco_phys/eco1/reports``. The layout is that of ``port-route-6``
+with 136 cells added in the spare room (``img/port-route-6.png``).
+
+Patch and placement
+-------------------
+
+The patched tree synthesizes as the base does. ``eco_cones.py`` finds 96
+changed sinks, the 64 bits of ``u_b3/compensation_write_data`` and the IEC
+bits of the eight lanes' ``u_lane/s5_out``, and keeps the old logic of each
+with one AND or OR gate and a shared condition, 11 cells for each byte of
+compensation and 6 for each lane::
+
+    8 sinks on one condition of 6 nets, 11 new cells (copies would take 94)
+    4 sinks on one condition of 5 nets, 6 new cells (copies would take 48)
+    Round 1: the patched database computes the new netlist at every sink (ABC cec)
+    Cells added: 136, removed: 0, nets reused: 0, nets touched: 274
+
+Placement took out 3,516 filler and decap cells around the new cells,
+legalized the new ones (13.4 um the farthest) and filled again with 3,451.
+No cell of the start moved.
+
+Route
+-----
+
+Each round holds every untouched net and routes the rest in a router
+session of its own, at eight threads and about 13 GB:
+
+=====  ===========  ======================================  =======
+round  nets routed  markers after each pass                 held
+=====  ===========  ======================================  =======
+1      669          2,813, 732, 513, 90, 25 ... 2           667
+2      24           587, 222, 122, 42, 31 ... 10            23
+3      13           185, 23, 3, 0
+=====  ===========  ======================================  =======
+
+Round 1 routes the 274 changed nets and 395 held nets freed over the new
+cells' pins. Nets routed clean are held from the next round on, and each
+round frees the held nets at its markers. The route took 1 h 50 min beside
+the top's detailed route.
+
+Three earlier forms of the stage failed, each recorded in the commit that
+replaced it. The router session dropped the wires of all 54,266 held nets
+(now detached and attached again by id), rounds of five passes brought
+more markers each time (25, 121, 189), and rounds that routed every changed
+net again undid the previous round's work (2 markers, then 10).
+
+Result
+------
+
+``scripts/eco_count.py`` against ``port-route-7``::
+
+    added       136  (limit 200)
+    moved         0  (limit 400)
+    removed       0
+    resized       0
+    ECO COUNT PASS
+
+The flow's own timing on the ECO's extraction, against the base:
+
+===================  =============  ========
+quantity             port-route-7   ECO 1
+===================  =============  ========
+setup, WC            +16.3 ps       +3.1 ps
+hold, BC             +3.4 ps        +0.6 ps
+setup through new    none           +3.1 ps
+hold through new     none           +83.7 ps
+design area          16,506 um2     16,518 um2
+===================  =============  ========
+
+The worst setup path runs through one of the new compensation gates.
