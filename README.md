@@ -42,9 +42,13 @@ bench; both patched benches pass (`make eco-bench`). The physical ECO
 stages on the routed partition (`make port-eco1`, `make port-eco`) made
 ECO 1 on runs/port-route-7: 136 cells added and none moved (count pass),
 routed with no marker, setup +3.1 ps at SS and hold +0.6 ps at FF in the
-flow's own timing. Its whole sign-off run was under way at this commit.
-ECO 2 (59 cells added, 4 removed in its patch) was being routed, so no
-`eco` layout, `eco` sign-off or `eco` hand-off set exists yet.
+flow's own timing (runs/port-eco-1). Its whole sign-off run was killed by
+the machine's memory limit while four other jobs ran, after lock,
+placement, size, grid, structure, design, frozen, equiv, lvs, parasitics,
+electrical, slack (36 of 36) and corners had passed; drc, mutants and
+coverage have not been run on it. ECO 2's patch adds 59 cells and removes
+4; its route was stopped in its first round (69 markers), so there is no
+`eco` layout, `eco` sign-off or `eco` hand-off set yet.
 
 `tcm_port` is signed off: its whole sign-off run on runs/port-route-7 gives
 **SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults
