@@ -74,3 +74,25 @@ design area          16,506 um2     16,518 um2
 ===================  =============  ========
 
 The worst setup path runs through one of the new compensation gates.
+
+Sign-off
+--------
+
+The whole run (``signoff/tcm_port.eco1.toml``) was killed by the machine's
+memory limit while four other jobs ran. Before that, lock, placement, size,
+grid, structure, design, frozen, equiv, lvs, parasitics, electrical, slack
+(36 of 36) and corners passed. A second run of the remaining checks except
+drc, mutants and coverage passed crossings, exceptions, constrained, clocks,
+sdc, bench (15 of 15), power (100.8 mW), macros, ir, gatesim (24 of 24) and
+rtl, and failed routing::
+
+    fail rules/Corner_Spacing/M2: 147 ... clknet_leaf_106_clk_gated and u_engine/net6995 at 96.291 61.083 um
+    fail rules/Corner_Spacing/M3: 160 ... clknet_6_10_0_clk_gated and u_lane/u_ais_flags/_00700_ at 97.911 7.047 um
+    fail rules/Corner_Spacing/M4: 4
+    fail rules/Lef58EolKeepOut/M5: 6 ... lane_ctx_rdata[2] and parity_update_data[50]
+
+All 319 lie in the region of the new cells, between a routed net and a held
+one. The router took the held nets' copied shapes as special wiring, against
+which it does not check corner spacing, so its own count was 0. The route
+stage must check these rules against the held nets too, or hand them back
+as plain wiring for its last passes. drc, mutants and coverage were not run.

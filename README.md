@@ -46,7 +46,9 @@ flow's own timing (runs/port-eco-1). Its whole sign-off run was killed by
 the machine's memory limit while four other jobs ran, after lock,
 placement, size, grid, structure, design, frozen, equiv, lvs, parasitics,
 electrical, slack (36 of 36) and corners had passed; drc, mutants and
-coverage have not been run on it. ECO 2's patch adds 59 cells and removes
+coverage have not been run on it. A run of the other checks passed all
+but routing, which found 319 corner-spacing and end-of-line markers between
+the new wires and the held ones that the router had not counted. ECO 2's patch adds 59 cells and removes
 4; its route was stopped in its first round (69 markers), so there is no
 `eco` layout, `eco` sign-off or `eco` hand-off set yet.
 
