@@ -328,6 +328,8 @@ patch        ``eco_cones.py``      ``patch.tcl``, the change to the netlist, and
 placement    ``eco_change.tcl``    ``placed.odb``: the patch, with the new cells legal
 route        ``eco_route.py``,     ``routed.odb``: the changed nets routed
              ``eco_route.tcl``
+clean-up     ``eco_clean.py``      ``clean.odb``: the router's checks against every
+                                   net, and its repair
 final        ``eco_finish.tcl``    ``6_final.odb``, DEF, SPEF and the timing report
 GDS          ``port_gds.py``       ``6_final.gds``
 count        ``eco_count.py``      ``count.txt``: cells added and moved
@@ -337,12 +339,12 @@ Where it stands: on the routed partition of ``runs/port-route-7``, ECO 1's
 patch adds 136 cells (an OR or AND condition on the 64 compensation bits and
 on the IEC bits of the eight lanes' N1 registers), ABC's ``cec`` proves the
 patched database equal to the new netlist at every sink, and the placement
-stage legalizes it with no cell of the start moved. Its route reached two
-markers after the first round and had not finished clean when these notes
-were written, so no ECO database, count or sign-off exists yet. The final
-stage, run on the base database in place of a routed ECO, reproduces the
-sign-off's slack of ``runs/port-route-7`` (setup +16.3 ps at SS, hold +3.4
-ps at FF).
+stage legalizes it with no cell of the start moved. The route stage routed
+it with no marker in its own count (``runs/port-eco-1``), and sign-off then
+found 319 corner-spacing and end-of-line markers against held wires, which
+the clean-up stage below is there to repair; it has not yet finished on ECO
+1, so ECO 1 is not signed off. ECO 2's patch adds 59 cells and removes 4;
+its layout waits for ECO 1's.
 
 **Patch.** No tool computes a functional patch, so ``eco_cones.py`` derives it
 from the netlists. A sink is a register input, a macro or clock gate input or
@@ -411,6 +413,31 @@ become plain nets again, and the stage stops if any of their wires changed.
 Each round is a router session of its own on eight threads (about 14 GB on
 ECO 1), because the detailed router runs on one thread when called from
 Python. Its later passes take one or two minutes each.
+
+**Clean-up.** The detailed router checks no corner spacing and no
+end-of-line keep-out against special wiring, so the route's own count of 0
+markers on ECO 1 hid 319 such markers between new and held wires, which
+sign-off's routing check found. The clean-up stage therefore gives the
+router the whole partition with every net plain and routed, in sessions of
+four passes at eight threads (about 26 GB). The router reads the wires as
+they are, finds the markers among all nets and repairs what it can; on ECO
+1 its first session took 160 markers to 93 in 40 minutes, and its later
+passes over large tiles, 23 minutes each, changed nothing. After each
+session, a marker counts only if one of its nets differs from the start
+database, since the start's sign-off found none among the others while the
+session reports some there (clock nets against the rails near the die's
+edge). The signal nets of each counted marker lose their wires, clock nets
+only if they are the changed net, and the next session routes them as new
+nets among all others, at most five sessions. A pin without access
+(DRT-1231, seen on an untouched scan-enable pin) destroys that pin's net's
+wire and starts the session again. The stage fails on any net left without
+a wire, and reports how many nets it changed.
+
+Two lighter forms were tried on ECO 1 and stopped: plain nets within 0.3
+um and then 0.06 um of the changed wiring, with all others held, gave
+2,000 to 3,200 markers in the first pass, and the scan-enable pin above had
+no access, since the pins of held nets are taken off for the router and a
+cell's pin access is worked out once for all its instances.
 
 **Count.** ``scripts/eco_count.py`` compares the final database with the
 start. Added cells are those that the start lacks, and moved cells those whose

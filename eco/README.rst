@@ -54,7 +54,10 @@ target                does
 
 A tree is made again when the content of a base source or of one of its
 patches changes, which a sha1 stamp beside the tree records. A finished tree
-holds the marker ``.applied``, on which later stages depend. The patches must
+holds the marker ``.applied``, on which later stages depend. The synthesis of
+a tree for its physical ECO follows a second stamp, ``rtl-TREE.sum``, the sum
+of the tree's ``rtl/`` alone, so that a change to the bench, the model or the
+tests does not synthesize the tree and lay out the ECO again. The patches must
 apply with no fuzz, so a change to the frozen sources that touches a patched
 line stops ``eco-src`` rather than moving the change.
 

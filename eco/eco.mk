@@ -37,6 +37,15 @@ $(ECO_SRC)/%/.applied: $(ECO_SRC)/%.sha1
 	done
 	touch $@
 
+# The sum of a tree's RTL alone, which its synthesis follows: a patch that
+# changes only the bench, the model or the tests does not synthesize the
+# tree again. Rewritten only when the sum differs, as above.
+$(ECO_SRC)/rtl-%.sum: $(ECO_SRC)/%/.applied
+	@(cd $(ECO_SRC)/$* && find rtl -type f | LC_ALL=C sort | xargs sha1sum) > $@.new
+	@cmp -s $@.new $@ 2>/dev/null && rm -f $@.new || mv $@.new $@
+
+.PRECIOUS: $(ECO_SRC)/rtl-%.sum
+
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/eco1/.applied $(ECO_SRC)/eco/.applied
 

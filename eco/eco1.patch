@@ -195,7 +195,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1435,3 +1435,94 @@
+@@ -1435,3 +1435,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask
@@ -203,10 +203,14 @@ received. Applies to the base sources.
 +    // Incoming AIS on every lane. Slots 40 to 47 sit in one group, one per
 +    // lane, in every TC mode. N1 carries 8'h3C in frame 3, so the terminating
 +    // slots hold a compensation of 8'h3C, and IEC 1110 in frames 5 and 6.
++    // Slots 48 to 55, the next group, terminate on every lane, so that each
++    // lane's compensation write meets an incoming AIS with a compensation
++    // to clear.
 +    task automatic test_incoming_ais();
 +        bit [31:0] words [SLOTS];
 +        int first = 40;
 +        int frames = 9;
++        int terminating [$] = '{42, 48, 49, 50, 51, 52, 53, 54, 55};
 +        watchdog_ns = 400_000.0;
 +        start_run();
 +
@@ -221,6 +225,9 @@ received. Applies to the base sources.
 +        words[first + 5] = sts1_config(8'h02) | cfg_tc(TC_ORIGINATE) | CFG_G1_INS;
 +        words[first + 6] = sts1_config(8'h02) | CFG_G1_INS;
 +        for (int l = 0; l < 8; l++) begin
++            words[first + 8 + l] = sts1_config(8'h02) | cfg_tc(TC_TERMINATE);
++        end
++        for (int l = 0; l < 16; l++) begin
 +            source[0].n1_source[first + l] = N1_FIXED;
 +            source[0].g1[first + l] = 8'hF0;
 +        end
@@ -233,7 +240,7 @@ received. Applies to the base sources.
 +                5, 6: n1 = 8'hE5;
 +                default: ;
 +            endcase
-+            for (int l = 0; l < 8; l++) begin
++            for (int l = 0; l < 16; l++) begin
 +                source[0].n1_fixed[first + l] = n1;
 +            end
 +            // an upstream error that must still show downstream
@@ -244,9 +251,9 @@ received. Applies to the base sources.
 +        end
 +        settle();
 +
-+        for (int l = 0; l < 8; l++) begin
++        for (int l = 0; l < 16; l++) begin
 +            int s = first + l;
-+            bit terminate = (l == 2 || l == 4);
++            bit terminate = (l == 2 || l == 4 || l >= 8);
 +            for (int f = 1; f < frames; f++) begin
 +                EgressFrame frame = need_frame(0, f);
 +                if (frame == null) begin
@@ -274,19 +281,22 @@ received. Applies to the base sources.
 +            end
 +        end
 +
-+        // before the incoming AIS the terminating slot without G1 insertion
-+        // sends B3 XOR 8'h3C
++        // before the incoming AIS the terminating slots without G1 insertion
++        // send B3 XOR 8'h3C
 +        for (int f = 4; f <= 5; f++) begin
 +            EgressFrame frame = need_frame(0, f);
-+            if (frame != null && frame.poh[2][first + 2] != (frame.info.poh[2][first + 2] ^ 8'h3C)) begin
-+                fail($sformatf("frame %0d slot %0d: egress B3 %02h, expected received %02h XOR 3C", f, first + 2,
-+                               frame.poh[2][first + 2], frame.info.poh[2][first + 2]));
++            foreach (terminating[i]) begin
++                int s = terminating[i];
++                if (frame != null && frame.poh[2][s] != (frame.info.poh[2][s] ^ 8'h3C)) begin
++                    fail($sformatf("frame %0d slot %0d: egress B3 %02h, expected received %02h XOR 3C", f, s,
++                                   frame.poh[2][s], frame.info.poh[2][s]));
++                end
 +            end
 +        end
 +
-+        check_slots(0, '{40, 41, 42, 43, 44, 45, 46});
++        check_slots(0, '{40, 41, 42, 43, 44, 45, 46, 48, 49, 50, 51, 52, 53, 54, 55});
 +        check_summary();
-+        if (parser[0].b3_paths_checked < 7 * (frames - 2)) begin
++        if (parser[0].b3_paths_checked < 15 * (frames - 2)) begin
 +            fail($sformatf("downstream B3 check ran on %0d paths", parser[0].b3_paths_checked));
 +        end
 +    endtask

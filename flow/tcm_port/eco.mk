@@ -22,7 +22,7 @@ eco_sources = $(sort $(wildcard $(CURDIR)/$(ECO_SRC)/$(1)/rtl/common/*.sv)) \
 
 # Revision folder, its patched tree, cell prefix, start database, start netlist
 define eco_stage
-$(ECO_PORT_BUILD)/$(1)/1_synth.v: $(ECO_SRC)/$(2)/.applied $$(call hashed,flow/tcm_port/config.mk $(PORT_SDC))
+$(ECO_PORT_BUILD)/$(1)/1_synth.v: $(ECO_SRC)/rtl-$(2).sum $$(call hashed,flow/tcm_port/config.mk $(PORT_SDC))
 	mkdir -p $(ECO_PORT_BUILD)/$(1)/logs
 	rm -rf $(ECO_PORT_BUILD)/$(1)/orfs
 	nice $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO_PORT_BUILD)/$(1)/orfs FLOW_VARIANT=$(1) \
@@ -70,7 +70,7 @@ $(ECO_PORT_BUILD)/$(1)/placed.odb: $(ECO_PORT_BUILD)/$(1)/patch.tcl \
 		(tail -40 $(ECO_PORT_BUILD)/$(1)/logs/change.log; exit 1)
 	test -s $$@
 
-$(ECO_PORT_BUILD)/$(1)/routed.odb: $(ECO_PORT_BUILD)/$(1)/placed.odb $$(call hashed,flow/tcm_port/eco_route.py flow/tcm_port/eco_route.tcl)
+$(ECO_PORT_BUILD)/$(1)/routed.odb: $(ECO_PORT_BUILD)/$(1)/placed.odb $$(call hashed,flow/tcm_port/eco_route.py flow/tcm_port/eco_wires.py flow/tcm_port/eco_route.tcl)
 	mkdir -p $(ECO_PORT_BUILD)/$(1)/reports
 	rm -f $(ECO_PORT_BUILD)/$(1)/reports/route_*
 	$(ECO_ROUTE_PYTHON) flow/tcm_port/eco_route.py $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $$< \
@@ -78,7 +78,18 @@ $(ECO_PORT_BUILD)/$(1)/routed.odb: $(ECO_PORT_BUILD)/$(1)/placed.odb $$(call has
 		> $(ECO_PORT_BUILD)/$(1)/logs/route.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/route.log; exit 1)
 	test -s $$@
 
-$(ECO_PORT_BUILD)/$(1)/6_final.odb: $(ECO_PORT_BUILD)/$(1)/routed.odb \
+# The router's checks against the held nets beside the changed wiring,
+# which the route stage's router skips
+$(ECO_PORT_BUILD)/$(1)/clean.odb: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BUILD)/$(1)/routed.odb \
+		$$(call hashed,flow/tcm_port/eco_clean.py flow/tcm_port/eco_wires.py flow/tcm_port/eco_route.tcl)
+	mkdir -p $(ECO_PORT_BUILD)/$(1)/reports
+	rm -f $(ECO_PORT_BUILD)/$(1)/reports/clean_*
+	$(ECO_ROUTE_PYTHON) flow/tcm_port/eco_clean.py $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $(ECO_PORT_BUILD)/$(1)/start.odb \
+		$(ECO_PORT_BUILD)/$(1)/routed.odb $$@ $(ECO_PORT_BUILD)/$(1)/reports \
+		> $(ECO_PORT_BUILD)/$(1)/logs/clean.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/clean.log; exit 1)
+	test -s $$@
+
+$(ECO_PORT_BUILD)/$(1)/6_final.odb: $(ECO_PORT_BUILD)/$(1)/clean.odb \
 		$$(call hashed,flow/tcm_port/eco_finish.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	PORT_BUILD=$(ECO_PORT_BUILD)/$(1) $(ECO_OPENROAD) flow/tcm_port/eco_finish.tcl \
 		> $(ECO_PORT_BUILD)/$(1)/logs/finish.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/finish.log; exit 1)

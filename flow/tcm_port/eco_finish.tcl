@@ -1,6 +1,6 @@
 # tcm_port ECO final database, DEF for the GDS, and timing on its own extraction
 
-set stage_input routed.odb
+set stage_input clean.odb
 set ::clock_tree_built 1
 source flow/tcm_port/open.tcl
 file mkdir $build/reports

@@ -6,11 +6,13 @@ Run with openroad -python:
 
 import os
 import re
-import subprocess
 import sys
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import attach_held, detach_held, read, router_session, session_failure, wire_shapes  # noqa: E402
 
 vars_path, placed_path, nets_path, cells_path, routed_path, reports = sys.argv[1:7]
 # The router stops early once no marker is left. Its later passes take a
@@ -19,12 +21,6 @@ vars_path, placed_path, nets_path, cells_path, routed_path, reports = sys.argv[1
 PASSES = 40
 TILE = 10000
 GRID = 2000
-
-
-def read(path):
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    return db, db.getChip().getBlock()
 
 
 db, block = read(placed_path)
@@ -40,30 +36,6 @@ for name in to_route:
 # as special wiring is what they see of it. The detailed router of the whole
 # routed partition takes about 24 GB and moves untouched nets, while in this
 # way it routes only the changed ones.
-def wire_shapes(net):
-    found = []
-    # A net whose wire the router session dropped has no shapes to read
-    # (the wire iterator crashes on it); the final check counts it as changed
-    if net.getWire() is None:
-        return found
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if not shape.isVia():
-                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-                continue
-            via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
-            x, y = shape.getViaXY()
-            for box in via.getBoxes():
-                found.append((box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
-                               y + box.yMax()))
-    return found
-
-
 held = {}
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in to_route:
@@ -200,49 +172,23 @@ for attempt in range(1, 7):
     # The router session also drops the wires of special nets. Each held
     # net's wire is detached for it, kept by its id in the database, and
     # attached again after it.
-    pins_held = []
-    wires_held = {}
-    for name in held:
-        net = block.findNet(name)
-        if not net.isSpecial():
-            continue
-        wire = net.getWire()
-        wires_held[name] = wire.getId()
-        wire.detach()
-        for iterm in list(net.getITerms()):
-            pins_held.append((iterm.getInst().getName(), iterm.getMTerm().getName(), name))
-            iterm.disconnect()
+    pins_held, wires_held = detach_held(block, [name for name in held if block.findNet(name).isSpecial()])
     odb.write_db(db, round_input)
     odb.dbDatabase.destroy(db)
     shapes = None
 
-    environment = dict(os.environ, ECO_VARS=vars_path, ECO_ROUTE_INPUT=round_input, ECO_ROUTE_OUTPUT=round_output,
-                       ECO_ROUTE_DRC=report, ECO_ROUTE_ERROR=error_path, ECO_ROUTE_PASSES=str(passes))
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(openroad.thread_count()),
-               "flow/tcm_port/eco_route.tcl"]
     # A round whose output is there already, from a driver that stopped
     # after it, is not routed again
     if not os.path.exists(error_path):
-        with open(os.path.join(reports, f"route_{attempt}.log"), "w") as log:
-            if subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode:
-                raise SystemExit(f"Router session {attempt} failed, see its log in {reports}")
+        router_session(vars_path, round_input, round_output, report, error_path, passes, openroad.thread_count(),
+                       os.path.join(reports, f"route_{attempt}.log"))
     os.remove(round_input)
     db, block = read(round_output)
-    for inst_name, pin, name in pins_held:
-        block.findInst(inst_name).findITerm(pin).connect(block.findNet(name))
-    lost = []
-    for name, wire_id in wires_held.items():
-        net = block.findNet(name)
-        wire = odb.dbWire_getWire(block, wire_id)
-        if net.getWire() is not None or wire is None or wire.getNet() is not None or wire.length() != held[name]:
-            lost.append(name)
-            continue
-        wire.attach(net)
+    lost = attach_held(block, pins_held, wires_held, held)
     if lost:
         raise SystemExit(f"Round {attempt}: {len(lost)} held nets could not get their wires back, {lost[0]} first")
     shapes = index_shapes()
-    with open(error_path) as text:
-        failed = text.read().strip()
+    failed = session_failure(error_path, os.path.join(reports, f"route_{attempt}.log"))
 
     freed = set()
     marked = set()
