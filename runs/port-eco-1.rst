@@ -96,3 +96,40 @@ one. The router took the held nets' copied shapes as special wiring, against
 which it does not check corner spacing, so its own count was 0. The route
 stage must check these rules against the held nets too, or hand them back
 as plain wiring for its last passes. drc, mutants and coverage were not run.
+
+Clean-up (``flow/tcm_port/eco_clean.py``)
+-----------------------------------------
+
+A fresh check of the router's rules on ``routed.odb`` (``drt::check_drc``
+over the whole partition, 6.5 minutes and 37.7 GB at eight threads) found
+all 319 of sign-off's markers among 1,256 of its own, 824 of which name
+one net only (sign-off's routing check leaves out the bare check's false
+markers at its tiles' edges). The clean-up stage
+that follows the route was tried in three forms on the same
+``routed.odb``, each at eight threads:
+
+=====================================  ==========================================
+form                                   result
+=====================================  ==========================================
+nets within 0.3 um of the changed      12,925 plain nets; 3,201 markers at 60%
+wiring plain, the rest held            of the first pass; stopped at DRT-1231 on
+                                       ``u_regs/reg_rdata[26]$_SDFFE_PP0P_/SE``
+the same within 0.06 um                7,652 plain nets; 3,205 markers at 70% of
+                                       the first pass, DRT-1231 at the same pin
+                                       in each of three sessions; stopped
+every net plain, one session of 40     DRT-1231 at the same pin after 15
+passes                                 minutes; with that pin's net
+                                       (``net7180``) routed again: 160 markers
+                                       after the first pass (18 min), 105, 124
+                                       and 93 after the next three (18, 1.4 and
+                                       1.2 min), then 93 through two passes
+                                       over large tiles of 23 min each; stopped
+=====================================  ==========================================
+
+Of the 93 markers that the last form left, 74 are metal spacing, and many
+of them name clock nets (``clknet_0_clk``, ``delaynet_*_core_clk``) against
+the rails near the die's edge, nets that the ECO did not change and among
+which the start's sign-off found no marker. The stage now ends each session
+after four passes, counts a marker only if one of its nets differs from the
+start database, and routes the signal nets of the counted markers again as
+new nets in the next session, at most five sessions.

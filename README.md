@@ -41,15 +41,23 @@ patches in [eco/](eco/README.rst) to copies of the frozen RTL, model and
 bench; both patched benches pass (`make eco-bench`). The physical ECO
 stages on the routed partition (`make port-eco1`, `make port-eco`) made
 ECO 1 on runs/port-route-7: 136 cells added and none moved (count pass),
-routed with no marker, setup +3.1 ps at SS and hold +0.6 ps at FF in the
-flow's own timing (runs/port-eco-1). Its whole sign-off run was killed by
-the machine's memory limit while four other jobs ran, after lock,
-placement, size, grid, structure, design, frozen, equiv, lvs, parasitics,
-electrical, slack (36 of 36) and corners had passed; drc, mutants and
-coverage have not been run on it. A run of the other checks passed all
-but routing, which found 319 corner-spacing and end-of-line markers between
-the new wires and the held ones that the router had not counted. ECO 2's patch adds 59 cells and removes
-4; its route was stopped in its first round (69 markers), so there is no
+routed with no marker in the route stage's own count, setup +3.1 ps at SS
+and hold +0.6 ps at FF in the flow's own timing (runs/port-eco-1). Sign-off's
+routing check then found 319 corner-spacing and end-of-line markers between
+the new wires and the held ones, which that router does not check against
+held (special) wiring. A clean-up stage (`flow/tcm_port/eco_clean.py`) now
+gives the router the whole partition with every net plain; its forms tried so
+far and the 93 markers that the router's own passes left are in
+runs/port-eco-1, and its present form, which routes the nets of the markers
+left on changed nets again, has not yet finished on ECO 1. ECO 1 is
+therefore not signed off. Its other checks passed in runs on the same
+layout (lock, placement, size, grid, structure, design, frozen, equiv, lvs,
+parasitics, electrical, slack, corners, crossings, exceptions, constrained,
+clocks, sdc, bench, power, macros, ir, gatesim, rtl); drc and coverage have
+not been run on it, and mutants only on its patched tree (27 of 30 and 16 of
+20, after the `incoming_ais` case was given a compensation to clear on
+every lane, which catches a survivor in ECO 1's own logic). ECO 2's patch
+adds 59 cells and removes 4; its layout waits for ECO 1's, so there is no
 `eco` layout, `eco` sign-off or `eco` hand-off set yet.
 
 `tcm_port` is signed off: its whole sign-off run on runs/port-route-7 gives
@@ -80,28 +88,34 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
   from the top's mean at SS and +1.3 to +25.5 ps at FF). Flat timing on runs/top-route-7 missed setup
   at SS by 331.1 ps, because the top's wires reached the far partitions'
   pins with over 1 ns of slew, which the partition views clamp. With the
-  slew limit, runs/top-route-8 misses by 157.6 ps (`rst_n`, counted from the
-  mean clock arrival in the flat run while the top's own sign-off passes it
-  by 106.3 ps) and 58.6 ps (`reg_*` into `u_port3`), and hold at FF by
-  19.1 ps (`ing3_data`).
+  slew limit, runs/top-route-8 misses by 157.6 ps (`rst_n`) and 58.6 ps
+  (`reg_*` into `u_port3`), and hold at FF by 19.1 ps (`ing3_data`). The
+  `rst_n` miss comes from the constraint: its input delay is set against the
+  mean clock arrival by a reference pin, and the timer adds that pin's
+  arrival (664.1 ps in the flat run) to the launch of the one-period
+  `set_max_delay -ignore_clock_latency` bound, while the port-to-synchronizer
+  delay itself is 401 ps; setting that input against the ideal clock
+  rebuilds the top, which has not been done.
 - Design review: row C4 (alarm flops) is met on runs/top-route-7, and row
   C8 (the top's clock trunk) records the lane-hold against wake-setup
   conflict at `u_port3` and the view-mean balance target as open.
 - Hand-off: `make handoff` has written the `base` sets of both levels,
   from runs/port-route-7 and runs/top-route-7 with their sign-off reports.
   The `eco` sets wait for the `eco` layout.
-- Not yet done: the `eco` layout and its sign-off and hand-off sets, a
-  sign-off rule for the `eco` top, a whole `make signoff` from a clean
-  checkout with its wall time, a whole top sign-off run, and release 1.0.
+- Not yet done: ECO 1's clean route and whole sign-off, the `eco` layout
+  and its sign-off and hand-off sets, the `eco` top's sign-off, a whole
+  `make signoff` from a clean checkout with its wall time, a whole top
+  sign-off run, and release 1.0.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
 | bench runs, `base` | all pass, under 40 s | 11 of 11 | `signoff --only bench`, commit 88b8fab |
-| bench runs, `eco` | all pass, under 40 s | 12 of 12 (`eco1` 12 of 12) | `make eco-bench`, commit 156ea56 |
+| bench runs, `eco` | all pass, under 40 s | 12 of 12 in 37.4 s (`eco1` 12 of 12); the faulty changes of each tree's tests/cases/verif all caught (`eco1` 4 of 4, `eco` 6 of 6) | `make eco-bench eco-bench-cases-eco1 eco-bench-cases-eco`, commit cfad90e |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 88b8fab |
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off of runs/port-route-6, commit 8bc961a |
+| mutants, `tcm_port` `eco1` tree | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (26 of 30 before the `incoming_ais` case covered every lane) | `signoff --only mutants` of signoff/tcm_port.eco1.toml, commit cfad90e |
 | coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 8bc961a and 88b8fab |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,970 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-6 |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51% routed | `make check-floorplan`, runs/port-route-6 |
@@ -122,7 +136,7 @@ runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layouts of
 runs/top-route-7 and runs/top-route-8, the top's bench, coverage and
 mutants) and of commit
 2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9
-(runs/top-route-7) or 201b8d5 (runs/top-route-8, ECO 1), through the runs named in [runs/README.rst](runs/README.rst). The flat
+(runs/top-route-7) or 201b8d5 (runs/top-route-8, ECO 1's route), through the runs named in [runs/README.rst](runs/README.rst). The `eco` bench and the `eco1` tree's mutants come from commit cfad90e. The flat
 timing and clock figures come from the flat checks of commit ae15733 on
 those layouts. The sign-off
 figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
