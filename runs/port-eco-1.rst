@@ -132,4 +132,24 @@ the rails near the die's edge, nets that the ECO did not change and among
 which the start's sign-off found no marker. The stage now ends each session
 after four passes, counts a marker only if one of its nets differs from the
 start database, and routes the signal nets of the counted markers again as
-new nets in the next session, at most five sessions.
+new nets in the next session, at most five sessions. Its run on
+``routed.odb`` (commit cfad90e, eight threads, 26 GB at most):
+
+=======  =====================================  ============================
+session  router's markers after each pass       counted, routed again
+=======  =====================================  ============================
+1        stopped at DRT-1231 after 15 min       ``net7180`` routed again
+2        160, 105, 124, 93 (41 min)             38 on changed nets, 55 among
+                                                nets as they were; 28 nets
+3        678, 81, 59, 56 (37 min)               1 on a changed net, a V5 cut
+                                                spacing marker on
+                                                ``parity_update_data[43]``
+                                                alone; 55 among nets as they
+                                                were
+=======  =====================================  ============================
+
+The fourth session, which routes ``parity_update_data[43]`` again, had not
+ended at the commit of this record, so there is no ``clean.odb``, final
+database or sign-off of ECO 1 from this stage yet. The first two passes of
+each session go over the whole partition (about 18 minutes each) however
+few nets it routes; that fixed cost, not the markers, sets the stage's time.

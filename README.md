@@ -46,10 +46,11 @@ and hold +0.6 ps at FF in the flow's own timing (runs/port-eco-1). Sign-off's
 routing check then found 319 corner-spacing and end-of-line markers between
 the new wires and the held ones, which that router does not check against
 held (special) wiring. A clean-up stage (`flow/tcm_port/eco_clean.py`) now
-gives the router the whole partition with every net plain; its forms tried so
-far and the 93 markers that the router's own passes left are in
-runs/port-eco-1, and its present form, which routes the nets of the markers
-left on changed nets again, has not yet finished on ECO 1. ECO 1 is
+gives the router the whole partition with every net plain; in its present form it
+routes the nets of the markers that the router leaves on changed nets again,
+and on ECO 1 it went from 38 such markers to 1 (a V5 cut spacing marker on
+one net) in three sessions of about 40 minutes (runs/port-eco-1); its fourth
+session had not ended at this commit. ECO 1 is
 therefore not signed off. Its other checks passed in runs on the same
 layout (lock, placement, size, grid, structure, design, frozen, equiv, lvs,
 parasitics, electrical, slack, corners, crossings, exceptions, constrained,
