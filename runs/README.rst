@@ -11,7 +11,9 @@ detailed router's marker count, and n/r marks a run that did not route.
 Area is the design area (cells, taps and macros) and its share of the core.
 The top-route-2 slack is a global-route estimate, and (1)
 marks overflow outside the partitions only, where the router's own count over
-the partitions is its false capacity there (top-route-1).
+the partitions is its false capacity there (top-route-1). At port-eco-1, (1)
+marks markers on nets that the ECO changed; the router leaves 55 among
+unchanged nets there.
 
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 run            stage              WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area (um2)    decided
@@ -34,8 +36,8 @@ port-route-4_  routed, extracted  -31.5     -759        -4.1       0         3 (
 port-route-5_  ECO, extracted     -12.6     -42.5       +3.9       0         1,091   15,896 (49%)  ECO router stuck at 1,091; ECO kept off
 port-route-6_  routed, extracted  -61.9     -422        -1.1       0         0       16,506 (51%)  slew met, routed clean in 1 h 36 min
 port-route-7_  ECO, extracted     +16.3     0           +3.3       0         0       16,506 (51%)  threshold swaps in place: SIGNOFF PASS
-port-eco-1_    ECO 1, extracted   +3.1      0           +0.6       not run   0       16,518 (51%)  136 cells added, none moved, held-net
-                                                                                                   route in three rounds
+port-eco-1_    ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
+                                                                                                   route, then clean-up with every net plain
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides

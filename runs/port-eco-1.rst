@@ -146,10 +146,28 @@ session  router's markers after each pass       counted, routed again
                                                 ``parity_update_data[43]``
                                                 alone; 55 among nets as they
                                                 were
+4        75, 55, 55, 55 (39 min)                none on changed nets; 55
+                                                among nets as they were
 =======  =====================================  ============================
 
-The fourth session, which routes ``parity_update_data[43]`` again, had not
-ended at the commit of this record, so there is no ``clean.odb``, final
-database or sign-off of ECO 1 from this stage yet. The first two passes of
+The stage ended after the fourth session with no marker on a changed net
+and no net without a wire; it changed 29 nets, and 674 nets differ from the
+start in all (2 h 23 min from the first session). The first two passes of
 each session go over the whole partition (about 18 minutes each) however
 few nets it routes; that fixed cost, not the markers, sets the stage's time.
+
+The final stage and the count on ``clean.odb``::
+
+    added       136  (limit 200)
+    moved         0  (limit 400)
+    ECO COUNT PASS
+    Nets breaking antenna rules: 0
+    Worst max slack at WC: 2.4 ps     (+3.1 ps on routed.odb)
+    Worst min slack at BC: 0.8 ps     (+0.6 ps on routed.odb)
+
+The 55 markers among unchanged nets are the router's own and stand for
+sign-off's routing check to judge; ECO 1's whole sign-off on this layout
+has not been run. ``routed.odb`` is the route stage's output above (flow of
+commits b3c36d8 to c217095); commit cfad90e moved part of that stage's code
+into ``eco_wires.py`` without a change of function, and the stage was not
+run again.

@@ -48,11 +48,14 @@ the new wires and the held ones, which that router does not check against
 held (special) wiring. A clean-up stage (`flow/tcm_port/eco_clean.py`) now
 gives the router the whole partition with every net plain; in its present form it
 routes the nets of the markers that the router leaves on changed nets again,
-and on ECO 1 it went from 38 such markers to 1 (a V5 cut spacing marker on
-one net) in three sessions of about 40 minutes (runs/port-eco-1); its fourth
-session had not ended at this commit. ECO 1 is
-therefore not signed off. Its other checks passed in runs on the same
-layout (lock, placement, size, grid, structure, design, frozen, equiv, lvs,
+and on ECO 1 it went from 38 such markers to none in four sessions of about
+40 minutes, changing 29 nets (runs/port-eco-1). On that layout the count
+still passes (136 added, 0 moved), no net breaks the antenna rules, and the
+flow's own timing reads setup +2.4 ps at SS and hold +0.8 ps at FF; the
+router leaves 55 markers among nets the ECO did not change, for sign-off's
+routing check to judge. ECO 1's whole
+sign-off on the cleaned layout has not been run, so it is not signed off.
+Its other checks passed in earlier runs on the layout before the clean-up (lock, placement, size, grid, structure, design, frozen, equiv, lvs,
 parasitics, electrical, slack, corners, crossings, exceptions, constrained,
 clocks, sdc, bench, power, macros, ir, gatesim, rtl); drc and coverage have
 not been run on it, and mutants only on its patched tree (27 of 30 and 16 of
