@@ -133,7 +133,7 @@ which the start's sign-off found no marker. The stage now ends each session
 after four passes, counts a marker only if one of its nets differs from the
 start database, and routes the signal nets of the counted markers again as
 new nets in the next session, at most five sessions. Its run on
-``routed.odb`` (commit cfad90e, eight threads, 26 GB at most):
+``routed.odb`` (commit 448a7be, eight threads, 26 GB at most):
 
 =======  =====================================  ============================
 session  router's markers after each pass       counted, routed again
@@ -168,6 +168,6 @@ The final stage and the count on ``clean.odb``::
 The 55 markers among unchanged nets are the router's own and stand for
 sign-off's routing check to judge; ECO 1's whole sign-off on this layout
 has not been run. ``routed.odb`` is the route stage's output above (flow of
-commits b3c36d8 to c217095); commit cfad90e moved part of that stage's code
+commits b3c36d8 to c217095); commit 448a7be moved part of that stage's code
 into ``eco_wires.py`` without a change of function, and the stage was not
 run again.

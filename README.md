@@ -116,10 +116,10 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 | lane throughput | 1 word a cycle | 1.0 word a cycle | `signoff --only bench`, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (min 6, max 6) | `signoff --only bench`, every run |
 | bench runs, `base` | all pass, under 40 s | 11 of 11 | `signoff --only bench`, commit 88b8fab |
-| bench runs, `eco` | all pass, under 40 s | 12 of 12 in 37.4 s (`eco1` 12 of 12); the faulty changes of each tree's tests/cases/verif all caught (`eco1` 4 of 4, `eco` 6 of 6) | `make eco-bench eco-bench-cases-eco1 eco-bench-cases-eco`, commit cfad90e |
+| bench runs, `eco` | all pass, under 40 s | 12 of 12 in 37.4 s (`eco1` 12 of 12); the faulty changes of each tree's tests/cases/verif all caught (`eco1` 4 of 4, `eco` 6 of 6) | `make eco-bench eco-bench-cases-eco1 eco-bench-cases-eco`, commit 448a7be |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 88b8fab |
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off of runs/port-route-6, commit 8bc961a |
-| mutants, `tcm_port` `eco1` tree | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (26 of 30 before the `incoming_ais` case covered every lane) | `signoff --only mutants` of signoff/tcm_port.eco1.toml, commit cfad90e |
+| mutants, `tcm_port` `eco1` tree | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (26 of 30 before the `incoming_ais` case covered every lane) | `signoff --only mutants` of signoff/tcm_port.eco1.toml, commit 448a7be |
 | coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 8bc961a and 88b8fab |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,970 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-6 |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51% routed | `make check-floorplan`, runs/port-route-6 |
@@ -140,7 +140,7 @@ runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layouts of
 runs/top-route-7 and runs/top-route-8, the top's bench, coverage and
 mutants) and of commit
 2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9
-(runs/top-route-7) or 201b8d5 (runs/top-route-8, ECO 1's route), through the runs named in [runs/README.rst](runs/README.rst). The `eco` bench and the `eco1` tree's mutants come from commit cfad90e. The flat
+(runs/top-route-7) or 201b8d5 (runs/top-route-8, ECO 1's route), through the runs named in [runs/README.rst](runs/README.rst). The `eco` bench and the `eco1` tree's mutants come from commit 448a7be. The flat
 timing and clock figures come from the flat checks of commit ae15733 on
 those layouts. The sign-off
 figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
