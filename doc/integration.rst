@@ -16,10 +16,14 @@ is the design as specified, and ``eco`` adds two late changes inside the
 partition, incoming-AIS transparency and a sticky loss of TC multiframe
 (see `Choosing base or eco`_).
 
-The block is not signed off. Both levels are routed and have had a whole
-sign-off run, which is OPEN at each level, and the misses are listed under
-`Open items`_. Each figure below names the run that made it, and the record
-of each run is kept in ``runs/`` under the run's name.
+The block is not signed off. The partition is signed off on port-route-7,
+whose whole sign-off run gives SIGNOFF PASS. The top's present layout is
+top-route-8. Its sign-off run left out drc and the function checks (bench,
+coverage and mutants) and was not recorded. It passes 20 checks, among
+them routing, LVS and equivalence, and leaves slack, clocks, electrical and
+ir open. Flat timing across both levels fails as well. These misses are listed
+under `Open items`_. Each figure below names the run that made it, and the
+record of each run is kept in ``runs/`` under the run's name.
 
 Outline and pins
 ----------------
@@ -27,30 +31,37 @@ Outline and pins
 The die is one column of the four partitions, with the trace region between
 ``u_port1`` and ``u_port2``. ``u_port0`` and ``u_port1`` are mirrored about
 the x axis, so the edge of every partition that carries its register, trace
-and defect pins faces toward the trace region. The lanes of port ``q`` enter
-on the west edge level with ``u_port<q>`` and leave on the east edge at the
-same heights. The clock, the core reset, the system pulses and the test pins
-enter on the west edge beside the trace region, and the ring and alarm pins
-are centred on the south edge. The north edge has no pins.
+and defect pins faces toward the trace region. Every partition stands one
+edge strip of 4.32 um in from the west and east die edges. The lanes of port
+``q`` enter on the west edge level with ``u_port<q>`` and leave on the east
+edge at the same heights. The clock, the core reset, the system pulses and
+the test pins enter on the west edge beside the trace region, and the ring
+and alarm pins are centred on the south edge. The north edge has no pins.
 
-============================  =================================================  ===============
-quantity                      value                                              from
-============================  =================================================  ===============
-die                           222.102 x 878.850 um, 195,194 um2 (outline         top-route-5
-                              limit 206,000 um2)
-partition outline             222.102 x 148.770 um                               port-route-4
-``u_port0``                   MX, y 4.326 to 153.096 um                          top-route-5
-``u_port1``                   MX, y 157.686 to 306.456 um                        top-route-5
-trace region                  y 306.456 to 576.720 um, twelve 33.25 x 84 um      top-route-5
-                              macros in four columns of three
-``u_port2``                   R0, y 576.720 to 725.490 um                        top-route-5
-``u_port3``                   R0, y 730.080 to 878.850 um                        top-route-5
-signal pins                   694 (544 lane, 24 on the west edge beside the      top-route-5
+============================  ==================================================  ==============
+quantity                      value                                               from
+============================  ==================================================  ==============
+die                           230.742 x 878.850 um, 202,788 um2 (outline limit    top-route-8
+                              206,000 um2)
+partition outline             222.102 x 148.770 um                                port-route-7
+``u_port0``                   MX, lower-left corner at (4.320, 4.326) um          top-route-8
+``u_port1``                   MX, lower-left corner at (4.320, 157.686) um        top-route-8
+trace region                  y 306.456 to 576.720 um                             top-route-8
+``u_port2``                   R0, lower-left corner at (4.320, 576.720) um        top-route-8
+``u_port3``                   R0, lower-left corner at (4.320, 730.080) um        top-route-8
+partition span                x 4.320 to 226.422 um, each 148.770 um high         top-route-8
+edge strips                   x 0 to 4.320 um and 226.422 to 230.742 um beside    top-route-8
+                              every partition
+trace macros                  twelve 33.25 x 84 um, in columns at x 0 and 44.050  top-route-8
+                              um (MY) and 153.414 and 197.478 um (R0), rows at
+                              y 311.040, 399.600 and 488.160 um
+signal pins                   694 (544 lane, 24 on the west edge beside the       top-route-8
                               trace region, 126 on the south edge)
-============================  =================================================  ===============
+============================  ==================================================  ==============
 
 Every signal pin is a 0.240 um stub into the die, 0.024 um wide, on the
-track grid of its layer. Positions are pin centres in die coordinates.
+track grid of its layer. Positions are pin centres in die coordinates, read
+from the final database of top-route-8.
 
 ==============================================  =====  =====  ================================  ========
 pins                                            edge   layer  position (um)                     pitch
@@ -64,26 +75,29 @@ pins                                            edge   layer  position (um)     
 ``clk``, ``rst_n``, ``fsync``                   west   M4     y 396.348 to 397.116              0.384
 ``sec_tick``, ``test_mode``, ``scan_en``        west   M4     y 397.500 to 398.268              0.384
 ``scan_out[0:8]``                               west   M4     y 572.892 to 575.964              0.384
-``ring_clk``, ``ring_rst_n``                    south  M5     x 75.036 and 75.612               0.576
-``ring_in_*``                                   south  M5     x 76.188 to 107.868               0.576
-``ring_out_*``                                  south  M5     x 108.444 to 140.124              0.576
-``alm_path``, ``alm_tc``, ``alm_frame``         south  M5     x 140.700 to 147.036              0.576
+``ring_clk``, ``ring_rst_n``                    south  M5     x 79.356 and 79.932               0.576
+``ring_in_*``                                   south  M5     x 80.508 to 112.188               0.576
+``ring_out_*``                                  south  M5     x 112.764 to 144.444              0.576
+``alm_path``, ``alm_tc``, ``alm_frame``         south  M5     x 145.020 to 151.356              0.576
 ==============================================  =====  =====  ================================  ========
 
 The 68 lane pins of a port run from the end nearest the partition's
 interface edge in the order ``valid``, ``sof``, ``toh``, ``poh``, then
 ``data`` from bit 0 to bit 63. Ports 0 and 1 therefore have ``valid`` at the
-north end and ports 2 and 3 at the south end. On the south edge the ring
-fields go west to east as ``valid``, ``resp``, ``write``, ``err``, ``addr``
-and ``data``, each bus from bit 0, and the alarm buses follow from bit 0.
+north end (``ing0_valid`` at y 151.020 um) and ports 2 and 3 at the south
+end (``ing2_valid`` at y 578.796 um). On the south edge the ring fields go
+west to east as ``valid``, ``resp``, ``write``, ``err``, ``addr`` and
+``data``, each bus from bit 0, and the alarm buses follow from bit 0.
+Against the die of top-route-5, which had no edge strips, every west and
+east pin keeps its height and every south pin lies 4.32 um further east.
 
-The floorplan stage now stands every partition one edge strip of 4.32 um in
-from the west and east die edges, and each lane gets a port buffer in that
-strip (physical design, Top level). The layout of top-route-5 was built
-before that change, so there each lane pin lies on its partition pin with
-no buffer between. The design review (row C6) gives the new die as
-230.742 x 878.850 um (202,788 um2). Every west and east pin keeps its
-height, and every south pin moves 4.32 um east.
+A lane pin of the top lies level with its partition's pin, one edge strip
+away, and the lane's BUFx2 port buffer is fixed in the strip between them,
+at most 4.3 um from the partition pin (physical design, Top level). On
+top-route-8 every one of the 544 lane nets has its buffer and its wire.
+Most of the buffers (483) are LVT. The ECO's hold swaps made 58 of them
+RVT, and the wake inputs ``ing0_valid``, ``ing1_valid`` and ``ing3_valid``
+have SLVT buffers.
 
 The partitions route signals up to M6 and have their supply pins on M6. The
 top routes signals up to M7, which is its only layer over a partition, and
@@ -113,21 +127,30 @@ root, and the top gates ``trace_compare`` and the core side of
 ``ring_slave`` in the same way. The core clock enters on the west edge beside
 the trace region. A trunk of fixed buffers brings it to the four partition
 clock pins and to one tap for the top's own trees (physical design, Top
-level, Clock tree). The pins of ``u_port0`` and ``u_port3`` lie a whole
-partition away, across ``u_port1`` and ``u_port2`` on M7, and each of those
-crossings ends in a buffer beside its pin. Each near branch carries one
-stage and five trim buffers instead. The trims are cells and the crossings
-wire, so the match holds at one corner only. On top-route-7 the far pins
-come 1.5 to 8.2 ps before the near ones at SS and 2.7 to 10.4 ps after them
-at FF. The buffers of a far branch take slower flavours until the wake input
+level, Clock tree). The layout of top-route-8 was built from the clock
+tree database of top-route-7, so both have the same trunk buffers in the
+same places. The pins of ``u_port0`` and ``u_port3`` lie a whole partition
+away, across ``u_port1`` and ``u_port2`` on M7, and each of those crossings
+ends in a buffer beside its pin. Each
+near branch carries one stage and five trims instead. The trims are cells
+and the crossings wire, so the match holds at one corner only. On
+top-route-7 the far pins come 1.5 to 8.2 ps before the near ones at SS and
+2.7 to 10.4 ps after them at FF. The pin arrivals have not been measured on
+top-route-8.
+
+The buffers of a far branch take slower flavours until the wake input
 ``ing<q>_valid`` of its partition meets setup at SS, which costs the lane
-inputs of that partition hold at FF. A chain of 15 buffers ahead of the tap
-and shorter chains ahead of each group of the top's registers delay those
-registers to the mean arrival at the four partition pins plus the
-partitions' insertion delay. The flow takes that delay as the mean of the
-four clock tree path values of the partition's timing view. The top is
-built on those views, not on the partitions' netlists, so the balance holds
-only as far as the views describe the routed partition.
+inputs of that partition hold at FF. The ECO stage makes these steps on the
+extracted wires. In the final database of top-route-8 the end buffer of
+``u_port0`` is RVT and that of ``u_port3`` LVT, the branch buffers of
+``u_port0`` and ``u_port1`` are LVT and those of ``u_port2`` and
+``u_port3`` SLVT. A chain of 15 buffers ahead of the tap and shorter chains
+ahead of each group of the top's registers delay those registers to the mean
+arrival at the four partition pins plus the partitions' insertion delay. The
+flow takes that delay as the mean of the four clock tree path values of the
+partition's timing view. The top is built on those views, not on the
+partitions' netlists, so the balance holds only as far as the views describe
+the routed partition.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. A chip path into or out of the block is
@@ -145,35 +168,49 @@ partition alone, mean register arrival          321.9 to 324.0 ps  not measured 
                                                                                                        top's pin slew (design review,
                                                                                                        row C8)
 trunk buffer stage                              20.4 to 21.1 ps    not measured     13.6 ps            top-route-7 (FF: estimate of the
-                                                                                                       clock tree stage)
-stages ahead of the top's tap                   15                                                     top-route-7
+                                                                                                       clock tree stage), not measured
+                                                                                                       on top-route-8
+stages ahead of the top's tap                   15                                                     top-route-7 and top-route-8
+mean arrival at the top's registers, which the  631.5 ps           489.7 ps         412.0 ps           sign-off of top-route-8
+port budgets count from
+spread of the top's own registers               114.7 ps           not read         not read           sign-off of top-route-8
 spread of the top's own registers               113.2 ps           67.0 ps          49.4 ps            sign-off of top-route-7
+partitions' registers against the top's mean    -9.9 to +2.5 ps    not measured     +1.3 to +25.5 ps   flat clocks on port-route-7 and
+                                                                                                       top-route-8 (limit 30 ps)
 partitions' registers against the top's mean    -8.1 to -2.1 ps    not measured     +6.3 to +17.8 ps   flat clocks on port-route-7 and
-                                                                                                       top-route-7 (limit 30 ps)
+                                                                                                       top-route-7
 ==============================================  =================  ===============  =================  ====================================
 
 A partition's own registers arrive 16 to 18 ps earlier on average than the
 mean of its view's four values. Flat timing reads both netlists with their
-parasitics, and on the layouts of port-route-7 and top-route-7 it puts the
+parasitics, and on the layouts of port-route-7 and top-route-8 it puts the
 partitions' registers within the 30 ps limit of the top's mean at both
-corners. The flat figures recorded before commit ae15733 (+12.3 to +18.3 ps
-at SS and +19.1 to +30.5 ps at FF) were timed without wires, because the
-flat check did not read the SPEF files correctly until then. The spread of
-the top's own registers at SS comes mostly from the 20 scan lockup latches,
-which the tree reaches last. The top's flops alone spread 59.5 ps at SS and
-45.5 ps at FF in the same sign-off run.
+corners, with ``u_port3`` closest to it at +25.5 ps at FF. The flat figures
+recorded before commit ae15733 (+12.3 to +18.3 ps at SS and +19.1 to +30.5
+ps at FF on top-route-7) were timed without wires, because the flat check
+did not read the SPEF files correctly until then. The spread of the top's
+own registers at SS comes mostly from the 20 scan lockup latches, which the
+tree reaches last. The top's flops alone spread 59.5 ps at SS and 45.5 ps at
+FF in the sign-off of top-route-7.
 
-Two points are open on top-route-7 (design review, row C8). At ``u_port3``
+Two points of the trunk are open (design review, row C8). At ``u_port3``
 the wake input's setup at SS and the lane inputs' hold at FF pull the far
-branch in opposite directions. The wake input keeps 12.7 ps of setup, while
-23 lane inputs of ``u_port3`` miss hold at FF by up to 4.9 ps
-(``ing3_data[3]``) and ``ing0_data[3]`` of ``u_port0`` misses by 1.8 ps. The
-flow now slows the far branches at global route, ahead of hold repair, so
-that delay cells can go on the lane nets, and no layout has been built that
-way yet. The balance target is still the mean of the view's four values.
-Timed through the view, ``u_port3``'s registers read +35.0 ps from the top's
-mean at FF, over the 30 ps limit, so the partition's mean register arrival
-must be written with its views before the balance can use it.
+branch in opposite directions. In the sign-off of top-route-8 every wake
+input meets setup, while 70 lane inputs of ``u_port3`` miss hold at FF by
+up to 12.6 ps (``ing3_data[3]``), against 24 inputs and 4.9 ps on
+top-route-7. For top-route-8 the far branches were first slowed at global
+route, ahead of hold repair, so that delay cells could go on the lane nets.
+On the router's estimates, where the crossings are not yet on M7, that made
+the wake inputs miss by more, and hold repair could put no cell on the lane
+nets, which are kept out of repair. The step was taken back, and the
+branches are slowed in the ECO stage alone. The lanes keep at least 229 ps
+of setup at SS (top-route-7), so the hold they lack could come from delay
+on the lane nets, and no layout has such delay yet. The second point is the balance
+target, which is still the mean of the view's four values. Timed through
+the view, ``u_port3``'s registers read +35.0 ps from the top's mean at FF on
+top-route-7, over the 30 ps limit, so the partition's mean register arrival
+must be written with its views before the balance can use it. That timing
+through the view has not been repeated on top-route-8.
 
 Resets
 ------
@@ -186,7 +223,10 @@ synchronized into the top's other clock domain. Every other flop resets
 synchronously, so both clocks must run while a reset is held.
 Each reset pin is bounded to one core period up to the first stage of every
 synchronizer, so all of them see a release within about one cycle of each
-other.
+other. In the top's own sign-off of top-route-8 the bound on ``rst_n``
+holds with 106.3 ps to spare. Flat timing reads a miss on ``rst_n`` into
+``u_port3``, which comes from the way its input delay is constrained (see
+`Open items`_).
 
 ==============  ==========================  ==========================================
 reset           minimum low time            effect
@@ -260,56 +300,69 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's grid.
-They are 1.6 um wide and run the whole height of the die, one strap of each
-rail every 8.0 um (VSS centred at x = 2.0 + 8n um, VDD at x = 6.0 + 8n um).
-On the die of top-route-5 that gives 27 VDD and 28 VSS pins. M8 straps of
-the same size cross them, M7 straps drop onto every partition's M6 supply
-straps, and M5 and M6 feed the top's own rows and the trace macros.
+They are 1.6 um wide and 878.328 um long, nearly the height of the die, one
+strap of each rail every 8.0 um (VSS centred at x = 2.0 + 8n um, VDD at
+x = 6.0 + 8n um). On the die of top-route-8 that gives 28 VDD pins, from
+x = 6.0 to 222.0 um, and 29 VSS pins, from x = 2.0 to 226.0 um. M8 straps of
+the same size cross them, M7 straps (0.544 um, one pair every 10.8 um) drop
+onto every partition's M6 supply straps, and M5 and M6 feed the top's own
+rows and the trace macros.
 
 The drop is analysed with a bump array in which each rail stands on its own
 50 um square grid, with the VSS grid offset by 25 um in x and in y. Each
-bump is modelled as a 16 um pad over two straps of its rail, which it feeds
-at three points along each strap. ``flow/tcm_top/bumps.toml`` holds these
-feed points for the sign-off's drop analysis, and ``make top-bumps`` writes
-it from the top's grid. The drop figures hold for this bump map, so the
-chip's bumps over the block should match it. On the die of top-route-5 the
-bumps stand as follows.
+bump is modelled as a 16 um pad over the straps of its rail that lie wholly
+under it, which it feeds at three points along each strap.
+``flow/tcm_top/bumps.toml`` holds these feed points for the sign-off's drop
+analysis, and ``make top-bumps`` writes it from the top's grid. The
+committed file was written for the present die of 230.742 x 878.850 um, and
+each of its 837 feed points lies on an M9 strap of its own rail in the final
+database of top-route-8. The drop figures hold for this bump map, so the
+chip's bumps over the block should match it:
 
 ======  =====  ==========================  ===========================  ===========
 rail    bumps  x (um)                      y (um)                       feed points
 ======  =====  ==========================  ===========================  ===========
-VDD     85     11.05 + 50i, i = 0 to 4     39.425 + 50j, j = 0 to 16    510
-VSS     72     36.05 + 50i, i = 0 to 3     14.425 + 50j, j = 0 to 17    378
+VDD     85     15.371 + 50i, i = 0 to 4    39.425 + 50j, j = 0 to 16    459
+VSS     72     40.371 + 50i, i = 0 to 3    14.425 + 50j, j = 0 to 17    378
 ======  =====  ==========================  ===========================  ===========
 
-The easternmost VSS column has one strap under each pad, so its bumps have
-three feed points each. The static drop limit of 3% per rail is split as
-0.5% inside a partition and 2.5% at the top, since the two drops add. The
-analysis takes the feed points as ideal supplies, so the drop in the
-package and bumps comes on top of these figures.
+Two straps of the rail lie under most pads. Under the VDD column at
+x = 165.371 um and the VSS column at x = 90.371 um only one strap lies
+wholly under each pad, so those bumps have three feed points each. The
+static drop limit of 3% per rail is split as 0.5% inside a partition and
+2.5% at the top, since the two drops add. The analysis takes the feed points
+as ideal supplies, so the drop in the package and bumps comes on top of
+these figures.
 
-==============================================  =================  ===========================  ===============================
-figure                                          limit              measured                     from
-==============================================  =================  ===========================  ===============================
-static drop in a partition                      0.5%               0.34%                        sign-off of port-route-4
-static drop at the top, VDD                     2.5%               3.67% (25.7 mV of 0.7 V)     top-route-4, the same on
-                                                                                                top-route-5
-static drop at the top, VSS                     2.5%               3.28%                        same
-power at TT on the workload, one partition                         100.2 mW                     sign-off of port-route-4
-power at TT on the workload, whole block                           476.5 mW, each partition     sign-off of top-route-5
-                                                                   counted at 100.2 mW
-idle standard-cell power                        15% of full load   4.2% at TT (4.10 of 96.53    final netlists of port-route-4
-                                                                   mW), 12.4% at SS             and top-route-4
-==============================================  =================  ===========================  ===============================
+==============================================  =================  ===============================  ===============================
+figure                                          limit              measured                         from
+==============================================  =================  ===============================  ===============================
+static drop in a partition                      0.5%               0.39% (2.7 mV)                   sign-off of port-route-7
+static drop at the top, VDD                     2.5%               1.62% (11.3 mV), at the node of  sign-off of top-route-8
+                                                                   ``u_port2``
+static drop at the top, VSS                     2.5%               4.67% (32.7 mV), at the node of  sign-off of top-route-8, open
+                                                                   ``u_port0``                      (see below)
+static drop of the top's own cells              2.5%               1.08% on VDD, 1.99% on VSS       ``make check-top-ir`` on
+                                                                                                    top-route-6, not run on
+                                                                                                    top-route-8
+power at TT on the workload, one partition                         100.8 mW                         sign-off of port-route-7
+power at TT on the workload, whole block                           479.7 mW                         sign-off of top-route-8
+idle standard-cell power                        15% of full load   4.2% at TT (4.10 of 96.53        final netlists of port-route-4
+                                                                   mW), 12.4% at SS                 and top-route-4, not measured
+                                                                                                    on the present layouts
+==============================================  =================  ===============================  ===============================
 
-On top-route-4 the worst drop at the top lies in the rows between two trace
-macros of a column (x 0 to 9 um, y 398.5 um), which were fed along M1 and
-M2 from the logic column alone. The floorplan now keeps cells out of those
-gaps, which no layout has been analysed with yet. The analysis also draws
-each partition's whole current at one node at its centre, where it reads
-3.53 to 3.57%, while the layout feeds the partition over every M7 strap that
-crosses it. ``make check-top-ir`` judges the top's part of the drop
-without those four nodes (hambergite-tcm own checks, Top IR drop).
+The sign-off's analysis of the top draws each partition's whole current at
+one node at the partition's centre, on M1, and its worst drop on either rail
+stands at one of those nodes. The layout instead feeds the partition through
+the V6 arrays of every M7 strap that crosses it, and the partition's own run
+reads 0.39%. The VSS figure is therefore kept open as a fault of the tool.
+It was tried again with signoff 1.6d on top-route-7 and read the same
+4.67%. ``make check-top-ir`` judges the top's part of the drop without those
+four nodes (hambergite-tcm own checks, Top IR drop), and it passes on
+top-route-6. The rows in the gaps between two trace
+macros of a column, which showed the top's worst drop on top-route-4 and
+top-route-5, are placement blockages from top-route-6 on.
 
 Scan
 ----
@@ -330,31 +383,38 @@ chain      path                                                        clock    
 =========  ==========================================================  ================  ==================
 
 The ASAP7 scan flop has only a QN output, so a chain inverts at every flop
-and a chain of odd length comes out inverted. A DLLx1 lockup latch, clocked
-by the launching flop's clock, stands wherever a chain changes clock net and
-where it leaves ``u_port3``, and in each partition where a chain enters the
-reset synchronizer.
+and a chain of odd length comes out inverted. A lockup latch, clocked by the
+launching flop's clock, stands wherever a chain changes clock net and where
+it leaves ``u_port3``, and in each partition where chain 1 enters the reset
+synchronizer. The latches go in as DLLx1, and repair has sized some of them
+up. The partitions keep the connections of the RTL at their scan pins, and
+the top's core flops follow ``u_port3`` (design review, row C7). The
+lengths below are traced through the netlists of the final databases, and
+by them only chain 7 comes out inverted.
 
 ==========================================  ==============================================  ====================================
 figure                                      value                                           from
 ==========================================  ==============================================  ====================================
-partition chains                            8 of 945 flops                                  ``make scan-sim-port``, port-route-4
-core chains of the top                      3,973 flops each (4 x 945 + 193), inverted      ``make scan-sim-top``, final
-                                                                                            databases of port-route-4 and
-                                                                                            top-route-4
-ring chain                                  152 flops, not inverted                         same
-lockup latches in the top's chains          32                                              same
-shift simulation                            9 of 9 chains shift                             same
-shift setup at SS, top alone                +114.6 ps                                       sign-off of top-route-5
-shift, flat across both levels              setup -1.1 ps at SS, hold -112.7 ps at SS and   flat timing on port-route-4 and
-                                            -111.7 ps at FF                                 top-route-5
+partition chains                            8 chains of 945 flops, one lockup latch         final database of port-route-7
+                                            (chain 1)
+core chains of the top                      3,978 flops (4 x 945 + 198) on chains 0 to 6,   final database of top-route-8
+                                            3,977 (4 x 945 + 197) on chain 7
+ring chain                                  152 flops, no latch                             same
+lockup latches of the top                   20, two or three on each core chain             same
+shift simulation                            8 of 8 partition chains and 9 of 9 top chains   ``make scan-sim-port scan-sim-top``
+                                            shift                                           on the final databases of
+                                                                                            port-route-7 and top-route-8
+shift setup at SS, partition alone          +511.4 ps                                       sign-off of port-route-7
+shift setup at SS, top alone                +106.3 ps, on the ``rst_n`` bound               sign-off of top-route-8
+shift hold at FF, top alone                 -12.6 ps on the lane inputs of ``u_port3``, as  sign-off of top-route-8
+                                            in ``func``
+shift, flat across both levels              setup -157.6 ps at SS (``rst_n``), hold +25.5   flat timing on port-route-7 and
+                                            ps at SS and -19.1 ps at FF (``ing3_data``)     top-route-8
 ==========================================  ==============================================  ====================================
 
-The layout of top-route-5 puts the top's 193 flops of each core chain
-between ``u_port1`` and ``u_port2``. The flow now chains the four partitions
-in the order of the RTL and the top's flops after ``u_port3`` (design
-review, row C7), and the top's registered reset copies add flops to the core
-chains, so the next top layout changes the lengths and the latch count.
+The shift simulation traces each chain in the netlist, shifts a pattern
+through it and compares every bit at ``scan_out``. On the present layouts it
+finds the lengths above and no wrong bit in any chain.
 
 Choosing base or eco
 --------------------
@@ -386,8 +446,21 @@ from the files that were integrated.
 The eco revision is made on the routed base partition by two scripted ECOs,
 one after the other, with the macros, pins, power grid and clock tree held
 as they are. Each ECO may add at most 200 cells and move at most 400, and
-its new flops join existing clock leaves and scan chains. Its layout and
-sign-off have no run record yet.
+its new flops join existing clock leaves and scan chains. ECO 2 adds one
+register to one chain of the partition. The four partitions are copies of
+one layout, so the top chain through that chain grows by four flops and
+keeps its inversion.
+
+ECO 1 is laid out on the final database of port-route-7 (port-eco-1). It
+adds 136 cells and moves none. After the clean-up route no router marker
+stands on a net that the ECO changed, no net breaks the antenna rules, and
+the flow's own timing reads setup +2.4 ps at SS and hold +0.8 ps at FF. The
+router still reports 55 markers among nets that the ECO did not change,
+which the sign-off's routing check has to judge, and ECO 1's whole sign-off
+has not been run on this layout. ECO 2's patch adds 59 cells and removes 4,
+and its layout on the result of ECO 1 has no run record yet. There is
+therefore no eco layout, eco sign-off or eco hand-off set, and these notes
+give no eco timing, power or drop figure.
 
 Estimates
 ---------
@@ -401,8 +474,8 @@ on the macros' cell delays both ways. These figures are therefore
 estimates:
 
 - Every setup and hold figure at SS and FF on a path that starts or ends at
-  a macro, among them the partition's worst setup paths (context read data)
-  and the top's worst hold paths (trace macro inputs).
+  a macro, such as the partition's context read paths and the top's paths
+  into the trace macros.
 - The power figures and the static drop, whose macro currents come from the
   typical view and the specification's figures of 6 mW for a 256x256 macro,
   3 mW for a 256x128 or 128x64 macro and 2 mW for the others.
@@ -431,7 +504,7 @@ file                                            content
 ``<level>.lef``                                 abstract with the pins, every used layer blocked over the
                                                 whole outline
 ``<level>_<corner>.lib``                        timing model with the clock tree paths, each corner written
-                                                in a session of its own from the constraints without
+                                                by a tool run of its own from the constraints without
                                                 ``set_driving_cell``
 ``<level>.v``                                   netlist of the routed layout (the partition's without fill,
                                                 taps and decaps)
@@ -474,59 +547,79 @@ therefore those of base. Its Liberty views are written again with the eco
 partition's views, and its GDS is streamed with the eco partition's GDS.
 The top was laid out on the base partition's abstract, so
 ``handoff-eco-tcm_top`` fails unless the eco partition's abstract is the
-same file. No rule runs the eco top's sign-off yet.
+same file.
+
+``make top-eco-signoff`` (in ``flow/handoff.mk``) is the eco top's
+sign-off. It runs ``signoff/tcm_top.toml`` on the base top's layout with
+the eco partition's views and GDS, the eco top's GDS, and a design
+description that names the patched sources and the bench runs that the
+patches add (``incoming_ais`` and ``ltc_sticky``). Its output goes to
+``HANDOFF_SIGNOFF_eco_tcm_top``, so the eco top's set takes its reports from
+that run. It needs the eco partition's layout, so it has not been run.
 
 The base sets have been written from port-route-7 and top-route-7, with the
 reports of their sign-off runs. The top's run left out drc and the function
-checks, and its misses are listed in the README. The eco sets wait for the
-eco layout. Their rules have been checked with ``make -n``, and the eco
-top's rules have been run once with the base partition's views in place of
-the eco ones, which gave the same Liberty views as base and a GDS of the
-same size.
+checks. The base top's set has not been written again from top-route-8. The
+eco sets wait for the eco layout. Their rules have been checked with ``make
+-n``, and the eco top's rules have been run once with the base partition's
+views in place of the eco ones, which gave the same Liberty views as base
+and a GDS of the same size.
 
 Open items
 ----------
 
-Nothing is signed off. These items are open on the latest recorded layouts,
-port-route-4 for the partition and top-route-5 for the top, and each stands
-in the project's list of open items with its figure.
+The partition has no open item, since its whole sign-off run on port-route-7
+passes. These items are open on top-route-8 with the partition of
+port-route-7, and each stands in the project's list of open items with its
+figure.
 
-=========================  ====================================================================  ==================
-item                       figure                                                                from
-=========================  ====================================================================  ==================
-partition setup and hold   setup -31.5 ps at SS on 50 endpoints (context read data and the       port-route-4
-                           slot half select into the page slots), hold -4.1 ps at FF
-partition ECO stage        its repair reached -12.6 ps and +3.9 ps, but its router stayed at     port-route-5
-                           1,091 markers, so it is off
-partition slew             over 0.32 ns on 159 pins at SS                                        port-route-4
-partition routing          3 M4 markers at the counter macros' read data pins                    port-route-4
-top routing and LVS        45 router markers in the trace region, 9 shorts                       top-route-5
-top setup                  -225.3 ps at SS on 463 endpoints, from the core reset synchronizer    top-route-5
-                           through four BUFx24 into ``trace_compare``, and -26.2 ps at TT
-top hold                   -53.3 ps at FF into the trace macros, -23.0 ps at SS                  top-route-5
-clock slew                 95.1 ps at TT on 12 ``trace_compare`` register pins (limit 60 ps)     top-route-5
-top slew                   over 0.32 ns on 493 pins at SS                                        top-route-5
-lane pins                  544 lane pins meet the partition pin with no buffer and no wire, so   top-route-5
-                           their nets have no parasitics
-top static drop            over the top's 2.5% on both rails (see `Power`_)                      top-route-4 and
-                                                                                                 top-route-5
-scan chain order           ``u_port2/scan_in[0:7]`` differ from the RTL in the equivalence and   top-route-5
-                           RTL checks
-flat timing, func          setup -73.3 ps at SS, hold -112.7 ps at SS and -111.7 ps at FF,       port-route-4 and
-                           with the hold misses at every partition's ``reg_*`` and ``dfc_*``     top-route-5
-                           pins and at ``u_port0``'s ``trc_*`` pins
-=========================  ====================================================================  ==================
+====================  ======================================================================  ===========================
+item                  figure                                                                  from
+====================  ======================================================================  ===========================
+top setup             -10.2 ps at SS on 8 endpoints, ``u_trace/ring_line`` from               sign-off of top-route-8
+                      ``ring_capture_word[0]``
+top hold              -12.6 ps at FF on 70 endpoints, the lane inputs of ``u_port3``          sign-off of top-route-8
+                      (``ing3_data[3]`` worst), from the clock branch conflict under
+                      `Clocks`_
+clock slew            62.7 ps at TT on one ``trace_compare`` register pin,                    sign-off of top-route-8
+                      ``u_trace/u_channel0/line_read[2]``, which hangs on an inner net of
+                      its tree (limit 60 ps)
+top slew              over 0.32 ns on 26 pins at SS and 23 at TT and FF, worst                sign-off of top-route-8
+                      ``u_port3/reg_wdata[4]`` at 0.563 ns
+top static drop       4.67% on VSS at one node of each partition, a fault of the tool (see    sign-off of top-route-8,
+                      `Power`_), with the top's own check passing                             own check on top-route-6
+flat timing           setup at SS -157.6 ps (``rst_n`` into ``u_port3``'s reset               flat timing on port-route-7
+                      synchronizer), -58.6 ps (``reg_*`` into ``u_port3``) and -33.9 ps       and top-route-8
+                      (``fsync``), hold at FF -19.1 ps on ``u_port3``'s lane inputs
+                      (``ing3_data``), in ``func`` and in ``shift``
+====================  ======================================================================  ===========================
 
-The alarm outputs, which missed on top-route-5 (``alm_tc[3]`` by 6.4 ps, and
-the alarm registers' port skew of 67.4 ps against 47.1 ps), meet their
-budget and the port skew limit on top-route-7 (design review, row C4). The
-flat clock check passes on port-route-7 and top-route-7, and the open points
-of the clock trunk are given under `Clocks`_.
+Of the 26 slew misses at SS, 17 are pins of ``u_port3``, 4 of ``u_port0``
+and 1 of ``u_port2``, and 5 are repeater inputs. The design slew limit of
+top-route-8 brought the partition pins into view. The repair at global route
+is made before the crossings move to M7, so the routed crossing over
+``u_port2`` reaches ``u_port3``'s pins with no repeater on it. The flat
+``rst_n`` miss comes from its constraint. Its input delay is set against
+the mean clock arrival by a reference pin, and the timer adds that pin's
+arrival (664.1 ps in the flat run) to the launch of the one-period bound,
+while the delay from the port to the synchronizer is 401 ps against 920 ps.
+The top's own sign-off passes the same net by 106.3 ps. Setting that input
+against the ideal clock rebuilds the top, which has not been done.
 
-Some of these have fixes in the flow or the RTL that no layout carries yet.
-The top's registered reset copies split the fanout of the reset
-synchronizer, which the worst setup path starts from. The edge strips give
-every lane a buffer and a wire, the placement blockages between trace macro
-rows keep cells out of the worst drop, and the new chain order keeps the
-RTL's connection at ``u_port2``. The bump feed points must be written again
-for the wider die. The eco revision has no layout or sign-off run yet.
+The top's sign-off on top-route-8 passes its other 20 checks, among them
+routing with no marker, LVS, equivalence, RTL, parasitics, structure,
+placement, levels, power and gate-level simulation. It did not run drc,
+bench, coverage or mutants, so the top has no whole sign-off run. The alarm
+outputs meet their budget and the port skew limit on top-route-7 (design
+review, row C4) and again on top-route-8, where ``alm_path[2]`` keeps 99.9
+ps at SS and the port registers' skew is 28.3 ps against 47.05 ps. The scan
+shift simulation, the idle power and the top's own drop check have not been
+run on the present layouts. The eco revision has no whole layout (see
+`Choosing base or eco`_).
+
+The misses of the older layouts are closed on the present ones. The
+partition's slew and routing misses of port-route-4 are gone on
+port-route-6, and its setup and hold misses on port-route-7. The top's reset fanout, its lane pins
+without wire, the chain order at ``u_port2``, its routing markers and LVS
+shorts of top-route-5 are gone from top-route-6 on, and the routing, LVS,
+parasitics, equivalence and RTL checks pass on top-route-8.

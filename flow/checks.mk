@@ -22,9 +22,12 @@ check-top-final-floorplan:
 # ----------------------------------------------------------------------------
 # SLVT share at both levels and over the hierarchy
 
-.PHONY: check-vt-share check-vt-share-placed
+.PHONY: check-vt-share check-vt-share-eco check-vt-share-placed
 check-vt-share:
 	$(CHECK_ODB) scripts/checks/vt_share.py $(PORT_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
+
+check-vt-share-eco:
+	$(CHECK_ODB) scripts/checks/vt_share.py $(ECO_PORT_FINAL)/6_final.odb $(TOP_BUILD)/6_final.odb
 
 check-vt-share-placed:
 	$(CHECK_ODB) scripts/checks/vt_share.py $(PORT_BUILD)/place.odb $(TOP_BUILD)/place.odb
@@ -219,6 +222,11 @@ signoff_step = @missing=""; \
 		echo "$(1) $$result $$(( $$(date +%s) - start )) s $$verdict" | tee -a $(SIGNOFF_SUMMARY); \
 	fi
 
+# The eco revision's own checks read its sign-off runs and final databases
+ECO_CHECK_VARS = PORT_SIGNOFF=$(HANDOFF_SIGNOFF_eco_tcm_port) TOP_SIGNOFF=$(HANDOFF_SIGNOFF_eco_tcm_top) \
+	CHECKS_BUILD=build/checks_eco
+ECO_SCAN_VARS  = SCAN_PORT_DB=$(ECO_PORT_FINAL)/6_final.odb SCAN_OUT=build/scan_eco
+
 .PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
@@ -238,5 +246,21 @@ signoff:
 	$(call signoff_step,check-idle-power,,$(MAKE) check-idle-power)
 	$(call signoff_step,scan-sim-port,,$(MAKE) scan-sim-port)
 	$(call signoff_step,scan-sim-top,,$(MAKE) scan-sim-top)
+	$(call signoff_step,eco-final,port-final,$(MAKE) port-eco1 port-eco)
+	$(call signoff_step,eco-views,eco-final top-final,$(MAKE) eco-views)
+	$(call signoff_step,signoff-port-eco1,eco-final,signoff run signoff/tcm_port.eco1.toml \
+		-D eco_build=$(ECO_PORT_BUILD) -D tree=$(ECO_SRC)/eco1 -D start=$(ECO_START) --out $(PORT_SIGNOFF).eco1)
+	$(call signoff_step,signoff-port-eco,eco-final,signoff run signoff/tcm_port.eco.toml \
+		-D eco_build=$(ECO_PORT_BUILD) -D tree=$(ECO_SRC)/eco --out $(HANDOFF_SIGNOFF_eco_tcm_port))
+	$(call signoff_step,signoff-top-eco,eco-views,$(MAKE) top-eco-signoff)
+	$(call signoff_step,eco-bench,,$(MAKE) eco-bench)
+	$(call signoff_step,eco-fourstate,,$(MAKE) eco-fourstate)
+	$(call signoff_step,check-vt-share-eco,,$(MAKE) check-vt-share-eco)
+	$(call signoff_step,check-flat-timing-eco,,$(MAKE) check-flat-timing $(ECO_CHECK_VARS))
+	$(call signoff_step,check-flat-clocks-eco,,$(MAKE) check-flat-clocks $(ECO_CHECK_VARS))
+	$(call signoff_step,check-idle-power-eco,,$(MAKE) check-idle-power $(ECO_CHECK_VARS))
+	$(call signoff_step,check-top-ir-eco,,$(MAKE) check-top-ir $(ECO_CHECK_VARS))
+	$(call signoff_step,scan-sim-port-eco,,$(MAKE) scan-sim-port $(ECO_SCAN_VARS))
+	$(call signoff_step,scan-sim-top-eco,,$(MAKE) scan-sim-top $(ECO_SCAN_VARS))
 	@echo "signoff: $$(grep -c ' PASS ' $(SIGNOFF_SUMMARY)) steps passed, $$(grep -v -c ' PASS ' $(SIGNOFF_SUMMARY)) failed or not run"
 	@! grep -q -v ' PASS ' $(SIGNOFF_SUMMARY)

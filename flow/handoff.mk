@@ -146,8 +146,10 @@ $(ECO_PORT_HANDOFF)/tcm_port.gds: $(ECO_PORT_FINAL)/6_final.gds
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-.PHONY: top-eco-signoff
-top-eco-signoff: $(TOP_ECO_DESIGN) $(call handoff_libs,$(ECO_PORT_HANDOFF),tcm_port) $(ECO_PORT_HANDOFF)/tcm_port.lef \
-		$(ECO_PORT_HANDOFF)/tcm_port.gds $(TOP_ECO_HANDOFF)/tcm_top.gds
+.PHONY: eco-views top-eco-signoff
+eco-views: $(call handoff_libs,$(ECO_PORT_HANDOFF),tcm_port) $(ECO_PORT_HANDOFF)/tcm_port.lef \
+	$(ECO_PORT_HANDOFF)/tcm_port.gds $(call handoff_libs,$(TOP_ECO_HANDOFF),tcm_top) $(TOP_ECO_HANDOFF)/tcm_top.gds
+
+top-eco-signoff: $(TOP_ECO_DESIGN) eco-views
 	signoff run signoff/tcm_top.toml -j $(NUM_CORES) -D partition=block -D port_views=$(ECO_PORT_HANDOFF) \
-		-D top_gds=$(TOP_ECO_HANDOFF)/tcm_top.gds -D top_design=$(TOP_ECO_DESIGN) --out $(HANDOFF_SIGNOFF_eco_tcm_top)
+		-D top_gds=$(TOP_ECO_HANDOFF)/tcm_top.gds -D top_design=$(TOP_ECO_DESIGN) -D revision=.eco --out $(HANDOFF_SIGNOFF_eco_tcm_top)

@@ -1,7 +1,9 @@
 """List the die, macros, cells and pins of a database as boxes in um.
 
-Run as: openroad -python -exit scripts/layout_boxes.py DATABASE BOXES
-Each line is a kind (die, macro, cell, pin) and x1 y1 x2 y2.
+Run as: openroad -python -exit scripts/layout_boxes.py DATABASE BOXES [CELLS]
+Each line is a kind (die, macro, cell, pin, marker) and x1 y1 x2 y2. The
+instances named in CELLS, one a line, such as an ECO's new cells, are
+listed as markers.
 """
 
 import sys
@@ -12,6 +14,11 @@ db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
 scale = block.getDbUnitsPerMicron()
+
+marked = set()
+if len(sys.argv) > 3:
+    with open(sys.argv[3]) as names:
+        marked = {name.strip() for name in names if name.strip()}
 
 
 def line(kind, box):
@@ -24,6 +31,9 @@ with open(sys.argv[2], "w") as boxes:
         master = inst.getMaster()
         if master.isBlock():
             boxes.write(line("macro", inst.getBBox()))
+        elif inst.getName() in marked:
+            boxes.write(line("marker", inst.getBBox()))
+            marked.discard(inst.getName())
         elif master.getType() == "CORE" and inst.isPlaced():
             boxes.write(line("cell", inst.getBBox()))
     for bterm in block.getBTerms():
@@ -31,3 +41,6 @@ with open(sys.argv[2], "w") as boxes:
             for shape in pin.getBoxes():
                 if bterm.getSigType() not in ("POWER", "GROUND"):
                     boxes.write(line("pin", shape))
+
+if marked:
+    sys.exit(f"{len(marked)} named cells are not in the database, such as {sorted(marked)[0]}")

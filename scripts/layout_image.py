@@ -35,7 +35,7 @@ def insert(kind, values, grow=0.0):
 with open(boxes) as listing:
     for line in listing:
         kind, *values = line.split()
-        insert(kind, values, 0.4 if kind == "pin" else 0.0)
+        insert(kind, values, {"pin": 0.4, "marker": 0.6}.get(kind, 0.0))
 if markers:
     with open(markers) as listing:
         for line in listing:

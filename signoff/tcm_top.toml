@@ -1,4 +1,5 @@
 include = ["signoff/tcm_top.limits.toml", "signoff/tcm_top.$partition.toml", "flow/tcm_top/bumps.toml"]
+name = "tcm_top$revision"
 design = "$top_design"
 
 # The partition is simulated and proved as RTL. Runs on the top's layout,
@@ -6,8 +7,9 @@ design = "$top_design"
 # (-D partition=block), whose views are the routed partition's hand-off.
 # The eco revision keeps the top's layout with the eco partition's views and
 # GDS and the patched sources (-D port_views=... -D top_gds=... -D
-# top_design=..., make top-eco-signoff).
+# top_design=... -D revision=.eco, make top-eco-signoff).
 [vars]
+revision = ""
 partition = "rtl"
 port_views = "build/port/handoff"
 top_gds = "build/top/6_final.gds"

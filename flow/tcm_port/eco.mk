@@ -118,6 +118,17 @@ $(eval $(call eco_stage,eco,eco,eco2,$(ECO_PORT_BUILD)/eco1/6_final.odb,$(ECO_PO
 port-eco1: $(addprefix $(ECO_PORT_BUILD)/eco1/,6_final.odb 6_final.gds count.txt design.json)
 port-eco: port-eco1 $(addprefix $(ECO_PORT_BUILD)/eco/,6_final.odb 6_final.gds count.txt design.json)
 
+# Layout picture of each revision with its ECO's new cells in red
+define eco_image
+.PHONY: port-eco-image-$(1)
+port-eco-image-$(1):
+	mkdir -p $(ECO_PORT_BUILD)/$(1)/reports
+	$(ECO_PYTHON) scripts/layout_boxes.py $(ECO_PORT_BUILD)/$(1)/6_final.odb $(ECO_PORT_BUILD)/$(1)/reports/final_boxes.txt \
+		$(ECO_PORT_BUILD)/$(1)/eco_cells.txt
+	$(PYTHON) scripts/layout_image.py $(ECO_PORT_BUILD)/$(1)/reports/final_boxes.txt $(ECO_PORT_BUILD)/$(1)/reports/final.png
+endef
+$(foreach revision,eco1 eco,$(eval $(call eco_image,$(revision))))
+
 # Whole sign-off of each revision
 .PHONY: port-eco1-signoff port-eco-signoff
 port-eco1-signoff: port-eco1
