@@ -342,9 +342,8 @@ static drop at the top, VDD                     2.5%               1.62% (11.3 m
                                                                    ``u_port2``
 static drop at the top, VSS                     2.5%               4.67% (32.7 mV), at the node of  sign-off of top-route-8, open
                                                                    ``u_port0``                      (see below)
-static drop of the top's own cells              2.5%               1.08% on VDD, 1.99% on VSS       ``make check-top-ir`` on
-                                                                                                    top-route-6, not run on
-                                                                                                    top-route-8
+static drop of the top's own cells              2.5%               1.07% on VDD, 1.99% on VSS       ``make check-top-ir`` on the
+                                                                                                    sign-off of top-route-8
 power at TT on the workload, one partition                         100.8 mW                         sign-off of port-route-7
 power at TT on the workload, whole block                           479.7 mW                         sign-off of top-route-8
 idle standard-cell power                        15% of full load   4.2% at TT (4.10 of 96.53        final netlists of port-route-4
@@ -594,7 +593,7 @@ flat timing           setup at SS -157.6 ps (``rst_n`` into ``u_port3``'s reset 
                       (``ing3_data``), in ``func`` and in ``shift``
 ====================  ======================================================================  ===========================
 
-Of the 26 slew misses at SS, 17 are pins of ``u_port3``, 4 of ``u_port0``
+Of the 26 slew misses at SS, 16 are pins of ``u_port3``, 4 of ``u_port0``
 and 1 of ``u_port2``, and 5 are repeater inputs. The design slew limit of
 top-route-8 brought the partition pins into view. The repair at global route
 is made before the crossings move to M7, so the routed crossing over

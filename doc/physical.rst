@@ -26,40 +26,48 @@ global      ``global.tcl``               ``global.odb``: clock gate, placement, 
 place       ``place.tcl``                ``place.odb``: repair, legal placement, checks
 ==========  ===========================  ==============================================
 
-``make port-place`` runs them all from a clean build in about 12 minutes at
-four threads (3 for synthesis, 1.3 up to the scan stage, 4 for global
-placement and 3.6 for the place stage), and ``make port-<stage>`` restarts
-from the stage before. ``PORT_BUILD`` moves the databases to another folder.
-The stages before the place stage read the slow corner alone, since nothing
-there times hold. The place stage fails on an unconstrained endpoint, a
-macro outside the core, off the grid, overlapping another or in an
-orientation that its LEF forbids, and on a supply pin off its net or a grid
-that does not reach every cell. Every stage fails on a constraint that names
-nothing. ``make check-floorplan`` then holds the placed database to the
-floorplan below, and the run records are in ``runs/``.
+``make port-place`` runs them all from a clean build, and ``make
+port-<stage>`` restarts from the stage before. On port-place-6 that took 12.9
+minutes at four threads. On port-route-6, whose repairs also buffer every wire
+over 100 um, it took 46 minutes at eight threads: 3.4 for synthesis, 1.8 up to
+the scan stage, 3.6 for global placement and 38 for the place stage. Why the
+place stage took that long has not been looked into. ``PORT_BUILD`` moves the
+databases to another folder. The stages before the place stage read the slow
+corner alone, since nothing there times hold. The place stage fails on an
+unconstrained endpoint, a macro outside the core, off the grid, overlapping
+another or in an orientation that its LEF forbids, and on a supply pin off its
+net or a grid that does not reach every cell. Every stage fails on a
+constraint that names nothing. ``make check-floorplan`` then holds the placed
+database to the floorplan below, and the run records are in ``runs/``.
 
 Outline
 -------
 
 The outline is fixed, because the top's floorplan, its channels and the
-partition's pin positions all follow from it. It is the core that the first
-routed netlist (52,181 cells) gave at 46% utilization, counting standard cells
-and macros, at 1.5:1 on whole rows (0.27 um) and sites (0.054 um), with a
-margin of four rows (1.08 um) between core and die on every side. The
+partition's pin positions all follow from it. It was sized on the 52,181-cell
+netlist of port-place-6 at 46% utilization, counting standard cells and
+macros, at 1.5:1 on whole rows (0.27 um) and sites (0.054 um). That netlist
+had 6,565 um2 of cells and 8,216 um2 of macros, so the core needs
+(6,565 + 8,216) / 0.46 = 32,133 um2. At 1.5:1 that is a height of
+146.36 um, which rounds up to 543 rows (146.610 um), and a width of
+1.5 x 146.610 = 219.915 um, which rounds up to 4,073 sites (219.942 um). A
+margin of four rows (1.08 um) lies between core and die on every side. The
 floorplan stage measures the netlist and stops if it would fill more than 48%
-of the core; the netlist after the engine's page-slot change fills 45.8%.
+of the core.
 
-==========================  ===================
-quantity                    value
-==========================  ===================
-standard cells              6,546 um2
-macros                      8,216 um2
-core                        219.942 x 146.610 um
-die                         222.102 x 148.770 um
-==========================  ===================
+==========================  =====================  =====================
+quantity                    port-place-6 (sizing)  port-route-6 (present)
+==========================  =====================  =====================
+cells after synthesis       52,181                 51,970
+standard cell area          6,565 um2              6,536 um2
+macro area                  8,216 um2              8,216 um2
+utilization of the core     45.8%                  45.8%
+core                        219.942 x 146.610 um   the same
+die                         222.102 x 148.770 um   the same
+==========================  =====================  =====================
 
 The architecture's first estimate of 196 x 131 um assumed 3,600 um2 of cells.
-The netlist has about 52,200 cells where 24,000 were estimated, mostly in the
+The netlist has about 52,000 cells where 24,000 were estimated, mostly in the
 engine's page slots and the AIS flags of the lane, so every partition is 12%
 wider and taller than planned. The four partitions add about 70 um to the
 height of the top's die.
@@ -82,8 +90,9 @@ over the configuration macro (256x32), both in R0 with their pins facing west.
 The stack keeps a gap of two halos (2.16 um) between its two macros, because
 the lower macro's corner beside the upper one's lowest read data pins left
 three M4 shorts there (``runs/port-route-4``). All three macros of a third
-therefore share one channel, in which the engine's logic for that third sits. The three thirds stand side by side, back to back,
-with two halos between them.
+therefore share one channel, in which the engine's logic for that third
+sits. The three thirds stand side by side, back to back, with two halos
+between them.
 
 The channel width comes from the pins that must leave it to the south. A
 channel offers half of the M3 tracks and 90% of the M5 tracks across its
@@ -126,14 +135,20 @@ Pins
 =========================================  =====  =====  ====================================
 pins                                       edge   layer  order
 =========================================  =====  =====  ====================================
-``ing_valid``, ``_sof``, ``_toh``,         west   M4     bottom up, from 2.1 um, 0.912 um
+``ing_valid``, ``_sof``, ``_toh``,         west   M4     bottom up, from 2.076 um, 0.864 um
 ``_poh``, ``ing_data[0:63]``                             apart, all below the macro row
 ``egr_*``, same order                      east   M4     as the ingress pins
-``clk``, ``rst_n``, ``test_mode``,         south  M5     west to east from 2.1 um,
+``clk``, ``rst_n``, ``test_mode``,         south  M5     west to east from 2.076 um,
 ``fsync``, ``sec_tick``, ``reg_req``,                    0.576 um apart
 then ``reg_*``, ``trc_*``, ``dfc_*``,
 ``scan_*``
 =========================================  =====  =====  ====================================
+
+The lane pitch is the height of the band below the macro row, less a micron
+at either end, shared among the 68 pins of a side and rounded down to whole
+M4 tracks: (63.648 - 2.080 - 1.0) / 68 = 0.891 um, or 18 tracks of 0.048 um.
+On the final database of port-route-7 the lane pins run from y 2.076 to
+59.964 um and the 219 south pins from x 2.076 to 127.644 um.
 
 ``clk`` and ``rst_n`` are at the west end of the south edge. The clock gate's
 enable is the OR of ``ing_valid``, ``fsync``, ``sec_tick`` and ``reg_req``,
@@ -162,7 +177,8 @@ macro, half the row halo, so that they pass the last rail of every cut row.
 With the full halo they stopped short of it in the pocket east of each
 configuration macro, and that row lost its supply (``runs/port-place-3``).
 The M6 straps are the partition's supply pins, so the top's M7 straps drop
-vias straight onto them. The partition's share of the static drop is 0.5%.
+vias straight onto them. The partition's share of the static drop is 0.5%,
+and the sign-off of port-route-7 reads 0.39% (2.7 mV).
 
 Placement
 ---------
@@ -173,12 +189,13 @@ density of 0.55, with one timing-driven round at 30% overflow whose buffer
 trees are kept. Without them the slew repair of the place stage strings
 buffers in series along the wide enables of the engine, which cost a
 nanosecond (``runs/port-place-3``). Routability mode is off: before the tree
-its estimate counts the gated clock net with all of its 7,500 sinks and
-spends minutes on congestion that is not there. With the clock nets left out,
-the global router finds no overflow on the current placement
-(``runs/port-place-6``). The place stage then repairs slew and capacitance,
-legalizes, and moves SLVT cells with slack to spare back to LVT. It runs no
-setup repair, so the slack it reports is the RTL's own.
+its estimate counts the gated clock net with all of its 7,500 sinks and spends
+minutes on congestion that is not there. With the clock nets left out, the
+global router finds no overflow on the placement of ``runs/port-place-6``, and
+the global route stage finds none on port-route-6. The place stage then
+repairs slew and capacitance, legalizes, and moves SLVT cells with slack to
+spare back to LVT. It runs no setup repair, so the slack it reports is the
+RTL's own.
 
 Spare room for the late changes
 -------------------------------
@@ -191,8 +208,10 @@ two free sites on either side of each of those registers, and eight beside the
 status bits (``set_placement_padding`` in ``flow/tcm_port/spare_room.tcl``,
 sourced by every stage that places cells). That is room for about 140 small
 cells next to the logic that changes, against the 200 that each change may
-add. In the current placement these 132 registers have 13 to 31 free sites
-beside them on average, since the band is not full.
+add. In the placement of port-route-6 the 132 registers have at least 4 free
+sites beside each of them, and on average 33 beside the 64 ``s5_out`` bits, 16
+beside the 65 compensation write registers and 63 beside the 3 status bits,
+since the band is not full.
 
 Scan
 ----
@@ -212,8 +231,8 @@ The stages of a synchronizer stay together and in order, so no chain ends on a
 first stage and a first stage feeds only its second stage. Where a chain
 changes clock net (from the free branch of the reset synchronizer to the gated
 tree, for example) a DLLx1 lockup latch clocked by the launching flop's clock
-goes in. With the current netlist there are 7,555 scan flops, 944 or 945 per
-chain, and one lockup latch, where a chain enters the two flops of the reset
+goes in. On port-route-6 there are 7,560 scan flops, 945 on each chain, and
+one lockup latch, where chain 1 enters the two flops of the reset
 synchronizer.
 
 The chains are checked on the final netlists by ``make scan-sim-port`` and
@@ -225,7 +244,8 @@ every chain at the shift clocks and checks that exactly that pattern comes out
 after exactly the traced length. ``make scan-sim-selftest`` cuts, swaps and
 disables chains of the partition netlist and passes only if the check fails
 those chains and no others. The simulation has zero delay, so shift timing is
-left to static timing analysis.
+left to static timing analysis. On the final databases of port-route-7 and
+top-route-8 all 8 partition chains and all 9 top chains shift.
 
 Clock tree, routing and hand-off
 --------------------------------
@@ -240,6 +260,7 @@ clock tree      ``cts.tcl``          ``cts.odb``: tree, repair on propagated clo
 global route    ``groute.tcl``       ``groute.odb``: guides, repair on their estimates
 setup repair    ``grepair.tcl``      ``grepair.odb``: guides again, setup repair
 detailed route  ``droute.tcl``       ``droute.odb``: fill, then the router
+extraction      ``extract.tcl``      ``droute.spef``, in a session of its own
 ECO             ``eco.tcl``          ``eco.odb``: repair on extracted parasitics
 final           ``final.tcl``        ``6_final.odb``, DEF, SPEF of each corner
 GDS             ``port_gds.py``      ``6_final.gds`` through the platform's scripts
@@ -256,8 +277,13 @@ its clock pins, fed from the input of the nearest leaf buffer of the register
 tree. The gate's enable is timed against the clock at the root, while the
 wake pins count from the registers' mean arrival, so the gate is SLVT, the
 wake logic is moved beside it and the four wake pins' port buffers back to
-their pins beside it. The tree uses SLVT BUFx12 buffers and is sized on M5's
-wire resistance (19 ohm/um) rather than the platform's clock estimate of 51.
+their pins beside it. The repeaters that the place stage put on those pins'
+wires are removed first, or the path runs out to them and back (-39.4 ps at
+the enable in the first try of ``runs/port-route-6``). The tree uses SLVT
+BUFx12 buffers and is sized on M5's wire resistance (19 ohm/um) rather than
+the platform's clock estimate of 51. The repair that follows keeps 20 ps of
+setup and 10 ps of hold in hand, and the global route stage adds the rest of
+the hold.
 
 **Routing.** The global router keeps 30% of M2, 20% of M3 and 15% of M4 to
 M6 in reserve. At the platform's 25% it left nine overflowed tiles in the
@@ -276,18 +302,20 @@ its first round in 15 minutes. The hold buffers of that repair crowd the page
 slots, and its incremental route then sends a few slot nets the long way
 round (one register input read 406 ps of slew and -112.5 ps in
 ``runs/port-route-6``), so the next stage routes globally again and repairs
-setup once more with a 20 ps margin. Every row is filled before detailed routing, so that
-no filler or decap cell lands under a finished wire. The ECO stage repairs the routed partition on its extracted parasitics,
-which come from a session of their own (``extract.tcl``), because extraction
-drops the router's patches from the database it runs in. We repair by
-threshold swaps in place first (``flow/vt_swaps.tcl``). The kit's three
+setup once more with a 20 ps margin. Every row is filled before detailed
+routing, so that no filler or decap cell lands under a finished wire.
+
+**ECO.** The ECO stage repairs the routed partition on its extracted
+parasitics, which come from a session of their own (``extract.tcl``), because
+extraction drops the router's patches from the database it runs in. We repair
+by threshold swaps in place first (``flow/vt_swaps.tcl``). The kit's three
 flavours of a cell share footprint and pins, so a swap changes no wire and
-needs no router. Each cell on a path under 5 ps of setup slack at SS takes
-the next faster flavour unless a hold path through it falls under 6 ps at
-FF, and on each path under 6 ps of hold the cell nearest the endpoint takes
-the next slower flavour unless its setup falls under 5 ps. On
-``runs/port-route-7`` 270 swaps took setup from -61.9 ps to +16.3 ps and hold
-from -1.1 ps to +3.4 ps, with no cell added or moved.
+needs no router. Each cell on a path under 5 ps of setup slack at SS takes the
+next faster flavour unless a hold path through it falls under 6 ps at FF, and
+on each path under 6 ps of hold the cell nearest the endpoint takes the next
+slower flavour unless its setup falls under 5 ps. On ``runs/port-route-7`` 270
+swaps took setup from -61.9 ps to +16.3 ps and hold from -1.1 ps to +3.4 ps,
+with no cell added or moved.
 
 Only where swaps leave a miss does the stage go on to the older repair:
 the wake pins into the last OR gate of the clock gate's enable
@@ -306,6 +334,29 @@ the slow clock-to-output) and from a copy of the constraints without
 ``set_driving_cell``, which the timing model would count into every arc.
 ASAP7 has one set of extraction rules, so each corner's SPEF is the same
 extraction.
+
+**Results.** The partition that stands is the routed database of
+port-route-6 with the threshold swaps of port-route-7, whose whole sign-off
+run gives SIGNOFF PASS:
+
+====================================  ==========================================  ========================
+quantity                              value                                       from
+====================================  ==========================================  ========================
+cells, fill, taps and decaps aside    58,631, 21.2% of them SLVT                  final database of
+                                                                                  port-route-7
+design area                           16,506 um2, 51% of the core                 port-route-7
+detailed route                        7 passes, 0 markers, 1 h 36 min at eight    port-route-6
+                                      threads, 27.0 GB at its peak
+setup, ``func``                       +16.3 ps at SS, +137.8 ps at TT, +188.7 ps  sign-off of port-route-7
+                                      at FF
+hold, ``func``                        +3.3 ps at FF, +24.9 ps at SS               sign-off of port-route-7
+setup, ``shift`` at SS                +511.4 ps                                   sign-off of port-route-7
+slew over 0.32 ns at SS               none                                        sign-off of port-route-7
+port skew at SS                       13.9 ps                                     sign-off of port-route-7
+DRC, LVS                              no deck marker, LVS clean                   sign-off of port-route-7
+static drop                           0.39% (2.7 mV)                              sign-off of port-route-7
+power at TT on the workload           100.8 mW                                    sign-off of port-route-7
+====================================  ==========================================  ========================
 
 Functional ECOs
 ---------------
@@ -326,25 +377,18 @@ synthesis    ``config.mk``         ``1_synth.v`` of the patched tree, made as th
 patch        ``eco_cones.py``      ``patch.tcl``, the change to the netlist, and
                                    ``patch.rpt``
 placement    ``eco_change.tcl``    ``placed.odb``: the patch, with the new cells legal
-route        ``eco_route.py``,     ``routed.odb``: the changed nets routed
-             ``eco_route.tcl``
-clean-up     ``eco_clean.py``      ``clean.odb``: the router's checks against every
-                                   net, and its repair
+route        ``eco_route.py``,     ``routed.odb``: the changed nets routed, the
+             ``eco_route.tcl``     others held as special wiring
+clean-up     ``eco_clean.py``      ``clean.odb``: every net plain, the router's
+                                   checks and repair in sessions of four passes
 final        ``eco_finish.tcl``    ``6_final.odb``, DEF, SPEF and the timing report
 GDS          ``port_gds.py``       ``6_final.gds``
 count        ``eco_count.py``      ``count.txt``: cells added and moved
 ===========  ====================  ==================================================
 
-Where it stands: on the routed partition of ``runs/port-route-7``, ECO 1's
-patch adds 136 cells (an OR or AND condition on the 64 compensation bits and
-on the IEC bits of the eight lanes' N1 registers), ABC's ``cec`` proves the
-patched database equal to the new netlist at every sink, and the placement
-stage legalizes it with no cell of the start moved. The route stage routed
-it with no marker in its own count (``runs/port-eco-1``), and sign-off then
-found 319 corner-spacing and end-of-line markers against held wires, which
-the clean-up stage below is there to repair; it has not yet finished on ECO
-1, so ECO 1 is not signed off. ECO 2's patch adds 59 cells and removes 4;
-its layout waits for ECO 1's.
+The route and clean-up stages share their code for wires, markers and router
+sessions (``eco_wires.py``). ``make port-eco-image-<revision>`` draws a
+revision's final database with its new cells in red.
 
 **Patch.** No tool computes a functional patch, so ``eco_cones.py`` derives it
 from the netlists. A sink is a register input, a macro or clock gate input or
@@ -410,28 +454,33 @@ every round routed all changed nets again and its first pass undid the last
 (ECO 1: 25, 121 and 189 markers after rounds of five passes). A marker with
 no held net near it gets more passes instead. At the end the held nets
 become plain nets again, and the stage stops if any of their wires changed.
-Each round is a router session of its own on eight threads (about 14 GB on
-ECO 1), because the detailed router runs on one thread when called from
-Python. Its later passes take one or two minutes each.
+Each round is a router session of its own (``eco_route.tcl``, a global and
+a detailed route of the plain nets) on eight threads, about 13 GB on ECO 1,
+because the detailed router runs on one thread when called from Python. Its
+later passes take one or two minutes each.
 
 **Clean-up.** The detailed router checks no corner spacing and no
 end-of-line keep-out against special wiring, so the route's own count of 0
 markers on ECO 1 hid 319 such markers between new and held wires, which
-sign-off's routing check found. The clean-up stage therefore gives the
+sign-off's routing check found. The clean-up stage therefore hands the
 router the whole partition with every net plain and routed, in sessions of
-four passes at eight threads (about 26 GB). The router reads the wires as
-they are, finds the markers among all nets and repairs what it can; on ECO
-1 its first session took 160 markers to 93 in 40 minutes, and its later
-passes over large tiles, 23 minutes each, changed nothing. After each
-session, a marker counts only if one of its nets differs from the start
-database, since the start's sign-off found none among the others while the
-session reports some there (clock nets against the rails near the die's
-edge). The signal nets of each counted marker lose their wires, clock nets
-only if they are the changed net, and the next session routes them as new
-nets among all others, at most five sessions. A pin without access
-(DRT-1231, seen on an untouched scan-enable pin) destroys that pin's net's
-wire and starts the session again. The stage fails on any net left without
-a wire, and reports how many nets it changed.
+four passes at eight threads (up to 26 GB). The router reads the wires as
+they are, finds the markers among all nets and repairs what it can. A
+session ends after four passes because on ECO 1 a longer session took 160
+markers to 93 in its first four passes (about 40 minutes), while the passes
+after them, over large tiles at 23 minutes each, changed nothing.
+
+After each session a marker counts only if one of its nets differs from the
+start database. The start's sign-off found no marker among the other nets,
+while a session reports some there (clock nets against the rails near the
+die's edge). The signal nets of each counted marker lose their wires, clock
+nets only if they are changed nets themselves, and the next session routes
+them as new nets among all others, at most five sessions. A pin without
+access (DRT-1231, seen on an untouched scan-enable pin) costs that pin's net
+its wire, and the session runs again. The stage fails on any net left
+without a wire and reports how many nets it changed. The first two passes
+of a session cover the whole partition (about 18 minutes each on ECO 1)
+however few nets it routes, and that fixed cost sets the stage's time.
 
 Two lighter forms were tried on ECO 1 and stopped: plain nets within 0.3
 um and then 0.06 um of the changed wiring, with all others held, gave
@@ -455,8 +504,36 @@ the bench runs that the patches add. Its ``[frozen]`` table keeps ports, pin
 shapes and order, outline, clock tree and placement against the start
 database, except for ECO 2's new registers on the clock tree (the check
 leaves filler and decap cells out), and its goals are at most 200 cells
-added and 400 moved.
-``make port-eco1-signoff`` and ``make port-eco-signoff`` run them.
+added and 400 moved. ``make port-eco1-signoff`` and ``make port-eco-signoff``
+run them, and ``make signoff`` runs both after laying out the ECOs.
+
+**ECO 1.** On the final database of port-route-7 the stages give these
+figures (port-eco-1):
+
+=========  ==========================================================================
+stage      result
+=========  ==========================================================================
+patch      96 changed sinks, the 64 bits of ``u_b3/compensation_write_data`` and the
+           IEC bits of the eight lanes' ``u_lane/s5_out``; 136 cells added, 11 for
+           each compensation byte and 6 for each lane, proved by ABC's ``cec`` in
+           the first round
+placement  3,516 filler and decap cells taken out and 3,451 placed again; new cells
+           legal within 13.4 um of their start; no cell of the start moved
+route      three rounds of 669, 24 and 13 nets, 1 h 50 min, with 0 markers in the
+           router's own count
+clean-up   four sessions in 2 h 23 min: the first stopped at DRT-1231, the others
+           left 38, 1 and 0 markers on changed nets; 29 nets changed, 674 differ
+           from the start, 55 markers left among unchanged nets
+final      no net breaks the antenna rules; setup +2.4 ps at SS and hold +0.8 ps at
+           FF in the flow's own timing
+count      136 added, 0 moved, 0 removed: ECO COUNT PASS
+=========  ==========================================================================
+
+The 55 markers among unchanged nets are the router's own and are left for
+sign-off's routing check to judge. ECO 1's whole sign-off on the cleaned
+layout has not been run, so ECO 1 is not signed off. ECO 2's patch adds 59
+cells and removes 4, and its layout on the result of ECO 1 has no run record
+yet.
 
 Timing budgets
 --------------
@@ -489,10 +566,23 @@ ports                    clock  input    output
 ps) with ``set_max_delay -ignore_clock_latency`` and has no hold check. The
 request word is held from before ``request`` rises until the next request is
 taken, and the answer from before ``acknowledge`` rises until the next access
-finishes, and each handshake line passes two synchronizer flops before the data are
-used, so a bound of one period keeps the data ahead of it. ``rst_n`` and ``ring_rst_n`` are
-asynchronous, reach only synchronizer first stages and are bounded the same
-way.
+finishes. Each handshake line passes two synchronizer flops before the data
+are used, so a bound of one period keeps the data ahead of it. ``rst_n`` and
+``ring_rst_n`` are asynchronous, reach only synchronizer first stages and are
+bounded the same way. Their input delay is set against the mean clock arrival
+like every other budget. Flat timing adds that reference's arrival (664.1 ps
+at SS in the flat run) to the launch of the bound, and on port-route-7 with
+top-route-8 it reads ``rst_n`` into ``u_port3``'s synchronizer 157.6 ps
+short, while the top's own sign-off passes the same net by 106.3 ps and the
+path itself takes 401 ps. Setting the input against the ideal clock rebuilds
+the top, which has not been done.
+
+The partition's views carry no slew limit on their pins and clamp their
+tables, so the top's wires reached the far partitions' pins with over 1 ns
+of slew and neither repair nor sign-off saw it (``runs/top-route-8``). The
+top's constraints therefore set the cells' own limit of 320 ps on the whole
+design (``set_max_transition``), which OpenSTA takes only on the design,
+ports and clocks.
 
 Partition
 ~~~~~~~~~
@@ -506,8 +596,8 @@ the allowance for a top port buffer and up to 12 um of wire between the top
 pin and the partition pin: the partition's own BUFx2 port buffer on ``rst_n``
 takes 33 ps at SS with 5.5 fF, so we allow 30 ps for the top's side on top of
 the external budget. The top's floorplan puts one port buffer for each lane
-in the edge strip, level with both pins (see the top level below), which
-uses up to 23.7 ps of it at SS:
+in the edge strip, level with both pins, which uses up to 23.7 ps of it at SS
+against the views of port-route-4 (see the top level below):
 
 - ``ing_*`` input: 425 + 30 = 455 ps,
 - ``egr_*`` output: 470 + 30 = 500 ps.
@@ -519,10 +609,15 @@ the boundary. The longest top route runs from the top's central logic column to
 150 um across ``u_port1`` on M7 and 90 um along the edge, some 400 um. On M7
 (12.5 ohm and 0.15 fF per um) with a repeater every 100 um this takes about
 130 ps, and the top's flop about 60 ps to its output. We give the top side 400
-ps, about twice that, because the top is not placed yet and its hold buffers
-sit on these paths, and leave the partition 941 - 30 - 400 = 511 ps:
+ps, about twice that, because the top was not placed when the budget was set
+and its hold buffers sit on these paths, and leave the partition
+941 - 30 - 400 = 511 ps:
 
 - every such input: 400 ps, every such output: 400 ps.
+
+On top-route-8 the crossing over ``u_port2`` reaches ``u_port3``'s pins with
+up to 0.563 ns of slew, and flat timing across both levels misses setup by
+58.6 ps on ``reg_*`` into ``u_port3`` and by 33.9 ps on ``fsync``.
 
 The partition needs its share for the clock gate. Its enable is timed against
 the clock at the root, while the input delay counts from the mean register
@@ -553,16 +648,21 @@ Threshold mix
 
 Synthesis maps with LVT first (flops, tie cells and clock buffers are LVT),
 then RVT and SLVT, and ABC takes SLVT wherever it is quicker, which gave
-25.5% SLVT cells against a limit of 25%. The place stage moves the SLVT cells
-with the most slack to LVT of the same footprint, down to a fifth of all
-cells, starting at 200 ps of slack. On the current netlist 584 cells move
-and the share is 22.1%. On the first netlist the move left the worst setup
-slack unchanged.
+25.5% SLVT cells against a limit of 25% (``runs/port-place-1``). The place
+stage moves the SLVT cells with the most slack to LVT of the same footprint,
+down to a fifth of all cells, starting at 200 ps of slack. On port-route-6,
+760 cells move and the share is 22.1% after placement. The repairs and the
+threshold swaps after it end at 21.2% on port-route-7. The top's place
+stage makes the same move (938 cells on top-route-6) and leaves 20.0% of the
+top's own cells SLVT. On the final databases of port-route-7 and
+top-route-8, ``make check-vt-share`` reads 21.9% of the top's own cells and
+21.2% over the hierarchy.
+On the first netlist the move left the worst setup slack unchanged.
 
 Top level
 ---------
 
-The die is one column of the four partitions, 222.10 um wide and 878.85 um
+The die is one column of the four partitions, 230.742 um wide and 878.850 um
 high. ``u_port0`` and ``u_port1`` stand in the south half mirrored about the
 x axis, and ``u_port2`` and ``u_port3`` in the north half unmirrored, so that
 every partition's interface edge faces the trace region between ``u_port1``
@@ -582,21 +682,26 @@ stage       script                          result
 synthesis   ``flow/tcm_top/config.mk``      ``1_synth.v``, the top's own logic
 floorplan   ``floorplan.tcl``               ``floorplan.odb``: die, rows, partitions, macros
 pins        ``pins.tcl``                    ``pins.odb``: every signal pin on its edge
-taps        ``taps.tcl``                    ``taps.odb``: cut rows, end caps, well taps
+taps        ``taps.tcl``                    ``taps.odb``: cut rows, end caps, well taps,
+                                            taps beside the gap blockages
 power grid  ``pdn.tcl``                     ``pdn.odb``: rails, straps, M9 supply pins
 scan        ``scan.tcl``                    ``scan.odb``: scan flops and first chains
 global      ``global.tcl``                  ``global.odb``: fixed flops, placement, chains
 place       ``place.tcl``                   ``place.odb``: repair, legal placement, checks
 clock tree  ``cts.tcl``                     ``cts.odb``: trees, repair on propagated clocks
-global      ``grt.tcl``,                    ``grt.odb``: guides, crossings moved to M7
-route       ``crossings.tcl``
-detailed    ``route.tcl``                   ``route.odb``: detailed route, fill
-route
-ECO         ``eco.tcl``                     ``eco.odb``: repair on extracted parasitics
+global      ``grt.tcl``,                    ``grt.odb``: guides, repair on their wires,
+route       ``crossings.tcl``               guides again, crossings moved to M7
+detailed    ``route.tcl``                   ``route.odb``: gap taps where a database lacks
+route                                       them, detailed route, fill
+extraction  ``extract.tcl``                 ``route.spef``, in a session of its own
+ECO         ``eco.tcl``                     ``eco.odb``: far branches, threshold swaps
 final       ``final.tcl``                   ``6_final.odb``, DEF, netlist, SPEF
+GDS         ``top.mk``                      ``6_final.gds``, with the partition's GDS
+hand-off    ``handoff.tcl``                 abstract, netlist, SPEF, and a Liberty view
+                                            for each corner from a session of its own
 ==========  ==============================  ================================================
 
-``make top-place`` runs them all (about 15 minutes at four threads),
+``make top-place`` runs the stages up to placement,
 ``make top-<stage>`` restarts from the stage before,
 ``make check-top-floorplan`` holds the placed top to the plan below, and
 ``make top-congestion`` routes it globally and draws it. ``make top-early``
@@ -606,15 +711,25 @@ layout, while the floorplan stage and every later stage read the routed
 partition's hand-off views (``make port-handoff``). The partition's outline
 is fixed, so its abstract keeps its size and pins from one partition run to
 the next. ``TOP_ROUTE_PASSES`` stops the detailed router after that many
-passes. The top's ECO stage reads the routed top's parasitics from
-``extract.tcl`` and repairs by threshold swaps in place as the partition's
-does. It first steps the far partitions' branch buffers to slower flavours
-where their wake inputs (``ing<q>_valid``) miss setup, as the global route
-stage does before its hold repair (see Clock tree), and its hold swaps may
-change the lane port buffers' flavour too. ``TOP_ECO=swaps``, the
-default, keeps the swaps even where a miss is left, since a repair with new
-cells would reroute the whole top, and ``TOP_ECO=0`` passes the routed
-database on without the ECO.
+passes.
+
+The global route stage repairs slew, capacitance, setup (15 ps margin) and
+hold (15 ps) on the router's own wires, before the crossings go to M7, and
+then routes globally again. Its estimates agreed with extraction on the paths
+into the trace macros, where the clock tree stage's placement estimates had
+read -2.3 ps and extraction read -231.4 ps (``runs/top-route-6``). The
+router's incremental mode spent over half an hour on the partitions' false
+overflow, so the repair is followed by a fresh global route instead. A
+repeater that the legalizer cannot place within its default search is placed
+again with a wider one. The top's ECO stage reads the routed top's parasitics
+from ``extract.tcl`` and repairs by threshold swaps in place as the
+partition's does. It first steps branch buffers of the clock trunk to slower
+flavours where a partition's wake input (``ing<q>_valid``) misses setup (see
+Clock tree), and its hold swaps may change the lane port buffers' flavour too.
+``TOP_ECO=swaps``, the default, keeps the swaps even where a miss is left,
+since a repair with new cells would reroute the whole top, over two hours.
+``TOP_ECO=0`` passes the routed database on without the ECO, and any other
+value (``TOP_ECO=repair``) goes on to that repair.
 
 Each partition's Liberty view is written in a session with one corner and
 from the partition's constraints without ``set_driving_cell``. With several
@@ -626,62 +741,62 @@ every layer up to M6 whole, and it gets ``SYMMETRY X Y``, which
 Floorplan
 ~~~~~~~~~
 
-The floorplan stage reads the sizes of ``tcm_port`` and ``fakeram7_256x256``
-(33.25 x 84 um) from their LEFs and stacks the die from the south. Every
-block's corner lies on a 2.16 um grid, which is a whole number of rows (0.27
-um) and of M4 tracks (0.048 um), so the pins of the partitions and macros land
-on the top's tracks. A mirrored partition is 150.39 um high, which is no
-whole number of M4 pitches, so it moves up by 0.018 um more.
+The floorplan stage reads the sizes of ``tcm_port`` (222.102 x 148.770 um)
+and ``fakeram7_256x256`` (33.25 x 84 um) from their LEFs and stacks the die
+from the south. The south edge of every block lies on a 2.16 um grid, which
+is a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so the M4
+pins of the partitions and macros land on the top's tracks. A partition is
+148.77 um high, which is no whole number of M4 pitches, so the pins of a
+mirrored one fall 0.006 um short of a track and it moves up by that much.
 
-==============================  ==============  ==========
-region, south to north          y (um)          size (um)
-==============================  ==============  ==========
-south margin                    0 to 4.33       4.33
-``u_port0`` (MX)                4.33 to 153.10  148.77
-channel                         153.10 to       4.59
-                                157.69
-``u_port1`` (MX)                157.69 to       148.77
-                                306.46
-trace region                    306.46 to       270.26
-                                576.72
-``u_port2`` (R0)                576.72 to       148.77
-                                725.49
-channel                         725.49 to       4.59
-                                730.08
-``u_port3`` (R0)                730.08 to       148.77
-                                878.85
-==============================  ==============  ==========
+==============================  ====================  ==========
+region, south to north          y (um)                size (um)
+==============================  ====================  ==========
+south margin                    0 to 4.326            4.326
+``u_port0`` (MX)                4.326 to 153.096      148.770
+channel                         153.096 to 157.686    4.590
+``u_port1`` (MX)                157.686 to 306.456    148.770
+trace region                    306.456 to 576.720    270.264
+``u_port2`` (R0)                576.720 to 725.490    148.770
+channel                         725.490 to 730.080    4.590
+``u_port3`` (R0)                730.080 to 878.850    148.770
+==============================  ====================  ==========
 
 Each gap between blocks is at least 4.32 um: two row halos of 1.08 um and
 eight rows, for the pin stacks of the partition whose interface edge faces it,
 and for repeaters. The south margin holds the ring and alarm port buffers.
+Inside the trace region three rows of macros stand 4.56 um apart, with 4.584
+and 4.560 um between them and ``u_port1`` and ``u_port2``, so the region is
+3 x 84 + 2 x 4.56 + 4.584 + 4.560 = 270.264 um high. The die's height is
+therefore 4 x 148.770 + 270.264 + 4.326 + 2 x 4.590 = 878.850 um.
 
-The trace region has four macro columns of three, two on each side of a
-logic column:
+Every partition stands one edge strip of 4.32 um in from the west and east
+die edges, so the die is 222.102 + 2 x 4.32 = 230.742 um wide and covers
+230.742 x 878.850 = 202,788 um2, inside the outline limit of 206,000 um2.
+The trace region spans the whole width, strips included, and has four macro
+columns of three, two on each side of a logic column:
 
-====================  ===============  =========  ======================================
-column, west to east  x (um)           turned     holds
-====================  ===============  =========  ======================================
-A                     0 to 33.25       MY         port 0, thirds 0 to 2 from the south
-channel               33.25 to 44.05
-B                     44.05 to 77.30   MY         port 1, thirds 0 to 2 from the south
-logic                 77.30 to 144.77             ``trace_compare``, ``ring_slave``,
-                                                  ``defect_summary``
-C                     144.77 to        R0         port 2, thirds 0 to 2 from the north
-                      178.02
-channel               178.02 to
-                      188.84
-D                     188.84 to        R0         port 3, thirds 0 to 2 from the north
-                      222.09
-====================  ===============  =========  ======================================
+====================  ===================  =========  ======================================
+column, west to east  x (um)               turned     holds
+====================  ===================  =========  ======================================
+A                     0 to 33.250          MY         port 0, thirds 0 to 2 from the south
+channel               33.250 to 44.050
+B                     44.050 to 77.300     MY         port 1, thirds 0 to 2 from the south
+logic                 77.300 to 153.414               ``trace_compare``, ``ring_slave``,
+                                                      ``defect_summary``
+C                     153.414 to 186.664   R0         port 2, thirds 0 to 2 from the north
+channel               186.664 to 197.478
+D                     197.478 to 230.728   R0         port 3, thirds 0 to 2 from the north
+====================  ===================  =========  ======================================
 
 The macros have all their pins on one long edge, so MY in the west columns
 and R0 in the east columns turn every pin edge toward the logic column. B
 and C face it directly, and A and D face the backs of B and C across a
 channel, so the nets of exactly one macro cross another on M6, which is the
-fix of the design review's finding on M6 over the trace macros. Rows of macros
-are 4.56 um apart, and 4.58 and 4.56 um separate them from ``u_port1`` and
-``u_port2``.
+fix of the design review's finding on M6 over the trace macros. Column A is
+flush with the west edge, and D stands on the last whole site short of the
+east edge (0.014 um in), with C one channel and one macro west of it on the
+site grid.
 
 The channel between two macro columns takes the pin stacks of the outer
 macro and the hold buffers in front of its 267 inputs, which we count at five
@@ -690,7 +805,9 @@ per input (BUFx2, 0.087 um2) at half density along the macro's 84 um:
 4.97 um. The first detailed route of the top left its densest M2 and M3
 markers in those 4.97 um channels and along the macro pin edges
 (``runs/top-route-3``), so each channel is now 10.8 um, inside the 12 um
-limit, and the logic column gets the rest of the width, 67.5 um.
+limit, and the logic column gets the rest of the width,
+230.742 - 4 x 33.25 - 2 x 10.8 = 76.142 um, of which the site grid leaves
+76.114 um.
 
 Pins
 ~~~~
@@ -698,39 +815,50 @@ Pins
 =============================================  =====  =====  ==========================================
 pins                                           edge   layer  place
 =============================================  =====  =====  ==========================================
-``ing<q>_*``                                   west   M4     on partition ``q``'s own ``ing_*`` pin
-``egr<q>_*``                                   east   M4     on partition ``q``'s own ``egr_*`` pin
+``ing<q>_*``                                   west   M4     level with partition ``q``'s ``ing_*`` pin
+``egr<q>_*``                                   east   M4     level with partition ``q``'s ``egr_*`` pin
 ``scan_in[0:8]``                               west   M4     gap between ``u_port1`` and the macros
 ``clk``, ``rst_n``, ``fsync``, ``sec_tick``,   west   M4     gap between macro rows 0 and 1
 ``test_mode``, ``scan_en``
 ``scan_out[0:8]``                              west   M4     gap between the macros and ``u_port2``
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``,   south  M5     centred under the logic column, 0.576 um
-``ring_out_*``, ``alm_path``, ``alm_tc``,                    apart
-``alm_frame``
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,   south  M5     centred on the edge, under the logic
+``ring_out_*``, ``alm_path``, ``alm_tc``,                    column, x 79.356 to 151.356 um, 0.576 um
+``alm_frame``                                                apart
 =============================================  =====  =====  ==========================================
 
 A lane pin of the top lies level with its partition's pin, one edge strip
-away. Each lane gets an LVT BUFx2 port buffer fixed in the strip beside its
-pin, at most 4.3 um from the partition pin. Against the partition's Liberty
-view at SS the top's side of an ingress lane takes 23.3 to 23.7 ps and of an
-egress lane 14.5 to 16.4 ps, inside the 30 ps that the partition's budget
-leaves the top. An RVT buffer would take 30.9 ps on ingress, so the lane
-buffers are kept out of repair and the threshold swaps. The buffers of the west system pins are fixed beside
-their pins in the same way. The gaps between two trace macros of a column
-are placement blockages: the macros' halos leave too little of them for M5
-straps, so rows there were fed along M1 and M2 from the logic column alone
-and showed the top's worst drop (3.67%, ``runs/top-route-5``). The west pins
-stand 0.384 um apart in the middle of their gap, where no macro covers M4.
+away. Each lane gets a BUFx2 port buffer fixed in the strip beside its pin, at
+most 4.3 um from the partition pin. Timed against the partition's views of
+port-route-4, the top's side of an ingress lane takes 23.3 to 23.7 ps at SS
+with an LVT buffer and of an egress lane 14.5 to 16.4 ps, inside the 30 ps
+that the partition's budget leaves the top (design review, row C6). An RVT
+buffer would take 30.9 ps on ingress, so the lane buffers and their nets are
+kept out of repair (``dont_touch``), and only the ECO stage's hold swaps and
+far-branch steps may change their flavour. On top-route-8, 483 of the 544 lane
+buffers are LVT, the hold swaps made 58 RVT, and the wake inputs
+``ing0_valid``, ``ing1_valid`` and ``ing3_valid`` have SLVT buffers. The lane
+timing figures were not taken again on the present layouts.
 
-``fsync`` and ``sec_tick`` enter a flop fixed beside their pin. The alarm
-flops were first fixed in the south margin beside their pins too, but the clock
-tree reached them 270 ps after the mean of the top's flops, so they are now
-placed freely and stand in the trace region with the rest of the top's logic.
-On ``runs/top-route-7`` they stand 335 to 360 um above their pins and are
-clocked with the free registers, 4.6 to 12.8 ps after the mean arrival of the
-top's registers at SS. The repair at global route of that run put repeaters
-on their nets, and every alarm output meets its budget there,
-``alm_path[2]`` with the least slack (67.3 ps at SS).
+The gaps between two trace macros of a column are placement blockages: the
+macros' halos leave too little of them for M5 straps, so rows there were fed
+along M1 and M2 from the logic column alone and showed the top's worst drop
+(3.67%, ``runs/top-route-5``). The west pins stand 0.384 um apart in the
+middle of their gap, where no macro covers M4. The buffers of the scan pins
+stand beside their pins. Those of ``clk``, ``rst_n``, ``test_mode`` and
+``scan_en``, and the flops that take ``fsync`` and ``sec_tick``, go to the
+first free sites of their gap's rows beyond the blockage, 33 to 35 um from
+their pins (``runs/top-route-6``).
+
+The alarm flops were first fixed in the south margin beside their pins, but
+the clock tree reached them 270 ps after the mean of the top's flops
+(``runs/top-cts-1``), so they are now placed freely and stand in the trace
+region with the rest of the top's logic. On top-route-8 they stand 335 to 360
+um above their pins, with six or seven buffers between each flop and its pin,
+the port buffer among them, and every alarm output meets its budget,
+``alm_path[2]`` with the least slack (99.9 ps at SS). The port registers' skew
+is 28.3 ps against a limit of 47.05 ps. They are clocked with the free
+registers, 4.6 to 12.8 ps after the mean arrival of the top's registers at SS
+on top-route-7, which was not measured again.
 
 Power grid
 ~~~~~~~~~~
@@ -751,51 +879,66 @@ Each pitch holds one VDD and one VSS strap. The top's rows take half the
 partition's strap density on M5 and M6, since its cells are sparse. The M7
 pairs take about a tenth of the M7 tracks, which leaves nine tenths for the
 top's signals over the partitions, and they drop onto every partition's M6
-supply straps, 714 vias a rail and partition. The channels and the south
-margin are narrower than the M6 pitch, so M5 also joins M7 directly. The
-vias from V5 up are spread to a cut pitch of 0.078 um (0.114 um on V8),
-because the deck's cut spacing is wider than the technology LEF's. The
-platform gives M8 and M9 no resistance, which stops the grid analysis, so
-each stage sets the extraction rules' 8.4 and 8.9 ohm per um.
+supply straps, with 714 vias on VDD and 680 on VSS over each partition on
+top-route-8. The channels and the south margin are narrower than the M6 pitch,
+so M5 also joins M7 directly. The vias from V5 up are spread to a cut pitch of
+0.078 um (0.114 um on V8), because the deck's cut spacing is wider than the
+technology LEF's. The platform gives M8 and M9 no resistance, which stops the
+grid analysis, so each stage sets the extraction rules' 8.4 and 8.9 ohm per
+um.
 
 The bumps stand on a 50 um grid for each rail, with the VSS grid offset by
 half a pitch in x and in y, 85 VDD and 72 VSS bumps on the die. Each is a
-16 um pad, and the M9 pitch puts two straps of its rail under it.
+16 um pad, and the M9 pitch puts two straps of its rail wholly under most
+pads. Under the VDD column at x 165.371 um and the VSS column at x 90.371 um
+only one strap lies wholly under each pad.
 ``scripts/top_bumps.py`` reads the power grid and writes
 ``flow/tcm_top/bumps.toml``, a ``[power]`` table with three feed points along
 each strap under each pad, 459 for VDD and 378 for VSS, for the sign-off's
-drop analysis (``make top-bumps``). The top's share of the static drop is
-2.5%, which has not been analysed yet.
+drop analysis (``make top-bumps``). The committed file was written for the
+present die, and each of its 837 feed points lies on an M9 strap of its own
+rail in the final database of top-route-8.
+
+The top's share of the static drop is 2.5%. The sign-off's analysis draws
+each partition's whole current at one M1 node at the partition's centre, and
+on top-route-8 its worst drop stands at those nodes: 1.62% on VDD (at
+``u_port2``) and 4.67% on VSS (at ``u_port0``). The layout instead feeds a
+partition through the V6 arrays of every M7 strap that crosses it, and the
+partition's own run reads 0.39%, so the VSS figure is kept open as a fault of
+the tool. ``make check-top-ir`` judges the top's own cells without those
+nodes and reads 1.07% on VDD and 1.99% on VSS on the sign-off of
+top-route-8.
 
 Placement
 ~~~~~~~~~
 
-The synthesis buffers are removed and every port but the lanes gets a
-buffer. Global placement is timing driven at a target density of 0.35, with
-every cell of the top's logic held by a region to the trace region. Left
-free, 2,100 cells settled over ``u_port0`` and ``u_port1``, between their
-loads in the trace region and the pins of ``u_port0``, and the placer did not
-converge (``runs/top_global.rst``). The region is removed after global
-placement, because the legalizer keeps every cell outside its group out of a
-region, repair buffers too. The buffers of the timing-driven rounds are not
-kept, and routability mode is off, because its estimate reads the partitions
-as tiles with no tracks.
+The synthesis buffers are removed and every port gets a buffer, the lanes' and
+the west pins' fixed as above. Global placement is timing driven at a target
+density of 0.35, with every cell of the top's logic held by a region to the
+trace region. Left free, 2,100 cells settled over ``u_port0`` and ``u_port1``,
+between their loads in the trace region and the pins of ``u_port0``, and the
+placer did not converge (``runs/top_global.rst``). The region is removed after
+global placement, because the legalizer keeps every cell outside its group out
+of a region, repair buffers too. The buffers of the timing-driven rounds are
+not kept, and routability mode is off, because its estimate reads the
+partitions as tiles with no tracks.
 
-The place stage repairs slew and capacitance, which puts about 3,100
-buffers on the long nets, the 256 write data nets to all twelve macros and
-the register buses to all four partitions above all. About 3,800 cells then
-stand over a partition or a macro, where no row is. They go to the nearest
-edge of that block beyond its halo, so the legalizer only slides them along
-the rows of a channel or a gap, and the repeaters of the wires across the
-partitions end up in the channels. The stage then repairs setup, legalizes
-again, moves SLVT cells with 200 ps of slack or more back to LVT until a
-fifth of the cells are SLVT, and checks the constraints, the blocks and the
-supplies as the partition's stage does.
+The place stage repairs slew and capacitance with the partition's margins,
+which put 4,225 buffers on 869 nets in the placement of top-route-6, on the
+256 write data nets to all twelve macros and the register buses to all four
+partitions above all. 3,668 cells then stood over a partition or a macro,
+where no row is. They go to the nearest edge of that block beyond its halo, so
+the legalizer only slides them along the rows of a channel or a gap, and the
+repeaters of the wires across the partitions end up in the channels. The stage
+then repairs setup, legalizes again, moves SLVT cells with 200 ps of slack or
+more back to LVT until a fifth of the cells are SLVT (938 cells on
+top-route-6), and checks the constraints, the blocks and the supplies as the
+partition's stage does. Top-route-7 and top-route-8 keep this placement.
 
 Scan
 ~~~~
 
-The top's 1,696 flops become scan flops as in the partition. The 1,544 core
+The top's 1,735 flops become scan flops as in the partition. The 1,583 core
 flops are cut into eight stripes of equal count from west to east, and
 chain ``i`` passes ``u_port0`` to ``u_port3`` as the RTL connects them, then
 runs from ``u_port3``'s ``scan_out[i]`` north through stripe ``i``, one
@@ -803,7 +946,9 @@ clock net after the other, to the ``scan_out[i]`` port. The partition pins
 thus keep the RTL's connections, which the equivalence and RTL checks compare
 pin by pin. The 152 ring-domain flops form chain 8 from ``scan_in[8]`` to
 ``scan_out[8]``. A DLLx1 lockup latch goes wherever a chain changes clock
-net and where it leaves ``u_port3``.
+net and where it leaves ``u_port3``. On top-route-6, and so on the layouts
+after it, chains 0 to 6 take 198 of the top's flops and chain 7 takes 197,
+with 20 lockup latches, two or three on each core chain.
 
 Clock tree
 ~~~~~~~~~~
@@ -814,22 +959,23 @@ four partition clock pins and to one tap for the top's own trees, and the
 tree builder works only below that tap. The trunk is built from the
 partition's SLVT BUFx12, so that it follows the partitions' trees from one
 corner to the other. The branch buffers and the upper buffers of the macro
-tree drive long wires and are BUFx24. Only the far branches take slower
-flavours later, in the global route and ECO stages (below). The buffers of
-the routed top of ``runs/top-route-7`` are these, where ``<side>`` is
+tree drive long wires and are BUFx24. Only the branch and end buffers take
+slower flavours later, in the ECO stage (below). Top-route-8 was built from
+the clock tree database of top-route-7, so both have the same trunk, and the
+buffers of the final database of top-route-8 are these, where ``<side>`` is
 ``below`` or ``above`` the clock port and ``<x>`` is a macro column's
 position in um:
 
 ===================================  =========================================  ============================================  ===================
-buffer                               place                                      drives                                        cell on top-route-7
+buffer                               place                                      drives                                        cell on top-route-8
 ===================================  =========================================  ============================================  ===================
 ``clock_root``                       row nearest the ``clk`` pin                the centre                                    BUFx12, SLVT
 ``clock_centre``                     halfway between the two forks              the first leg buffer of each side and the     BUFx12, SLVT
                                                                                 chain ahead of the tap
 ``clock_leg_<side>_<i>``             evenly along the line from centre to fork  the next leg buffer, the last one the fork    BUFx12, SLVT
 ``clock_fork_<side>``                halfway between its two branch buffers     two branch buffers                            BUFx12, SLVT
-``clock_branch_<port>``              row of the top region nearest the          a near branch's stage, or a far crossing      BUFx24, SLVT on the near, LVT on the far branches
-                                     partition's clock pin
+``clock_branch_<port>``              row of the top region nearest the          a near branch's stage, or a far crossing      BUFx24, LVT on ``u_port0`` and ``u_port1``,
+                                     partition's clock pin                                                                    SLVT on ``u_port2`` and ``u_port3``
 ``clock_end_<port>``                 row beside a far partition's clock pin     the far pin                                   BUFx12, RVT on ``u_port0``, LVT on ``u_port3``
 ``clock_stage_<port>``               beside the branch buffer of a near pin     the first trim                                BUFx12, SLVT
 ``clock_trim_<port>_<i>``            beside the branch buffer of a near pin     the next trim, the last one the near pin      BUFx12, SLVT
@@ -850,12 +996,13 @@ buffer                               place                                      
 ===================================  =========================================  ============================================  ===================
 
 Each leg from the centre to a fork has as many steps as keep its mean step
-under 70 um. On top-route-7 a leg is 162.4 um long and has three steps, two
-leg buffers and the fork. The gap beside the ``clk`` pin is a placement
-blockage, so the root stands in the channel between macro columns A and B
-level with the pin, and the legs run north and south in that channel. The
-forks stand at the west end of the gaps beside ``u_port1`` and ``u_port2``,
-with the branch buffers of both partitions of their side next to them.
+under 70 um. On top-route-7 and top-route-8 a leg is 162.4 um long and has
+three steps, two leg buffers and the fork. The gap beside the ``clk`` pin is a
+placement blockage, so the root stands in the channel between macro columns A
+and B level with the pin, and the legs run north and south in that channel.
+The forks stand at the west end of the gaps beside ``u_port1`` and
+``u_port2``, with the branch buffers of both partitions of their side next to
+them.
 
 Far and near branches
 ^^^^^^^^^^^^^^^^^^^^^
@@ -868,7 +1015,8 @@ it over a few microns. Driving the pin itself, the crossing of
 ``runs/top-route-6`` reached it with 224 ps of slew at FF. On
 ``runs/top-route-7`` the two crossings extracted at about 2.3 and 3.2 kohm
 with 35 and 28 fF, and the wire alone takes 41.5 and 51.8 ps at SS and 40.5
-and 51.0 ps at FF.
+and 51.0 ps at FF. The crossings of top-route-8 were routed again and have
+not been measured apart.
 
 A near branch has its branch buffer, one stage and a number of trims, all
 beside the branch buffer, and the clock tree stage chooses that number. It
@@ -876,14 +1024,15 @@ measures one trim stage on placement estimates (20.5 ps at SS and 13.5 ps at
 FF on top-route-7). It counts the far pins at their estimate plus 40 ps,
 which is what extraction of top-route-6 added to the far pins beyond the near
 ones, and keeps the count from one to six that leaves the smallest error at
-the worse corner. On top-route-7 that is five trims, 17.2 ps off at worst on
-the estimates.
+the worse corner. On top-route-7, whose tree top-route-8 keeps, that is five
+trims, 17.2 ps off at worst on the estimates.
 
 The trims are cells and the crossings are wire, and cells slow down more
 than wire from FF to SS. No count matches both corners, so the far pins come
 early at SS and late at FF. On the final database and parasitics of
 top-route-7, the early path from the fork to the pin and the late arrival at
-each pin are as follows (design review, row C8):
+each pin are as follows (design review, row C8). They have not been measured
+on top-route-8.
 
 ==================================  ================  ================
 quantity                            SS                FF
@@ -903,43 +1052,51 @@ partition's pin late enough at SS. The lane inputs need 162.9 ps of hold in
 the BC view against a hold budget of 0 ps, so they need the pin early enough
 at FF.
 
-``far_branches.tcl`` slows a far branch only as far as its wake input needs.
-Where a partition's wake input has less setup slack at SS than a margin, its
-port buffer first goes to SLVT if the input keeps 6 ps of hold at FF. Then
-the end buffer and the branch buffer take slower flavours in turn, one step
-at a time (end to LVT, branch to LVT, end to RVT, branch to RVT), until the
-wake input has its margin. The steps run twice. The global route stage runs
-them with a margin of 10 ps after its setup repair and before its hold
-repair, which can still put delay cells on the lane inputs that the steps
-make early at FF. The ECO stage runs them again on the extracted wires with
-no margin, ahead of its threshold swaps.
+``far_branches.tcl`` slows a branch only as far as its partition's wake input
+needs. It goes through all four partitions, the near ones too. Where a
+partition's wake input has less setup slack at SS than a margin, its port
+buffer first goes to SLVT if the input keeps 6 ps of hold at FF. Then the end
+buffer, where the branch has one, and the branch buffer take slower flavours
+in turn, one step at a time (end to LVT, branch to LVT, end to RVT, branch to
+RVT), until the wake input has its margin. The ECO stage makes the steps on
+the extracted wires with no margin, ahead of its threshold swaps. For
+top-route-8 they were also made at global route, ahead of hold repair, so that
+hold repair could put delay cells on the lane inputs that the steps make early
+at FF. On the router's estimates, where the crossings are not yet on M7, the
+wake inputs of ``u_port0`` and ``u_port3`` then read -65.3 and -68.1 ps with
+every buffer at RVT, and hold repair could put no cell on the lane nets, which
+are kept out of repair, so that step was taken out again.
 
-The top of top-route-7 was routed before the global route stage made these
-steps, so its ECO made them all after routing. ``u_port0`` took an SLVT port
-buffer, an LVT branch buffer and an RVT end buffer, and ``u_port3`` an SLVT
-port buffer and LVT end and branch buffers. That ECO kept to threshold swaps,
-so the lane nets took no new cells, and the hold swaps could not mend the
-lanes of ``u_port3``, because the port buffer of ``ing3_data[3]`` is already
-an RVT BUFx2. Every recorded flavour of the ``u_port3`` branch fails one of
-the two checks:
+The ECO of top-route-7 gave ``u_port0`` an SLVT port buffer, an LVT branch
+buffer and an RVT end buffer, and ``u_port3`` an SLVT port buffer and LVT end
+and branch buffers. It kept to threshold swaps, so the lane nets took no new
+cells, and the hold swaps could not mend the lanes of ``u_port3``, because
+the port buffer of ``ing3_data[3]`` is already an RVT BUFx2. Every recorded
+flavour of the ``u_port3`` branch fails one of the two checks:
 
-=========================================  ============  ===========  ==================
+=========================================  ============  ===========  ===========================
 ``u_port3`` branch                         wake setup    lane hold    timing
                                            at SS         at FF
-=========================================  ============  ===========  ==================
-as built, both SLVT (swaps-only form)      -6.7 ps       +0.1 ps      sign-off
-end and branch buffers LVT (final form)    +12.7 ps      -4.9 ps      sign-off
-end buffer RVT as well                     +18.2 ps      -7.5 ps      the flow's ECO stage
-=========================================  ============  ===========  ==================
+=========================================  ============  ===========  ===========================
+both SLVT (swaps-only form, top-route-7)   -6.7 ps       +0.1 ps      sign-off
+end and branch buffers LVT (top-route-7)   +12.7 ps      -4.9 ps      sign-off
+end buffer RVT as well (top-route-7)       +18.2 ps      -7.5 ps      the flow's ECO stage
+end buffer LVT, branch SLVT (top-route-8)  met           -12.6 ps     sign-off
+=========================================  ============  ===========  ===========================
 
-In the final form the wake inputs of ``u_port0`` to ``u_port3`` keep 15.4,
-11.4, 15.2 and 12.7 ps of setup at SS and 7.7, 14.6, 11.9 and 2.8 ps of hold
-at FF. Sign-off misses hold at FF on 24 lane inputs, 23 of ``u_port3``
-(``ing3_data[3]`` worst) and ``ing0_data[3]`` (-1.8 ps), while the lanes of
-the near partitions pass by 1.2 and 3.9 ps. The lane inputs keep at least
-229 ps of setup at SS, so the hold they lack can come from delay cells on the
-lane nets, which is what the step at global route allows. No layout has been
-built with it yet.
+In the final form of top-route-7 the wake inputs of ``u_port0`` to
+``u_port3`` keep 15.4, 11.4, 15.2 and 12.7 ps of setup at SS and 7.7, 14.6,
+11.9 and 2.8 ps of hold at FF. Sign-off misses hold at FF on 24 lane inputs,
+23 of ``u_port3`` (``ing3_data[3]`` worst) and ``ing0_data[3]`` (-1.8 ps),
+while the lanes of the near partitions pass by 1.2 and 3.9 ps. The ECO of
+top-route-8 gave SLVT port buffers to the wake inputs of ``u_port0``,
+``u_port1`` and ``u_port3``, an RVT end buffer and an LVT branch buffer to
+``u_port0``, an LVT branch buffer to ``u_port1`` and an LVT end buffer to
+``u_port3``, and every wake input then meets setup in sign-off. Sign-off
+misses hold at FF on 70 lane inputs of ``u_port3``, by up to 12.6 ps
+(``ing3_data[3]``). The lane inputs keep at least 229 ps of setup at SS on
+top-route-7, so the hold they lack could come from delay cells on the lane
+nets, and no layout has such delay yet.
 
 Groups of the top's registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -960,18 +1117,19 @@ for each column and one beside each clock pin. Hung on a leaf of the
 register tree, as before, their pins saw 95 ps of slew.
 
 Every group is balanced to the mean arrival at the four partition pins plus
-the insertion delay in the partitions' timing views. A view gives the
-earliest and latest register arrival for either clock edge, and we take the
-mean of the four values, which is 340.3 ps at SS and 235.7 ps at FF in the
-views of ``runs/port-route-7``. The stage measures each group's mean arrival
-on placement estimates, tries a chain of buffers ahead of the tap to learn
-the delay of a stage, and keeps the chain ahead of the tap and the shorter
-chains ahead of each group root that leave the smallest error at the worse
-corner. The trunk, the gates and the group roots are then fixed in place. On
-top-route-7 a stage took 20.6 ps at SS and 13.6 ps at FF, and the stage kept
-15 stages ahead of the tap and chains of 3 (free), 0 (trace gate), 3 (ring
-gate) and 2 (macros) ahead of the group roots, 23.5 ps off at worst. The
-mean late arrival of each group in that stage, on placement estimates:
+the insertion delay in the partitions' timing views. A view gives the earliest
+and latest register arrival for either clock edge, and we take the mean of the
+four values, which is 340.3 ps at SS and 235.7 ps at FF in the views of
+``runs/port-route-7``. The stage measures each group's mean arrival on
+placement estimates, tries a chain of buffers ahead of the tap to learn the
+delay of a stage, and keeps the chain ahead of the tap and the shorter chains
+ahead of each group root that leave the smallest error at the worse corner.
+The trunk, the gates and the group roots are then fixed in place. On
+top-route-7, whose tree top-route-8 keeps, a stage took 20.6 ps at SS and 13.6
+ps at FF, and the stage kept 15 stages ahead of the tap and chains of 3
+(free), 0 (trace gate), 3 (ring gate) and 2 (macros) ahead of the group roots,
+23.5 ps off at worst. The mean late arrival of each group in that stage, on
+placement estimates:
 
 ========================  ==================  ==================
 group                     no delay, SS / FF   balanced, SS / FF
@@ -983,89 +1141,115 @@ trace macros              359.5 / 236.9 ps    707.1 / 465.2 ps
 target                    691.8 / 473.7 ps    691.7 / 473.7 ps
 ========================  ==================  ==================
 
-On the routed layout the 15 stages ahead of the tap take 20.4 to 21.1 ps
-each at SS. The final form of top-route-7 gives these clock figures:
+On the routed layout of top-route-7 the 15 stages ahead of the tap take 20.4
+to 21.1 ps each at SS. The routed layouts give these clock figures:
 
-===============================================  ===================  ===================  ===================================
-quantity                                         SS                   FF                   from
-===============================================  ===================  ===================  ===================================
-top's registers, mean late arrival               668.0 ps             435.6 ps             OpenSTA on the final database
-spread of the top's registers                    113.2 ps             49.4 ps              sign-off, clocks
-partitions' registers against the top's mean     -8.1 to -2.1 ps      +6.3 to +17.8 ps     ``make check-flat-clocks`` (limit
-                                                                                           30 ps), with ``runs/port-route-7``
-the same with the view's insertion in place      +8.4 to +16.6 ps     +24.6 to +35.0 ps    design review, row C8
+=============================================  ===========  ==================  ==================  ===============================
+quantity                                       layout       SS                  FF                  from
+=============================================  ===========  ==================  ==================  ===============================
+mean arrival at the top's registers, which     top-route-8  631.5 ps            412.0 ps            sign-off, clocks
+the port budgets count from
+top's registers, mean late arrival             top-route-7  668.0 ps            435.6 ps            OpenSTA on the final database
+spread of the top's registers                  top-route-8  114.7 ps            not read            sign-off, clocks
+spread of the top's registers                  top-route-7  113.2 ps            49.4 ps             sign-off, clocks
+partitions' registers against the top's mean   top-route-8  -9.9 to +2.5 ps     +1.3 to +25.5 ps    ``make check-flat-clocks``
+                                                                                                    (limit 30 ps), with
+                                                                                                    port-route-7
+partitions' registers against the top's mean   top-route-7  -8.1 to -2.1 ps     +6.3 to +17.8 ps    the same
+the same with the view's insertion in place    top-route-7  +8.4 to +16.6 ps    +24.6 to +35.0 ps   design review, row C8
 of the partition's registers
-partition alone, mean late register arrival      321.9 to 324.0 ps    217.5 to 218.5 ps    ``runs/port-route-7``, with 12 to
-                                                                                           21 ps (SS) and 8 to 14 ps (FF) of
-                                                                                           slew at its clock pin
-===============================================  ===================  ===================  ===================================
+partition alone, mean late register arrival    top-route-7  321.9 to 324.0 ps   217.5 to 218.5 ps   port-route-7 timed with 12 to
+                                                                                                    21 ps (SS) and 8 to 14 ps (FF)
+                                                                                                    of slew at its clock pin
+=============================================  ===========  ==================  ==================  ===============================
 
 The spread at SS is set by the 20 scan lockup latches, which the tree
-reaches last (up to 715.0 ps in sign-off). Without them the top's flops
-spread 59.5 ps at SS and 45.5 ps at FF.
+reaches last (up to 715.0 ps in the sign-off of top-route-7). Without them
+the top's flops spread 59.5 ps at SS and 45.5 ps at FF on top-route-7. The
+flat figures recorded before commit ae15733 were timed without wires, because
+the flat check did not read the SPEF files correctly until then.
 
-Two points are open on top-route-7. At ``u_port3`` the lane inputs' hold at
+Two points are open on top-route-8. At ``u_port3`` the lane inputs' hold at
 FF and the wake input's setup at SS pull the far branch in opposite
-directions, and no flavour of its buffers meets both. The step at global
-route is meant to close this with delay on the lane nets, and has not been
-run on a layout. The balance target is the mean of the view's four values,
-while the partition's own registers arrive 16 to 18 ps earlier on average.
-The clock tree stage assumes that the two lie within 6 ps, and even at 40 ps
-of slew at the clock pin the gap is 11.6 ps at SS and 13.1 ps at FF. The
-flat check passes with the partition's own arrivals, but timed through the
-view ``u_port3`` reads 35.0 ps at FF, over the 30 ps limit. The target needs
-the partition's mean register arrival, written with its views. TT, the shift
-mode, the ring clock's tree, the trace macros' tree and the clock slew of
-61.2 ps at TT on one ``trace_compare`` register pin (limit 60 ps) are not
-covered here.
+directions, and no flavour of its buffers meets both. Delay on the lane nets
+could close this, and no layout has it. The balance target is the mean of
+the view's four values, while the partition's own registers arrive 16 to 18
+ps earlier on average. The clock tree stage assumes that the two lie within
+6 ps, and even at 40 ps of slew at the clock pin the gap is 11.6 ps at SS and
+13.1 ps at FF. The flat check passes with the partition's own arrivals, but
+timed through the view ``u_port3`` reads 35.0 ps at FF on top-route-7, over
+the 30 ps limit, and that timing has not been repeated on top-route-8. The
+target needs the partition's mean register arrival, written with its views.
+TT, the shift mode, the ring clock's tree and the trace macros' tree are not
+covered here. Sign-off of top-route-8 reads 62.7 ps of clock slew at TT on
+one ``trace_compare`` register pin (``u_trace/u_channel0/line_read[2]``),
+which hangs on an inner net of its tree, against a limit of 60 ps.
 
 Results
 ~~~~~~~
 
 Global routing gives a partition instance no capacity on any layer, M7
-included, whatever its abstract leaves free, so the global route stage
-rewrites the guides of the nets that cross a partition onto M7 over it, with
-via stacks at either edge (runs top-route-1 and top-route-2). The first
-detailed pass of the earlier floorplan left 15,517 markers: in columns over
-the partitions where a crossing had no free M7 track, and in the trace region
-in the 4.97 um macro channels, along the macro pin edges and in two dense
-clusters of cells (``runs/top-route-3``). With 10.8 um channels, placement
-padding and each moved guide three gcells wider on either side, the router
-jogged sideways over the partitions, where only M6 could carry a jog, and
-left 6,764 markers over ``u_port1`` alone, in columns on the M7 straps
-(``runs/top-route-4``). Each crossing now keeps a straight M7 guide one
-gcell wide, in the nearest column that no strap comes within two tracks of
-and that carries fewer than six crossings over that partition; the jog from
-the net's own column to that one is made in the via stacks just outside the
-partition (``crossings.tcl``). On the floorplan of ``runs/top-route-4`` that
-put 690 crossings into 446 columns, six at most in one
-(``runs/top-route-5``).
+included, whatever its abstract leaves free, and its layer assignment puts
+the nets that cross a partition on M3 and M5, which the abstract blocks
+(runs top-route-1 and ``top_place``). The global route stage therefore
+rewrites the guides of those nets onto M7 over the partition, with via
+stacks at either edge (``crossings.tcl``). A guide moves only where its
+middle lies over a partition and it runs over it for two gcells or more, so
+guides in the edge strips stay where they are. One in the gcell column that
+overlapped a partition's east edge by 0.13 um lost the via stack at its end
+inside the strip when it was moved (DRT-0218, ``runs/top-route-8``). Each
+crossing keeps a straight M7 guide one gcell wide, in the nearest column
+that no strap comes within two tracks of and that carries fewer than six
+crossings over that partition, and the jog from the net's own column to that
+one is made in the via stacks just outside the partition. Guides confined to
+the columns that the straps fill had left 3,757 markers over ``u_port1`` alone,
+and guides three gcells wider on either side 6,764, where the router jogged
+sideways on M6 (runs top-route-3 and top-route-4). The router
+still counts the crossings as overflow over the partitions, which is no real
+shortage, and the stage reports it apart from the rest.
 
-On the netlist of the trial and the partition views of its placement:
+The top that stands is top-route-8, built from the clock tree database of
+top-route-7, which keeps the synthesis, floorplan and placement of
+top-route-6:
 
-=======================================  ==========================================
-quantity                                 value
-=======================================  ==========================================
-own cells after synthesis                16,090 (1,386 um2), 1,696 flops
-own cells placed                         17,575: ``u_trace`` 10,836, ``u_defect``
-                                         4,421, ``u_ring`` 1,646, the rest at the top
-SLVT share                               20.0%
-setup at SS, ideal clocks, placement     WNS +0.9 ps, TNS 0
-estimates
-hold, ideal clocks                       -0.6 ps
-overflow over the trace macros           none, in either direction
-overflow elsewhere                       211 horizontal tiles in the channels and
-                                         the south margin, and vertical tiles over
-                                         the partitions on M3 and M5
-=======================================  ==========================================
+=======================================  ==============================================  ===============================
+quantity                                 value                                           from
+=======================================  ==============================================  ===============================
+own cells placed                         19,556: ``u_trace`` 11,802, ``u_defect``        place stage of top-route-6
+                                         4,630, ``u_ring`` 1,665, the rest at the top,
+                                         20.0% SLVT
+setup and hold, ideal clocks,            0.0 ps, -29.5 ps                                place stage of top-route-6
+placement estimates
+repair at global route                   1,091 repeaters on 631 nets, then setup         top-route-8
+                                         -162.5 ps and hold +6.9 ps on the fresh
+                                         global route
+crossings moved to M7                    425 nets in 331 columns, six at most in one     top-route-8
+overflow                                 49 in 46 tiles outside the partitions, none     top-route-8
+                                         over the trace macros
+detailed route                           8 passes, 0 markers, 2 h 10 min at eight        top-route-8
+                                         threads, 19.4 GB at its peak
+design area                              169,726 um2, 84% of the core                    top-route-8
+ECO                                      far-branch steps, then 146 swaps for setup      top-route-8
+                                         and 59 for hold; setup -10.2 ps at SS, hold
+                                         -4.2 ps at FF in the flow's own timing
+setup at SS                              -10.2 ps on 8 endpoints (``u_trace/ring_line``  sign-off of top-route-8
+                                         from ``ring_capture_word[0]``)
+hold at FF                               -12.6 ps on 70 lane inputs of ``u_port3``       sign-off of top-route-8
+slew over 0.32 ns                        26 pins at SS, ``u_port3/reg_wdata[4]`` worst   sign-off of top-route-8
+                                         at 0.563 ns
+clock slew at TT                         62.7 ps on one pin (limit 60 ps)                sign-off of top-route-8
+power at TT on the workload              479.7 mW, the whole block                       sign-off of top-route-8
+flat timing across both levels           setup -157.6 ps at SS (``rst_n``), hold         flat checks on port-route-7
+                                         -19.1 ps at FF (``ing3_data``)                  and top-route-8
+=======================================  ==============================================  ===============================
 
-The worst setup paths select one word of the twelve macros' read data into
-the ring access registers of ``trace_compare``. The vertical overflow is the
-global router's layer assignment: it puts nets that cross a partition on M3,
-which the abstract blocks, instead of M7 (``runs/top_place.rst``). Until
-those nets are on M7, the congestion figure elsewhere and the timing on
-routed estimates (-570 ps) do not describe the floorplan.
-
-These are the figures of the first placement. The clock tree, routing,
-static drop and sign-off figures of the later layouts are in the run records
-(``runs/top-route-*.rst``) and the table of runs.
+The sign-off of top-route-8 left out drc and the function checks, and its
+other 20 checks pass, routing, LVS, equivalence, parasitics and gate-level
+simulation among them. Of the 26 slew misses at SS, 16 are pins of
+``u_port3``, 4 of ``u_port0`` and 1 of ``u_port2``, and 5 are repeater
+inputs. The repair at global route is made before the crossings move to M7,
+so the routed crossing over ``u_port2`` reaches ``u_port3``'s pins with no
+repeater on it. Mending that needs a repeater in the 4.59 um channel between
+``u_port2`` and ``u_port3``, placed once the crossings are known, which the
+flow does not place yet. The run records (``runs/top-route-*.rst``) and the
+table of runs hold the figures of the earlier layouts.
