@@ -32,7 +32,7 @@ vars_path, start_path, routed_path, clean_path, reports = sys.argv[1:6]
 # On ECO 1 the router's first four passes took 160 markers to 93 in about 40
 # minutes; its later passes over large tiles, 23 minutes each, left the 93
 # as they were. A session therefore ends after four passes, and the nets at
-# the markers it leaves on changed nets lose their wires and route again in
+# the markers it counts lose their wires and route again in
 # the next one, where the router routes them as new nets among all others.
 PASSES = 4
 # A stop at a pin without access (DRT-1231) is met as the flow's guide
@@ -83,17 +83,27 @@ for attempt in range(1, SESSIONS + 1):
                 raise SystemExit(f"Net of pin {pin} not found")
             destroy(inst.findITerm(pin_name).getNet(), f"DRT-1231 at {pin}")
         continue
-    # A marker among nets that are as they were in the start database is left
-    # out: the start's sign-off found no marker there, while this session
-    # reports some (in ECO 1's, clock nets against the rails near the die's
-    # edge, which no pass cleared). A marker counts once one of its nets
-    # differs from the start.
+    # A marker counts once one of its nets differs from the start, or when
+    # none of its nets is a rail or has a non-default rule. Markers at rails
+    # or at such nets are left where every net is as it was:
+    # the router holds a clock net to its rule's doubled spacing, sign-off to
+    # the LEF's, and in ECO 1 no pass cleared those against the rails near
+    # the die's edge. Sign-off's routing check of ECO 1 found the two
+    # end-of-line markers between unchanged plain nets that the start
+    # already had, since its tiles fell elsewhere.
     changed = {name for name, wire in wires(block).items() if start_wires.get(name) != wire}
     found = markers(report, dbu)
-    counted = [marker for marker in found if any(find_net(block, name) is not None and
-                                                 find_net(block, name).getName() in changed for name in marker[1])]
-    print(f"Session {attempt}: {len(counted)} markers on changed nets, {len(found) - len(counted)} among nets "
-          f"as they were, {len(changed)} nets differ from the start")
+
+    def counts(names):
+        nets = [find_net(block, name) for name in names]
+        if any(net is not None and net.getName() in changed for net in nets):
+            return True
+        return bool(nets) and all(net is not None and net.getSigType() not in ("POWER", "GROUND")
+                                  and not net.isSpecial() and net.getNonDefaultRule() is None for net in nets)
+
+    counted = [marker for marker in found if counts(marker[1])]
+    print(f"Session {attempt}: {len(counted)} markers counted, {len(found) - len(counted)} at rails or clock "
+          f"nets as they were, {len(changed)} nets differ from the start")
     if not counted:
         break
     # Each counted marker's signal nets route again, clock nets aside, whose
