@@ -166,8 +166,50 @@ The final stage and the count on ``clean.odb``::
     Worst min slack at BC: 0.8 ps     (+0.6 ps on routed.odb)
 
 The 55 markers among unchanged nets are the router's own and stand for
-sign-off's routing check to judge; ECO 1's whole sign-off on this layout
-has not been run. ``routed.odb`` is the route stage's output above (flow of
+sign-off's routing check to judge. ``routed.odb`` is the route stage's output above (flow of
 commits b3c36d8 to c217095); commit 448a7be moved part of that stage's code
 into ``eco_wires.py`` without a change of function, and the stage was not
 run again.
+
+Whole sign-off of the cleaned layout
+------------------------------------
+
+``signoff run signoff/tcm_port.eco1.toml --record`` at four jobs on commit
+ee6e970 (72 minutes, mutants the longest): SIGNOFF FAIL, 28 checks pass and
+routing fails. The figures are in ``signoff.csv`` under ``tcm_port.eco1``::
+
+    fail rules/Lef58EolKeepOut/M3: 6 ... net7203 and u_engine/slot_capture[906] at 118.548 60.903 um
+    fail rules/Lef58SpacingEndOfLine/M3: 2 ... u_b3/net9304 and u_lane/_0931_ at 105.237 29.079 um
+
+All four nets have the same wires as in ``port-route-7``, and no cell within
+3 um of the first place changed. The start's own sign-off did not report
+them: its routing check splits the die into strips and tiles that depend on
+the layout, and on ``port-route-7`` one tile size saw a marker on
+``net7203`` at 114.64 um that the others did not, which the check then left
+out. Here all three tile sizes saw both places. The clean-up's last session
+had all 8 among its 55 markers on unchanged nets, and the other 47 each name
+a rail or a clock net with a non-default rule. The clean-up stage now counts
+a marker when none of its nets is a rail or has a non-default rule, changed
+or not (commit c58290d), which on this ``clean.odb`` selects exactly these
+8. ECO 1's layout has not been cleaned again with it, so the routing miss
+stands in the list of open items. The same two places lie in
+``port-route-7`` as routed, where the base sign-off passed.
+
+==================================  ====================  =====================
+figure                              port-route-7          ECO 1, cleaned
+==================================  ====================  =====================
+setup, func SS                      +16.3 ps              +2.4 ps
+hold, func FF                       +3.3 ps               +0.9 ps
+setup, shift SS                     +511.4 ps             +511.0 ps
+port skew, func SS                  13.9 ps               14.1 ps
+slew, worst pin at SS               under 0.32 ns         0.305 ns
+power at TT                         100.8 mW              100.8 mW
+IR drop, VDD and VSS                0.39%                 0.33% and 0.39%
+DRC deck, LVS                       0 markers, clean      0 markers, clean
+gate-level runs                     22 of 22              24 of 24
+bench                               11 of 11              12 of 12
+mutants, all and control            27 of 30, 16 of 20    27 of 30, 16 of 20
+coverage, lines and branches        99.4%, 99.5%          99.4%, 99.5%
+routing check                       0 markers             8 markers at 2 places
+==================================  ====================  =====================
+

@@ -17,6 +17,24 @@ tcm_port,setup_slack_ns,0.016322
 tcm_port,synth_cells,51958
 tcm_port,timed_endpoints,32638
 tcm_port,wire_length_um,544020
+tcm_port.eco1,bench_lane_latency_cycles,6
+tcm_port.eco1,bench_lane_words_per_cycle,1
+tcm_port.eco1,bench_workload_end_ns,139663
+tcm_port.eco1,bench_workload_start_ns,113646
+tcm_port.eco1,cell_area_um2,8152.19
+tcm_port.eco1,core_area_um2,32245.7
+tcm_port.eco1,die_area_um2,33042.1
+tcm_port.eco1,excepted_endpoints,4
+tcm_port.eco1,exceptions,6
+tcm_port.eco1,hold_slack_ns,0.000866
+tcm_port.eco1,lane_latency_spread_cycles,0
+tcm_port.eco1,max_delays_ns,0.941
+tcm_port.eco1,period_ns,0.941
+tcm_port.eco1,power_mw,100.819
+tcm_port.eco1,setup_slack_ns,0.002381
+tcm_port.eco1,synth_cells,52101
+tcm_port.eco1,timed_endpoints,32638
+tcm_port.eco1,wire_length_um,545142
 tcm_top,bench_lane_latency_cycles,6
 tcm_top,bench_lane_words_per_cycle,1
 tcm_top,bench_workload_end_ns,139663
