@@ -50,9 +50,13 @@ the final cells, taps and macros to its ceiling of 60% of the core.
 The selftest gives the partition's check a core of 10.8 x 5.4 um
 (``port_aspect.def``), which it must fail with an aspect of 2.000, and the
 top's check four partitions of a stand-in abstract with a 20 um channel
-between ``u_port0`` and ``u_port1`` (``wide_channel.def``). The top's check
-reads the top's synthesis settings (``build/top/orfs_vars.tcl``), so that
-case needs the top synthesized first.
+between ``u_port0`` and ``u_port1`` (``wide_channel.def``). A second case
+for the top takes its final database and moves ``u_port2``'s
+``scan_in[7]`` behind a flop of the top (``chain_order.py``), which the
+check must fail as a chain that does not pass straight from ``u_port1`` to
+``u_port2``. Repair buffers on that net are allowed. The top's check reads
+the top's synthesis settings (``build/top/orfs_vars.tcl``), so these cases
+need the top synthesized, and the second one needs it laid out.
 
 Threshold mix
 -------------
@@ -186,7 +190,14 @@ than its workload, and gives the window search a port dump that never rests.
 (``port-final``, ``port-gds``, ``port-handoff``, ``top-final``,
 ``top-handoff``), runs ``signoff run signoff/tcm_port.toml`` and the top's
 whole run with ``-D partition=block``, then the six checks above and the scan
-shift simulation of each level (``scan-sim-port``, ``scan-sim-top``). Every
+shift simulation of each level (``scan-sim-port``, ``scan-sim-top``). It
+then lays out both ECOs on the routed partition (``port-eco1``,
+``port-eco``), writes the eco views (``eco-views``), runs the sign-off of
+``tcm_port.eco1``, ``tcm_port.eco`` and the eco top (``top-eco-signoff``),
+and repeats for the eco revision the bench, the four-state run, the
+threshold mix, flat timing and clocks, idle power, the top IR drop and the
+scan shift simulation, each on the eco partition's database and sign-off
+runs. Every
 step runs even after another failed, except a build whose input failed to
 build. The run fails at the end if any step failed, and a sign-off run
 counts only with SIGNOFF PASS. ``build/checks/signoff/summary.txt`` has one
@@ -195,74 +206,38 @@ line a step with its result and time, and each step's log is beside it.
 What was run
 ------------
 
-No sign-off output existed while these checks were written, and the
-partition's final database did not exist either, so the flat timing, the
-clock check and the idle power have not run on the final layout yet. They
-ran on netlists written from the placed databases and from the databases
-after clock tree synthesis (``cts.odb``), with parasitics estimated from the
-placement (``estimate_parasitics -placement``) standing in for the sign-off's
-SPEF. The figures below are estimates of that kind. The top's clock tree was
-balanced against the partition's timing views of its placement, before the
-partition had a tree. The placed databases have no clock tree, so their flat
-timing describes nothing and is left out.
+The table gives the checks on the present layouts, the final databases of
+port-route-7 and top-route-8 and the folders of their sign-off runs. The
+flat figures are those of runs/top-route-8 (scripts of commit ae15733).
 
-==========================  ==================================  ==============================================  =========
-check                       input                               result                                          time
-==========================  ==================================  ==============================================  =========
-partition floorplan         ``build/port/cts.odb``              start 45.87%, aspect 1.500, 49.27% after the    5 s
-                                                                tree (pass)
-top channels                ``build/top/6_final.odb``           widest gap 4.968 um (pass)                      6 s
-threshold mix               ``place.odb`` of both levels        ``tcm_port`` 21.99%, ``tcm_top`` 20.00%,        2 s
-                                                                all levels 21.84% SLVT (pass)
-threshold mix               ``tcm_port`` ``cts.odb``,           ``tcm_port`` 22.58%, ``tcm_top`` 19.05%,        2 s
-                            ``tcm_top`` ``6_final.odb``         all levels 22.29% SLVT (pass)
-flat timing, func, SS       ``cts.odb`` of both levels          setup WNS -436.1 ps, hold WNS -157.2 ps         4 min
-flat timing, func, FF       same                                setup WNS -180.2 ps, hold WNS -190.2 ps         4 min
-flat timing, shift, SS      same                                setup WNS -372.0 ps, hold WNS -157.2 ps         4 min
-flat timing, shift, FF      same                                setup WNS -90.8 ps, hold WNS -190.2 ps          4 min
-clocks, func, SS            same                                top mean 783.0 ps, ``u_port1`` and              4 min
-                                                                ``u_port2`` -122 ps, ``u_port0`` and
-                                                                ``u_port3`` -33 ps from it
-clocks, func, FF            same                                top mean 505.3 ps, partitions -49.9 to +41.1    4 min
-idle power, typical         placed netlists                     idle 13.29 mW, 9.2% of 145.27 mW (pass)         7.5 min
-idle power, slow            placed netlists                     idle 16.44 mW, 14.9% of 110.22 mW               10 min
-activity of both runs       placed netlists                     1,108,967 pins, idle window 22,581 to           42 min
-                                                                23,499 ns
-selftest                    ``tests/cases/checks/``             every case fails as it must                     80 s
-==========================  ==================================  ==============================================  =========
+==========================  ==============================================  ========================================
+check                       result                                          input
+==========================  ==============================================  ========================================
+partition floorplan         start 45.78%, aspect 1.500, 51.19% placed       port-route-7
+                            (pass)
+top channels                every gap 10.814 um or less (pass)              top-route-8
+threshold mix               ``tcm_port`` 21.17%, ``tcm_top`` 21.86%, all    port-route-7 and top-route-8
+                            levels 21.23% SLVT (pass)
+flat timing, func, SS       setup -157.6 ps (``rst_n``), -58.6 ps           same
+                            (``reg_*`` into ``u_port3``), hold +25.5 ps
+flat timing, func, FF       setup met, hold -19.1 ps (``ing3_data``)        same
+flat timing, shift          as func                                         same
+clocks across levels        partitions -9.9 to +2.5 ps from the top's mean  same
+                            at SS, +1.3 to +25.5 ps at FF (pass)
+top IR drop                 top's own cells 1.07% VDD, 1.99% VSS (pass)     sign-off folder of top-route-8
+idle power                  4.2% at TT, 12.4% at SS (pass)                  final netlists of port-route-4 and
+                                                                            top-route-4, not run on the present
+                                                                            layouts
+scan shift                  8 of 8 partition chains, 9 of 9 top chains      port-route-7 and top-route-8
+selftest                    every case fails as it must (1 min 54 s)        ``tests/cases/checks/``
+==========================  ==============================================  ========================================
 
-The flat timing at SS shows the case of the design review's finding R8 in
-another place. The worst path from the registered ``fsync`` and ``sec_tick``
-ends at each partition's clock gate, whose enable takes them straight from
-the pin, and that gating check fails in ``u_port1`` to ``u_port3`` at SS
-(-146.2 ps into ``u_port3``). The top's tree clocks the ``fsync`` register at
-788 ps, through a chain of 29 delay buffers, and the partition's gate at
-358 ps, and 515 ps of wire and buffers lie between them. The
-worst setup paths are ``rst_n`` into the partitions' reset synchronizers and
-the ``reg_*`` requests into ``u_port2`` and ``u_port3``, and the worst hold
-paths are read data from ``u_port1`` and ``u_defect`` into ``ring_slave``.
-The clocks of ``u_port1`` and ``u_port2`` arrive 122 ps before the top's
-registers at SS. All of this must be read again on the routed layout with
-the routed partition's views.
-
-In the idle window every partition's clock gate passes no edge, and so do
-the gates of ``trace_compare`` and ``ring_slave``. The top's own cells take
-about 12 mW in both windows at the typical corner, which is almost all of the
-idle figure, because ``defect_summary`` and the free-running parts of the
-top are clocked all the time. At the slow corner the partitions' leakage
-brings the share to 14.9%, just within the limit, and the clock trees, which
-the placed netlists do not have yet, will add to both windows.
-
-On the final layouts, the same checks read as follows. Idle power, on the
-final netlists of ``runs/port-route-4`` and ``runs/top-route-4``: 4.10 mW,
-4.2% of 96.53 mW at the typical corner, and 10.69 mW, 12.4% of 86.53 mW at
-the slow one (pass); in the idle window every partition's clock gate and the
-gates of ``trace_compare`` and ``ring_slave`` pass no edge. Flat timing, on
-the final layouts of ``runs/port-route-4`` and ``runs/top-route-5``: func SS
-setup -73.3 ps and hold -112.7 ps, func FF hold -111.7 ps, shift SS setup
--1.1 ps. The ``fsync`` and ``sec_tick`` paths into ``u_port0`` and
-``u_port3`` meet setup by 38.0 ps and more, and hold. Every partition's
-``reg_*`` and ``dfc_*`` pins miss hold, by up to 98.3 ps, because the
-partitions' registers are clocked 34.6 to 91.5 ps after the top's on average
-at SS (49.3 to 109.0 ps at FF), against the check's 30 ps, and the top's own
-sinks spread over 228.5 ps.
+The ``rst_n`` miss comes from its constraint, not from the wire. Its input
+delay is set against the mean clock arrival by a reference pin, and the
+timer adds that pin's arrival to the launch of the one-period
+``set_max_delay -ignore_clock_latency`` bound, while the top's own sign-off
+passes the same net. The top's chain check first failed on top-route-8,
+because repair had buffered the nets of chains 6 and 7 between two
+partitions, which the check took for a broken chain. It now follows buffers
+there and still fails on a flop of the top between two partitions
+(``chain_order.py``).

@@ -146,6 +146,11 @@ checks-selftest:
 	CASE_LEFS=$(CASES)/wide_channel_port.lef $(call CASE_ODB,wide_channel,$(SELFTEST)/wide_channel/6_final.odb)
 	$(call expect_fail,wide_channel,FAIL channels: channel u_port0 to u_port1 is 20.000 um, \
 		$(CHECK_ODB) scripts/check_top_floorplan.py $(SELFTEST)/wide_channel/6_final.odb)
+	mkdir -p $(SELFTEST)/chain_order
+	$(CHECK_ODB) $(CASES)/chain_order.py $(TOP_BUILD)/6_final.odb $(SELFTEST)/chain_order/6_final.odb \
+		> $(SELFTEST)/chain_order_database.log 2>&1
+	$(call expect_fail,chain_order,FAIL scan: chain 7 does not pass straight from u_port1 to u_port2, \
+		$(CHECK_ODB) scripts/check_top_floorplan.py $(SELFTEST)/chain_order/6_final.odb)
 	$(call expect_fail,vt_share,FAIL tcm_port: SLVT share 60.00%, \
 		$(CHECK_ODB) scripts/checks/vt_share.py $(SELFTEST)/slvt_heavy.odb)
 	$(call expect_fail,vt_share_missing,cannot be read, \

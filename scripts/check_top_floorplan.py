@@ -332,9 +332,12 @@ def check_chains():
         pin = block.findInst("u_port0").findITerm(f"scan_in[{index}]")
         if pin.getNet() is None or not reaches_port(pin.getNet(), f"scan_in[{index}]"):
             fail("scan", f"u_port0 is not on scan_in[{index}]")
+        # Repair may buffer the net between two partitions, but no flop or
+        # latch of the top may stand on it
         for source, sink in (("u_port0", "u_port1"), ("u_port1", "u_port2"), ("u_port2", "u_port3")):
             net = block.findInst(source).findITerm(f"scan_out[{index}]").getNet()
-            if net is None or block.findInst(sink).findITerm(f"scan_in[{index}]") not in list(net.getITerms()):
+            sink_pin = block.findInst(sink).findITerm(f"scan_in[{index}]")
+            if net is None or chain_loads(net, sink_pin) != [(None, "end")]:
                 fail("scan", f"chain {index} does not pass straight from {source} to {sink}")
     start = block.findBTerm(f"scan_in[{RING_CHAIN}]")
     end = block.findBTerm(f"scan_out[{RING_CHAIN}]")
