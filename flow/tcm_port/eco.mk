@@ -79,13 +79,15 @@ $(ECO_PORT_BUILD)/$(1)/routed.odb: $(ECO_PORT_BUILD)/$(1)/placed.odb $$(call has
 	test -s $$@
 
 # The router's checks against the held nets beside the changed wiring,
-# which the route stage's router skips
-$(ECO_PORT_BUILD)/$(1)/clean.odb: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BUILD)/$(1)/routed.odb \
+# which the route stage's router skips. An ECO without the held-net route
+# starts here from its placed database, and this stage routes its changed
+# nets among every other net.
+$(ECO_PORT_BUILD)/$(1)/clean.odb: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BUILD)/$(1)/$(ECO_CLEAN_FROM_$(1)).odb \
 		$$(call hashed,flow/tcm_port/eco_clean.py flow/tcm_port/eco_wires.py flow/tcm_port/eco_route.tcl)
 	mkdir -p $(ECO_PORT_BUILD)/$(1)/reports
 	rm -f $(ECO_PORT_BUILD)/$(1)/reports/clean_*
 	$(ECO_ROUTE_PYTHON) flow/tcm_port/eco_clean.py $(ECO_PORT_BUILD)/$(1)/orfs_vars.tcl $(ECO_PORT_BUILD)/$(1)/start.odb \
-		$(ECO_PORT_BUILD)/$(1)/routed.odb $$@ $(ECO_PORT_BUILD)/$(1)/reports \
+		$(ECO_PORT_BUILD)/$(1)/$(ECO_CLEAN_FROM_$(1)).odb $$@ $(ECO_PORT_BUILD)/$(1)/reports \
 		> $(ECO_PORT_BUILD)/$(1)/logs/clean.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/clean.log; exit 1)
 	test -s $$@
 
@@ -110,6 +112,14 @@ endef
 
 ECO_RUNS_eco1 := +test=incoming_ais
 ECO_RUNS_eco  := +test=incoming_ais +test=ltc_sticky
+
+# ECO 2's held-net route did not converge: its first round ended at 87
+# markers after twelve passes, and the second, with 241 held nets freed
+# around them, went from 3,773 to 264 in nine. ECO 2's new cells lie among
+# held wires that cannot give way, so it is routed by the clean-up stage
+# alone, where every net can.
+ECO_CLEAN_FROM_eco1 := routed
+ECO_CLEAN_FROM_eco  := placed
 
 $(eval $(call eco_stage,eco1,eco1,eco1,$(ECO_START),$(ECO_START_SYNTH)))
 $(eval $(call eco_stage,eco,eco,eco2,$(ECO_PORT_BUILD)/eco1/6_final.odb,$(ECO_PORT_BUILD)/eco1/1_synth.v))

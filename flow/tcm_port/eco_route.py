@@ -15,10 +15,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_wires import attach_held, detach_held, read, router_session, session_failure, wire_shapes  # noqa: E402
 
 vars_path, placed_path, nets_path, cells_path, routed_path, reports = sys.argv[1:7]
-# The router stops early once no marker is left. Its later passes take a
-# minute or two each on ECO 1, and with five a round the freed held nets
-# brought more markers each round (25, 121, 189).
-PASSES = 40
+# The router stops early once no marker is left. With five passes a round
+# the freed held nets brought more markers each round on ECO 1 (25, 121,
+# 189). On ECO 2 the first twelve passes took 35 minutes and 3,893 markers
+# to 92, and from the thirteenth, where the router's tiles grow, each pass
+# took six minutes for a marker or two. A round therefore ends after twelve,
+# and the next frees the held nets at what is left.
+PASSES = 12
 TILE = 10000
 GRID = 2000
 
