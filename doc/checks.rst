@@ -225,9 +225,8 @@ flat timing, shift          as func                                         same
 clocks across levels        partitions -9.9 to +2.5 ps from the top's mean  same
                             at SS, +1.3 to +25.5 ps at FF (pass)
 top IR drop                 top's own cells 1.07% VDD, 1.99% VSS (pass)     sign-off folder of top-route-8
-idle power                  4.2% at TT, 12.4% at SS (pass)                  final netlists of port-route-4 and
-                                                                            top-route-4, not run on the present
-                                                                            layouts
+idle power                  4.5% at TT (4.86 of 107.93 mW), 12.4% at SS     final netlists of port-route-7 and
+                            (11.94 of 96.28 mW) (pass)                      top-route-8
 scan shift                  8 of 8 partition chains, 9 of 9 top chains      port-route-7 and top-route-8
 selftest                    every case fails as it must (1 min 54 s)        ``tests/cases/checks/``
 ==========================  ==============================================  ========================================

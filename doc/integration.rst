@@ -346,9 +346,8 @@ static drop of the top's own cells              2.5%               1.07% on VDD,
                                                                                                     sign-off of top-route-8
 power at TT on the workload, one partition                         100.8 mW                         sign-off of port-route-7
 power at TT on the workload, whole block                           479.7 mW                         sign-off of top-route-8
-idle standard-cell power                        15% of full load   4.2% at TT (4.10 of 96.53        final netlists of port-route-4
-                                                                   mW), 12.4% at SS                 and top-route-4, not measured
-                                                                                                    on the present layouts
+idle standard-cell power                        15% of full load   4.5% at TT (4.86 of 107.93       final netlists of port-route-7
+                                                                   mW), 12.4% at SS                 and top-route-8
 ==============================================  =================  ===============================  ===============================
 
 The sign-off's analysis of the top draws each partition's whole current at
@@ -611,10 +610,10 @@ placement, levels, power and gate-level simulation. It did not run drc,
 bench, coverage or mutants, so the top has no whole sign-off run. The alarm
 outputs meet their budget and the port skew limit on top-route-7 (design
 review, row C4) and again on top-route-8, where ``alm_path[2]`` keeps 99.9
-ps at SS and the port registers' skew is 28.3 ps against 47.05 ps. The scan
-shift simulation, the idle power and the top's own drop check have not been
-run on the present layouts. The eco revision has no whole layout (see
-`Choosing base or eco`_).
+ps at SS and the port registers' skew is 28.3 ps against 47.05 ps. On the
+present layouts the scan shift simulation, the idle power and the top's own
+drop check pass (the project's own checks). The eco revision has no whole
+layout yet (see `Choosing base or eco`_).
 
 The misses of the older layouts are closed on the present ones. The
 partition's slew and routing misses of port-route-4 are gone on
