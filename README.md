@@ -38,78 +38,75 @@ to 352 loads; review case `reset_copies`).
 Two revisions ship. `base` is the frozen design. `eco` adds ECO 1
 (incoming-AIS transparency) and ECO 2 (sticky loss of TC multiframe) as
 patches in [eco/](eco/README.rst) to copies of the frozen RTL, model and
-bench; both patched benches pass (`make eco-bench`). The physical ECO
-stages on the routed partition (`make port-eco1`, `make port-eco`) made
-ECO 1 on runs/port-route-7: 136 cells added and none moved (count pass),
-routed with no marker in the route stage's own count, setup +3.1 ps at SS
-and hold +0.6 ps at FF in the flow's own timing (runs/port-eco-1). Sign-off's
-routing check then found 319 corner-spacing and end-of-line markers between
-the new wires and the held ones, which that router does not check against
-held (special) wiring. A clean-up stage (`flow/tcm_port/eco_clean.py`) now
-gives the router the whole partition with every net plain; in its present form it
-routes the nets of the markers that the router leaves on changed nets again,
-and on ECO 1 it went from 38 such markers to none in four sessions of about
-40 minutes, changing 29 nets (runs/port-eco-1). On that layout the count
-still passes (136 added, 0 moved), no net breaks the antenna rules, and the
-flow's own timing reads setup +2.4 ps at SS and hold +0.8 ps at FF; the
-router leaves 55 markers among nets the ECO did not change, for sign-off's
-routing check to judge. ECO 1's whole
-sign-off on the cleaned layout has not been run, so it is not signed off.
-Its other checks passed in earlier runs on the layout before the clean-up (lock, placement, size, grid, structure, design, frozen, equiv, lvs,
-parasitics, electrical, slack, corners, crossings, exceptions, constrained,
-clocks, sdc, bench, power, macros, ir, gatesim, rtl); drc and coverage have
-not been run on it, and mutants only on its patched tree (27 of 30 and 16 of
-20, after the `incoming_ais` case was given a compensation to clear on
-every lane, which catches a survivor in ECO 1's own logic). ECO 2's patch
-adds 59 cells and removes 4; its layout waits for ECO 1's, so there is no
-`eco` layout, `eco` sign-off or `eco` hand-off set yet.
+bench, and both are made on the routed partition by scripted stages
+(`make port-eco1`, `make port-eco`).
 
-`tcm_port` is signed off: its whole sign-off run on runs/port-route-7 gives
-**SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults
-and record have nothing to judge). `tcm_top` is not: what is open stands in
-[signoff/pending](signoff/pending) with its figure.
+| revision and level | layout | whole sign-off | open |
+|---|---|---|---|
+| `base` `tcm_port` | runs/port-route-6, ECO by threshold swaps in runs/port-route-7 | **SIGNOFF PASS**, 28 checks (runs/signoff.csv, `tcm_port`) | nothing |
+| `base` `tcm_top` | runs/top-route-8 | no whole run: a `--record` run was stopped by the machine's memory limit beside the ECO 2 router after 15 checks; without drc and the function checks 20 checks pass | slack, clocks, electrical, ir (`tool:` row), flat timing |
+| ECO 1 alone (`tcm_port.eco1`) | runs/port-eco-1: 136 cells added, 0 moved | SIGNOFF FAIL, 28 checks pass (runs/signoff.csv, `tcm_port.eco1`) | routing: 8 markers at two places between nets that port-route-7 already has |
+| `eco` `tcm_port` | ECO 2 on ECO 1's layout, being routed | not run | layout |
+| `eco` `tcm_top` | the base top with the `eco` partition | not run | waits for the `eco` partition |
 
-- `tcm_port` (runs/port-route-6 routed, runs/port-route-7 signed off): the
-  ECO stage repaired the routed partition by 270 threshold swaps in place,
-  no cell added or moved and no wire changed. Setup at SS +16.3 ps, hold at
-  FF +3.3 ps, no router marker, DRC and LVS clean, IR drop 0.39%, 100.8 mW
-  at TT.
-- `tcm_top` (runs/top-route-8, rebuilt from the clock tree of
-  runs/top-route-7 with a design slew limit of 320 ps): routed with no
-  marker, and a sign-off run without drc and the function checks passes
-  routing, LVS, equivalence, RTL match, parasitics, structure, placement,
-  levels, power and gate-level simulation. Open: setup -10.2 ps at SS on 8
-  trace ring endpoints, hold -12.6 ps at FF on 70 lane inputs of
-  `u_port3`, clock slew 62.7 ps at TT on one pin (limit 60), slew over
-  0.32 ns on 26 pins (the far partitions' pins, which the limit now shows),
-  and the IR drop at each partition's single node in the analysis (a
-  `tool:` row, tried again with signoff 1.6d; the top's own check stands
-  in and passes). runs/top-route-7 had setup met and hold -4.9 ps.
-- Flat timing and clocks: the flat scripts had read every SPEF with the
-  wrong divider, so all flat figures before commit ae15733 were timed
-  without wires; they now fail on any loaded net without parasitics. The
-  flat clocks pass (on runs/top-route-8 the partitions sit -9.9 to +2.5 ps
-  from the top's mean at SS and +1.3 to +25.5 ps at FF). Flat timing on runs/top-route-7 missed setup
-  at SS by 331.1 ps, because the top's wires reached the far partitions'
-  pins with over 1 ns of slew, which the partition views clamp. With the
-  slew limit, runs/top-route-8 misses by 157.6 ps (`rst_n`) and 58.6 ps
-  (`reg_*` into `u_port3`), and hold at FF by 19.1 ps (`ing3_data`). The
-  `rst_n` miss comes from the constraint: its input delay is set against the
-  mean clock arrival by a reference pin, and the timer adds that pin's
-  arrival (664.1 ps in the flat run) to the launch of the one-period
-  `set_max_delay -ignore_clock_latency` bound, while the port-to-synchronizer
-  delay itself is 401 ps; setting that input against the ideal clock
-  rebuilds the top, which has not been done.
+- `tcm_port` `base` (runs/port-route-7): setup +16.3 ps at SS, hold +3.3 ps
+  at FF, no router marker, DRC and LVS clean, IR drop 0.39%, 100.8 mW at TT.
+  The ECO stage repaired the routed partition by 270 threshold swaps in
+  place, no cell added or moved and no wire changed.
+- ECO 1 (runs/port-eco-1): the held-net route and the clean-up stage with
+  every net plain (`flow/tcm_port/eco_clean.py`) left no router marker on a
+  changed net. Its whole sign-off passes 28 checks: setup +2.4 ps at SS, hold
+  +0.9 ps at FF, DRC and LVS clean, 24 of 24 gate-level runs, 12 of 12 bench
+  runs, mutants 27 of 30 and 16 of 20, coverage 99.4% and 99.5%, IR 0.39%,
+  100.8 mW. It fails routing on 8 end-of-line markers on M3 at two places
+  whose four nets are wired exactly as in port-route-7. The base sign-off did
+  not report them, because its routing check lays its tiles by the layout and
+  one tile size alone saw a marker there. They stand in port-route-7 as well,
+  a weakness of the base that its SIGNOFF PASS does not show. The clean-up
+  stage now counts such markers (commit c58290d), and ECO 1's layout has not
+  been cleaned again with it.
+- ECO 2: 59 cells added, 4 removed, 0 moved (ABC proves the patched
+  netlist). Its held-net route did not converge (87 markers after round 1,
+  264 after nine passes of round 2), so ECO 2 is routed by the clean-up stage
+  alone from its placement (commit 5baa4d0). No layout, sign-off or hand-off
+  set of `eco` exists yet.
+- `tcm_top` (runs/top-route-8, rebuilt from the clock tree of runs/top-route-7
+  with a design slew limit of 320 ps): routed with no marker. Open: setup
+  -10.2 ps at SS on 8 trace ring endpoints, hold -12.6 ps at FF on 70 lane
+  inputs of `u_port3`, clock slew 62.7 ps at TT on one pin (limit 60), slew
+  over 0.32 ns on 26 pins (the far partitions' pins), and the IR drop at each
+  partition's single node in the analysis (a `tool:` row; the top's own check
+  stands in and passes). runs/top-route-7 had setup met and hold -4.9 ps.
+- Flat timing and clocks (runs/top-route-8 with runs/port-route-7): the flat
+  clocks pass (partitions -9.9 to +2.5 ps from the top's mean at SS, +1.3 to
+  +25.5 ps at FF). Flat timing misses setup at SS by 157.6 ps (`rst_n`) and
+  58.6 ps (`reg_*` into `u_port3`), and hold at FF by 19.1 ps (`ing3_data`).
+  The `rst_n` miss comes from the constraint: its input delay is set against
+  the mean clock arrival by a reference pin, and the timer adds that pin's
+  arrival (664.1 ps) to the launch of the one-period `set_max_delay
+  -ignore_clock_latency` bound, while the port-to-synchronizer delay is 401
+  ps. Setting that input against the ideal clock rebuilds the top, which has
+  not been done.
+- The project's own checks on the present layouts (doc/checks.rst, What was
+  run): floorplan, channels, threshold share (21.2% SLVT over the
+  hierarchy), flat clocks, idle power (4.5% at TT, 12.4% at SS), the top's
+  own IR drop (1.07% VDD, 1.99% VSS) and the scan shift of every chain (8 of
+  8 and 9 of 9) pass. Flat timing fails as above.
 - Design review: row C4 (alarm flops) is met on runs/top-route-7, and row
   C8 (the top's clock trunk) records the lane-hold against wake-setup
   conflict at `u_port3` and the view-mean balance target as open.
-- Hand-off: `make handoff` has written the `base` sets of both levels,
-  from runs/port-route-7 and runs/top-route-7 with their sign-off reports.
-  The `eco` sets wait for the `eco` layout.
-- Not yet done: ECO 1's clean route and whole sign-off, the `eco` layout
-  and its sign-off and hand-off sets, the `eco` top's sign-off, a whole
-  `make signoff` from a clean checkout with its wall time, a whole top
-  sign-off run, and release 1.0.
+- Hand-off: `make handoff` has written the `base` sets of both levels, from
+  runs/port-route-7 and runs/top-route-7 with their sign-off reports. The
+  `eco` sets wait for the `eco` layout.
+- `make signoff` builds and signs off both revisions of both levels and runs
+  the own checks on each. No whole run of it has been made, and it cannot
+  meet the six-hour aim as it stands: the recorded routing stages alone add
+  up to about 8 hours (the partition's detailed route 1 h 36 min in
+  runs/port-route-6, the top's 2 h 10 min in runs/top-route-8, ECO 1's route
+  and clean-up 4 h 13 min in runs/port-eco-1), each whole sign-off takes 1
+  to 1.5 hours, and the routers' memory (19 to 27 GB each) leaves little to
+  run beside them on this machine.
+- Release 1.0 is not declared.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -119,31 +116,33 @@ and record have nothing to judge). `tcm_top` is not: what is open stands in
 | bench runs, `eco` | all pass, under 40 s | 12 of 12 in 37.4 s (`eco1` 12 of 12); the faulty changes of each tree's tests/cases/verif all caught (`eco1` 4 of 4, `eco` 6 of 6) | `make eco-bench eco-bench-cases-eco1 eco-bench-cases-eco`, commit 448a7be |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 88b8fab |
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off of runs/port-route-6, commit 8bc961a |
-| mutants, `tcm_port` `eco1` tree | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (26 of 30 before the `incoming_ais` case covered every lane) | `signoff --only mutants` of signoff/tcm_port.eco1.toml, commit 448a7be |
-| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 8bc961a and 88b8fab |
+| mutants, `tcm_port` `eco1` tree | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | whole sign-off of ECO 1, commit ee6e970 |
+| coverage | 90% of lines and branches | `tcm_port` 99.4% / 99.5% (`eco1` the same), `tcm_top` 99.5% / 99.6% | `signoff --only coverage`, commits 8bc961a and 88b8fab; ECO 1's whole sign-off |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,970 synthesized, ACC_PATHS 24 | `make port-synth`, runs/port-route-6 |
-| `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51% routed | `make check-floorplan`, runs/port-route-6 |
-| `tcm_top` outline | die at most 206,000 um2, channels and strips 12 um at most | 230.742 x 878.850 um (202,788 um2), 10.8 um macro channels, 4.32 um edge strips | `check_top_floorplan.py` on the placed top, runs/top-route-6 |
-| SLVT share | 25% at most | 21.2% `tcm_port`; 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-6 |
-| core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF | sign-off, runs/port-route-7 |
+| `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start (fixed outline), 1.500, 51.2% placed | `make check-port-final-floorplan`, runs/port-route-7 |
+| `tcm_top` outline | die at most 206,000 um2, channels and strips 12 um at most | 230.742 x 878.850 um (202,788 um2), widest gap 10.814 um | `make check-top-final-floorplan`, runs/top-route-8 |
+| SLVT share | 25% at most | 21.2% `tcm_port`, 21.9% `tcm_top`'s own cells, 21.2% over the hierarchy | `make check-vt-share`, runs/port-route-7 with runs/top-route-8 |
+| core clock at SS, routed `tcm_port` | slack not negative | setup +16.3 ps at SS, hold +3.3 ps at FF (ECO 1: +2.4 and +0.9 ps) | sign-off, runs/port-route-7 and runs/port-eco-1 |
 | `tcm_port` routing | no overflow, no DRC | no overflow, 0 router markers, 1 h 36 min at 8 threads | runs/port-route-6 |
-| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -9.9 to +2.5 ps at SS, +1.3 to +25.5 ps at FF (runs/top-route-8); -8.1 to -2.1 ps at SS, +6.3 to +17.8 ps at FF (runs/top-route-7) | `make check-flat-clocks` (commit ae15733), with runs/port-route-7 |
+| `tcm_top` clock tree | partitions within 30 ps of the top's mean | -9.9 to +2.5 ps at SS, +1.3 to +25.5 ps at FF | `make check-flat-clocks` (commit ae15733), runs/top-route-8 with runs/port-route-7 |
 | `tcm_top` routing | no overflow, none over the trace macros | global route: 49 overflow in 46 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 10 min at 8 threads | runs/top-route-8 |
-| scan chains | every chain shifts | 8 of 8 `tcm_port` chains on the routed partition of runs/port-route-4; 9 of 9 `tcm_top` chains on runs/top-route-4 (old chain order) | `make scan-sim-port scan-sim-top` |
-| idle power | 15% of full load | 4.2% at TT, 12.4% at SS, on the final netlists of runs/port-route-4 and runs/top-route-4 | `make check-idle-power` |
-| `tcm_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: routing (0 markers), DRC (0 deck markers), LVS, equivalence, gate-level simulation (22 of 22), slack, electrical, clocks (port skew 13.9 ps at SS), power (100.8 mW at TT), IR drop (0.39%) and the rest | `signoff run signoff/tcm_port.toml --record` (runs/signoff.csv), runs/port-route-7 |
+| scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each), 9 of 9 `tcm_top` chains | `make scan-sim-port scan-sim-top`, runs/port-route-7 and runs/top-route-8 |
+| idle power | 15% of full load | 4.5% at TT, 12.4% at SS | `make check-idle-power`, runs/port-route-7 and runs/top-route-8 |
+| `tcm_port` whole sign-off | SIGNOFF PASS | `base` SIGNOFF PASS, 28 checks; ECO 1 SIGNOFF FAIL on routing alone; `eco` not run | `signoff run ... --record` (runs/signoff.csv), runs/port-route-7 and runs/port-eco-1 |
 | `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run. Without drc and the function groups, runs/top-route-8: 20 checks pass; open: slack (setup -10.2 ps at SS, hold -12.6 ps at FF), clocks (one pin at 62.7 ps), electrical (26 pins), ir (tool row). Flat timing: setup -157.6 ps at SS (`rst_n`), hold -19.1 ps at FF | runs/top-route-8, `make check-flat-timing` |
-| ECO size | 200 cells added, 400 moved, each ECO | ECO 1: 136 added, 0 moved; ECO 2 not yet laid out; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` (`make port-eco1`) |
+| ECO size | 200 cells added, 400 moved, each ECO | ECO 1: 136 added, 0 moved; ECO 2: 59 added, 4 removed, 0 moved at placement (not yet routed); the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` (`make port-eco1`), ECO 2's placement log |
 
-Figures come from the RTL of commit 8bc961a (partition layout of
+Figures come from the RTL of commit 8bc961a (partition layouts of
 runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layouts of
 runs/top-route-7 and runs/top-route-8, the top's bench, coverage and
-mutants) and of commit
-2c2f472 (the older layouts named), and the flow up to commit 4d2d1f9
-(runs/top-route-7) or 201b8d5 (runs/top-route-8, ECO 1's route), through the runs named in [runs/README.rst](runs/README.rst). The `eco` bench and the `eco1` tree's mutants come from commit 448a7be. The flat
-timing and clock figures come from the flat checks of commit ae15733 on
-those layouts. The sign-off
-figures of the partition are in [runs/signoff.csv](runs/signoff.csv).
+mutants) and of commit 2c2f472 (the older layouts named), and the flow up
+to commit 4d2d1f9 (runs/top-route-7) or 201b8d5 (runs/top-route-8), through
+the runs named in [runs/README.rst](runs/README.rst). ECO 1's layout comes
+from the flow of commit 448a7be, its whole sign-off from commit ee6e970,
+and the `eco` bench from commit 448a7be. The flat timing and clock figures
+come from the flat checks of commit ae15733 on those layouts, and the own
+checks of the present layouts from commits 62a7a8f and 431a4e9. The sign-off
+figures are in [runs/signoff.csv](runs/signoff.csv).
 
 ## Test command
 
