@@ -46,7 +46,7 @@ bench, and both are made on the routed partition by scripted stages
 | `base` `tcm_port` | runs/port-route-6, ECO by threshold swaps in runs/port-route-7 | **SIGNOFF PASS**, 28 checks (runs/signoff.csv, `tcm_port`) | nothing |
 | `base` `tcm_top` | runs/top-route-8 | no whole run: a `--record` run was stopped by the machine's memory limit beside the ECO 2 router after 15 checks; without drc and the function checks 20 checks pass | slack, clocks, electrical, ir (`tool:` row), flat timing |
 | ECO 1 alone (`tcm_port.eco1`) | runs/port-eco-1: 136 cells added, 0 moved | SIGNOFF FAIL, 28 checks pass (runs/signoff.csv, `tcm_port.eco1`) | routing: 8 markers at two places between nets that port-route-7 already has |
-| `eco` `tcm_port` | ECO 2 on ECO 1's layout, being routed | not run | layout |
+| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): placed, not yet routed | not run | layout |
 | `eco` `tcm_top` | the base top with the `eco` partition | not run | waits for the `eco` partition |
 
 - `tcm_port` `base` (runs/port-route-7): setup +16.3 ps at SS, hold +3.3 ps
@@ -65,10 +65,10 @@ bench, and both are made on the routed partition by scripted stages
   a weakness of the base that its SIGNOFF PASS does not show. The clean-up
   stage now counts such markers (commit c58290d), and ECO 1's layout has not
   been cleaned again with it.
-- ECO 2: 59 cells added, 4 removed, 0 moved (ABC proves the patched
-  netlist). Its held-net route did not converge (87 markers after round 1,
-  264 after nine passes of round 2), so ECO 2 is routed by the clean-up stage
-  alone from its placement (commit 5baa4d0). No layout, sign-off or hand-off
+- ECO 2 (runs/port-eco-2): 59 cells added, 4 removed, 0 moved (ABC proves
+  the patched netlist). Its held-net route did not converge (87 markers after
+  round 1, 264 after nine passes of round 2), so ECO 2 is routed by the
+  clean-up stage alone from its placement (commit 5baa4d0). No layout, sign-off or hand-off
   set of `eco` exists yet.
 - `tcm_top` (runs/top-route-8, rebuilt from the clock tree of runs/top-route-7
   with a design slew limit of 320 ps): routed with no marker. Open: setup
