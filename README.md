@@ -154,10 +154,12 @@ at each level. After the short tests, the two levels' sign-off groups, the
 partition flow and the top's synthesis run side by side (`make -j 4`). A
 clean clone of commit 8af3720 with an empty HOME ran it in 14.4 minutes
 (865 s) on this machine, with no other run beside it, and a clean clone of
-commit f9e2beb in 22.1 minutes at low priority beside two routing jobs.
+commit 9c4e63e in 19.3 minutes (1,155 s) at low priority beside ECO 2's
+router.
 
-Outside CI, `make signoff` rebuilds both levels to GDS and runs the sign-off
-and the project's own checks (doc/checks.rst), and `make handoff` writes the
+Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
+runs the sign-off and the project's own checks on each (doc/checks.rst),
+and `make handoff` writes the
 hand-off sets of both revisions at both levels under `build/handoff/` (see
 the integration notes, Hand-off files). `make scan-sim-selftest` and `make
 checks-selftest` show those checks failing on bad inputs, `make
