@@ -50,5 +50,28 @@ around them routes more nets than it settles. ECO 2 is therefore routed by
 the clean-up stage alone (``eco_clean.py``, commit 5baa4d0), from its
 placed database, with every net plain from the first pass.
 
-No routed layout of ECO 2 exists yet, so it has no count, sign-off or
-hand-off set.
+Clean-up from the placement
+---------------------------
+
+The clean-up stage with the counting rule of commit c58290d (a marker
+counts when one of its nets differs from the start, or when none of its
+nets is a rail or has a non-default rule), sessions of four passes, eight
+threads, about 26 GB at its peak:
+
+=======  =======================================  ========================================
+session  router's markers after each pass         counted, routed again
+=======  =======================================  ========================================
+1        1,238, 206, then DRT-1231 at             ``net9035`` routed again
+         ``u_engine/ring[3][43]/SI`` (43 min)
+2        1,217, 200, 126, 95, 89 (43 min)         42 counted, among them the 8 end-of-line
+                                                  markers that ECO 1's layout carries from
+                                                  port-route-7; 56 nets
+3        843, 84, 59, 53, 53 (34 min)             6 counted, 8 nets
+4        279, 58, 54, 48, 48 (33 min)             1 counted, ``u_engine/net6745``
+5        133, 56, 60, 60, 47 (50 min)             none
+=======  =======================================  ========================================
+
+The 47 markers left each name a rail or a clock net with a non-default
+rule, all wired as in the start. The stage ended with every net routed and
+172 nets changed from ECO 1's layout, 3 h 23 min from its first session.
+Five sessions is the stage's limit, so ECO 2 met it with none to spare.
