@@ -38,8 +38,8 @@ port-route-6_  routed, extracted  -61.9     -422        -1.1       0         0  
 port-route-7_  ECO, extracted     +16.3     0           +3.3       0         0       16,506 (51%)  threshold swaps in place: SIGNOFF PASS
 port-eco-1_    ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
                                                                                                    route, then clean-up with every net plain
-port-eco-2_    ECO 2, placed      not read  not read    not read   not run   n/r     not read      59 cells added, 4 removed; held-net
-                                                                                                   route stopped, clean-up alone
+port-eco-2_    ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;
+                                                                                                   clean-up alone; new cone misses setup
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides

@@ -75,3 +75,41 @@ The 47 markers left each name a rail or a clock net with a non-default
 rule, all wired as in the start. The stage ended with every net routed and
 172 nets changed from ECO 1's layout, 3 h 23 min from its first session.
 Five sessions is the stage's limit, so ECO 2 met it with none to spare.
+
+Result
+------
+
+``scripts/eco_count.py`` against ECO 1's final database::
+
+    added        59  (limit 200)
+    moved         0  (limit 400)
+    removed       4
+    resized       0
+    filler, decap and tap cells: 10139 taken out, 10125 placed
+    ECO COUNT PASS
+
+The final stage reads no antenna break. The flow's own timing on the
+extraction:
+
+===================  =============  ========
+quantity             ECO 1          ECO 2
+===================  =============  ========
+setup, WC            +2.4 ps        -55.3 ps
+hold, BC             +0.8 ps        +0.8 ps
+setup through new    +3.1 ps        -55.3 ps
+hold through new     +83.7 ps       +16.9 ps
+design area          16,518 um2     16,523 um2
+===================  =============  ========
+
+The setup miss is ECO 2's own logic. The loss pulse ORs the three TC units'
+losses, and the copied cone keeps the synthesized gates, so the path from
+``u_engine/slot_half[0]`` runs through the page slot, the third TC unit and
+eight new cells in series (six of them RVT x1 cells, 351 ps together) into
+``u_engine/eco2_ltc_lost``. The new cells lie where their cones' cells are,
+across the partition's three thirds (``img/port-eco-2.png``, new cells in
+red), and ``eco2_55`` (AND4x1) drives a 13.8 fF wire with a 157 ps slew.
+The ECO stages place and route the synthesized cone and repair no timing,
+which was enough for ECO 1. Threshold swaps in place, as in port-route-7,
+are the next step on these cells. They have not been made, so ECO 2
+misses setup (signoff/pending).
+

@@ -46,7 +46,7 @@ bench, and both are made on the routed partition by scripted stages
 | `base` `tcm_port` | runs/port-route-6, ECO by threshold swaps in runs/port-route-7 | **SIGNOFF PASS**, 28 checks (runs/signoff.csv, `tcm_port`) | nothing |
 | `base` `tcm_top` | runs/top-route-8 | no whole run: a `--record` run was stopped by the machine's memory limit beside the ECO 2 router after 15 checks; without drc and the function checks 20 checks pass | slack, clocks, electrical, ir (`tool:` row), flat timing |
 | ECO 1 alone (`tcm_port.eco1`) | runs/port-eco-1: 136 cells added, 0 moved | SIGNOFF FAIL, 28 checks pass (runs/signoff.csv, `tcm_port.eco1`) | routing: 8 markers at two places between nets that port-route-7 already has |
-| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): placed, not yet routed | not run | layout |
+| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved | whole run not finished | setup -55.3 ps at SS in the flow's timing, through ECO 2's new cells |
 | `eco` `tcm_top` | the base top with the `eco` partition | not run | waits for the `eco` partition |
 
 - `tcm_port` `base` (runs/port-route-7): setup +16.3 ps at SS, hold +3.3 ps
@@ -65,11 +65,17 @@ bench, and both are made on the routed partition by scripted stages
   a weakness of the base that its SIGNOFF PASS does not show. The clean-up
   stage now counts such markers (commit c58290d), and ECO 1's layout has not
   been cleaned again with it.
-- ECO 2 (runs/port-eco-2): 59 cells added, 4 removed, 0 moved (ABC proves
-  the patched netlist). Its held-net route did not converge (87 markers after
-  round 1, 264 after nine passes of round 2), so ECO 2 is routed by the
-  clean-up stage alone from its placement (commit 5baa4d0). No layout, sign-off or hand-off
-  set of `eco` exists yet.
+- ECO 2 (runs/port-eco-2): 59 cells added, 4 removed, 0 moved (ECO COUNT
+  PASS; ABC proves the patched netlist). Its held-net route did not converge
+  (87 markers after round 1, 264 after nine passes of round 2), so ECO 2 is
+  routed by the clean-up stage alone from its placement (commit 5baa4d0):
+  five sessions in 3 h 23 min, no counted marker left (the 8 markers that
+  ECO 1 carries from port-route-7 routed again), no antenna break, GDS
+  written. The flow's own timing misses setup by 55.3 ps at SS on ECO 2's
+  own cone (eight new cells in series across the partition into
+  `u_engine/eco2_ltc_lost`); hold +0.8 ps at FF. No threshold swap has been
+  made on it, and the `eco` sign-off, hand-off set and eco top sign-off have
+  not been completed.
 - `tcm_top` (runs/top-route-8, rebuilt from the clock tree of runs/top-route-7
   with a design slew limit of 320 ps): routed with no marker. Open: setup
   -10.2 ps at SS on 8 trace ring endpoints, hold -12.6 ps at FF on 70 lane
@@ -130,7 +136,7 @@ bench, and both are made on the routed partition by scripted stages
 | idle power | 15% of full load | 4.5% at TT, 12.4% at SS | `make check-idle-power`, runs/port-route-7 and runs/top-route-8 |
 | `tcm_port` whole sign-off | SIGNOFF PASS | `base` SIGNOFF PASS, 28 checks; ECO 1 SIGNOFF FAIL on routing alone; `eco` not run | `signoff run ... --record` (runs/signoff.csv), runs/port-route-7 and runs/port-eco-1 |
 | `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run. Without drc and the function groups, runs/top-route-8: 20 checks pass; open: slack (setup -10.2 ps at SS, hold -12.6 ps at FF), clocks (one pin at 62.7 ps), electrical (26 pins), ir (tool row). Flat timing: setup -157.6 ps at SS (`rst_n`), hold -19.1 ps at FF | runs/top-route-8, `make check-flat-timing` |
-| ECO size | 200 cells added, 400 moved, each ECO | ECO 1: 136 added, 0 moved; ECO 2: 59 added, 4 removed, 0 moved at placement (not yet routed); the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` (`make port-eco1`), ECO 2's placement log |
+| ECO size | 200 cells added, 400 moved, each ECO | ECO 1: 136 added, 0 moved; ECO 2: 59 added, 4 removed, 0 moved; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` (`make port-eco1`, `make port-eco`), runs/port-eco-1 and runs/port-eco-2 |
 
 Figures come from the RTL of commit 8bc961a (partition layouts of
 runs/port-route-6 and runs/port-route-7), of commit 88b8fab (top layouts of
