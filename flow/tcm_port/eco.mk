@@ -110,8 +110,10 @@ $(ECO_PORT_BUILD)/$(1)/count.txt: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BU
 	grep -v '^  ' $$@ | tail -8
 endef
 
+# ECO 2's cases (the sticky bit set at a loss, held, cleared, a clear that
+# meets a loss, each reset) run in traces_tandem, which its patch extends
 ECO_RUNS_eco1 := +test=incoming_ais
-ECO_RUNS_eco  := +test=incoming_ais +test=ltc_sticky
+ECO_RUNS_eco  := +test=incoming_ais
 
 # ECO 2's held-net route did not converge: its first round ended at 87
 # markers after twelve passes, and the second, with 241 held nets freed
