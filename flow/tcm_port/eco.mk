@@ -92,9 +92,12 @@ $(ECO_PORT_BUILD)/$(1)/clean.odb: $(ECO_PORT_BUILD)/$(1)/start.odb $(ECO_PORT_BU
 	test -s $$@
 
 $(ECO_PORT_BUILD)/$(1)/6_final.odb: $(ECO_PORT_BUILD)/$(1)/clean.odb \
-		$$(call hashed,flow/tcm_port/eco_finish.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+		$$(call hashed,flow/tcm_port/eco_finish.tcl flow/tcm_port/open.tcl $(PORT_SDC) \
+			$(if $(ECO_SWAPS_$(1)),flow/tcm_port/eco_swaps.tcl flow/vt_swaps.tcl))
 	PORT_BUILD=$(ECO_PORT_BUILD)/$(1) $(ECO_OPENROAD) flow/tcm_port/eco_finish.tcl \
 		> $(ECO_PORT_BUILD)/$(1)/logs/finish.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/finish.log; exit 1)
+	$(if $(ECO_SWAPS_$(1)),PORT_BUILD=$(ECO_PORT_BUILD)/$(1) $(ECO_OPENROAD) flow/tcm_port/eco_swaps.tcl \
+		> $(ECO_PORT_BUILD)/$(1)/logs/swaps.log 2>&1 || (tail -40 $(ECO_PORT_BUILD)/$(1)/logs/swaps.log; exit 1))
 	test -s $$@
 
 $(ECO_PORT_BUILD)/$(1)/6_final.gds: $(ECO_PORT_BUILD)/$(1)/6_final.odb $$(call hashed,scripts/port_gds.py)
@@ -122,6 +125,12 @@ ECO_RUNS_eco  := +test=incoming_ais
 # alone, where every net can.
 ECO_CLEAN_FROM_eco1 := routed
 ECO_CLEAN_FROM_eco  := placed
+
+# ECO 2's copied cone misses setup by 55.3 ps at SS as routed (runs/port-eco-2):
+# threshold swaps in place after the final stage, as in the base partition's
+# ECO. ECO 1 met timing without them.
+ECO_SWAPS_eco1 :=
+ECO_SWAPS_eco  := 1
 
 $(eval $(call eco_stage,eco1,eco1,eco1,$(ECO_START),$(ECO_START_SYNTH)))
 $(eval $(call eco_stage,eco,eco,eco2,$(ECO_PORT_BUILD)/eco1/6_final.odb,$(ECO_PORT_BUILD)/eco1/1_synth.v))

@@ -1,0 +1,30 @@
+# tcm_port ECO: threshold swaps in place on the final database
+
+# A swap keeps the cell's footprint, pins and wires, so the extraction of
+# the final stage still holds. This session extracts nothing and writes the
+# database again with the router's patches.
+set stage_input 6_final.odb
+set ::clock_tree_built 1
+source flow/tcm_port/open.tcl
+set_propagated_clock [all_clocks]
+foreach corner {WC BC} {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# Hold keeps 6 ps, as in the base partition's ECO
+source flow/vt_swaps.tcl
+swap_thresholds 5 6
+
+foreach corner {WC BC} {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+    puts [format "Worst %s slack at %s after the swaps: %.1f ps" $side $corner [get_property $path slack]]
+  }
+}
+report_checks -path_delay max -scenes WC -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $build/reports/swaps_setup_paths.txt
+
+write_db $build/6_final.odb.tmp
+write_def $build/6_final.def.tmp
+file rename -force $build/6_final.def.tmp $build/6_final.def
+file rename -force $build/6_final.odb.tmp $build/6_final.odb
