@@ -109,7 +109,41 @@ eight new cells in series (six of them RVT x1 cells, 351 ps together) into
 across the partition's three thirds (``img/port-eco-2.png``, new cells in
 red), and ``eco2_55`` (AND4x1) drives a 13.8 fF wire with a 157 ps slew.
 The ECO stages place and route the synthesized cone and repair no timing,
-which was enough for ECO 1. Threshold swaps in place, as in port-route-7,
-are the next step on these cells. They have not been made, so ECO 2
-misses setup (signoff/pending).
+which was enough for ECO 1.
+
+Threshold swaps
+---------------
+
+A swap stage after the final stage (``eco_swaps.tcl``, commit a9c2bb1, ECO
+2 only) runs the base partition's swap procedure (``vt_swaps.tcl``,
+``swap_thresholds 5 6``) on the final database with its extraction, and
+writes the database and DEF again. A swap keeps every wire, so the
+extraction still holds::
+
+    Setup repaired by 43 threshold swaps in place
+    Hold repaired by 1 threshold swaps in place
+    Worst max slack at WC after the swaps: 8.9 ps
+    Worst min slack at BC after the swaps: 0.8 ps
+
+The count then reads 59 added, 0 moved, 4 removed and 38 resized (ECO COUNT
+PASS), and the GDS is streamed again.
+
+======================  ================  ================
+quantity                before the swaps  after the swaps
+======================  ================  ================
+setup, WC               -55.3 ps          +8.9 ps
+hold, BC                +0.8 ps           +0.8 ps
+hold, WC                +24.6 ps          +24.6 ps
+cells resized           0                 38
+======================  ================  ================
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/tcm_port.eco.toml`` first failed design (13
+bench runs, at most 12, with a run ``ltc_sticky`` that the bench does not
+have) and frozen (the four removed cells of ``u_regs`` unlisted); both were
+configuration faults, fixed in commit ac47f59. The second whole run was
+made on the layout before the swap stage. The swapped layout has not been
+signed off.
 

@@ -46,7 +46,7 @@ bench, and both are made on the routed partition by scripted stages
 | `base` `tcm_port` | runs/port-route-6, ECO by threshold swaps in runs/port-route-7 | **SIGNOFF PASS**, 28 checks (runs/signoff.csv, `tcm_port`) | nothing |
 | `base` `tcm_top` | runs/top-route-8 | no whole run: a `--record` run was stopped by the machine's memory limit beside the ECO 2 router after 15 checks; without drc and the function checks 20 checks pass | slack, clocks, electrical, ir (`tool:` row), flat timing |
 | ECO 1 alone (`tcm_port.eco1`) | runs/port-eco-1: 136 cells added, 0 moved | SIGNOFF FAIL, 28 checks pass (runs/signoff.csv, `tcm_port.eco1`) | routing: 8 markers at two places between nets that port-route-7 already has |
-| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved | whole run not finished | setup -55.3 ps at SS in the flow's timing, through ECO 2's new cells |
+| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved, 38 threshold swaps | the swapped layout not run; the run before the swap stage is in runs/port-eco-2 | sign-off of the swapped layout |
 | `eco` `tcm_top` | the base top with the `eco` partition | not run | waits for the `eco` partition |
 
 - `tcm_port` `base` (runs/port-route-7): setup +16.3 ps at SS, hold +3.3 ps
@@ -71,11 +71,15 @@ bench, and both are made on the routed partition by scripted stages
   routed by the clean-up stage alone from its placement (commit 5baa4d0):
   five sessions in 3 h 23 min, no counted marker left (the 8 markers that
   ECO 1 carries from port-route-7 routed again), no antenna break, GDS
-  written. The flow's own timing misses setup by 55.3 ps at SS on ECO 2's
-  own cone (eight new cells in series across the partition into
-  `u_engine/eco2_ltc_lost`); hold +0.8 ps at FF. No threshold swap has been
-  made on it, and the `eco` sign-off, hand-off set and eco top sign-off have
-  not been completed.
+  written. As routed, the flow's own timing missed setup by 55.3 ps at SS on
+  ECO 2's own cone (eight new cells in series across the partition into
+  `u_engine/eco2_ltc_lost`). A swap stage for ECO 2 (commit a9c2bb1) then
+  made 44 threshold swaps in place: setup +8.9 ps at SS, hold +0.8 ps at FF,
+  count 59 added, 0 moved, 38 resized. The swapped layout has not been signed
+  off, and the `eco` hand-off sets and the eco top's sign-off have not been
+  made. The `eco` views (abstract, Liberty at three corners, GDS, and the eco
+  top's Liberty and GDS) were written from the layout before the swaps; the
+  eco abstract is the same file as the base one.
 - `tcm_top` (runs/top-route-8, rebuilt from the clock tree of runs/top-route-7
   with a design slew limit of 320 ps): routed with no marker. Open: setup
   -10.2 ps at SS on 8 trace ring endpoints, hold -12.6 ps at FF on 70 lane
