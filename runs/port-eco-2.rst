@@ -143,7 +143,34 @@ Sign-off
 The whole sign-off of ``signoff/tcm_port.eco.toml`` first failed design (13
 bench runs, at most 12, with a run ``ltc_sticky`` that the bench does not
 have) and frozen (the four removed cells of ``u_regs`` unlisted); both were
-configuration faults, fixed in commit ac47f59. The second whole run was
-made on the layout before the swap stage. The swapped layout has not been
-signed off.
+configuration faults, fixed in commit ac47f59. The second whole run
+(commit ac47f59, five jobs, 68 minutes) was made on the layout before the
+swap stage: SIGNOFF OPEN, 28 checks pass and slack is open on its pending
+row::
+
+    fail setup/func/SS: -0.055252 ns (at least 0), u_engine/slot_half[0]$_DFF_P_/QN
+         to u_engine/eco2_ltc_lost$_SDFF_PP0_/D; 3 of 16128 endpoints miss
+
+==================================  ====================  =====================
+figure                              ECO 1, cleaned        ECO 2, before swaps
+==================================  ====================  =====================
+setup, func SS                      +2.4 ps               -55.3 ps (3 ends)
+hold, func FF                       +0.9 ps               +1.0 ps
+setup, shift SS                     +511.0 ps             +510.3 ps
+port skew, func SS                  14.1 ps               13.9 ps
+routing check                       8 markers             0 markers
+DRC deck, LVS                       0 markers, clean      0 markers, clean
+gate-level runs                     24 of 24              24 of 24
+bench                               12 of 12              12 of 12
+mutants, all and control            27 of 30, 16 of 20    27 of 30, 16 of 20
+coverage, lines and branches        99.4%, 99.5%          99.4%, 99.5%
+IR drop, VDD and VSS                0.33%, 0.39%          0.33%, 0.39%
+power at TT                         100.8 mW              100.8 mW
+==================================  ====================  =====================
+
+The routing check passes: the clean-up routed the 8 markers that ECO 1
+carries from port-route-7 again. The figures were not recorded in
+``signoff.csv``, since the swap stage changes the layout they describe. The
+swapped layout has not been signed off, and no eco hand-off set or eco top
+sign-off has been made.
 

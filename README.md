@@ -46,7 +46,7 @@ bench, and both are made on the routed partition by scripted stages
 | `base` `tcm_port` | runs/port-route-6, ECO by threshold swaps in runs/port-route-7 | **SIGNOFF PASS**, 28 checks (runs/signoff.csv, `tcm_port`) | nothing |
 | `base` `tcm_top` | runs/top-route-8 | no whole run: a `--record` run was stopped by the machine's memory limit beside the ECO 2 router after 15 checks; without drc and the function checks 20 checks pass | slack, clocks, electrical, ir (`tool:` row), flat timing |
 | ECO 1 alone (`tcm_port.eco1`) | runs/port-eco-1: 136 cells added, 0 moved | SIGNOFF FAIL, 28 checks pass (runs/signoff.csv, `tcm_port.eco1`) | routing: 8 markers at two places between nets that port-route-7 already has |
-| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved, 38 threshold swaps | the swapped layout not run; the run before the swap stage is in runs/port-eco-2 | sign-off of the swapped layout |
+| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved, 38 threshold swaps | before the swap stage: SIGNOFF OPEN, 28 checks pass, slack open (-55.3 ps at SS); the swapped layout not run | sign-off of the swapped layout |
 | `eco` `tcm_top` | the base top with the `eco` partition | not run | waits for the `eco` partition |
 
 - `tcm_port` `base` (runs/port-route-7): setup +16.3 ps at SS, hold +3.3 ps
@@ -75,8 +75,11 @@ bench, and both are made on the routed partition by scripted stages
   ECO 2's own cone (eight new cells in series across the partition into
   `u_engine/eco2_ltc_lost`). A swap stage for ECO 2 (commit a9c2bb1) then
   made 44 threshold swaps in place: setup +8.9 ps at SS, hold +0.8 ps at FF,
-  count 59 added, 0 moved, 38 resized. The swapped layout has not been signed
-  off, and the `eco` hand-off sets and the eco top's sign-off have not been
+  count 59 added, 0 moved, 38 resized. The whole sign-off of the layout
+  before the swaps gave SIGNOFF OPEN: 28 checks pass (routing with no marker,
+  DRC, LVS, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants 27 of 30
+  and 16 of 20, coverage 99.4% and 99.5%, IR 0.39%, 100.8 mW) and slack is
+  open on the setup miss. The swapped layout has not been signed off, and the `eco` hand-off sets and the eco top's sign-off have not been
   made. The `eco` views (abstract, Liberty at three corners, GDS, and the eco
   top's Liberty and GDS) were written from the layout before the swaps; the
   eco abstract is the same file as the base one.
@@ -138,7 +141,7 @@ bench, and both are made on the routed partition by scripted stages
 | `tcm_top` routing | no overflow, none over the trace macros | global route: 49 overflow in 46 tiles outside the partitions, none over the trace macros; detailed route 0 markers in 2 h 10 min at 8 threads | runs/top-route-8 |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains (945 flops each), 9 of 9 `tcm_top` chains | `make scan-sim-port scan-sim-top`, runs/port-route-7 and runs/top-route-8 |
 | idle power | 15% of full load | 4.5% at TT, 12.4% at SS | `make check-idle-power`, runs/port-route-7 and runs/top-route-8 |
-| `tcm_port` whole sign-off | SIGNOFF PASS | `base` SIGNOFF PASS, 28 checks; ECO 1 SIGNOFF FAIL on routing alone; `eco` not run | `signoff run ... --record` (runs/signoff.csv), runs/port-route-7 and runs/port-eco-1 |
+| `tcm_port` whole sign-off | SIGNOFF PASS | `base` SIGNOFF PASS, 28 checks; ECO 1 SIGNOFF FAIL on routing alone; `eco` before its swap stage SIGNOFF OPEN on slack alone, swapped layout not run | `signoff run ... --record` (runs/signoff.csv), runs/port-route-7 and runs/port-eco-1 |
 | `tcm_top` whole sign-off, flat timing | SIGNOFF PASS, specification | no whole run. Without drc and the function groups, runs/top-route-8: 20 checks pass; open: slack (setup -10.2 ps at SS, hold -12.6 ps at FF), clocks (one pin at 62.7 ps), electrical (26 pins), ir (tool row). Flat timing: setup -157.6 ps at SS (`rst_n`), hold -19.1 ps at FF | runs/top-route-8, `make check-flat-timing` |
 | ECO size | 200 cells added, 400 moved, each ECO | ECO 1: 136 added, 0 moved; ECO 2: 59 added, 4 removed, 0 moved; the closing ECO of runs/port-route-7 added 0 and moved 0 (270 swapped in place) | `scripts/eco_count.py` (`make port-eco1`, `make port-eco`), runs/port-eco-1 and runs/port-eco-2 |
 
