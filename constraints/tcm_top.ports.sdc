@@ -85,7 +85,11 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 # that every synchronizer sees the release within a cycle of the others, and
 # neither has a hold requirement. The input delays only keep the synchronizer
 # inputs constrained endpoints, since the bound replaces them for setup.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# They count from the ideal clock edge and not from the mean arrival: the
+# bound ignores clock latency, and the timer would add a reference pin's
+# arrival to its launch (664.1 ps over the whole hierarchy, where the mean
+# takes the partitions' registers in).
+set_input_delay -clock $core_budget_clock 0 [get_ports rst_n]
+set_input_delay -clock $ring_budget_clock 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
