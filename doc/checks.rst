@@ -218,10 +218,11 @@ partition floorplan         start 45.78%, aspect 1.500, 51.19% placed       port
 top channels                every gap 10.814 um or less (pass)              top-route-8
 threshold mix               ``tcm_port`` 21.17%, ``tcm_top`` 21.86%, all    port-route-7 and top-route-8
                             levels 21.23% SLVT (pass)
-flat timing, func, SS       setup -157.6 ps (``rst_n``), -58.6 ps           same
-                            (``reg_*`` into ``u_port3``), hold +25.5 ps
-flat timing, func, FF       setup met, hold -19.1 ps (``ing3_data``)        same
-flat timing, shift          as func                                         same
+flat timing, func, SS       setup -58.6 ps (``reg_*`` into ``u_port3``),    same, constraints of commit 4c6d1cf
+                            -33.9 ps (``fsync``), hold +25.5 ps
+flat timing, func, FF       setup met, hold -19.1 ps (``ing3_data``)        same, constraints of commit 4c6d1cf
+flat timing, shift          SS setup +401.9 ps and hold +25.5 ps (pass),    same, constraints of commit 4c6d1cf
+                            FF hold -19.1 ps (``ing3_data``)
 clocks across levels        partitions -9.9 to +2.5 ps from the top's mean  same
                             at SS, +1.3 to +25.5 ps at FF (pass)
 top IR drop                 top's own cells 1.07% VDD, 1.99% VSS (pass)     sign-off folder of top-route-8

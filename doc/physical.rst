@@ -569,13 +569,17 @@ taken, and the answer from before ``acknowledge`` rises until the next access
 finishes. Each handshake line passes two synchronizer flops before the data
 are used, so a bound of one period keeps the data ahead of it. ``rst_n`` and
 ``ring_rst_n`` are asynchronous, reach only synchronizer first stages and are
-bounded the same way. Their input delay is set against the mean clock arrival
-like every other budget. Flat timing adds that reference's arrival (664.1 ps
-at SS in the flat run) to the launch of the bound, and on port-route-7 with
-top-route-8 it reads ``rst_n`` into ``u_port3``'s synchronizer 157.6 ps
-short, while the top's own sign-off passes the same net by 106.3 ps and the
-path itself takes 401 ps. Setting the input against the ideal clock rebuilds
-the top, which has not been done.
+bounded the same way. Their input delay is set against the ideal clock edge,
+not against the mean clock arrival like the budgets: the timer adds a
+reference pin's arrival to the launch of the bound, which the bound's
+``-ignore_clock_latency`` does not take out. With the mean arrival as the
+reference, flat timing on port-route-7 with top-route-8 read ``rst_n`` into
+``u_port3``'s synchronizer 157.6 ps short (a reference arrival of 664.1 ps
+at SS over both levels), while the path itself takes 401 ps. With the ideal
+clock (commit 4c6d1cf) the same flat run has no miss on ``rst_n``. The
+layout of top-route-8 was made with the earlier constraint, on which
+``rst_n`` passed the top's own sign-off by 106.3 ps and had nothing to
+repair.
 
 The partition's views carry no slew limit on their pins and clamp their
 tables, so the top's wires reached the far partitions' pins with over 1 ns
@@ -1239,8 +1243,9 @@ slew over 0.32 ns                        26 pins at SS, ``u_port3/reg_wdata[4]``
                                          at 0.563 ns
 clock slew at TT                         62.7 ps on one pin (limit 60 ps)                sign-off of top-route-8
 power at TT on the workload              479.7 mW, the whole block                       sign-off of top-route-8
-flat timing across both levels           setup -157.6 ps at SS (``rst_n``), hold         flat checks on port-route-7
-                                         -19.1 ps at FF (``ing3_data``)                  and top-route-8
+flat timing across both levels           setup -58.6 ps at SS (``reg_*`` into            flat checks on port-route-7
+                                         ``u_port3``), hold -19.1 ps at FF               and top-route-8, constraints
+                                         (``ing3_data``)                                 of commit 4c6d1cf
 =======================================  ==============================================  ===============================
 
 The sign-off of top-route-8 left out drc and the function checks, and its

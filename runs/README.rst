@@ -40,6 +40,8 @@ port-eco-1_    ECO 1, extracted   +2.4      0           +0.8       not run   0 (
                                                                                                    route, then clean-up with every net plain
 port-eco-2_    ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;
                                                                                                    clean-up alone; new cone misses setup
+port-eco-2_    ECO 2 swaps        +8.9      0           +0.8       not run   0 (1)   16,523 (51%)  44 threshold swaps in place: SIGNOFF
+                                                                                                   PASS
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides

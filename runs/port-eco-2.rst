@@ -170,7 +170,43 @@ power at TT                         100.8 mW              100.8 mW
 
 The routing check passes: the clean-up routed the 8 markers that ECO 1
 carries from port-route-7 again. The figures were not recorded in
-``signoff.csv``, since the swap stage changes the layout they describe. The
-swapped layout has not been signed off, and no eco hand-off set or eco top
-sign-off has been made.
+``signoff.csv``, since the swap stage changes the layout they describe.
+
+The whole sign-off of the swapped layout (``signoff run
+signoff/tcm_port.eco.toml -j 5 --record``, commit 4c6d1cf with the open
+item of the setup miss taken out, 46 minutes) gives SIGNOFF PASS, 29
+checks, and its figures are in ``signoff.csv`` as ``tcm_port.eco``. A first
+start of the same run, with the open item still listed, failed slack on it
+alone ("nothing fails under the pending row") and was stopped after six
+minutes. The frozen check counts no change of ports, pins, pin order,
+outline, clock tree or placement against ECO 1's final database beyond
+the listed exceptions.
+
+==================================  ====================  =====================
+figure                              ECO 2, before swaps   ECO 2, swapped
+==================================  ====================  =====================
+verdict                             SIGNOFF OPEN          SIGNOFF PASS
+setup, func SS                      -55.3 ps (3 ends)     +8.9 ps
+setup, func TT and FF               not read              +137.4 ps, +188.6 ps
+hold, func FF                       +1.0 ps               +1.0 ps
+hold, func SS and TT                not read              +23.4 ps, +11.1 ps
+setup, shift SS                     +510.3 ps             +510.3 ps
+port skew, func SS                  13.9 ps               13.9 ps
+clock slew, TT                      not read              41.2 ps (limit 60)
+routing check                       0 markers             0 markers
+DRC deck, LVS                       0 markers, clean      0 markers, clean
+gate-level runs                     24 of 24              24 of 24
+bench                               12 of 12              12 of 12
+mutants, all and control            27 of 30, 16 of 20    27 of 30, 16 of 20
+coverage, lines and branches        99.4%, 99.5%          99.4%, 99.5%
+IR drop, VDD and VSS                0.33%, 0.39%          0.33%, 0.39%
+power at TT                         100.8 mW              100.8 mW
+cell area                           not read              8,157.1 um2
+==================================  ====================  =====================
+
+The worst setup path at SS now runs from the third context macro's read
+data into the B3 unit's compensation write data
+(``u_engine/u_context2/u_macro/rd_out[77]`` to
+``u_b3/compensation_write_data[35]``), as in the base partition, and the
+worst hold at FF is the scan input of the AIS flags, as in ECO 1.
 
