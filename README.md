@@ -46,7 +46,7 @@ bench, and both are made on the routed partition by scripted stages
 | `base` `tcm_port` | runs/port-route-6, ECO by threshold swaps in runs/port-route-7 | **SIGNOFF PASS**, 28 checks (runs/signoff.csv, `tcm_port`) | nothing |
 | `base` `tcm_top` | runs/top-route-8 | no whole run: a `--record` run was stopped by the machine's memory limit beside the ECO 2 router after 15 checks; without drc and the function checks 20 checks pass | slack, clocks, electrical, ir (`tool:` row), flat timing |
 | ECO 1 alone (`tcm_port.eco1`) | runs/port-eco-1: 136 cells added, 0 moved | SIGNOFF FAIL, 28 checks pass (runs/signoff.csv, `tcm_port.eco1`) | routing: 8 markers at two places between nets that port-route-7 already has |
-| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved, 38 threshold swaps | before the swap stage: SIGNOFF OPEN, 28 checks pass, slack open (-55.3 ps at SS); the swapped layout not run | sign-off of the swapped layout |
+| `eco` `tcm_port` | ECO 2 on ECO 1's layout (runs/port-eco-2): 59 cells added, 4 removed, 0 moved, 38 threshold swaps | **SIGNOFF PASS**, 29 checks (runs/signoff.csv, `tcm_port.eco`) | nothing |
 | `eco` `tcm_top` | the base top with the `eco` partition | not run | waits for the `eco` partition |
 
 - `tcm_port` `base` (runs/port-route-7): setup +16.3 ps at SS, hold +3.3 ps
@@ -75,14 +75,15 @@ bench, and both are made on the routed partition by scripted stages
   ECO 2's own cone (eight new cells in series across the partition into
   `u_engine/eco2_ltc_lost`). A swap stage for ECO 2 (commit a9c2bb1) then
   made 44 threshold swaps in place: setup +8.9 ps at SS, hold +0.8 ps at FF,
-  count 59 added, 0 moved, 38 resized. The whole sign-off of the layout
-  before the swaps gave SIGNOFF OPEN: 28 checks pass (routing with no marker,
-  DRC, LVS, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants 27 of 30
-  and 16 of 20, coverage 99.4% and 99.5%, IR 0.39%, 100.8 mW) and slack is
-  open on the setup miss. The swapped layout has not been signed off, and the `eco` hand-off sets and the eco top's sign-off have not been
-  made. The `eco` views (abstract, Liberty at three corners, GDS, and the eco
-  top's Liberty and GDS) were written from the layout before the swaps; the
-  eco abstract is the same file as the base one.
+  count 59 added, 0 moved, 38 resized. The whole sign-off of the swapped
+  layout gives SIGNOFF PASS, 29 checks (commit 4c6d1cf): setup +8.9 ps at
+  SS, hold +1.0 ps at FF, shift setup +510.3 ps, routing with no marker,
+  DRC and LVS clean, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants
+  27 of 30 and 16 of 20, coverage 99.4% and 99.5%, IR 0.33% VDD and 0.39%
+  VSS, 100.8 mW at TT. The `eco` views (abstract, Liberty at three corners,
+  GDS, and the eco top's Liberty and GDS) are written from the swapped
+  layout. The eco abstract compares equal (cmp) to the base one, and the eco
+  partition's Liberty views to those written before the swaps.
 - `tcm_top` (runs/top-route-8, rebuilt from the clock tree of runs/top-route-7
   with a design slew limit of 320 ps): routed with no marker. Open: setup
   -10.2 ps at SS on 8 trace ring endpoints, hold -12.6 ps at FF on 70 lane
