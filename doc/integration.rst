@@ -450,15 +450,33 @@ one layout, so the top chain through that chain grows by four flops and
 keeps its inversion.
 
 ECO 1 is laid out on the final database of port-route-7 (port-eco-1). It
-adds 136 cells and moves none. After the clean-up route no router marker
-stands on a net that the ECO changed, no net breaks the antenna rules, and
-the flow's own timing reads setup +2.4 ps at SS and hold +0.8 ps at FF. The
-router still reports 55 markers among nets that the ECO did not change,
-which the sign-off's routing check has to judge, and ECO 1's whole sign-off
-has not been run on this layout. ECO 2's patch adds 59 cells and removes 4,
-and its layout on the result of ECO 1 has no run record yet. There is
-therefore no eco layout, eco sign-off or eco hand-off set, and these notes
-give no eco timing, power or drop figure.
+adds 136 cells and moves none. ECO 2 is laid out on ECO 1's final database
+(port-eco-2). It adds 59 cells, removes 4 and moves none, and a swap stage
+then changes the threshold flavour of 38 cells in place, which keeps every
+wire. The eco partition is the result of both.
+
+============================  ==========================  ===========================
+figure                        base (port-route-7)         eco (port-eco-2)
+============================  ==========================  ===========================
+whole sign-off                SIGNOFF PASS, 28 checks     SIGNOFF PASS, 29 checks
+setup, ``func``, SS           +16.3 ps                    +8.9 ps
+hold, ``func``, FF            +3.3 ps                     +1.0 ps
+setup, ``shift``, SS          +511.4 ps                   +510.3 ps
+port register skew, SS        13.9 ps                     13.9 ps
+static drop, VDD and VSS      0.33% and 0.39%             0.33% and 0.39%
+power at TT, workload         100.8 mW                    100.8 mW
+cells added and moved         none (270 swaps in place)   ECO 1 136 and 0, ECO 2 59
+                                                          and 0 (4 removed)
+============================  ==========================  ===========================
+
+Both rows come from the whole sign-off runs recorded for ``tcm_port`` and
+``tcm_port.eco``. ECO 1 on its own (``tcm_port.eco1``) does not ship and is
+not signed off: its routing check fails on 8 end-of-line markers on M3 at
+two places whose nets are wired as in port-route-7, where the base's own
+routing check did not report them. ECO 2's clean-up routed those places
+again, and the eco partition's routing check passes. The same two places
+stand in the base partition's layout, a weakness that the base's SIGNOFF
+PASS does not show.
 
 Estimates
 ---------
@@ -550,8 +568,8 @@ same file.
 ``make top-eco-signoff`` (in ``flow/handoff.mk``) is the eco top's
 sign-off. It runs ``signoff/tcm_top.toml`` on the base top's layout with
 the eco partition's views and GDS, the eco top's GDS, and a design
-description that names the patched sources and the bench runs that the
-patches add (``incoming_ais`` and ``ltc_sticky``). Its output goes to
+description that names the patched sources and the bench run that the
+patches add (``incoming_ais``; ECO 2's cases run inside ``traces_tandem``). Its output goes to
 ``HANDOFF_SIGNOFF_eco_tcm_top``, so the eco top's set takes its reports from
 that run. It needs the eco partition's layout, so it has not been run.
 

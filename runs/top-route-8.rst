@@ -149,3 +149,36 @@ the same net by 106.3 ps. The difference was not resolved. The lanes of
 setup miss on the trace ring line was not read further.
 
 Not run: drc, the function groups and a whole run with ``--record``.
+
+Paths into the far partitions, read again
+-----------------------------------------
+
+The far partitions' pin nets were read on this layout's sign-off
+parasitics at SS (an OpenROAD session with the sign-off's netlist, SPEF and
+Liberty, ``report_net`` and ``report_checks -through`` each pin):
+
+===========================  ============================  ========  =========  ========  ===========
+pin                          driver and place (um)         wire fF   slew ps    wire ps   other load
+===========================  ============================  ========  =========  ========  ===========
+``u_port3/reg_wdata[4]``     BUFx16f ``wire21262``          60.0      555        185       ``u_port2``
+                             (88, 494)
+``u_port3/reg_wdata[3]``     BUFx16f ``wire21260``          40.9      522        173       ``u_port2``
+                             (27, 576)
+``u_port3/fsync``            BUFx16f ``wire21369``          24.7      240        79        ``u_port2``
+                             (7, 574)
+``u_port0/reg_wdata[4]``     BUFx16f ``wire21446``          15.8      111        35        none
+                             (3, 223)
+===========================  ============================  ========  =========  ========  ===========
+
+Each ``u_port3`` pin net is driven from the trace region's north edge and
+also loads ``u_port2``'s pin beside its driver, so the whole slew and delay
+come from the one wire that crosses ``u_port2`` on M7 (153 um between the
+partitions' south edges) and its jog to a free M7 column. The drivers are
+BUFx16f with an output slew of 19 to 30 ps: a larger driver cannot help,
+only a shorter wire. ``u_port0``'s pin, below ``u_port1``, is reached by a
+repeater in the west edge strip at y = 223 um, halfway along ``u_port1``,
+and its wire stays under the limit. The fix for the next top run follows
+from that: a repeater in an edge strip halfway along ``u_port2`` for every
+net that reaches ``u_port3`` over it, placed after the crossings are known,
+and the near partition's pin taken off the crossing's driver. The ``fsync``
+flat miss (-33.9 ps) has the same shape, with a smaller wire.
