@@ -232,12 +232,58 @@ scan shift                  8 of 8 partition chains, 9 of 9 top chains      port
 selftest                    every case fails as it must (1 min 54 s)        ``tests/cases/checks/``
 ==========================  ==============================================  ========================================
 
-The ``rst_n`` miss comes from its constraint, not from the wire. Its input
-delay is set against the mean clock arrival by a reference pin, and the
-timer adds that pin's arrival to the launch of the one-period
-``set_max_delay -ignore_clock_latency`` bound, while the top's own sign-off
-passes the same net. The top's chain check first failed on top-route-8,
+An earlier miss on ``rst_n`` (-157.6 ps) came from its constraint, not
+from the wire. Its input delay was set against the mean clock arrival by a
+reference pin, and the timer adds that pin's arrival to the launch of the
+one-period ``set_max_delay -ignore_clock_latency`` bound. With the reset
+inputs against the ideal clock (commit 4c6d1cf) it is gone. The top's chain check first failed on top-route-8,
 because repair had buffered the nets of chains 6 and 7 between two
 partitions, which the check took for a broken chain. It now follows buffers
 there and still fails on a flop of the top between two partitions
 (``chain_order.py``).
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant draws leave these survivors in the whole runs of
+``tcm_port`` (both revisions, the same mutants) and ``tcm_top``. We worked
+each one through the RTL and the mutated netlist, and counted the states
+that would expose them with monitors on a copy of the sources over the 11
+bench runs (walks that hold, a trace answer waiting in its FIFO, a counter
+read that closes a line, mixed TC flags in the counter queue, and an error
+flag set at TC frame 1 or 17). None of them occurred after reset had acted.
+No test was added, since none of these mutants changes a result that the
+specification defines. These arguments rest on reasoning and that probe,
+not on a proof, and the sign-off's own bounded proofs were inconclusive.
+
+=====  =======  ==========================================  ==================================================
+draw   level    mutant                                      why the bench cannot see it
+=====  =======  ==========================================  ==================================================
+15     port     queue slot shifts its word in every cycle   between walks the word is reloaded before any byte
+                                                            is used, and a walk never holds
+28     port     a counter read never closes its line        the read still waits for every update of its pair,
+                                                            so only the answer's cycle moves, within the
+                                                            interface's bound of 1,200 cycles
+29     port     TC error flag cleared at frame 17, not 1    in alignment the flag is 0 at both frames
+96     port     ``dfc_down`` loaded in every cycle          the value in ``dfc_valid`` cycles is the same, and
+                                                            the top reads it only then
+98     port     queue entry condition inverted              only the TC flag of a second queue entry changes,
+                                                            and a walk's first entry always finds the queue
+                                                            empty
+101    port     queue read on every step                    the extra reads fall on steps that schedule none or
+                                                            are overwritten before the first load
+107    port     three more queue steps at a walk's start    all before the reload at position 255
+4      top      bit 5 of the trace init address inverted    the walk still writes all 256 addresses and ends on
+                                                            the same cycle
+10     top      trace answer FIFO starts at entry 2         the FIFO holds an entry only after a walk holds,
+                                                            and walks never hold
+96     top      a C2 walk ends at step 271, not 269         the two steps touch no macro or queue, and the
+                                                            walk stays within the specified 265 to 271 cycles
+=====  =======  ==========================================  ==================================================
+
+A walk never holds because the lane claims the context macros no earlier
+than 292 cycles after the POH run that started the walk, while the walk
+ends within about 278. The ``traces_tandem`` run takes 20.4 s alone, and
+39.2 to 44.4 s inside the mutant draws on a loaded machine, so that run has
+no room left under the 40 s aim.
+
