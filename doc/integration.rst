@@ -224,9 +224,8 @@ synchronously, so both clocks must run while a reset is held.
 Each reset pin is bounded to one core period up to the first stage of every
 synchronizer, so all of them see a release within about one cycle of each
 other. In the top's own sign-off of top-route-8 the bound on ``rst_n``
-holds with 106.3 ps to spare. Flat timing reads a miss on ``rst_n`` into
-``u_port3``, which comes from the way its input delay is constrained (see
-`Open items`_).
+holds with 106.3 ps to spare, and flat timing across both levels reads no
+miss on it.
 
 ==============  ==========================  ==========================================
 reset           minimum low time            effect
@@ -406,8 +405,8 @@ shift setup at SS, partition alone          +511.4 ps                           
 shift setup at SS, top alone                +106.3 ps, on the ``rst_n`` bound               sign-off of top-route-8
 shift hold at FF, top alone                 -12.6 ps on the lane inputs of ``u_port3``, as  sign-off of top-route-8
                                             in ``func``
-shift, flat across both levels              setup -157.6 ps at SS (``rst_n``), hold +25.5   flat timing on port-route-7 and
-                                            ps at SS and -19.1 ps at FF (``ing3_data``)     top-route-8
+shift, flat across both levels              setup +401.9 ps and hold +25.5 ps at SS, hold   flat timing on port-route-7 and
+                                            -19.1 ps at FF (``ing3_data``)                  top-route-8
 ==========================================  ==============================================  ====================================
 
 The shift simulation traces each chain in the netlist, shifts a pattern
@@ -604,23 +603,22 @@ top slew              over 0.32 ns on 26 pins at SS and 23 at TT and FF, worst  
                       ``u_port3/reg_wdata[4]`` at 0.563 ns
 top static drop       4.67% on VSS at one node of each partition, a fault of the tool (see    sign-off of top-route-8,
                       `Power`_), with the top's own check passing                             own check on top-route-6
-flat timing           setup at SS -157.6 ps (``rst_n`` into ``u_port3``'s reset               flat timing on port-route-7
-                      synchronizer), -58.6 ps (``reg_*`` into ``u_port3``) and -33.9 ps       and top-route-8
-                      (``fsync``), hold at FF -19.1 ps on ``u_port3``'s lane inputs
-                      (``ing3_data``), in ``func`` and in ``shift``
+flat timing           setup at SS -58.6 ps (``reg_*`` into ``u_port3``) and -33.9 ps          flat timing on port-route-7
+                      (``fsync``) in ``func``, hold at FF -19.1 ps on ``u_port3``'s lane      and top-route-8
+                      inputs (``ing3_data``) in both modes; the eco partition reads -57.4
+                      ps and -19.0 ps
 ====================  ======================================================================  ===========================
 
 Of the 26 slew misses at SS, 16 are pins of ``u_port3``, 4 of ``u_port0``
 and 1 of ``u_port2``, and 5 are repeater inputs. The design slew limit of
 top-route-8 brought the partition pins into view. The repair at global route
 is made before the crossings move to M7, so the routed crossing over
-``u_port2`` reaches ``u_port3``'s pins with no repeater on it. The flat
-``rst_n`` miss comes from its constraint. Its input delay is set against
-the mean clock arrival by a reference pin, and the timer adds that pin's
-arrival (664.1 ps in the flat run) to the launch of the one-period bound,
-while the delay from the port to the synchronizer is 401 ps against 920 ps.
-The top's own sign-off passes the same net by 106.3 ps. Setting that input
-against the ideal clock rebuilds the top, which has not been done.
+``u_port2`` reaches ``u_port3``'s pins with no repeater on it, while
+``u_port0``'s pins get a repeater in the west edge strip halfway along
+``u_port1``. The flat setup misses at ``u_port3`` come from the same wires.
+An earlier flat miss on ``rst_n`` came from its constraint, whose input
+delay was set against the mean clock arrival, and is gone with the reset
+inputs set against the ideal clock.
 
 The top's sign-off on top-route-8 passes its other 20 checks, among them
 routing with no marker, LVS, equivalence, RTL, parasitics, structure,

@@ -57,17 +57,17 @@ tcm_top,bench_lane_latency_cycles,6
 tcm_top,bench_lane_words_per_cycle,1
 tcm_top,bench_workload_end_ns,139663
 tcm_top,bench_workload_start_ns,113646
-tcm_top,cell_area_um2,2972.09
-tcm_top,core_area_um2,195074
-tcm_top,die_area_um2,195194
+tcm_top,cell_area_um2,3574.86
+tcm_top,core_area_um2,202663
+tcm_top,die_area_um2,202788
 tcm_top,excepted_endpoints,396
 tcm_top,exceptions,10
-tcm_top,hold_slack_ns,-0.053327
+tcm_top,hold_slack_ns,-0.012595
 tcm_top,lane_latency_spread_cycles,0
 tcm_top,max_delays_ns,0.941
 tcm_top,period_ns,0.941
-tcm_top,power_mw,476.484
-tcm_top,setup_slack_ns,-0.225336
-tcm_top,synth_cells,16090
-tcm_top,timed_endpoints,15174
-tcm_top,wire_length_um,658145
+tcm_top,power_mw,479.736
+tcm_top,setup_slack_ns,-0.010241
+tcm_top,synth_cells,16163
+tcm_top,timed_endpoints,15314
+tcm_top,wire_length_um,719228

@@ -148,7 +148,57 @@ the same net by 106.3 ps. The difference was not resolved. The lanes of
 -4.9 ps) with the same branch conflict (design review, row C8), and the new
 setup miss on the trace ring line was not read further.
 
-Not run: drc, the function groups and a whole run with ``--record``.
+Whole sign-off
+--------------
+
+The whole run with ``--record`` (``signoff run signoff/tcm_top.toml -j 3
+-D partition=block --record``, commit 4c6d1cf, 3 h 0 min) gives SIGNOFF
+OPEN: 25 checks pass and four stand open on their rows in the project's
+list of open items. Its figures are in ``signoff.csv`` as ``tcm_top``. The
+deck takes most of the time: 423 windows, which started 19 minutes in and
+ended after 3 hours, and the run peaked at 32.9 GB (lvs, clocks and routing
+side by side), so nothing else of that size could run beside it.
+
+::
+
+    OPEN  slack        33 of 36 items passed
+          fail setup/func/SS: -0.010241 ns, u_trace/ring_capture_word[0]$_DFF_P_/QN
+               to u_trace/ring_line[232]$_DFFE_PP_/D; 8 of 7308 endpoints miss
+          fail hold/func/FF: -0.012595 ns, ing3_data[3] to u_port3/ing_data[3];
+               70 of 7297 endpoints miss
+    OPEN  clocks       14 of 16 items passed (clock slew 62.667 ps at TT)
+    OPEN  electrical   7 of 13 items passed (26 pins over 0.32 ns at SS)
+    OPEN  ir           1 of 2 items passed (drop/VSS 4.6724 % at u_port0)
+    SIGNOFF OPEN tcm_top (not signed off): 25 passed
+
+==============================  ====================================
+figure                          top-route-8, whole run
+==============================  ====================================
+setup, func SS                  -10.2 ps, 8 endpoints, TNS -68.5 ps
+setup, func TT and FF           0.0 ps (met)
+hold, func SS and TT            +30.7 ps, +16.8 ps
+hold, func FF                   -12.6 ps, 70 endpoints, TNS -312.3 ps
+setup, shift SS                 +401.9 ps (``ring_rst_n`` bound)
+hold, shift FF                  -12.6 ps, as in func
+alarm output setup, SS          +99.9 ps (``alm_path[2]``)
+port register skew, SS          28.3 ps (limit 47.05 ps)
+clock slew, TT                  62.7 ps on one pin (limit 60 ps)
+routing check, DRC deck, LVS    0 markers, 0 deck markers, clean
+equivalence, RTL, gate level    pass, pass, 22 of 22
+bench                           11 of 11
+mutants, all and control        28 of 30, 19 of 20
+coverage, lines and branches    99.5%, 99.6%
+IR drop, VDD and VSS            1.62%, 4.67% (``tool:`` row)
+power at TT, workload           479.7 mW
+cells placed, design area       22,182 cells, 84% of the die
+==============================  ====================================
+
+The setup bound on ``rst_n`` and ``ring_rst_n`` counts from the ideal clock
+with the constraints of commit 4c6d1cf, and the shift mode's worst setup
+moved from ``rst_n`` (+106.3 ps against the mean arrival) to
+``ring_rst_n`` (+401.9 ps). The layout is the same, and every other figure
+equals that of the sign-off run without drc above. The IR row was tried
+again as the tool's notes ask, with the same 4.67%.
 
 Paths into the far partitions, read again
 -----------------------------------------
