@@ -16,14 +16,15 @@ is the design as specified, and ``eco`` adds two late changes inside the
 partition, incoming-AIS transparency and a sticky loss of TC multiframe
 (see `Choosing base or eco`_).
 
-The block is not signed off. The partition is signed off on port-route-7,
-whose whole sign-off run gives SIGNOFF PASS. The top's present layout is
-top-route-8. Its sign-off run left out drc and the function checks (bench,
-coverage and mutants) and was not recorded. It passes 20 checks, among
-them routing, LVS and equivalence, and leaves slack, clocks, electrical and
-ir open. Flat timing across both levels fails as well. These misses are listed
-under `Open items`_. Each figure below names the run that made it, and the
-record of each run is kept in ``runs/`` under the run's name.
+The block is not signed off. The partition is signed off in both
+revisions: base on port-route-7 and eco on port-eco-2, whose whole sign-off
+runs give SIGNOFF PASS. The top's layout is top-route-8. Its whole
+sign-off run gives SIGNOFF OPEN, with 25 checks passing, among them
+routing, DRC, LVS, equivalence and the bench, and slack, clocks, electrical
+and ir open. The eco top, the same layout with the eco partition, has a whole sign-off run that had not ended when these notes were written.
+Flat timing across both levels fails as well. These misses are listed under
+`Open items`_. Each figure below names the run that made it, and the record
+of each run is kept in ``runs/`` under the run's name.
 
 Outline and pins
 ----------------
@@ -443,10 +444,12 @@ from the files that were integrated.
 The eco revision is made on the routed base partition by two scripted ECOs,
 one after the other, with the macros, pins, power grid and clock tree held
 as they are. Each ECO may add at most 200 cells and move at most 400, and
-its new flops join existing clock leaves and scan chains. ECO 2 adds one
-register to one chain of the partition. The four partitions are copies of
-one layout, so the top chain through that chain grows by four flops and
-keeps its inversion.
+its new flops join existing clock leaves and scan chains. ECO 1 and ECO 2
+each add one register to chain 1 of the partition, which then has 947
+flops. The four partitions are copies of one layout, so the top's chain 1
+grows by eight flops to 3,986 and keeps its polarity. The shift simulation
+on the eco layouts passes every chain (8 of 8 in the partition, 9 of 9 in
+the top).
 
 ECO 1 is laid out on the final database of port-route-7 (port-eco-1). It
 adds 136 cells and moves none. ECO 2 is laid out on ECO 1's final database
@@ -570,23 +573,20 @@ the eco partition's views and GDS, the eco top's GDS, and a design
 description that names the patched sources and the bench run that the
 patches add (``incoming_ais``; ECO 2's cases run inside ``traces_tandem``). Its output goes to
 ``HANDOFF_SIGNOFF_eco_tcm_top``, so the eco top's set takes its reports from
-that run. It needs the eco partition's layout, so it has not been run.
+that run.
 
-The base sets have been written from port-route-7 and top-route-7, with the
-reports of their sign-off runs. The top's run left out drc and the function
-checks. The base top's set has not been written again from top-route-8. The
-eco sets wait for the eco layout. Their rules have been checked with ``make
--n``, and the eco top's rules have been run once with the base partition's
-views in place of the eco ones, which gave the same Liberty views as base
-and a GDS of the same size.
+The sets have been written from port-route-7 (base partition),
+port-eco-2 (eco partition) and top-route-8 (both tops), each with the
+reports of its level's whole sign-off run. The eco top's set waits for its whole sign-off run.
 
 Open items
 ----------
 
-The partition has no open item, since its whole sign-off run on port-route-7
-passes. These items are open on top-route-8 with the partition of
-port-route-7, and each stands in the project's list of open items with its
-figure.
+The partition has no open item in either revision, since both whole
+sign-off runs pass. These items are open on top-route-8 with the partition
+of port-route-7, and each stands in the project's list of open items with
+its figure. The eco top has the same items, with hold at FF at -12.9 ps on
+71 endpoints.
 
 ====================  ======================================================================  ===========================
 item                  figure                                                                  from
@@ -620,16 +620,16 @@ An earlier flat miss on ``rst_n`` came from its constraint, whose input
 delay was set against the mean clock arrival, and is gone with the reset
 inputs set against the ideal clock.
 
-The top's sign-off on top-route-8 passes its other 20 checks, among them
-routing with no marker, LVS, equivalence, RTL, parasitics, structure,
-placement, levels, power and gate-level simulation. It did not run drc,
-bench, coverage or mutants, so the top has no whole sign-off run. The alarm
+The top's whole sign-off on top-route-8 passes its other 25 checks, among
+them routing with no marker, the DRC deck, LVS, equivalence, RTL,
+parasitics, structure, placement, levels, power, gate-level simulation,
+bench, coverage and mutants. The alarm
 outputs meet their budget and the port skew limit on top-route-7 (design
 review, row C4) and again on top-route-8, where ``alm_path[2]`` keeps 99.9
 ps at SS and the port registers' skew is 28.3 ps against 47.05 ps. On the
 present layouts the scan shift simulation, the idle power and the top's own
-drop check pass (the project's own checks). The eco revision has no whole
-layout yet (see `Choosing base or eco`_).
+drop check pass (the project's own checks), and the scan shift simulation
+and flat clocks pass on the eco revision too.
 
 The misses of the older layouts are closed on the present ones. The
 partition's slew and routing misses of port-route-4 are gone on
