@@ -21,7 +21,7 @@ revisions: base on port-route-7 and eco on port-eco-2, whose whole sign-off
 runs give SIGNOFF PASS. The top's layout is top-route-8. Its whole
 sign-off run gives SIGNOFF OPEN, with 25 checks passing, among them
 routing, DRC, LVS, equivalence and the bench, and slack, clocks, electrical
-and ir open. The eco top, the same layout with the eco partition, has a whole sign-off run that had not ended when these notes were written.
+and ir open. The eco top, the same layout with the eco partition, gives SIGNOFF OPEN on the same four checks, with hold at FF at -12.9 ps.
 Flat timing across both levels fails as well. These misses are listed under
 `Open items`_. Each figure below names the run that made it, and the record
 of each run is kept in ``runs/`` under the run's name.
@@ -577,7 +577,7 @@ that run.
 
 The sets have been written from port-route-7 (base partition),
 port-eco-2 (eco partition) and top-route-8 (both tops), each with the
-reports of its level's whole sign-off run. The eco top's set waits for its whole sign-off run.
+reports of its level's whole sign-off run.
 
 Open items
 ----------

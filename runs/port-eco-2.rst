@@ -173,7 +173,7 @@ carries from port-route-7 again. The figures were not recorded in
 ``signoff.csv``, since the swap stage changes the layout they describe.
 
 The whole sign-off of the swapped layout (``signoff run
-signoff/tcm_port.eco.toml -j 5 --record``, commit 4c6d1cf with the open
+signoff/tcm_port.eco.toml -j 5 --record``, commit 8cf08e8 with the open
 item of the setup miss taken out, 46 minutes) gives SIGNOFF PASS, 29
 checks, and its figures are in ``signoff.csv`` as ``tcm_port.eco``. A first
 start of the same run, with the open item still listed, failed slack on it
@@ -209,4 +209,8 @@ data into the B3 unit's compensation write data
 (``u_engine/u_context2/u_macro/rd_out[77]`` to
 ``u_b3/compensation_write_data[35]``), as in the base partition, and the
 worst hold at FF is the scan input of the AIS flags, as in ECO 1.
+
+``signoff run signoff/tcm_port.eco.toml --release`` on the same layout
+(commit 5df8cee, beside the eco top's whole run) gives SIGNOFF PASS, 30
+checks, the record check comparing its figures with ``signoff.csv``.
 

@@ -94,3 +94,11 @@ the ones the top's ``top-route-7`` reads. The SLVT share is that of
 
 Not run on this database: the scan shift simulation (the swaps change no
 connection) and the functional ECOs.
+
+Release run
+-----------
+
+``signoff run signoff/tcm_port.toml --release`` on this layout (commit
+035c3cc) gives SIGNOFF PASS, 29 checks, the record check comparing its
+figures with ``signoff.csv``.
+

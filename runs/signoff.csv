@@ -71,3 +71,21 @@ tcm_top,setup_slack_ns,-0.010241
 tcm_top,synth_cells,16163
 tcm_top,timed_endpoints,15314
 tcm_top,wire_length_um,719228
+tcm_top.eco,bench_lane_latency_cycles,6
+tcm_top.eco,bench_lane_words_per_cycle,1
+tcm_top.eco,bench_workload_end_ns,139663
+tcm_top.eco,bench_workload_start_ns,113646
+tcm_top.eco,cell_area_um2,3574.86
+tcm_top.eco,core_area_um2,202663
+tcm_top.eco,die_area_um2,202788
+tcm_top.eco,excepted_endpoints,396
+tcm_top.eco,exceptions,10
+tcm_top.eco,hold_slack_ns,-0.012889
+tcm_top.eco,lane_latency_spread_cycles,0
+tcm_top.eco,max_delays_ns,0.941
+tcm_top.eco,period_ns,0.941
+tcm_top.eco,power_mw,479.956
+tcm_top.eco,setup_slack_ns,-0.010241
+tcm_top.eco,synth_cells,16163
+tcm_top.eco,timed_endpoints,15314
+tcm_top.eco,wire_length_um,719228

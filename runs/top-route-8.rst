@@ -232,3 +232,32 @@ from that: a repeater in an edge strip halfway along ``u_port2`` for every
 net that reaches ``u_port3`` over it, placed after the crossings are known,
 and the near partition's pin taken off the crossing's driver. The ``fsync``
 flat miss (-33.9 ps) has the same shape, with a smaller wire.
+
+The eco top
+-----------
+
+The eco top is this layout with the eco partition's views and GDS in every
+copy (``make top-eco-signoff`` with ``--record``, commit 4c6d1cf, 3 h 15
+min beside other runs). SIGNOFF OPEN, 25 checks pass, the same four open:
+
+==============================  =======================  =======================
+figure                          base top                 eco top
+==============================  =======================  =======================
+setup, func SS                  -10.2 ps, 8 endpoints    -10.2 ps, 8 endpoints
+hold, func FF                   -12.6 ps, 70 endpoints   -12.9 ps, 71 endpoints
+setup, shift SS                 +401.9 ps                +401.9 ps
+DRC deck, LVS                   0 markers, clean         0 markers, clean
+gate-level runs, bench          22 of 22, 11 of 11       24 of 24, 12 of 12
+mutants, all and control        28 of 30, 19 of 20       28 of 30, 19 of 20
+coverage, lines and branches    99.5%, 99.6%             99.5%, 99.6%
+IR drop, VDD and VSS            1.62%, 4.67%             1.62%, 4.68%
+power at TT, workload           479.7 mW                 480.0 mW
+levels                          ``tcm_port`` PASS        ``tcm_port.eco`` PASS
+==============================  =======================  =======================
+
+The eco partition's Liberty views differ from the base ones, so the lane
+inputs of ``u_port3`` read 0.3 ps worse at FF. With the eco partition's
+sign-off parasitics, flat timing reads setup -57.4 ps at SS and hold -19.0
+ps at FF, and the flat clocks pass (-9.4 to +2.9 ps at SS, +1.6 to +25.8 ps
+at FF).
+

@@ -30,8 +30,8 @@ recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | level | `base` | `eco` |
 |---|---|---|
-| `tcm_port` | **SIGNOFF PASS**, 28 checks (runs/port-route-7); `signoff run --release` SIGNOFF PASS, 29 checks | **SIGNOFF PASS**, 29 checks (runs/port-eco-2, after its swap stage); `signoff run --release` not yet run to its end |
-| `tcm_top` | SIGNOFF OPEN, 25 checks pass; open: slack, clocks, electrical, ir (runs/top-route-8) | whole sign-off not yet recorded (runs/top-route-8 with the `eco` partition) |
+| `tcm_port` | **SIGNOFF PASS**, 28 checks (runs/port-route-7); `signoff run --release` SIGNOFF PASS, 29 checks | **SIGNOFF PASS**, 29 checks (runs/port-eco-2, after its swap stage); `signoff run --release` SIGNOFF PASS, 30 checks |
+| `tcm_top` | SIGNOFF OPEN, 25 checks pass; open: slack, clocks, electrical, ir (runs/top-route-8) | SIGNOFF OPEN, 25 checks pass; open: slack, clocks, electrical, ir (runs/top-route-8 with the `eco` partition) |
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -51,19 +51,19 @@ routing check finds 8 markers that port-route-7 carries as well.
 | bench runs | all pass, under 40 s | `tcm_port` 11 of 11, `tcm_top` 11 of 11 | `tcm_port` 12 of 12, `tcm_top` 12 of 12 | whole sign-off runs |
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | whole sign-off runs |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
-| coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` see the eco top's run | whole sign-off runs |
+| coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
 | `tcm_top` outline | die at most 206,000 um2, gaps 12 um at most | 230.742 x 878.850 um (202,788 um2), widest gap 10.814 um | the same layout | `make check-top-final-floorplan`, runs/top-route-8 |
 | core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
 | core clock, `tcm_top` | no negative slack | setup -10.2 ps at SS (8 endpoints), hold -12.6 ps at FF (70 endpoints) | setup -10.2 ps at SS (8 endpoints), hold -12.9 ps at FF (71 endpoints) | whole sign-off runs |
 | IR drop | 0.5% in a partition, 2.5% at the top | `tcm_port` 0.33% / 0.39%; top VSS 4.67% at the partitions' nodes in the analysis (`tool:` row), the top's own cells 1.07% / 1.99% | `tcm_port` 0.33% / 0.39%; top VSS 4.68% at the partitions' nodes (`tool:` row) | whole sign-off runs, `make check-top-ir` |
-| power at TT, workload | specification | `tcm_port` 100.8 mW, `tcm_top` 479.7 mW | `tcm_port` 100.8 mW, `tcm_top` not read | whole sign-off runs |
+| power at TT, workload | specification | `tcm_port` 100.8 mW, `tcm_top` 479.7 mW | `tcm_port` 100.8 mW, `tcm_top` 480.0 mW | whole sign-off runs |
 | SLVT share | 25% at most | 21.2% over the hierarchy | 21.3% over the hierarchy | `make check-vt-share`, `make check-vt-share-eco` |
 | `tcm_top` clock tree | partitions within 30 ps of the top's mean | -9.9 to +2.5 ps at SS, +1.3 to +25.5 ps at FF | -9.4 to +2.9 ps at SS, +1.6 to +25.8 ps at FF | `make check-flat-clocks` |
 | flat timing | no negative slack | setup -58.6 ps at SS (`reg_*` into `u_port3`), hold -19.1 ps at FF (`ing3_data`) | setup -57.4 ps at SS, hold -19.0 ps at FF | `make check-flat-timing`, constraints of commit 4c6d1cf |
 | scan chains | every chain shifts | 8 of 8 `tcm_port` chains, 9 of 9 `tcm_top` chains | 8 of 8 (chain 1 has 947 flops), 9 of 9 | `make scan-sim-port scan-sim-top` |
-| idle power | 15% of full load | 4.5% at TT, 12.4% at SS | not run | `make check-idle-power`, runs/port-route-7 and runs/top-route-8 |
+| idle power | 15% of full load | 4.5% at TT, 12.4% at SS | started, not run to its end | `make check-idle-power`, runs/port-route-7 and runs/top-route-8 |
 | routing | no overflow, no marker | `tcm_port` 0 markers; `tcm_top` 0 markers, 49 overflow in 46 tiles outside the partitions | `tcm_port` 0 markers | runs/port-route-6, runs/top-route-8, runs/port-eco-2 |
 | ECO size | 200 cells added, 400 moved, each ECO | the closing ECO of port-route-7: 0 added, 0 moved, 270 swapped in place | ECO 1: 136 added, 0 moved; ECO 2: 59 added, 4 removed, 0 moved, 38 swapped | `scripts/eco_count.py`, runs/port-eco-1 and runs/port-eco-2 |
 
@@ -113,7 +113,7 @@ to 352 loads; review case `reset_copies`).
   the wire that crosses `u_port2` on M7 to `u_port3`'s pins with no
   repeater (runs/top-route-8, Paths into the far partitions).
 - The `eco` top is the base top's layout with the eco partition's views and
-  GDS in each copy. Its whole sign-off run had not ended when these figures were written; the checks that had ended give the base top's results, with hold at FF -12.9 ps on 71 lane inputs of `u_port3`.
+  GDS in each copy. Its whole sign-off (3 h 15 min) gives the base top's results but for hold at FF, -12.9 ps on 71 lane inputs of `u_port3`, with the eco partition's views: 25 checks pass, among them the deck, LVS, equivalence and RTL against the patched sources, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants 28 of 30 and 19 of 20, and levels on the eco partition's record.
 - Flat timing across both levels (`make check-flat-timing`): setup -58.6 ps
   at SS on `reg_*` into `u_port3` and -33.9 ps on `fsync`, hold -19.1 ps at
   FF on `u_port3`'s lane inputs; with the eco partition -57.4 ps and -19.0
@@ -133,7 +133,7 @@ to 352 loads; review case `reset_copies`).
   C8 (the top's clock trunk) records the lane-hold against wake-setup
   conflict at `u_port3` and the view-mean balance target as open.
 - Hand-off: `make handoff` has written the sets of both revisions at both
-  levels, except the eco top's, which waits for its whole sign-off run.
+  levels, each with the reports of its level's whole sign-off run (`build/handoff/<revision>/<level>/`, 28 files each).
 - `make signoff` builds and signs off both revisions of both levels and runs
   the own checks on each. No whole run of it has been made, and it cannot
   meet the six-hour aim as it stands: the recorded routing stages alone add
@@ -149,11 +149,13 @@ The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
 runs are listed in [runs/README.rst](runs/README.rst). The partition's
 layouts come from the RTL of commit 8bc961a and the top's from that of
 commit 88b8fab, with the flow up to commit 201b8d5 (runs/top-route-8), 448a7be
-(ECO 1) and a9c2bb1 (ECO 2's swap stage). The whole sign-off runs of ECO 2,
-the base top and the eco top, the flat checks and the eco revision's own
-checks were made at commit 4c6d1cf or later, whose changes after it are
-documents and run records alone. The base partition's record comes from
-its run of runs/port-route-7 and its `--release` run of commit 035c3cc.
+(ECO 1) and a9c2bb1 (ECO 2's swap stage). ECO 2's whole sign-off run was
+made at commit 8cf08e8, whose partition sources and constraints are those
+of commit 4c6d1cf. The whole sign-off runs of the base top and the eco top,
+the `--release` runs, the flat checks and the eco revision's own checks
+were made at commit 4c6d1cf or later, whose changes after it are documents
+and run records alone. The base partition's record comes from its run of
+runs/port-route-7.
 
 ## Test command
 
