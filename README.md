@@ -36,7 +36,7 @@ recorded in [runs/signoff.csv](runs/signoff.csv).
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
 routing, LVS, equivalence and gate-level runs, the hand-off sets of both
-revisions at both levels, and the project's own checks except flat timing.
+revisions at both levels, and the project's own checks except flat timing (the eco revision's idle power was started and not run to its end).
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
 slack, clock slew, slew at the far partitions' pins and IR drop (a `tool:`
 row), flat timing across the levels, and ECO 1 alone (not shipped), whose
