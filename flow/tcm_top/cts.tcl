@@ -14,6 +14,53 @@ set_wire_rc -clock -layers {M4 M5}
 # Trunk, taps, trees and trace macros
 source flow/tcm_top/clock.tcl
 
+# Registers on inner nets of a tree
+# The builder left u_trace/u_channel0/line_read[2] on an inner net of the
+# trace registers' tree, beside eight leaf buffers, and its clock pin saw
+# 62.7 ps of slew at TT against the limit of 60 ps (runs/top-route-8), as the
+# earliest of the port registers. A register on a net that also drives tree
+# buffers moves to the output net of the nearest leaf buffer among them.
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf_buffers {}
+  set sinks {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {$master eq $buffer_master} {
+      set output [output_net $inst]
+      set registers 0
+      foreach load [loads $output] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK" && [[$load getInst] getMaster] ne $buffer_master} {
+          incr registers
+        }
+      }
+      if {$registers} {
+        lappend leaf_buffers $inst
+      }
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $leaf_buffers]} continue
+  foreach iterm $sinks {
+    set point [pin_point $iterm]
+    set best [lindex $leaf_buffers 0]
+    foreach inst $leaf_buffers {
+      if {[distance $point [pin_point [$inst findITerm A]]] < [distance $point [pin_point [$best findITerm A]]]} {
+        set best $inst
+      }
+    }
+    $iterm disconnect
+    $iterm connect [output_net $best]
+    puts "Register clock pin [[$iterm getInst] getName] moved from inner net [$net getName] to [[output_net $best] getName]"
+    incr moved_sinks
+  }
+}
+puts "Register clock pins moved off inner tree nets: $moved_sinks"
+
 # Tree buffers over a block go to its edge
 move_off_blocks
 detailed_placement

@@ -75,6 +75,42 @@ global_route -congestion_iterations 5 -verbose -allow_congestion \
 source flow/tcm_top/crossings.tcl
 move_crossings [$block getNets]
 
+# Repair on the final wires
+# The repair above is made before the crossings go to M7 and before the
+# fresh route, and on top-route-8 it left 26 pins over the slew limit in
+# sign-off, the far partitions' pins among them (u_port3/reg_wdata[4] at
+# 563 ps, on the one wire that crosses u_port2). On that layout's final
+# placement, the fresh route's estimates read 112 pins over the limit and
+# a setup slack of -162.5 ps, placement estimates 15 pins and -39.7 ps, and
+# extraction of the routed top 26 pins and -37.1 ps (runs/top-route-9).
+# Neither estimate finds every one of the 26 alone (placement reads
+# u_port3/reg_wdata[3] at 328 ps, extraction at 528 ps), so slew is
+# repaired on both, the route's at the limit and placement's with a
+# margin, and setup on placement estimates, which came nearest to
+# extraction. A fresh route and the crossings follow.
+estimate_parasitics -global_routing
+repair_design -slew_margin 0 -cap_margin 0
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
+move_off_blocks
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement again with a wider search: $message"
+  detailed_placement -max_displacement {2000 400}
+}
+optimize_mirroring
+check_placement -verbose
+global_connect
+file delete $report_file
+global_route -congestion_iterations 5 -verbose -allow_congestion \
+  -congestion_report_file $report_file
+move_crossings [$block getNets]
+estimate_parasitics -placement
+puts "Placement estimates after the final repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
 # Overflowed tiles over the trace macros, over the partitions and elsewhere,
 # each direction apart. The router writes no report when nothing overflows.
 set areas {}

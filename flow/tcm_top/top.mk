@@ -62,7 +62,16 @@ $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb))
-$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
+# The final stage writes the database, DEF, netlist and parasitics under the
+# names that the GDS, the hand-off and sign-off read
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.odb $(call hashed,flow/tcm_top/final.tcl flow/tcm_top/open.tcl $(TOP_SDC))
+	$(OPENROAD) flow/tcm_top/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 || \
+		(tail -40 $(TOP_BUILD)/logs/final.log; exit 1)
+	test -s $@ && test -s $(TOP_BUILD)/6_final.spef
+
+.PHONY: top-final
+top-final: $(TOP_BUILD)/6_final.odb
+
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.tcl flow/tcm_top/far_branches.tcl flow/vt_swaps.tcl)
 $(TOP_BUILD)/cts.odb: $(call hashed,flow/tcm_top/clock.tcl)
 $(TOP_BUILD)/taps.odb $(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/gap_taps.tcl)
