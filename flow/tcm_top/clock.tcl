@@ -269,6 +269,34 @@ set band [list [$die xMin] $band_bottom [$die xMax] $band_top]
 # 14 ps at FF, so each branch that crosses nothing gets one buffer stage
 # more instead. A fork between the branch buffers of each side drives them.
 set crossing_length [dbu 20]
+set strip_step [dbu 40]
+
+# The partition that a far partition's branch passes, and the edge strip
+# beside it on the side of x: an area for nearest_point
+proc crossed_partition {name} {
+  set far [[$::block findInst $name] getBBox]
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcm_port" || [$inst getName] eq $name} continue
+    set box [$inst getBBox]
+    set gap [expr {max([$box yMin] - [$far yMax], [$far yMin] - [$box yMax])}]
+    if {$gap >= 0 && ($best eq "" || $gap < $best_gap)} {
+      set best $box
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 110 "No partition beside $name"
+  }
+  return $best
+}
+proc edge_strip {box x} {
+  set die [$::block getDieArea]
+  if {$x - [$die xMin] < [$die xMax] - $x} {
+    return [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  return [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+}
 set branch_points {}
 set crossing {}
 dict for {name iterm} $partition_pins {
@@ -328,11 +356,33 @@ foreach side {below above} {
       set branch [add_buffer clock_stage_$name [output_net $branch] {} [dict get $branch_points $name]]
       lappend trunk $branch
     } else {
-      # The crossing ends in a buffer on the row beside the pin. Driving the
-      # pin itself, the crossing (2.85 kohm, 32 fF extracted) reached it with
-      # 224 ps of slew at FF, and the far partitions' registers came 70 to
-      # 80 ps after the near ones' at SS and FF alike (runs/top-route-6).
+      # The branch runs along the edge strip beside the partition between,
+      # in steps of at most strip_step, and ends in a buffer on the row
+      # beside the pin. Driving the pin itself, the crossing (2.85 kohm, 32
+      # fF extracted) reached it with 224 ps of slew at FF, and the far
+      # partitions' registers came 70 to 80 ps after the near ones' at SS
+      # and FF alike (runs/top-route-6). With one buffer at the far end,
+      # the crossing's wire on M7 took about 55 ps at every corner, where a
+      # buffer stage takes a third less at FF than at SS, so the far
+      # partitions came 17 to 27 ps later against the others at FF than at
+      # SS: u_port3 then missed lane hold at FF wherever its wake input met
+      # setup at SS (design review, row C8; runs/top-route-8).
       set end_point [nearest_point [pin_point $pin] [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+      set crossed [crossed_partition $name]
+      set strip [edge_strip $crossed [lindex $end_point 0]]
+      set start [dict get $branch_points $name]
+      set length [distance $start $end_point]
+      set steps [expr {int(ceil($length / double($strip_step))) - 1}]
+      lassign $start start_x start_y
+      lassign $end_point end_x end_y
+      set strip_x [expr {([lindex $strip 0] + [lindex $strip 2]) / 2}]
+      for {set index 1} {$index <= $steps} {incr index} {
+        set share [expr {double($index) / ($steps + 1)}]
+        set point [nearest_point [list $strip_x [expr {round($start_y + $share * ($end_y - $start_y))}]] $strip]
+        set branch [add_buffer clock_strip_${name}_[expr {$index - 1}] [output_net $branch] {} $point]
+        lappend trunk $branch
+      }
+      puts [format "Far branch %s: %d strip buffers over %.1f um" $name $steps [um $length]]
       set branch [add_buffer clock_end_$name [output_net $branch] {} $end_point]
       lappend trunk $branch
     }
@@ -642,7 +692,9 @@ set_propagated_clock [all_clocks]
 # at SS the far pins read 18 to 29 ps later than their estimate and the
 # near ones 13 to 19 ps earlier, at FF 31 to 40 ps later and 2 to 7 ps
 # earlier, about 40 ps apart at both corners (crossing_excess, ps).
-set crossing_excess {WC 40.0 BC 40.0}
+# The far branches now run through the edge strips in short steps on the
+# clock layers, which the placement estimate models, so no excess is added.
+set crossing_excess {WC 0.0 BC 0.0}
 proc pin_arrivals {} {
   estimate_parasitics -placement
   report_checks -path_delay max > /dev/null

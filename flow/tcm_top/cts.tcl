@@ -31,6 +31,7 @@ foreach net [$block getNets] {
     if {[$master isBlock]} continue
     if {$master eq $buffer_master} {
       set output [output_net $inst]
+      if {$output eq "NULL"} continue
       set registers 0
       foreach load [loads $output] {
         if {[[$load getMTerm] getSigType] eq "CLOCK" && [[$load getInst] getMaster] ne $buffer_master} {
