@@ -6,7 +6,7 @@ against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
 the specification's answer, rows A to E are further cases in the plan,
 rows S1 to S11 are faults in the specification, each fixed by a change to
-the specification or the interface description, and rows C1 to C8 are later
+the specification or the interface description, and rows C1 to C9 are later
 changes to the plan made while the units were built, placed and routed.
 
 .. list-table::
@@ -571,6 +571,39 @@ changes to the plan made while the units were built, placed and routed.
        ``runs/port-route-7`` timed alone at SS and FF, and sign-off of
        ``runs/top-route-7`` in its swaps-only and final forms (slack and clocks
        at SS, TT and FF), and ``make check-flat-clocks`` on the same layouts.
+   * - C9 far clock branches along the edge strips
+     - The change runs each far branch up the edge strip beside the near
+       partition, with three strip buffers, in place of the M7 crossing. On
+       the clock tree stage's placement estimates the far pins read 7.4 ps
+       ahead of the near ones at WC and 1.8 ps at BC, against 11.4 ps ahead and
+       16.6 ps behind with the crossing, so 5.6 ps of difference between the
+       corners stays in the direction of C8. The far branch has a BUFx24,
+       four BUFx12 and 166 um of wire, and the near one a BUFx24, its stage
+       and five trims with 16 um of wire. Untrimmed the far pins read 96.2 and
+       66.5 ps late, and a trim takes 20.5 and 13.5 ps, so no count of trims
+       removes the rest. The steps are not all within 40 um: the first and
+       last are 43.0 to 43.8 um and 42.0 um, because the count comes from the
+       straight length and leaves out the jogs into the strip.
+     - minor
+     - Routed in ``runs/top-route-9``. On its extracted wires ``u_port3``'s
+       pin comes 5.3 ps after ``u_port2``'s at WC and 8.1 ps at BC, and
+       sign-off's hold at FF went from -12.6 ps on 70 lane inputs to -7.6 ps
+       on 25. The lanes of ``u_port3`` still miss, because the window between
+       a partition's wake setup at SS and its lane hold at FF is a few
+       picoseconds wide and sign-off reads the lane hold 8.4 ps below the
+       flow's figure (the reference register of the constraints is picked for
+       FF alone there). The step lengths are left as they are, since the
+       clock slew at every new buffer input stays at 21.1 ps or less at WC.
+       Worked through and sound: the strip buffers stand in the west strip
+       rows beside the right partition (y 192.8 to 268.9 um beside
+       ``u_port1`` and 613.2 to 690.4 um beside ``u_port2``), no lane port
+       buffer moved, every new net has both ends off the partitions so no
+       crossing is moved onto it, the routed branches run on M5 in the strip,
+       and ``far_branches.tcl`` still finds its buffers.
+     - OpenROAD on the clock tree databases of ``top-route-8`` and of the
+       change (placement estimates), and the routed ``runs/top-route-9``
+       (extraction and sign-off without drc). Not checked: TT, the shift mode
+       and the strip room that later repeaters need.
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three

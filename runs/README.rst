@@ -54,6 +54,8 @@ top-route-6_   detailed route     -231.4    -24,982     -47.5      93 (1)    0  
 top-route-7_   ECO, extracted     0.0       0           +4.3       45 (1)    0       169.6k (84%)  repair at global route, far branches
 top-route-8_   ECO, extracted     -10.2     -68.5       -4.2       49 (1)    0       169.7k (84%)  design slew limit: flat setup halved,
                                                                                                    26 partition pins still over it
+top-route-9_   ECO, extracted     -204.2    -578.5      -1.8       36 (1)    0       169.7k (84%)  far clock branches in the strips: hold
+                                                                                                   TNS a quarter; strip M3 runs on alarms
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
@@ -85,3 +87,4 @@ top-route-8_   ECO, extracted     -10.2     -68.5       -4.2       49 (1)    0  
 .. _top-route-6: top-route-6.rst
 .. _top-route-7: top-route-7.rst
 .. _top-route-8: top-route-8.rst
+.. _top-route-9: top-route-9.rst

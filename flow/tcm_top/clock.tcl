@@ -357,7 +357,7 @@ foreach side {below above} {
       lappend trunk $branch
     } else {
       # The branch runs along the edge strip beside the partition between,
-      # in steps of at most strip_step, and ends in a buffer on the row
+      # in steps of about strip_step, and ends in a buffer on the row
       # beside the pin. Driving the pin itself, the crossing (2.85 kohm, 32
       # fF extracted) reached it with 224 ps of slew at FF, and the far
       # partitions' registers came 70 to 80 ps after the near ones' at SS
