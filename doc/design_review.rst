@@ -590,8 +590,8 @@ changes to the plan made while the units were built, placed and routed.
        sign-off's hold at FF went from -12.6 ps on 70 lane inputs to -7.6 ps
        on 25. The lanes of ``u_port3`` still miss, because the window between
        a partition's wake setup at SS and its lane hold at FF is a few
-       picoseconds wide and sign-off reads the lane hold 8.4 ps below the
-       flow's figure (the reference register of the constraints is picked for
+       picoseconds wide and sign-off reads the lane hold 5.8 ps (8.4 ps on
+       ``top-route-8``) below the flow's figure (the reference register of the constraints is picked for
        FF alone there). The step lengths are left as they are, since the
        clock slew at every new buffer input stays at 21.1 ps or less at WC.
        Worked through and sound: the strip buffers stand in the west strip

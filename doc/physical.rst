@@ -964,23 +964,24 @@ tree builder works only below that tap. The trunk is built from the
 partition's SLVT BUFx12, so that it follows the partitions' trees from one
 corner to the other. The branch buffers and the upper buffers of the macro
 tree drive long wires and are BUFx24. Only the branch and end buffers take
-slower flavours later, in the ECO stage (below). Top-route-8 was built from
-the clock tree database of top-route-7, so both have the same trunk, and the
-buffers of the final database of top-route-8 are these, where ``<side>`` is
+slower flavours later, in the ECO stage (below). The buffers of the final
+database of top-route-9 are these, where ``<side>`` is
 ``below`` or ``above`` the clock port and ``<x>`` is a macro column's
 position in um:
 
 ===================================  =========================================  ============================================  ===================
-buffer                               place                                      drives                                        cell on top-route-8
+buffer                               place                                      drives                                        cell on top-route-9
 ===================================  =========================================  ============================================  ===================
 ``clock_root``                       row nearest the ``clk`` pin                the centre                                    BUFx12, SLVT
 ``clock_centre``                     halfway between the two forks              the first leg buffer of each side and the     BUFx12, SLVT
                                                                                 chain ahead of the tap
 ``clock_leg_<side>_<i>``             evenly along the line from centre to fork  the next leg buffer, the last one the fork    BUFx12, SLVT
 ``clock_fork_<side>``                halfway between its two branch buffers     two branch buffers                            BUFx12, SLVT
-``clock_branch_<port>``              row of the top region nearest the          a near branch's stage, or a far crossing      BUFx24, LVT on ``u_port0`` and ``u_port1``,
-                                     partition's clock pin                                                                    SLVT on ``u_port2`` and ``u_port3``
-``clock_end_<port>``                 row beside a far partition's clock pin     the far pin                                   BUFx12, RVT on ``u_port0``, LVT on ``u_port3``
+``clock_branch_<port>``              row of the top region nearest the          a near branch's stage, or a far branch's      BUFx24, RVT on ``u_port1``, SLVT on
+                                     partition's clock pin                      first strip buffer                            the others
+``clock_strip_<port>_<i>``           edge strip beside the near partition,      the next strip buffer, the last one the       BUFx12, SLVT
+                                     about 40 um apart                          end buffer
+``clock_end_<port>``                 row beside a far partition's clock pin     the far pin                                   BUFx12, SLVT
 ``clock_stage_<port>``               beside the branch buffer of a near pin     the first trim                                BUFx12, SLVT
 ``clock_trim_<port>_<i>``            beside the branch buffer of a near pin     the next trim, the last one the near pin      BUFx12, SLVT
 ``clock_delay_top_<i>``              beside the tap                             the next delay buffer, the last one the tap   BUFx12, SLVT
@@ -1012,49 +1013,46 @@ Far and near branches
 ^^^^^^^^^^^^^^^^^^^^^
 
 The pins of ``u_port0`` and ``u_port3`` face the channels beyond ``u_port1``
-and ``u_port2``, so their branch wire crosses the near partition on M7, about
-153 um where no buffer can stand. Each such crossing ends in
-``clock_end_<port>``, which stands in the channel beside the pin and drives
-it over a few microns. Driving the pin itself, the crossing of
-``runs/top-route-6`` reached it with 224 ps of slew at FF. On
-``runs/top-route-7`` the two crossings extracted at about 2.3 and 3.2 kohm
-with 35 and 28 fF, and the wire alone takes 41.5 and 51.8 ps at SS and 40.5
-and 51.0 ps at FF. The crossings of top-route-8 were routed again and have
-not been measured apart.
+and ``u_port2``, a whole partition away from the top region. A far branch
+runs from its branch buffer up the west edge strip beside the near
+partition, through three strip buffers about 40 um apart, to
+``clock_end_<port>`` in the channel beside the pin. The strip wires are
+routed on M5 (about 38 um a step). Up to top-route-8 the far branch was one
+M7 wire of about 153 um across the near partition. That wire took 41.5 to
+51.8 ps at SS and nearly as much at FF (runs/top-route-7), while the near
+branches and the top's own tree are buffer stages that take a third less at
+FF than at SS, so the far pins came early at SS and late at FF (design
+review, row C8). With the strip buffers the far branch is mostly cells as
+well (row C9).
 
 A near branch has its branch buffer, one stage and a number of trims, all
 beside the branch buffer, and the clock tree stage chooses that number. It
 measures one trim stage on placement estimates (20.5 ps at SS and 13.5 ps at
-FF on top-route-7). It counts the far pins at their estimate plus 40 ps,
-which is what extraction of top-route-6 added to the far pins beyond the near
-ones, and keeps the count from one to six that leaves the smallest error at
-the worse corner. On top-route-7, whose tree top-route-8 keeps, that is five
-trims, 17.2 ps off at worst on the estimates.
-
-The trims are cells and the crossings are wire, and cells slow down more
-than wire from FF to SS. No count matches both corners, so the far pins come
-early at SS and late at FF. On the final database and parasitics of
-top-route-7, the early path from the fork to the pin and the late arrival at
-each pin are as follows (design review, row C8). They have not been measured
-on top-route-8.
+FF) and keeps the count from one to six that leaves the smallest error at
+the worse corner, five trims on top-route-9 (6.4 ps off at worst on the
+estimates, 17.2 ps with the crossing).
 
 ==================================  ================  ================
-quantity                            SS                FF
+clock pin, late arrival             WC                BC
 ==================================  ================  ================
-crossing wire alone                 41.5, 51.8 ps     40.5, 51.0 ps
-fork to pin, near branch            132.4 ps          87.9 ps
-fork to pin, far branches           131.4, 125.2 ps   92.6, 94.9 ps
-late arrival at the near pins       340.3, 344.3 ps   224.5, 227.1 ps
-late arrival at the far pins        336.1, 338.8 ps   229.8, 234.9 ps
+``u_port0``, ``u_port1``            344.1, 344.0 ps   230.8, 221.5 ps
+``u_port2``, ``u_port3``            348.5, 353.8 ps   230.6, 238.7 ps
 ==================================  ================  ================
 
-Two kinds of partition input depend on the far pins. The wake input
+(The flow's timing of the final database and parasitics of top-route-9.)
+
+Two kinds of partition input depend on the clock at the pin. The wake input
 ``ing_valid`` feeds the clock gate's enable, which is timed against the
 clock at the partition's pin (81.0 ps of setup in the WC view), while its
 budget counts from the top's mean register arrival. It therefore needs its
 partition's pin late enough at SS. The lane inputs need 162.9 ps of hold in
 the BC view against a hold budget of 0 ps, so they need the pin early enough
-at FF.
+at FF. Moving a partition's pin earlier by a picosecond takes a picosecond of
+wake setup at SS and gives about 0.65 ps of lane hold at FF, and on
+top-route-9 ``u_port3`` has 8.7 ps of the one and -1.8 ps of the other in
+the flow's timing. Sign-off reads the lane hold 5.8 ps lower (8.4 ps on
+top-route-8), because the constraints' reference register is picked for FF
+alone there, so the window between the two is narrower than the flow sees.
 
 ``far_branches.tcl`` slows a branch only as far as its partition's wake input
 needs. It goes through all four partitions, the near ones too. Where a
@@ -1063,44 +1061,12 @@ buffer first goes to SLVT if the input keeps 6 ps of hold at FF. Then the end
 buffer, where the branch has one, and the branch buffer take slower flavours
 in turn, one step at a time (end to LVT, branch to LVT, end to RVT, branch to
 RVT), until the wake input has its margin. The ECO stage makes the steps on
-the extracted wires with no margin, ahead of its threshold swaps. For
-top-route-8 they were also made at global route, ahead of hold repair, so that
-hold repair could put delay cells on the lane inputs that the steps make early
-at FF. On the router's estimates, where the crossings are not yet on M7, the
-wake inputs of ``u_port0`` and ``u_port3`` then read -65.3 and -68.1 ps with
-every buffer at RVT, and hold repair could put no cell on the lane nets, which
-are kept out of repair, so that step was taken out again.
-
-The ECO of top-route-7 gave ``u_port0`` an SLVT port buffer, an LVT branch
-buffer and an RVT end buffer, and ``u_port3`` an SLVT port buffer and LVT end
-and branch buffers. It kept to threshold swaps, so the lane nets took no new
-cells, and the hold swaps could not mend the lanes of ``u_port3``, because
-the port buffer of ``ing3_data[3]`` is already an RVT BUFx2. Every recorded
-flavour of the ``u_port3`` branch fails one of the two checks:
-
-=========================================  ============  ===========  ===========================
-``u_port3`` branch                         wake setup    lane hold    timing
-                                           at SS         at FF
-=========================================  ============  ===========  ===========================
-both SLVT (swaps-only form, top-route-7)   -6.7 ps       +0.1 ps      sign-off
-end and branch buffers LVT (top-route-7)   +12.7 ps      -4.9 ps      sign-off
-end buffer RVT as well (top-route-7)       +18.2 ps      -7.5 ps      the flow's ECO stage
-end buffer LVT, branch SLVT (top-route-8)  met           -12.6 ps     sign-off
-=========================================  ============  ===========  ===========================
-
-In the final form of top-route-7 the wake inputs of ``u_port0`` to
-``u_port3`` keep 15.4, 11.4, 15.2 and 12.7 ps of setup at SS and 7.7, 14.6,
-11.9 and 2.8 ps of hold at FF. Sign-off misses hold at FF on 24 lane inputs,
-23 of ``u_port3`` (``ing3_data[3]`` worst) and ``ing0_data[3]`` (-1.8 ps),
-while the lanes of the near partitions pass by 1.2 and 3.9 ps. The ECO of
-top-route-8 gave SLVT port buffers to the wake inputs of ``u_port0``,
-``u_port1`` and ``u_port3``, an RVT end buffer and an LVT branch buffer to
-``u_port0``, an LVT branch buffer to ``u_port1`` and an LVT end buffer to
-``u_port3``, and every wake input then meets setup in sign-off. Sign-off
-misses hold at FF on 70 lane inputs of ``u_port3``, by up to 12.6 ps
-(``ing3_data[3]``). The lane inputs keep at least 229 ps of setup at SS on
-top-route-7, so the hold they lack could come from delay cells on the lane
-nets, and no layout has such delay yet.
+the extracted wires with no margin, ahead of its threshold swaps. On
+top-route-9 only ``u_port1`` needed them (an SLVT port buffer and an RVT
+branch buffer). The lane nets take no new cells in the ECO, and the port
+buffer of ``ing3_data[3]`` is already an RVT BUFx2, so the hold swaps cannot
+mend those lanes. Sign-off misses hold at FF on 25 lane inputs of
+``u_port3``, by up to 7.6 ps (70 inputs and 12.6 ps on top-route-8).
 
 Groups of the top's registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1156,6 +1122,8 @@ the port budgets count from
 top's registers, mean late arrival             top-route-7  668.0 ps            435.6 ps            OpenSTA on the final database
 spread of the top's registers                  top-route-8  114.7 ps            not read            sign-off, clocks
 spread of the top's registers                  top-route-7  113.2 ps            49.4 ps             sign-off, clocks
+partitions' registers against the top's mean   top-route-9  -5.2 to +4.8 ps     +1.8 to +19.1 ps    ``make check-flat-clocks``,
+                                                                                                    runs/top-route-9
 partitions' registers against the top's mean   top-route-8  -9.9 to +2.5 ps     +1.3 to +25.5 ps    ``make check-flat-clocks``
                                                                                                     (limit 30 ps), with
                                                                                                     port-route-7

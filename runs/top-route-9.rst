@@ -224,11 +224,39 @@ a picosecond takes a picosecond of wake setup at WC and gives about 0.65 ps
 of lane hold at BC (the ratio of a buffer stage at the two corners).
 ``u_port3`` has 8.7 and -1.8 ps, so its best split is about +2.3 ps on both
 in the flow's terms, and sign-off reads the lane hold
-8.4 ps lower than the flow (above), which leaves it about -6 ps. The window
+lower than the flow, 8.4 ps on ``top-route-8`` (above) and 5.8 ps on this
+layout (-7.6 against -1.8 ps), which leaves it about -4 to -6 ps. The window
 between the wake input's setup and the lane inputs' hold is set by the
 partition's views (81.0 ps of setup on ``ing_valid`` against the clock pin,
 162.9 ps of hold on the lanes, both budgets from the same mean), and the top
 can only place a partition inside it.
+
+Flat checks
+-----------
+
+``make check-flat-clocks check-flat-timing`` with this layout's sign-off
+folder and ``port-route-7``'s:
+
+=====================  ==================================  ==================================
+check                  top-route-8                         top-route-9
+=====================  ==================================  ==================================
+flat clocks, SS        -9.9 to +2.5 ps (pass)              -5.2 to +4.8 ps (pass)
+flat clocks, FF        +1.3 to +25.5 ps (pass)             +1.8 to +19.1 ps (pass)
+flat setup, func SS    -58.6 ps (``reg_*`` into            -218.6 ps (alarm outputs),
+                       ``u_port3``), ``fsync`` -33.9 ps    ``reg_*`` into ``u_port3`` -58.6 ps,
+                                                           ``fsync`` -7.1 ps
+flat hold, func FF     -19.1 ps, TNS -872.2 ps             -13.7 ps, TNS -598.3 ps
+flat setup, func FF    0.0 ps                              -90.0 ps (alarm outputs)
+shift, SS              pass                                pass
+shift, FF hold         -19.1 ps                            -13.7 ps
+=====================  ==================================  ==================================
+
+The ``reg_*`` miss into ``u_port3`` is the wake path from
+``u_ring/u_access/reg_req[3]`` to the partition's clock gate enable. Its
+last top net still crosses ``u_port2`` on M7 and reaches the pin with 213.5
+ps of slew after 70.2 ps of wire, and the gate sits two buffers behind the
+partition's clock pin, so the flat path sees the partition's early gate
+clock where the partition's view counts the pin.
 
 Not done
 --------
@@ -238,4 +266,4 @@ Not done
   is unchanged.
 - The strip runs were not moved and no layout with wider strips was built.
 - The ECO does not read the sign-off's reference register at FF, so its
-  hold swaps do not see the 8.4 ps.
+  hold swaps do not see the 5.8 to 8.4 ps.

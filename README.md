@@ -38,8 +38,9 @@ function targets (bench, coverage, mutants) at both levels, the top's
 routing, LVS, equivalence and gate-level runs, the hand-off sets of both
 revisions at both levels, and the project's own checks except flat timing (the eco revision's idle power was started and not run to its end).
 Open, each in [signoff/pending](signoff/pending) with its figure: the top's
-slack, clock slew, slew at the far partitions' pins and IR drop (a `tool:`
-row), flat timing across the levels, and ECO 1 alone (not shipped), whose
+slack, slew and IR drop (a `tool:` row), flat timing across the levels (the
+rows give the present layout, runs/top-route-9, whose clock check passes,
+and release 1.0's), and ECO 1 alone (not shipped), whose
 routing check finds 8 markers that port-route-7 carries as well.
 
 ## Targets
@@ -112,6 +113,24 @@ to 352 loads; review case `reset_copies`).
   check stands in and passes). The slew and the flat setup misses come from
   the wire that crosses `u_port2` on M7 to `u_port3`'s pins with no
   repeater (runs/top-route-8, Paths into the far partitions).
+- Since release 1.0 the top was laid out again from synthesis with the
+  present scripts (runs/top-route-9, commit 9d81414): the far partitions'
+  clock branches run up the edge strips through three buffers instead of
+  one M7 crossing, the one register that hung on an inner tree net moved to
+  a leaf, and slew and setup are repaired once more on the final global
+  route. Its sign-off without drc and the function groups: register paths
+  meet setup at every corner, clock slew 51.0 ps at TT and port skew 15.5 ps
+  pass, hold at FF -7.6 ps on 25 lane inputs of `u_port3` (TNS -77.9 ps,
+  against -312.3 ps), but the alarm outputs miss setup by 215.9 ps and 40
+  pins exceed 0.32 ns of slew, all on repeater nets that run 152 um up an
+  edge strip on M3. The strips' upper layers have room for about one run in
+  ten of that traffic, so the next fix is in the floorplan (wider strips or
+  crossings for those buses). Flat clocks pass (-5.2 to +4.8 ps at SS, +1.8
+  to +19.1 ps at FF), flat hold at FF is -13.7 ps. Release 1.0 keeps
+  runs/top-route-8, and runs/signoff.csv is unchanged. The design review's
+  row C9 covers the branch change. The `u_port3` lanes still miss hold
+  because a partition's wake setup at SS and lane hold at FF leave a window
+  of a few picoseconds, which sign-off reads 5.8 ps tighter than the flow.
 - The `eco` top is the base top's layout with the eco partition's views and
   GDS in each copy. Its whole sign-off (3 h 15 min) gives the base top's results but for hold at FF, -12.9 ps on 71 lane inputs of `u_port3`, with the eco partition's views: 25 checks pass, among them the deck, LVS, equivalence and RTL against the patched sources, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants 28 of 30 and 19 of 20, and levels on the eco partition's record.
 - Flat timing across both levels (`make check-flat-timing`): setup -58.6 ps
@@ -134,11 +153,15 @@ to 352 loads; review case `reset_copies`).
   conflict at `u_port3` and the view-mean balance target as open.
 - Hand-off: `make handoff` has written the sets of both revisions at both
   levels, each with the reports of its level's whole sign-off run (`build/handoff/<revision>/<level>/`, 28 files each).
+- `make top-final` had no rule for the database it writes, so a clean
+  `make signoff` stopped at the top's final stage; the rule is in place
+  since commit 47a0101 and runs/top-route-9 was made through it.
 - `make signoff` builds and signs off both revisions of both levels and runs
   the own checks on each. No whole run of it has been made, and it cannot
   meet the six-hour aim as it stands: the recorded routing stages alone add
   up to about 11 hours (the partition's detailed route 1 h 36 min in
-  runs/port-route-6, the top's 2 h 10 min in runs/top-route-8, ECO 1's route
+  runs/port-route-6, the top's 2 h 10 min in runs/top-route-8 at eight threads, 1 h 06 min at
+  14 in runs/top-route-9, ECO 1's route
   and clean-up 4 h 13 min in runs/port-eco-1, ECO 2's clean-up 3 h 23 min
   in runs/port-eco-2), the top's whole sign-off takes 3 hours and the
   partition's about 50 minutes, and the routers' and the top sign-off's
@@ -153,9 +176,11 @@ commit 88b8fab, with the flow up to commit 201b8d5 (runs/top-route-8), 448a7be
 made at commit 8cf08e8, whose partition sources and constraints are those
 of commit 4c6d1cf. The whole sign-off runs of the base top and the eco top,
 the `--release` runs, the flat checks and the eco revision's own checks
-were made at commit 4c6d1cf or later, whose changes after it are documents
-and run records alone. The base partition's record comes from its run of
-runs/port-route-7.
+were made at commit 4c6d1cf or later, whose changes after it up to commit
+7337781 are documents and run records alone. runs/top-route-9 and its
+sign-off without drc and flat checks come from the scripts of commit 9d81414
+(the later clock script change is a comment). The base partition's record
+comes from its run of runs/port-route-7.
 
 ## Test command
 
@@ -168,7 +193,9 @@ partition flow and the top's synthesis run side by side (`make -j 4`). A
 clean clone of commit 8af3720 with an empty HOME ran it in 14.4 minutes
 (865 s) on this machine, with no other run beside it, and a clean clone of
 commit 5df8cee in 25.3 minutes (1,520 s) at low priority beside the whole
-sign-off runs of the eco top and the eco partition.
+sign-off runs of the eco top and the eco partition. A clean clone of commit
+9e91cfc passed in 15.2 minutes (910 s) at low priority beside the flat
+checks of runs/top-route-9.
 
 Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
 runs the sign-off and the project's own checks on each (doc/checks.rst),
