@@ -1051,8 +1051,27 @@ at FF. Moving a partition's pin earlier by a picosecond takes a picosecond of
 wake setup at SS and gives about 0.65 ps of lane hold at FF, and on
 top-route-9 ``u_port3`` has 8.7 ps of the one and -1.8 ps of the other in
 the flow's timing. Sign-off reads the lane hold 5.8 ps lower (8.4 ps on
-top-route-8), because the constraints' reference register is picked for FF
-alone there, so the window between the two is narrower than the flow sees.
+top-route-8). The cause is the register that ``at_mean_arrival`` picks as the
+budgets' reference: the flow's stages read their constraints before any wire
+is known, and the register so picked arrives 13.0 ps later at WC and 5.4 ps
+later at BC than one picked on the extracted wires. Read again on top-route-9's
+extracted wires, the same layout gives ``u_port3`` 21.7 ps of wake setup at
+WC and -7.2 ps of lane hold at BC (sign-off -7.6 ps), the top's worst setup
+comes within 1.3 ps of sign-off's, and the worst setup at any partition pin
+is +10.5 ps, from the top's ``reg_req[3]`` register into ``u_port3``. Since
+runs/top-route-10 the ECO stage reads its constraints again once the
+extracted wires are in.
+
+With those figures the window is closed at ``u_port3``: a later top
+register tree gives the lanes about 0.65 ps of hold at BC for each
+picosecond of setup that it takes from ``reg_req[3]`` at WC, and 10.5 ps of
+setup buys 6.8 ps of hold against the 7.2 ps missing. Threshold steps in the
+top's delay chain do worse, about 0.2 ps for each picosecond (five steps on
+top-route-9's final layout moved the partition pins' worst setup from +10.5
+to -4.7 ps and their worst hold from -7.2 to -4.3 ps, runs/top-route-10), so
+the ECO does not make them. Closing it needs a faster ``reg_req`` path into
+``u_port3`` (its register is an SDFHx1 and the net crosses ``u_port2``
+unrepeated) or more hold inside the partition at its lane inputs.
 
 ``far_branches.tcl`` slows a branch only as far as its partition's wake input
 needs. It goes through all four partitions, the near ones too. Where a

@@ -46,6 +46,17 @@ if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
 foreach corner {WC BC} {
   read_spef -corner $corner build/top/route.spef
 }
+# The port budgets count from the register that at_mean_arrival picks, and
+# open.tcl reads the constraints before any wire is known. On top-route-9's
+# final layout that pick read the wake inputs 13.0 ps worse at WC and the
+# lane inputs' hold 5.4 ps better at BC than the same constraints read on
+# the extracted wires, which came within 1.3 ps of sign-off (wake setup
+# +21.7 ps and lane hold -7.2 ps at u_port3, -7.6 ps in sign-off;
+# runs/top-route-10). The far-branch steps had slowed u_port1's branch for a
+# wake input that had room. The constraints are read again here, on the
+# extracted wires, for the repair and its reports.
+read_constraints
+set_propagated_clock [all_clocks]
 report_slack "Before repair (extracted)"
 
 # Threshold swaps first (vt_swaps.tcl), which need no router. The same
