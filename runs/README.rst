@@ -56,8 +56,8 @@ top-route-8_   ECO, extracted     -10.2     -68.5       -4.2       49 (1)    0  
                                                                                                    26 partition pins still over it
 top-route-9_   ECO, extracted     -204.2    -578.5      -1.8       36 (1)    0       169.7k (84%)  far clock branches in the strips: hold
                                                                                                    TNS a quarter; strip M3 runs on alarms
-top-route-10_  global route       -232.2    -5,279      -31.0      364 (1)   n/r     170.0k (84%)  long nets split outside the crossings:
-                                                                                                   alarms -232 against -331 (estimate)
+top-route-10_  global route       -232.2    -5,279      -31.0      364 (1)   26,028  170.0k (84%)  long nets split at global route: guides
+                                                                                                   into partitions, route stopped; reverted
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst

@@ -3,11 +3,16 @@ top-route-10: long stages split at global route, constraints read on the extract
 
 The top laid out again from the clock tree stage on the views of
 ``port-route-7``, with the scripts of ``top-route-9`` (commit 9d81414) but
-for the global route stage (``grt.tcl``), the crossings' rule
-(``crossings.tcl``) and the ECO stage (``eco.tcl``) described here. The
-clock tree database came out byte for byte equal to ``top-route-9``'s
-(``cmp``), so every difference below starts at the global route stage. All
-stages ran at 14 threads. Logs are in ``build/top/logs``.
+for the global route stage (``grt.tcl``) and the crossings' rule
+(``crossings.tcl``) of commit 48182cf. The clock tree database came out
+byte for byte equal to ``top-route-9``'s (``cmp``), so every difference
+below starts at the global route stage. All stages ran at 14 threads. The
+detailed route did not converge (below), and both scripts went back to
+their ``top-route-9`` form. The part that stayed is the ECO stage's reading
+of the constraints on the extracted wires (``eco.tcl``), which was then run
+on ``top-route-9``'s routed database and signed off there (last section).
+Logs of the global route stage and the stopped route are kept in the build
+folder (``top_r10``); none is committed.
 
 Cause
 -----
@@ -156,7 +161,90 @@ tiles vertically and 126 in 112 tiles horizontally (36 in 36 on
 the fixed crossings' rule moved 250 guides on 250 nets to M7 (at most three
 crossings in one column).
 
-Detailed route and ECO
-----------------------
+Detailed route: stopped
+-----------------------
 
-(not reached when this record was written; see below)
+The first pass of the detailed router ended with 26,028 markers in 36
+minutes, against 7,948 on ``top-route-9`` and 9,323 on ``top-route-8``, and
+the second pass stood at 21,568 at 10%; the route was stopped there. The
+first pass by layer, against ``top-route-9``'s:
+
+==================  ==============================  ==============================
+marker              top-route-10                    top-route-9
+==================  ==============================  ==============================
+shorts, M4 to M6    1,792 / 1,549 / 2,707           42 / 16 / 18
+M7, all kinds       3,431                           4
+cut spacing, V3-V6  1,059 / 891 / 846 / 832         165 / 72 / 9 / 2
+M2, all kinds       5,582                           5,166
+==================  ==============================  ==============================
+
+.. image:: img/top-route-10.png
+
+The picture is the global route database of the second attempt (cells in
+blue, partitions and trace macros grey, pins green): against
+``img/top-route-9.png`` the edge strips beside the partitions hold rows of
+the split's repeaters.
+
+The cause is in the guides. With the crossings' new rule, 55 nets kept
+guides inside a partition, at least one gcell in from its edges (498 on
+M2, 198 on M3, 27 on M4, 12 on M5, 1 on M6), where ``top-route-9``'s global
+route database has none. The global router sees no capacity over a
+partition and takes it only as overflow, and it did so here beside the
+split's repeaters that ``move_off_blocks`` had put at the partitions' edges
+(1,166 cells in the three rounds). Below M7 a partition leaves no track to
+the top, so the detailed router meets the partition's obstructions on every
+such guide; M7 also carried 16.1 mm less wire than on ``top-route-9``.
+
+So the split of long nets by ``repair_design -max_wire_length`` does not
+serve this floorplan: its Steiner trees cross the partitions where the
+routes go round them, and the repeaters it places over a partition can only
+go to its edge. The strip runs need repeaters placed along the route that
+they take in the strip, or crossings for those buses, or wider strips
+(``top-route-9``, What limits it), none of which is built. ``grt.tcl`` and
+``crossings.tcl`` are back to their ``top-route-9`` form (commit after
+48182cf), so that the flow again makes the top that routes clean.
+
+The ECO with the constraints read again, signed off
+---------------------------------------------------
+
+``eco.tcl`` of commit 48182cf, then the final and GDS stages, on
+``top-route-9``'s routed database and parasitics (the global route and
+route stages were not run again): 144 setup and 114 hold swaps (142 and 38
+on ``top-route-9``), no far-branch step (``u_port1``'s branch buffer stays
+SLVT), flow setup -217.2 ps at WC and hold -7.2 ps at BC. Sign-off with the
+same 24 checks as ``top-route-9``'s (``--only``, no drc, bench, coverage or
+mutants; 18 min at ``-j 8``): 21 pass, among them routing (0 markers), LVS,
+equivalence, RTL, 22 of 22 gate-level runs, parasitics, structure, clocks
+and levels; open as before are slack, electrical and ir.
+
+====================================  ==========================  ==========================
+figure                                top-route-9                 this ECO on its wires
+====================================  ==========================  ==========================
+setup, register paths, SS / TT / FF   met                         met
+alarm outputs, SS                     -215.9 ps, 9 endpoints      -215.9 ps, 8 endpoints
+hold, FF                              -7.6 ps, 25 endpoints,      -7.6 ps, 25 endpoints,
+                                      TNS -77.9 ps                TNS -77.9 ps
+output hold, SS                       +107.9 ps                   +98.5 ps
+shift setup, SS                       +432.9 ps                   +432.9 ps
+clock slew, TT / port skew, SS        51.0 ps / 15.5 ps           51.0 ps / 15.5 ps
+pins over 0.32 ns of slew, SS         40 (0.710 ns)               40 (0.710 ns)
+IR drop, VDD / VSS (``tool:`` row)    1.62% / 4.67%               1.62% / 4.67%
+power at TT                           479.8 mW                    479.8 mW
+====================================  ==========================  ==========================
+
+The flow now reads what sign-off reads, and the swaps that it adds land on
+lanes that sign-off passed already: no sign-off figure moved but one alarm
+output. The top that release 1.0 ships stays ``top-route-8``, and
+runs/signoff.csv is unchanged.
+
+Not done
+--------
+
+- No flat checks on this layout (its partition pins and clock are
+  ``top-route-9``'s, whose flat figures stand).
+- Repeaters along the strip routes, crossings for the alarm and ``reg_*``
+  buses, wider strips, and a faster ``reg_req`` path into ``u_port3``: none
+  built.
+- The global route stage's own figures above come from the stage's log;
+  the global route database of the second attempt (and the first) stays in
+  the build folder.

@@ -116,12 +116,7 @@ proc move_crossings {nets} {
         set kept {}
         foreach piece $pieces {
           lassign $piece low high
-          # Only a piece that runs right over the partition moves. One that
-          # ends inside it, which the router made beside repeaters that
-          # stand at a partition's edge, kept no via at its inner end and
-          # stopped the detailed router (DRT-0229 and DRT-0218 on 53 nets,
-          # first attempt of runs/top-route-10), so it stays as routed.
-          if {min($high, $top) - max($low, $bottom) < 2 * $gcell || $low >= $bottom || $high <= $top} {
+          if {min($high, $top) - max($low, $bottom) < 2 * $gcell} {
             lappend kept $piece
             continue
           }

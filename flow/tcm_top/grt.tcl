@@ -55,24 +55,21 @@ report_worst_slack -min
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 15
-# Legalization after a repair, and a fresh global route.
+move_off_blocks
+
 # Two repeaters of the slew repair found no site within the legalizer's
 # default search of 100 rows on the first attempt of top-route-8, so a
 # failed legalization is tried again with a wider one.
-proc legalize_and_route {} {
-  move_off_blocks
-  if {[catch {detailed_placement} message]} {
-    puts "Detailed placement again with a wider search: $message"
-    detailed_placement -max_displacement {2000 400}
-  }
-  optimize_mirroring
-  check_placement -verbose
-  global_connect
-  file delete $::report_file
-  global_route -congestion_iterations 5 -verbose -allow_congestion \
-    -congestion_report_file $::report_file
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement again with a wider search: $message"
+  detailed_placement -max_displacement {2000 400}
 }
-legalize_and_route
+optimize_mirroring
+check_placement -verbose
+global_connect
+file delete $report_file
+global_route -congestion_iterations 5 -verbose -allow_congestion \
+  -congestion_report_file $report_file
 
 # Crossings onto M7 (crossings.tcl)
 source flow/tcm_top/crossings.tcl
@@ -91,75 +88,23 @@ move_crossings [$block getNets]
 # repaired on both, the route's at the limit and placement's with a
 # margin, and setup on placement estimates, which came nearest to
 # extraction. A fresh route and the crossings follow.
-#
-# Long stages. On top-route-9 both estimates still missed the stages that
-# run up an edge strip on M3 (36 ohm/um, against 12 to 20 on M4 to M7, which
-# placement estimates assume): wire19837 to wire18741 on alm_frame[0], 152 um
-# of M3 in the east strip, read 232.7 ps on the route's estimate, passed on
-# placement's, and took 304.7 ps extracted, with 40 pins over the slew limit
-# in sign-off on nets of that shape (runs/top-route-10). Placement's repair
-# therefore also splits every net whose Steiner tree is longer than
-# $long_wire um, short enough that such a stage stays under the limit on M3
-# with a detour of a third: on top-route-9's final placement it found 988
-# such nets and put 1,037 buffers in (+0.1% area, 18 s). The same split on
-# the route's estimates had not finished one net in 20 minutes.
-# Nets that cross a partition on M7 are left out of that split: a buffer
-# that it puts over a partition can only go to the partition's edge, where
-# the net stays as long, so each round added another buffer at the edge
-# (881 and then 683 buffers moved off the partitions in the first attempt,
-# runs/top-route-10). Their slew is still repaired.
-# The round is made again, at most twice more, while the fresh route's
-# estimate still finds a pin over the slew limit. Each fresh route replaces
-# every guide, so the M7 columns' count of crossings starts again at zero
-# (counted on across the rounds, the first attempt found no free column in
-# its third).
-set long_wire 100
-proc crossing_nets {} {
-  set nets {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] ne "M7"} continue
-      set box [$guide getBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach port $::crossing_ports {
-        lassign $port bottom top left right
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-          lappend nets $net
-          break
-        }
-      }
-      if {[llength $nets] && [lindex $nets end] eq $net} break
-    }
-  }
-  return $nets
+estimate_parasitics -global_routing
+repair_design -slew_margin 0 -cap_margin 0
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
+move_off_blocks
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement again with a wider search: $message"
+  detailed_placement -max_displacement {2000 400}
 }
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -global_routing
-  set over_slew [sta::max_slew_violation_count]
-  puts "Final repair round $round: $over_slew pins over the slew limit on the route's estimate"
-  if {$round > 1 && $over_slew == 0} break
-  repair_design -slew_margin 0 -cap_margin 0
-  estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
-  set held {}
-  foreach net [crossing_nets] {
-    if {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  puts "Final repair round $round: [llength $held] crossing nets left out of the split of long wires"
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $long_wire
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  legalize_and_route
-  set column_use [dict create]
-  move_crossings [$block getNets]
-}
+optimize_mirroring
+check_placement -verbose
+global_connect
+file delete $report_file
+global_route -congestion_iterations 5 -verbose -allow_congestion \
+  -congestion_report_file $report_file
+move_crossings [$block getNets]
 estimate_parasitics -placement
 puts "Placement estimates after the final repair:"
 report_worst_slack -max

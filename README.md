@@ -131,23 +131,25 @@ to 352 loads; review case `reset_copies`).
   row C9 covers the branch change. The `u_port3` lanes still miss hold
   because a partition's wake setup at SS and lane hold at FF leave a window
   of a few picoseconds, which sign-off reads 5.8 ps tighter than the flow.
-- runs/top-route-10 (in progress at commit time; scripts of this commit
-  from the global route stage, the clock tree database equal to
-  runs/top-route-9's): the global route stage now splits every net whose
-  Steiner tree is longer than 100 um, outside the partition crossings, in
-  up to three rounds, because the alarm and slew misses of runs/top-route-9
-  came from single stages of 150 um and more up the edge strips on M3,
-  which no estimate flagged. At global route the alarm outputs read -232.2
-  ps on the route's estimate against -330.9 ps. Its detailed route had
-  not finished when this was written. The same record finds that the flow
-  read its port budgets against a register picked before any wire was
-  known: read on the extracted wires, runs/top-route-9's final layout gives
-  the flow's figures within 1.3 ps of sign-off (lane hold -7.2 ps against
-  -7.6 ps), and the ECO stage now reads its constraints that way. It also
-  shows that the `u_port3` lanes cannot be closed by moving the clock: the
-  best setup at its pins is +10.5 ps, which buys 6.8 ps of hold against
-  7.2 ps missing. The IR `tool:` row was tried again on runs/top-route-9:
-  same 4.6724%.
+- runs/top-route-10 tried to mend runs/top-route-9's alarm and slew misses,
+  which come from single stages of 150 um and more up the edge strips on M3
+  that no estimate flagged, by splitting every net longer than 100 um at
+  global route. The repeaters it put over the partitions could only go to
+  their edges, the global router then took 55 nets into the partitions, and
+  the detailed route's first pass left 26,028 markers (7,948 on
+  runs/top-route-9); it was stopped and the global route scripts went back
+  to runs/top-route-9's form. The run also found that the flow read its port
+  budgets against a register picked before any wire was known, 13.0 ps late
+  at WC and 5.4 ps at BC: read on the extracted wires the flow's figures
+  come within 1.3 ps of sign-off's, and the ECO stage now reads its
+  constraints that way. That ECO on runs/top-route-9's routed database is
+  signed off in the same record without drc and the function groups: 21 of
+  24 checks pass and every figure is runs/top-route-9's but one alarm output
+  fewer (8 miss, -215.9 ps; hold -7.6 ps at FF on 25 lane inputs). It also shows that
+  the `u_port3` lanes cannot be closed by moving the clock: the best setup
+  at its pins is +10.5 ps, which buys 6.8 ps of hold against 7.2 ps
+  missing. The IR `tool:` row was tried again on runs/top-route-9: same
+  4.6724%.
 - The `eco` top is the base top's layout with the eco partition's views and
   GDS in each copy. Its whole sign-off (3 h 15 min) gives the base top's results but for hold at FF, -12.9 ps on 71 lane inputs of `u_port3`, with the eco partition's views: 25 checks pass, among them the deck, LVS, equivalence and RTL against the patched sources, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants 28 of 30 and 19 of 20, and levels on the eco partition's record.
 - Flat timing across both levels (`make check-flat-timing`): setup -58.6 ps
