@@ -592,7 +592,8 @@ changes to the plan made while the units were built, placed and routed.
        a partition's wake setup at SS and its lane hold at FF is a few
        picoseconds wide and sign-off reads the lane hold 5.8 ps (8.4 ps on
        ``top-route-8``) below the flow's figure (the reference register of the constraints is picked for
-       FF alone there). The step lengths are left as they are, since the
+       FF alone there; ``runs/top-route-10`` later traced the offset to the
+       flow's stages reading their constraints before any wire is known). The step lengths are left as they are, since the
        clock slew at every new buffer input stays at 21.1 ps or less at WC.
        Worked through and sound: the strip buffers stand in the west strip
        rows beside the right partition (y 192.8 to 268.9 um beside

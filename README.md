@@ -130,7 +130,8 @@ to 352 loads; review case `reset_copies`).
   runs/top-route-8, and runs/signoff.csv is unchanged. The design review's
   row C9 covers the branch change. The `u_port3` lanes still miss hold
   because a partition's wake setup at SS and lane hold at FF leave a window
-  of a few picoseconds, which sign-off reads 5.8 ps tighter than the flow.
+  of a few picoseconds in the flow's timing, and none as sign-off reads it
+  (runs/top-route-10).
 - runs/top-route-10 tried to mend runs/top-route-9's alarm and slew misses,
   which come from single stages of 150 um and more up the edge strips on M3
   that no estimate flagged, by splitting every net longer than 100 um at
