@@ -237,11 +237,28 @@ lanes that sign-off passed already: no sign-off figure moved but one alarm
 output. The top that release 1.0 ships stays ``top-route-8``, and
 runs/signoff.csv is unchanged.
 
+Flat checks of this layout (``make check-flat-timing check-flat-clocks``
+with its sign-off folder and ``port-route-7``'s):
+
+=====================  ==================================  ==================================
+check                  top-route-9                         this ECO on its wires
+=====================  ==================================  ==================================
+flat clocks, SS        -5.2 to +4.8 ps (pass)              -16.0 to +4.8 ps (pass)
+flat clocks, FF        +1.8 to +19.1 ps (pass)             -1.5 to +19.1 ps (pass)
+flat setup, func SS    -218.6 ps (alarm outputs),          -221.1 ps (alarm outputs),
+                       ``reg_*`` into ``u_port3`` -58.6    ``reg_*`` into ``u_port3`` -58.6
+                       ps, ``fsync`` -7.1 ps               ps, ``fsync`` -7.1 ps
+flat hold, func FF     -13.7 ps, TNS -598.3 ps             -14.8 ps, TNS -600.5 ps
+flat setup, func FF    -90.0 ps (alarm outputs)            -90.3 ps (alarm outputs)
+shift, SS              pass                                pass
+=====================  ==================================  ==================================
+
+``u_port1``'s registers now come 16.0 ps before the top's mean at SS,
+because its branch buffer keeps its SLVT flavour; the flat figures are
+otherwise within 2.5 ps of ``top-route-9``'s.
+
 Not done
 --------
-
-- No flat checks on this layout (its partition pins and clock are
-  ``top-route-9``'s, whose flat figures stand).
 - Repeaters along the strip routes, crossings for the alarm and ``reg_*``
   buses, wider strips, and a faster ``reg_req`` path into ``u_port3``: none
   built.
