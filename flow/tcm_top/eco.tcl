@@ -6,7 +6,7 @@
 # with a marker.
 
 set ::clock_tree_built 1
-set stage_input build/top/route.odb
+set stage_input build/top/repeaters.odb
 source flow/tcm_top/open.tcl
 file mkdir build/top/reports
 set_propagated_clock [all_clocks]
@@ -44,7 +44,7 @@ if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
 }
 
 foreach corner {WC BC} {
-  read_spef -corner $corner build/top/route.spef
+  read_spef -corner $corner build/top/repeaters.spef
 }
 # The port budgets count from the register that at_mean_arrival picks, and
 # open.tcl reads the constraints before any wire is known. On top-route-9's
@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 source flow/vt_swaps.tcl
 
-# Far branches (far_branches.tcl), to the extracted wires
+# Partition branches (far_branches.tcl), to the extracted wires
 set wake_margin 0
 source flow/tcm_top/far_branches.tcl
 
@@ -129,8 +129,8 @@ foreach inst [$block getInsts] {
   }
 }
 set marked 0
-if {[file exists build/top/reports/route_drc.rpt]} {
-  set report [open build/top/reports/route_drc.rpt]
+if {[file exists build/top/reports/repeaters_drc.rpt]} {
+  set report [open build/top/reports/repeaters_drc.rpt]
   while {[gets $report line] >= 0} {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       # The report escapes brackets as the database does

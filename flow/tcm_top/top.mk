@@ -61,7 +61,8 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/global.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb))
+$(eval $(call top_stage,repeaters,$(TOP_BUILD)/route.spef))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/repeaters.odb))
 # The final stage writes the database, DEF, netlist and parasitics under the
 # names that the GDS, the hand-off and sign-off read
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco.odb $(call hashed,flow/tcm_top/final.tcl flow/tcm_top/open.tcl $(TOP_SDC))
@@ -81,17 +82,18 @@ $(TOP_BUILD)/taps.odb $(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/gap_tap
 # (runs/top-route-7)
 TOP_ECO ?= swaps
 export TOP_ECO
-$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call hashed,flow/tcm_top/extract.tcl flow/tcm_top/open.tcl $(TOP_SDC))
-	$(OPENROAD) flow/tcm_top/extract.tcl > $(TOP_BUILD)/logs/extract.log 2>&1 || \
-		(tail -40 $(TOP_BUILD)/logs/extract.log; exit 1)
+$(TOP_BUILD)/route.spef $(TOP_BUILD)/repeaters.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(call hashed,flow/tcm_top/extract.tcl flow/tcm_top/open.tcl $(TOP_SDC))
+	EXTRACT_STAGE=$* $(OPENROAD) flow/tcm_top/extract.tcl > $(TOP_BUILD)/logs/extract_$*.log 2>&1 || \
+		(tail -40 $(TOP_BUILD)/logs/extract_$*.log; exit 1)
 	test -s $@
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.spef $(call hashed,flow/vt_swaps.tcl)
+$(TOP_BUILD)/repeaters.odb: $(call hashed,flow/tcm_top/crossings.tcl flow/tcm_top/wire_paths.tcl flow/tcm_top/reference.tcl)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/repeaters.spef $(call hashed,flow/vt_swaps.tcl flow/tcm_top/reference.tcl)
 
 .PHONY: top-place
 top-place: $(TOP_BUILD)/place.odb
 
 # Detailed routing takes more threads when the machine has them to spare
-$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb: OPENROAD = openroad -no_init -exit -threads $(or $(TOP_ROUTE_CORES),$(NUM_CORES))
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/repeaters.odb $(TOP_BUILD)/eco.odb: OPENROAD = openroad -no_init -exit -threads $(or $(TOP_ROUTE_CORES),$(NUM_CORES))
 
 # ----------------------------------------------------------------------------
 # GDS: the routed top streamed with the cells', macros' and partition's GDS.
