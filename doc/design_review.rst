@@ -6,7 +6,7 @@ against the requirements, and every fault below is shown by the case that
 breaks it. Rows R1 to R9 restate the faults found in the plan together with
 the specification's answer, rows A to E are further cases in the plan,
 rows S1 to S11 are faults in the specification, each fixed by a change to
-the specification or the interface description, and rows C1 to C9 are later
+the specification or the interface description, and rows C1 to C10 are later
 changes to the plan made while the units were built, placed and routed.
 
 .. list-table::
@@ -605,6 +605,39 @@ changes to the plan made while the units were built, placed and routed.
        change (placement estimates), and the routed ``runs/top-route-9``
        (extraction and sign-off without drc). Not checked: TT, the shift mode
        and the strip room that later repeaters need.
+
+   * - C10 repeaters along the routed wires and the top's tap a stage later
+     - The change fails three of its aims on its own final layout. The
+       router's pass over the whole top lengthened a net that the stage had
+       not cut (``wire19319`` to ``u_port0/scan_in[3]``, 176.9 to 603.5 um,
+       30.5 to 100 fF), which then misses setup by 381.2 ps at WC with 1.61
+       ns of slew, and sign-off times partition scan inputs in the functional
+       mode as well. The branch steps are sized against ``reg_req`` at
+       -37.1 ps before the ECO's setup swaps, which later lift it to +71 ps,
+       so ``u_port3`` keeps about 30 ps of unneeded pin setup while its lanes
+       miss hold by 1.6 ps (three RVT steps cost 8.5 ps of hold). 349 of the
+       repeaters' nets still carry more than 50 um below M7, up to 363.8 um,
+       and 36 pins stay over the slew limit, the alarm outputs at -178.5 ps.
+       The first form's record and a comment claimed that no repeater
+       reached the strips (147 and 51 did) and that the first form had no
+       pin over the slew limit (43 did).
+     - serious
+     - Open. Sign-off of ``runs/top-route-11`` agrees: hold -2.2 ps at FF on
+       3 lane inputs, setup -382.2 ps at ``u_port0/scan_in[3]``, alarm
+       outputs -177.4 ps, 36 slew pins. The record and the comment are
+       corrected. Worked through and sound: a branch step moves the pins 2.7
+       to 5.2 times as far at WC as at BC; the new stage stands 3.8 um from
+       ``clock_top`` and adds 21.2 ps at WC and 12.6 ps at BC with clock
+       slew of 13 to 30 ps; the alarm port skew does not move, since launch
+       and reference are both behind ``clock_top``; hold at the top's
+       registers fed from partition outputs passes at BC, at +0.06 ps at
+       worst; no repeater stands over a partition or macro; the SLVT share
+       is 23.77% before the swaps.
+     - OpenROAD on the change's routed database with its own extraction and
+       a replay of the ECO stage, the first form's database, and
+       ``top-route-9``'s final layout, at WC and BC. Not checked: TT, SS and
+       FF as sign-off defines them, flat timing (estimated only), DRC, IR
+       and power.
 
 Checked and found sound in the specification: the compensation arithmetic
 and its example, page S and page I never colliding in a context macro, three

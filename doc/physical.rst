@@ -698,7 +698,11 @@ route       ``crossings.tcl``               guides again, crossings moved to M7
 detailed    ``route.tcl``                   ``route.odb``: gap taps where a database lacks
 route                                       them, detailed route, fill
 extraction  ``extract.tcl``                 ``route.spef``, in a session of its own
-ECO         ``eco.tcl``                     ``eco.odb``: far branches, threshold swaps
+repeaters   ``repeaters.tcl``,              ``repeaters.odb``: repeaters along the routed
+            ``wire_paths.tcl``,             wires of long stages, one more stage ahead of
+            ``reference.tcl``               the top's tap, detailed route again
+extraction  ``extract.tcl``                 ``repeaters.spef``
+ECO         ``eco.tcl``                     ``eco.odb``: branch steps, threshold swaps
 final       ``final.tcl``                   ``6_final.odb``, DEF, netlist, SPEF
 GDS         ``top.mk``                      ``6_final.gds``, with the partition's GDS
 hand-off    ``handoff.tcl``                 abstract, netlist, SPEF, and a Liberty view
@@ -716,6 +720,19 @@ partition's hand-off views (``make port-handoff``). The partition's outline
 is fixed, so its abstract keeps its size and pins from one partition run to
 the next. ``TOP_ROUTE_PASSES`` stops the detailed router after that many
 passes.
+
+The repeaters stage works on the routed wires, because the repair at global
+route buffers Steiner trees that run over the partitions while the routes go
+round them, up the edge strips on M3. For every two-pin signal net whose
+routed wire is longer than 80 um and whose load sees more than 200 ps of
+slew or less than 25 ps of setup slack, it follows the wire from driver to
+load and puts BUFx12f repeaters on it at most 50 um apart, outside the
+partitions and macros. A crossing over a partition gets its repeater at the
+far end. The new cells are legalized with all others held, and the cut nets
+and the new ones are routed globally and in detail again, which takes about
+as long as the first detailed route. On top-route-11 the stage did not yet
+check the other nets after its route, and one of them came out three times
+as long.
 
 The global route stage repairs slew, capacitance, setup (15 ps margin) and
 hold (15 ps) on the router's own wires, before the crossings go to M7, and
@@ -1062,30 +1079,25 @@ is +10.5 ps, from the top's ``reg_req[3]`` register into ``u_port3``. Since
 runs/top-route-10 the ECO stage reads its constraints again once the
 extracted wires are in.
 
-With those figures the window is closed at ``u_port3``: a later top
-register tree gives the lanes about 0.65 ps of hold at BC for each
-picosecond of setup that it takes from ``reg_req[3]`` at WC, and 10.5 ps of
-setup buys 6.8 ps of hold against the 7.2 ps missing. Threshold steps in the
-top's delay chain do worse, about 0.2 ps for each picosecond (five steps on
-top-route-9's final layout moved the partition pins' worst setup from +10.5
-to -4.7 ps and their worst hold from -7.2 to -4.3 ps, runs/top-route-10), so
-the ECO does not make them. Closing it needs a faster ``reg_req`` path into
-``u_port3`` (its register is an SDFHx1 and the net crosses ``u_port2``
-unrepeated) or more hold inside the partition at its lane inputs.
-
-``far_branches.tcl`` slows a branch only as far as its partition's wake input
-needs. It goes through all four partitions, the near ones too. Where a
-partition's wake input has less setup slack at SS than a margin, its port
-buffer first goes to SLVT if the input keeps 6 ps of hold at FF. Then the end
-buffer, where the branch has one, and the branch buffer take slower flavours
-in turn, one step at a time (end to LVT, branch to LVT, end to RVT, branch to
-RVT), until the wake input has its margin. The ECO stage makes the steps on
-the extracted wires with no margin, ahead of its threshold swaps. On
-top-route-9 only ``u_port1`` needed them (an SLVT port buffer and an RVT
-branch buffer). The lane nets take no new cells in the ECO, and the port
-buffer of ``ing3_data[3]`` is already an RVT BUFx2, so the hold swaps cannot
-mend those lanes. Sign-off misses hold at FF on 25 lane inputs of
-``u_port3``, by up to 7.6 ps (70 inputs and 12.6 ps on top-route-8).
+With those figures the window is closed at ``u_port3`` for a shift of the
+partition's clock alone: 10.5 ps of ``reg_req[3]`` setup buys 6.8 ps of
+lane hold against 7.2 ps missing, and threshold steps in the top's delay
+chain do worse (runs/top-route-10). Since runs/top-route-11 the repeaters
+stage (``reference.tcl``) puts one more BUFx12 stage ahead of the top's
+tap instead. Every partition pin then comes earlier against the budgets'
+reference, by 19.8 ps at WC and 11.7 ps at BC for ``u_port3``, and
+``far_branches.tcl`` buys the setup back with slower branch flavours, each
+of which moves the pins 2.7 to 5.2 times as far at WC as at BC. Where a
+partition's wake input misses setup, its port buffer first goes to SLVT if
+the input keeps 6 ps of hold at FF. Then the branch buffers step one at a
+time, from the branch buffer to the end buffer, to LVT and then to RVT,
+until the worst setup at the partition's functional inputs (scan and test
+pins left out) is met. The ECO stage makes the steps on the extracted
+wires with no margin, ahead of its threshold swaps. On top-route-11 sign-off
+then reads -2.2 ps of hold at FF on 3 lane inputs of ``u_port3`` (-7.6 ps
+on 25 before). The steps are sized before the setup swaps, which later
+gave ``reg_req`` about 30 ps more than the steps had allowed for, so three
+of ``u_port3``'s eight steps were not needed.
 
 Groups of the top's registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

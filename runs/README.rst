@@ -58,6 +58,9 @@ top-route-9_   ECO, extracted     -204.2    -578.5      -1.8       36 (1)    0  
                                                                                                    TNS a quarter; strip M3 runs on alarms
 top-route-10_  global route       -232.2    -5,279      -31.0      364 (1)   26,028  170.0k (84%)  long nets split at global route: guides
                                                                                                    into partitions, route stopped; reverted
+top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0       169.8k (84%)  repeaters along routed wires, top's tap
+                                                                                                   a stage later: lane hold -2.2 ps; a net
+                                                                                                   the route stretched misses setup
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
@@ -91,3 +94,4 @@ top-route-10_  global route       -232.2    -5,279      -31.0      364 (1)   26,
 .. _top-route-8: top-route-8.rst
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
+.. _top-route-11: top-route-11.rst

@@ -4,7 +4,7 @@
 # Routes up the edge strips run close to the partitions' edges, and the
 # legalizer moves a repeater from there into the strip's rows. A halo of
 # 1.08 um and a core inset of as much left about a micron of each strip,
-# which the routes missed, so no repeater went into the strips.
+# which most routes up the strips missed.
 set keep_out {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

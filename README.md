@@ -151,6 +151,23 @@ to 352 loads; review case `reset_copies`).
   at its pins is +10.5 ps, which buys 6.8 ps of hold against 7.2 ps
   missing. The IR `tool:` row was tried again on runs/top-route-9: same
   4.6724%.
+- runs/top-route-11 adds a stage between the detailed route and the ECO
+  (`repeaters.tcl`): repeaters along the routed wires of long two-pin
+  stages, one more buffer stage ahead of the top's clock tap, so that the
+  partitions' pins come earlier against the budgets' reference, and the
+  router again on the routed database. The ECO then slows each partition's
+  branch flavours until its pins' setup is met. Made on runs/top-route-9's
+  routed database (0 markers, 1 h 02 min). Sign-off without drc and the
+  function groups: 21 of 24 checks pass, hold at FF is -2.2 ps on 3 lane
+  inputs of `u_port3` (was -7.6 ps on 25), the alarm outputs miss by 177.4
+  ps (was 215.9), 36 pins are over the slew limit, and one scan input of
+  `u_port0` misses setup by 382.2 ps because the router lengthened its net,
+  which the stage had not cut, from 177 to 604 um. The causes and the next
+  fixes (a check of every net's length across the stage's route, the
+  branch steps after the setup swaps, a global route with the other nets'
+  usage for the new nets) are in the run record. Release 1.0 keeps
+  runs/top-route-8. The IR `tool:` row was tried again twice this time
+  (--only ir on runs/top-route-9's ECO, and in this run): same 4.6724%.
 - The `eco` top is the base top's layout with the eco partition's views and
   GDS in each copy. Its whole sign-off (3 h 15 min) gives the base top's results but for hold at FF, -12.9 ps on 71 lane inputs of `u_port3`, with the eco partition's views: 25 checks pass, among them the deck, LVS, equivalence and RTL against the patched sources, 24 of 24 gate-level runs, 12 of 12 bench runs, mutants 28 of 30 and 19 of 20, and levels on the eco partition's record.
 - Flat timing across both levels (`make check-flat-timing`): setup -58.6 ps
@@ -181,7 +198,8 @@ to 352 loads; review case `reset_copies`).
   meet the six-hour aim as it stands: the recorded routing stages alone add
   up to about 11 hours (the partition's detailed route 1 h 36 min in
   runs/port-route-6, the top's 2 h 10 min in runs/top-route-8 at eight threads, 1 h 06 min at
-  14 in runs/top-route-9, ECO 1's route
+  14 in runs/top-route-9, and the repeaters stage's second route 1 h 02 min
+  in runs/top-route-11, ECO 1's route
   and clean-up 4 h 13 min in runs/port-eco-1, ECO 2's clean-up 3 h 23 min
   in runs/port-eco-2), the top's whole sign-off takes 3 hours and the
   partition's about 50 minutes, and the routers' and the top sign-off's
@@ -199,7 +217,10 @@ the `--release` runs, the flat checks and the eco revision's own checks
 were made at commit 4c6d1cf or later, whose changes after it up to commit
 7337781 are documents and run records alone. runs/top-route-9 and its
 sign-off without drc and flat checks come from the scripts of commit 9d81414
-(the later clock script change is a comment). The base partition's record
+(the later clock script change is a comment). runs/top-route-11 comes from
+the scripts of commit f41147d on runs/top-route-9's routed database; after
+its run only the comments of `repeaters.tcl`, `wire_paths.tcl` and
+`reference.tcl` changed, and the name of one variable in `wire_paths.tcl`. The base partition's record
 comes from its run of runs/port-route-7.
 
 ## Test command
