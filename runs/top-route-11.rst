@@ -181,7 +181,35 @@ below were run.
 Flat checks
 -----------
 
-TBD
+``make check-flat-timing check-flat-clocks`` with this run's sign-off
+folder and ``port-route-7``'s:
+
+=====================  ==================================  ==================================
+check                  top-route-9, ECO of top-route-10    top-route-11
+=====================  ==================================  ==================================
+flat clocks, SS        -16.0 to +4.8 ps (pass)             -19.2 to +18.3 ps (pass)
+flat clocks, FF        -1.5 to +19.1 ps (pass)             -11.7 to +11.9 ps (pass)
+flat setup, func SS    -221.1 ps (alarm outputs),          -619.2 ps (``scan_in[3]`` into
+                       ``reg_*`` into ``u_port3`` -58.6    ``u_port0``), alarm outputs
+                       ps, ``fsync`` -7.1 ps               -187.7 ps, ``reg_*`` into
+                                                           ``u_port3`` -21.0 ps, ``fsync``
+                                                           passes
+flat hold, func FF     -14.8 ps, TNS -600.5 ps             -18.0 ps (``ing3_data[3]``), TNS
+                                                           -897.8 ps; ``u_port1``'s
+                                                           ``trc_*`` -9.9 ps, ``dfc_*`` -6.1
+                                                           ps, ``reg_*`` -1.2 ps
+flat setup, func FF    -90.3 ps (alarm outputs)            -395.6 ps (``scan_in[3]``)
+shift, SS              pass                                pass
+=====================  ==================================  ==================================
+
+Flat timing does not follow the top's sign-off here. ``u_port3``'s own
+registers now come 18.3 ps after the top's mean at SS and 11.9 ps at FF,
+and its lanes miss hold by 18.0 ps flat against 2.2 ps in the top's
+sign-off against the partition's views. ``u_port1``'s registers come 19.2
+and 11.7 ps before the mean, and the later reference makes its outputs
+into the top's registers miss hold by up to 9.9 ps flat, as the review
+estimated. The flat clock check was run by itself after the flat timing,
+whose failure stopped make before it.
 
 Next
 ----

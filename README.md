@@ -165,7 +165,10 @@ to 352 loads; review case `reset_copies`).
   which the stage had not cut, from 177 to 604 um. The causes and the next
   fixes (a check of every net's length across the stage's route, the
   branch steps after the setup swaps, a global route with the other nets'
-  usage for the new nets) are in the run record. Release 1.0 keeps
+  usage for the new nets) are in the run record. Flat timing on it reads
+  worse than the top's sign-off: hold at FF -18.0 ps on `u_port3`'s lanes
+  and -9.9 ps on `u_port1`'s outputs into the top, setup at SS -619.2 ps on
+  that scan input; flat clocks pass (-19.2 to +18.3 ps at SS). Release 1.0 keeps
   runs/top-route-8. The IR `tool:` row was tried again twice this time
   (--only ir on runs/top-route-9's ECO, and in this run): same 4.6724%.
 - The `eco` top is the base top's layout with the eco partition's views and
