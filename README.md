@@ -239,7 +239,8 @@ clean clone of commit 8af3720 with an empty HOME ran it in 14.4 minutes
 commit 5df8cee in 25.3 minutes (1,520 s) at low priority beside the whole
 sign-off runs of the eco top and the eco partition. A clean clone of commit
 9e91cfc passed in 15.2 minutes (910 s) at low priority beside the flat
-checks of runs/top-route-9.
+checks of runs/top-route-9, and one of commit f41147d in 16.7 minutes
+(999 s) at low priority beside the flat checks of runs/top-route-11.
 
 Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
 runs the sign-off and the project's own checks on each (doc/checks.rst),
