@@ -231,3 +231,7 @@ Not done
   1.0 keeps ``top-route-8``, and runs/signoff.csv is unchanged.
 - The layout picture (``img/top-route-11.png``) marks in red the cells
   named ``strip_repeater_*`` and the new chain stage.
+- The legalization with every other cell held in ``wire_paths.tcl``
+  repeats the one in the ECO stage of each level (``eco.tcl``); it was not
+  merged, so that those stages' scripts, and with them their databases,
+  stay unchanged.
