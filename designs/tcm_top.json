@@ -46,7 +46,7 @@
       "+test=ring_reset",
       "+test=idle",
       "+test=frames",
-      "+test=init +verilator+rand+reset+2 +verilator+noassert +seed=7",
+      "+test=init +verilator+rand+reset+2 +seed=7",
       "+test=accumulators",
       "+test=ais_paths"
     ]

@@ -37,9 +37,7 @@ tests=(
     "+test=ring_reset"
     "+test=idle"
     "+test=frames"
-    # The unit assertions describe states after reset, and from a random start
-    # they fire before reset has acted, so this one run leaves them out.
-    "+test=init +verilator+rand+reset+2 +verilator+noassert +seed=7"
+    "+test=init +verilator+rand+reset+2 +seed=7"
     "+test=accumulators"
     "+test=ais_paths"
 )
