@@ -94,6 +94,12 @@ The slave handles one request at a time:
   has acknowledged the end of the transfer, at most three ring cycles after
   the response is sent.
 
+A response waits for a cycle with no frame to forward, so the ring master
+must keep at most one request outstanding on the ring, counting a bounced
+request until it is back at the master. No other frame is then on the ring
+while a request is served, and its response leaves as soon as the core side
+has answered.
+
 A response has ``resp`` = 1, the request's ``write`` and ``addr``, ``err``,
 and in ``data`` the read data (0 on error) or the write data of a write. An
 error response is given for an undefined address, a write to a read-only
@@ -162,7 +168,7 @@ listed, give an error.
 ===============  ============  =====  ==============================================
 address          name          type   content
 ===============  ============  =====  ==============================================
-``0x0000``       ID            RO     ``[31:16]`` ``16'h7C30``, ``[7:0]`` ACC_PATHS
+``0x0000``       ID            RO     ``[31:16]`` ``16'h7C30``, ``[15:8]`` 0, ``[7:0]`` ACC_PATHS
 ``0x0001``       STATUS        mixed  see below
 ``0x0002``       FRAME_EVENTS  RO/C   ``[15:0]`` malformed frames, ``[31:16]``
                                       missing frames, saturating; a write clears
@@ -216,7 +222,8 @@ bits   name          meaning
 23:16  C2            accepted C2
 =====  ============  ====================================================
 
-Bits 5 to 12 are set only for slots in TC monitor or terminate mode.
+Bits 5 to 12 are set only for slots in TC monitor or terminate mode. Bits 5
+to 12 read 0 until the first row 9 walk that visits the slot as a sink.
 
 The partition refuses every access (``reg_err``) until INIT_DONE.
 

@@ -92,7 +92,8 @@ first, second and third 96-word column.
 Frame checks
 ~~~~~~~~~~~~
 
-After reset the partition is out of frame until the first ``ing_sof``. A frame
+After reset the partition is out of frame until an ``ing_sof`` on the first
+word of a TOH run. A frame
 is good from its ``ing_sof`` until one of these is seen:
 
 - a TOH run of other than 288 words, or a POH run of other than 96 words;
@@ -106,7 +107,9 @@ is good from its ``ing_sof`` until one of these is seen:
 
 Each is found on the first word that breaks the rule (for a short run, the
 first word after it). That word belongs to the discarded frame: it is
-forwarded unchanged and updates nothing. The frame is then discarded until the
+forwarded unchanged and updates nothing. Where that word is an ``ing_sof`` on
+the first word of a TOH run, the new frame starts at it, as for an early
+``ing_sof``. The frame is then discarded until the
 next ``ing_sof``.
 An early ``ing_sof`` that starts a TOH run discards the old frame and starts a
 new one at that word. In a discarded frame the lane forwards every word
@@ -252,8 +255,8 @@ the smallest size allowed because the first synthesis counted about 55,000
 cells a partition with 48 entries, against the 24,000 estimated.
 
 A slot configured as an STS-Nc member with ``acc`` of ``ACC_PATHS`` or more is
-refused at configuration (see `Configuration`_): its ``B3_OFF`` bit is set, it
-adds nothing to the bank, and its path gets no B3 check. The sticky bit
+stored with ``B3_OFF`` set and answered without error (see `Configuration`_).
+It adds nothing to the bank, and its path gets no B3 check. The sticky bit
 ``STATUS.ACC_REFUSED`` is set. Such a path is treated in every frame as a
 skipped compare (see `B3 check`_).
 
@@ -352,7 +355,7 @@ The path trace is a 16-byte message in G.707 form (ITU-T G.707, clause 9.2.2.2
 and the trace format of ITU-T G.831), one byte per frame. Its first byte has
 bit 1 set and carries the CRC-7; the others have bit 1 clear. The engine keeps
 a byte index per slot and aligns on the first byte: a received J1 with bit 1
-set is byte 0, and any other byte takes the next index. If byte 0 arrives when
+set is byte 0, and any other byte takes the next index, modulo 16. If byte 0 arrives when
 the index is not 0, the unfinished trace is dropped with no decision. After
 reset the index is 0, so a first byte without bit 1 set is compared as byte 0.
 Without ``TIM_EN`` no path trace byte is compared, the byte index is held at
@@ -430,7 +433,7 @@ terminate mode:
   frame is ``|v - n|``, where ``v`` is the B3 violation count from row 2 of the
   same frame. It adds to the slot's TC counter. A slot whose B3 compare was
   not made in that frame's row 2 walk (a skipped compare, a refused path, or a
-  slot that became a sink head after it) adds nothing.
+  slot that became a path head after it) adds nothing.
 - Incoming AIS (INC-AIS): IEC of the last frame is 1110.
 - TC-UNEQ: N1 is ``8'h00`` in 5 consecutive frames; cleared when non-zero in
   5 consecutive frames.
@@ -444,7 +447,9 @@ terminate mode:
   of frames 1 to 8 is checked against the alignment signal. When two
   consecutive multiframes have an error in frames 1 to 8, alignment is lost at
   the end of the second one's frame 8. LTC (loss of TC multiframe) is the
-  out-of-alignment state, for slots in monitor or terminate mode.
+  out-of-alignment state, for slots in monitor or terminate mode. After a
+  loss the count of ``11`` frames starts from 0 with the next frame, and
+  TC-TIM keeps its state until a multiframe in alignment decides it.
 - TC-APId: in alignment, frames 9 to 72 build the 16 bytes of the TC-APId,
   one byte every four frames. Frame ``9 + 4i + j`` (``j`` = 0 to 3) carries
   bits ``7 - 2j`` and ``6 - 2j`` of byte ``i`` (bit 7 being the byte's most
@@ -572,6 +577,9 @@ scan_clk       ``clk``       10 ns     shift
 scan_ring_clk  ``ring_clk``  10 ns     shift
 =============  ============  ========  ======
 
+Either clock may run slower than its rated period, provided the core clock
+stays at least twice as fast as the ring clock (see `Resets`_).
+
 Only ``ring_slave`` uses ``ring_clk``. A request crosses to the core by a
 four-phase handshake. The ring side holds the request word and raises
 ``request``, and the core side holds its answer and raises ``acknowledge``.
@@ -621,10 +629,13 @@ margin. A partition's flops see the reset at the third core edge after
 synchronizer resolves late.
 The ring side must see a core reset for one ring cycle, or a request it has
 taken would wait for ever, and 4 ring cycles (20 ns) cover its two-flop
-synchronizer with margin. The ring reset needs 3 ring cycles (15 ns): the
-core side drops its ready signal, and the ring side sees it drop at most 20 ns
-after ``ring_rst_n`` falls, while the ring side leaves its own reset at the
-earliest 10 ns after ``ring_rst_n`` rises. 4 ring cycles give 10 ns of margin.
+synchronizer with margin. For the ring reset, the
+core side drops its ready signal, and the ring side sees it drop at most four
+core cycles and three ring cycles after ``ring_rst_n`` falls (under 20 ns at
+the rated periods), while the ring side leaves its own reset at the earliest
+two ring cycles after ``ring_rst_n`` rises. With the core clock at least twice
+as fast as the ring clock, 4 ring cycles leave at least one ring cycle of
+margin (over 10 ns at the rated periods).
 A request that the ring side took before its reset is never started after it,
 because the core side becomes ready only once ``request`` is low. An access
 that the core side had already started finishes, and its result is dropped.
@@ -660,7 +671,11 @@ page S, the engine pages, counters, partials, compensation and the queue to
 zero, and the trace memories to zero. During the walk the lane forwards every
 word unchanged, the register port answers every access with an error, and
 ``STATUS.INIT_DONE`` is 0. An ``ing_sof`` opens a good frame only when
-INIT_DONE is 1, so until then the partition is out of frame. The first B3
+INIT_DONE is 1, so until then the partition is out of frame. Counting as edge 1
+the first rising edge of ``clk`` at which ``rst_n`` is high, an ``ing_sof``
+taken at the pins at edge 258 or later can open a frame, and one taken at edge
+257 cannot. Where the reset synchronizer resolves late, both are one edge
+later. The first B3
 compare after reset is skipped.
 
 Clock gating
@@ -696,7 +711,9 @@ The modes are ``func`` and ``shift``. ``shift`` holds ``scan_en`` high, and
 ``test_mode`` forces every clock gate open. Each partition has 8 chains. The
 top joins chain ``i`` of ``u_port0`` to ``u_port3`` with its own core flops
 into top chain ``i`` (0 to 7), and puts the ring-domain flops on chain 8.
-Chains invert, because the ASAP7 scan flop has only a QN output.
+Chains invert, because the ASAP7 scan flop has only a QN output. With
+``test_mode`` 1 and ``scan_en`` 0 the function is unchanged, and the clock
+gates stay open.
 
 Revision eco
 ------------
