@@ -252,7 +252,8 @@ package tcm_bench_pkg;
         SHAPE_NO_SOF,
         SHAPE_SOF_INSIDE_TOH,
         SHAPE_TOH_AND_POH,
-        SHAPE_TOH_SHORT
+        SHAPE_TOH_SHORT,
+        SHAPE_POH_IN_PAYLOAD
     } shape_t;
 
     typedef enum int {
@@ -511,8 +512,9 @@ package tcm_bench_pkg;
                 // payload columns
                 for (int i = 0; i < payload_words; i++) begin
                     bit [63:0] data = random_word();
+                    bit poh = row == shape_row && shape == SHAPE_POH_IN_PAYLOAD && i == 200;
                     fold(i % GROUPS, data);
-                    push(words, 1'b0, 1'b0, 1'b0, data);
+                    push(words, 1'b0, 1'b0, poh, data);
                 end
                 if (shape == SHAPE_EARLY_SOF && row == rows) begin
                     push_idle(words, last_row_gap);

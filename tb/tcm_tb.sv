@@ -616,7 +616,10 @@ module tcm_tb;
             "c2_ais": test_c2_ais();
             "ring_reset": test_ring_reset();
             "idle": test_idle();
-            "frames": test_frames();
+            "frames": begin
+                test_frames();
+                test_tc_discard();
+            end
             "init": test_init();
             "accumulators": test_accumulators();
             "ais_paths": test_ais_paths();

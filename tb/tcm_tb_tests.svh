@@ -1271,6 +1271,90 @@
         check_summary();
     endtask
 
+    // A frame discarded in row 5 has no row 9 walk. Six TC sinks on port 2,
+    // aligned at frame 8, must stay aligned through the next two multiframes
+    // and take TC-RDI and ODI from frames 73 and 74, and the originated N1 of
+    // slot 10 must be back on its own transmit frame one frame after the
+    // discarded one.
+    task automatic test_tc_discard();
+        localparam int Q = 2;
+        localparam int DISCARDED = 12;
+        bit [31:0] words [SLOTS];
+        int sinks [6] = '{0, 1, 2, 300, 301, 600};
+        trace_t apid;
+        bit [31:0] value;
+        int result;
+        start_run();
+        watchdog_ns = $realtime + 1_500_000.0;
+        random_idle = 0;
+
+        foreach (words[s]) begin
+            words[s] = '0;
+        end
+        foreach (sinks[i]) begin
+            int s = sinks[i];
+            words[s] = sts1_config(8'h02) | cfg_tc((i % 3 == 2) ? TC_TERMINATE : TC_MONITOR);
+            source[Q].n1_source[s] = N1_TC_SOURCE;
+            source[Q].tc_frame[s] = 1;
+            source[Q].tc_apid[s] = make_trace($sformatf("TC DISCARD %0d", s));
+            source[Q].tc_rdi[s] = (s == 0 || s == 300);
+            source[Q].tc_odi[s] = (s == 0 || s == 300);
+        end
+        words[1] |= CFG_TC_TIM_EN;
+        trace_write(Q, 1, trace_line(make_trace(""), source[Q].tc_apid[1]));
+        apid = make_trace("TC SOURCE 10");
+        source[Q].tc_apid[10] = apid;
+        words[10] = sts1_config(8'h02) | cfg_tc(TC_ORIGINATE);
+        trace_write(Q, 10, trace_line(make_trace(""), apid));
+        configure(Q, words);
+
+        for (int f = 0; f < 166; f++) begin
+            if (f == DISCARDED) begin
+                source[Q].shape = SHAPE_POH_IN_PAYLOAD;
+                source[Q].shape_row = 5;
+            end
+            run_frames(4'b0100, 1);
+
+            if (f == 6 || f == 11 || f == 73 || f == 160 || f == 165) begin
+                settle();
+                foreach (sinks[i]) begin
+                    bit [12:0] status = '0;
+                    bit rdi_odi = f >= 73 && (sinks[i] == 0 || sinks[i] == 300);
+                    status[ST_LTC] = f == 6;
+                    status[ST_TC_RDI] = rdi_odi;
+                    status[ST_ODI] = rdi_odi;
+                    slot_expect(Q, sinks[i], status, 13'h0320, $sformatf("after frame %0d", f));
+                end
+                check_summary();
+            end
+        end
+
+        // no loss of multiframe at the top, nor in STATUS bit 4
+        ring_read(top_address(TOP_DEFECT_COUNT + 16'(8 * Q + ST_LTC)), value, result);
+        if (result != RESULT_OK || value != 0) begin
+            fail($sformatf("port %0d DEFECT_COUNT of LTC reads %0d (%s), expected 0", Q, value, result_text(result)));
+        end
+        if (alm_tc[Q] !== 1'b0) begin
+            fail($sformatf("alm_tc[%0d] is set", Q));
+        end
+        port_expect(Q, REG_STATUS, 32'h0, 32'h10, "no loss of TC multiframe");
+
+        // The frame after the discarded one sends the N1 prepared for it, and
+        // the next frame its own transmit frame again.
+        for (int f = 1; f < 20; f++) begin
+            EgressFrame frame = need_frame(Q, f);
+            int number = (f == DISCARDED + 1) ? f : f % 76 + 1;
+            if (frame == null) begin
+                continue;
+            end
+            if (f == DISCARDED) begin
+                expect_n1(Q, f, 10, frame.info.poh[9][10]);
+            end else begin
+                expect_n1(Q, f, 10, {4'b1001, 2'b00, source[Q].multiframe_bits(10, number)});
+            end
+        end
+    endtask
+
     // Macros start random. Clean traffic after reset must give no counts,
     // no defects and no sticky bits, and the first B3 compare is skipped.
     task automatic test_init();
