@@ -208,8 +208,8 @@ bits   name          meaning
 5      LTC           loss of TC multiframe
 6      TC_TIM        TC trace mismatch
 7      TC_UNEQ       N1 is zero
-8      TC_RDI        TC-RDI of the last multiframe
-9      ODI           ODI of the last multiframe
+8      TC_RDI        TC-RDI of the last walked frame 73
+9      ODI           ODI of the last walked frame 74
 10     INC_AIS       IEC of the last frame is 1110
 11     TC_REI        TC-REI of the last frame
 12     OEI           OEI of the last frame

@@ -321,7 +321,8 @@ a head in TC mode off or originate.
 
 Consecutive frames, in the rules below, are the frames in which the walk of
 that row visited the slot. A discarded frame without that walk neither counts
-nor breaks a run.
+nor breaks a run. The TC multiframe is different, because the far end numbers
+every frame: it keeps step with the frames (see `TC sink`_).
 
 Path defects
 ~~~~~~~~~~~~
@@ -451,11 +452,32 @@ terminate mode:
   significant bit) in N1 bits 7 and 8, in that order, which are bits 1 and 0
   of the byte as sent here. Each finished byte goes to the top as TC trace byte
   ``(frame - 9) div 4`` of the slot. A multiframe is mismatched when any of
-  its 16 bytes differed. With ``TC_TIM_EN``, TC-TIM is set after 3
+  its compared bytes differed. With ``TC_TIM_EN``, TC-TIM is set after 3
   consecutive mismatched multiframes and cleared after 3 matched ones; it is 0
   without ``TC_TIM_EN``.
 - TC-RDI and ODI: bit 8 of frame 73 and bit 7 of frame 74 of the last
   multiframe in alignment.
+
+The frames that a sink counts in alignment are those that the TC source of
+the port counts (see `TC source`_): every ``ing_sof`` that starts a good
+frame. A frame that is discarded before its row 9 POH run has ended still
+counts, so the row 9 walk that follows moves the frame number on by the
+number of frames since the last row 9 walk, and a discarded frame leaves an
+aligned sink aligned. The discarded frame's own N1 is not checked, which
+gives these rules:
+
+- When frame 8 had no walk, frames 1 to 8 of that multiframe are judged at
+  the first walked frame after it, with the errors of the frames that were
+  walked.
+- A TC-APId byte that lost one of its four frames is not compared. When that
+  byte is byte 15, the multiframe gets no TC-TIM decision, and it neither
+  counts nor breaks a run of three.
+- When frame 73 or 74 had no walk, TC-RDI or ODI keeps the value of the
+  multiframe before.
+
+Example: a sink aligned at frame 8 sees frame 13 discarded in row 5. The row
+9 walk of frame 14 moves the sink from frame 12 to frame 14, and byte 1 of
+the TC-APId (frames 13 to 16) is not compared. No alignment error follows.
 
 After reset every slot is out of alignment with all counts at zero.
 
@@ -486,10 +508,17 @@ In terminate mode N1 is sent as ``8'h00`` from the frame after the row 9 walk
 that first sees the mode. Monitor and off modes clear the insertion from the
 next frame on.
 
-N1 is prepared one frame ahead. After a frame with no row 9 walk (a discarded
-frame), the next frame sends the N1 prepared for the discarded one. Its bits 7
-and 8 are then one transmit frame behind, and its IEC comes from its own row 2
-walk.
+N1 is prepared one frame ahead. A discarded frame is forwarded unchanged, so
+its received N1 leaves as it came. The transmit frame number still advanced at
+its ``ing_sof``, but it had no row 9 walk, so the next frame sends the N1
+prepared for the discarded one. That N1 has the bits 7 and 8 of the transmit
+frame before its own and the IEC of its own row 2 walk (``1001``, because that
+compare is skipped). The row 9 walk of that frame prepares the N1 of the
+following transmit frame, so from the second frame after the discarded one
+the source is back in step. For example, when transmit frame 13 is discarded,
+frame 14 carries the bits of frame 13 and frame 15 its own. A downstream sink
+sees bits 7 and 8 out of step in at most these two frames, which is at most one
+multiframe with an error in frames 1 to 8, so it stays aligned.
 
 Trace compare
 -------------
@@ -748,8 +777,9 @@ Sticky loss of TC multiframe
 In the eco revision, bit 4 of STATUS is LTC_LOST, a sticky bit of the port.
 It is set when a TC sink of the port loses multiframe alignment, that is
 when the row 9 walk takes a head in monitor or terminate mode out of
-alignment at frame 8 of the second of two consecutive multiframes with an
-error in frames 1 to 8 (see `TC sink`_). It records the transition, not the
+alignment at frame 8, or the first walked frame after it, of the second of
+two consecutive multiframes with an error in frames 1 to 8 (see `TC sink`_).
+A discarded frame alone never sets it. It records the transition, not the
 state. A
 slot that has been out of alignment since reset, or since it became a sink,
 never sets it, however long it shows LTC. A slot in alignment that stops

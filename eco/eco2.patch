@@ -23,7 +23,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  ------------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -165,6 +165,7 @@
+@@ -171,6 +171,7 @@
          bit frame_error;
          bit frame_missing;
          bit acc_refused;
@@ -31,7 +31,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
          function new(int acc_paths = 48);
              if (models_made == MAX_MODELS)
-@@ -198,6 +199,7 @@
+@@ -207,6 +208,7 @@
              frame_error = 1'b0;
              frame_missing = 1'b0;
              acc_refused = 1'b0;
@@ -39,7 +39,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
              // The trace memories are cleared by the top's own initialization walk.
              for (s = 0; s < SLOTS; s++) begin
-@@ -855,9 +857,11 @@
+@@ -872,9 +874,11 @@
              slot_tc_uneq_count[port][s] = filter[4:1];
              put_status_bit(s, STATUS_TC_UNEQ, filter[0]);
  
@@ -53,7 +53,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                  tc_hunt_frame(s, n1[1:0]);
              put_status_bit(s, STATUS_LTC, !slot_tc_aligned[port][s]);
  
-@@ -976,9 +980,10 @@
+@@ -1002,9 +1006,10 @@
                              frame_error = frame_error && !data[1];
                              frame_missing = frame_missing && !data[2];
                              acc_refused = acc_refused && !data[3];
@@ -77,7 +77,7 @@ is cleared by writing one to it. Applies after eco1.patch.
      output logic         busy
  );
  
-@@ -1003,6 +1006,7 @@
+@@ -1029,6 +1032,7 @@
      logic [2:0]  label_ais_cause;
  
      logic [47:0] tc_frame_next;
@@ -85,15 +85,15 @@ is cleared by writing one to it. Applies after eco1.patch.
      logic [2:0]  tc_request;
      logic [11:0] tc_request_index;
      logic [23:0] tc_request_byte;
-@@ -1060,6 +1064,7 @@
-             .frame_state      (slot_field[0][16 * k +: 15]),
-             .send_frame       (walk_send_frame),
+@@ -1088,6 +1092,7 @@
+             .frame_gap        (walk_frame_gap),
+             .frame_lost       (frames_since_loss != 2'd0),
              .frame_state_next (tc_frame_next[16 * k +: 16]),
 +            .lost             (tc_lost[k]),
              .request          (tc_request[k]),
              .request_index    (tc_request_index[4 * k +: 4]),
              .request_byte     (tc_request_byte[8 * k +: 8]),
-@@ -1477,6 +1482,17 @@
+@@ -1505,6 +1510,17 @@
          end
      end
  
@@ -153,15 +153,15 @@ is cleared by writing one to it. Applies after eco1.patch.
          end
 --- a/rtl/port/tc_unit.sv
 +++ b/rtl/port/tc_unit.sv
-@@ -18,6 +18,7 @@
-     input  logic [14:0] frame_state,
-     input  logic [6:0]  send_frame,
+@@ -20,6 +20,7 @@
+     input  logic [6:0]  frame_gap,
+     input  logic        frame_lost,
      output logic [15:0] frame_state_next,
 +    output logic        lost,
      output logic        request,
      output logic [3:0]  request_index,
      output logic [7:0]  request_byte,
-@@ -141,6 +142,7 @@
+@@ -152,6 +153,7 @@
  
      assign ltc_old = (number != 7'd0) & (number <= 7'd8);
      assign ltc_new = (number_next != 7'd0) & (number_next <= 7'd8);
@@ -389,7 +389,7 @@ is cleared by writing one to it. Applies after eco1.patch.
 +
 +--- a/rtl/port/tc_unit.sv
 ++++ b/rtl/port/tc_unit.sv
-+@@ -142,7 +142,7 @@
++@@ -153,7 +153,7 @@
 + 
 +     assign ltc_old = (number != 7'd0) & (number <= 7'd8);
 +     assign ltc_new = (number_next != 7'd0) & (number_next <= 7'd8);

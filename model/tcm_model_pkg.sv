@@ -156,6 +156,12 @@ package tcm_model_pkg;
         bit restart_compensation;
         int transmit_frame;
 
+        // Row 9 walks: transmit frame of the last one, frames since it, and
+        // walks since the last frame that had none
+        int row9_frame;
+        int row9_gap;
+        int walks_since_loss;
+
         // Frame events and sticky bits
         bit fsync_armed;
         bit sof_since_fsync;
@@ -190,6 +196,9 @@ package tcm_model_pkg;
             restart_pending = 1'b1;
             restart_compensation = 1'b0;
             transmit_frame = 0;
+            row9_frame = 0;
+            row9_gap = 1;
+            walks_since_loss = 0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
             event_total = 0;
@@ -783,6 +792,14 @@ package tcm_model_pkg;
             logic [7:0] n1;
 
             next_frame = transmit_frame % MULTIFRAME + 1;
+            row9_gap = (transmit_frame - row9_frame + MULTIFRAME) % MULTIFRAME;
+            if (row9_gap == 0)
+                row9_gap = MULTIFRAME;
+            row9_frame = transmit_frame;
+            if (row9_gap > 1)
+                walks_since_loss = 1;
+            else if (walks_since_loss > 0)
+                walks_since_loss++;
             for (s = 0; s < SLOTS; s++) begin
                 mode = tc_mode(s);
                 if (is_head(s) && (mode == TC_MONITOR || mode == TC_TERMINATE))
@@ -876,39 +893,48 @@ package tcm_model_pkg;
                 slot_tc_hunt[port][s] = 3'd0;
         endfunction
 
+        // In alignment the frame number moves on by the frames since the last
+        // row 9 walk, so the multiframe keeps step over a discarded frame.
         function void tc_aligned_frame(int s, logic [1:0] bits);
+            int previous;
             int frame;
+            bit wrapped;
             logic [255:0] line;
             logic [7:0] apid;
             logic [4:0] filter;
             int index;
 
-            frame = int'(slot_tc_frame[port][s]) % MULTIFRAME + 1;
+            previous = int'(slot_tc_frame[port][s]);
+            frame = (previous - 1 + row9_gap) % MULTIFRAME + 1;
+            wrapped = previous + row9_gap > MULTIFRAME;
             slot_tc_frame[port][s] = frame[6:0];
+            if (wrapped)
+                slot_tc_error_this[port][s] = 1'b0;
 
-            // Alignment signal, frames 1 to 8
-            if (frame <= 8) begin
-                if (bits != (frame == 8 ? 2'b10 : 2'b11))
-                    slot_tc_error_this[port][s] = 1'b1;
-                if (frame == 8) begin
-                    if (slot_tc_error_this[port][s] && slot_tc_error_last[port][s]) begin
-                        slot_tc_aligned[port][s] = 1'b0;
-                        slot_tc_hunt[port][s] = 3'd0;
-                    end
-                    slot_tc_error_last[port][s] = slot_tc_error_this[port][s];
-                    slot_tc_error_this[port][s] = 1'b0;
+            // Alignment signal, frames 1 to 8, judged at frame 8 or the first
+            // walked frame after it
+            if (frame <= 8 && bits != (frame == 8 ? 2'b10 : 2'b11))
+                slot_tc_error_this[port][s] = 1'b1;
+            if (frame >= 8 && (previous < 8 || wrapped)) begin
+                if (slot_tc_error_this[port][s] && slot_tc_error_last[port][s]) begin
+                    slot_tc_aligned[port][s] = 1'b0;
+                    slot_tc_hunt[port][s] = 3'd0;
                 end
-                return;
+                slot_tc_error_last[port][s] = slot_tc_error_this[port][s];
+                slot_tc_error_this[port][s] = 1'b0;
             end
+            if (frame <= 8 || !slot_tc_aligned[port][s])
+                return;
 
-            // TC-APId, one byte every four frames
+            // TC-APId, one byte every four frames. A byte that lost one of its
+            // frames to a frame with no row 9 walk is not compared.
             if (frame <= 72) begin
-                if (frame == 9)
+                if (previous < 9 || wrapped)
                     slot_apid_mismatch[port][s] = 1'b0;
                 apid = slot_apid_byte[port][s];
                 apid = {apid[5:0], bits};
                 slot_apid_byte[port][s] = apid;
-                if ((frame - 9) % 4 == 3) begin
+                if ((frame - 9) % 4 == 3 && !(walks_since_loss >= 1 && walks_since_loss <= 3)) begin
                     index = (frame - 9) / 4;
                     line = slot_trace[port][s];
                     if (config_bit(s, CFG_TC_TIM_EN) && apid != line[8 * (16 + index) +: 8])

@@ -259,6 +259,7 @@ module oh_engine #(
     logic [6:0] walk_base;
     logic [8:0] walk_last;
     logic [6:0] walk_send_frame;
+    logic [6:0] walk_frame_gap;
     logic [1:0] walk_send_pair;
     logic [8:0] next_step;
     logic       walk_start;
@@ -294,6 +295,30 @@ module oh_engine #(
 
     assign start_send_pair = pending_frame[0][1:0] - 2'd1;
 
+    // Frames since the last row 9 walk, 1 to 76, counted on the transmit
+    // frame number, and whether one of the three frames before this one had
+    // no row 9 walk. A TC sink moves its multiframe on by the gap.
+    logic [6:0] row9_send_frame;
+    logic [6:0] start_frame_gap;
+    logic [1:0] frames_since_loss;
+
+    assign start_frame_gap = (pending_frame[0] > row9_send_frame) ? 7'(pending_frame[0] - row9_send_frame)
+                                                                   : 7'(pending_frame[0] - row9_send_frame + 7'd76);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            row9_send_frame   <= 7'd1;
+            frames_since_loss <= 2'd0;
+        end else if (walk_start && pending_kind[0][N1]) begin
+            row9_send_frame <= pending_frame[0];
+            if (start_frame_gap != 7'd1) begin
+                frames_since_loss <= 2'd1;
+            end else if (frames_since_loss != 2'd0) begin
+                frames_since_loss <= frames_since_loss + 2'd1;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             walk_active <= 1'b0;
@@ -310,6 +335,7 @@ module oh_engine #(
             walk_base       <= pending_base[0];
             walk_last       <= last_step(pending_kind[0]);
             walk_send_frame <= pending_frame[0];
+            walk_frame_gap  <= start_frame_gap;
             walk_send_pair  <= start_send_pair;
             next_step       <= 9'd6;
         end else if (issue) begin
@@ -1059,6 +1085,8 @@ module oh_engine #(
             .received         (queue_byte[8 * k +: 8]),
             .frame_state      (slot_field[0][16 * k +: 15]),
             .send_frame       (walk_send_frame),
+            .frame_gap        (walk_frame_gap),
+            .frame_lost       (frames_since_loss != 2'd0),
             .frame_state_next (tc_frame_next[16 * k +: 16]),
             .request          (tc_request[k]),
             .request_index    (tc_request_index[4 * k +: 4]),

@@ -17,6 +17,8 @@ module tc_unit (
     input  logic [7:0]  received,
     input  logic [14:0] frame_state,
     input  logic [6:0]  send_frame,
+    input  logic [6:0]  frame_gap,
+    input  logic        frame_lost,
     output logic [15:0] frame_state_next,
     output logic        request,
     output logic [3:0]  request_index,
@@ -57,7 +59,9 @@ module tc_unit (
     // The frame number field holds 0 for a slot that was not a sink at the
     // last walk, 1 to 8 out of alignment (frames of 11 seen, plus one), and
     // the frame number plus 8 in alignment, so LTC is a range check and the
-    // all-zero state left by initialization means no sink.
+    // all-zero state left by initialization means no sink. In alignment the
+    // number moves on by frame_gap, the frames since the last row 9 walk, so
+    // a discarded frame leaves the multiframe in step.
 
     logic [6:0] number;
     logic       error_this;
@@ -73,31 +77,38 @@ module tc_unit (
 
     logic       aligned;
     logic [6:0] frame;
+    logic [7:0] frame_sum;
+    logic       wrapped;
     logic [6:0] next_frame;
     logic [2:0] eleven_count;
 
     assign aligned      = number >= 7'd9;
     assign frame        = number - 7'd8;
-    assign next_frame   = (frame == 7'd76) ? 7'd1 : frame + 7'd1;
+    assign frame_sum    = {1'b0, frame} + {1'b0, frame_gap};
+    assign wrapped      = frame_sum > 8'd76;
+    assign next_frame   = wrapped ? 7'(frame_sum - 8'd76) : frame_sum[6:0];
     assign eleven_count = (number == 7'd0) ? 3'd0 : 3'(number - 7'd1);
 
-    // frames 1 to 8: alignment signal
+    // frames 1 to 8: alignment signal, judged at frame 8 or the first frame after it
     logic fas_error;
     logic errors_so_far;
+    logic frame8_passed;
     logic lose;
 
     assign fas_error     = (next_frame <= 7'd8) & (bits != ((next_frame == 7'd8) ? 2'b10 : 2'b11));
-    assign errors_so_far = (error_this & (next_frame != 7'd1)) | fas_error;
-    assign lose          = (next_frame == 7'd8) & errors_so_far & error_last;
+    assign errors_so_far = (error_this & !wrapped) | fas_error;
+    assign frame8_passed = (next_frame >= 7'd8) & (wrapped | (frame < 7'd8));
+    assign lose          = frame8_passed & errors_so_far & error_last;
 
-    // frames 9 to 72: TC-APId, a byte every four frames
+    // frames 9 to 72: TC-APId, a byte every four frames; a byte that lost a
+    // frame to a discarded frame is not compared
     logic       apid_frame;
     logic [5:0] apid_offset;
     logic       apid_complete;
 
     assign apid_frame    = (next_frame >= 7'd9) & (next_frame <= 7'd72);
     assign apid_offset   = 6'(next_frame - 7'd9);
-    assign apid_complete = aligned & apid_frame & (apid_offset[1:0] == 2'd3);
+    assign apid_complete = aligned & apid_frame & (apid_offset[1:0] == 2'd3) & !frame_lost;
 
     logic [6:0] number_next;
     logic       error_this_next;
@@ -111,8 +122,8 @@ module tc_unit (
         end else if (aligned) begin
             if (lose) begin
                 number_next = 7'd1;
-            end else if (next_frame == 7'd8) begin
-                number_next     = 7'd16;
+            end else if (frame8_passed) begin
+                number_next     = next_frame + 7'd8;
                 error_last_next = errors_so_far;
             end else begin
                 number_next     = next_frame + 7'd8;
@@ -267,6 +278,10 @@ module tc_unit (
                 end
             end else if (late.requested) begin
                 status_next[MISMATCH] = mismatch;
+            end else if (late.first) begin
+                // byte 0's frames and frames 73 to 76, so a multiframe whose
+                // byte 15 was not compared passes no mismatch on to the next
+                status_next[MISMATCH] = 1'b0;
             end
 
             // TC-UNEQ over five frames
