@@ -535,7 +535,6 @@ module engine_tb;
     logic [7:0] tc_trace   [16];
 
     int frame_starts  = 0;
-    int row9_frames   = 0;
     bit skip_next     = 1'b1;
     bit skip_compare  = 1'b1;
 
@@ -601,7 +600,7 @@ module engine_tb;
 
     task automatic make_frame(input int frame);
         int mf;
-        mf = (row9_frames % 76) + 1;
+        mf = (frame_starts % 76) + 1;
         for (int s = 0; s < 768; s++) begin
             partial[s] = 8'($urandom);
             j1_byte[s] = 8'($urandom) & 8'h7F;
@@ -983,7 +982,6 @@ module engine_tb;
             report_walk(frame, 9);
         end
         expect_counts(frame);
-        row9_frames++;
         skip_next = 1'b0;
     endtask
 
@@ -1162,11 +1160,12 @@ module engine_tb;
                 expect_status(SLOT_TIM, 32'h0000_0008, 32'h0000_0008, "TIM-P after three traces");
                 expect_status(SLOT_PLM, 32'h0000_0008, 32'h0000_0000, "TIM-P with a matching trace");
             end
-            // frame 60 has no row 9, so the third TC trace ends in frame 225
-            if (frame == 224) begin
+            // frame 60 has no row 9 walk but counts, so the third TC trace
+            // still ends in frame 224, with byte 12 of the second not compared
+            if (frame == 223) begin
                 expect_status(SLOT_TERM, 32'h0000_0060, 32'h0000_0000, "TC-TIM after two multiframes");
             end
-            if (frame == 225) begin
+            if (frame == 224) begin
                 expect_status(SLOT_TERM, 32'h0000_0060, 32'h0000_0040, "TC-TIM after three multiframes");
                 expect_status(SLOT_MONITOR, 32'h0000_0060, 32'h0000_0000, "TC-TIM with a matching trace");
             end
