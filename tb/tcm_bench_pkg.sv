@@ -279,6 +279,10 @@ package tcm_bench_pkg;
         n1_source_t n1_source [SLOTS];
         bit [7:0] n1_fixed [SLOTS];
 
+        // Upstream path AIS sends every SPE byte and H1 to H3 as all ones. The
+        // B3 byte then counts as an upstream error against the true BIP-8.
+        bit path_ais [SLOTS];
+
         // upstream TC source, per slot
         int tc_frame [SLOTS];
         trace_t tc_apid [SLOTS];
@@ -322,6 +326,7 @@ package tcm_bench_pkg;
                 b3_error[s] = '0;
                 n1_source[s] = N1_FIXED;
                 n1_fixed[s] = 8'h00;
+                path_ais[s] = 0;
                 tc_frame[s] = 1;
                 tc_apid[s] = make_trace($sformatf("TC %0d", s));
                 tc_iec_count[s] = 0;
@@ -411,6 +416,15 @@ package tcm_bench_pkg;
             return {$urandom, $urandom};
         endfunction
 
+        local function bit [63:0] with_path_ais(int group, bit [63:0] data);
+            for (int lane = 0; lane < 8; lane++) begin
+                if (path_ais[8 * group + lane]) begin
+                    data[8 * lane +: 8] = 8'hFF;
+                end
+            end
+            return data;
+        endfunction
+
         // fold one SPE word into the partials of its group
         local function void fold(int group, bit [63:0] data);
             for (int lane = 0; lane < 8; lane++) begin
@@ -465,13 +479,17 @@ package tcm_bench_pkg;
                 for (int i = 0; i < toh_words; i++) begin
                     bit sof = (row == 1 && i == 0 && shape != SHAPE_NO_SOF);
                     bit poh = 1'b0;
+                    bit [63:0] data = random_word();
                     if (row == shape_row && shape == SHAPE_SOF_INSIDE_TOH && i == 5) begin
                         sof = 1'b1;
                     end
                     if (row == shape_row && shape == SHAPE_TOH_AND_POH && i == 100) begin
                         poh = 1'b1;
                     end
-                    push(words, sof, 1'b1, poh, random_word());
+                    if (row == 4) begin
+                        data = with_path_ais(i % GROUPS, data);
+                    end
+                    push(words, sof, 1'b1, poh, data);
                 end
 
                 // path overhead, one byte per slot
@@ -486,6 +504,15 @@ package tcm_bench_pkg;
                             row_bytes[s] = head_bip[s] ^ b3_error[s];
                             info.poh[2][s] = row_bytes[s];
                             info.b3_error[s] = b3_error[s];
+                        end
+                    end
+                end
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (path_ais[s]) begin
+                        row_bytes[s] = 8'hFF;
+                        info.poh[row][s] = 8'hFF;
+                        if (row == 2 && plan.is_head(s)) begin
+                            info.b3_error[s] = 8'hFF ^ head_bip[s];
                         end
                     end
                 end
@@ -510,7 +537,7 @@ package tcm_bench_pkg;
 
                 // payload columns
                 for (int i = 0; i < payload_words; i++) begin
-                    bit [63:0] data = random_word();
+                    bit [63:0] data = with_path_ais(i % GROUPS, random_word());
                     fold(i % GROUPS, data);
                     push(words, 1'b0, 1'b0, 1'b0, data);
                 end

@@ -613,7 +613,10 @@ module tcm_tb;
             "sts1": test_sts1();
             "concatenation": test_concatenation();
             "traces_tandem": test_traces_tandem();
-            "c2_ais": test_c2_ais();
+            "c2_ais": begin
+                test_c2_ais();
+                test_originated_ais();
+            end
             "ring_reset": test_ring_reset();
             "idle": test_idle();
             "frames": test_frames();

@@ -431,6 +431,70 @@
         check_summary();
     endtask
 
+    // Originated TCs whose incoming path turns to AIS, on port 2. Slot 100
+    // receives path AIS in frames 3 to 12, and slot 101 receives C2 8'hFF and
+    // an N1 with IEC 1110 in the same frames. Both accept C2 8'hFF at frame 7
+    // and 8'h02 again at frame 17, so their N1 must carry IEC 1110 in frames 8
+    // to 17 and IEC 1001 outside the AIS.
+    task automatic test_originated_ais();
+        bit [31:0] words [SLOTS];
+        int q = 2;
+        int slots [2] = '{100, 101};
+        int frames = 20;
+        int first;
+        watchdog_ns = $realtime + 300_000.0;
+        start_run();
+        first = source[q].frames_built;
+
+        foreach (words[s]) begin
+            words[s] = '0;
+        end
+        foreach (slots[i]) begin
+            int s = slots[i];
+            words[s] = sts1_config(8'h02) | cfg_tc(TC_ORIGINATE);
+            trace_write(q, s, trace_line(make_trace(""), make_trace($sformatf("TC ORIGIN %0d", s))));
+        end
+        configure(q, words);
+
+        for (int f = 0; f < frames; f++) begin
+            bit incoming = (f >= 3 && f <= 12);
+            source[q].path_ais[100] = incoming;
+            source[q].c2[101] = incoming ? 8'hFF : 8'h02;
+            source[q].n1_fixed[101] = incoming ? 8'hE5 : 8'h00;
+            run_frames(4'b0001 << q, 1);
+            if (f == 7 || f == 17) begin
+                settle();
+                foreach (slots[i]) begin
+                    slot_expect(q, slots[i], 13'(f == 7), 13'h0001, $sformatf("VC-AIS after frame %0d", f));
+                end
+            end
+        end
+        settle();
+
+        foreach (slots[i]) begin
+            int s = slots[i];
+            for (int f = 1; f < frames; f++) begin
+                EgressFrame frame = need_frame(q, first + f);
+                bit [3:0] iec;
+                if (frame == null) begin
+                    continue;
+                end
+                iec = frame.poh[9][s][7:4];
+                if (f >= 8 && f <= 17 && iec != 4'b1110) begin
+                    fail($sformatf("frame %0d slot %0d: originated N1 %02h does not carry IEC 1110 for incoming AIS",
+                                   f, s, frame.poh[9][s]));
+                end
+                if ((f <= 2 || f >= 18) && iec != 4'b1001) begin
+                    fail($sformatf("frame %0d slot %0d: originated N1 %02h, expected IEC 1001", f, s, frame.poh[9][s]));
+                end
+            end
+        end
+
+        check_slots(q, '{100, 101});
+        port_expect(q, REG_STATUS, 32'h0, 32'h10, "STATUS bit 4");
+        check_summary();
+    endtask
+
     // Path AIS on every accumulator entry and in every group of eight slots.
     // Port q carries 24 STS-12c paths with their heads in third q, so each
     // entry's decision is taken once from every third, and STS-1 slots fill
