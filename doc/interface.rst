@@ -200,7 +200,8 @@ configuration at the time of the read (0 for slots that are not path heads):
 =====  ============  ====================================================
 bits   name          meaning
 =====  ============  ====================================================
-0      VC_AIS        accepted C2 is ``8'hFF``
+0      VC_AIS        accepted C2 is ``8'hFF``, and an originated TC sends
+                     IEC 1110 while it is set
 1      UNEQ_P        accepted C2 is ``8'h00``
 2      PLM_P         payload label mismatch
 3      TIM_P         path trace mismatch

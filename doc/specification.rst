@@ -271,7 +271,8 @@ in the first good frame after a discarded frame, and in a row 2 walk when a
 write to any CONFIG word landed after the start of the same frame's row 1 walk,
 whether or not it changed the word
 (the merge may have used the old configuration). A skipped compare counts
-nothing, gives REI-P 0, adds no TC errors and gives IEC ``4'b1001``.
+nothing, gives REI-P 0 and adds no TC errors, and an originated TC codes it
+as no violations (see `TC source`_).
 
 Overhead engine
 ---------------
@@ -467,9 +468,10 @@ transmit frame number ``1`` to ``76`` for all its originated TCs. It advances at
 every ``ing_sof`` of a good frame (the first good frame after reset is frame
 1). N1 of a frame is:
 
-- IEC: the frame's B3 violation count coded 0001 to 1000, or 1001 for none or
-  a skipped compare, written by the row 2 walk for a head that is in
-  originate mode at that walk;
+- IEC: written by the row 2 walk for a head that is in originate mode at that
+  walk. It is 1110 (incoming AIS) while the head has VC-AIS at that walk, and
+  otherwise the frame's B3 violation count coded 0001 to 1000, or 1001 for
+  none or a skipped compare;
 - TC-REI 0 and OEI 0;
 - bits 7 and 8: the multiframe of the transmit frame number, with the TC-APId
   taken from the TC half of the slot's trace word (the same memory that holds
@@ -481,6 +483,14 @@ originate mode. That walk writes bits 5 to 8 for the transmit frame number
 that follows the one current when the walk starts (the walk captures the
 number at its start, because the next ``ing_sof`` can arrive while it runs),
 and the row 2 walk of each frame writes the IEC.
+
+Incoming AIS is detected as VC-AIS (see `Path defects`_), because the
+partition does not interpret H1 to H3. The row 3 walk that accepts C2
+``8'hFF`` raises VC-AIS, and IEC 1110 goes out from the next frame's N1 on.
+It ends in the frame after the row 3 walk that accepts another label. For
+example, when a path arrives as AIS from frame 4 to frame 13, C2 ``8'hFF`` is
+accepted in frame 8, and the originated N1 carries 1110 in frames 9 to 18.
+The frames before that carry the B3 count as usual.
 
 In terminate mode N1 is sent as ``8'h00`` from the frame after the row 9 walk
 that first sees the mode. Monitor and off modes clear the insertion from the

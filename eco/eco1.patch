@@ -32,7 +32,7 @@ received. Applies to the base sources.
  ---------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -540,11 +540,17 @@
+@@ -542,11 +542,17 @@
                  end
                  4: if (slot_g1_insert[port][s])
                         sent = {slot_g1_rei[port][s], slot_g1_rdi[port][s], received[2:0]};

@@ -132,7 +132,9 @@ package tcm_model_pkg;
     endfunction
 
     // IEC of an originated TC
-    function automatic logic [3:0] iec_code(logic [3:0] violations, logic checked);
+    function automatic logic [3:0] iec_code(logic [3:0] violations, logic checked, logic incoming_ais);
+        if (incoming_ais)
+            return 4'b1110;
         if (checked && violations != 4'd0)
             return violations;
         return 4'b1001;
@@ -655,7 +657,7 @@ package tcm_model_pkg;
 
                     if (tc_mode(s) == TC_ORIGINATE) begin
                         n1 = slot_n1_value[port][s];
-                        n1[7:4] = iec_code(violations[3:0], checked);
+                        n1[7:4] = iec_code(violations[3:0], checked, status_bit(s, STATUS_VC_AIS));
                         slot_n1_value[port][s] = n1;
                     end
                 end

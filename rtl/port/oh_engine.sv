@@ -1104,18 +1104,19 @@ module oh_engine #(
     );
 
     // carried to stage 5, where the insert page is read
+    localparam int CARRY_VC_AIS    = 5;
     localparam int CARRY_HEAD      = 4;
     localparam int CARRY_CHECKED   = 3;
     localparam int CARRY_G1_INSERT = 2;
     localparam int CARRY_ORIGINATE = 1;
     localparam int CARRY_RDI       = 0;
 
-    logic [4:0] b3_carry [2][3];
+    logic [5:0] b3_carry [2][3];
 
     always_ff @(posedge clk) begin
         if (advance) begin
             for (int k = 0; k < 3; k++) begin
-                b3_carry[0][k] <= {head[k], b3_check[k], g1_insert[k], tc_mode[k] == 2'd3,
+                b3_carry[0][k] <= {slot_field[1][16 * k], head[k], b3_check[k], g1_insert[k], tc_mode[k] == 2'd3,
                                    slot_field[1][16 * k] | slot_field[1][16 * k + 1] | slot_field[1][16 * k + 3]};
                 b3_carry[1][k] <= b3_carry[0][k];
             end
@@ -1124,7 +1125,8 @@ module oh_engine #(
 
     // Bit 15 of the insert field tells the row 9 walk that this frame's
     // compare was made for the slot. The lane ignores it. A slot that is no
-    // head keeps the N1 bits, which belong to the row 9 walk.
+    // head keeps the N1 bits, which belong to the row 9 walk. An originating
+    // head with VC-AIS sends IEC 1110 (incoming AIS) whatever its count.
     logic [47:0] b3_insert_next;
 
     always_comb begin
@@ -1132,11 +1134,11 @@ module oh_engine #(
             logic [8:0] old;
             logic [3:0] count;
             logic [3:0] iec;
-            logic [4:0] carry;
+            logic [5:0] carry;
             old   = slot_field[2][16 * k +: 9];
             count = b3_violations[4 * k +: 4];
-            iec   = (count == 4'd0) ? 4'b1001 : count;
             carry = b3_carry[1][k];
+            iec   = carry[CARRY_VC_AIS] ? 4'b1110 : (count == 4'd0) ? 4'b1001 : count;
             if (!carry[CARRY_HEAD]) begin
                 b3_insert_next[16 * k +: 16] = {7'd0, old};
             end else begin
