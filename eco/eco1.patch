@@ -131,7 +131,7 @@ received. Applies to the base sources.
      // Follows the egress markers of one port and keeps, per frame, the
      // overhead bytes and the BIP-8 of the SPE that left before it.
      class EgressParser;
-@@ -644,6 +647,9 @@
+@@ -647,6 +650,9 @@
  
          // Egress checks that need no reference model. Every upstream B3 error
          // must still be visible downstream, and AIS slots must carry all ones.
@@ -141,7 +141,7 @@ received. Applies to the base sources.
          local function void check_frame(EgressFrame frame);
              FrameInfo info = frame.info;
              if (!frame.well_formed) begin
-@@ -666,9 +672,11 @@
+@@ -669,9 +675,11 @@
              end
              begin
                  bit [7:0] bip [SLOTS];
@@ -153,10 +153,10 @@ received. Applies to the base sources.
                      skip[s] = 0;
                  end
                  for (int m = 0; m < SLOTS; m++) begin
-@@ -676,18 +684,25 @@
-                     if (head >= 0) begin
-                         bip[head] ^= frame.previous_bip[m];
-                         skip[head] |= info.ais[m] | previous.info.ais[m];
+@@ -685,18 +693,25 @@
+                         if (earlier_plan != null && earlier_plan.head_of[m] != head) begin
+                             skip[head] = 1;
+                         end
 +                        foreach (REWRITTEN_ROWS[r]) begin
 +                            changed[head] ^= previous.poh[REWRITTEN_ROWS[r]][m] ^ previous.info.poh[REWRITTEN_ROWS[r]][m];
 +                        end
@@ -185,7 +185,7 @@ received. Applies to the base sources.
                      end
 --- a/tb/tcm_tb.sv
 +++ b/tb/tcm_tb.sv
-@@ -620,6 +620,7 @@
+@@ -623,6 +623,7 @@
              "init": test_init();
              "accumulators": test_accumulators();
              "ais_paths": test_ais_paths();
@@ -195,7 +195,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1435,3 +1435,104 @@
+@@ -1518,3 +1518,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask

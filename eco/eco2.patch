@@ -230,7 +230,7 @@ is cleared by writing one to it. Applies after eco1.patch.
              end else begin
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -514,6 +514,8 @@
+@@ -597,6 +597,8 @@
          int b3_expected = 0;
          int frames = 225;
          int origin_frames = 77;
@@ -239,7 +239,7 @@ is cleared by writing one to it. Applies after eco1.patch.
          watchdog_ns = 2_500_000.0;
          start_run();
  
-@@ -568,6 +570,16 @@
+@@ -651,6 +653,16 @@
          sink_words[26] |= CFG_AIS_AUTO;
          source[0].trace_index[29] = 5;
  
@@ -256,7 +256,7 @@ is cleared by writing one to it. Applies after eco1.patch.
          // Path traces in thirds 1 and 2 of ports 0 and 1. Slots 286 and 542
          // send one stray byte ahead of each of their first three traces, so
          // each of those traces starts with the unfinished one dropped. Slot
-@@ -649,6 +661,10 @@
+@@ -732,6 +744,10 @@
              source[0].tc_fas_error[6] = (f >= 76 && f < 84) || (f >= 152 && f < 160);
              source[0].tc_fas_error[7] = (f >= 76 && f < 84);
  
@@ -267,7 +267,7 @@ is cleared by writing one to it. Applies after eco1.patch.
              // TC-REI and OEI on slot 8 in frames 40 and 41
              source[0].tc_rei[8] = (f == 40 || f == 41);
              source[0].tc_oei[8] = (f == 41);
-@@ -685,7 +701,11 @@
+@@ -768,7 +784,11 @@
                  source[1].b3_error[3] = error_mask(1 + (f + 3) % 8);
              end
  
@@ -280,7 +280,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
              case (f)
                  6, 7: begin
-@@ -695,6 +715,7 @@
+@@ -778,6 +798,7 @@
                          status[ST_LTC] = (f == 6) && s != 9;
                          slot_expect(0, s, status, 13'h1FFF, $sformatf("alignment after frame %0d", f));
                      end
@@ -288,7 +288,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                      check_summary();
                  end
                  13: begin
-@@ -748,6 +769,25 @@
+@@ -831,6 +852,25 @@
                      slot_expect(0, 6, 13'(f == 159) << ST_LTC, 13'h1 << ST_LTC, "loss of multiframe");
                      slot_expect(0, 7, 13'h0, 13'h1 << ST_LTC, "one bad multiframe");
                      slot_expect(0, 10, 13'h0, 13'h1FFF, "matching TC trace");
@@ -314,7 +314,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                      check_summary();
                  end
                  222, 223: begin
-@@ -821,6 +861,48 @@
+@@ -904,6 +944,48 @@
              end
          end
          check_summary();

@@ -569,6 +569,7 @@ package tcm_bench_pkg;
         bit previous_valid;
         EgressFrame current;
         EgressFrame previous;
+        PortPlan earlier_plan;
         EgressFrame finished [$];
         FrameInfo pending_info [$];
         int b3_paths_checked;
@@ -594,6 +595,7 @@ package tcm_bench_pkg;
             previous_valid = 0;
             current = null;
             previous = null;
+            earlier_plan = null;
             pending_info.delete();
             foreach (partial[s]) begin
                 partial[s] = '0;
@@ -637,6 +639,7 @@ package tcm_bench_pkg;
                 void'(finished.pop_front());
             end
             previous_valid = current.well_formed;
+            earlier_plan = (previous != null && previous.info != null) ? previous.info.plan : null;
             previous = current;
             frames_seen++;
             in_frame = 0;
@@ -676,6 +679,12 @@ package tcm_bench_pkg;
                     if (head >= 0) begin
                         bip[head] ^= frame.previous_bip[m];
                         skip[head] |= info.ais[m] | previous.info.ais[m];
+                        // The lane rewrote the previous SPE from page I of the
+                        // frame before it, so a slot that belonged to another
+                        // path then may still carry that path's rewrites.
+                        if (earlier_plan != null && earlier_plan.head_of[m] != head) begin
+                            skip[head] = 1;
+                        end
                     end
                 end
                 foreach (info.plan.heads[i]) begin

@@ -611,7 +611,10 @@ module tcm_tb;
         case (test)
             "workload": test_workload();
             "sts1": test_sts1();
-            "concatenation": test_concatenation();
+            "concatenation": begin
+                test_concatenation();
+                test_head_change();
+            end
             "traces_tandem": test_traces_tandem();
             "c2_ais": test_c2_ais();
             "ring_reset": test_ring_reset();

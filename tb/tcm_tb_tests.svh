@@ -286,6 +286,89 @@
         end
     endtask
 
+    // Path heads with G1 and N1 rewrites on port 1 stop carrying a B3 between
+    // two frames: STS-1 slot 391 joins an STS-3c at position 135, STS-1 slot
+    // 273 joins an STS-12c, the STS-12c head at slot 40 moves to slot 297, and
+    // STS-1 slot 600, with AIS active in the frame of the change, is turned
+    // off. Slot 273 receives IEC 1110 from the change on. A slot that is no
+    // head must send its row 2 byte unchanged from the second frame after the
+    // change, and the new paths' B3 must show downstream only the errors
+    // that arrived, which the parser checks from the third frame on.
+    task automatic test_head_change();
+        bit [31:0] words [SLOTS];
+        int moved [4] = '{391, 273, 40, 600};
+        int rei [3] = '{2, 1, 4};
+        int first;
+        int change = 3;
+        int frames = 8;
+        int checked;
+        bit [31:0] status;
+        watchdog_ns = $realtime + 300_000.0;
+        start_run();
+        first = source[1].frames_built;
+        checked = parser[1].b3_paths_checked;
+
+        foreach (words[s]) begin
+            words[s] = '0;
+        end
+        words[391] = sts1_config(8'h02) | CFG_G1_INS | cfg_tc(TC_TERMINATE);
+        words[273] = sts1_config(8'h02) | CFG_G1_INS | cfg_tc(TC_TERMINATE);
+        words[600] = sts1_config(8'h02) | CFG_G1_INS | cfg_tc(TC_TERMINATE);
+        add_concatenated(words, 40, 4, 3, 40, cfg_c2(8'h02) | CFG_G1_INS | cfg_tc(TC_TERMINATE));
+        foreach (moved[i]) begin
+            source[1].n1_fixed[moved[i]] = 8'hC6;
+        end
+        configure(1, words);
+
+        // Upstream errors before the change give REI-P 1 in frame 1 and 4
+        // in frame 2, and N1 goes out as 8'h00 from frame 1 on, so each head
+        // sends B3 XOR 8'hD6 in frame 2 and holds a compensation of 8'h50.
+        for (int f = 0; f < frames; f++) begin
+            if (f < change) begin
+                foreach (moved[i]) begin
+                    source[1].b3_error[moved[i]] = error_mask(rei[f]);
+                end
+            end
+            if (f == change - 1) begin
+                words[600] |= CFG_AIS_FORCE;
+                configure(1, words);
+            end
+            if (f == change) begin
+                add_sts3c(words, 135, cfg_c2(8'h02));
+                add_concatenated(words, 16, 4, 2, 16, cfg_c2(8'h02));
+                add_concatenated(words, 40, 4, 3, 297, cfg_c2(8'h02) | CFG_G1_INS | cfg_tc(TC_TERMINATE));
+                words[600] = '0;
+                configure(1, words);
+                source[1].n1_fixed[273] = 8'hE5;
+            end
+            run_frames(4'b0010, 1);
+        end
+        settle();
+
+        foreach (moved[i]) begin
+            int s = moved[i];
+            EgressFrame frame = need_frame(1, first + change - 1);
+            if (frame != null && frame.poh[2][s] != (frame.info.poh[2][s] ^ 8'hD6)) begin
+                fail($sformatf("frame %0d slot %0d: egress B3 %02h, expected received %02h XOR D6 before the change",
+                               first + change - 1, s, frame.poh[2][s], frame.info.poh[2][s]));
+            end
+            for (int f = change + 1; f < frames; f++) begin
+                frame = need_frame(1, first + f);
+                if (frame != null && frame.poh[2][s] != frame.info.poh[2][s]) begin
+                    fail($sformatf("frame %0d slot %0d (no head since frame %0d): egress row 2 byte %02h, received %02h",
+                                   first + f, s, first + change, frame.poh[2][s], frame.info.poh[2][s]));
+                end
+            end
+        end
+
+        check_slots(1, '{16, 40, 135, 273, 297, 391, 600});
+        port_read(1, REG_STATUS, status);
+        check_summary();
+        if (parser[1].b3_paths_checked - checked < 3 * (frames - change - 2)) begin
+            fail($sformatf("downstream B3 check ran on %0d paths after the change", parser[1].b3_paths_checked - checked));
+        end
+    endtask
+
     // C2 acceptance, UNEQ-P, PLM-P, VC-AIS, AIS insertion and RDI-P, the same on every port
     task automatic test_c2_ais();
         bit [31:0] words [SLOTS];
