@@ -32,7 +32,7 @@ received. Applies to the base sources.
  ---------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -540,11 +540,17 @@
+@@ -546,11 +546,17 @@
                  end
                  4: if (slot_g1_insert[port][s])
                         sent = {slot_g1_rei[port][s], slot_g1_rdi[port][s], received[2:0]};
@@ -46,10 +46,10 @@ received. Applies to the base sources.
 +                end
                  default: ;
              endcase
--            if (row == 4 || row == 9)
+-            if ((row == 4 || row == 9) && slot_head[port][s])
 +            if (row == 9 && received[7:4] == 4'b1110)
 +                slot_compensation[port][s] = 8'd0;
-+            else if (row == 4 || row == 9)
++            else if ((row == 4 || row == 9) && slot_head[port][s])
                  slot_compensation[port][s] = slot_compensation[port][s] ^ received ^ sent;
              return sent;
          endfunction
@@ -70,29 +70,32 @@ received. Applies to the base sources.
  ) (
 --- a/rtl/port/lane_path.sv
 +++ b/rtl/port/lane_path.sv
-@@ -327,7 +327,9 @@
+@@ -329,7 +329,9 @@
      // Page I data arrive from the macro in this cycle, so the select is
      // kept to a mux and an XOR ahead of the stage 5 registers. In a frame
      // that restarts the compensation, B3 goes out as received and the old
--    // compensation is XORed back into itself, which writes zero.
+-    // compensation is XORed back into itself, which writes zero. A slot
 +    // compensation is XORed back into itself, which writes zero. An N1 that
 +    // arrives with IEC 1110 (incoming AIS) keeps that IEC and clears the
-+    // compensation the same way, so the next B3 leaves as received.
++    // compensation the same way, so the next B3 leaves as received. A slot
+     // that is no path head has its compensation zeroed in the same way at
+     // G1 and N1, with or without AIS, because its row 2 byte carries no B3.
      logic [63:0] s4_out;
- 
-     always_comb begin
-@@ -336,11 +338,15 @@
+@@ -340,13 +342,17 @@
              logic [7:0]  received;
              logic [7:0]  inserted;
              logic        insert;
++            logic        incoming_ais;
+             logic        head;
 -            field    = lane_ctx_rdata[16 * l +: 16];
 -            received = s4_data[8 * l +: 8];
 -            insert   = (s4_g1 & field[G1_INS]) | (s4_n1 & field[N1_INS]);
-+            logic        incoming_ais;
+-            head     = field[G1_INS] | field[G1_RDI];
 +            field        = lane_ctx_rdata[16 * l +: 16];
 +            received     = s4_data[8 * l +: 8];
 +            insert       = (s4_g1 & field[G1_INS]) | (s4_n1 & field[N1_INS]);
 +            incoming_ais = s4_n1 & (received[7:4] == 4'b1110);
++            head         = field[G1_INS] | field[G1_RDI];
              if (s4_g1) begin
                  inserted = {field[G1_REI +: 4], field[G1_RDI], received[2:0]};
 +            end else if (incoming_ais) begin
@@ -100,12 +103,12 @@ received. Applies to the base sources.
              end else begin
                  inserted = field[7:0];
              end
-@@ -351,7 +357,7 @@
+@@ -357,7 +363,7 @@
              end else begin
                  s4_out[8 * l +: 8] = received;
              end
--            if (s4_b3_clear && !s4_ais[l]) begin
-+            if ((s4_b3_clear || incoming_ais) && !s4_ais[l]) begin
+-            if ((s4_b3_clear && !s4_ais[l]) || (s4_insert_word && !head)) begin
++            if (((s4_b3_clear || incoming_ais) && !s4_ais[l]) || (s4_insert_word && !head)) begin
                  compensation_delta[8 * l +: 8] = compensation_old[8 * l +: 8];
              end else if (insert && !s4_ais[l]) begin
                  compensation_delta[8 * l +: 8] = received ^ inserted;
@@ -195,7 +198,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1518,3 +1518,104 @@
+@@ -1520,3 +1520,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask
@@ -300,6 +303,24 @@ received. Applies to the base sources.
 +            fail($sformatf("downstream B3 check ran on %0d paths", parser[0].b3_paths_checked));
 +        end
 +    endtask
+--- a/tests/cases/verif/b3_head_clear_with_ais.patch
++++ b/tests/cases/verif/b3_head_clear_with_ais.patch
+@@ -6,12 +6,12 @@
+ 
+ --- a/rtl/port/lane_path.sv
+ +++ b/rtl/port/lane_path.sv
+-@@ -357,7 +357,7 @@
++@@ -363,7 +363,7 @@
+              end else begin
+                  s4_out[8 * l +: 8] = received;
+              end
+--            if ((s4_b3_clear && !s4_ais[l]) || (s4_insert_word && !head)) begin
+-+            if ((s4_b3_clear || (s4_insert_word && !head)) && !s4_ais[l]) begin
++-            if (((s4_b3_clear || incoming_ais) && !s4_ais[l]) || (s4_insert_word && !head)) begin
+++            if ((s4_b3_clear || incoming_ais || (s4_insert_word && !head)) && !s4_ais[l]) begin
+                  compensation_delta[8 * l +: 8] = compensation_old[8 * l +: 8];
+              end else if (insert && !s4_ais[l]) begin
+                  compensation_delta[8 * l +: 8] = received ^ inserted;
 --- a/tests/cases/verif/eco_compensation_kept.patch
 +++ b/tests/cases/verif/eco_compensation_kept.patch
 @@ -0,0 +1,19 @@
@@ -310,12 +331,12 @@ received. Applies to the base sources.
 +
 +--- a/rtl/port/lane_path.sv
 ++++ b/rtl/port/lane_path.sv
-+@@ -357,9 +357,9 @@
++@@ -363,9 +363,9 @@
 +             end else begin
 +                 s4_out[8 * l +: 8] = received;
 +             end
-+-            if ((s4_b3_clear || incoming_ais) && !s4_ais[l]) begin
-++            if (s4_b3_clear && !s4_ais[l]) begin
++-            if (((s4_b3_clear || incoming_ais) && !s4_ais[l]) || (s4_insert_word && !head)) begin
+++            if ((s4_b3_clear && !s4_ais[l]) || (s4_insert_word && !head)) begin
 +                 compensation_delta[8 * l +: 8] = compensation_old[8 * l +: 8];
 +-            end else if (insert && !s4_ais[l]) begin
 ++            end else if (insert && !s4_ais[l] && !incoming_ais) begin
@@ -332,8 +353,8 @@ received. Applies to the base sources.
 +
 +--- a/rtl/port/lane_path.sv
 ++++ b/rtl/port/lane_path.sv
-+@@ -345,8 +345,6 @@
-+             incoming_ais = s4_n1 & (received[7:4] == 4'b1110);
++@@ -351,8 +351,6 @@
++             head         = field[G1_INS] | field[G1_RDI];
 +             if (s4_g1) begin
 +                 inserted = {field[G1_REI +: 4], field[G1_RDI], received[2:0]};
 +-            end else if (incoming_ais) begin
@@ -343,16 +364,16 @@ received. Applies to the base sources.
 +             end
 --- a/tests/unit/lane/lane_tb.sv
 +++ b/tests/unit/lane/lane_tb.sv
-@@ -253,6 +253,8 @@
-     int seen_n1 = 0;
+@@ -254,6 +254,8 @@
      int seen_b3_changed = 0;
      int seen_b3_cleared = 0;
+     int seen_head_cleared = 0;
 +    int seen_incoming_ais = 0;
 +    int seen_incoming_cleared = 0;
      int seen_ais_kept = 0;
      int seen_copies_deferred = 0;
      int seen_run_ends = 0;
-@@ -321,6 +323,7 @@
+@@ -322,6 +324,7 @@
          logic [7:0]  received;
          logic [7:0]  inserted;
          logic        insert;
@@ -360,7 +381,7 @@ received. Applies to the base sources.
          logic        ais;
          logic [15:0] field;
          @(negedge clk);
-@@ -411,6 +414,7 @@
+@@ -412,6 +415,7 @@
                  ais = ais_active[slot] && (!toh || word_row == 4);
                  insert = poh && ((word_row == 4 && field[14]) || (word_row == 9 && field[8]));
                  inserted = (word_row == 4) ? {field[12:9], field[13], received[2:0]} : field[7:0];
@@ -368,7 +389,7 @@ received. Applies to the base sources.
                  if (ais) begin
                      out[8 * l +: 8] = 8'hFF;
                      seen_ais_spe += int'(!toh);
-@@ -422,6 +426,13 @@
+@@ -423,6 +427,13 @@
                  end else if (poh && word_row == 2) begin
                      out[8 * l +: 8] = received ^ compensation[slot];
                      seen_b3_changed += int'(compensation[slot] != 8'd0);
@@ -382,10 +403,10 @@ received. Applies to the base sources.
                  end else if (insert) begin
                      out[8 * l +: 8] = inserted;
                      seen_g1 += int'(word_row == 4);
-@@ -1012,6 +1023,8 @@
-                  seen_ais_spe, seen_ais_pointer, seen_g1, seen_n1, seen_b3_changed);
+@@ -1019,6 +1030,8 @@
          $display("stimulus: %0d compensation bytes cleared, %0d kept under AIS, %0d AIS copies deferred",
                   seen_b3_cleared, seen_ais_kept, seen_copies_deferred);
+         $display("stimulus: %0d compensation bytes cleared at slots that are no path head", seen_head_cleared);
 +        $display("stimulus: %0d N1 bytes with incoming AIS, %0d compensation bytes cleared by them",
 +                 seen_incoming_ais, seen_incoming_cleared);
          begin

@@ -23,7 +23,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  ------------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -165,6 +165,7 @@
+@@ -166,6 +166,7 @@
          bit frame_error;
          bit frame_missing;
          bit acc_refused;
@@ -31,7 +31,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
          function new(int acc_paths = 48);
              if (models_made == MAX_MODELS)
-@@ -198,6 +199,7 @@
+@@ -199,6 +200,7 @@
              frame_error = 1'b0;
              frame_missing = 1'b0;
              acc_refused = 1'b0;
@@ -39,7 +39,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
              // The trace memories are cleared by the top's own initialization walk.
              for (s = 0; s < SLOTS; s++) begin
-@@ -855,9 +857,11 @@
+@@ -862,9 +864,11 @@
              slot_tc_uneq_count[port][s] = filter[4:1];
              put_status_bit(s, STATUS_TC_UNEQ, filter[0]);
  
@@ -53,7 +53,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                  tc_hunt_frame(s, n1[1:0]);
              put_status_bit(s, STATUS_LTC, !slot_tc_aligned[port][s]);
  
-@@ -976,9 +980,10 @@
+@@ -983,9 +987,10 @@
                              frame_error = frame_error && !data[1];
                              frame_missing = frame_missing && !data[2];
                              acc_refused = acc_refused && !data[3];
@@ -93,7 +93,7 @@ is cleared by writing one to it. Applies after eco1.patch.
              .request          (tc_request[k]),
              .request_index    (tc_request_index[4 * k +: 4]),
              .request_byte     (tc_request_byte[8 * k +: 8]),
-@@ -1477,6 +1482,17 @@
+@@ -1483,6 +1488,17 @@
          end
      end
  
@@ -230,7 +230,7 @@ is cleared by writing one to it. Applies after eco1.patch.
              end else begin
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -597,6 +597,8 @@
+@@ -599,6 +599,8 @@
          int b3_expected = 0;
          int frames = 225;
          int origin_frames = 77;
@@ -239,7 +239,7 @@ is cleared by writing one to it. Applies after eco1.patch.
          watchdog_ns = 2_500_000.0;
          start_run();
  
-@@ -651,6 +653,16 @@
+@@ -653,6 +655,16 @@
          sink_words[26] |= CFG_AIS_AUTO;
          source[0].trace_index[29] = 5;
  
@@ -256,7 +256,7 @@ is cleared by writing one to it. Applies after eco1.patch.
          // Path traces in thirds 1 and 2 of ports 0 and 1. Slots 286 and 542
          // send one stray byte ahead of each of their first three traces, so
          // each of those traces starts with the unfinished one dropped. Slot
-@@ -732,6 +744,10 @@
+@@ -734,6 +746,10 @@
              source[0].tc_fas_error[6] = (f >= 76 && f < 84) || (f >= 152 && f < 160);
              source[0].tc_fas_error[7] = (f >= 76 && f < 84);
  
@@ -267,7 +267,7 @@ is cleared by writing one to it. Applies after eco1.patch.
              // TC-REI and OEI on slot 8 in frames 40 and 41
              source[0].tc_rei[8] = (f == 40 || f == 41);
              source[0].tc_oei[8] = (f == 41);
-@@ -768,7 +784,11 @@
+@@ -770,7 +786,11 @@
                  source[1].b3_error[3] = error_mask(1 + (f + 3) % 8);
              end
  
@@ -280,7 +280,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
              case (f)
                  6, 7: begin
-@@ -778,6 +798,7 @@
+@@ -780,6 +800,7 @@
                          status[ST_LTC] = (f == 6) && s != 9;
                          slot_expect(0, s, status, 13'h1FFF, $sformatf("alignment after frame %0d", f));
                      end
@@ -288,7 +288,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                      check_summary();
                  end
                  13: begin
-@@ -831,6 +852,25 @@
+@@ -833,6 +854,25 @@
                      slot_expect(0, 6, 13'(f == 159) << ST_LTC, 13'h1 << ST_LTC, "loss of multiframe");
                      slot_expect(0, 7, 13'h0, 13'h1 << ST_LTC, "one bad multiframe");
                      slot_expect(0, 10, 13'h0, 13'h1FFF, "matching TC trace");
@@ -314,7 +314,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                      check_summary();
                  end
                  222, 223: begin
-@@ -904,6 +944,48 @@
+@@ -906,6 +946,48 @@
              end
          end
          check_summary();

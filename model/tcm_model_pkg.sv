@@ -79,6 +79,7 @@ package tcm_model_pkg;
     logic slot_g1_rdi [MAX_MODELS][SLOTS];
     logic slot_n1_insert [MAX_MODELS][SLOTS];
     logic [7:0] slot_n1_value [MAX_MODELS][SLOTS];
+    logic slot_head [MAX_MODELS][SLOTS];
 
     // Path state
     logic [31:0] slot_status [MAX_MODELS][SLOTS];
@@ -216,6 +217,7 @@ package tcm_model_pkg;
                 slot_g1_rdi[port][s] = 1'b0;
                 slot_n1_insert[port][s] = 1'b0;
                 slot_n1_value[port][s] = 8'd0;
+                slot_head[port][s] = 1'b0;
                 slot_status[port][s] = 32'd0;
                 slot_b3_violations[port][s] = 4'd0;
                 slot_b3_checked[port][s] = 1'b0;
@@ -527,6 +529,10 @@ package tcm_model_pkg;
                 slot_partial[port][s] = slot_partial[port][s] ^ received;
                 slot_queue[port][s] = received;
             end
+            // A slot that is no path head carries no B3, so its compensation
+            // is cleared at G1 and N1, with AIS active or not.
+            if ((row == 4 || row == 9) && !slot_head[port][s])
+                slot_compensation[port][s] = 8'd0;
             if (ais)
                 return 8'hFF;
 
@@ -544,7 +550,7 @@ package tcm_model_pkg;
                        sent = slot_n1_value[port][s];
                 default: ;
             endcase
-            if (row == 4 || row == 9)
+            if ((row == 4 || row == 9) && slot_head[port][s])
                 slot_compensation[port][s] = slot_compensation[port][s] ^ received ^ sent;
             return sent;
         endfunction
@@ -634,6 +640,7 @@ package tcm_model_pkg;
             int violations;
 
             for (s = 0; s < SLOTS; s++) begin
+                slot_head[port][s] = is_head(s);
                 if (!is_head(s)) begin
                     slot_g1_insert[port][s] = 1'b0;
                     slot_b3_checked[port][s] = 1'b0;

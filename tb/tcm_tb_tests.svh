@@ -288,12 +288,13 @@
 
     // Path heads with G1 and N1 rewrites on port 1 stop carrying a B3 between
     // two frames: STS-1 slot 391 joins an STS-3c at position 135, STS-1 slot
-    // 273 joins an STS-12c, the STS-12c head at slot 40 moves to slot 297, and
-    // STS-1 slot 600, with AIS active in the frame of the change, is turned
-    // off. Slot 273 receives IEC 1110 from the change on. A slot that is no
-    // head must send its row 2 byte unchanged from the second frame after the
-    // change, and the new paths' B3 must show downstream only the errors
-    // that arrived, which the parser checks from the third frame on.
+    // 273 joins an STS-12c, the STS-12c head at slot 40 moves to slot 297,
+    // which terminates the TC without G1 insertion, and STS-1 slot 600, with
+    // AIS active in the frame of the change, is turned off. Slot 273 receives
+    // IEC 1110 from the change on. A slot that is no head must send its row 2
+    // byte unchanged from the second frame after the change, and the new
+    // paths' B3 must show downstream only the errors that arrived, which the
+    // parser checks from the third frame on.
     task automatic test_head_change();
         bit [31:0] words [SLOTS];
         int moved [4] = '{391, 273, 40, 600};
@@ -318,6 +319,7 @@
         foreach (moved[i]) begin
             source[1].n1_fixed[moved[i]] = 8'hC6;
         end
+        source[1].n1_fixed[297] = 8'hC6;
         configure(1, words);
 
         // Upstream errors before the change give REI-P 1 in frame 1 and 4
@@ -336,7 +338,7 @@
             if (f == change) begin
                 add_sts3c(words, 135, cfg_c2(8'h02));
                 add_concatenated(words, 16, 4, 2, 16, cfg_c2(8'h02));
-                add_concatenated(words, 40, 4, 3, 297, cfg_c2(8'h02) | CFG_G1_INS | cfg_tc(TC_TERMINATE));
+                add_concatenated(words, 40, 4, 3, 297, cfg_c2(8'h02) | cfg_tc(TC_TERMINATE));
                 words[600] = '0;
                 configure(1, words);
                 source[1].n1_fixed[273] = 8'hE5;

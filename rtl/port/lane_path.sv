@@ -71,7 +71,9 @@ module lane_path (
 );
 
     // Page I field of one slot: bits 7:0 n1_out, 8 n1_ins, 12:9 g1_rei,
-    // 13 g1_rdi, 14 g1_ins, 15 unused. Zero means no insertion.
+    // 13 g1_rdi, 14 g1_ins, 15 unused. Zero means no insertion. The row 2
+    // walk sets g1_rdi for a path head without G1 insertion, so a slot with
+    // both bits 13 and 14 clear is no path head.
     localparam int N1_INS = 8;
     localparam int G1_REI = 9;
     localparam int G1_RDI = 13;
@@ -327,7 +329,9 @@ module lane_path (
     // Page I data arrive from the macro in this cycle, so the select is
     // kept to a mux and an XOR ahead of the stage 5 registers. In a frame
     // that restarts the compensation, B3 goes out as received and the old
-    // compensation is XORed back into itself, which writes zero.
+    // compensation is XORed back into itself, which writes zero. A slot
+    // that is no path head has its compensation zeroed in the same way at
+    // G1 and N1, with or without AIS, because its row 2 byte carries no B3.
     logic [63:0] s4_out;
 
     always_comb begin
@@ -336,9 +340,11 @@ module lane_path (
             logic [7:0]  received;
             logic [7:0]  inserted;
             logic        insert;
+            logic        head;
             field    = lane_ctx_rdata[16 * l +: 16];
             received = s4_data[8 * l +: 8];
             insert   = (s4_g1 & field[G1_INS]) | (s4_n1 & field[N1_INS]);
+            head     = field[G1_INS] | field[G1_RDI];
             if (s4_g1) begin
                 inserted = {field[G1_REI +: 4], field[G1_RDI], received[2:0]};
             end else begin
@@ -351,7 +357,7 @@ module lane_path (
             end else begin
                 s4_out[8 * l +: 8] = received;
             end
-            if (s4_b3_clear && !s4_ais[l]) begin
+            if ((s4_b3_clear && !s4_ais[l]) || (s4_insert_word && !head)) begin
                 compensation_delta[8 * l +: 8] = compensation_old[8 * l +: 8];
             end else if (insert && !s4_ais[l]) begin
                 compensation_delta[8 * l +: 8] = received ^ inserted;

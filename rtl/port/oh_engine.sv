@@ -1143,6 +1143,12 @@ module oh_engine #(
                 b3_insert_next[16 * k +: 16] = {carry[CARRY_CHECKED], carry[CARRY_G1_INSERT], carry[CARRY_RDI], count, old[8],
                                                 carry[CARRY_ORIGINATE] ? iec : old[7:4], old[3:0]};
             end
+
+            // The lane takes g1_rdi or g1_ins as the head flag, which keeps the
+            // compensation of the slot.
+            if (carry[CARRY_HEAD] && !carry[CARRY_G1_INSERT]) begin
+                b3_insert_next[16 * k + 13] = 1'b1;
+            end
         end
     end
 

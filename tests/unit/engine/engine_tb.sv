@@ -782,6 +782,14 @@ module engine_tb;
         if (field[14] !== 1'b1 || field[12:9] !== 4'(violations[SLOT_PLM])) begin
             fail($sformatf("frame %0d: G1 insertion of slot %0d is %h", frame, SLOT_PLM, field));
         end
+        // g1_ins or g1_rdi set marks a path head, whose compensation the lane keeps
+        for (int s = 0; s < 768; s++) begin
+            field = insert_field[s];
+            if ((field[14] | field[13]) !== is_head(s)) begin
+                fail($sformatf("frame %0d: page I field %h of slot %0d, which is %0s path head", frame, field, s,
+                               is_head(s) ? "a" : "no"));
+            end
+        end
     endtask
 
     task automatic check_n1(input int frame);

@@ -253,6 +253,7 @@ module lane_tb;
     int seen_n1 = 0;
     int seen_b3_changed = 0;
     int seen_b3_cleared = 0;
+    int seen_head_cleared = 0;
     int seen_ais_kept = 0;
     int seen_copies_deferred = 0;
     int seen_run_ends = 0;
@@ -427,6 +428,11 @@ module lane_tb;
                     seen_g1 += int'(word_row == 4);
                     seen_n1 += int'(word_row == 9);
                     compensation[slot] = compensation[slot] ^ received ^ inserted;
+                end
+                // no path head (g1_ins and g1_rdi clear): zero, AIS or not
+                if (poh && (word_row == 4 || word_row == 9) && !field[14] && !field[13]) begin
+                    seen_head_cleared += int'(compensation[slot] != 8'd0);
+                    compensation[slot] = 8'd0;
                 end
             end
             b3_sent = b3_sent || (poh && word_row == 2);
@@ -1012,6 +1018,7 @@ module lane_tb;
                  seen_ais_spe, seen_ais_pointer, seen_g1, seen_n1, seen_b3_changed);
         $display("stimulus: %0d compensation bytes cleared, %0d kept under AIS, %0d AIS copies deferred",
                  seen_b3_cleared, seen_ais_kept, seen_copies_deferred);
+        $display("stimulus: %0d compensation bytes cleared at slots that are no path head", seen_head_cleared);
         begin
             int passed;
             int failed;
