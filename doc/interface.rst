@@ -57,6 +57,12 @@ A valid word on ``ing<q>_*`` in cycle ``n`` leaves on ``egr<q>_*`` in cycle
 fields are defined only while ``egr<q>_valid`` is 1. The latency is the same
 for every slot and mode, in reset and during the initialization walk too. The frame rules are in the specification.
 
+The egress data are the ingress data with the rewrites of the specification
+(Lane path, Rewrites) applied. The row 2 POH byte is rewritten as B3 only for
+a path head. For any other slot it is payload or unused, and it leaves
+unchanged except in the first frame after the slot stopped being a path head
+(specification, Compensation).
+
 Alarms
 ~~~~~~
 

@@ -165,8 +165,11 @@ initialization walk is done. For each byte of slot ``s``, in this order:
 
 1. If slot ``s`` has AIS active, every SPE byte (POH and payload, rows 1 to 9)
    and every byte of row 4's TOH run (H1, H2 and H3) is sent as ``8'hFF``.
-   Nothing else is changed for that slot, and its compensation is not updated.
-2. Row 2 POH (B3) is sent as the received B3 XOR the slot's compensation.
+   Nothing else is changed for that slot, and the compensation of a path
+   head is not updated.
+2. Row 2 POH is sent as the received byte XOR the slot's compensation. This
+   byte is B3 only for a path head, and the compensation of any other slot is
+   zero once the lane has seen it as no head (see `Compensation`_).
 3. Row 4 POH (G1), where page I has ``g1_ins`` set, is sent as
    ``{g1_rei[3:0], g1_rdi, G1[2:0]}``, keeping the received bits 6 to 8.
 4. Row 9 POH (N1), where page I has ``n1_ins`` set, is sent as ``n1_out``.
@@ -189,11 +192,11 @@ Compensation
 B3 of frame ``n+1`` covers SPE ``n``, which includes the B3, G1 and N1 bytes
 of frame ``n``. To keep upstream errors visible downstream, the lane sends the
 received B3 XOR the compensation ``C`` of the slot. ``C`` lives in the
-compensation macro (one word of eight bytes per group) and changes only where
-the lane rewrites G1 or N1: at row 4 and at row 9 the lane XORs the old and new
-byte into ``C``. The B3 rewrite itself needs no update, because the outgoing
-B3 of frame ``n`` already differs from the received one by the ``C`` that the
-outgoing B3 of frame ``n+1`` carries forward.
+compensation macro (one word of eight bytes per group) and changes only at the
+slot's G1 and N1 bytes. For a path head the lane XORs the old and new byte into
+``C`` at row 4 and at row 9. The B3 rewrite itself needs no update, because the
+outgoing B3 of frame ``n`` already differs from the received one by the ``C``
+that the outgoing B3 of frame ``n+1`` carries forward.
 
 Example: a slot has ``C = 8'h00``. In frame 5 the lane rewrites G1 from
 ``8'h00`` to ``8'h10``, so ``C`` becomes ``8'h10``. In frame 6 a received B3 of
@@ -202,13 +205,36 @@ bad bit downstream. Any starting value of ``C`` is consistent from the second
 frame on, so only the first outgoing B3 after reset depends on the initial
 value, which the initialization walk sets to zero.
 
+Only a path head carries a B3. The row 2 walk marks in page I whether each
+slot is a path head under the configuration that it reads, and at the G1 and
+N1 bytes of a slot that is not, the lane writes zero into ``C`` instead, with or
+without AIS, and also when an N1 prepared for the old layout is still
+inserted. This covers every way in which a slot stops carrying the B3 of a
+path, whether it becomes an STS-3c member (third 1 or 2) or an STS-Nc member,
+loses HEAD to another member of its STS-Nc, or is set to type off. In the first
+frame whose row 2 walk sees the slot as no head, its row 2 byte still leaves
+XOR the old ``C``, and from the next frame on the byte passes unchanged. A slot
+of type off therefore sends its row 2 byte unchanged, except in that one frame
+after it stopped being a path head. The B3 bytes of a path in the two frames after a
+slot joined or left it cover SPEs that the lane rewrote partly under the old
+layout, so they can show errors downstream. From the third frame on the path's
+B3 shows only the errors that arrived.
+
+Example: slot 391 is an STS-1 head with G1 insertion in terminate mode and
+holds ``C = 8'h50`` after frame 2. Between frames 2 and 3, slots 135, 391 and
+647 are configured as an STS-3c. In frame 3 slot 391 still sends its row 2 byte
+XOR ``8'h50`` and its N1 as ``8'h00``, but its G1 and N1 bytes write zero into
+``C``. From frame 4 on its row 2 byte, now STS-3c payload, passes unchanged,
+and from frame 5 on the B3 of slot 135 shows downstream only the errors that
+arrived.
+
 A frame that is discarded before any of its B3 bytes has been sent, including
 one that breaks on the first word of its row 2 POH run, sends its B3 unchanged, so
 the old compensation no longer applies. The next good frame therefore sends
 its B3 bytes unchanged and writes zero into ``C`` at each of them, ahead of its
 own G1 and N1 updates. The same holds for the first good frame after reset.
 A frame discarded inside its row 2 POH run keeps ``C``, so the slots after the
-break show one errored B3 downstream. A slot with AIS active keeps its ``C`` in
+break show one errored B3 downstream. A path head with AIS active keeps its ``C`` in
 that frame.
 
 B3 parity
@@ -724,8 +750,8 @@ without active AIS whose received bits 7 to 4 are ``1110``:
 
 This holds for every slot on every lane, whatever its type or TC mode. A slot
 that inserts nothing at N1 sees only the second change. Path AIS still comes
-first (rule 1 of `Rewrites`_), so a slot with AIS active sends all ones and
-keeps its ``C``. The TC sink is not changed.
+first (rule 1 of `Rewrites`_), so a path head with AIS active sends all ones
+and keeps its ``C``. The TC sink is not changed.
 
 The compensation has to be cleared rather than left alone, because it is a
 running sum. A slot whose ``C`` holds ``8'h3C`` when its received IEC becomes

@@ -81,6 +81,11 @@ in bits 12:9, ``g1_rdi`` in bit 13 and ``g1_ins`` in bit 14. Bit 15 is set by
 the row 2 walk when the slot's B3 compare was made, and the row 9 walk reads
 it; the lane ignores it. Zero means no insertion.
 
+The row 2 walk also sets ``g1_rdi`` for every path head without G1
+insertion, where the lane does not insert it. A slot with both ``g1_ins`` and
+``g1_rdi`` clear is therefore no path head, and the lane writes zero into its
+compensation byte at G1 and N1.
+
 Engine to B3 parity
 -------------------
 
