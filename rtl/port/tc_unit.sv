@@ -75,18 +75,24 @@ module tc_unit (
     assign apid       = frame_state[14:9];
     assign bits       = received[1:0];
 
+    // The number arrives late from the context macro, so the wrap is a
+    // compare against a bound made from frame_gap alone, and every sum
+    // after it is one adder from the number. In alignment next_number is
+    // the next frame plus 8, and apid_offset the next frame minus 9.
     logic       aligned;
-    logic [6:0] frame;
-    logic [7:0] frame_sum;
+    logic [6:0] wrap_above;
+    logic [6:0] gap_wrapped;
+    logic [6:0] offset_step;
+    logic [6:0] offset_wrapped;
     logic       wrapped;
-    logic [6:0] next_frame;
+    logic [6:0] next_number;
     logic [2:0] eleven_count;
 
     assign aligned      = number >= 7'd9;
-    assign frame        = number - 7'd8;
-    assign frame_sum    = {1'b0, frame} + {1'b0, frame_gap};
-    assign wrapped      = frame_sum > 8'd76;
-    assign next_frame   = wrapped ? 7'(frame_sum - 8'd76) : frame_sum[6:0];
+    assign wrap_above   = 7'd84 - frame_gap;
+    assign gap_wrapped  = frame_gap + 7'd52;
+    assign wrapped      = (number < 7'd8) | (number > wrap_above);
+    assign next_number  = wrapped ? number + gap_wrapped : number + frame_gap;
     assign eleven_count = (number == 7'd0) ? 3'd0 : 3'(number - 7'd1);
 
     // frames 1 to 8: alignment signal, judged at frame 8 or the first frame after it
@@ -95,9 +101,9 @@ module tc_unit (
     logic frame8_passed;
     logic lose;
 
-    assign fas_error     = (next_frame <= 7'd8) & (bits != ((next_frame == 7'd8) ? 2'b10 : 2'b11));
+    assign fas_error     = (next_number <= 7'd16) & (bits != ((next_number == 7'd16) ? 2'b10 : 2'b11));
     assign errors_so_far = (error_this & !wrapped) | fas_error;
-    assign frame8_passed = (next_frame >= 7'd8) & (wrapped | (frame < 7'd8));
+    assign frame8_passed = (next_number >= 7'd16) & (wrapped | (number < 7'd16));
     assign lose          = frame8_passed & errors_so_far & error_last;
 
     // frames 9 to 72: TC-APId, a byte every four frames; a byte that lost a
@@ -106,8 +112,10 @@ module tc_unit (
     logic [5:0] apid_offset;
     logic       apid_complete;
 
-    assign apid_frame    = (next_frame >= 7'd9) & (next_frame <= 7'd72);
-    assign apid_offset   = 6'(next_frame - 7'd9);
+    assign apid_frame    = (next_number >= 7'd17) & (next_number <= 7'd80);
+    assign offset_step    = frame_gap + 7'd111;
+    assign offset_wrapped = frame_gap + 7'd35;
+    assign apid_offset    = 6'(wrapped ? number + offset_wrapped : number + offset_step);
     assign apid_complete = aligned & apid_frame & (apid_offset[1:0] == 2'd3) & !frame_lost;
 
     logic [6:0] number_next;
@@ -123,10 +131,10 @@ module tc_unit (
             if (lose) begin
                 number_next = 7'd1;
             end else if (frame8_passed) begin
-                number_next     = next_frame + 7'd8;
+                number_next     = next_number;
                 error_last_next = errors_so_far;
             end else begin
-                number_next     = next_frame + 7'd8;
+                number_next     = next_number;
                 error_this_next = errors_so_far;
                 error_last_next = error_last;
             end
@@ -215,8 +223,8 @@ module tc_unit (
     assign early.requested  = sink_request;
     assign early.first      = apid_offset[5:2] == 4'd0;
     assign early.last       = apid_offset[5:2] == 4'd15;
-    assign early.frame73    = aligned & (next_frame == 7'd73);
-    assign early.frame74    = aligned & (next_frame == 7'd74);
+    assign early.frame73    = aligned & (next_number == 7'd81);
+    assign early.frame74    = aligned & (next_number == 7'd82);
     assign early.ltc_old    = ltc_old;
     assign early.ltc_new    = ltc_new;
     assign early.send_bits  = send_bits;
