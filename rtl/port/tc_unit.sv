@@ -75,25 +75,47 @@ module tc_unit (
     assign apid       = frame_state[14:9];
     assign bits       = received[1:0];
 
-    // The number arrives late from the context macro, so the wrap is a
-    // compare against a bound made from frame_gap alone, and every sum
-    // after it is one adder from the number. In alignment next_number is
-    // the next frame plus 8, and apid_offset the next frame minus 9.
-    logic       aligned;
-    logic [6:0] wrap_above;
-    logic [6:0] gap_wrapped;
-    logic [6:0] offset_step;
-    logic [6:0] offset_wrapped;
-    logic       wrapped;
-    logic [6:0] next_number;
-    logic [2:0] eleven_count;
+    // The number arrives late from the context macro, so nothing waits for
+    // the next number. The wrap and every range of the next frame are
+    // compares of the number against bounds made from frame_gap alone, which
+    // comes from a register, and the sums are one adder from the number. In
+    // alignment next_number is the next frame plus 8 and apid_offset the
+    // next frame minus 9.
+    logic              aligned;
+    logic [6:0]        wrap_above;
+    logic [6:0]        gap_wrapped;
+    logic [6:0]        offset_step;
+    logic [6:0]        offset_wrapped;
+    logic signed [8:0] gap;
+    logic signed [8:0] number_signed;
+    logic              wrapped;
+    logic [6:0]        next_number;
+    logic [2:0]        eleven_count;
 
-    assign aligned      = number >= 7'd9;
-    assign wrap_above   = 7'd84 - frame_gap;
-    assign gap_wrapped  = frame_gap + 7'd52;
-    assign wrapped      = (number < 7'd8) | (number > wrap_above);
-    assign next_number  = wrapped ? number + gap_wrapped : number + frame_gap;
-    assign eleven_count = (number == 7'd0) ? 3'd0 : 3'(number - 7'd1);
+    assign aligned        = number >= 7'd9;
+    assign wrap_above     = 7'd84 - frame_gap;
+    assign gap_wrapped    = frame_gap + 7'd52;
+    assign offset_step    = frame_gap + 7'd111;
+    assign offset_wrapped = frame_gap + 7'd35;
+    assign gap            = $signed({2'b00, frame_gap});
+    assign number_signed  = $signed({2'b00, number});
+    assign wrapped        = (number < 7'd8) | (number > wrap_above);
+    assign next_number    = wrapped ? number + gap_wrapped : number + frame_gap;
+    assign eleven_count   = (number == 7'd0) ? 3'd0 : 3'(number - 7'd1);
+
+    // next frame up to 8, exactly 8, 9 to 72, 73 and 74
+    logic up_to_8;
+    logic is_8;
+    logic apid_frame;
+    logic is_73;
+    logic is_74;
+
+    assign up_to_8    = wrapped ? number_signed <= 9'sd92 - gap : number_signed <= 9'sd16 - gap;
+    assign is_8       = wrapped ? number_signed == 9'sd92 - gap : number_signed == 9'sd16 - gap;
+    assign apid_frame = wrapped ? (number_signed >= 9'sd93 - gap) & (number_signed <= 9'sd156 - gap)
+                                : (number_signed >= 9'sd17 - gap) & (number_signed <= 9'sd80 - gap);
+    assign is_73      = wrapped ? number_signed == 9'sd157 - gap : number_signed == 9'sd81 - gap;
+    assign is_74      = wrapped ? number_signed == 9'sd158 - gap : number_signed == 9'sd82 - gap;
 
     // frames 1 to 8: alignment signal, judged at frame 8 or the first frame after it
     logic fas_error;
@@ -101,21 +123,17 @@ module tc_unit (
     logic frame8_passed;
     logic lose;
 
-    assign fas_error     = (next_number <= 7'd16) & (bits != ((next_number == 7'd16) ? 2'b10 : 2'b11));
+    assign fas_error     = up_to_8 & (bits != (is_8 ? 2'b10 : 2'b11));
     assign errors_so_far = (error_this & !wrapped) | fas_error;
-    assign frame8_passed = (next_number >= 7'd16) & (wrapped | (number < 7'd16));
+    assign frame8_passed = (!up_to_8 | is_8) & (wrapped | (number < 7'd16));
     assign lose          = frame8_passed & errors_so_far & error_last;
 
     // frames 9 to 72: TC-APId, a byte every four frames; a byte that lost a
     // frame to a discarded frame is not compared
-    logic       apid_frame;
     logic [5:0] apid_offset;
     logic       apid_complete;
 
-    assign apid_frame    = (next_number >= 7'd17) & (next_number <= 7'd80);
-    assign offset_step    = frame_gap + 7'd111;
-    assign offset_wrapped = frame_gap + 7'd35;
-    assign apid_offset    = 6'(wrapped ? number + offset_wrapped : number + offset_step);
+    assign apid_offset   = 6'(wrapped ? number + offset_wrapped : number + offset_step);
     assign apid_complete = aligned & apid_frame & (apid_offset[1:0] == 2'd3) & !frame_lost;
 
     logic [6:0] number_next;
@@ -223,8 +241,8 @@ module tc_unit (
     assign early.requested  = sink_request;
     assign early.first      = apid_offset[5:2] == 4'd0;
     assign early.last       = apid_offset[5:2] == 4'd15;
-    assign early.frame73    = aligned & (next_number == 7'd81);
-    assign early.frame74    = aligned & (next_number == 7'd82);
+    assign early.frame73    = aligned & is_73;
+    assign early.frame74    = aligned & is_74;
     assign early.ltc_old    = ltc_old;
     assign early.ltc_new    = ltc_new;
     assign early.send_bits  = send_bits;
