@@ -161,7 +161,7 @@ is cleared by writing one to it. Applies after eco1.patch.
      output logic        request,
      output logic [3:0]  request_index,
      output logic [7:0]  request_byte,
-@@ -178,6 +179,7 @@
+@@ -192,6 +193,7 @@
  
      assign ltc_old = (number != 7'd0) & (number <= 7'd8);
      assign ltc_new = (number_next != 7'd0) & (number_next <= 7'd8);

@@ -92,6 +92,12 @@ module tc_unit (
     logic [6:0]        next_number;
     logic [2:0]        eleven_count;
 
+    (* keep *) logic [6:0] number_if_step;
+    (* keep *) logic [6:0] number_if_wrapped;
+
+    assign number_if_step    = number + frame_gap;
+    assign number_if_wrapped = number + gap_wrapped;
+
     assign aligned        = number >= 7'd9;
     assign wrap_above     = 7'd84 - frame_gap;
     assign gap_wrapped    = frame_gap + 7'd52;
@@ -100,7 +106,7 @@ module tc_unit (
     assign gap            = $signed({2'b00, frame_gap});
     assign number_signed  = $signed({2'b00, number});
     assign wrapped        = (number < 7'd8) | (number > wrap_above);
-    assign next_number    = wrapped ? number + gap_wrapped : number + frame_gap;
+    assign next_number    = wrapped ? number_if_wrapped : number_if_step;
     assign eleven_count   = (number == 7'd0) ? 3'd0 : 3'(number - 7'd1);
 
     // next frame up to 8, exactly 8, 9 to 72, 73 and 74
@@ -133,7 +139,15 @@ module tc_unit (
     logic [5:0] apid_offset;
     logic       apid_complete;
 
-    assign apid_offset   = 6'(wrapped ? number + offset_wrapped : number + offset_step);
+    // Both sums are kept apart from the wrap compare, so that synthesis
+    // does not feed the wrap into the adder and the late number meets one
+    // adder and one select.
+    (* keep *) logic [5:0] offset_if_step;
+    (* keep *) logic [5:0] offset_if_wrapped;
+
+    assign offset_if_step    = 6'(number + offset_step);
+    assign offset_if_wrapped = 6'(number + offset_wrapped);
+    assign apid_offset       = wrapped ? offset_if_wrapped : offset_if_step;
     assign apid_complete = aligned & apid_frame & (apid_offset[1:0] == 2'd3) & !frame_lost;
 
     logic [6:0] number_next;
