@@ -198,7 +198,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1668,3 +1668,104 @@
+@@ -1695,3 +1695,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask

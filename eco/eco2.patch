@@ -363,6 +363,15 @@ is cleared by writing one to it. Applies after eco1.patch.
      endtask
  
      // Ring accesses with each reset alone and both together in every ring
+@@ -1511,7 +1593,7 @@
+                 expect_ltc(Q, 0, 32'h0, "no loss of TC multiframe");
+             end
+             if (f == LOSS) begin
+-                expect_ltc(Q, 1, 32'h0, "loss of TC multiframe in slot 3");
++                expect_ltc(Q, 1, 32'h10, "loss of TC multiframe in slot 3");
+             end
+         end
+ 
 --- a/tests/cases/verif/eco_ltc_no_reset.patch
 +++ b/tests/cases/verif/eco_ltc_no_reset.patch
 @@ -0,0 +1,14 @@

@@ -1420,19 +1420,37 @@
         check_summary();
     endtask
 
+    // LTC count of a port at the top, its alm_tc and STATUS bit 4
+    task automatic expect_ltc(int q, int count, bit [31:0] status, string what);
+        bit [31:0] value;
+        int result;
+        ring_read(top_address(TOP_DEFECT_COUNT + 16'(8 * q + ST_LTC)), value, result);
+        if (result != RESULT_OK || value != count) begin
+            fail($sformatf("port %0d %s: DEFECT_COUNT of LTC reads %0d (%s), expected %0d", q, what, value,
+                           result_text(result), count));
+        end
+        if (alm_tc[q] !== (count > 0)) begin
+            fail($sformatf("port %0d %s: alm_tc is %b", q, what, alm_tc[q]));
+        end
+        port_expect(q, REG_STATUS, status, 32'h10, what);
+    endtask
+
     // A frame discarded in row 5 has no row 9 walk. Six TC sinks on port 2,
     // aligned at frame 8, must stay aligned through the next two multiframes
     // and take TC-RDI and ODI from frames 73 and 74, and the originated N1 of
     // slot 10 must be back on its own transmit frame one frame after the
-    // discarded one.
+    // discarded one. Two more sinks in third 0 get a wrong alignment signal.
+    // Slot 3 has one in frame 8 of the second multiframe and frame 1 of the
+    // third, so it loses alignment in the third one's frame 8, and slot 4 has
+    // them in frames 1 to 8 of the second multiframe alone and stays aligned.
     task automatic test_tc_discard();
         localparam int Q = 2;
         localparam int DISCARDED = 12;
+        localparam int LOSS = 159;
         bit [31:0] words [SLOTS];
         int sinks [6] = '{0, 1, 2, 300, 301, 600};
+        int fas_sinks [2] = '{3, 4};
         trace_t apid;
-        bit [31:0] value;
-        int result;
         start_run();
         watchdog_ns = $realtime + 1_500_000.0;
         random_idle = 0;
@@ -1455,6 +1473,11 @@
         source[Q].tc_apid[10] = apid;
         words[10] = sts1_config(8'h02) | cfg_tc(TC_ORIGINATE);
         trace_write(Q, 10, trace_line(make_trace(""), apid));
+        foreach (fas_sinks[i]) begin
+            words[fas_sinks[i]] = sts1_config(8'h02) | cfg_tc(TC_MONITOR);
+            source[Q].n1_source[fas_sinks[i]] = N1_TC_SOURCE;
+            source[Q].tc_frame[fas_sinks[i]] = 1;
+        end
         configure(Q, words);
 
         for (int f = 0; f < 166; f++) begin
@@ -1462,9 +1485,11 @@
                 source[Q].shape = SHAPE_POH_IN_PAYLOAD;
                 source[Q].shape_row = 5;
             end
+            source[Q].tc_fas_error[3] = f == 83 || f == 152;
+            source[Q].tc_fas_error[4] = f >= 76 && f < 84;
             run_frames(4'b0100, 1);
 
-            if (f == 6 || f == 11 || f == 73 || f == 160 || f == 165) begin
+            if (f == 6 || f == 11 || f == 73 || f == LOSS - 1 || f == LOSS || f == 160 || f == 165) begin
                 settle();
                 foreach (sinks[i]) begin
                     bit [12:0] status = '0;
@@ -1474,19 +1499,21 @@
                     status[ST_ODI] = rdi_odi;
                     slot_expect(Q, sinks[i], status, 13'h0320, $sformatf("after frame %0d", f));
                 end
+                slot_expect(Q, 3, 13'(f == 6 || f >= LOSS) << ST_LTC, 13'h1 << ST_LTC,
+                            $sformatf("two bad multiframes, after frame %0d", f));
+                slot_expect(Q, 4, 13'(f == 6) << ST_LTC, 13'h1 << ST_LTC,
+                            $sformatf("one bad multiframe, after frame %0d", f));
                 check_summary();
             end
-        end
 
-        // no loss of multiframe at the top, nor in STATUS bit 4
-        ring_read(top_address(TOP_DEFECT_COUNT + 16'(8 * Q + ST_LTC)), value, result);
-        if (result != RESULT_OK || value != 0) begin
-            fail($sformatf("port %0d DEFECT_COUNT of LTC reads %0d (%s), expected 0", Q, value, result_text(result)));
+            // no loss of multiframe before slot 3's, then that one alone
+            if (f == LOSS - 1) begin
+                expect_ltc(Q, 0, 32'h0, "no loss of TC multiframe");
+            end
+            if (f == LOSS) begin
+                expect_ltc(Q, 1, 32'h0, "loss of TC multiframe in slot 3");
+            end
         end
-        if (alm_tc[Q] !== 1'b0) begin
-            fail($sformatf("alm_tc[%0d] is set", Q));
-        end
-        port_expect(Q, REG_STATUS, 32'h0, 32'h10, "no loss of TC multiframe");
 
         // The frame after the discarded one sends the N1 prepared for it, and
         // the next frame its own transmit frame again.
