@@ -245,26 +245,29 @@ there and still fails on a flop of the top between two partitions
 Surviving mutants
 -----------------
 
-The sign-off's mutant draws leave these survivors in the whole runs of
-``tcm_port`` (both revisions, the same mutants) and ``tcm_top``. We worked
-each one through the RTL and the mutated netlist, and counted the states
-that would expose them with monitors on a copy of the sources over the 11
-bench runs (walks that hold, a trace answer waiting in its FIFO, a counter
-read that closes a line, mixed TC flags in the counter queue, and an error
-flag set at TC frame 1 or 17). None of them occurred after reset had acted.
-No test was added, since none of these mutants changes a result that the
-specification defines. These arguments rest on reasoning and that probe,
-not on a proof, and the sign-off's own bounded proofs were inconclusive.
+The sign-off's mutant draws leave these survivors at ``tcm_port`` and
+``tcm_top``, in the landing checks on the sources of commit c8ca038. The same
+mutants survived the whole runs of release 1.0, where two of them carried
+other draw numbers (28 for 29 in the partition, 4 for 5 in the top) and one
+more mutant survived there (the TC error flag cleared at frame 17 instead of
+frame 1), which the present bench catches. We worked each one through the
+RTL and the mutated netlist on the release 1.0 sources, and counted the
+states that would expose them with monitors on a copy of those sources over
+the 11 bench runs (walks that hold, a trace answer waiting in its FIFO, a
+counter read that closes a line and mixed TC flags in the counter queue).
+None of them occurred after reset had acted. No test was added, since none
+of these mutants changes a result that the specification defines. These
+arguments rest on reasoning and that probe, not on a proof, and the
+sign-off's own bounded proofs were inconclusive.
 
 =====  =======  ==========================================  ==================================================
 draw   level    mutant                                      why the bench cannot see it
 =====  =======  ==========================================  ==================================================
 15     port     queue slot shifts its word in every cycle   between walks the word is reloaded before any byte
                                                             is used, and a walk never holds
-28     port     a counter read never closes its line        the read still waits for every update of its pair,
+29     port     a counter read never closes its line        the read still waits for every update of its pair,
                                                             so only the answer's cycle moves, within the
                                                             interface's bound of 1,200 cycles
-29     port     TC error flag cleared at frame 17, not 1    in alignment the flag is 0 at both frames
 96     port     ``dfc_down`` loaded in every cycle          the value in ``dfc_valid`` cycles is the same, and
                                                             the top reads it only then
 98     port     queue entry condition inverted              only the TC flag of a second queue entry changes,
@@ -273,7 +276,7 @@ draw   level    mutant                                      why the bench cannot
 101    port     queue read on every step                    the extra reads fall on steps that schedule none or
                                                             are overwritten before the first load
 107    port     three more queue steps at a walk's start    all before the reload at position 255
-4      top      bit 5 of the trace init address inverted    the walk still writes all 256 addresses and ends on
+5      top      bit 5 of the trace init address inverted    the walk still writes all 256 addresses and ends on
                                                             the same cycle
 10     top      trace answer FIFO starts at entry 2         the FIFO holds an entry only after a walk holds,
                                                             and walks never hold

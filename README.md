@@ -33,6 +33,15 @@ recorded in [runs/signoff.csv](runs/signoff.csv).
 | `tcm_port` | **SIGNOFF PASS**, 28 checks (runs/port-route-7); `signoff run --release` SIGNOFF PASS, 29 checks | **SIGNOFF PASS**, 29 checks (runs/port-eco-2, after its swap stage); `signoff run --release` SIGNOFF PASS, 30 checks |
 | `tcm_top` | SIGNOFF OPEN, 25 checks pass; open: slack, clocks, electrical, ir (runs/top-route-8) | SIGNOFF OPEN, 25 checks pass; open: slack, clocks, electrical, ir (runs/top-route-8 with the `eco` partition) |
 
+Release 1.0 was made from RTL that has three faults found later by tests at
+the top's pins: a slot that stopped being a path head kept its B3
+compensation and altered its row 2 byte in every frame, one discarded frame
+put every aligned TC sink one frame behind until it lost multiframe
+alignment, and an originated TC never sent IEC 1110 for an incoming AIS. The
+sources are mended since commit f9a657b (see Status), so the present RTL is
+not the RTL of these layouts, and the closed items below are closed for
+release 1.0 only.
+
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
 routing, LVS, equivalence and gate-level runs, the hand-off sets of both
@@ -50,8 +59,8 @@ routing check finds 8 markers that port-route-7 carries as well.
 | lane throughput | 1 word a cycle | 1.0 | 1.0 | bench, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (spread 0) | 6 (spread 0) | bench, every run |
 | bench runs | all pass, under 40 s | `tcm_port` 11 of 11, `tcm_top` 11 of 11 | `tcm_port` 12 of 12, `tcm_top` 12 of 12 | whole sign-off runs |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | whole sign-off runs |
-| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | whole sign-off runs |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from the landing checks of commit 8708437 |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from the landing checks of commit 8708437 |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
@@ -79,7 +88,18 @@ checks wait until a reset has acted (failing test: every gate-level run of
 the top), and commits 6ebbe7d and 88b8fab, which give the top's units
 registered copies of the synchronized core reset, kept through synthesis
 (report: the top's setup of -225.3 ps in runs/top-route-5 from one reset net
-to 352 loads; review case `reset_copies`).
+to 352 loads; review case `reset_copies`). Three partition faults are mended
+since, each with the bench run that failed on it: commit b91a753 zeroes the
+compensation of a slot that is no path head (`concatenation`), commit
+ee6557c moves an aligned TC sink on by the frames since its last row 9 walk
+(`frames`), and commit e9d9573 sends IEC 1110 from an originating head with
+VC-AIS (`c2_ais`), merged with the eco patches written again in commit
+f9a657b. Commits cee1440, d139d87 and c8ca038 then shorten the TC sink's
+frame arithmetic (report: the partition's placement in runs/port-route-8,
+setup -103.7 ps at SS through it). The form of commit c8ca038 is proven
+equal in function to that of commit f9a657b by Yosys's equivalence passes
+(160 of 160 points, with the frame gap held to 1 to 76 as the engine makes
+it).
 
 - `tcm_port` `base` (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
@@ -185,9 +205,12 @@ to 352 loads; review case `reset_copies`).
 - The project's own checks ([doc/checks.rst](doc/checks.rst), What was
   run): floorplan, channels, threshold share, flat clocks, idle power, the
   top's own IR drop and the scan shift of every chain pass on both
-  revisions where run. The sign-off's surviving mutants (7 in the
-  partition, 3 in the top) change no result that the specification
-  defines, as that document explains, so no test was added for them.
+  revisions where run. The sign-off's surviving mutants on the present
+  sources (6 in the partition, 3 in the top) change no result that the
+  specification defines, as that document explains, so no test was added
+  for them. A new survivor in the TC sink's frame-8 bound gave the `frames`
+  run a check of the loss of multiframe alignment in third 0 of port 2,
+  which catches it.
 - Design review: row C4 (alarm flops) is met on runs/top-route-7, and row
   C8 (the top's clock trunk) records the lane-hold against wake-setup
   conflict at `u_port3` and the view-mean balance target as open.
@@ -240,7 +263,9 @@ commit 5df8cee in 25.3 minutes (1,520 s) at low priority beside the whole
 sign-off runs of the eco top and the eco partition. A clean clone of commit
 9e91cfc passed in 15.2 minutes (910 s) at low priority beside the flat
 checks of runs/top-route-9, and one of commit f41147d in 16.7 minutes
-(999 s) at low priority beside the flat checks of runs/top-route-11.
+(999 s) at low priority beside the flat checks of runs/top-route-11. A clean
+clone of commit 8708437 passed in 19.5 minutes (1,167 s) at low priority
+beside the partition's detailed route of runs/port-route-8.
 
 Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
 runs the sign-off and the project's own checks on each (doc/checks.rst),
