@@ -36,6 +36,9 @@ port-route-4_  routed, extracted  -31.5     -759        -4.1       0         3 (
 port-route-5_  ECO, extracted     -12.6     -42.5       +3.9       0         1,091   15,896 (49%)  ECO router stuck at 1,091; ECO kept off
 port-route-6_  routed, extracted  -61.9     -422        -1.1       0         0       16,506 (51%)  slew met, routed clean in 1 h 36 min
 port-route-7_  ECO, extracted     +16.3     0           +3.3       0         0       16,506 (51%)  threshold swaps in place: SIGNOFF PASS
+port-place-7_  placement          -103.7    -2,422.9    -12.2      not run   n/r     15,629 (48%)  fixed RTL: TC frame arithmetic too deep
+port-route-8_  ECO, extracted     +5.9      0           +4.4       0         0       16,706 (52%)  frame ranges as compares of the number;
+                                                                                                   laid out again, flow timing met
 port-eco-1_    ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
                                                                                                    route, then clean-up with every net plain
 port-eco-2_    ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;
@@ -79,6 +82,8 @@ top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0  
 .. _port-route-5: port-route-5.rst
 .. _port-route-6: port-route-6.rst
 .. _port-route-7: port-route-7.rst
+.. _port-place-7: port-route-8.rst
+.. _port-route-8: port-route-8.rst
 .. _port-eco-1: port-eco-1.rst
 .. _port-eco-2: port-eco-2.rst
 .. _top_global: top_global.rst

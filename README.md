@@ -101,7 +101,16 @@ equal in function to that of commit f9a657b by Yosys's equivalence passes
 (160 of 160 points, with the frame gap held to 1 to 76 as the engine makes
 it).
 
-- `tcm_port` `base` (runs/port-route-7): the ECO stage repaired the routed
+- `tcm_port` on the present RTL (runs/port-route-8, commit c8ca038): laid
+  out again from synthesis with the unchanged flow, routed with no marker,
+  and the ECO stage (490 threshold swaps, 34 hold buffers, 631 nets routed
+  again with no marker) leaves the flow's timing at setup +5.9 ps at SS and
+  hold +4.4 ps at FF on extracted parasitics, with one pin 1.84 ps over the
+  320 ps slew limit. Its whole sign-off was started at the end of this work
+  and has no result here, so it is not signed off. The top has not been laid
+  out with its views, and the eco revision has not been laid out on it.
+  Both revisions at both levels are therefore open on the present RTL.
+- `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
   added or moved and no wire changed. The whole sign-off passes: setup
   +16.3 ps at SS, hold +3.3 ps at FF, no router marker, DRC and LVS clean,
@@ -233,8 +242,9 @@ it).
   machine.
 
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
-runs are listed in [runs/README.rst](runs/README.rst). The partition's
-layouts come from the RTL of commit 8bc961a and the top's from that of
+runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-8
+comes from the RTL of commit c8ca038 and the flow of commit 4c6d1cf. The
+release 1.0 partition layouts come from the RTL of commit 8bc961a and the top's from that of
 commit 88b8fab, with the flow up to commit 201b8d5 (runs/top-route-8), 448a7be
 (ECO 1) and a9c2bb1 (ECO 2's swap stage). ECO 2's whole sign-off run was
 made at commit 8cf08e8, whose partition sources and constraints are those
