@@ -73,7 +73,16 @@ What is open
 
 - One pin is 1.84 ps over the design slew limit of 320 ps after the ECO
   (``u_engine/place5828/A``), in the flow's own report.
-- The sign-off of this layout, and of the top with its views, is reported
-  in the README as far as it was run. The eco revision has not been laid out
+- The whole sign-off of this layout (``signoff run signoff/tcm_port.toml``,
+  signoff 1.6d, 18 min 51 s) gives SIGNOFF FAIL: 27 checks pass (slack 36 of
+  36, clocks, equiv, LVS, DRC, routing, IR, gatesim 22 of 22, bench 14 of 14,
+  coverage, mutants), electrical fails on that pin (0.3218 ns at SS in both
+  modes) and record on figures that are release 1.0's::
+
+    fail cell_area_um2: 8339.8, recorded as 8140.5 (within 163)
+    fail synth_cells: 53180, recorded as 51958 (within 1.04e+03)
+    fail wire_length_um: 5.5818e+05, recorded as 5.4402e+05 (within 1.09e+04)
+
+- The top has not been laid out with this partition's views. The eco revision has not been laid out
   on this partition: ECO 1 and ECO 2 are scripted on the routed base, and
   their ``[frozen]`` exceptions name cells of the release netlist.

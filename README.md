@@ -106,11 +106,14 @@ it).
   and the ECO stage (490 threshold swaps, 34 hold buffers, 631 nets routed
   again with no marker) leaves the flow's timing at setup +5.9 ps at SS and
   hold +4.4 ps at FF on extracted parasitics, with one pin 1.84 ps over the
-  320 ps slew limit. Its whole sign-off (signoff 1.6d) had, when this was
-  written, passed slack (36 of 36), equiv, LVS, structure, placement, grid,
-  parasitics, corners and crossings, and failed electrical on that pin
-  (0.3218 ns at SS, a `signoff/pending` row). The other checks had no result
-  yet, so the layout is not signed off. The top has not been laid
+  320 ps slew limit. Its whole sign-off (signoff 1.6d, 18 min 51 s at 12
+  jobs) gives SIGNOFF FAIL with 27 checks passing, among them slack (36 of
+  36), clocks, equiv, LVS, DRC, routing, IR, gatesim 22 of 22, bench 14 of
+  14, coverage and mutants. It fails electrical on that pin (0.3218 ns at SS,
+  a `signoff/pending` row) and record, whose figures are release 1.0's
+  (53,180 synthesized cells against 51,958, cell area 8,339.8 um2 against
+  8,140.5, wire 558,180 um against 544,020). The layout is not signed off.
+  The top has not been laid
   out with its views, and the eco revision has not been laid out on it.
   Both revisions at both levels are therefore open on the present RTL.
 - `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
