@@ -83,6 +83,10 @@ What is open
     fail synth_cells: 53180, recorded as 51958 (within 1.04e+03)
     fail wire_length_um: 5.5818e+05, recorded as 5.4402e+05 (within 1.09e+04)
 
+- A second whole run with ``--record`` recorded these figures in
+  ``runs/signoff.csv``: SIGNOFF OPEN, 27 checks pass and electrical is open
+  on its ``signoff/pending`` row (setup +5.9 ps at SS, hold +4.4 ps at FF,
+  101.8 mW at TT).
 - The top has not been laid out with this partition's views. The eco revision has not been laid out
   on this partition: ECO 1 and ECO 2 are scripted on the routed base, and
   their ``[frozen]`` exceptions name cells of the release netlist.

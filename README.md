@@ -25,8 +25,10 @@ transparency) and ECO 2 (sticky loss of TC multiframe), made as patches in
 [eco/](eco/README.rst) to copies of the frozen RTL, model and bench and laid
 out on the routed partition by scripted stages (`make port-eco1`, `make
 port-eco`). The figures below come from the runs named in each row, made
-with the scripts of commit 4c6d1cf, and every whole sign-off run is
-recorded in [runs/signoff.csv](runs/signoff.csv).
+with the scripts of commit 4c6d1cf, and every whole sign-off run was
+recorded in [runs/signoff.csv](runs/signoff.csv). Its `tcm_port` rows now
+hold runs/port-route-8's figures, and release 1.0's stand in that file at
+commit c705e55.
 
 | level | `base` | `eco` |
 |---|---|---|
@@ -112,7 +114,11 @@ it).
   14, coverage and mutants. It fails electrical on that pin (0.3218 ns at SS,
   a `signoff/pending` row) and record, whose figures are release 1.0's
   (53,180 synthesized cells against 51,958, cell area 8,339.8 um2 against
-  8,140.5, wire 558,180 um against 544,020). The layout is not signed off.
+  8,140.5, wire 558,180 um against 544,020). A second whole run with
+  `--record` (15 min 37 s) recorded its figures in runs/signoff.csv and reads
+  SIGNOFF OPEN, 27 checks passing and electrical open on its pending row:
+  setup +5.9 ps at SS, hold +4.4 ps at FF, 101.8 mW at TT. The layout is not
+  signed off.
   The top has not been laid
   out with its views, and the eco revision has not been laid out on it.
   Both revisions at both levels are therefore open on the present RTL.
