@@ -128,3 +128,56 @@ proc swap_thresholds {setup_margin hold_margin {allow_dont_touch 0}} {
   set ::swap_dont_touch 0
   puts "Hold repaired by $hold_swaps threshold swaps in place"
 }
+
+# Pins over their slew limit, from the timer's own report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      utl::error FLW 76 "Slew report line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Slew: the driver of each net whose load is over its limit goes one
+# flavour faster, kept only if hold through it keeps its margin. A swap in
+# place keeps the wires, so the parasitics read from the file stay true
+# (runs/port-route-8: one load pin 1.84 ps over at SS behind a 34 fF wire).
+proc swap_slew_drivers {hold_margin} {
+  set ::hold_margin $hold_margin
+  set ::swap_dont_touch 0
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[$inst isDoNotTouch]} continue
+      set driver_pin [get_pins -quiet [$driver getName]]
+      if {![llength $driver_pin]} {
+        utl::error FLW 77 "Driver pin [$driver getName] not found by the timer"
+      }
+      dict set drivers [$inst getName] [list $inst $driver_pin]
+    }
+    set swapped 0
+    dict for {name cell} $drivers {
+      incr swapped [swap_flavour {*}$cell -1 hold]
+    }
+    incr swaps $swapped
+    if {!$swapped} break
+  }
+  puts "Slew repaired by $swaps threshold swaps in place; [llength [slew_violators]] pins left over their limit"
+  return $swaps
+}

@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
 # reads worse inside a block.
 source flow/vt_swaps.tcl
 swap_thresholds 5 6
+swap_slew_drivers 6
 report_slack "After threshold swaps (extracted wires)"
 
 set moved_or_new 0
@@ -285,4 +286,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/eco_after.spef
 read_parasitics $build/eco_after.spef
 report_slack "After repair (extracted)"
+
+# The router's new wires may leave a load over its slew limit; a threshold
+# swap of its driver keeps the wires, so the file stays true
+if {[swap_slew_drivers 6]} {
+  write_db $build/eco.odb
+  report_slack "After slew swaps (extracted)"
+}
 report_design_area
