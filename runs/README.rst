@@ -39,6 +39,8 @@ port-route-7_  ECO, extracted     +16.3     0           +3.3       0         0  
 port-place-7_  placement          -103.7    -2,422.9    -12.2      not run   n/r     15,629 (48%)  fixed RTL: TC frame arithmetic too deep
 port-route-8_  ECO, extracted     +5.9      0           +4.4       0         0       16,706 (52%)  frame ranges as compares of the number;
                                                                                                    laid out again, flow timing met
+port-route-9_  ECO, extracted     +5.9      0           +4.4       0         0       16,706 (52%)  slew driver swapped in place:
+                                                                                                   SIGNOFF PASS
 port-eco-1_    ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
                                                                                                    route, then clean-up with every net plain
 port-eco-2_    ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;
@@ -84,6 +86,7 @@ top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0  
 .. _port-route-7: port-route-7.rst
 .. _port-place-7: port-route-8.rst
 .. _port-route-8: port-route-8.rst
+.. _port-route-9: port-route-9.rst
 .. _port-eco-1: port-eco-1.rst
 .. _port-eco-2: port-eco-2.rst
 .. _top_global: top_global.rst

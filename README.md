@@ -12,10 +12,11 @@ ring slave and the defect summary. The specification is
 [doc/physical.rst](doc/physical.rst), and the integration notes for the chip
 team are in [doc/integration.rst](doc/integration.rst).
 
-![tcm_port routed](runs/img/port-route-6.png)
+![tcm_port routed](runs/img/port-route-9.png)
 
-`tcm_port` as routed in runs/port-route-6 and signed off in runs/port-route-7
-(the whole top is in runs/img/top-route-8.png).
+`tcm_port` on the present RTL as signed off in runs/port-route-9 (release
+1.0's partition is in runs/img/port-route-6.png, and its whole top in
+runs/img/top-route-8.png).
 
 ## Release 1.0
 
@@ -27,7 +28,7 @@ out on the routed partition by scripted stages (`make port-eco1`, `make
 port-eco`). The figures below come from the runs named in each row, made
 with the scripts of commit 4c6d1cf, and every whole sign-off run was
 recorded in [runs/signoff.csv](runs/signoff.csv). Its `tcm_port` rows now
-hold runs/port-route-8's figures, and release 1.0's stand in that file at
+hold runs/port-route-9's figures (the same as runs/port-route-8's), and release 1.0's stand in that file at
 commit c705e55.
 
 | level | `base` | `eco` |
@@ -117,11 +118,19 @@ it).
   8,140.5, wire 558,180 um against 544,020). A second whole run with
   `--record` (15 min 37 s) recorded its figures in runs/signoff.csv and reads
   SIGNOFF OPEN, 27 checks passing and electrical open on its pending row:
-  setup +5.9 ps at SS, hold +4.4 ps at FF, 101.8 mW at TT. The layout is not
-  signed off.
-  The top has not been laid
-  out with its views, and the eco revision has not been laid out on it.
-  Both revisions at both levels are therefore open on the present RTL.
+  setup +5.9 ps at SS, hold +4.4 ps at FF, 101.8 mW at TT.
+- `tcm_port` `base` on the present RTL (runs/port-route-9): the ECO stage
+  of commit 1cbe32c on runs/port-route-8's routed database swaps the
+  driver of that pin's net one threshold flavour faster in place (the
+  stage's `repair_design` reads no parasitics on a routed database and had
+  changed nothing); the rest of the stage repeats runs/port-route-8's.
+  Whole sign-off with `--record` (29 min 16 s): **SIGNOFF PASS**, 28
+  checks, among them electrical, slack (setup +5.9 ps at SS, hold +4.4 ps
+  at FF), routing, DRC, LVS, IR, gatesim 22 of 22, bench 14 of 14,
+  coverage and mutants; its figures are those in runs/signoff.csv. The
+  top has not been laid out with its views, and the eco revision has not
+  been laid out on it, so the eco revision of the partition and both
+  revisions of the top are open on the present RTL.
 - `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
   added or moved and no wire changed. The whole sign-off passes: setup
@@ -255,7 +264,9 @@ it).
 
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
 runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-8
-comes from the RTL of commit c8ca038 and the flow of commit 4c6d1cf. The
+comes from the RTL of commit c8ca038 and the flow of commit 4c6d1cf, and
+runs/port-route-9 from its routed database with the ECO stage of commit
+1cbe32c. The
 release 1.0 partition layouts come from the RTL of commit 8bc961a and the top's from that of
 commit 88b8fab, with the flow up to commit 201b8d5 (runs/top-route-8), 448a7be
 (ECO 1) and a9c2bb1 (ECO 2's swap stage). ECO 2's whole sign-off run was
