@@ -13,6 +13,10 @@ source flow/tcm_top/gap_taps.tcl
 add_gap_taps_placed
 rename_port_named_nets
 
+# Via stacks and short joins that the guides lack (guide_stacks.tcl)
+source flow/tcm_top/guide_stacks.tcl
+add_missing_guide_stacks
+
 # Detailed route on the global route's guides, which the database keeps,
 # between the layers that the platform's set_routing_layers gives (M2 to M7).
 # A pass over the whole top takes over an hour while thousands of markers

@@ -76,6 +76,7 @@ top-final: $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/eco.odb: $(call hashed,flow/tcm_top/crossings.tcl flow/tcm_top/far_branches.tcl flow/vt_swaps.tcl)
 $(TOP_BUILD)/cts.odb: $(call hashed,flow/tcm_top/clock.tcl)
 $(TOP_BUILD)/taps.odb $(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/gap_taps.tcl)
+$(TOP_BUILD)/route.odb: $(call hashed,flow/tcm_top/guide_stacks.tcl)
 
 # The ECO stage reads the routed database's parasitics from a session of
 # their own, and keeps its threshold swaps alone unless TOP_ECO=repair
