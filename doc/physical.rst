@@ -695,8 +695,9 @@ place       ``place.tcl``                   ``place.odb``: repair, legal placeme
 clock tree  ``cts.tcl``                     ``cts.odb``: trees, repair on propagated clocks
 global      ``grt.tcl``,                    ``grt.odb``: guides, repair on their wires,
 route       ``crossings.tcl``               guides again, crossings moved to M7
-detailed    ``route.tcl``                   ``route.odb``: gap taps where a database lacks
-route                                       them, detailed route, fill
+detailed    ``route.tcl``,                  ``route.odb``: gap taps where a database lacks
+route       ``guide_stacks.tcl``            them, missing via stacks and short joins in the
+                                            guides, detailed route, fill
 extraction  ``extract.tcl``                 ``route.spef``, in a session of its own
 repeaters   ``repeaters.tcl``,              ``repeaters.odb``: repeaters along the routed
             ``wire_paths.tcl``,             wires of long stages, one more stage ahead of
