@@ -122,8 +122,11 @@ ECO_RUNS_eco  := +test=incoming_ais
 # markers after twelve passes, and the second, with 241 held nets freed
 # around them, went from 3,773 to 264 in nine. ECO 2's new cells lie among
 # held wires that cannot give way, so it is routed by the clean-up stage
-# alone, where every net can.
-ECO_CLEAN_FROM_eco1 := routed
+# alone, where every net can. On runs/port-route-9's partition ECO 1's
+# held-net route went the same way (10, 15, 98 and 110 markers on routed
+# nets after rounds 1 to 4, with 76, 100, 147 and 242 held nets freed), so
+# ECO 1 is routed so too.
+ECO_CLEAN_FROM_eco1 := placed
 ECO_CLEAN_FROM_eco  := placed
 
 # ECO 2's copied cone misses setup by 55.3 ps at SS as routed (runs/port-eco-2):
