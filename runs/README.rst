@@ -47,6 +47,8 @@ port-eco-2_    ECO 2, extracted   -55.3     not read    +0.8       not run   0 (
                                                                                                    clean-up alone; new cone misses setup
 port-eco-2_    ECO 2 swaps        +8.9      0           +0.8       not run   0 (1)   16,523 (51%)  44 threshold swaps in place: SIGNOFF
                                                                                                    PASS
+port-eco-3_    ECO 1 route        not read  not read    not read   not run   110     not read      held-net route diverges: ECO 1 routed by
+                                                                                                   the clean-up stage from its placement
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides
@@ -66,6 +68,8 @@ top-route-10_  global route       -232.2    -5,279      -31.0      364 (1)   26,
 top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0       169.8k (84%)  repeaters along routed wires, top's tap
                                                                                                    a stage later: lane hold -2.2 ps; a net
                                                                                                    the route stretched misses setup
+top-route-12_  detailed route     not read  not read    not read   84 (1)    19      not read      guides jog on M2 into u_port1 on 5 nets;
+                                                                                                   stopped, crossings must move the jogs
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst
@@ -89,6 +93,7 @@ top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0  
 .. _port-route-9: port-route-9.rst
 .. _port-eco-1: port-eco-1.rst
 .. _port-eco-2: port-eco-2.rst
+.. _port-eco-3: port-eco-3.rst
 .. _top_global: top_global.rst
 .. _top_place: top_place.rst
 .. _top-route-1: top-route-1.rst
@@ -103,3 +108,4 @@ top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0  
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
 .. _top-route-11: top-route-11.rst
+.. _top-route-12: top-route-12.rst

@@ -131,6 +131,22 @@ it).
   top has not been laid out with its views, and the eco revision has not
   been laid out on it, so the eco revision of the partition and both
   revisions of the top are open on the present RTL.
+- The top from synthesis with runs/port-route-9's views
+  (runs/top-route-12, seven threads): the global route ends at -281.3 ps
+  setup and +12.4 ps hold on its estimates. Its detailed route first
+  stopped on guides that were not connected (`DRT-0218`); the route stage
+  now joins such guide pieces (`guide_stacks.tcl`, commit eba4541), and
+  the router then went from 8,032 markers to 19 in 28 passes, all on five
+  nets that the global router took on M2 into `u_port1` from the west edge
+  strip, which the crossings stage leaves there. The run was stopped; the
+  next fix is to move such jogs with their verticals into the strip or
+  into one M7 column. The top has no routed database on the present RTL.
+- ECO 1 on runs/port-route-9's partition (runs/port-eco-3): the patch adds
+  136 cells as before, and its held-net route diverged (10, 15, 98, 110
+  markers after rounds 1 to 4); it was stopped, and ECO 1 is now routed by
+  the clean-up stage from its placement, as ECO 2 is (commit 06a6e03).
+  That clean-up had not ended at the commit of this text, so the eco
+  revision of the present partition has no layout yet.
 - `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
   added or moved and no wire changed. The whole sign-off passes: setup
@@ -266,7 +282,9 @@ The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
 runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-8
 comes from the RTL of commit c8ca038 and the flow of commit 4c6d1cf, and
 runs/port-route-9 from its routed database with the ECO stage of commit
-1cbe32c. The
+1cbe32c. runs/top-route-12 comes from the scripts of commit 4225a55 up to
+its global route and of commit eba4541 for its detailed route, and
+runs/port-eco-3 from the ECO scripts of commit 4225a55. The
 release 1.0 partition layouts come from the RTL of commit 8bc961a and the top's from that of
 commit 88b8fab, with the flow up to commit 201b8d5 (runs/top-route-8), 448a7be
 (ECO 1) and a9c2bb1 (ECO 2's swap stage). ECO 2's whole sign-off run was
