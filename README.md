@@ -316,7 +316,9 @@ sign-off runs of the eco top and the eco partition. A clean clone of commit
 checks of runs/top-route-9, and one of commit f41147d in 16.7 minutes
 (999 s) at low priority beside the flat checks of runs/top-route-11. A clean
 clone of commit 8708437 passed in 19.5 minutes (1,167 s) at low priority
-beside the partition's detailed route of runs/port-route-8.
+beside the partition's detailed route of runs/port-route-8, and one of
+commit 06a6e03 in 15.1 minutes (904 s) at low priority beside the top's
+detailed route of runs/top-route-12.
 
 Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
 runs the sign-off and the project's own checks on each (doc/checks.rst),
