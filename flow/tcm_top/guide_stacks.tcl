@@ -1,6 +1,8 @@
-# tcm_top: via stacks missing from a net's guides
+# tcm_top: guides inside a partition below M7, and via stacks missing from a
+# net's guides
 #
-# Sourced by the detailed route stage before the router reads the guides.
+# Sourced after crossings.tcl (whose procedures and variables it uses) by
+# the stages that run the detailed router, before it reads the guides.
 # A net whose guides fall into pieces that touch only where a guide on one
 # layer lies over a guide two or more layers away stops the router
 # (DRT-0218 "Guide is not connected to design", then DRT-0229): on the
@@ -177,4 +179,121 @@ proc add_missing_guide_stacks {} {
     puts "Guide stacks: [llength $broken] nets still in pieces after the stacks: [lrange $broken 0 19]"
   }
   return $fixed_nets
+}
+
+# The global router gives the partitions no capacity on any layer, so a jog
+# on M2 or M4 from an edge strip into a partition costs it no more than one
+# in the crowded strip, and crossings.tcl moves only the vertical guides over
+# a partition to M7. On runs/top-route-12 five nets ran on M2 into u_port1
+# from the west strip, 1 to 12 um inside its edge, where only M7 is free and
+# M7 runs vertically; the router left 19 markers on them after 28 passes.
+# Each guide of such a net that lies over the partition beyond its edge
+# gcells, on any layer, moves into the strip column just outside the
+# partition's nearer side edge: a vertical one keeps its rows on M3, a
+# horizontal one shrinks to that column's gcell on its layer. Where a guide
+# that stays met a moved one, a run on M4 (M2 for a guide on M2) joins its
+# gcell to the strip column along that row, which lies outside the
+# partition, because the guide that stays does.
+
+proc edge_jog_inside {box port} {
+  lassign $box x0 y0 x1 y1
+  lassign $port bottom top left right
+  set g $::gcell
+  return [expr {max($x0, $left + $g) < min($x1, $right - $g) && max($y0, $bottom + $g) < min($y1, $top - $g)}]
+}
+
+proc move_edge_jogs {nets} {
+  set g $::gcell
+  dict set ::layers M2 [[ord::get_db_tech] findLayer M2]
+  set moved_nets 0
+  set moved_guides 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list $guide [[$guide getLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    # Partition that a guide below M7 enters
+    set port {}
+    foreach entry $guides {
+      lassign $entry guide layer box
+      if {$layer eq "M7"} continue
+      foreach candidate $::crossing_ports {
+        if {[edge_jog_inside $box $candidate]} {
+          set port $candidate
+          break
+        }
+      }
+      if {[llength $port]} break
+    }
+    if {![llength $port]} continue
+    lassign $port bottom top left right
+    # The side edge nearer to the guides inside
+    set inside_x {}
+    foreach entry $guides {
+      lassign $entry guide layer box
+      lassign $box x0 y0 x1 y1
+      if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom + $g && $y1 <= $top - $g} {
+        lappend inside_x [expr {($x0 + $x1) / 2}]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$inside_x] / [llength $inside_x]}]
+    if {$mean - $left <= $right - $mean} {
+      set column [gcell_below $left]
+    } else {
+      set column [gcell_above $right]
+    }
+    set column_right [expr {$column + $g}]
+    # Guides that move: over the partition between its top and bottom edge
+    # gcells, within its side edges
+    set moving {}
+    set staying {}
+    foreach entry $guides {
+      lassign $entry guide layer box
+      lassign $box x0 y0 x1 y1
+      if {[edge_jog_inside $box $port]} {
+        lappend moving $entry
+      } else {
+        lappend staying $entry
+      }
+    }
+    foreach entry $moving {
+      lassign $entry guide layer box
+      lassign $box x0 y0 x1 y1
+      odb::dbGuide_destroy $guide
+      if {$layer in {M3 M5 M7} && $y1 - $y0 > $g} {
+        add_guide $net M3 M3 $column $y0 $column_right $y1
+      } else {
+        add_guide $net $layer $layer $column $y0 $column_right $y1
+      }
+      incr moved_guides
+      # Joins to the guides that stay and touched this one
+      foreach other $staying {
+        lassign $other - other_layer other_box
+        lassign $other_box ox0 oy0 ox1 oy1
+        if {!($ox0 <= $x1 && $x0 <= $ox1 && $oy0 <= $y1 && $y0 <= $oy1)} continue
+        set row_low [expr {max($y0, $oy0)}]
+        set row_low [expr {min($row_low, $oy1 - $g)}]
+        set row_low [expr {($row_low / $g) * $g}]
+        set run_layer [expr {$other_layer eq "M2" ? "M2" : "M4"}]
+        set run_left [expr {min($column, $ox0)}]
+        set run_right [expr {max($column_right, $ox1)}]
+        add_guide $net $run_layer $run_layer $run_left $row_low $run_right [expr {$row_low + $g}]
+        # Stacks from the run to the strip column's vertical and to the
+        # guide that stays
+        foreach {x_low x_high target} [list $column $column_right M3 $ox0 [expr {$ox0 + $g}] $other_layer] {
+          set names {M2 M3 M4 M5 M6 M7}
+          set a [lsearch $names $run_layer]
+          set b [lsearch $names $target]
+          for {set i [expr {min($a, $b)}]} {$i <= max($a, $b)} {incr i} {
+            add_guide $net [lindex $names $i] [lindex $names [expr {min($i + 1, 5)}]] $x_low $row_low $x_high [expr {$row_low + $g}]
+          }
+        }
+      }
+    }
+    incr moved_nets
+  }
+  puts "Guides moved from inside a partition to an edge strip: $moved_guides on $moved_nets nets"
+  return $moved_nets
 }

@@ -13,8 +13,12 @@ source flow/tcm_top/gap_taps.tcl
 add_gap_taps_placed
 rename_port_named_nets
 
-# Via stacks and short joins that the guides lack (guide_stacks.tcl)
+# Guides that the global router put inside a partition below M7 moved to
+# an edge strip, then the via stacks and short joins that the guides lack
+# (guide_stacks.tcl, with the procedures of crossings.tcl)
+source flow/tcm_top/crossings.tcl
 source flow/tcm_top/guide_stacks.tcl
+move_edge_jogs [$block getNets]
 add_missing_guide_stacks
 
 # Detailed route on the global route's guides, which the database keeps,

@@ -87,7 +87,7 @@ $(TOP_BUILD)/route.spef $(TOP_BUILD)/repeaters.spef: $(TOP_BUILD)/%.spef: $(TOP_
 	EXTRACT_STAGE=$* $(OPENROAD) flow/tcm_top/extract.tcl > $(TOP_BUILD)/logs/extract_$*.log 2>&1 || \
 		(tail -40 $(TOP_BUILD)/logs/extract_$*.log; exit 1)
 	test -s $@
-$(TOP_BUILD)/repeaters.odb: $(call hashed,flow/tcm_top/crossings.tcl flow/tcm_top/wire_paths.tcl flow/tcm_top/reference.tcl)
+$(TOP_BUILD)/repeaters.odb: $(call hashed,flow/tcm_top/crossings.tcl flow/tcm_top/wire_paths.tcl flow/tcm_top/reference.tcl flow/tcm_top/guide_stacks.tcl)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/repeaters.spef $(call hashed,flow/vt_swaps.tcl flow/tcm_top/reference.tcl)
 
 .PHONY: top-place

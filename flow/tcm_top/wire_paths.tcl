@@ -271,6 +271,10 @@ proc place_and_route_new {new_cells touched drc_report} {
   # own variables are global)
   uplevel #0 {source flow/tcm_top/crossings.tcl}
   move_crossings [dict values $touched]
+  # and a jog inside a partition goes to an edge strip (guide_stacks.tcl)
+  uplevel #0 {source flow/tcm_top/guide_stacks.tcl}
+  move_edge_jogs [dict values $touched]
+  add_missing_guide_stacks
 
   detailed_route \
     -output_drc $drc_report \
