@@ -47,8 +47,8 @@ port-eco-2_    ECO 2, extracted   -55.3     not read    +0.8       not run   0 (
                                                                                                    clean-up alone; new cone misses setup
 port-eco-2_    ECO 2 swaps        +8.9      0           +0.8       not run   0 (1)   16,523 (51%)  44 threshold swaps in place: SIGNOFF
                                                                                                    PASS
-port-eco-3_    ECO 1 route        not read  not read    not read   not run   110     not read      held-net route diverges: ECO 1 routed by
-                                                                                                   the clean-up stage from its placement
+port-eco-3_    ECO 1, extracted   +5.6      0           +4.4       not run   0 (1)   not read      held-net route diverged (110 markers):
+                                                                                                   clean-up from placement, 22 min, 136 added
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides

@@ -18,8 +18,8 @@ gds = "$eco_build/eco/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*eco2_*", "u_regs._1333_", "u_regs._1337_", "u_regs._1338_", "u_regs.wire10058"]
-reason = "The new registers (eco2_*) join existing leaves of the clock tree, and the patch removes the four cells of u_regs that read STATUS bit 4 as 0, whose logic its new cone replaces."
+except = ["*eco2_*", "u_regs._1334_", "u_regs._1339_"]
+reason = "The new registers (eco2_*) join existing leaves of the clock tree, and the patch removes the two cells of u_regs that read STATUS bit 4 as 0, whose logic its new cone replaces."
 
 # At most 200 cells added and 400 moved
 [[goal]]
