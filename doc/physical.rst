@@ -696,8 +696,9 @@ clock tree  ``cts.tcl``                     ``cts.odb``: trees, repair on propag
 global      ``grt.tcl``,                    ``grt.odb``: guides, repair on their wires,
 route       ``crossings.tcl``               guides again, crossings moved to M7
 detailed    ``route.tcl``,                  ``route.odb``: gap taps where a database lacks
-route       ``guide_stacks.tcl``            them, missing via stacks and short joins in the
-                                            guides, detailed route, fill
+route       ``guide_stacks.tcl``            them, guides below M7 inside a partition moved
+                                            to an edge strip, missing via stacks and short
+                                            joins in the guides, detailed route, fill
 extraction  ``extract.tcl``                 ``route.spef``, in a session of its own
 repeaters   ``repeaters.tcl``,              ``repeaters.odb``: repeaters along the routed
             ``wire_paths.tcl``,             wires of long stages, one more stage ahead of
