@@ -138,15 +138,20 @@ it).
   now joins such guide pieces (`guide_stacks.tcl`, commit eba4541), and
   the router then went from 8,032 markers to 19 in 28 passes, all on five
   nets that the global router took on M2 into `u_port1` from the west edge
-  strip, which the crossings stage leaves there. The run was stopped; the
-  next fix is to move such jogs with their verticals into the strip or
-  into one M7 column. The top has no routed database on the present RTL.
+  strip, which the crossings stage leaves there. The run was stopped.
+  Since commit 1520b27 the route stage moves every guide of such a net
+  that lies over a partition below M7 into the edge strip
+  (`move_edge_jogs`): on that global route 27 guides on the five nets, and
+  no guide is left inside a partition. It has not been routed yet, and the
+  top has no routed database on the present RTL.
 - ECO 1 on runs/port-route-9's partition (runs/port-eco-3): the patch adds
   136 cells as before, and its held-net route diverged (10, 15, 98, 110
   markers after rounds 1 to 4); it was stopped, and ECO 1 is now routed by
-  the clean-up stage from its placement, as ECO 2 is (commit 06a6e03).
-  That clean-up had not ended at the commit of this text, so the eco
-  revision of the present partition has no layout yet.
+  the clean-up stage from its placement, as ECO 2 is (commit 06a6e03): one
+  session of 22 min, no counted marker, flow setup +5.6 ps at WC and hold
+  +4.4 ps at BC, 136 added and 0 moved (ECO COUNT PASS). ECO 2's patch on
+  it adds 17 cells and removes two (`u_regs._1334_`, `u_regs._1339_`,
+  now the eco sign-off's `[frozen]` exceptions).
 - `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
   added or moved and no wire changed. The whole sign-off passes: setup
