@@ -49,6 +49,8 @@ port-eco-2_    ECO 2 swaps        +8.9      0           +0.8       not run   0 (
                                                                                                    PASS
 port-eco-3_    ECO 1, extracted   +5.6      0           +4.4       not run   0 (1)   not read      held-net route diverged (110 markers):
                                                                                                    clean-up from placement, 22 min, 136 added
+port-eco-4_    ECO 2 swaps        +9.2      0           +4.4       not run   0 (1)   not read      17 added, 2 removed, 57 swapped: one
+                                                                                                   slew pin 1.3 ps over in sign-off
 top_global_    placement          -1,014.5  -380,059    not run    not run   n/r     not read      top logic held to the trace region
 top_place_     placement          +0.9      0           -0.6       182,511   n/r     171.6k (86%)  cells moved off blocks, region removed
 top-route-1_   global route       not read  not read    not read   182,073   n/r     171.6k (86%)  crossings moved to M7 in the guides
@@ -94,6 +96,7 @@ top-route-12_  detailed route     not read  not read    not read   84 (1)    19 
 .. _port-eco-1: port-eco-1.rst
 .. _port-eco-2: port-eco-2.rst
 .. _port-eco-3: port-eco-3.rst
+.. _port-eco-4: port-eco-4.rst
 .. _top_global: top_global.rst
 .. _top_place: top_place.rst
 .. _top-route-1: top-route-1.rst

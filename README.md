@@ -152,6 +152,13 @@ it).
   +4.4 ps at BC, 136 added and 0 moved (ECO COUNT PASS). ECO 2's patch on
   it adds 17 cells and removes two (`u_regs._1334_`, `u_regs._1339_`,
   now the eco sign-off's `[frozen]` exceptions).
+- `tcm_port` `eco` on the present RTL (runs/port-eco-4): ECO 2 routed by
+  the clean-up stage in two sessions (43 min), then 68 threshold swaps;
+  flow setup +9.2 ps at WC, hold +4.4 ps at BC, ECO COUNT PASS (17 added,
+  2 removed, 0 moved). Its whole sign-off was still running at the commit
+  of this text; its electrical check fails on the one pin that the base
+  met (`u_engine/place5828/A`, 0.3213 ns at SS, a `signoff/pending` row),
+  so the eco revision is not signed off.
 - `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
   added or moved and no wire changed. The whole sign-off passes: setup
