@@ -43,14 +43,19 @@ The swap stage made 67 setup swaps and 1 hold swap in place.
 Sign-off
 --------
 
-A whole sign-off with ``--record`` (``signoff run signoff/tcm_port.eco.toml
---record -j 8``, signoff 1.6d) was started on this layout beside the
-top's detailed route. Its electrical check fails on one pin, in both
+Whole sign-off with ``--record`` (``signoff run signoff/tcm_port.eco.toml
+--record -j 8``, signoff 1.6d, 29 min 32 s beside the top's detailed
+route): SIGNOFF FAIL, 28 checks pass (slack 36 of 36, frozen 7 of 7,
+routing, DRC, LVS, equiv, IR, gatesim 24 of 24, bench 15 of 15, coverage,
+mutants, goals 6 of 6 among them), electrical fails on one pin in both
 modes at SS: ``u_engine/place5828/A`` at 0.3213 ns against 0.32 ns, the
 pin that ``port-route-9`` met after its driver ``u_engine/wire13848``
 went to SLVT. That driver and the net's wires are the same in both
 layouts (their DEF entries are equal), so the 1.3 ps come from what the
-ECOs changed around the net; that was not read further, and the item is a
-``signoff/pending`` row. Of the checks done when this record was written,
-slack (36 of 36), frozen (7 of 7), LVS, equiv, clocks and coverage passed;
-the rest of the run had not ended.
+ECOs changed around the net; that was not read further. The pending row
+``tcm_port.eco:electrical`` was written while the run was going. Figures
+written to ``runs/signoff.csv``::
+
+    synth_cells=53382 cell_area_um2=8353.2 wire_length_um=5.6013e+05
+    power_mw=101.84 setup_slack_ns=0.009211 hold_slack_ns=0.004407
+    timed_endpoints=32734

@@ -21,20 +21,20 @@ tcm_port.eco,bench_lane_latency_cycles,6
 tcm_port.eco,bench_lane_words_per_cycle,1
 tcm_port.eco,bench_workload_end_ns,139663
 tcm_port.eco,bench_workload_start_ns,113646
-tcm_port.eco,cell_area_um2,8157.15
+tcm_port.eco,cell_area_um2,8353.23
 tcm_port.eco,core_area_um2,32245.7
 tcm_port.eco,die_area_um2,33042.1
 tcm_port.eco,excepted_endpoints,4
 tcm_port.eco,exceptions,6
-tcm_port.eco,hold_slack_ns,0.001038
+tcm_port.eco,hold_slack_ns,0.004407
 tcm_port.eco,lane_latency_spread_cycles,0
 tcm_port.eco,max_delays_ns,0.941
 tcm_port.eco,period_ns,0.941
-tcm_port.eco,power_mw,100.83
-tcm_port.eco,setup_slack_ns,0.008886
-tcm_port.eco,synth_cells,52192
-tcm_port.eco,timed_endpoints,32646
-tcm_port.eco,wire_length_um,546809
+tcm_port.eco,power_mw,101.84
+tcm_port.eco,setup_slack_ns,0.009211
+tcm_port.eco,synth_cells,53382
+tcm_port.eco,timed_endpoints,32734
+tcm_port.eco,wire_length_um,560125
 tcm_port.eco1,bench_lane_latency_cycles,6
 tcm_port.eco1,bench_lane_words_per_cycle,1
 tcm_port.eco1,bench_workload_end_ns,139663

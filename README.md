@@ -155,10 +155,14 @@ it).
 - `tcm_port` `eco` on the present RTL (runs/port-eco-4): ECO 2 routed by
   the clean-up stage in two sessions (43 min), then 68 threshold swaps;
   flow setup +9.2 ps at WC, hold +4.4 ps at BC, ECO COUNT PASS (17 added,
-  2 removed, 0 moved). Its whole sign-off was still running at the commit
-  of this text; its electrical check fails on the one pin that the base
-  met (`u_engine/place5828/A`, 0.3213 ns at SS, a `signoff/pending` row),
-  so the eco revision is not signed off.
+  2 removed, 0 moved). Its whole sign-off with `--record` (29 min 32 s)
+  gives SIGNOFF FAIL: 28 checks pass (setup +9.2 ps at SS, hold +4.4 ps at
+  FF, frozen, routing, DRC, LVS, gatesim 24 of 24, bench 15 of 15), and
+  electrical fails on the one pin that the base meets
+  (`u_engine/place5828/A`, 0.3213 ns at SS, now a `signoff/pending` row),
+  so the eco revision is not signed off. Its figures replace release
+  1.0's `tcm_port.eco` rows in runs/signoff.csv (those stand at commit
+  c705e55).
 - `tcm_port` `base` of release 1.0 (runs/port-route-7): the ECO stage repaired the routed
   partition of runs/port-route-6 by 270 threshold swaps in place, no cell
   added or moved and no wire changed. The whole sign-off passes: setup
