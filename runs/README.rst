@@ -72,6 +72,8 @@ top-route-11_  ECO, extracted     -381.2    -1,475      -1.6       not run   0  
                                                                                                    the route stretched misses setup
 top-route-12_  detailed route     not read  not read    not read   84 (1)    19      not read      guides jog on M2 into u_port1 on 5 nets;
                                                                                                    stopped, crossings must move the jogs
+top-route-12_  detailed route     not read  not read    not read   84 (1)    0       not read      jogs moved to the edge strip: routed
+                                                                                                   clean in 1 h 02 min at seven threads
 =============  =================  ========  ==========  =========  ========  ======  ============  ========================================
 
 .. _port-place-1: port-place-1.rst

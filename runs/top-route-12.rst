@@ -1,5 +1,5 @@
-top-route-12: the top from synthesis with the views of port-route-9, stopped in detailed routing
-================================================================================================
+top-route-12: the top from synthesis with the views of port-route-9, routed clean with the guide fix
+====================================================================================================
 
 The top laid out again from synthesis of the present RTL with the
 partition views of ``port-route-9`` (``make top-handoff top-gds
@@ -64,3 +64,19 @@ into the strip, and a jog between two crossings of the same partition goes,
 with both, into one M7 column. Until then the top cannot be routed with
 these views. ECO 1 of the partition, which needs as much memory as the
 detailed router, took the machine after the stop.
+
+Route with the fix
+------------------
+
+``move_edge_jogs`` (commit 1520b27) moves every guide of such a net that
+lies over a partition below M7 into the edge strip column outside the
+nearer side edge and joins the guides that stay to it. On this global
+route it moved 27 guides on the five nets, and the guide stacks then had
+nothing to add. The detailed route stage of commit 1520b27 on the same
+``grt.odb`` (seven threads, beside ECO 2's clean-up and the eco
+partition's sign-off) went 7,784 -> 1,758 -> 1,289 -> 51 -> 4 -> 4 -> 0
+markers in 1 h 02 min, 18.9 GB at its peak.
+
+The stages after it (extraction, repeaters, ECO, final, GDS) had not run
+to their end when this record was written; the routed top is not timed
+here and not signed off.

@@ -142,8 +142,11 @@ it).
   Since commit 1520b27 the route stage moves every guide of such a net
   that lies over a partition below M7 into the edge strip
   (`move_edge_jogs`): on that global route 27 guides on the five nets, and
-  no guide is left inside a partition. It has not been routed yet, and the
-  top has no routed database on the present RTL.
+  no guide is left inside a partition. With it the detailed route of the
+  same global route ended with no marker (7,784 -> 0 in seven passes, 1 h
+  02 min at seven threads). The stages after the route had not ended at
+  the commit of this text, so the top is not timed or signed off on the
+  present RTL.
 - ECO 1 on runs/port-route-9's partition (runs/port-eco-3): the patch adds
   136 cells as before, and its held-net route diverged (10, 15, 98, 110
   markers after rounds 1 to 4); it was stopped, and ECO 1 is now routed by
