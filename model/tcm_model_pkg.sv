@@ -159,6 +159,11 @@ package tcm_model_pkg;
         bit restart_compensation;
         int transmit_frame;
 
+        // TOH runs since the last ing_sof, 1 to 9 and wrapping after row 9,
+        // in frame or not, and whether a frame has started since reset
+        int toh_row;
+        bit framed;
+
         // Row 9 walks: transmit frame of the last one, frames since it, and
         // walks since the last frame that had none
         int row9_frame;
@@ -199,6 +204,8 @@ package tcm_model_pkg;
             restart_pending = 1'b1;
             restart_compensation = 1'b0;
             transmit_frame = 0;
+            toh_row = 0;
+            framed = 1'b0;
             row9_frame = 0;
             row9_gap = 1;
             walks_since_loss = 0;
@@ -444,6 +451,14 @@ package tcm_model_pkg;
             broken = 1'b0;
             run_ended = 1'b0;
 
+            // Row 1 of a frame that arrives without ing_sof still moves the
+            // transmit frame number on, once a frame has started after reset.
+            if (kind == KIND_TOH && run_start) begin
+                if (!sof && toh_row == 9 && framed)
+                    transmit_frame = transmit_frame % MULTIFRAME + 1;
+                toh_row = (sof || toh_row == 9) ? 1 : toh_row + 1;
+            end
+
             // Rules
             if (in_frame) begin
                 if (kind == KIND_BOTH)
@@ -491,6 +506,7 @@ package tcm_model_pkg;
             int s;
 
             in_frame = 1'b1;
+            framed = 1'b1;
             row = 1;
             run_kind = KIND_TOH;
             run_words = 1;

@@ -625,6 +625,7 @@ module tcm_tb;
             "frames": begin
                 test_frames();
                 test_tc_discard();
+                test_tc_no_sof();
             end
             "init": test_init();
             "accumulators": test_accumulators();

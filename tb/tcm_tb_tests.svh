@@ -1531,6 +1531,94 @@
         end
     endtask
 
+    // Frames that arrive without an ing_sof on their first word: one alone
+    // (loop frame 16) and two in a row (frames 120 and 121), the first of
+    // each counted as malformed. Eight TC sinks on port 3, aligned at frame 8,
+    // must stay aligned, keep TC-TIM clear and take TC-RDI and ODI from
+    // frames 73 and 74. The transmit frame number counts those frames too:
+    // the four originated N1 carry the bits of their own transmit frame,
+    // except the frame right after each gap, which sends the N1 prepared for
+    // the first frame without ing_sof.
+    task automatic test_tc_no_sof();
+        localparam int Q = 3;
+        localparam int FRAMES = 176;
+        localparam int ALONE = 16;
+        localparam int PAIR = 120;
+        bit [31:0] words [SLOTS];
+        int sinks [8] = '{0, 1, 2, 300, 301, 600, 601, 700};
+        int origins [4] = '{10, 310, 610, 710};
+        int tim_sinks [3] = '{1, 301, 700};
+        int first;
+        start_run();
+        watchdog_ns = $realtime + 1_600_000.0;
+        random_idle = 0;
+        first = source[Q].frames_built;
+
+        foreach (words[s]) begin
+            words[s] = '0;
+        end
+        foreach (sinks[i]) begin
+            int s = sinks[i];
+            words[s] = sts1_config(8'h02) | cfg_tc((i % 2 == 1) ? TC_TERMINATE : TC_MONITOR);
+            source[Q].n1_source[s] = N1_TC_SOURCE;
+            source[Q].tc_frame[s] = 1;
+            source[Q].tc_apid[s] = make_trace($sformatf("TC NO SOF %0d", s));
+            source[Q].tc_rdi[s] = (s == 0 || s == 600);
+            source[Q].tc_odi[s] = (s == 2 || s == 600);
+        end
+        foreach (tim_sinks[i]) begin
+            int s = tim_sinks[i];
+            words[s] |= CFG_TC_TIM_EN;
+            trace_write(Q, s, trace_line(make_trace(""), source[Q].tc_apid[s]));
+        end
+        foreach (origins[i]) begin
+            int s = origins[i];
+            source[Q].tc_apid[s] = make_trace($sformatf("TC ORIGIN %0d", s));
+            words[s] = sts1_config(8'h02) | cfg_tc(TC_ORIGINATE);
+            trace_write(Q, s, trace_line(make_trace(""), source[Q].tc_apid[s]));
+        end
+        configure(Q, words);
+
+        for (int f = 0; f < FRAMES; f++) begin
+            if (f == ALONE || f == PAIR || f == PAIR + 1) begin
+                source[Q].shape = SHAPE_NO_SOF;
+            end
+            run_frames(4'b1000, 1);
+
+            if (f == 6 || f == 11 || f == 80 || f == 140 || f == 150 || f == 160 || f == FRAMES - 1) begin
+                settle();
+                foreach (sinks[i]) begin
+                    int s = sinks[i];
+                    bit [12:0] status = '0;
+                    status[ST_LTC] = f == 6;
+                    status[ST_TC_RDI] = f >= 73 && (s == 0 || s == 600);
+                    status[ST_ODI] = f >= 73 && (s == 2 || s == 600);
+                    slot_expect(Q, s, status, 13'h0360, $sformatf("after frame %0d", f));
+                end
+                check_summary();
+            end
+        end
+        expect_ltc(Q, 0, 32'h0, "no loss of TC multiframe after frames without ing_sof");
+        port_expect(Q, REG_FRAME_EVENTS, 32'h2, 32'hFFFF, "malformed frames without ing_sof");
+
+        // Originated N1: loop frame f has transmit frame f + 1, counting the
+        // frames without ing_sof, and the frame after each gap carries the
+        // bits of the first frame of the gap.
+        for (int f = 1; f < FRAMES; f++) begin
+            int number = f % 76 + 1;
+            if (f == ALONE || f == PAIR || f == PAIR + 1) begin
+                continue;
+            end
+            if (f == ALONE + 1 || f == PAIR + 2) begin
+                number = (f == ALONE + 1) ? ALONE % 76 + 1 : PAIR % 76 + 1;
+            end
+            foreach (origins[i]) begin
+                expect_n1(Q, first + f, origins[i], {4'b1001, 2'b00, source[Q].multiframe_bits(origins[i], number)});
+            end
+        end
+        check_summary();
+    endtask
+
     // Macros start random. Clean traffic after reset must give no counts,
     // no defects and no sticky bits, and the first B3 compare is skipped.
     task automatic test_init();

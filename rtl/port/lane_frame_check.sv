@@ -3,8 +3,11 @@
 // starts a new run. The group counts words modulo 96 within a run and the
 // column count saturates at four, which is all the length checks need.
 // A word is live when it belongs to a good frame, which only an ing_sof at
-// the first word of a TOH run can open, and only after initialization. We
-// also keep here whether the next good frame must restart the compensation.
+// the first word of a TOH run can open, and only after initialization. Rows
+// count TOH runs from the last ing_sof and wrap after row 9, so the TOH run
+// after row 9 without ing_sof is row 1 of a frame that arrived without it.
+// We also keep here whether the next good frame must restart the
+// compensation.
 module lane_frame_check (
     input  logic       clk,
     input  logic       rst,
@@ -17,6 +20,7 @@ module lane_frame_check (
 
     output logic       live,
     output logic       frame_start,
+    output logic       frame_count,
     output logic       frame_discard,
     output logic       run_end,
     output logic       compensation_restart,
@@ -62,7 +66,7 @@ module lane_frame_check (
 
     always_comb begin
         if (toh_opens) begin
-            row = sof ? 4'd1 : row_count + 4'd1;
+            row = (sof || row_count == 4'd9) ? 4'd1 : row_count + 4'd1;
         end else begin
             row = row_count;
         end
@@ -101,6 +105,13 @@ module lane_frame_check (
 
     assign opens = toh_opens & sof & init_done;
 
+    // A frame passes at every word that opens a good frame and, once a frame
+    // has opened after reset, at row 1 of every frame that arrives without
+    // ing_sof, so that the transmit frame number counts every frame.
+    logic framed;
+
+    assign frame_count = valid & (opens | (framed & missing_sof));
+
     assign live          = valid & (opens | (in_frame & !breaks));
     assign frame_start   = valid & opens;
     assign frame_discard = valid & in_frame & breaks;
@@ -120,12 +131,14 @@ module lane_frame_check (
             columns    <= '0;
             row_count  <= '0;
             in_frame   <= 1'b0;
+            framed     <= 1'b0;
         end else if (valid) begin
             last_kind  <= kind;
             next_group <= column_end ? 7'd0 : group + 7'd1;
             columns    <= (column_end && run_columns != 3'd4) ? run_columns + 3'd1 : run_columns;
             row_count  <= row;
             in_frame   <= opens | (in_frame & !breaks);
+            framed     <= framed | opens;
         end
     end
 

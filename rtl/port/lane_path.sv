@@ -48,6 +48,7 @@ module lane_path (
     output logic         lane_run_end,
     output logic [3:0]   lane_run_row,
     output logic         lane_frame_start,
+    output logic         lane_frame_count,
     output logic         lane_frame_discard,
 
     // next AIS flags from the engine
@@ -98,6 +99,7 @@ module lane_path (
     // row, run and group tracking
     logic       word_live;
     logic       word_frame_start;
+    logic       word_frame_count;
     logic       word_frame_discard;
     logic       word_run_end;
     logic       word_restart;
@@ -114,6 +116,7 @@ module lane_path (
         .poh                  (s1_poh),
         .live                 (word_live),
         .frame_start          (word_frame_start),
+        .frame_count          (word_frame_count),
         .frame_discard        (word_frame_discard),
         .run_end              (word_run_end),
         .compensation_restart (word_restart),
@@ -147,6 +150,7 @@ module lane_path (
     logic [63:0] s2_data;
     logic        s2_live;
     logic        s2_frame_start;
+    logic        s2_frame_count;
     logic        s2_frame_discard;
     logic        s2_run_end;
     logic        s2_restart;
@@ -161,6 +165,7 @@ module lane_path (
         s2_data          <= s1_data;
         s2_live          <= word_live;
         s2_frame_start   <= word_frame_start;
+        s2_frame_count   <= word_frame_count;
         s2_frame_discard <= word_frame_discard;
         s2_run_end       <= word_run_end;
         s2_restart       <= word_restart;
@@ -208,6 +213,7 @@ module lane_path (
     logic        s3_queue;
     logic        s3_run_end;
     logic        s3_frame_start;
+    logic        s3_frame_count;
     logic        s3_frame_discard;
 
     always_ff @(posedge clk) begin
@@ -229,6 +235,7 @@ module lane_path (
         s3_queue             <= s2_queue;
         s3_run_end           <= s2_run_end & s2_walk_row;
         s3_frame_start       <= s2_frame_start;
+        s3_frame_count       <= s2_frame_count;
         s3_frame_discard     <= s2_frame_discard;
     end
 
@@ -296,6 +303,7 @@ module lane_path (
     logic        s4_queue;
     logic        s4_run_end;
     logic        s4_frame_start;
+    logic        s4_frame_count;
     logic        s4_frame_discard;
 
     always_ff @(posedge clk) begin
@@ -317,6 +325,7 @@ module lane_path (
         s4_queue         <= s3_queue;
         s4_run_end       <= s3_run_end;
         s4_frame_start   <= s3_frame_start;
+        s4_frame_count   <= s3_frame_count;
         s4_frame_discard <= s3_frame_discard;
     end
 
@@ -394,6 +403,7 @@ module lane_path (
     logic        s5_queue;
     logic        s5_run_end;
     logic        s5_frame_start;
+    logic        s5_frame_count;
     logic        s5_frame_discard;
 
     always_ff @(posedge clk) begin
@@ -409,6 +419,7 @@ module lane_path (
         s5_queue         <= s4_queue;
         s5_run_end       <= s4_run_end;
         s5_frame_start   <= s4_frame_start;
+        s5_frame_count   <= s4_frame_count;
         s5_frame_discard <= s4_frame_discard;
     end
 
@@ -423,6 +434,7 @@ module lane_path (
     assign lane_run_end       = s5_run_end;
     assign lane_run_row       = s5_row;
     assign lane_frame_start   = s5_frame_start;
+    assign lane_frame_count   = s5_frame_count;
     assign lane_frame_discard = s5_frame_discard;
     assign ev_malformed       = s5_frame_discard;
 

@@ -30,7 +30,7 @@ module oh_engine #(
     input  logic [63:0]  lane_q_data,
     input  logic         lane_run_end,
     input  logic [3:0]   lane_run_row,
-    input  logic         lane_frame_start,
+    input  logic         lane_frame_count,
     input  logic         lane_frame_discard,
 
     // next AIS flags
@@ -243,10 +243,12 @@ module oh_engine #(
     logic       config_written;
     logic       compare_skipped;
 
+    // The transmit frame number counts every frame that passes the lane: each
+    // good frame's ing_sof and each frame that arrives without one.
     always_ff @(posedge clk) begin
         if (rst) begin
             send_frame <= 7'd0;
-        end else if (lane_frame_start) begin
+        end else if (lane_frame_count) begin
             send_frame <= (send_frame == 7'd76) ? 7'd1 : send_frame + 7'd1;
         end
     end

@@ -99,6 +99,7 @@ module tcm_port #(
     logic         lane_run_end;
     logic [3:0]   lane_run_row;
     logic         lane_frame_start;
+    logic         lane_frame_count;
     logic         lane_frame_discard;
     logic [2:0]   ais_wr_en;
     logic [7:0]   ais_wr_pos;
@@ -148,6 +149,7 @@ module tcm_port #(
         .lane_run_end        (lane_run_end),
         .lane_run_row        (lane_run_row),
         .lane_frame_start    (lane_frame_start),
+        .lane_frame_count    (lane_frame_count),
         .lane_frame_discard  (lane_frame_discard),
         .ais_wr_en           (ais_wr_en),
         .ais_wr_pos          (ais_wr_pos),
@@ -234,7 +236,7 @@ module tcm_port #(
         .lane_q_data        (lane_q_data),
         .lane_run_end       (lane_run_end),
         .lane_run_row       (lane_run_row),
-        .lane_frame_start   (lane_frame_start),
+        .lane_frame_count   (lane_frame_count),
         .lane_frame_discard (lane_frame_discard),
         .ais_wr_en          (ais_wr_en),
         .ais_wr_pos         (ais_wr_pos),

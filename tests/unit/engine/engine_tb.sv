@@ -28,7 +28,7 @@ module engine_tb;
     logic [63:0]  lane_q_data;
     logic         lane_run_end;
     logic [3:0]   lane_run_row;
-    logic         lane_frame_start;
+    logic         lane_frame_count;
     logic         lane_frame_discard;
     logic [2:0]   ais_wr_en;
     logic [7:0]   ais_wr_pos;
@@ -89,7 +89,7 @@ module engine_tb;
         .lane_q_data        (lane_q_data),
         .lane_run_end       (lane_run_end),
         .lane_run_row       (lane_run_row),
-        .lane_frame_start   (lane_frame_start),
+        .lane_frame_count   (lane_frame_count),
         .lane_frame_discard (lane_frame_discard),
         .ais_wr_en          (ais_wr_en),
         .ais_wr_pos         (ais_wr_pos),
@@ -924,9 +924,9 @@ module engine_tb;
         make_frame(frame);
 
         @(posedge clk);
-        lane_frame_start <= 1'b1;
+        lane_frame_count <= 1'b1;
         @(posedge clk);
-        lane_frame_start <= 1'b0;
+        lane_frame_count <= 1'b0;
         frame_starts++;
 
         poh_run(1);
@@ -1017,7 +1017,7 @@ module engine_tb;
         lane_q_data        = '0;
         lane_run_end       = 1'b0;
         lane_run_row       = 4'd0;
-        lane_frame_start   = 1'b0;
+        lane_frame_count   = 1'b0;
         lane_frame_discard = 1'b0;
         cfg_req            = 1'b0;
         cfg_write          = 1'b0;

@@ -46,6 +46,7 @@ module lane_tb;
     logic         lane_run_end;
     logic [3:0]   lane_run_row;
     logic         lane_frame_start;
+    logic         lane_frame_count;
     logic         lane_frame_discard;
     logic [2:0]   ais_wr_en = '0;
     logic [7:0]   ais_wr_pos = '0;
@@ -271,6 +272,7 @@ module lane_tb;
     logic         x_run_end   [16];
     logic [3:0]   x_run_row   [16];
     logic         x_start     [16];
+    logic         x_count     [16];
     logic         x_discard   [16];
     logic         x_read      [16];
     logic         x_write     [16];
@@ -310,6 +312,12 @@ module lane_tb;
     logic word_first = 1'b0;
     logic word_breaks = 1'b0;
 
+    // TOH runs since the last ing_sof, wrapping after row 9, for the frame
+    // count: class of the last valid word (0 none, 1 TOH, 2 POH, 3 payload)
+    int   toh_rows = 0;
+    int   last_class = 0;
+    logic framed = 1'b0;
+
     // One word per cycle: every cycle is driven by exactly one call.
     task automatic send(input logic valid, input logic sof, input logic toh, input logic poh,
                         input logic [63:0] data);
@@ -318,6 +326,7 @@ module lane_tb;
         logic        live;
         logic        start;
         logic        discard;
+        logic        counted;
         logic [63:0] out;
         logic [7:0]  received;
         logic [7:0]  inserted;
@@ -338,6 +347,9 @@ module lane_tb;
             model_good = 1'b0;
             restart_pending = 1'b1;
             b3_sent = 1'b0;
+            toh_rows = 0;
+            last_class = 0;
+            framed = 1'b0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
             for (int s = 0; s < 768; s++) begin
@@ -379,7 +391,16 @@ module lane_tb;
         // frame state
         start = 1'b0;
         discard = 1'b0;
+        counted = 1'b0;
         if (valid) begin
+            begin
+                int word_class = (toh && poh) ? 0 : toh ? 1 : poh ? 2 : 3;
+                if (word_class == 1 && last_class != 1) begin
+                    counted = !sof && toh_rows == 9 && framed;
+                    toh_rows = (sof || toh_rows == 9) ? 1 : toh_rows + 1;
+                end
+                last_class = word_class;
+            end
             if (model_good && word_breaks) begin
                 discard = 1'b1;
                 model_good = 1'b0;
@@ -387,6 +408,7 @@ module lane_tb;
             end
             if (sof && word_first && init_done) begin
                 start = 1'b1;
+                framed = 1'b1;
                 model_good = 1'b1;
                 frame_restart = restart_pending;
                 restart_pending = 1'b0;
@@ -446,6 +468,7 @@ module lane_tb;
         x_data[index] = out;
         x_data_known[index] = 1'b1;
         x_start[index] = start;
+        x_count[index] = start || counted;
         x_discard[index] = discard;
         x_queue[index] = live && poh && (word_row == 2 || word_row == 3 || word_row == 4 || word_row == 9);
         x_queue_data[index] = data;
@@ -569,6 +592,9 @@ module lane_tb;
             end
             if (lane_frame_start !== x_start[earlier]) begin
                 mismatch(1, $sformatf("frame start %b, expected %b", lane_frame_start, x_start[earlier]));
+            end
+            if (lane_frame_count !== x_count[earlier]) begin
+                mismatch(1, $sformatf("frame count %b, expected %b", lane_frame_count, x_count[earlier]));
             end
             if (lane_frame_discard !== x_discard[earlier] || ev_malformed !== x_discard[earlier]) begin
                 mismatch(1, $sformatf("discard %b malformed %b, expected %b", lane_frame_discard,
