@@ -63,6 +63,12 @@ a path head. For any other slot it is payload or unused, and it leaves
 unchanged except in the first frame after the slot stopped being a path head
 (specification, Compensation).
 
+A frame whose first word has no ``ing<q>_sof`` is discarded and leaves
+unchanged, and it counts in FRAME_EVENTS as a malformed frame when the frame
+before it was good. It still counts as a frame for the port's TC multiframe, so the TC sinks of the port stay
+aligned and its originated TCs stay in step (specification, TC sink and TC
+source).
+
 Alarms
 ~~~~~~
 

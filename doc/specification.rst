@@ -105,6 +105,13 @@ is good from its ``ing_sof`` until one of these is seen:
   ``ing_sof`` before row 9 has ended (early ``ing_sof``);
 - ``ing_toh`` and ``ing_poh`` both set.
 
+The checks count TOH runs from the last ``ing_sof``, in frame or not, and the
+count wraps after row 9: a TOH run that follows row 9 with no ``ing_sof`` on
+its first word is row 1 of a frame that arrived without its ``ing_sof``. In a
+good frame it is the missing ``ing_sof`` above. Such a frame is discarded
+like any other and still counts for the transmit frame number (see `TC
+source`_).
+
 Each is found on the first word that breaks the rule (for a short run, the
 first word after it). That word belongs to the discarded frame: it is
 forwarded unchanged and updates nothing. Where that word is an ``ing_sof`` on
@@ -490,9 +497,10 @@ terminate mode:
 - TC-RDI and ODI: bit 8 of frame 73 and bit 7 of frame 74 of the last
   multiframe in alignment.
 
-The frames that a sink counts in alignment are those that the TC source of
-the port counts (see `TC source`_): every ``ing_sof`` that starts a good
-frame. A frame that is discarded before its row 9 POH run has ended still
+The frames that a sink counts in alignment are those that the transmit frame
+number of the port counts (see `TC source`_): every frame that passes the
+port, good or discarded, including one that arrives without its ``ing_sof``.
+A frame that is discarded before its row 9 POH run has ended still
 counts, so the row 9 walk that follows moves the frame number on by the
 number of frames since the last row 9 walk, and a discarded frame leaves an
 aligned sink aligned. The discarded frame's own N1 is not checked, which
@@ -517,9 +525,14 @@ TC source
 ~~~~~~~~~
 
 In originate mode the port generates N1 for the slot. The port keeps one
-transmit frame number ``1`` to ``76`` for all its originated TCs. It advances at
-every ``ing_sof`` of a good frame (the first good frame after reset is frame
-1). N1 of a frame is:
+transmit frame number ``1`` to ``76`` for all its originated TCs, 76 followed by
+1. It counts every frame that passes the port. It advances at every
+``ing_sof`` that starts a good frame (the first good frame after reset is frame
+1) and, once a frame has started after reset, at row 1 of every frame that
+arrives without an ``ing_sof`` on its first word (see `Frame checks`_): the TOH
+run after row 9 with no ``ing_sof``, and each ninth TOH run after that until
+the next ``ing_sof``. A frame whose ``ing_sof`` sits on a later word of its
+first TOH run counts in the same way, at that run. N1 of a frame is:
 
 - IEC: written by the row 2 walk for a head that is in originate mode at that
   walk. It is 1110 (incoming AIS) while the head has VC-AIS at that walk, and
@@ -551,15 +564,20 @@ next frame on.
 
 N1 is prepared one frame ahead. A discarded frame is forwarded unchanged, so
 its received N1 leaves as it came. The transmit frame number still advanced at
-its ``ing_sof``, but it had no row 9 walk, so the next frame sends the N1
-prepared for the discarded one. That N1 has the bits 7 and 8 of the transmit
-frame before its own and the IEC of its own row 2 walk (``1001``, because that
-compare is skipped). The row 9 walk of that frame prepares the N1 of the
-following transmit frame, so from the second frame after the discarded one
-the source is back in step. For example, when transmit frame 13 is discarded,
-frame 14 carries the bits of frame 13 and frame 15 its own. A downstream sink
-sees bits 7 and 8 out of step in at most these two frames, which is at most one
-multiframe with an error in frames 1 to 8, so it stays aligned.
+its ``ing_sof``, or at its first TOH run when it arrived without one, but it
+had no row 9 walk, so the next frame sends the N1 prepared for the discarded
+one. That N1 has the bits 7 and 8 of the transmit frame before its own and the
+IEC of its own row 2 walk (``1001``, because that compare is skipped). The row
+9 walk of that frame prepares the N1 of the following transmit frame, so from
+the second frame after the discarded one the source is back in step. For
+example, when transmit frame 13 is discarded, frame 14 carries the bits of
+frame 13 and frame 15 its own. After several frames in a row without
+``ing_sof``, the first good frame carries the bits of the first of them: when
+frames 13 and 14 arrive without ``ing_sof``, frame 15 carries the bits of frame
+13 and frame 16 its own. A downstream sink sees bits 7 and 8 out of step only
+in the discarded frames and the one after them, which for a gap of a few frames
+is at most one multiframe with an error in frames 1 to 8, so it stays
+aligned.
 
 Trace compare
 -------------

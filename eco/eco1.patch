@@ -32,7 +32,7 @@ received. Applies to the base sources.
  ---------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -557,11 +557,17 @@
+@@ -573,11 +573,17 @@
                  end
                  4: if (slot_g1_insert[port][s])
                         sent = {slot_g1_rei[port][s], slot_g1_rdi[port][s], received[2:0]};
@@ -70,7 +70,7 @@ received. Applies to the base sources.
  ) (
 --- a/rtl/port/lane_path.sv
 +++ b/rtl/port/lane_path.sv
-@@ -329,7 +329,9 @@
+@@ -338,7 +338,9 @@
      // Page I data arrive from the macro in this cycle, so the select is
      // kept to a mux and an XOR ahead of the stage 5 registers. In a frame
      // that restarts the compensation, B3 goes out as received and the old
@@ -81,7 +81,7 @@ received. Applies to the base sources.
      // that is no path head has its compensation zeroed in the same way at
      // G1 and N1, with or without AIS, because its row 2 byte carries no B3.
      logic [63:0] s4_out;
-@@ -340,13 +342,17 @@
+@@ -349,13 +351,17 @@
              logic [7:0]  received;
              logic [7:0]  inserted;
              logic        insert;
@@ -103,7 +103,7 @@ received. Applies to the base sources.
              end else begin
                  inserted = field[7:0];
              end
-@@ -357,7 +363,7 @@
+@@ -366,7 +372,7 @@
              end else begin
                  s4_out[8 * l +: 8] = received;
              end
@@ -188,7 +188,7 @@ received. Applies to the base sources.
                      end
 --- a/tb/tcm_tb.sv
 +++ b/tb/tcm_tb.sv
-@@ -629,6 +629,7 @@
+@@ -630,6 +630,7 @@
              "init": test_init();
              "accumulators": test_accumulators();
              "ais_paths": test_ais_paths();
@@ -198,7 +198,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1695,3 +1695,104 @@
+@@ -1783,3 +1783,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask
@@ -364,7 +364,7 @@ received. Applies to the base sources.
 +             end
 --- a/tests/unit/lane/lane_tb.sv
 +++ b/tests/unit/lane/lane_tb.sv
-@@ -254,6 +254,8 @@
+@@ -255,6 +255,8 @@
      int seen_b3_changed = 0;
      int seen_b3_cleared = 0;
      int seen_head_cleared = 0;
@@ -373,7 +373,7 @@ received. Applies to the base sources.
      int seen_ais_kept = 0;
      int seen_copies_deferred = 0;
      int seen_run_ends = 0;
-@@ -322,6 +324,7 @@
+@@ -331,6 +333,7 @@
          logic [7:0]  received;
          logic [7:0]  inserted;
          logic        insert;
@@ -381,7 +381,7 @@ received. Applies to the base sources.
          logic        ais;
          logic [15:0] field;
          @(negedge clk);
-@@ -412,6 +415,7 @@
+@@ -434,6 +437,7 @@
                  ais = ais_active[slot] && (!toh || word_row == 4);
                  insert = poh && ((word_row == 4 && field[14]) || (word_row == 9 && field[8]));
                  inserted = (word_row == 4) ? {field[12:9], field[13], received[2:0]} : field[7:0];
@@ -389,7 +389,7 @@ received. Applies to the base sources.
                  if (ais) begin
                      out[8 * l +: 8] = 8'hFF;
                      seen_ais_spe += int'(!toh);
-@@ -423,6 +427,13 @@
+@@ -445,6 +449,13 @@
                  end else if (poh && word_row == 2) begin
                      out[8 * l +: 8] = received ^ compensation[slot];
                      seen_b3_changed += int'(compensation[slot] != 8'd0);
@@ -403,7 +403,7 @@ received. Applies to the base sources.
                  end else if (insert) begin
                      out[8 * l +: 8] = inserted;
                      seen_g1 += int'(word_row == 4);
-@@ -1019,6 +1030,8 @@
+@@ -1045,6 +1056,8 @@
          $display("stimulus: %0d compensation bytes cleared, %0d kept under AIS, %0d AIS copies deferred",
                   seen_b3_cleared, seen_ais_kept, seen_copies_deferred);
          $display("stimulus: %0d compensation bytes cleared at slots that are no path head", seen_head_cleared);

@@ -23,7 +23,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  ------------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -174,6 +174,7 @@
+@@ -179,6 +179,7 @@
          bit frame_error;
          bit frame_missing;
          bit acc_refused;
@@ -31,7 +31,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
          function new(int acc_paths = 48);
              if (models_made == MAX_MODELS)
-@@ -210,6 +211,7 @@
+@@ -217,6 +218,7 @@
              frame_error = 1'b0;
              frame_missing = 1'b0;
              acc_refused = 1'b0;
@@ -39,7 +39,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
              // The trace memories are cleared by the top's own initialization walk.
              for (s = 0; s < SLOTS; s++) begin
-@@ -881,9 +883,11 @@
+@@ -897,9 +899,11 @@
              slot_tc_uneq_count[port][s] = filter[4:1];
              put_status_bit(s, STATUS_TC_UNEQ, filter[0]);
  
@@ -53,7 +53,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                  tc_hunt_frame(s, n1[1:0]);
              put_status_bit(s, STATUS_LTC, !slot_tc_aligned[port][s]);
  
-@@ -1011,9 +1015,10 @@
+@@ -1027,9 +1031,10 @@
                              frame_error = frame_error && !data[1];
                              frame_missing = frame_missing && !data[2];
                              acc_refused = acc_refused && !data[3];
@@ -77,7 +77,7 @@ is cleared by writing one to it. Applies after eco1.patch.
      output logic         busy
  );
  
-@@ -1029,6 +1032,7 @@
+@@ -1031,6 +1034,7 @@
      logic [2:0]  label_ais_cause;
  
      logic [47:0] tc_frame_next;
@@ -85,7 +85,7 @@ is cleared by writing one to it. Applies after eco1.patch.
      logic [2:0]  tc_request;
      logic [11:0] tc_request_index;
      logic [23:0] tc_request_byte;
-@@ -1088,6 +1092,7 @@
+@@ -1090,6 +1094,7 @@
              .frame_gap        (walk_frame_gap),
              .frame_lost       (frames_since_loss != 2'd0),
              .frame_state_next (tc_frame_next[16 * k +: 16]),
@@ -93,7 +93,7 @@ is cleared by writing one to it. Applies after eco1.patch.
              .request          (tc_request[k]),
              .request_index    (tc_request_index[4 * k +: 4]),
              .request_byte     (tc_request_byte[8 * k +: 8]),
-@@ -1513,6 +1518,17 @@
+@@ -1515,6 +1520,17 @@
          end
      end
  
@@ -171,7 +171,7 @@ is cleared by writing one to it. Applies after eco1.patch.
      // trace requests and the bits to send
 --- a/rtl/port/tcm_port.sv
 +++ b/rtl/port/tcm_port.sv
-@@ -214,6 +214,7 @@
+@@ -216,6 +216,7 @@
      logic [9:0]  sts_slot;
      logic        sts_ack;
      logic [31:0] sts_rdata;
@@ -179,7 +179,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
      oh_engine #(
          .ACC_PATHS (ACC_PATHS)
-@@ -272,6 +273,7 @@
+@@ -274,6 +275,7 @@
          .dfc_valid          (dfc_valid),
          .dfc_up             (dfc_up),
          .dfc_down           (dfc_down),
@@ -187,7 +187,7 @@ is cleared by writing one to it. Applies after eco1.patch.
          .busy               (engine_busy)
      );
  
-@@ -316,6 +318,7 @@
+@@ -318,6 +320,7 @@
          .init_done       (init_done),
          .ev_malformed    (ev_malformed),
          .ev_missing      (ev_missing),

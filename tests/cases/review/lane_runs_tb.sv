@@ -44,6 +44,7 @@ module lane_runs_tb;
     logic         lane_run_end;
     logic [3:0]   lane_run_row;
     logic         lane_frame_start;
+    logic         lane_frame_count;
     logic         lane_frame_discard;
     logic [2:0]   ais_wr_en = '0;
     logic [7:0]   ais_wr_pos = '0;
