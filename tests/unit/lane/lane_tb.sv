@@ -902,6 +902,18 @@ module lane_tb;
         fsync_request = 1'b1;
         good_frame(4);
 
+        // Two whole frames without ing_sof: the first breaks the good frame
+        // at its first word, and each counts as a frame at its row 1.
+        $display("two frames without ing_sof");
+        for (int f = 0; f < 2; f++) begin
+            for (int r = 1; r <= 9; r++) begin
+                run(TOH, 288, r, -1, (f == 0 && r == 1) ? 0 : -1);
+                run(POH, 96, r, -1, -1);
+                run(PAY, 384, r, -1, -1);
+            end
+        end
+        good_frame(4);
+
         $display("early ing_sof");
         for (int r = 1; r <= 4; r++) good_row(r, 4);
         run(TOH, 288, 1, 0, 0);
