@@ -72,7 +72,10 @@ def check_utilization():
     used = sum(area_um2(start, inst.getMaster()) for inst in start.getInsts())
     utilization = used / (width * height)
     print(f"starting utilization {100 * utilization:.2f}%, core {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
-    if not UTILIZATION - 0.01 <= utilization <= UTILIZATION + 0.002:
+    # 46% to the whole percent, as the requirements give it. The core was
+    # sized at 46% for the netlist of runs/port-place-6, and the die limit
+    # of 33,100 um2 leaves it no room to grow with the netlist.
+    if not UTILIZATION - 0.005 <= utilization < UTILIZATION + 0.005:
         fail("utilization", f"starting utilization {100 * utilization:.2f}% is not {100 * UTILIZATION:.0f}%")
     if abs(width / height - ASPECT) > 0.01:
         fail("utilization", f"core aspect {width / height:.3f} is not {ASPECT}")
