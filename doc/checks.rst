@@ -246,7 +246,8 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant draws leave these survivors at ``tcm_port`` and
-``tcm_top``, in the landing checks on the sources of commit c8ca038. The same
+``tcm_top``, in the landing checks on the sources of commit c8ca038 and
+again on those of commit 90f7d73 (the same draws at both levels). The same
 mutants survived the whole runs of release 1.0, where two of them carried
 other draw numbers (28 for 29 in the partition, 4 for 5 in the top) and one
 more mutant survived there (the TC error flag cleared at frame 17 instead of

@@ -12,11 +12,11 @@ ring slave and the defect summary. The specification is
 [doc/physical.rst](doc/physical.rst), and the integration notes for the chip
 team are in [doc/integration.rst](doc/integration.rst).
 
-![tcm_port routed](runs/img/port-route-9.png)
+![tcm_port routed](runs/img/port-route-10.png)
 
-`tcm_port` on the present RTL as signed off in runs/port-route-9 (release
-1.0's partition is in runs/img/port-route-6.png, and its whole top in
-runs/img/top-route-8.png).
+`tcm_port` on the present RTL as routed in runs/port-route-10, not signed
+off (its port skew is open; release 1.0's partition is in
+runs/img/port-route-6.png, and its whole top in runs/img/top-route-8.png).
 
 ## Release 1.0
 
@@ -40,10 +40,13 @@ Release 1.0 was made from RTL that has three faults found later by tests at
 the top's pins: a slot that stopped being a path head kept its B3
 compensation and altered its row 2 byte in every frame, one discarded frame
 put every aligned TC sink one frame behind until it lost multiframe
-alignment, and an originated TC never sent IEC 1110 for an incoming AIS. The
-sources are mended since commit f9a657b (see Status), so the present RTL is
-not the RTL of these layouts, and the closed items below are closed for
-release 1.0 only.
+alignment, and an originated TC never sent IEC 1110 for an incoming AIS. A
+fourth was found after those were mended: a frame that arrived without an
+`ing_sof` on its first word did the same to the TC sinks and put the port's
+originated multiframe one frame behind. The sources are mended since
+commits f9a657b and b00bf13 (see Status), so the present RTL is not the RTL
+of these layouts, and the closed items below are closed for release 1.0
+only.
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -62,8 +65,8 @@ routing check finds 8 markers that port-route-7 carries as well.
 | lane throughput | 1 word a cycle | 1.0 | 1.0 | bench, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (spread 0) | 6 (spread 0) | bench, every run |
 | bench runs | all pass, under 40 s | `tcm_port` 11 of 11, `tcm_top` 11 of 11 | `tcm_port` 12 of 12, `tcm_top` 12 of 12 | whole sign-off runs |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from the landing checks of commit 8708437 |
-| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from the landing checks of commit 8708437 |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from a CI dry run of commit 90f7d73 |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from a CI dry run of commit 90f7d73 |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
@@ -102,9 +105,13 @@ frame arithmetic (report: the partition's placement in runs/port-route-8,
 setup -103.7 ps at SS through it). The form of commit c8ca038 is proven
 equal in function to that of commit f9a657b by Yosys's equivalence passes
 (160 of 160 points, with the frame gap held to 1 to 76 as the engine makes
-it).
+it). Commit b00bf13 then makes the transmit frame number count a frame that
+arrives without an `ing_sof` on its first word (failing test: `frames`,
+whose new part sends such frames to eight TC sinks and four originated TCs
+of port 3), with the specification, interface description and eco patches
+brought into line in commit 9c356a1.
 
-- `tcm_port` on the present RTL (runs/port-route-8, commit c8ca038): laid
+- `tcm_port` on the RTL of commit c8ca038 (runs/port-route-8): laid
   out again from synthesis with the unchanged flow, routed with no marker,
   and the ECO stage (490 threshold swaps, 34 hold buffers, 631 nets routed
   again with no marker) leaves the flow's timing at setup +5.9 ps at SS and
@@ -119,7 +126,7 @@ it).
   `--record` (15 min 37 s) recorded its figures in runs/signoff.csv and reads
   SIGNOFF OPEN, 27 checks passing and electrical open on its pending row:
   setup +5.9 ps at SS, hold +4.4 ps at FF, 101.8 mW at TT.
-- `tcm_port` `base` on the present RTL (runs/port-route-9): the ECO stage
+- `tcm_port` `base` on the RTL of commit c8ca038 (runs/port-route-9): the ECO stage
   of commit 1cbe32c on runs/port-route-8's routed database swaps the
   driver of that pin's net one threshold flavour faster in place (the
   stage's `repair_design` reads no parasitics on a routed database and had
@@ -127,10 +134,7 @@ it).
   Whole sign-off with `--record` (29 min 16 s): **SIGNOFF PASS**, 28
   checks, among them electrical, slack (setup +5.9 ps at SS, hold +4.4 ps
   at FF), routing, DRC, LVS, IR, gatesim 22 of 22, bench 14 of 14,
-  coverage and mutants; its figures are those in runs/signoff.csv. The
-  top has not been laid out with its views, and the eco revision has not
-  been laid out on it, so the eco revision of the partition and both
-  revisions of the top are open on the present RTL.
+  coverage and mutants. The top has not been laid out with its views.
 - The top from synthesis with runs/port-route-9's views
   (runs/top-route-12, seven threads): the global route ends at -281.3 ps
   setup and +12.4 ps hold on its estimates. Its detailed route first
@@ -144,9 +148,8 @@ it).
   (`move_edge_jogs`): on that global route 27 guides on the five nets, and
   no guide is left inside a partition. With it the detailed route of the
   same global route ended with no marker (7,784 -> 0 in seven passes, 1 h
-  02 min at seven threads). The stages after the route had not ended at
-  the commit of this text, so the top is not timed or signed off on the
-  present RTL.
+  02 min at seven threads). The stages after the route were not run to
+  their end, and the top is not timed or signed off on the present RTL.
 - ECO 1 on runs/port-route-9's partition (runs/port-eco-3): the patch adds
   136 cells as before, and its held-net route diverged (10, 15, 98, 110
   markers after rounds 1 to 4); it was stopped, and ECO 1 is now routed by
@@ -155,7 +158,7 @@ it).
   +4.4 ps at BC, 136 added and 0 moved (ECO COUNT PASS). ECO 2's patch on
   it adds 17 cells and removes two (`u_regs._1334_`, `u_regs._1339_`,
   now the eco sign-off's `[frozen]` exceptions).
-- `tcm_port` `eco` on the present RTL (runs/port-eco-4): ECO 2 routed by
+- `tcm_port` `eco` on the RTL of commit c8ca038 (runs/port-eco-4): ECO 2 routed by
   the clean-up stage in two sessions (43 min), then 68 threshold swaps;
   flow setup +9.2 ps at WC, hold +4.4 ps at BC, ECO COUNT PASS (17 added,
   2 removed, 0 moved). Its whole sign-off with `--record` (29 min 32 s)
