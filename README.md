@@ -28,8 +28,9 @@ out on the routed partition by scripted stages (`make port-eco1`, `make
 port-eco`). The figures below come from the runs named in each row, made
 with the scripts of commit 4c6d1cf, and every whole sign-off run was
 recorded in [runs/signoff.csv](runs/signoff.csv). Its `tcm_port` rows now
-hold runs/port-route-9's figures (the same as runs/port-route-8's), and release 1.0's stand in that file at
-commit c705e55.
+hold runs/port-route-10's figures (the present RTL, whose sign-off fails
+its port skew); runs/port-route-9's stand in that file at commit 37d569d and
+release 1.0's at commit c705e55.
 
 | level | `base` | `eco` |
 |---|---|---|
@@ -111,6 +112,22 @@ whose new part sends such frames to eight TC sinks and four originated TCs
 of port 3), with the specification, interface description and eco patches
 brought into line in commit 9c356a1.
 
+- `tcm_port` on the present RTL (runs/port-route-10, RTL of commit
+  90f7d73, flow scripts as for runs/port-route-9): laid out again from
+  synthesis (53,491 cells, 46.28% of the core at the start; the floorplan
+  check now holds the start to 46% to the whole percent, commit 69fa000,
+  since the die limit leaves no room to grow the core), routed with no
+  marker in 1 h 29 min, and the ECO stage's 250 threshold swaps in place
+  leave the flow's timing at setup +6.4 ps at WC and hold +2.2 ps at BC.
+  Whole sign-off with `--record` (about 61 min): SIGNOFF FAIL, 27 checks
+  pass (slack with setup +6.4 ps at SS and hold +2.2 ps at FF, electrical,
+  routing, DRC, LVS, equiv, IR, gatesim 22 of 22, bench 14 of 14, coverage,
+  mutants) and clocks fails on the port skew, 54.6 ps at SS against 47.05
+  ps (20 of 340 port registers, from one leaf buffer's 60 ps input wire; a
+  `signoff/pending` row, no repair made yet). Its figures are now the
+  `tcm_port` rows of runs/signoff.csv. ECO 1 on it was stopped in its
+  clean-up route when memory ran short, and ECO 2 was not run, so the eco
+  revision is not laid out on the present RTL.
 - `tcm_port` on the RTL of commit c8ca038 (runs/port-route-8): laid
   out again from synthesis with the unchanged flow, routed with no marker,
   and the ECO stage (490 threshold swaps, 34 hold buffers, 631 nets routed
@@ -301,7 +318,10 @@ brought into line in commit 9c356a1.
   machine.
 
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
-runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-8
+runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-10
+comes from the RTL of commit 90f7d73 with the flow scripts of commit
+1cbe32c (unchanged since), and its sign-off was run with the sign-off
+configuration of that RTL commit (unchanged since). runs/port-route-8
 comes from the RTL of commit c8ca038 and the flow of commit 4c6d1cf, and
 runs/port-route-9 from its routed database with the ECO stage of commit
 1cbe32c. runs/top-route-12 comes from the scripts of commit 4225a55 up to
