@@ -87,7 +87,11 @@ The clock path of ``u_engine/dfc_up[4]`` at WC on the final extraction
 which about 60 ps is the wire from ``clkbuf_6_26_0_clk_gated`` (14 leaf
 buffers on 40.9 fF) to its input; the register is clocked at 338 ps, where
 ``u_engine/dfc_up[0]``, on another branch, is clocked at 277 ps. At SS 185
-sinks arrive later than 357 ps. The trees of ``port-route-8`` and
+sinks arrive later than 357 ps. The parent sits at (73.1, 94.5) um, and
+all 14 of its leaf buffers lie between (94, 52) and (121, 61) um, 56 to 90
+um away (read from the final database), so the whole branch hangs on long
+wires and ``clkbuf_leaf_500_clk_gated`` is the farthest. Why the tree put
+the parent there was not read. The trees of ``port-route-8`` and
 ``port-route-9`` passed this check with the same script.
 
 What is open
@@ -96,9 +100,9 @@ What is open
 - The top has not been laid out with this partition's views, so the top is
   not timed or signed off on the present RTL.
 - The partition's port skew (a ``signoff/pending`` row): no repair made.
-  The next one is a new parent for that leaf buffer by a scripted ECO on
-  the routed database, or a bound on the leaves' input wires at the clock
-  tree stage.
+  The next one is that parent moved among its leaves (a scripted ECO on
+  the routed database, with its two nets routed again), or a step at the
+  clock tree stage that keeps each buffer near the sinks it drives.
 - The eco revision: ECO 1 on this partition (patch, placement: 0 cells
   moved, 281 nets to route again) was stopped in its clean-up route (977 ->
   151 markers after two passes), when the machine's memory ran short beside
