@@ -91,7 +91,15 @@ sinks arrive later than 357 ps. The parent sits at (73.1, 94.5) um, and
 all 14 of its leaf buffers lie between (94, 52) and (121, 61) um, 56 to 90
 um away (read from the final database), so the whole branch hangs on long
 wires and ``clkbuf_leaf_500_clk_gated`` is the farthest. Why the tree put
-the parent there was not read. The trees of ``port-route-8`` and
+the parent there was not read.
+
+A probe on the final database with placement estimates (clock wires on
+M5's figure, WC): as placed, ``u_engine/dfc_up[4]`` is clocked at 380.6 ps
+and ``u_engine/dfc_up[0]`` at 340.0 ps; with the parent moved to (104, 56)
+um among its leaves, and nothing else changed, ``dfc_up[4]`` is clocked at
+360.5 ps (the parent's input wire adds 21 ps, the leaf's input wire loses
+42 ps). The probe did not legalize the cell or route anything, so it only
+says that moving the parent takes about 20 ps off that branch. The trees of ``port-route-8`` and
 ``port-route-9`` passed this check with the same script.
 
 What is open
