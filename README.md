@@ -360,7 +360,9 @@ checks of runs/top-route-9, and one of commit f41147d in 16.7 minutes
 clone of commit 8708437 passed in 19.5 minutes (1,167 s) at low priority
 beside the partition's detailed route of runs/port-route-8, and one of
 commit 06a6e03 in 15.1 minutes (904 s) at low priority beside the top's
-detailed route of runs/top-route-12.
+detailed route of runs/top-route-12. A clean clone of commit 37d569d passed in 25.4
+minutes (1,527 s) at low priority beside the whole sign-off of
+runs/port-route-10.
 
 Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
 runs the sign-off and the project's own checks on each (doc/checks.rst),
