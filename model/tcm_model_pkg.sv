@@ -160,9 +160,11 @@ package tcm_model_pkg;
         int transmit_frame;
 
         // TOH runs since the last ing_sof, 1 to 9 and wrapping after row 9,
-        // in frame or not, and whether a frame has started since reset
+        // in frame or not, whether a frame has started since reset, and
+        // whether the last TOH run came after row 9 without ing_sof
         int toh_row;
         bit framed;
+        bit after_row9;
 
         // Row 9 walks: transmit frame of the last one, frames since it, and
         // walks since the last frame that had none
@@ -206,6 +208,7 @@ package tcm_model_pkg;
             transmit_frame = 0;
             toh_row = 0;
             framed = 1'b0;
+            after_row9 = 1'b0;
             row9_frame = 0;
             row9_gap = 1;
             walks_since_loss = 0;
@@ -451,11 +454,15 @@ package tcm_model_pkg;
             broken = 1'b0;
             run_ended = 1'b0;
 
-            // Row 1 of a frame that arrives without ing_sof still moves the
-            // transmit frame number on, once a frame has started after reset.
+            // A frame that arrives without ing_sof still moves the transmit
+            // frame number on, once a frame has started after reset: the TOH
+            // run after row 9 without ing_sof is its row 1 when the next TOH
+            // run has no ing_sof either, and it counts there. Where a stray
+            // TOH marker made that run inside a frame, ing_sof opens the next.
             if (kind == KIND_TOH && run_start) begin
-                if (!sof && toh_row == 9 && framed)
+                if (!sof && after_row9 && framed)
                     transmit_frame = transmit_frame % MULTIFRAME + 1;
+                after_row9 = !sof && toh_row == 9;
                 toh_row = (sof || toh_row == 9) ? 1 : toh_row + 1;
             end
 

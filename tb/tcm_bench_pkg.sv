@@ -253,7 +253,9 @@ package tcm_bench_pkg;
         SHAPE_SOF_INSIDE_TOH,
         SHAPE_TOH_AND_POH,
         SHAPE_TOH_SHORT,
-        SHAPE_POH_IN_PAYLOAD
+        SHAPE_POH_IN_PAYLOAD,
+        SHAPE_TOH_IN_POH,
+        SHAPE_TOH_IN_PAYLOAD
     } shape_t;
 
     typedef enum int {
@@ -533,15 +535,20 @@ package tcm_bench_pkg;
                         end
                     end
                     fold(group, data);
-                    push(words, 1'b0, 1'b0, 1'b1, data);
+                    if (row == shape_row && shape == SHAPE_TOH_IN_POH && i == 40) begin
+                        push(words, 1'b0, 1'b1, 1'b0, data);
+                    end else begin
+                        push(words, 1'b0, 1'b0, 1'b1, data);
+                    end
                 end
 
                 // payload columns
                 for (int i = 0; i < payload_words; i++) begin
                     bit [63:0] data = with_path_ais(i % GROUPS, random_word());
                     bit poh = row == shape_row && shape == SHAPE_POH_IN_PAYLOAD && i == 200;
+                    bit toh = row == shape_row && shape == SHAPE_TOH_IN_PAYLOAD && i == 335;
                     fold(i % GROUPS, data);
-                    push(words, 1'b0, 1'b0, poh, data);
+                    push(words, 1'b0, toh, poh, data);
                 end
                 if (shape == SHAPE_EARLY_SOF && row == rows) begin
                     push_idle(words, last_row_gap);

@@ -1619,6 +1619,114 @@
         check_summary();
     endtask
 
+    // Frames with one stray TOH marker, which the frame checks discard and
+    // whose rows then hold ten TOH runs: a word inside a TOH run with both
+    // markers, a POH word with the TOH marker alone, and a payload word with
+    // the TOH marker. Ports 1 to 3 each get two such frames (loop frames 96
+    // and 170), of two kinds in different rows. Each frame counts once, so
+    // the eight TC sinks of every port, aligned at frame 8, stay aligned and
+    // take TC-RDI and ODI from frames 73 and 74, and the four originated N1
+    // carry the bits of their own transmit frame, except the frame right
+    // after each stray one, which sends the N1 prepared for it.
+    task automatic test_tc_stray();
+        localparam int FRAMES = 260;
+        localparam int FIRST_STRAY = 96;
+        localparam int SECOND_STRAY = 170;
+        bit [31:0] words [SLOTS];
+        int sinks [8] = '{0, 1, 2, 300, 301, 600, 601, 700};
+        int origins [4] = '{10, 310, 610, 710};
+        int tim_sinks [3] = '{1, 301, 700};
+        shape_t first_shape [1:3] = '{SHAPE_TOH_AND_POH, SHAPE_TOH_IN_POH, SHAPE_TOH_IN_PAYLOAD};
+        int first_row [1:3] = '{3, 7, 2};
+        shape_t second_shape [1:3] = '{SHAPE_TOH_IN_POH, SHAPE_TOH_IN_PAYLOAD, SHAPE_TOH_AND_POH};
+        int second_row [1:3] = '{1, 5, 9};
+        int first [1:3];
+        start_run();
+        watchdog_ns = $realtime + 2_400_000.0;
+        random_idle = 0;
+
+        for (int q = 1; q < PORTS; q++) begin
+            first[q] = source[q].frames_built;
+            foreach (words[s]) begin
+                words[s] = '0;
+            end
+            foreach (sinks[i]) begin
+                int s = sinks[i];
+                words[s] = sts1_config(8'h02) | cfg_tc((i % 2 == 1) ? TC_TERMINATE : TC_MONITOR);
+                source[q].n1_source[s] = N1_TC_SOURCE;
+                source[q].tc_frame[s] = 1;
+                source[q].tc_apid[s] = make_trace($sformatf("TC STRAY %0d %0d", q, s));
+                source[q].tc_rdi[s] = (s == 0 || s == 600);
+                source[q].tc_odi[s] = (s == 2 || s == 600);
+            end
+            foreach (tim_sinks[i]) begin
+                int s = tim_sinks[i];
+                words[s] |= CFG_TC_TIM_EN;
+                trace_write(q, s, trace_line(make_trace(""), source[q].tc_apid[s]));
+            end
+            foreach (origins[i]) begin
+                int s = origins[i];
+                source[q].tc_apid[s] = make_trace($sformatf("TC ORIGIN %0d %0d", q, s));
+                words[s] = sts1_config(8'h02) | cfg_tc(TC_ORIGINATE);
+                trace_write(q, s, trace_line(make_trace(""), source[q].tc_apid[s]));
+            end
+            configure(q, words);
+        end
+
+        for (int f = 0; f < FRAMES; f++) begin
+            for (int q = 1; q < PORTS; q++) begin
+                if (f == FIRST_STRAY) begin
+                    source[q].shape = first_shape[q];
+                    source[q].shape_row = first_row[q];
+                end
+                if (f == SECOND_STRAY) begin
+                    source[q].shape = second_shape[q];
+                    source[q].shape_row = second_row[q];
+                end
+            end
+            run_frames(4'b1110, 1);
+
+            if (f == 6 || f == 11 || f == 95 || f == 120 || f == 150 || f == 169 || f == 200 || f == 230
+                    || f == FRAMES - 1) begin
+                settle();
+                for (int q = 1; q < PORTS; q++) begin
+                    foreach (sinks[i]) begin
+                        int s = sinks[i];
+                        bit [12:0] status = '0;
+                        status[ST_LTC] = f == 6;
+                        status[ST_TC_RDI] = f >= 73 && (s == 0 || s == 600);
+                        status[ST_ODI] = f >= 73 && (s == 2 || s == 600);
+                        slot_expect(q, s, status, 13'h0360, $sformatf("after frame %0d", f));
+                    end
+                end
+                check_summary();
+            end
+        end
+        for (int q = 1; q < PORTS; q++) begin
+            expect_ltc(q, 0, 32'h0, "no loss of TC multiframe after frames with a stray TOH marker");
+            port_expect(q, REG_FRAME_EVENTS, 32'h2, 32'hFFFF, "malformed frames with a stray TOH marker");
+        end
+
+        // Originated N1: loop frame f has transmit frame f + 1, and the frame
+        // after each stray one carries the bits of the stray one.
+        for (int q = 1; q < PORTS; q++) begin
+            for (int f = 1; f < FRAMES; f++) begin
+                int number = f % 76 + 1;
+                if (f == FIRST_STRAY || f == SECOND_STRAY) begin
+                    continue;
+                end
+                if (f == FIRST_STRAY + 1 || f == SECOND_STRAY + 1) begin
+                    number = (f - 1) % 76 + 1;
+                end
+                foreach (origins[i]) begin
+                    expect_n1(q, first[q] + f, origins[i],
+                              {4'b1001, 2'b00, source[q].multiframe_bits(origins[i], number)});
+                end
+            end
+        end
+        check_summary();
+    endtask
+
     // Macros start random. Clean traffic after reset must give no counts,
     // no defects and no sticky bits, and the first B3 compare is skipped.
     task automatic test_init();

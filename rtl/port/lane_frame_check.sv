@@ -5,7 +5,8 @@
 // A word is live when it belongs to a good frame, which only an ing_sof at
 // the first word of a TOH run can open, and only after initialization. Rows
 // count TOH runs from the last ing_sof and wrap after row 9, so the TOH run
-// after row 9 without ing_sof is row 1 of a frame that arrived without it.
+// after row 9 without ing_sof is row 1 of a frame that arrived without it,
+// unless a stray TOH marker made one run more and ing_sof opens the next.
 // We also keep here whether the next good frame must restart the
 // compensation.
 module lane_frame_check (
@@ -106,11 +107,16 @@ module lane_frame_check (
     assign opens = toh_opens & sof & init_done;
 
     // A frame passes at every word that opens a good frame and, once a frame
-    // has opened after reset, at row 1 of every frame that arrives without
-    // ing_sof, so that the transmit frame number counts every frame.
+    // has opened after reset, at row 2 of every frame that arrives without
+    // ing_sof, so that the transmit frame number counts every frame once. A
+    // TOH run after row 9 without ing_sof is such a frame's row 1 only when
+    // the next TOH run has no ing_sof either: where a stray TOH marker inside
+    // a frame made one run more, ing_sof opens the next run and the frame
+    // counts there alone.
     logic framed;
+    logic after_missing_sof;
 
-    assign frame_count = valid & (opens | (framed & missing_sof));
+    assign frame_count = valid & (opens | (framed & after_missing_sof & toh_opens & !sof));
 
     assign live          = valid & (opens | (in_frame & !breaks));
     assign frame_start   = valid & opens;
@@ -132,6 +138,7 @@ module lane_frame_check (
             row_count  <= '0;
             in_frame   <= 1'b0;
             framed     <= 1'b0;
+            after_missing_sof <= 1'b0;
         end else if (valid) begin
             last_kind  <= kind;
             next_group <= column_end ? 7'd0 : group + 7'd1;
@@ -139,6 +146,9 @@ module lane_frame_check (
             row_count  <= row;
             in_frame   <= opens | (in_frame & !breaks);
             framed     <= framed | opens;
+            if (toh_opens) begin
+                after_missing_sof <= missing_sof;
+            end
         end
     end
 

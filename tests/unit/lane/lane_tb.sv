@@ -313,10 +313,12 @@ module lane_tb;
     logic word_breaks = 1'b0;
 
     // TOH runs since the last ing_sof, wrapping after row 9, for the frame
-    // count: class of the last valid word (0 none, 1 TOH, 2 POH, 3 payload)
+    // count: class of the last valid word (0 none, 1 TOH, 2 POH, 3 payload),
+    // and whether the last TOH run came after row 9 without ing_sof
     int   toh_rows = 0;
     int   last_class = 0;
     logic framed = 1'b0;
+    logic after_row9 = 1'b0;
 
     // One word per cycle: every cycle is driven by exactly one call.
     task automatic send(input logic valid, input logic sof, input logic toh, input logic poh,
@@ -350,6 +352,7 @@ module lane_tb;
             toh_rows = 0;
             last_class = 0;
             framed = 1'b0;
+            after_row9 = 1'b0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
             for (int s = 0; s < 768; s++) begin
@@ -396,7 +399,9 @@ module lane_tb;
             begin
                 int word_class = (toh && poh) ? 0 : toh ? 1 : poh ? 2 : 3;
                 if (word_class == 1 && last_class != 1) begin
-                    counted = !sof && toh_rows == 9 && framed;
+                    // a frame without ing_sof counts at its second TOH run
+                    counted = !sof && after_row9 && framed;
+                    after_row9 = !sof && toh_rows == 9;
                     toh_rows = (sof || toh_rows == 9) ? 1 : toh_rows + 1;
                 end
                 last_class = word_class;
@@ -903,7 +908,7 @@ module lane_tb;
         good_frame(4);
 
         // Two whole frames without ing_sof: the first breaks the good frame
-        // at its first word, and each counts as a frame at its row 1.
+        // at its first word, and each counts as a frame at its row 2.
         $display("two frames without ing_sof");
         for (int f = 0; f < 2; f++) begin
             for (int r = 1; r <= 9; r++) begin
@@ -912,6 +917,40 @@ module lane_tb;
                 run(PAY, 384, r, -1, -1);
             end
         end
+        good_frame(4);
+
+        // One stray TOH marker inside a frame makes one TOH run more, so the
+        // frame's own row 9 TOH run is the tenth and the next frame's ing_sof
+        // comes one run early: each frame counts once, at its ing_sof. The
+        // marker lies inside a TOH run with the POH marker too, on a POH word
+        // and on a payload word, each in a frame of its own.
+        $display("stray TOH marker inside a TOH run");
+        for (int r = 1; r <= 2; r++) good_row(r, 4);
+        run(TOH, 100, 3, -1, -1);
+        run(BOTH, 1, 3, -1, 0);
+        run(TOH, 187, 3, -1, -1);
+        run(POH, 96, 3, -1, -1);
+        run(PAY, 384, 3, -1, -1);
+        for (int r = 4; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+
+        $display("stray TOH marker on a POH word");
+        for (int r = 1; r <= 6; r++) good_row(r, 4);
+        run(TOH, 288, 7, -1, -1);
+        run(POH, 30, 7, -1, -1);
+        run(TOH, 1, 7, -1, 0);
+        run(POH, 65, 7, -1, -1);
+        run(PAY, 384, 7, -1, -1);
+        for (int r = 8; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+
+        $display("stray TOH marker on a payload word");
+        for (int r = 1; r <= 8; r++) good_row(r, 4);
+        run(TOH, 288, 9, -1, -1);
+        run(POH, 96, 9, -1, -1);
+        run(PAY, 335, 9, -1, -1);
+        run(TOH, 1, 9, -1, 0);
+        run(PAY, 48, 9, -1, -1);
         good_frame(4);
 
         $display("early ing_sof");
