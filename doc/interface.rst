@@ -65,9 +65,13 @@ unchanged except in the first frame after the slot stopped being a path head
 
 A frame whose first word has no ``ing<q>_sof`` is discarded and leaves
 unchanged, and it counts in FRAME_EVENTS as a malformed frame when the frame
-before it was good. It still counts as a frame for the port's TC multiframe, so the TC sinks of the port stay
-aligned and its originated TCs stay in step (specification, TC sink and TC
-source).
+before it was good. It still counts as a frame for the port's TC multiframe,
+so the TC sinks of the port stay aligned and its originated TCs stay in step
+(specification, TC sink and TC source). A frame with a stray ``ing<q>_toh``
+marker (on a POH or payload word, or after a word with both markers inside a
+TOH run) is discarded at that word and still counts once, at its
+``ing<q>_sof``, although its rows then hold ten TOH runs (specification,
+Frame checks).
 
 Alarms
 ~~~~~~
