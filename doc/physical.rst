@@ -386,6 +386,19 @@ GDS          ``port_gds.py``       ``6_final.gds``
 count        ``eco_count.py``      ``count.txt``: cells added and moved
 ===========  ====================  ==================================================
 
+The base partition has an ECO of its own in the same stages (``make
+port-base-eco``, folder ``build/eco_phys/base``, cell prefix ``eco0``): the
+present sources, unpatched, on a routed partition laid out from earlier
+sources, which ``PORT_ECO_START`` names (a folder with its ``6_final.odb`` and
+``1_synth.v``, kept apart from ``build/port`` so that the changed sources do
+not lay it out again). Its placement stage also moves every clock buffer
+whose sinks' centre lies more than 40 um from it to that centre
+(``clock_moves.tcl``), legalized and routed again with the new cells, and its
+final stage makes threshold swaps in place as ECO 2's does. ECO 1 then starts
+from its result (``ECO_START=build/eco_phys/base/6_final.odb
+ECO_START_SYNTH=build/eco_phys/base/1_synth.v``), and the base sign-off reads
+it with ``-D port_build=build/eco_phys/base``.
+
 The route and clean-up stages share their code for wires, markers and router
 sessions (``eco_wires.py``). ``make port-eco-image-<revision>`` draws a
 revision's final database with its new cells in red.

@@ -11,6 +11,8 @@ ECO_NICE ?= nice
 # Each tree is the base sources with its patches applied in order
 ECO_PATCHES_eco1 := eco/eco1.patch
 ECO_PATCHES_eco  := eco/eco1.patch eco/eco2.patch
+# The base sources unpatched, for the base partition's own ECO
+ECO_PATCHES_base :=
 
 # A tree is rebuilt when the content of a base source or of one of its
 # patches changes. The stamp holds the sha1 of all of them and is rewritten

@@ -4,10 +4,15 @@ design = "designs/tcm_port.json"
 # default time-outs on a shared machine.
 patience = 2
 
+# The partition's layout folder: build/port from the flow, or the folder
+# of the base partition's own ECO (-D port_build=build/eco_phys/base)
+[vars]
+port_build = "build/port"
+
 [files]
-synth = "build/port/1_synth.v"
-odb = "build/port/6_final.odb"
-gds = "build/port/6_final.gds"
+synth = "$port_build/1_synth.v"
+odb = "$port_build/6_final.odb"
+gds = "$port_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -64,8 +64,8 @@ $(ECO_PORT_BUILD)/$(1)/design.json: designs/tcm_port.json $(ECO_SRC)/$(2)/.appli
 # The patched database placed, its changed nets routed, and the final
 # database with its extraction
 $(ECO_PORT_BUILD)/$(1)/placed.odb: $(ECO_PORT_BUILD)/$(1)/patch.tcl \
-		$$(call hashed,flow/tcm_port/eco_change.tcl flow/tcm_port/open.tcl $(PORT_SDC))
-	ECO_NAME=$(3) PORT_BUILD=$(ECO_PORT_BUILD)/$(1) \
+		$$(call hashed,flow/tcm_port/eco_change.tcl flow/tcm_port/clock_moves.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	ECO_NAME=$(3) PORT_BUILD=$(ECO_PORT_BUILD)/$(1) ECO_CLOCK_MOVES=$(if $(ECO_CLOCK_MOVES_$(1)),1,0) \
 		$(ECO_OPENROAD) flow/tcm_port/eco_change.tcl > $(ECO_PORT_BUILD)/$(1)/logs/change.log 2>&1 || \
 		(tail -40 $(ECO_PORT_BUILD)/$(1)/logs/change.log; exit 1)
 	test -s $$@
@@ -135,6 +135,23 @@ ECO_CLEAN_FROM_eco  := placed
 ECO_SWAPS_eco1 :=
 ECO_SWAPS_eco  := 1
 
+# The base partition's own ECO: the present sources patched into a routed
+# partition laid out from earlier sources (PORT_ECO_START, a folder with its
+# 6_final.odb and 1_synth.v, kept apart from PORT_BUILD so that the changed
+# sources do not lay it out again), with its far clock buffers moved among
+# their sinks. Its cells take the prefix eco0, which the patch's register
+# names allow for. ECO 1 and ECO 2 then start from its result (ECO_START and
+# ECO_START_SYNTH, set as in the README).
+PORT_ECO_START ?= build/port_start
+ECO_CLEAN_FROM_base := placed
+ECO_SWAPS_base := 1
+ECO_CLOCK_MOVES_base := 1
+
+$(eval $(call eco_stage,base,base,eco0,$(PORT_ECO_START)/6_final.odb,$(PORT_ECO_START)/1_synth.v))
+
+.PHONY: port-base-eco
+port-base-eco: $(addprefix $(ECO_PORT_BUILD)/base/,6_final.odb 6_final.gds)
+
 $(eval $(call eco_stage,eco1,eco1,eco1,$(ECO_START),$(ECO_START_SYNTH)))
 $(eval $(call eco_stage,eco,eco,eco2,$(ECO_PORT_BUILD)/eco1/6_final.odb,$(ECO_PORT_BUILD)/eco1/1_synth.v))
 
@@ -153,8 +170,11 @@ port-eco-image-$(1):
 endef
 $(foreach revision,eco1 eco,$(eval $(call eco_image,$(revision))))
 
-# Whole sign-off of each revision
-.PHONY: port-eco1-signoff port-eco-signoff
+# Whole sign-off of each revision, and of the base partition after its own ECO
+.PHONY: port-base-eco-signoff port-eco1-signoff port-eco-signoff
+port-base-eco-signoff: port-base-eco
+	signoff run signoff/tcm_port.toml -j $(NUM_CORES) -D port_build=$(ECO_PORT_BUILD)/base
+
 port-eco1-signoff: port-eco1
 	signoff run signoff/tcm_port.eco1.toml -j $(NUM_CORES) -D eco_build=$(ECO_PORT_BUILD) -D tree=$(ECO_SRC)/eco1 \
 		-D start=$(ECO_START)

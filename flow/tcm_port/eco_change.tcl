@@ -57,6 +57,9 @@ set eco_cells {}
 set eco_names {}
 source $build/patch.tcl
 puts "ECO $eco: [llength $eco_cells] cells added, [llength $eco_nets] nets changed"
+if {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES)} {
+  source flow/tcm_port/clock_moves.tcl
+}
 
 # Room for the new cells
 # Rows are filled before routing, so the spare room around the changed
