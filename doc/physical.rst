@@ -394,10 +394,14 @@ sources, which ``PORT_ECO_START`` names (a folder with its ``6_final.odb`` and
 not lay it out again). Its placement stage also moves every clock buffer
 whose sinks' centre lies more than 40 um from it to that centre
 (``clock_moves.tcl``), legalized and routed again with the new cells, and its
-final stage makes threshold swaps in place as ECO 2's does. ECO 1 then starts
-from its result (``ECO_START=build/eco_phys/base/6_final.odb
-ECO_START_SYNTH=build/eco_phys/base/1_synth.v``), and the base sign-off reads
-it with ``-D port_build=build/eco_phys/base``.
+final stage makes threshold swaps in place as ECO 2's does. The base flow's
+own repair on extracted parasitics (``eco.tcl``, here hold buffers on scan
+links from the moved branches) and its final stage then run on that result
+in ``build/eco_phys/base/hold``. ECO 1 starts from there
+(``ECO_START=build/eco_phys/base/hold/6_final.odb
+ECO_START_SYNTH=build/eco_phys/base/hold/1_synth.v``), and the base sign-off
+reads it with ``-D port_build=build/eco_phys/base/hold`` (``make
+port-base-eco-signoff``).
 
 The route and clean-up stages share their code for wires, markers and router
 sessions (``eco_wires.py``). ``make port-eco-image-<revision>`` draws a

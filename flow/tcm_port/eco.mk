@@ -149,8 +149,37 @@ ECO_CLOCK_MOVES_base := 1
 
 $(eval $(call eco_stage,base,base,eco0,$(PORT_ECO_START)/6_final.odb,$(PORT_ECO_START)/1_synth.v))
 
+# Then the base flow's own repair on extracted parasitics (eco.tcl) and its
+# final stage, in a folder of their own: moving the clock buffers clocks
+# their registers earlier, and scan links from them into other branches
+# missed hold by 5.9 ps at FF, where the ECO stage's swaps in place have no
+# cell to slow (runs/port-route-11)
+ECO_BASE_HOLD := $(ECO_PORT_BUILD)/base/hold
+
+$(ECO_BASE_HOLD)/droute.odb: $(ECO_PORT_BUILD)/base/6_final.odb
+	mkdir -p $(ECO_BASE_HOLD)/logs
+	cp $(ECO_PORT_BUILD)/base/6_final.spef $(ECO_BASE_HOLD)/droute.spef
+	cp $(ECO_PORT_BUILD)/base/orfs_vars.tcl $(ECO_PORT_BUILD)/base/1_synth.v $(ECO_BASE_HOLD)/
+	cp $< $@
+
+$(ECO_BASE_HOLD)/eco.odb: $(ECO_BASE_HOLD)/droute.odb \
+		$$(call hashed,flow/tcm_port/eco.tcl flow/vt_swaps.tcl flow/tcm_port/wake_swap.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	PORT_BUILD=$(ECO_BASE_HOLD) nice openroad -no_init -exit -threads 8 flow/tcm_port/eco.tcl \
+		> $(ECO_BASE_HOLD)/logs/eco.log 2>&1 || (tail -40 $(ECO_BASE_HOLD)/logs/eco.log; exit 1)
+	test -s $@
+
+$(ECO_BASE_HOLD)/6_final.odb: $(ECO_BASE_HOLD)/eco.odb $$(call hashed,flow/tcm_port/final.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+	PORT_BUILD=$(ECO_BASE_HOLD) nice openroad -no_init -exit -threads 8 flow/tcm_port/final.tcl \
+		> $(ECO_BASE_HOLD)/logs/final.log 2>&1 || (tail -40 $(ECO_BASE_HOLD)/logs/final.log; exit 1)
+	test -s $@
+
+$(ECO_BASE_HOLD)/6_final.gds: $(ECO_BASE_HOLD)/6_final.odb $$(call hashed,scripts/port_gds.py)
+	$(PYTHON) scripts/port_gds.py $(ECO_BASE_HOLD) > $(ECO_BASE_HOLD)/logs/gds.log 2>&1 || \
+		(tail -20 $(ECO_BASE_HOLD)/logs/gds.log; exit 1)
+	test -s $@
+
 .PHONY: port-base-eco
-port-base-eco: $(addprefix $(ECO_PORT_BUILD)/base/,6_final.odb 6_final.gds)
+port-base-eco: $(addprefix $(ECO_BASE_HOLD)/,6_final.odb 6_final.gds)
 
 $(eval $(call eco_stage,eco1,eco1,eco1,$(ECO_START),$(ECO_START_SYNTH)))
 $(eval $(call eco_stage,eco,eco,eco2,$(ECO_PORT_BUILD)/eco1/6_final.odb,$(ECO_PORT_BUILD)/eco1/1_synth.v))
@@ -168,12 +197,12 @@ port-eco-image-$(1):
 		$(ECO_PORT_BUILD)/$(1)/eco_cells.txt
 	$(PYTHON) scripts/layout_image.py $(ECO_PORT_BUILD)/$(1)/reports/final_boxes.txt $(ECO_PORT_BUILD)/$(1)/reports/final.png
 endef
-$(foreach revision,eco1 eco,$(eval $(call eco_image,$(revision))))
+$(foreach revision,base eco1 eco,$(eval $(call eco_image,$(revision))))
 
 # Whole sign-off of each revision, and of the base partition after its own ECO
 .PHONY: port-base-eco-signoff port-eco1-signoff port-eco-signoff
 port-base-eco-signoff: port-base-eco
-	signoff run signoff/tcm_port.toml -j $(NUM_CORES) -D port_build=$(ECO_PORT_BUILD)/base
+	signoff run signoff/tcm_port.toml -j $(NUM_CORES) -D port_build=$(ECO_BASE_HOLD)
 
 port-eco1-signoff: port-eco1
 	signoff run signoff/tcm_port.eco1.toml -j $(NUM_CORES) -D eco_build=$(ECO_PORT_BUILD) -D tree=$(ECO_SRC)/eco1 \
