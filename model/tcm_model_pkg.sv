@@ -56,7 +56,7 @@ package tcm_model_pkg;
     // assigned. Each PortModel takes the next row of these arrays. Loop
     // variables are declared at the top of each method, because Icarus 13
     // crashes when a for-loop variable is passed to a method.
-    localparam int MAX_MODELS = 16;
+    localparam int MAX_MODELS = 24;
     int models_made = 0;
 
     // Configuration and trace lines
@@ -160,11 +160,16 @@ package tcm_model_pkg;
         int transmit_frame;
 
         // TOH runs since the last ing_sof, 1 to 9 and wrapping after row 9,
-        // in frame or not, whether a frame has started since reset, and
-        // whether the last TOH run came after row 9 without ing_sof
+        // in frame or not, whether a frame has started since reset, whether
+        // the last TOH run came after row 9 without ing_sof, and whether the
+        // runs since the last ing_sof are well formed (kind and length of the
+        // present run, in frame or not)
         int toh_row;
         bit framed;
         bit after_row9;
+        bit runs_formed;
+        int any_kind;
+        int any_words;
 
         // Row 9 walks: transmit frame of the last one, frames since it, and
         // walks since the last frame that had none
@@ -209,6 +214,9 @@ package tcm_model_pkg;
             toh_row = 0;
             framed = 1'b0;
             after_row9 = 1'b0;
+            runs_formed = 1'b0;
+            any_kind = KIND_NONE;
+            any_words = 0;
             row9_frame = 0;
             row9_gap = 1;
             walks_since_loss = 0;
@@ -449,22 +457,27 @@ package tcm_model_pkg;
             bit run_start;
             bit broken;
             bit run_ended;
+            bit run_break;
 
             run_start = kind != last_kind;
             broken = 1'b0;
             run_ended = 1'b0;
 
-            // A frame that arrives without ing_sof still moves the transmit
-            // frame number on, once a frame has started after reset: the TOH
-            // run after row 9 without ing_sof is its row 1 when the next TOH
-            // run has no ing_sof either, and it counts there. Where a stray
-            // TOH marker made that run inside a frame, ing_sof opens the next.
+            // A frame that arrives without ing_sof after well-formed runs
+            // still moves the transmit frame number on, once a frame has
+            // started after reset: the TOH run after row 9 without ing_sof is
+            // its row 1 when the next TOH run has no ing_sof either, and it
+            // counts there. The runs are well formed from an ing_sof on the
+            // first word of a TOH run until a run of wrong length or order or
+            // a word with both markers, so stray markers count no frame.
+            run_break = run_breaks(kind);
             if (kind == KIND_TOH && run_start) begin
-                if (!sof && after_row9 && framed)
+                if (!sof && after_row9 && framed && runs_formed && !run_break)
                     transmit_frame = transmit_frame % MULTIFRAME + 1;
                 after_row9 = !sof && toh_row == 9;
                 toh_row = (sof || toh_row == 9) ? 1 : toh_row + 1;
             end
+            runs_formed = (kind == KIND_TOH && run_start && sof) || (runs_formed && !run_break);
 
             // Rules
             if (in_frame) begin
@@ -502,6 +515,28 @@ package tcm_model_pkg;
             end
 
             return run_ended;
+        endfunction
+
+        // Whether this word breaks the length or order of the runs, in frame
+        // or not, and the run it belongs to
+        function bit run_breaks(int kind);
+            bit run_break;
+
+            if (kind == KIND_BOTH)
+                run_break = 1'b1;
+            else if (kind == any_kind)
+                run_break = (kind == KIND_TOH && any_words >= TOH_WORDS)
+                         || (kind == KIND_POH && any_words >= POH_WORDS);
+            else if (kind == KIND_TOH)
+                run_break = !(any_kind == KIND_PAYLOAD && any_words % GROUPS == 0
+                              && any_words >= MIN_PAYLOAD_WORDS);
+            else if (kind == KIND_POH)
+                run_break = !(any_kind == KIND_TOH && any_words == TOH_WORDS);
+            else
+                run_break = !(any_kind == KIND_POH && any_words == POH_WORDS);
+            any_words = kind == any_kind ? any_words + 1 : 1;
+            any_kind = kind;
+            return run_break;
         endfunction
 
         function bit payload_complete();

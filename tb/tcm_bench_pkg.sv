@@ -297,9 +297,12 @@ package tcm_bench_pkg;
         bit tc_odi [SLOTS];
         bit tc_fas_error [SLOTS];
 
-        // shape of the next frame
+        // shape of the next frame, and a second stray marker in it (one of
+        // the SHAPE_TOH_* kinds, or SHAPE_CLEAN for none)
         shape_t shape;
         int shape_row;
+        shape_t shape2;
+        int shape2_row;
 
         // An early ing_sof may follow a last row cut short, with idle
         // cycles in between, so that it lands a set time after a walk starts.
@@ -316,6 +319,8 @@ package tcm_bench_pkg;
             have_previous_spe = 0;
             shape = SHAPE_CLEAN;
             shape_row = 1;
+            shape2 = SHAPE_CLEAN;
+            shape2_row = 1;
             last_row_payload = PAYLOAD_WORDS;
             last_row_gap = 0;
             gap_rate = 0;
@@ -447,6 +452,11 @@ package tcm_bench_pkg;
             end
         endfunction
 
+        // Whether a stray marker of this kind lies in this row
+        function bit stray(int row, shape_t kind);
+            return (row == shape_row && shape == kind) || (row == shape2_row && shape2 == kind);
+        endfunction
+
         // Builds the next frame into words and describes it in info.
         function void build_frame(ref lane_word_t words[$], output FrameInfo info);
             bit [7:0] head_bip [SLOTS];
@@ -454,7 +464,7 @@ package tcm_bench_pkg;
 
             info = new();
             info.number = frames_built;
-            info.mutated = (shape != SHAPE_CLEAN);
+            info.mutated = (shape != SHAPE_CLEAN) || (shape2 != SHAPE_CLEAN);
             info.plan = plan;
             if (shape == SHAPE_EARLY_SOF) begin
                 rows = shape_row;
@@ -486,7 +496,7 @@ package tcm_bench_pkg;
                     if (row == shape_row && shape == SHAPE_SOF_INSIDE_TOH && i == 5) begin
                         sof = 1'b1;
                     end
-                    if (row == shape_row && shape == SHAPE_TOH_AND_POH && i == 100) begin
+                    if (stray(row, SHAPE_TOH_AND_POH) && i == 100) begin
                         poh = 1'b1;
                     end
                     if (row == 4) begin
@@ -535,7 +545,7 @@ package tcm_bench_pkg;
                         end
                     end
                     fold(group, data);
-                    if (row == shape_row && shape == SHAPE_TOH_IN_POH && i == 40) begin
+                    if (stray(row, SHAPE_TOH_IN_POH) && i == 40) begin
                         push(words, 1'b0, 1'b1, 1'b0, data);
                     end else begin
                         push(words, 1'b0, 1'b0, 1'b1, data);
@@ -546,7 +556,7 @@ package tcm_bench_pkg;
                 for (int i = 0; i < payload_words; i++) begin
                     bit [63:0] data = with_path_ais(i % GROUPS, random_word());
                     bit poh = row == shape_row && shape == SHAPE_POH_IN_PAYLOAD && i == 200;
-                    bit toh = row == shape_row && shape == SHAPE_TOH_IN_PAYLOAD && i == 335;
+                    bit toh = stray(row, SHAPE_TOH_IN_PAYLOAD) && i == 335;
                     fold(i % GROUPS, data);
                     push(words, 1'b0, toh, poh, data);
                 end
@@ -564,6 +574,7 @@ package tcm_bench_pkg;
             have_previous_spe = 1;
             frames_built++;
             shape = SHAPE_CLEAN;
+            shape2 = SHAPE_CLEAN;
             last_row_payload = PAYLOAD_WORDS;
             last_row_gap = 0;
         endfunction

@@ -627,6 +627,7 @@ module tcm_tb;
                 test_tc_discard();
                 test_tc_no_sof();
                 test_tc_stray();
+                test_tc_two_strays();
             end
             "init": test_init();
             "accumulators": test_accumulators();

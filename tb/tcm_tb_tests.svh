@@ -1619,16 +1619,25 @@
         check_summary();
     endtask
 
-    // Frames with one stray TOH marker, which the frame checks discard and
-    // whose rows then hold ten TOH runs: a word inside a TOH run with both
-    // markers, a POH word with the TOH marker alone, and a payload word with
-    // the TOH marker. Ports 1 to 3 each get two such frames (loop frames 96
-    // and 170), of two kinds in different rows. Each frame counts once, so
-    // the eight TC sinks of every port, aligned at frame 8, stay aligned and
-    // take TC-RDI and ODI from frames 73 and 74, and the four originated N1
-    // carry the bits of their own transmit frame, except the frame right
-    // after each stray one, which sends the N1 prepared for it.
-    task automatic test_tc_stray();
+    // Frames with stray TOH markers, which the frame checks discard and whose
+    // rows then hold a TOH run more for each marker: a word inside a TOH run
+    // with both markers, a POH word with the TOH marker alone, and a payload
+    // word with the TOH marker. Ports 1 to 3 each get two such frames (loop
+    // frames 96 and 170), each with one or two markers of the kinds and rows
+    // given per port. Each frame counts once, so the eight TC sinks of every
+    // port, aligned at frame 8, stay aligned and take TC-RDI and ODI from
+    // frames 73 and 74, and the four originated N1 carry the bits of their
+    // own transmit frame, except the frame right after each stray one, which
+    // sends the N1 prepared for it.
+    typedef struct {
+        shape_t shape;
+        int row;
+        shape_t shape2;
+        int row2;
+    } strays_t;
+
+    task automatic tc_strays(input string what, input strays_t first_strays [1:3],
+                             input strays_t second_strays [1:3]);
         localparam int FRAMES = 260;
         localparam int FIRST_STRAY = 96;
         localparam int SECOND_STRAY = 170;
@@ -1636,10 +1645,6 @@
         int sinks [8] = '{0, 1, 2, 300, 301, 600, 601, 700};
         int origins [4] = '{10, 310, 610, 710};
         int tim_sinks [3] = '{1, 301, 700};
-        shape_t first_shape [1:3] = '{SHAPE_TOH_AND_POH, SHAPE_TOH_IN_POH, SHAPE_TOH_IN_PAYLOAD};
-        int first_row [1:3] = '{3, 7, 2};
-        shape_t second_shape [1:3] = '{SHAPE_TOH_IN_POH, SHAPE_TOH_IN_PAYLOAD, SHAPE_TOH_AND_POH};
-        int second_row [1:3] = '{1, 5, 9};
         int first [1:3];
         start_run();
         watchdog_ns = $realtime + 2_400_000.0;
@@ -1675,13 +1680,12 @@
 
         for (int f = 0; f < FRAMES; f++) begin
             for (int q = 1; q < PORTS; q++) begin
-                if (f == FIRST_STRAY) begin
-                    source[q].shape = first_shape[q];
-                    source[q].shape_row = first_row[q];
-                end
-                if (f == SECOND_STRAY) begin
-                    source[q].shape = second_shape[q];
-                    source[q].shape_row = second_row[q];
+                if (f == FIRST_STRAY || f == SECOND_STRAY) begin
+                    strays_t strays = f == FIRST_STRAY ? first_strays[q] : second_strays[q];
+                    source[q].shape = strays.shape;
+                    source[q].shape_row = strays.row;
+                    source[q].shape2 = strays.shape2;
+                    source[q].shape2_row = strays.row2;
                 end
             end
             run_frames(4'b1110, 1);
@@ -1703,8 +1707,8 @@
             end
         end
         for (int q = 1; q < PORTS; q++) begin
-            expect_ltc(q, 0, 32'h0, "no loss of TC multiframe after frames with a stray TOH marker");
-            port_expect(q, REG_FRAME_EVENTS, 32'h2, 32'hFFFF, "malformed frames with a stray TOH marker");
+            expect_ltc(q, 0, 32'h0, $sformatf("no loss of TC multiframe after frames with %s", what));
+            port_expect(q, REG_FRAME_EVENTS, 32'h2, 32'hFFFF, $sformatf("malformed frames with %s", what));
         end
 
         // Originated N1: loop frame f has transmit frame f + 1, and the frame
@@ -1725,6 +1729,31 @@
             end
         end
         check_summary();
+    endtask
+
+    task automatic test_tc_stray();
+        strays_t first_strays [1:3] = '{
+            '{SHAPE_TOH_AND_POH, 3, SHAPE_CLEAN, 1},
+            '{SHAPE_TOH_IN_POH, 7, SHAPE_CLEAN, 1},
+            '{SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1}};
+        strays_t second_strays [1:3] = '{
+            '{SHAPE_TOH_IN_POH, 1, SHAPE_CLEAN, 1},
+            '{SHAPE_TOH_IN_PAYLOAD, 5, SHAPE_CLEAN, 1},
+            '{SHAPE_TOH_AND_POH, 9, SHAPE_CLEAN, 1}};
+        tc_strays("a stray TOH marker", first_strays, second_strays);
+    endtask
+
+    // Two stray markers of different kinds in different rows of one frame
+    task automatic test_tc_two_strays();
+        strays_t first_strays [1:3] = '{
+            '{SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3},
+            '{SHAPE_TOH_IN_POH, 4, SHAPE_TOH_IN_PAYLOAD, 6},
+            '{SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9}};
+        strays_t second_strays [1:3] = '{
+            '{SHAPE_TOH_IN_POH, 2, SHAPE_TOH_AND_POH, 8},
+            '{SHAPE_TOH_IN_PAYLOAD, 1, SHAPE_TOH_IN_POH, 9},
+            '{SHAPE_TOH_AND_POH, 3, SHAPE_TOH_IN_POH, 7}};
+        tc_strays("two stray TOH markers", first_strays, second_strays);
     endtask
 
     // Macros start random. Clean traffic after reset must give no counts,

@@ -4,9 +4,9 @@
 // column count saturates at four, which is all the length checks need.
 // A word is live when it belongs to a good frame, which only an ing_sof at
 // the first word of a TOH run can open, and only after initialization. Rows
-// count TOH runs from the last ing_sof and wrap after row 9, so the TOH run
-// after row 9 without ing_sof is row 1 of a frame that arrived without it,
-// unless a stray TOH marker made one run more and ing_sof opens the next.
+// count TOH runs from the last ing_sof and wrap after row 9. While the runs
+// since that ing_sof are well formed, the TOH run after row 9 without ing_sof
+// is row 1 of a frame that arrived without it, unless ing_sof opens the next.
 // We also keep here whether the next good frame must restart the
 // compensation.
 module lane_frame_check (
@@ -108,15 +108,23 @@ module lane_frame_check (
 
     // A frame passes at every word that opens a good frame and, once a frame
     // has opened after reset, at row 2 of every frame that arrives without
-    // ing_sof, so that the transmit frame number counts every frame once. A
-    // TOH run after row 9 without ing_sof is such a frame's row 1 only when
-    // the next TOH run has no ing_sof either: where a stray TOH marker inside
-    // a frame made one run more, ing_sof opens the next run and the frame
-    // counts there alone.
+    // ing_sof after well-formed runs, so that the transmit frame number counts
+    // every frame once. The runs are well formed from an ing_sof on the first
+    // word of a TOH run until a run of wrong length or order or a word with
+    // both markers. Every stray marker breaks them, so the TOH runs that
+    // stray markers add inside a frame count no frame, however many there
+    // are: that frame counts at its ing_sof and the next at its own. A TOH
+    // run after row 9 without ing_sof is row 1 of a frame without ing_sof
+    // only when the next TOH run has no ing_sof either, and the count comes
+    // at that second run.
     logic framed;
+    logic runs_formed;
+    logic run_breaks;
     logic after_missing_sof;
 
-    assign frame_count = valid & (opens | (framed & after_missing_sof & toh_opens & !sof));
+    assign run_breaks  = both_markers | overrun | bad_toh_start | bad_poh_start | bad_payload_start;
+    assign frame_count = valid & (opens | (framed & runs_formed & !run_breaks & after_missing_sof
+                                           & toh_opens & !sof));
 
     assign live          = valid & (opens | (in_frame & !breaks));
     assign frame_start   = valid & opens;
@@ -138,6 +146,7 @@ module lane_frame_check (
             row_count  <= '0;
             in_frame   <= 1'b0;
             framed     <= 1'b0;
+            runs_formed <= 1'b0;
             after_missing_sof <= 1'b0;
         end else if (valid) begin
             last_kind  <= kind;
@@ -146,6 +155,7 @@ module lane_frame_check (
             row_count  <= row;
             in_frame   <= opens | (in_frame & !breaks);
             framed     <= framed | opens;
+            runs_formed <= (toh_opens & sof) | (runs_formed & !run_breaks);
             if (toh_opens) begin
                 after_missing_sof <= missing_sof;
             end

@@ -314,11 +314,14 @@ module lane_tb;
 
     // TOH runs since the last ing_sof, wrapping after row 9, for the frame
     // count: class of the last valid word (0 none, 1 TOH, 2 POH, 3 payload),
-    // and whether the last TOH run came after row 9 without ing_sof
+    // words of its run, whether the last TOH run came after row 9 without
+    // ing_sof, and whether the runs since the last ing_sof are well formed
     int   toh_rows = 0;
     int   last_class = 0;
+    int   class_words = 0;
     logic framed = 1'b0;
     logic after_row9 = 1'b0;
+    logic runs_formed = 1'b0;
 
     // One word per cycle: every cycle is driven by exactly one call.
     task automatic send(input logic valid, input logic sof, input logic toh, input logic poh,
@@ -351,8 +354,10 @@ module lane_tb;
             b3_sent = 1'b0;
             toh_rows = 0;
             last_class = 0;
+            class_words = 0;
             framed = 1'b0;
             after_row9 = 1'b0;
+            runs_formed = 1'b0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
             for (int s = 0; s < 768; s++) begin
@@ -397,13 +402,31 @@ module lane_tb;
         counted = 1'b0;
         if (valid) begin
             begin
-                int word_class = (toh && poh) ? 0 : toh ? 1 : poh ? 2 : 3;
+                int   word_class = (toh && poh) ? 0 : toh ? 1 : poh ? 2 : 3;
+                logic run_break;
+                // a word that breaks the length or order of the runs
+                if (word_class == 0) begin
+                    run_break = 1'b1;
+                end else if (word_class == last_class) begin
+                    run_break = (word_class == 1 && class_words >= 288)
+                             || (word_class == 2 && class_words >= 96);
+                end else if (word_class == 1) begin
+                    run_break = !(last_class == 3 && class_words % 96 == 0 && class_words >= 384);
+                end else if (word_class == 2) begin
+                    run_break = !(last_class == 1 && class_words == 288);
+                end else begin
+                    run_break = !(last_class == 2 && class_words == 96);
+                end
                 if (word_class == 1 && last_class != 1) begin
-                    // a frame without ing_sof counts at its second TOH run
-                    counted = !sof && after_row9 && framed;
+                    // a frame without ing_sof after well-formed runs counts
+                    // at its second TOH run
+                    counted = !sof && after_row9 && framed && runs_formed && !run_break;
                     after_row9 = !sof && toh_rows == 9;
                     toh_rows = (sof || toh_rows == 9) ? 1 : toh_rows + 1;
                 end
+                runs_formed = (word_class == 1 && last_class != 1 && sof)
+                           || (runs_formed && !run_break);
+                class_words = word_class == last_class ? class_words + 1 : 1;
                 last_class = word_class;
             end
             if (model_good && word_breaks) begin
@@ -951,6 +974,42 @@ module lane_tb;
         run(PAY, 335, 9, -1, -1);
         run(TOH, 1, 9, -1, 0);
         run(PAY, 48, 9, -1, -1);
+        good_frame(4);
+
+        // Two stray markers in one frame make two TOH runs more, so the
+        // frame's own rows 8 and 9 come after "row 9" and the next frame's
+        // ing_sof comes two runs early: each frame still counts once, at its
+        // ing_sof. First both markers inside row 1's TOH run and ing_toh on a
+        // payload word of row 3, then both markers inside the TOH runs of
+        // rows 3 and 9.
+        $display("two stray markers of different kinds");
+        run(TOH, 99, 1, 0, -1);
+        run(BOTH, 1, 1, -1, 0);
+        run(TOH, 188, 1, -1, -1);
+        run(POH, 96, 1, -1, -1);
+        run(PAY, 384, 1, -1, -1);
+        good_row(2, 4);
+        run(TOH, 288, 3, -1, -1);
+        run(POH, 96, 3, -1, -1);
+        run(PAY, 165, 3, -1, -1);
+        run(TOH, 1, 3, -1, -1);
+        run(PAY, 218, 3, -1, -1);
+        for (int r = 4; r <= 9; r++) good_row(r, 4);
+        good_frame(4);
+
+        $display("two stray markers in TOH runs");
+        for (int r = 1; r <= 2; r++) good_row(r, 4);
+        run(TOH, 143, 3, -1, -1);
+        run(BOTH, 1, 3, -1, 0);
+        run(TOH, 144, 3, -1, -1);
+        run(POH, 96, 3, -1, -1);
+        run(PAY, 384, 3, -1, -1);
+        for (int r = 4; r <= 8; r++) good_row(r, 4);
+        run(TOH, 185, 9, -1, -1);
+        run(BOTH, 1, 9, -1, -1);
+        run(TOH, 102, 9, -1, -1);
+        run(POH, 96, 9, -1, -1);
+        run(PAY, 384, 9, -1, -1);
         good_frame(4);
 
         $display("early ing_sof");
