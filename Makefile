@@ -86,6 +86,7 @@ $(eval $(call port_stage,place,$(PORT_BUILD)/global.odb))
 # tcm_port: clock tree to the final database, outside CI
 
 $(PORT_BUILD)/cts.odb $(PORT_BUILD)/groute.odb $(PORT_BUILD)/grepair.odb: $(call hashed,flow/tcm_port/spare_room.tcl)
+$(PORT_BUILD)/cts.odb: $(call hashed,flow/tcm_port/clock_moves.tcl)
 
 $(eval $(call port_stage,cts,$(PORT_BUILD)/place.odb))
 $(eval $(call port_stage,groute,$(PORT_BUILD)/cts.odb))

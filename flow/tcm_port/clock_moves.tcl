@@ -1,6 +1,8 @@
 # Clock buffers placed far from the sinks they drive, moved among them
 #
-# Sourced by eco_change.tcl after the patch, where ECO_CLOCK_MOVES is set.
+# Sourced by cts.tcl after the tree is built, and by eco_change.tcl after the
+# patch, where ECO_CLOCK_MOVES is set. Either leaves the moved buffers in
+# eco_cells and out of the dict before, for its own legalization.
 # A clock buffer whose sinks' centre lies more than clock_move_reach from it
 # drives all of them through one long, loaded wire, and the registers below
 # it come late. Such a buffer goes to the centre of its sinks' pins and is

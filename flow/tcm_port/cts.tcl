@@ -167,6 +167,13 @@ dict for {name iterms} $macro_pins_by_inst {
   puts [format "%s: buffer on %s, %.1f um from the leaf buffer" $name [$nearest getName] [expr {$best / double($microns)}]]
   incr index
 }
+
+# Clock buffers that the tree put far from their sinks go among them
+# (clock_moves.tcl), before the legalization below and before any repair
+# is sized on the tree.
+set before [dict create]
+set eco_cells {}
+source flow/tcm_port/clock_moves.tcl
 global_connect
 detailed_placement
 
