@@ -1751,7 +1751,7 @@
             '{SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9}};
         strays_t second_strays [1:3] = '{
             '{SHAPE_TOH_IN_POH, 2, SHAPE_TOH_AND_POH, 8},
-            '{SHAPE_TOH_IN_PAYLOAD, 1, SHAPE_TOH_IN_POH, 9},
+            '{SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_POH, 9},
             '{SHAPE_TOH_AND_POH, 3, SHAPE_TOH_IN_POH, 7}};
         tc_strays("two stray TOH markers", first_strays, second_strays);
     endtask
