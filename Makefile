@@ -126,9 +126,16 @@ $(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(PORT_BUILD)/droute.spef $(call
 .PHONY: port-eco
 port-eco: $(PORT_BUILD)/eco.odb
 
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/eco.odb $(call hashed,flow/tcm_port/final.tcl flow/tcm_port/open.tcl $(PORT_SDC))
+# The final stage extracts the routed database, and a session of its own
+# then makes threshold swaps in place on that extraction (eco_swaps.tcl),
+# since an extraction drops the router's patches from a database written
+# after it.
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/eco.odb $(call hashed,flow/tcm_port/final.tcl flow/tcm_port/eco_swaps.tcl \
+		flow/vt_swaps.tcl flow/tcm_port/open.tcl $(PORT_SDC))
 	$(OPENROAD) flow/tcm_port/final.tcl > $(PORT_BUILD)/logs/final.log 2>&1 || \
 		(tail -40 $(PORT_BUILD)/logs/final.log; exit 1)
+	$(OPENROAD) flow/tcm_port/eco_swaps.tcl > $(PORT_BUILD)/logs/swaps.log 2>&1 || \
+		(tail -40 $(PORT_BUILD)/logs/swaps.log; exit 1)
 	test -s $@
 
 .PHONY: port-final
