@@ -43,6 +43,10 @@ port-route-9_   ECO, extracted     +5.9      0           +4.4       0         0 
                                                                                                     SIGNOFF PASS
 port-route-10_  ECO, extracted     +6.4      0           +2.2       0         0       16,666 (52%)  frame count fix laid out; sign-off
                                                                                                     fails port skew (54.6 ps at SS)
+port-route-11_  ECO, extracted     +14.7     0           +5.9       0         0       16,668 (52%)  one-marker fix and far clock buffers
+                                                                                                    moved by ECO, 15 hold buffers
+port-route-12_  ECO, extracted     +5.3      0           +4.9       0         0       16,592 (51%)  any-marker fix laid out, clock buffers
+                                                                                                    moved at the clock tree stage
 port-eco-1_     ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
                                                                                                     route, then clean-up with every net plain
 port-eco-2_     ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;
@@ -98,6 +102,8 @@ top-route-12_   detailed route     not read  not read    not read   84 (1)    0 
 .. _port-route-8: port-route-8.rst
 .. _port-route-9: port-route-9.rst
 .. _port-route-10: port-route-10.rst
+.. _port-route-11: port-route-11.rst
+.. _port-route-12: port-route-12.rst
 .. _port-eco-1: port-eco-1.rst
 .. _port-eco-2: port-eco-2.rst
 .. _port-eco-3: port-eco-3.rst

@@ -12,11 +12,11 @@ ring slave and the defect summary. The specification is
 [doc/physical.rst](doc/physical.rst), and the integration notes for the chip
 team are in [doc/integration.rst](doc/integration.rst).
 
-![tcm_port routed](runs/img/port-route-10.png)
+![tcm_port routed](runs/img/port-route-12.png)
 
-`tcm_port` on the present RTL as routed in runs/port-route-10, not signed
-off (its port skew is open; release 1.0's partition is in
-runs/img/port-route-6.png, and its whole top in runs/img/top-route-8.png).
+`tcm_port` on the present RTL as routed in runs/port-route-12 (release
+1.0's partition is in runs/img/port-route-6.png, and its whole top in
+runs/img/top-route-8.png).
 
 ## Release 1.0
 
@@ -28,9 +28,9 @@ out on the routed partition by scripted stages (`make port-eco1`, `make
 port-eco`). The figures below come from the runs named in each row, made
 with the scripts of commit 4c6d1cf, and every whole sign-off run was
 recorded in [runs/signoff.csv](runs/signoff.csv). Its `tcm_port` rows now
-hold runs/port-route-10's figures (the present RTL, whose sign-off fails
-its port skew); runs/port-route-9's stand in that file at commit 37d569d and
-release 1.0's at commit c705e55.
+hold runs/port-route-12's figures (the base partition on the present RTL);
+runs/port-route-10's stand in that file at commit 95b39b7, runs/port-route-9's
+at commit 37d569d and release 1.0's at commit c705e55.
 
 | level | `base` | `eco` |
 |---|---|---|
@@ -44,10 +44,11 @@ put every aligned TC sink one frame behind until it lost multiframe
 alignment, and an originated TC never sent IEC 1110 for an incoming AIS. A
 fourth was found after those were mended: a frame that arrived without an
 `ing_sof` on its first word did the same to the TC sinks and put the port's
-originated multiframe one frame behind. The sources are mended since
-commits f9a657b and b00bf13 (see Status), so the present RTL is not the RTL
-of these layouts, and the closed items below are closed for release 1.0
-only.
+originated multiframe one frame behind. The mend of the fourth made a fifth:
+a frame with stray TOH markers counted as two frames, with the same effect.
+The sources are mended since commits f9a657b, b00bf13 and 13b0df8 (see
+Status), so the present RTL is not the RTL of these layouts, and the closed
+items below are closed for release 1.0 only.
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -66,8 +67,8 @@ routing check finds 8 markers that port-route-7 carries as well.
 | lane throughput | 1 word a cycle | 1.0 | 1.0 | bench, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (spread 0) | 6 (spread 0) | bench, every run |
 | bench runs | all pass, under 40 s | `tcm_port` 11 of 11, `tcm_top` 11 of 11 | `tcm_port` 12 of 12, `tcm_top` 12 of 12 | whole sign-off runs |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from a CI dry run of commit 90f7d73 |
-| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from a CI dry run of commit 90f7d73 |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from a CI dry run of commit 3d1e1b2 |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 18 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from a CI dry run of commit 3d1e1b2, whose survivor 104 the bench of commit 7c27a70 catches (shown by hand, the draws not run again) |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
@@ -110,10 +111,44 @@ it). Commit b00bf13 then makes the transmit frame number count a frame that
 arrives without an `ing_sof` on its first word (failing test: `frames`,
 whose new part sends such frames to eight TC sinks and four originated TCs
 of port 3), with the specification, interface description and eco patches
-brought into line in commit 9c356a1.
+brought into line in commit 9c356a1. Commits eafa603 and 13b0df8 then
+count a frame with any number of stray TOH markers once, where the TOH runs
+that the markers add had been taken for a frame without `ing_sof` (failing
+tests: `frames`, whose parts `test_tc_stray` and `test_tc_two_strays` send
+frames with one and with two stray markers of different kinds to the TC
+sinks and originated TCs of ports 1 to 3, and the lane unit bench), with
+the specification and interface description in commit 7c69ad6.
 
-- `tcm_port` on the present RTL (runs/port-route-10, RTL of commit
-  90f7d73, flow scripts as for runs/port-route-9): laid out again from
+- `tcm_port` `base` on the present RTL (runs/port-route-12, RTL of commit
+  13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
+  cells), with the clock tree stage now moving the clock buffers that stand
+  more than 40 um from their sinks' centre among them (three here, the cause
+  of runs/port-route-10's port skew). Routed with no marker in 1 h 37 min;
+  the ECO stage's 140 threshold swaps in place and 17 hold buffers (34 nets
+  routed again, no marker) leave the flow's timing at setup +5.3 ps at WC
+  and hold +4.9 ps at BC, and the final stage's swap session, on
+  constraints read again on the extracted wires, 3 hold swaps more (hold
+  +4.8 ps at BC). Its whole sign-off with `--record` (signoff 1.6d, from
+  03:36) had passed lock, placement, size, design, structure, grid, equiv,
+  electrical, parasitics, slack (36 of 36), corners, lvs, exceptions,
+  constrained, clocks (the port skew among them), sdc and crossings when
+  this commit was made, and its other checks were still running, so the
+  partition is not signed off here. ECO 1 and ECO 2 on it were running
+  (ECO 1's clean-up route), so the eco revision is not laid out on the
+  present RTL, and the top has not been laid out with this partition's
+  views.
+- `tcm_port` `base` on the RTL of commit eafa603 (runs/port-route-11):
+  runs/port-route-10's routed partition patched by the base partition's
+  own ECO (`make port-base-eco`, commits 4c1237f and b06049e; 8 cells
+  added, 2 removed, four far clock buffers moved, 15 hold buffers): flow
+  setup +14.7 ps at WC, hold +5.9 ps at BC. Its whole sign-off with
+  `--record` ran to its end, but its report was lost with the machine
+  before it was read; every check read while it ran passed except clocks,
+  whose pending rule failed on the `tcm_port:clocks` row that the moved
+  buffers had made stale. That RTL still counted a frame with two stray
+  markers twice, so the layout is superseded by runs/port-route-12.
+- `tcm_port` on the RTL of commit 90f7d73 (runs/port-route-10, flow
+  scripts as for runs/port-route-9): laid out again from
   synthesis (53,491 cells, 46.28% of the core at the start; the floorplan
   check now holds the start to 46% to the whole percent, commit 69fa000,
   since the die limit leaves no room to grow the core), routed with no
@@ -123,11 +158,9 @@ brought into line in commit 9c356a1.
   pass (slack with setup +6.4 ps at SS and hold +2.2 ps at FF, electrical,
   routing, DRC, LVS, equiv, IR, gatesim 22 of 22, bench 14 of 14, coverage,
   mutants) and clocks fails on the port skew, 54.6 ps at SS against 47.05
-  ps (20 of 340 port registers, from one leaf buffer's 60 ps input wire; a
-  `signoff/pending` row, no repair made yet). Its figures are now the
-  `tcm_port` rows of runs/signoff.csv. ECO 1 on it was stopped in its
-  clean-up route when memory ran short, and ECO 2 was not run, so the eco
-  revision is not laid out on the present RTL.
+  ps (20 of 340 port registers, from one leaf buffer's 60 ps input wire;
+  moved in runs/port-route-11 and -12). ECO 1 on it was stopped in its
+  clean-up route when memory ran short, and ECO 2 was not run.
 - `tcm_port` on the RTL of commit c8ca038 (runs/port-route-8): laid
   out again from synthesis with the unchanged flow, routed with no marker,
   and the ECO stage (490 threshold swaps, 34 hold buffers, 631 nets routed
@@ -318,7 +351,14 @@ brought into line in commit 9c356a1.
   machine.
 
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
-runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-10
+runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-12
+comes from the RTL of commit 13b0df8 with the flow scripts of commit
+8ab9b65, and its sign-off ran at commit 8ab9b65 (whose bench has the test
+change of commit 7c27a70) with the pending list of the commit that brings
+its record. runs/port-route-11
+comes from runs/port-route-10's routed database with the base ECO's stages
+of commits 4c1237f and b06049e (`make port-base-eco`, which stays in the
+tree outside the build and CI). runs/port-route-10
 comes from the RTL of commit 90f7d73 with the flow scripts of commit
 1cbe32c (unchanged since), and its sign-off was run with the sign-off
 configuration of that RTL commit (unchanged since). runs/port-route-8
@@ -362,7 +402,9 @@ beside the partition's detailed route of runs/port-route-8, and one of
 commit 06a6e03 in 15.1 minutes (904 s) at low priority beside the top's
 detailed route of runs/top-route-12. A clean clone of commit 37d569d passed in 25.4
 minutes (1,527 s) at low priority beside the whole sign-off of
-runs/port-route-10.
+runs/port-route-10, and one of commit 3d1e1b2 in 52.9 minutes (3,174 s) at
+low priority beside the partition's detailed route of runs/port-route-12
+and bench runs.
 
 Outside CI, `make signoff` rebuilds both revisions of both levels to GDS and
 runs the sign-off and the project's own checks on each (doc/checks.rst),
