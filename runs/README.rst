@@ -45,8 +45,9 @@ port-route-10_  ECO, extracted     +6.4      0           +2.2       0         0 
                                                                                                     fails port skew (54.6 ps at SS)
 port-route-11_  ECO, extracted     +14.7     0           +5.9       0         0       16,668 (52%)  one-marker fix and far clock buffers
                                                                                                     moved by ECO, 15 hold buffers
-port-route-12_  ECO, extracted     +5.3      0           +4.9       0         0       16,592 (51%)  any-marker fix laid out, clock buffers
-                                                                                                    moved at the clock tree stage
+port-route-12_  ECO, extracted     +5.3      0           +4.8       0         0       16,592 (51%)  any-marker fix laid out, clock buffers
+                                                                                                    moved at the clock tree stage; sign-off
+                                                                                                    fails gatesim (frames run time-out)
 port-eco-1_     ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
                                                                                                     route, then clean-up with every net plain
 port-eco-2_     ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;

@@ -88,16 +88,47 @@ had passed; gatesim, mutants, routing, drc, ir, power, macros and rtl had
 not ended.
 
 The whole run with ``--record`` on the final database with its swaps
-(``signoff run signoff/tcm_port.toml --record -j 8``, signoff 1.6d, from
-03:36) had passed lock, placement, size, design, structure, grid, equiv,
-electrical (13 of 13), parasitics, slack (36 of 36), corners, lvs,
-exceptions, constrained, clocks (10 of 10), sdc and crossings when this
-record was first written; the rest was still running.
+(``signoff run signoff/tcm_port.toml --record -j 8``, signoff 1.6d, 03:36 to
+05:11, 95 min beside ECO 1's clean-up route): SIGNOFF FAIL, 27 checks pass
+and gatesim fails; not applicable: frozen, antenna, rebuilt, levels,
+faults, record. Among those that pass: slack 36 of 36 (setup +5.3 ps at SS,
+hold +4.8 ps at FF, now on ``scan_in[4]``), clocks 10 of 10 (port skew 17.1
+ps against 47.05 ps), electrical 13 of 13, routing, DRC, LVS, equiv, IR,
+power (100.65 mW at TT), bench 14 of 14, coverage and mutants (survivors 15,
+29, 97, 99, 102 and 108, the ones that doc/checks.rst lists). Its failing
+lines::
+
+    FAIL  gatesim      21 of 22 items passed, 5402 s
+      fail final/test=frames: fails from seed1, seed2, seed3, ones: no verdict
+        after 20 minutes
+
+The ``frames`` run then held the two stray-marker parts as well (260
+frames on three ports each), and on the final netlist it did not end within
+the sign-off's time-out; on the synthesized netlist it passed. The bench
+now runs those two parts as runs of their own, ``strays`` and
+``two_strays`` (about 40 s for ``frames`` and 60 s for each of them on
+RTL, against 165 s for the three together); the whole sign-off was not run
+again in this session.
+
+Figures written to ``runs/signoff.csv`` (runs/port-route-10's stand in that
+file at commit 95b39b7)::
+
+    synth_cells=53389 die_area_um2=33042 core_area_um2=32246
+    cell_area_um2=8226.5 wire_length_um=5.4891e+05 power_mw=100.65
+    period_ns=0.941 setup_slack_ns=0.005309 hold_slack_ns=0.004799
+    timed_endpoints=32756
 
 What is open
 ------------
 
-- The verdict of the whole sign-off above.
-- The eco revision: ECO 1 and ECO 2 on this partition (``make port-eco
-  NUM_CORES=4``, from 03:36) were in ECO 1's clean-up route.
+- gatesim: the whole sign-off again with the stray-marker runs split out
+  (a ``signoff/pending`` row until then).
+- The eco revision: ECO 1 on this partition (``make port-eco NUM_CORES=4``,
+  from 03:36) added 136 cells and moved none (ECO COUNT PASS), its clean-up
+  route went 959 -> 117 -> 73 -> 0 markers in one session, and its finish
+  stage read setup +5.2 ps at WC and hold +5.8 ps at BC. ECO 2's patch adds
+  17 cells and removes 2 (proven by ABC's ``cec``); its clean-up route was
+  stopped before its first pass ended, to leave the machine to the landing
+  checks, so the eco revision is neither laid out nor signed off on the
+  present RTL.
 - The top has not been laid out with this partition's views.
