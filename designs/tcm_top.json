@@ -46,8 +46,6 @@
       "+test=ring_reset",
       "+test=idle",
       "+test=frames",
-      "+test=strays",
-      "+test=two_strays",
       "+test=init +verilator+rand+reset+2 +seed=7",
       "+test=accumulators",
       "+test=ais_paths"

@@ -253,7 +253,7 @@ draws 96, 98, 101 and 107 numbered 97, 99, 102 and 108 there (as again in
 the whole sign-off of runs/port-route-12, sources of commit 8ab9b65), and one more
 in the top: draw 104, the run-break term of ``u_port2``'s frame checks
 without its first four terms, which no two-marker frame of port 2 needed.
-The bench catches it since commit 7c27a70, now in its ``two_strays`` run (shown with that mutant
+The bench catches it since commit 7c27a70, in its ``frames`` run (shown with that mutant
 put into ``u_port2`` by hand; the draws were not run again there). The same
 mutants survived the whole runs of release 1.0, where two of them carried
 other draw numbers (28 for 29 in the partition, 4 for 5 in the top) and one

@@ -114,7 +114,7 @@ received. Applies to the base sources.
                  compensation_delta[8 * l +: 8] = received ^ inserted;
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -42,6 +42,7 @@
+@@ -40,6 +40,7 @@
      "+test=init +verilator+rand+reset+2 +seed=7"
      "+test=accumulators"
      "+test=ais_paths"

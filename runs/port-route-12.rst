@@ -104,11 +104,11 @@ lines::
 
 The ``frames`` run then held the two stray-marker parts as well (260
 frames on three ports each), and on the final netlist it did not end within
-the sign-off's time-out; on the synthesized netlist it passed. The bench
-now runs those two parts as runs of their own, ``strays`` and
-``two_strays`` (about 40 s for ``frames`` and 60 s for each of them on
-RTL, against 165 s for the three together); the whole sign-off was not run
-again in this session.
+the sign-off's time-out; on the synthesized netlist it passed. Those two
+parts as runs of their own (``strays`` and ``two_strays``, about 60 s each
+on RTL, leaving 40 s to ``frames``) made 13 bench runs, which the design
+check's limit of 12 refuses (a CI dry run of commit 0ebbf01), so that
+change was reverted and no fix is made yet.
 
 Figures written to ``runs/signoff.csv`` (runs/port-route-10's stand in that
 file at commit 95b39b7)::
@@ -121,8 +121,8 @@ file at commit 95b39b7)::
 What is open
 ------------
 
-- gatesim: the whole sign-off again with the stray-marker runs split out
-  (a ``signoff/pending`` row until then).
+- gatesim: the ``frames`` run within the time-out on the final netlist,
+  within the limit of 12 bench runs (a ``signoff/pending`` row).
 - The eco revision: ECO 1 on this partition (``make port-eco NUM_CORES=4``,
   from 03:36) added 136 cells and moved none (ECO COUNT PASS), its clean-up
   route went 959 -> 117 -> 73 -> 0 markers in one session, and its finish

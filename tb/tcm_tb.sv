@@ -626,9 +626,9 @@ module tcm_tb;
                 test_frames();
                 test_tc_discard();
                 test_tc_no_sof();
+                test_tc_stray();
+                test_tc_two_strays();
             end
-            "strays": test_tc_stray();
-            "two_strays": test_tc_two_strays();
             "init": test_init();
             "accumulators": test_accumulators();
             "ais_paths": test_ais_paths();

@@ -114,8 +114,7 @@ of port 3), with the specification, interface description and eco patches
 brought into line in commit 9c356a1. Commits eafa603 and 13b0df8 then
 count a frame with any number of stray TOH markers once, where the TOH runs
 that the markers add had been taken for a frame without `ing_sof` (failing
-tests: `frames`, whose parts `test_tc_stray` and `test_tc_two_strays`, now
-the runs `strays` and `two_strays`, send
+tests: `frames`, whose parts `test_tc_stray` and `test_tc_two_strays` send
 frames with one and with two stray markers of different kinds to the TC
 sinks and originated TCs of ports 1 to 3, and the lane unit bench), with
 the specification and interface description in commit 7c69ad6.
@@ -142,9 +141,10 @@ runs/top-route-8.
   equiv, IR, bench 14 of 14, coverage, mutants) and gatesim fails on one
   of 22 runs: the final netlist's `frames` run, which then held the
   stray-marker parts too, gave no verdict within the 20-minute time-out
-  from any of its four starts (a `signoff/pending` row). Those parts now
-  form the bench runs `strays` and `two_strays`, and the whole sign-off has not been run
-  again, so the partition on the present RTL is not signed off. Its
+  from any of its four starts (a `signoff/pending` row). Runs of their own
+  for those parts would exceed the design check's limit of 12 bench runs (a
+  try with 13 failed it in a CI dry run and was reverted), so no fix is
+  made yet, and the partition on the present RTL is not signed off. Its
   figures are now the `tcm_port` rows of runs/signoff.csv. ECO 1 on it is
   laid out (136 cells added, none moved, ECO COUNT PASS, one clean-up
   session with no marker, setup +5.2 ps at WC and hold +5.8 ps at BC);
