@@ -67,11 +67,12 @@ A frame whose first word has no ``ing<q>_sof`` is discarded and leaves
 unchanged, and it counts in FRAME_EVENTS as a malformed frame when the frame
 before it was good. It still counts as a frame for the port's TC multiframe,
 so the TC sinks of the port stay aligned and its originated TCs stay in step
-(specification, TC sink and TC source), unless the rows before it broke the
-length or order rules or the next ``ing<q>_sof`` comes before its row 2. A
-frame with stray ``ing<q>_toh`` or ``ing<q>_poh`` markers is discarded at the
-first of them and counts once, at its ``ing<q>_sof``, however many TOH runs
-the markers add to its rows (specification, Frame checks).
+(specification, TC sink and TC source), whatever the frame before it held,
+unless the next ``ing<q>_sof`` comes before its row 2. A frame with stray
+``ing<q>_toh`` or ``ing<q>_poh`` markers is discarded at the first of them
+and counts once, at its ``ing<q>_sof``, however many TOH runs the markers add
+to its rows, as long as each row still holds a column of TOH words and then a
+column of payload words (specification, Frame checks).
 
 Alarms
 ~~~~~~

@@ -108,24 +108,28 @@ is good from its ``ing_sof`` until one of these is seen:
 The checks count TOH runs from the last ``ing_sof``, in frame or not, and the
 count wraps after row 9. A TOH run that follows row 9 with no ``ing_sof`` on
 its first word is a tenth TOH run; in a good frame it is the missing
-``ing_sof`` above. The runs since an ``ing_sof`` on the first word of a TOH
-run are well formed, in frame or not, until a run of the wrong length or
-order or a word with both markers (the first three rules above and the
-last). Every stray
-marker breaks them (a POH or payload word with ``ing_toh``, a TOH or payload
-word with ``ing_poh``, a word with both markers), although the TOH run that
-a stray TOH marker starts by the rule that a change of class starts a run
-still counts as a TOH run. A tenth TOH run is row 1 of a frame that arrived
-without its ``ing_sof`` when the TOH run after it has no ``ing_sof`` on its
-first word either and the runs are well formed up to and including that
-second run's first word. Every frame that passes the port counts once for
-the transmit frame number (see `TC source`_), good or discarded: a frame with
-its ``ing_sof`` at that ``ing_sof``, and a frame that arrived without it at
-its row 2, the second of those TOH runs. However many TOH runs stray markers
-add inside a frame, they count no frame of their own: that frame counts at
-its ``ing_sof`` and the next frame at its own. A frame that arrives without
-its ``ing_sof`` after runs that are not well formed, or that the next
-``ing_sof`` cuts short before its row 2, does not count.
+``ing_sof`` above.
+
+Every frame that passes the port counts once for the transmit frame number
+(see `TC source`_), good or discarded, whatever the frame before it held: a
+frame with its ``ing_sof`` at that ``ing_sof``, and a frame that arrives
+without it when its row 2 starts. For this count rows are told by their
+content, in frame or not. An ``ing_sof`` on the first word of a TOH run
+starts row 1. Any other row starts at a TOH word that follows at least one
+column (96 words) of payload words, which in turn follow at least one column
+of TOH words since the row before it started; the words need not be in one
+run, and POH words and words with both markers count for neither. A row that
+starts after row 9 without ``ing_sof`` is row 1 of a frame that arrived
+without its ``ing_sof``, and that frame counts when its row 2 starts without
+an ``ing_sof`` either. Runs of the wrong length or order and stray markers (a
+POH or payload word with ``ing_toh``, a TOH or payload word with
+``ing_poh``, a word with both markers) leave this count of rows right, and a
+frame with stray markers counts once however many there are, as does the
+frame after it, as long as each row holds a column of TOH words and then a
+column of payload words. A stray ``ing_toh`` on a payload word after the
+row's first payload column starts the next row at that word, and the TOH run
+of that row then belongs to it. A frame that the next ``ing_sof`` cuts short
+before its row 2 does not count.
 
 Each is found on the first word that breaks the rule (for a short run, the
 first word after it). That word belongs to the discarded frame: it is
@@ -514,8 +518,8 @@ terminate mode:
 
 The frames that a sink counts in alignment are those that the transmit frame
 number of the port counts (see `TC source`_): every frame that passes the
-port, good or discarded, each once, with the exceptions that `Frame checks`_
-gives for a frame that arrives without its ``ing_sof``.
+port, good or discarded, each once, except a frame without its ``ing_sof``
+that the next ``ing_sof`` cuts short before its row 2 (see `Frame checks`_).
 A frame that is discarded before its row 9 POH run has ended still
 counts, so the row 9 walk that follows moves the frame number on by the
 number of frames since the last row 9 walk, and a discarded frame leaves an
@@ -545,8 +549,8 @@ transmit frame number ``1`` to ``76`` for all its originated TCs, 76 followed by
 1. It counts every frame that passes the port. It advances at every
 ``ing_sof`` that starts a good frame (the first good frame after reset is frame
 1) and, once a frame has started after reset, at row 2 of every frame that
-arrives without an ``ing_sof`` on its first word after well-formed runs, as
-`Frame checks`_ defines both. A frame whose ``ing_sof`` sits on a later word
+arrives without an ``ing_sof`` on its first word, whatever the frame before
+it held, as `Frame checks`_ defines both. A frame whose ``ing_sof`` sits on a later word
 of its first TOH run counts in the same way, at its row 2. N1 of a frame is:
 
 - IEC: written by the row 2 walk for a head that is in originate mode at that

@@ -32,7 +32,7 @@ received. Applies to the base sources.
  ---------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -615,11 +615,17 @@
+@@ -602,11 +602,17 @@
                  end
                  4: if (slot_g1_insert[port][s])
                         sent = {slot_g1_rei[port][s], slot_g1_rdi[port][s], received[2:0]};
@@ -188,7 +188,7 @@ received. Applies to the base sources.
                      end
 --- a/tb/tcm_tb.sv
 +++ b/tb/tcm_tb.sv
-@@ -632,6 +632,7 @@
+@@ -631,6 +631,7 @@
              "init": test_init();
              "accumulators": test_accumulators();
              "ais_paths": test_ais_paths();
@@ -198,7 +198,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1920,3 +1920,104 @@
+@@ -1940,3 +1940,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask
@@ -373,7 +373,7 @@ received. Applies to the base sources.
      int seen_ais_kept = 0;
      int seen_copies_deferred = 0;
      int seen_run_ends = 0;
-@@ -336,6 +338,7 @@
+@@ -337,6 +339,7 @@
          logic [7:0]  received;
          logic [7:0]  inserted;
          logic        insert;
@@ -381,7 +381,7 @@ received. Applies to the base sources.
          logic        ais;
          logic [15:0] field;
          @(negedge clk);
-@@ -462,6 +465,7 @@
+@@ -456,6 +459,7 @@
                  ais = ais_active[slot] && (!toh || word_row == 4);
                  insert = poh && ((word_row == 4 && field[14]) || (word_row == 9 && field[8]));
                  inserted = (word_row == 4) ? {field[12:9], field[13], received[2:0]} : field[7:0];
@@ -389,7 +389,7 @@ received. Applies to the base sources.
                  if (ais) begin
                      out[8 * l +: 8] = 8'hFF;
                      seen_ais_spe += int'(!toh);
-@@ -473,6 +477,13 @@
+@@ -467,6 +471,13 @@
                  end else if (poh && word_row == 2) begin
                      out[8 * l +: 8] = received ^ compensation[slot];
                      seen_b3_changed += int'(compensation[slot] != 8'd0);
@@ -403,7 +403,7 @@ received. Applies to the base sources.
                  end else if (insert) begin
                      out[8 * l +: 8] = inserted;
                      seen_g1 += int'(word_row == 4);
-@@ -1155,6 +1166,8 @@
+@@ -1209,6 +1220,8 @@
          $display("stimulus: %0d compensation bytes cleared, %0d kept under AIS, %0d AIS copies deferred",
                   seen_b3_cleared, seen_ais_kept, seen_copies_deferred);
          $display("stimulus: %0d compensation bytes cleared at slots that are no path head", seen_head_cleared);

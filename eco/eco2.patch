@@ -23,7 +23,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  ------------
 --- a/model/tcm_model_pkg.sv
 +++ b/model/tcm_model_pkg.sv
-@@ -186,6 +186,7 @@
+@@ -184,6 +184,7 @@
          bit frame_error;
          bit frame_missing;
          bit acc_refused;
@@ -31,7 +31,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
          function new(int acc_paths = 48);
              if (models_made == MAX_MODELS)
-@@ -228,6 +229,7 @@
+@@ -225,6 +226,7 @@
              frame_error = 1'b0;
              frame_missing = 1'b0;
              acc_refused = 1'b0;
@@ -39,7 +39,7 @@ is cleared by writing one to it. Applies after eco1.patch.
  
              // The trace memories are cleared by the top's own initialization walk.
              for (s = 0; s < SLOTS; s++) begin
-@@ -939,9 +941,11 @@
+@@ -926,9 +928,11 @@
              slot_tc_uneq_count[port][s] = filter[4:1];
              put_status_bit(s, STATUS_TC_UNEQ, filter[0]);
  
@@ -53,7 +53,7 @@ is cleared by writing one to it. Applies after eco1.patch.
                  tc_hunt_frame(s, n1[1:0]);
              put_status_bit(s, STATUS_LTC, !slot_tc_aligned[port][s]);
  
-@@ -1069,9 +1073,10 @@
+@@ -1056,9 +1060,10 @@
                              frame_error = frame_error && !data[1];
                              frame_missing = frame_missing && !data[2];
                              acc_refused = acc_refused && !data[3];

@@ -159,17 +159,15 @@ package tcm_model_pkg;
         bit restart_compensation;
         int transmit_frame;
 
-        // TOH runs since the last ing_sof, 1 to 9 and wrapping after row 9,
-        // in frame or not, whether a frame has started since reset, whether
-        // the last TOH run came after row 9 without ing_sof, and whether the
-        // runs since the last ing_sof are well formed (kind and length of the
-        // present run, in frame or not)
-        int toh_row;
+        // Rows by content for the frame count, in frame or not: the row
+        // (1 to 9, wrapping after 9), TOH words and then payload words since
+        // the row started, whether a frame has started since reset, and
+        // whether the row started after row 9 without ing_sof
+        int content_row;
+        int content_toh;
+        int content_payload;
         bit framed;
-        bit after_row9;
-        bit runs_formed;
-        int any_kind;
-        int any_words;
+        bit row1_missing;
 
         // Row 9 walks: transmit frame of the last one, frames since it, and
         // walks since the last frame that had none
@@ -211,12 +209,11 @@ package tcm_model_pkg;
             restart_pending = 1'b1;
             restart_compensation = 1'b0;
             transmit_frame = 0;
-            toh_row = 0;
+            content_row = 0;
+            content_toh = 0;
+            content_payload = 0;
             framed = 1'b0;
-            after_row9 = 1'b0;
-            runs_formed = 1'b0;
-            any_kind = KIND_NONE;
-            any_words = 0;
+            row1_missing = 1'b0;
             row9_frame = 0;
             row9_gap = 1;
             walks_since_loss = 0;
@@ -457,27 +454,20 @@ package tcm_model_pkg;
             bit run_start;
             bit broken;
             bit run_ended;
-            bit run_break;
 
             run_start = kind != last_kind;
             broken = 1'b0;
             run_ended = 1'b0;
 
-            // A frame that arrives without ing_sof after well-formed runs
-            // still moves the transmit frame number on, once a frame has
-            // started after reset: the TOH run after row 9 without ing_sof is
-            // its row 1 when the next TOH run has no ing_sof either, and it
-            // counts there. The runs are well formed from an ing_sof on the
-            // first word of a TOH run until a run of wrong length or order or
-            // a word with both markers, so stray markers count no frame.
-            run_break = run_breaks(kind);
-            if (kind == KIND_TOH && run_start) begin
-                if (!sof && after_row9 && framed && runs_formed && !run_break)
-                    transmit_frame = transmit_frame % MULTIFRAME + 1;
-                after_row9 = !sof && toh_row == 9;
-                toh_row = (sof || toh_row == 9) ? 1 : toh_row + 1;
-            end
-            runs_formed = (kind == KIND_TOH && run_start && sof) || (runs_formed && !run_break);
+            // A frame that arrives without ing_sof still moves the transmit
+            // frame number on, once a frame has started after reset, whatever
+            // the frame before it held. Rows are told by content here: a row
+            // starts at a TOH word after at least one column of payload words
+            // that came after at least one column of TOH words, and at an
+            // ing_sof on the first word of a TOH run (row 1). A row after row
+            // 9 without ing_sof is row 1 of a frame without ing_sof, which
+            // counts at its row 2 when that has no ing_sof either.
+            count_rows(kind, sof && kind == KIND_TOH && run_start);
 
             // Rules
             if (in_frame) begin
@@ -517,26 +507,23 @@ package tcm_model_pkg;
             return run_ended;
         endfunction
 
-        // Whether this word breaks the length or order of the runs, in frame
-        // or not, and the run it belongs to
-        function bit run_breaks(int kind);
-            bit run_break;
-
-            if (kind == KIND_BOTH)
-                run_break = 1'b1;
-            else if (kind == any_kind)
-                run_break = (kind == KIND_TOH && any_words >= TOH_WORDS)
-                         || (kind == KIND_POH && any_words >= POH_WORDS);
-            else if (kind == KIND_TOH)
-                run_break = !(any_kind == KIND_PAYLOAD && any_words % GROUPS == 0
-                              && any_words >= MIN_PAYLOAD_WORDS);
-            else if (kind == KIND_POH)
-                run_break = !(any_kind == KIND_TOH && any_words == TOH_WORDS);
-            else
-                run_break = !(any_kind == KIND_POH && any_words == POH_WORDS);
-            any_words = kind == any_kind ? any_words + 1 : 1;
-            any_kind = kind;
-            return run_break;
+        function void count_rows(int kind, bit sof_row);
+            if (sof_row) begin
+                content_row = 1;
+                row1_missing = 1'b0;
+                content_toh = 1;
+                content_payload = 0;
+            end else if (kind == KIND_TOH && content_payload >= GROUPS) begin
+                if (framed && row1_missing && content_row == 1)
+                    transmit_frame = transmit_frame % MULTIFRAME + 1;
+                row1_missing = content_row == 9;
+                content_row = content_row == 9 ? 1 : content_row + 1;
+                content_toh = 1;
+                content_payload = 0;
+            end else if (kind == KIND_TOH)
+                content_toh++;
+            else if (kind == KIND_PAYLOAD && content_toh >= GROUPS)
+                content_payload++;
         endfunction
 
         function bit payload_complete();

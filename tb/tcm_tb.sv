@@ -626,8 +626,7 @@ module tcm_tb;
                 test_frames();
                 test_tc_discard();
                 test_tc_no_sof();
-                test_tc_stray();
-                test_tc_two_strays();
+                test_tc_breaks();
             end
             "init": test_init();
             "accumulators": test_accumulators();

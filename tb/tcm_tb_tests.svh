@@ -1619,39 +1619,75 @@
         check_summary();
     endtask
 
-    // Frames with stray TOH markers, which the frame checks discard and whose
-    // rows then hold a TOH run more for each marker: a word inside a TOH run
-    // with both markers, a POH word with the TOH marker alone, and a payload
-    // word with the TOH marker. Ports 1 to 3 each get two such frames (loop
-    // frames 96 and 170), each with one or two markers of the kinds and rows
-    // given per port. Each frame counts once, so the eight TC sinks of every
-    // port, aligned at frame 8, stay aligned and take TC-RDI and ODI from
-    // frames 73 and 74, and the four originated N1 carry the bits of their
-    // own transmit frame, except the frame right after each stray one, which
-    // sends the N1 prepared for it.
+    // Discarded frames on ports 1 to 3, eight per port: frames with one stray
+    // TOH marker (a word inside a TOH run with both markers, a POH word with
+    // the TOH marker alone, a payload word with the TOH marker), frames with
+    // two stray markers of different kinds in different rows, and frames
+    // with a payload row a column short, a POH run of 95 words or stray
+    // markers that the next frame follows without an ing_sof on any word.
+    // Every frame counts once, whatever the frame before it held, so the
+    // eight TC sinks of every port, aligned at frame 8, stay aligned and
+    // take TC-RDI and ODI from frames 73 and 74, and the four originated N1
+    // carry the bits of their own transmit frame, except the frame right
+    // after each discarded one or pair, which sends the N1 prepared for the
+    // discarded one.
     typedef struct {
+        int frame;
         shape_t shape;
         int row;
         shape_t shape2;
         int row2;
-    } strays_t;
+        bit no_sof_after;
+    } break_t;
 
-    task automatic tc_strays(input string what, input strays_t first_strays [1:3],
-                             input strays_t second_strays [1:3]);
+    localparam int BREAKS = 8;
+
+    task automatic test_tc_breaks();
         localparam int FRAMES = 260;
-        localparam int FIRST_STRAY = 96;
-        localparam int SECOND_STRAY = 170;
+        break_t breaks [1:3][BREAKS] = '{
+            '{'{20, SHAPE_TOH_AND_POH, 3, SHAPE_CLEAN, 1, 1'b0},
+              '{36, SHAPE_PAYLOAD_SHORT, 1, SHAPE_CLEAN, 1, 1'b1},
+              '{52, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b0},
+              '{96, SHAPE_TOH_IN_POH, 1, SHAPE_CLEAN, 1, 1'b0},
+              '{112, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
+              '{130, SHAPE_TOH_IN_POH, 2, SHAPE_TOH_AND_POH, 8, 1'b0},
+              '{150, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1, 1'b1},
+              '{170, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b1}},
+            '{'{20, SHAPE_TOH_IN_POH, 7, SHAPE_CLEAN, 1, 1'b0},
+              '{36, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
+              '{52, SHAPE_TOH_IN_POH, 4, SHAPE_TOH_IN_PAYLOAD, 6, 1'b0},
+              '{96, SHAPE_TOH_IN_PAYLOAD, 5, SHAPE_CLEAN, 1, 1'b0},
+              '{112, SHAPE_TOH_AND_POH, 9, SHAPE_CLEAN, 1, 1'b1},
+              '{130, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_POH, 9, 1'b0},
+              '{150, SHAPE_PAYLOAD_SHORT, 8, SHAPE_CLEAN, 1, 1'b1},
+              '{170, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1}},
+            '{'{20, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1, 1'b0},
+              '{36, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1},
+              '{52, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b0},
+              '{96, SHAPE_TOH_AND_POH, 9, SHAPE_CLEAN, 1, 1'b0},
+              '{112, SHAPE_PAYLOAD_SHORT, 7, SHAPE_CLEAN, 1, 1'b1},
+              '{130, SHAPE_TOH_AND_POH, 3, SHAPE_TOH_IN_POH, 7, 1'b0},
+              '{150, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
+              '{170, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b1}}};
         bit [31:0] words [SLOTS];
         int sinks [8] = '{0, 1, 2, 300, 301, 600, 601, 700};
         int origins [4] = '{10, 310, 610, 710};
         int tim_sinks [3] = '{1, 301, 700};
         int first [1:3];
+        bit passed_bad [1:3][FRAMES];
         start_run();
         watchdog_ns = $realtime + 2_400_000.0;
         random_idle = 0;
 
         for (int q = 1; q < PORTS; q++) begin
             first[q] = source[q].frames_built;
+            for (int f = 0; f < FRAMES; f++) begin
+                passed_bad[q][f] = 1'b0;
+            end
+            foreach (breaks[q][b]) begin
+                passed_bad[q][breaks[q][b].frame] = 1'b1;
+                passed_bad[q][breaks[q][b].frame + 1] = breaks[q][b].no_sof_after;
+            end
             foreach (words[s]) begin
                 words[s] = '0;
             end
@@ -1660,7 +1696,7 @@
                 words[s] = sts1_config(8'h02) | cfg_tc((i % 2 == 1) ? TC_TERMINATE : TC_MONITOR);
                 source[q].n1_source[s] = N1_TC_SOURCE;
                 source[q].tc_frame[s] = 1;
-                source[q].tc_apid[s] = make_trace($sformatf("TC STRAY %0d %0d", q, s));
+                source[q].tc_apid[s] = make_trace($sformatf("TC BREAK %0d %0d", q, s));
                 source[q].tc_rdi[s] = (s == 0 || s == 600);
                 source[q].tc_odi[s] = (s == 2 || s == 600);
             end
@@ -1680,18 +1716,22 @@
 
         for (int f = 0; f < FRAMES; f++) begin
             for (int q = 1; q < PORTS; q++) begin
-                if (f == FIRST_STRAY || f == SECOND_STRAY) begin
-                    strays_t strays = f == FIRST_STRAY ? first_strays[q] : second_strays[q];
-                    source[q].shape = strays.shape;
-                    source[q].shape_row = strays.row;
-                    source[q].shape2 = strays.shape2;
-                    source[q].shape2_row = strays.row2;
+                foreach (breaks[q][b]) begin
+                    if (f == breaks[q][b].frame) begin
+                        source[q].shape = breaks[q][b].shape;
+                        source[q].shape_row = breaks[q][b].row;
+                        source[q].shape2 = breaks[q][b].shape2;
+                        source[q].shape2_row = breaks[q][b].row2;
+                    end
+                    if (f == breaks[q][b].frame + 1 && breaks[q][b].no_sof_after) begin
+                        source[q].shape = SHAPE_NO_SOF;
+                    end
                 end
             end
             run_frames(4'b1110, 1);
 
-            if (f == 6 || f == 11 || f == 95 || f == 120 || f == 150 || f == 169 || f == 200 || f == 230
-                    || f == FRAMES - 1) begin
+            if (f == 6 || f == 11 || f == 19 || f == 60 || f == 95 || f == 125 || f == 160 || f == 200
+                    || f == 230 || f == FRAMES - 1) begin
                 settle();
                 for (int q = 1; q < PORTS; q++) begin
                     foreach (sinks[i]) begin
@@ -1707,20 +1747,25 @@
             end
         end
         for (int q = 1; q < PORTS; q++) begin
-            expect_ltc(q, 0, 32'h0, $sformatf("no loss of TC multiframe after frames with %s", what));
-            port_expect(q, REG_FRAME_EVENTS, 32'h2, 32'hFFFF, $sformatf("malformed frames with %s", what));
+            expect_ltc(q, 0, 32'h0, "no loss of TC multiframe after discarded frames");
+            port_expect(q, REG_FRAME_EVENTS, BREAKS, 32'hFFFF, "malformed frames");
         end
 
         // Originated N1: loop frame f has transmit frame f + 1, and the frame
-        // after each stray one carries the bits of the stray one.
+        // after a discarded frame, or after one and a frame without ing_sof,
+        // carries the bits of the discarded one.
         for (int q = 1; q < PORTS; q++) begin
             for (int f = 1; f < FRAMES; f++) begin
                 int number = f % 76 + 1;
-                if (f == FIRST_STRAY || f == SECOND_STRAY) begin
+                int gap = f;
+                if (passed_bad[q][f]) begin
                     continue;
                 end
-                if (f == FIRST_STRAY + 1 || f == SECOND_STRAY + 1) begin
-                    number = (f - 1) % 76 + 1;
+                while (passed_bad[q][gap - 1]) begin
+                    gap--;
+                end
+                if (gap != f) begin
+                    number = gap % 76 + 1;
                 end
                 foreach (origins[i]) begin
                     expect_n1(q, first[q] + f, origins[i],
@@ -1729,31 +1774,6 @@
             end
         end
         check_summary();
-    endtask
-
-    task automatic test_tc_stray();
-        strays_t first_strays [1:3] = '{
-            '{SHAPE_TOH_AND_POH, 3, SHAPE_CLEAN, 1},
-            '{SHAPE_TOH_IN_POH, 7, SHAPE_CLEAN, 1},
-            '{SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1}};
-        strays_t second_strays [1:3] = '{
-            '{SHAPE_TOH_IN_POH, 1, SHAPE_CLEAN, 1},
-            '{SHAPE_TOH_IN_PAYLOAD, 5, SHAPE_CLEAN, 1},
-            '{SHAPE_TOH_AND_POH, 9, SHAPE_CLEAN, 1}};
-        tc_strays("a stray TOH marker", first_strays, second_strays);
-    endtask
-
-    // Two stray markers of different kinds in different rows of one frame
-    task automatic test_tc_two_strays();
-        strays_t first_strays [1:3] = '{
-            '{SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3},
-            '{SHAPE_TOH_IN_POH, 4, SHAPE_TOH_IN_PAYLOAD, 6},
-            '{SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9}};
-        strays_t second_strays [1:3] = '{
-            '{SHAPE_TOH_IN_POH, 2, SHAPE_TOH_AND_POH, 8},
-            '{SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_POH, 9},
-            '{SHAPE_TOH_AND_POH, 3, SHAPE_TOH_IN_POH, 7}};
-        tc_strays("two stray TOH markers", first_strays, second_strays);
     endtask
 
     // Macros start random. Clean traffic after reset must give no counts,

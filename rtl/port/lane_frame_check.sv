@@ -4,9 +4,9 @@
 // column count saturates at four, which is all the length checks need.
 // A word is live when it belongs to a good frame, which only an ing_sof at
 // the first word of a TOH run can open, and only after initialization. Rows
-// count TOH runs from the last ing_sof and wrap after row 9. While the runs
-// since that ing_sof are well formed, the TOH run after row 9 without ing_sof
-// is row 1 of a frame that arrived without it, unless ing_sof opens the next.
+// count TOH runs from the last ing_sof and wrap after row 9. The frame count
+// numbers rows by their content instead, so that a frame without ing_sof is
+// found whatever broke the frame before it.
 // We also keep here whether the next good frame must restart the
 // compensation.
 module lane_frame_check (
@@ -108,23 +108,53 @@ module lane_frame_check (
 
     // A frame passes at every word that opens a good frame and, once a frame
     // has opened after reset, at row 2 of every frame that arrives without
-    // ing_sof after well-formed runs, so that the transmit frame number counts
-    // every frame once. The runs are well formed from an ing_sof on the first
-    // word of a TOH run until a run of wrong length or order or a word with
-    // both markers. Every stray marker breaks them, so the TOH runs that
-    // stray markers add inside a frame count no frame, however many there
-    // are: that frame counts at its ing_sof and the next at its own. A TOH
-    // run after row 9 without ing_sof is row 1 of a frame without ing_sof
-    // only when the next TOH run has no ing_sof either, and the count comes
-    // at that second run.
-    logic framed;
-    logic runs_formed;
-    logic run_breaks;
-    logic after_missing_sof;
+    // ing_sof, so that the transmit frame number counts every frame once,
+    // whatever the frame before it held. For this count a row starts at a TOH
+    // word that follows at least one column of payload words, which follow at
+    // least one column of TOH words since the last row start; POH words and
+    // words with both markers count for neither. An ing_sof on the first word
+    // of a TOH run starts row 1. Runs of wrong length and markers that stray
+    // on fewer than a column of words in a row thus leave the row count
+    // right. A row that starts after row 9 without ing_sof is row 1 of a
+    // frame without ing_sof, and the count comes at the start of its row 2,
+    // when that has no ing_sof either.
+    localparam logic [6:0] COLUMN = 7'd96;
 
-    assign run_breaks  = both_markers | overrun | bad_toh_start | bad_poh_start | bad_payload_start;
-    assign frame_count = valid & (opens | (framed & runs_formed & !run_breaks & after_missing_sof
-                                           & toh_opens & !sof));
+    logic       framed;
+    logic       content_payload;
+    logic [6:0] content_words;
+    logic [3:0] content_row;
+    logic       row1_missing;
+    logic       sof_row;
+    logic       content_row_start;
+
+    assign sof_row           = toh_opens & sof;
+    assign content_row_start = (kind == TOH) & content_payload & (content_words == COLUMN);
+    assign frame_count       = valid & (opens | (framed & content_row_start & !sof & row1_missing
+                                                 & (content_row == 4'd1)));
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            framed          <= 1'b0;
+            content_payload <= 1'b0;
+            content_words   <= '0;
+            content_row     <= '0;
+            row1_missing    <= 1'b0;
+        end else if (valid) begin
+            framed <= framed | opens;
+            if (sof_row || content_row_start) begin
+                content_payload <= 1'b0;
+                content_words   <= 7'd1;
+                content_row     <= (sof_row || content_row == 4'd9) ? 4'd1 : content_row + 4'd1;
+                row1_missing    <= !sof_row & (content_row == 4'd9);
+            end else if (!content_payload && kind == TOH) begin
+                content_payload <= content_words == COLUMN - 7'd1;
+                content_words   <= (content_words == COLUMN - 7'd1) ? 7'd0 : content_words + 7'd1;
+            end else if (content_payload && kind == PAYLOAD && content_words != COLUMN) begin
+                content_words <= content_words + 7'd1;
+            end
+        end
+    end
 
     assign live          = valid & (opens | (in_frame & !breaks));
     assign frame_start   = valid & opens;
@@ -145,20 +175,12 @@ module lane_frame_check (
             columns    <= '0;
             row_count  <= '0;
             in_frame   <= 1'b0;
-            framed     <= 1'b0;
-            runs_formed <= 1'b0;
-            after_missing_sof <= 1'b0;
         end else if (valid) begin
             last_kind  <= kind;
             next_group <= column_end ? 7'd0 : group + 7'd1;
             columns    <= (column_end && run_columns != 3'd4) ? run_columns + 3'd1 : run_columns;
             row_count  <= row;
             in_frame   <= opens | (in_frame & !breaks);
-            framed     <= framed | opens;
-            runs_formed <= (toh_opens & sof) | (runs_formed & !run_breaks);
-            if (toh_opens) begin
-                after_missing_sof <= missing_sof;
-            end
         end
     end
 

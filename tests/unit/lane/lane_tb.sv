@@ -312,16 +312,17 @@ module lane_tb;
     logic word_first = 1'b0;
     logic word_breaks = 1'b0;
 
-    // TOH runs since the last ing_sof, wrapping after row 9, for the frame
-    // count: class of the last valid word (0 none, 1 TOH, 2 POH, 3 payload),
-    // words of its run, whether the last TOH run came after row 9 without
-    // ing_sof, and whether the runs since the last ing_sof are well formed
-    int   toh_rows = 0;
+    // Rows by content for the frame count: a row starts at a TOH word after
+    // at least 96 payload words that follow at least 96 TOH words, or at an
+    // ing_sof on the first word of a TOH run. Class of the last valid word
+    // (0 none, 1 TOH, 2 POH, 3 payload), the row, TOH and payload words since
+    // it started, and whether it started after row 9 without ing_sof.
     int   last_class = 0;
-    int   class_words = 0;
+    int   content_row = 0;
+    int   content_toh = 0;
+    int   content_payload = 0;
     logic framed = 1'b0;
-    logic after_row9 = 1'b0;
-    logic runs_formed = 1'b0;
+    logic row1_missing = 1'b0;
 
     // One word per cycle: every cycle is driven by exactly one call.
     task automatic send(input logic valid, input logic sof, input logic toh, input logic poh,
@@ -352,12 +353,12 @@ module lane_tb;
             model_good = 1'b0;
             restart_pending = 1'b1;
             b3_sent = 1'b0;
-            toh_rows = 0;
             last_class = 0;
-            class_words = 0;
+            content_row = 0;
+            content_toh = 0;
+            content_payload = 0;
             framed = 1'b0;
-            after_row9 = 1'b0;
-            runs_formed = 1'b0;
+            row1_missing = 1'b0;
             fsync_armed = 1'b0;
             sof_since_fsync = 1'b0;
             for (int s = 0; s < 768; s++) begin
@@ -402,31 +403,24 @@ module lane_tb;
         counted = 1'b0;
         if (valid) begin
             begin
-                int   word_class = (toh && poh) ? 0 : toh ? 1 : poh ? 2 : 3;
-                logic run_break;
-                // a word that breaks the length or order of the runs
-                if (word_class == 0) begin
-                    run_break = 1'b1;
-                end else if (word_class == last_class) begin
-                    run_break = (word_class == 1 && class_words >= 288)
-                             || (word_class == 2 && class_words >= 96);
+                int word_class = (toh && poh) ? 0 : toh ? 1 : poh ? 2 : 3;
+                if (word_class == 1 && last_class != 1 && sof) begin
+                    content_row = 1;
+                    row1_missing = 1'b0;
+                    content_toh = 1;
+                    content_payload = 0;
+                end else if (word_class == 1 && content_payload >= 96) begin
+                    // a frame without ing_sof counts at its row 2
+                    counted = framed && row1_missing && content_row == 1;
+                    row1_missing = content_row == 9;
+                    content_row = content_row == 9 ? 1 : content_row + 1;
+                    content_toh = 1;
+                    content_payload = 0;
                 end else if (word_class == 1) begin
-                    run_break = !(last_class == 3 && class_words % 96 == 0 && class_words >= 384);
-                end else if (word_class == 2) begin
-                    run_break = !(last_class == 1 && class_words == 288);
-                end else begin
-                    run_break = !(last_class == 2 && class_words == 96);
+                    content_toh++;
+                end else if (word_class == 3 && content_toh >= 96) begin
+                    content_payload++;
                 end
-                if (word_class == 1 && last_class != 1) begin
-                    // a frame without ing_sof after well-formed runs counts
-                    // at its second TOH run
-                    counted = !sof && after_row9 && framed && runs_formed && !run_break;
-                    after_row9 = !sof && toh_rows == 9;
-                    toh_rows = (sof || toh_rows == 9) ? 1 : toh_rows + 1;
-                end
-                runs_formed = (word_class == 1 && last_class != 1 && sof)
-                           || (runs_formed && !run_break);
-                class_words = word_class == last_class ? class_words + 1 : 1;
                 last_class = word_class;
             end
             if (model_good && word_breaks) begin
@@ -585,6 +579,14 @@ module lane_tb;
     task automatic good_frame(input int columns);
         for (int r = 1; r <= 9; r++) begin
             good_row(r, columns);
+        end
+    endtask
+
+    task automatic frame_without_sof();
+        for (int r = 1; r <= 9; r++) begin
+            run(TOH, 288, r, -1, -1);
+            run(POH, 96, r, -1, -1);
+            run(PAY, 384, r, -1, -1);
         end
     endtask
 
@@ -1010,6 +1012,58 @@ module lane_tb;
         run(TOH, 102, 9, -1, -1);
         run(POH, 96, 9, -1, -1);
         run(PAY, 384, 9, -1, -1);
+        good_frame(4);
+
+        // A frame without ing_sof right after a discarded frame counts at its
+        // row 2 too, whatever broke the frame before it: a payload row short
+        // of a column, a POH run of 95 words, a stray TOH marker on a payload
+        // word, and two stray markers.
+        $display("frame without ing_sof after a short payload row");
+        run(TOH, 288, 1, 0, -1);
+        run(POH, 96, 1, -1, -1);
+        run(PAY, 302, 1, -1, -1);
+        run(TOH, 288, 2, -1, 0);
+        run(POH, 96, 2, -1, -1);
+        run(PAY, 384, 2, -1, -1);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        frame_without_sof();
+        good_frame(4);
+
+        $display("frame without ing_sof after a POH run of 95 words");
+        for (int r = 1; r <= 3; r++) good_row(r, 4);
+        run(TOH, 288, 4, -1, -1);
+        run(POH, 95, 4, -1, -1);
+        run(PAY, 384, 4, -1, 0);
+        for (int r = 5; r <= 9; r++) good_row(r, 4);
+        frame_without_sof();
+        good_frame(4);
+
+        $display("frame without ing_sof after a stray TOH marker");
+        good_row(1, 4);
+        run(TOH, 288, 2, -1, -1);
+        run(POH, 96, 2, -1, -1);
+        run(PAY, 317, 2, -1, -1);
+        run(TOH, 1, 2, -1, 0);
+        run(PAY, 66, 2, -1, -1);
+        for (int r = 3; r <= 9; r++) good_row(r, 4);
+        frame_without_sof();
+        good_frame(4);
+
+        $display("frame without ing_sof after two stray markers");
+        for (int r = 1; r <= 3; r++) good_row(r, 4);
+        run(TOH, 273, 4, -1, -1);
+        run(BOTH, 1, 4, -1, 0);
+        run(TOH, 14, 4, -1, -1);
+        run(POH, 96, 4, -1, -1);
+        run(PAY, 384, 4, -1, -1);
+        for (int r = 5; r <= 7; r++) good_row(r, 4);
+        run(TOH, 288, 8, -1, -1);
+        run(POH, 31, 8, -1, -1);
+        run(TOH, 1, 8, -1, -1);
+        run(POH, 64, 8, -1, -1);
+        run(PAY, 384, 8, -1, -1);
+        good_row(9, 4);
+        frame_without_sof();
         good_frame(4);
 
         $display("early ing_sof");
