@@ -246,15 +246,19 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant draws leave these survivors at ``tcm_port`` and
-``tcm_top``, in the landing checks on the sources of commit c8ca038 and
-again on those of commit 90f7d73 (the same draws at both levels). On the
-sources of commit 3d1e1b2 the same mutants survived, with the partition's
-draws 96, 98, 101 and 107 numbered 97, 99, 102 and 108 there (as again in
-the whole sign-off of runs/port-route-12, sources of commit 8ab9b65), and one more
-in the top: draw 104, the run-break term of ``u_port2``'s frame checks
-without its first four terms, which no two-marker frame of port 2 needed.
-The bench catches it since commit 7c27a70, in its ``frames`` run (shown with that mutant
-put into ``u_port2`` by hand; the draws were not run again there). The same
+``tcm_top`` in the function groups run on the sources of commit 5c4d28f
+(signoff 1.6d: ``tcm_port`` 28 of 30 and 16 of 20, ``tcm_top`` 28 of 30 and
+18 of 20). A draw follows its expression's text, so the same mutants
+survived on earlier sources under other numbers. One more survived in the
+top there: draw 91, the payload phase of ``u_port0``'s row count for the
+frame count set at every row start instead of cleared, which shows only
+where a row holds two TOH words at least a column apart after its first
+payload column, and port 0 had no discarded frames. The bench catches it
+since the commit that brings this paragraph, in its ``frames`` run, whose
+``test_tc_breaks`` part sends discarded frames to port 0 too, among them
+frames with two payload rows that each hold two stray TOH markers 150 words
+apart (shown with that mutant put into ``u_port0`` alone by hand; the draws
+were not run again there). The same
 mutants survived the whole runs of release 1.0, where two of them carried
 other draw numbers (28 for 29 in the partition, 4 for 5 in the top) and one
 more mutant survived there (the TC error flag cleared at frame 17 instead of
@@ -288,7 +292,7 @@ draw   level    mutant                                      why the bench cannot
                                                             the same cycle
 10     top      trace answer FIFO starts at entry 2         the FIFO holds an entry only after a walk holds,
                                                             and walks never hold
-96     top      a C2 walk ends at step 271, not 269         the two steps touch no macro or queue, and the
+97     top      a C2 walk ends at step 271, not 269         the two steps touch no macro or queue, and the
                                                             walk stays within the specified 265 to 271 cycles
 =====  =======  ==========================================  ==================================================
 

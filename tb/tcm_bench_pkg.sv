@@ -255,7 +255,8 @@ package tcm_bench_pkg;
         SHAPE_TOH_SHORT,
         SHAPE_POH_IN_PAYLOAD,
         SHAPE_TOH_IN_POH,
-        SHAPE_TOH_IN_PAYLOAD
+        SHAPE_TOH_IN_PAYLOAD,
+        SHAPE_TWO_TOH_IN_PAYLOAD
     } shape_t;
 
     typedef enum int {
@@ -556,7 +557,8 @@ package tcm_bench_pkg;
                 for (int i = 0; i < payload_words; i++) begin
                     bit [63:0] data = with_path_ais(i % GROUPS, random_word());
                     bit poh = row == shape_row && shape == SHAPE_POH_IN_PAYLOAD && i == 200;
-                    bit toh = stray(row, SHAPE_TOH_IN_PAYLOAD) && i == 335;
+                    bit toh = (stray(row, SHAPE_TOH_IN_PAYLOAD) && i == 335)
+                           || (stray(row, SHAPE_TWO_TOH_IN_PAYLOAD) && (i == 150 || i == 300));
                     fold(i % GROUPS, data);
                     push(words, 1'b0, toh, poh, data);
                 end

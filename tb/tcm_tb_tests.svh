@@ -1619,12 +1619,14 @@
         check_summary();
     endtask
 
-    // Discarded frames on ports 1 to 3, eight per port: frames with one stray
+    // Discarded frames on every port, nine per port: frames with one stray
     // TOH marker (a word inside a TOH run with both markers, a POH word with
     // the TOH marker alone, a payload word with the TOH marker), frames with
-    // two stray markers of different kinds in different rows, and frames
-    // with a payload row a column short, a POH run of 95 words or stray
-    // markers that the next frame follows without an ing_sof on any word.
+    // two stray markers of different kinds in different rows, frames with
+    // two payload rows that each hold two words with the TOH marker, 150
+    // words apart, and frames with a payload row a column short, a POH run
+    // of 95 words or stray markers that the next frame follows without an
+    // ing_sof on any word.
     // Every frame counts once, whatever the frame before it held, so the
     // eight TC sinks of every port, aligned at frame 8, stay aligned and
     // take TC-RDI and ODI from frames 73 and 74, and the four originated N1
@@ -1640,11 +1642,20 @@
         bit no_sof_after;
     } break_t;
 
-    localparam int BREAKS = 8;
+    localparam int BREAKS = 9;
 
     task automatic test_tc_breaks();
         localparam int FRAMES = 260;
-        break_t breaks [1:3][BREAKS] = '{
+        break_t breaks [PORTS][BREAKS] = '{
+            '{'{20, SHAPE_TOH_IN_POH, 3, SHAPE_CLEAN, 1, 1'b0},
+              '{36, SHAPE_PAYLOAD_SHORT, 5, SHAPE_CLEAN, 1, 1'b1},
+              '{52, SHAPE_TOH_AND_POH, 2, SHAPE_TOH_IN_POH, 6, 1'b0},
+              '{96, SHAPE_TOH_IN_PAYLOAD, 8, SHAPE_CLEAN, 1, 1'b0},
+              '{112, SHAPE_TOH_IN_PAYLOAD, 4, SHAPE_CLEAN, 1, 1'b1},
+              '{130, SHAPE_TOH_IN_PAYLOAD, 1, SHAPE_TOH_AND_POH, 5, 1'b0},
+              '{150, SHAPE_POH_SHORT, 2, SHAPE_CLEAN, 1, 1'b1},
+              '{170, SHAPE_TOH_AND_POH, 4, SHAPE_CLEAN, 1, 1'b1},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 4, SHAPE_TWO_TOH_IN_PAYLOAD, 7, 1'b1}},
             '{'{20, SHAPE_TOH_AND_POH, 3, SHAPE_CLEAN, 1, 1'b0},
               '{36, SHAPE_PAYLOAD_SHORT, 1, SHAPE_CLEAN, 1, 1'b1},
               '{52, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b0},
@@ -1652,7 +1663,8 @@
               '{112, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
               '{130, SHAPE_TOH_IN_POH, 2, SHAPE_TOH_AND_POH, 8, 1'b0},
               '{150, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1, 1'b1},
-              '{170, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b1}},
+              '{170, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b1},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 2, SHAPE_TWO_TOH_IN_PAYLOAD, 5, 1'b1}},
             '{'{20, SHAPE_TOH_IN_POH, 7, SHAPE_CLEAN, 1, 1'b0},
               '{36, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
               '{52, SHAPE_TOH_IN_POH, 4, SHAPE_TOH_IN_PAYLOAD, 6, 1'b0},
@@ -1660,7 +1672,8 @@
               '{112, SHAPE_TOH_AND_POH, 9, SHAPE_CLEAN, 1, 1'b1},
               '{130, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_POH, 9, 1'b0},
               '{150, SHAPE_PAYLOAD_SHORT, 8, SHAPE_CLEAN, 1, 1'b1},
-              '{170, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1}},
+              '{170, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 3, SHAPE_TWO_TOH_IN_PAYLOAD, 8, 1'b0}},
             '{'{20, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1, 1'b0},
               '{36, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1},
               '{52, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b0},
@@ -1668,18 +1681,19 @@
               '{112, SHAPE_PAYLOAD_SHORT, 7, SHAPE_CLEAN, 1, 1'b1},
               '{130, SHAPE_TOH_AND_POH, 3, SHAPE_TOH_IN_POH, 7, 1'b0},
               '{150, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
-              '{170, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b1}}};
+              '{170, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b1},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 1, SHAPE_TWO_TOH_IN_PAYLOAD, 6, 1'b1}}};
         bit [31:0] words [SLOTS];
         int sinks [8] = '{0, 1, 2, 300, 301, 600, 601, 700};
         int origins [4] = '{10, 310, 610, 710};
         int tim_sinks [3] = '{1, 301, 700};
-        int first [1:3];
-        bit passed_bad [1:3][FRAMES];
+        int first [PORTS];
+        bit passed_bad [PORTS][FRAMES];
         start_run();
         watchdog_ns = $realtime + 2_400_000.0;
         random_idle = 0;
 
-        for (int q = 1; q < PORTS; q++) begin
+        for (int q = 0; q < PORTS; q++) begin
             first[q] = source[q].frames_built;
             for (int f = 0; f < FRAMES; f++) begin
                 passed_bad[q][f] = 1'b0;
@@ -1715,7 +1729,7 @@
         end
 
         for (int f = 0; f < FRAMES; f++) begin
-            for (int q = 1; q < PORTS; q++) begin
+            for (int q = 0; q < PORTS; q++) begin
                 foreach (breaks[q][b]) begin
                     if (f == breaks[q][b].frame) begin
                         source[q].shape = breaks[q][b].shape;
@@ -1728,12 +1742,12 @@
                     end
                 end
             end
-            run_frames(4'b1110, 1);
+            run_frames(4'b1111, 1);
 
             if (f == 6 || f == 11 || f == 19 || f == 60 || f == 95 || f == 125 || f == 160 || f == 200
                     || f == 230 || f == FRAMES - 1) begin
                 settle();
-                for (int q = 1; q < PORTS; q++) begin
+                for (int q = 0; q < PORTS; q++) begin
                     foreach (sinks[i]) begin
                         int s = sinks[i];
                         bit [12:0] status = '0;
@@ -1746,7 +1760,7 @@
                 check_summary();
             end
         end
-        for (int q = 1; q < PORTS; q++) begin
+        for (int q = 0; q < PORTS; q++) begin
             expect_ltc(q, 0, 32'h0, "no loss of TC multiframe after discarded frames");
             port_expect(q, REG_FRAME_EVENTS, BREAKS, 32'hFFFF, "malformed frames");
         end
@@ -1754,7 +1768,7 @@
         // Originated N1: loop frame f has transmit frame f + 1, and the frame
         // after a discarded frame, or after one and a frame without ing_sof,
         // carries the bits of the discarded one.
-        for (int q = 1; q < PORTS; q++) begin
+        for (int q = 0; q < PORTS; q++) begin
             for (int f = 1; f < FRAMES; f++) begin
                 int number = f % 76 + 1;
                 int gap = f;

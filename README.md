@@ -14,7 +14,7 @@ team are in [doc/integration.rst](doc/integration.rst).
 
 ![tcm_port routed](runs/img/port-route-12.png)
 
-`tcm_port` on the present RTL as routed in runs/port-route-12 (release
+`tcm_port` on the RTL of commit 13b0df8 as routed in runs/port-route-12 (release
 1.0's partition is in runs/img/port-route-6.png, and its whole top in
 runs/img/top-route-8.png).
 
@@ -28,7 +28,7 @@ out on the routed partition by scripted stages (`make port-eco1`, `make
 port-eco`). The figures below come from the runs named in each row, made
 with the scripts of commit 4c6d1cf, and every whole sign-off run was
 recorded in [runs/signoff.csv](runs/signoff.csv). Its `tcm_port` rows now
-hold runs/port-route-12's figures (the base partition on the present RTL);
+hold runs/port-route-12's figures (the base partition on the RTL of commit 13b0df8);
 runs/port-route-10's stand in that file at commit 95b39b7, runs/port-route-9's
 at commit 37d569d and release 1.0's at commit c705e55.
 
@@ -70,10 +70,10 @@ routing check finds 8 markers that port-route-7 carries as well.
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from a CI dry run of commit 3d1e1b2 |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 18 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from a CI dry run of commit 3d1e1b2, whose survivor 104 the bench of commit 7c27a70 catches (shown by hand, the draws not run again) |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
-| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (present RTL: 53,389, runs/port-route-12) | 52,192 synthesized | whole sign-off runs |
+| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (RTL of commit 13b0df8: 53,389, runs/port-route-12) | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
 | `tcm_top` outline | die at most 206,000 um2, gaps 12 um at most | 230.742 x 878.850 um (202,788 um2), widest gap 10.814 um | the same layout | `make check-top-final-floorplan`, runs/top-route-8 |
-| core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (present RTL: +5.3 ps and +4.8 ps, runs/port-route-12, not signed off: gatesim open) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
+| core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (RTL of commit 13b0df8: +5.3 ps and +4.8 ps, runs/port-route-12, not signed off: gatesim open) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
 | core clock, `tcm_top` | no negative slack | setup -10.2 ps at SS (8 endpoints), hold -12.6 ps at FF (70 endpoints) | setup -10.2 ps at SS (8 endpoints), hold -12.9 ps at FF (71 endpoints) | whole sign-off runs |
 | IR drop | 0.5% in a partition, 2.5% at the top | `tcm_port` 0.33% / 0.39%; top VSS 4.67% at the partitions' nodes in the analysis (`tool:` row), the top's own cells 1.07% / 1.99% | `tcm_port` 0.33% / 0.39%; top VSS 4.68% at the partitions' nodes (`tool:` row) | whole sign-off runs, `make check-top-ir` |
 | power at TT, workload | specification | `tcm_port` 100.8 mW, `tcm_top` 479.7 mW | `tcm_port` 100.8 mW, `tcm_top` 480.0 mW | whole sign-off runs |
@@ -114,10 +114,18 @@ of port 3), with the specification, interface description and eco patches
 brought into line in commit 9c356a1. Commits eafa603 and 13b0df8 then
 count a frame with any number of stray TOH markers once, where the TOH runs
 that the markers add had been taken for a frame without `ing_sof` (failing
-tests: `frames`, whose parts `test_tc_stray` and `test_tc_two_strays` send
-frames with one and with two stray markers of different kinds to the TC
-sinks and originated TCs of ports 1 to 3, and the lane unit bench), with
-the specification and interface description in commit 7c69ad6.
+tests: `frames` and the lane unit bench), with the specification and
+interface description in commit 7c69ad6. The frame count since then tells
+rows by their content, a column of TOH words and then a column of payload
+words, instead of by runs, so that a frame without `ing_sof` right after a
+discarded frame counts once whatever broke that frame, which commit 13b0df8
+had made count nothing (failing tests: `frames`, whose part
+`test_tc_breaks` sends nine discarded frames to the TC sinks and
+originated TCs of each port: frames with one and with two stray markers of
+different kinds, frames with two payload rows that each hold two stray TOH
+markers, and frames with a payload row a column short, a POH run of 95
+words or stray markers that a frame without `ing_sof` follows; and the lane
+unit bench).
 
 No layout of the present RTL is signed off. The last `tcm_port` layout
 with SIGNOFF PASS is runs/port-route-9 (`base`, RTL of commit c8ca038,
@@ -126,7 +134,7 @@ which lacks the frame count mends of commits b00bf13, eafa603 and
 runs/port-eco-2, and the last top signed off in part is release 1.0's
 runs/top-route-8.
 
-- `tcm_port` `base` on the present RTL (runs/port-route-12, RTL of commit
+- `tcm_port` `base` (runs/port-route-12, RTL of commit
   13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
   cells), with the clock tree stage now moving the clock buffers that stand
   more than 40 um from their sinks' centre among them (three here, the cause
@@ -143,14 +151,15 @@ runs/top-route-8.
   stray-marker parts too, gave no verdict within the 20-minute time-out
   from any of its four starts (a `signoff/pending` row). Runs of their own
   for those parts would exceed the design check's limit of 12 bench runs (a
-  try with 13 failed it in a CI dry run and was reverted), so no fix is
-  made yet, and the partition on the present RTL is not signed off. Its
+  try with 13 failed it in a CI dry run and was reverted); the present
+  bench's `frames` run is about half as long, and that partition is not
+  signed off. Its
   figures are now the `tcm_port` rows of runs/signoff.csv. ECO 1 on it is
   laid out (136 cells added, none moved, ECO COUNT PASS, one clean-up
   session with no marker, setup +5.2 ps at WC and hold +5.8 ps at BC);
   ECO 2's clean-up route was stopped before its first pass ended, to leave
   the machine to the landing checks, so the eco revision is not laid out on
-  the present RTL, and the top has not
+  that RTL, and the top has not
   been laid out with this partition's views.
 - `tcm_port` `base` on the RTL of commit eafa603 (runs/port-route-11):
   runs/port-route-10's routed partition patched by the base partition's
