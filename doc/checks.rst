@@ -250,15 +250,18 @@ The sign-off's mutant draws leave these survivors at ``tcm_port`` and
 (signoff 1.6d: ``tcm_port`` 28 of 30 and 16 of 20, ``tcm_top`` 28 of 30 and
 18 of 20). A draw follows its expression's text, so the same mutants
 survived on earlier sources under other numbers. One more survived in the
-top there: draw 91, the payload phase of ``u_port0``'s row count for the
-frame count set at every row start instead of cleared, which shows only
-where a row holds two TOH words at least a column apart after its first
-payload column, and port 0 had no discarded frames. The bench catches it
-since the commit that brings this paragraph, in its ``frames`` run, whose
-``test_tc_breaks`` part sends discarded frames to port 0 too, among them
-frames with two payload rows that each hold two stray TOH markers 150 words
-apart (shown with that mutant put into ``u_port0`` alone by hand; the draws
-were not run again there). The same
+top there: draw 91, the next value of the payload phase of ``u_port0``'s
+row count for the frame count inverted in every valid cycle. The phase then
+alternates word by word, and rows of an even number of words are still
+counted right, so only rows of odd length (a POH run of 95 words, say) move
+the count: each such row since the last ``ing_sof`` puts the count of a
+frame without ``ing_sof`` one row later, and port 0 had no discarded frames.
+The bench catches it since the commit that brings this paragraph, in its
+``frames`` run, whose ``test_tc_breaks`` part sends discarded frames to
+port 0 too, among them a frame with a 95-word POH run in every row that a
+frame without ``ing_sof`` follows: the mutant counts that frame not at all
+(shown with that mutant put into ``u_port0`` alone by hand, in the form that
+the draw's netlist gives; the draws were not run again there). The same
 mutants survived the whole runs of release 1.0, where two of them carried
 other draw numbers (28 for 29 in the partition, 4 for 5 in the top) and one
 more mutant survived there (the TC error flag cleared at frame 17 instead of

@@ -124,7 +124,7 @@ received. Applies to the base sources.
  # Named runs alone, when given (tb/run.sh ais_paths frames)
 --- a/tb/tcm_bench_pkg.sv
 +++ b/tb/tcm_bench_pkg.sv
-@@ -601,6 +601,9 @@
+@@ -605,6 +605,9 @@
          endfunction
      endclass
  
@@ -134,7 +134,7 @@ received. Applies to the base sources.
      // Follows the egress markers of one port and keeps, per frame, the
      // overhead bytes and the BIP-8 of the SPE that left before it.
      class EgressParser;
-@@ -696,6 +699,9 @@
+@@ -700,6 +703,9 @@
  
          // Egress checks that need no reference model. Every upstream B3 error
          // must still be visible downstream, and AIS slots must carry all ones.
@@ -144,7 +144,7 @@ received. Applies to the base sources.
          local function void check_frame(EgressFrame frame);
              FrameInfo info = frame.info;
              if (!frame.well_formed) begin
-@@ -718,9 +724,11 @@
+@@ -722,9 +728,11 @@
              end
              begin
                  bit [7:0] bip [SLOTS];
@@ -156,7 +156,7 @@ received. Applies to the base sources.
                      skip[s] = 0;
                  end
                  for (int m = 0; m < SLOTS; m++) begin
-@@ -734,18 +742,25 @@
+@@ -738,18 +746,25 @@
                          if (earlier_plan != null && earlier_plan.head_of[m] != head) begin
                              skip[head] = 1;
                          end
@@ -198,7 +198,7 @@ received. Applies to the base sources.
          finish_bench();
 --- a/tb/tcm_tb_tests.svh
 +++ b/tb/tcm_tb_tests.svh
-@@ -1954,3 +1954,104 @@
+@@ -1958,3 +1958,104 @@
          port_expect(0, REG_STATUS, 32'h1, 32'h1F, "ACC_REFUSED cleared");
          check_summary();
      endtask

@@ -256,7 +256,8 @@ package tcm_bench_pkg;
         SHAPE_POH_IN_PAYLOAD,
         SHAPE_TOH_IN_POH,
         SHAPE_TOH_IN_PAYLOAD,
-        SHAPE_TWO_TOH_IN_PAYLOAD
+        SHAPE_TWO_TOH_IN_PAYLOAD,
+        SHAPE_POH_SHORT_EVERY_ROW
     } shape_t;
 
     typedef enum int {
@@ -477,6 +478,9 @@ package tcm_bench_pkg;
                 int payload_words = PAYLOAD_WORDS;
                 bit [7:0] row_bytes [SLOTS];
 
+                if (shape == SHAPE_POH_SHORT_EVERY_ROW) begin
+                    poh_words = POH_WORDS - 1;
+                end
                 if (row == shape_row) begin
                     case (shape)
                         SHAPE_POH_SHORT: poh_words = POH_WORDS - 1;

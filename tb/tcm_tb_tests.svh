@@ -1619,14 +1619,14 @@
         check_summary();
     endtask
 
-    // Discarded frames on every port, nine per port: frames with one stray
+    // Discarded frames on every port, ten per port: frames with one stray
     // TOH marker (a word inside a TOH run with both markers, a POH word with
     // the TOH marker alone, a payload word with the TOH marker), frames with
     // two stray markers of different kinds in different rows, frames with
     // two payload rows that each hold two words with the TOH marker, 150
     // words apart, and frames with a payload row a column short, a POH run
-    // of 95 words or stray markers that the next frame follows without an
-    // ing_sof on any word.
+    // of 95 words (in one row, or in every row) or stray markers that the
+    // next frame follows without an ing_sof on any word.
     // Every frame counts once, whatever the frame before it held, so the
     // eight TC sinks of every port, aligned at frame 8, stay aligned and
     // take TC-RDI and ODI from frames 73 and 74, and the four originated N1
@@ -1642,7 +1642,7 @@
         bit no_sof_after;
     } break_t;
 
-    localparam int BREAKS = 9;
+    localparam int BREAKS = 10;
 
     task automatic test_tc_breaks();
         localparam int FRAMES = 260;
@@ -1655,7 +1655,8 @@
               '{130, SHAPE_TOH_IN_PAYLOAD, 1, SHAPE_TOH_AND_POH, 5, 1'b0},
               '{150, SHAPE_POH_SHORT, 2, SHAPE_CLEAN, 1, 1'b1},
               '{170, SHAPE_TOH_AND_POH, 4, SHAPE_CLEAN, 1, 1'b1},
-              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 4, SHAPE_TWO_TOH_IN_PAYLOAD, 7, 1'b1}},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 4, SHAPE_TWO_TOH_IN_PAYLOAD, 7, 1'b1},
+              '{200, SHAPE_POH_SHORT_EVERY_ROW, 1, SHAPE_CLEAN, 1, 1'b1}},
             '{'{20, SHAPE_TOH_AND_POH, 3, SHAPE_CLEAN, 1, 1'b0},
               '{36, SHAPE_PAYLOAD_SHORT, 1, SHAPE_CLEAN, 1, 1'b1},
               '{52, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b0},
@@ -1664,7 +1665,8 @@
               '{130, SHAPE_TOH_IN_POH, 2, SHAPE_TOH_AND_POH, 8, 1'b0},
               '{150, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1, 1'b1},
               '{170, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_PAYLOAD, 3, 1'b1},
-              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 2, SHAPE_TWO_TOH_IN_PAYLOAD, 5, 1'b1}},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 2, SHAPE_TWO_TOH_IN_PAYLOAD, 5, 1'b1},
+              '{200, SHAPE_POH_SHORT_EVERY_ROW, 1, SHAPE_CLEAN, 1, 1'b1}},
             '{'{20, SHAPE_TOH_IN_POH, 7, SHAPE_CLEAN, 1, 1'b0},
               '{36, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
               '{52, SHAPE_TOH_IN_POH, 4, SHAPE_TOH_IN_PAYLOAD, 6, 1'b0},
@@ -1673,7 +1675,8 @@
               '{130, SHAPE_TOH_AND_POH, 1, SHAPE_TOH_IN_POH, 9, 1'b0},
               '{150, SHAPE_PAYLOAD_SHORT, 8, SHAPE_CLEAN, 1, 1'b1},
               '{170, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1},
-              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 3, SHAPE_TWO_TOH_IN_PAYLOAD, 8, 1'b0}},
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 3, SHAPE_TWO_TOH_IN_PAYLOAD, 8, 1'b0},
+              '{200, SHAPE_POH_SHORT_EVERY_ROW, 1, SHAPE_CLEAN, 1, 1'b1}},
             '{'{20, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_CLEAN, 1, 1'b0},
               '{36, SHAPE_TOH_IN_POH, 8, SHAPE_CLEAN, 1, 1'b1},
               '{52, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b0},
@@ -1682,7 +1685,8 @@
               '{130, SHAPE_TOH_AND_POH, 3, SHAPE_TOH_IN_POH, 7, 1'b0},
               '{150, SHAPE_POH_SHORT, 4, SHAPE_CLEAN, 1, 1'b1},
               '{170, SHAPE_TOH_IN_PAYLOAD, 2, SHAPE_TOH_AND_POH, 9, 1'b1},
-              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 1, SHAPE_TWO_TOH_IN_PAYLOAD, 6, 1'b1}}};
+              '{186, SHAPE_TWO_TOH_IN_PAYLOAD, 1, SHAPE_TWO_TOH_IN_PAYLOAD, 6, 1'b1},
+              '{200, SHAPE_POH_SHORT_EVERY_ROW, 1, SHAPE_CLEAN, 1, 1'b1}}};
         bit [31:0] words [SLOTS];
         int sinks [8] = '{0, 1, 2, 300, 301, 600, 601, 700};
         int origins [4] = '{10, 310, 610, 710};

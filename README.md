@@ -120,12 +120,12 @@ rows by their content, a column of TOH words and then a column of payload
 words, instead of by runs, so that a frame without `ing_sof` right after a
 discarded frame counts once whatever broke that frame, which commit 13b0df8
 had made count nothing (failing tests: `frames`, whose part
-`test_tc_breaks` sends nine discarded frames to the TC sinks and
+`test_tc_breaks` sends ten discarded frames to the TC sinks and
 originated TCs of each port: frames with one and with two stray markers of
 different kinds, frames with two payload rows that each hold two stray TOH
 markers, and frames with a payload row a column short, a POH run of 95
-words or stray markers that a frame without `ing_sof` follows; and the lane
-unit bench).
+words in one row or in every row, or stray markers, that a frame without
+`ing_sof` follows; and the lane unit bench).
 
 No layout of the present RTL is signed off. The last `tcm_port` layout
 with SIGNOFF PASS is runs/port-route-9 (`base`, RTL of commit c8ca038,
