@@ -256,12 +256,13 @@ alternates word by word, and rows of an even number of words are still
 counted right, so only rows of odd length (a POH run of 95 words, say) move
 the count: each such row since the last ``ing_sof`` puts the count of a
 frame without ``ing_sof`` one row later, and port 0 had no discarded frames.
-The bench catches it since the commit that brings this paragraph, in its
-``frames`` run, whose ``test_tc_breaks`` part sends discarded frames to
-port 0 too, among them a frame with a 95-word POH run in every row that a
-frame without ``ing_sof`` follows: the mutant counts that frame not at all
-(shown with that mutant put into ``u_port0`` alone by hand, in the form that
-the draw's netlist gives; the draws were not run again there). The same
+The bench catches it since commit 9dc887b, in its ``frames`` run, whose
+``test_tc_breaks`` part sends discarded frames to port 0 too, among them a
+frame with a 95-word POH run in every row that a frame without ``ing_sof``
+follows: the mutant counts that frame not at all. The function groups on a
+clean clone of commit 9dc887b then left the survivors of the table below
+(``tcm_port`` 28 of 30 and 16 of 20, ``tcm_top`` 28 of 30 and 19 of 20).
+The same
 mutants survived the whole runs of release 1.0, where two of them carried
 other draw numbers (28 for 29 in the partition, 4 for 5 in the top) and one
 more mutant survived there (the TC error flag cleared at frame 17 instead of

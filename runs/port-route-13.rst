@@ -1,0 +1,94 @@
+port-route-13: the partition laid out again for the content row count
+======================================================================
+
+The partition from synthesis of the RTL of commit 5c4d28f, in which the
+frame count tells rows by their content, so that a frame without
+``ing_sof`` right after a discarded frame counts once (``make port-place
+NUM_CORES=10``, 14:57 to 15:22, then ``make port-handoff port-gds
+NUM_CORES=8 ROUTE_CORES=10``, from 15:22, the detailed route beside bench,
+unit and sign-off function runs), with the flow scripts of commit 8ab9b65
+(unchanged since). No routed database of earlier RTL was left on the
+machine, which was replaced since runs/port-route-12, so this is a new
+layout run rather than an ECO.
+
+.. image:: img/port-route-13.png
+   :width: 600
+
+The routed database before the ECO stage (``droute.odb``). Grey: macros.
+Blue: cells. Green: pins.
+
+Netlist
+-------
+
+53,478 synthesized cells and 14,700 um2 in the flow's synthesis report
+(runs/port-route-12: 53,401 and 14,735.6 um2).
+
+Clock tree
+----------
+
+``clock_moves.tcl`` moved twelve clock buffers that stood more than 40 um
+from their sinks' centre (three in runs/port-route-12), from ``cts.log``::
+
+    Clock buffer clkbuf_6_63_0_clk_gated: 9 sinks, centre 85.9 um away, moved from (149.13, 71.07) to (189.53, 116.58) um
+    Clock buffer clkbuf_6_62_0_clk_gated: 10 sinks, centre 73.8 um away, moved from (147.10, 73.10) to (196.98, 96.98) um
+    Clock buffer clkbuf_6_26_0_clk_gated: 12 sinks, centre 66.5 um away, moved from (75.11, 96.98) to (104.72, 60.12) um
+    ...
+    Clock buffers moved: 12
+
+Flow
+----
+
+==============================  ===========  ===========  ==========================
+stage                           setup WNS    hold WNS     note
+==============================  ===========  ===========  ==========================
+placement                       -119.2 ps    -12.3 ps     TNS -1,306.9 ps, 49%
+clock tree                      +4.6 ps      +10.0 ps     50%
+global route, after repair      -23.5 ps     +3.3 ps      1,862 hold buffers, 51%
+grepair, after repair           -4.2 ps      -6.6 ps      setup repair only, 52%
+routed, extracted               -46.2 ps     -9.8 ps      0 markers, 1 h 24 min
+ECO, before its route           +7.8 ps      +6.0 ps      107 setup and 26 hold
+                                                          swaps in place, 1 hold
+                                                          buffer
+==============================  ===========  ===========  ==========================
+
+Setup is at WC and hold at BC. The placement's worst paths run from
+``u_engine/slot_half[0]`` through a TC unit's frame arithmetic into
+``u_engine/trc_index``, as in runs/port-route-12 (-78.7 ps there), with a
+218 ps slew on one long wire that the clock tree stage's repair takes out.
+Detailed routing went 26,006 -> 5,960 -> 4,720 -> 396 -> 17 -> 10 -> 10 ->
+0 markers (peak 27.1 GB at ten threads).
+
+The ECO stage (``eco.tcl``, from 17:58) read the extracted wires, swapped
+107 cells for setup and 26 for hold in place (setup +7.8 ps, hold -2.3 ps at
+BC), and put in one hold buffer (hold +6.0 ps before routing), so two nets
+were to be routed again. Its bounded route stopped once on a pin without
+access point (DRT-1231 at the scan enable of
+``u_engine/g_slot[0].u_slot/halves[1][35]``), whose net then lost its wires
+too, and its six passes went 93 -> 82 -> 82 -> 33 -> 33 -> 33 markers, all
+metal spacing on M1 and M2 on clock nets at the clock port's corner of the
+die, near (2, 1) to (12, 2) um (``eco_drc.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_clk net:VDD
+        bbox = (2.3040, 1.3160) - (2.9520, 1.3410) on Layer M1
+    violation type: Metal Spacing
+        srcs: net:clk net:u_clock/enable
+        bbox = (2.0110, 1.1340) - (2.0390, 1.1520) on Layer M2
+    violation type: Metal Spacing
+        srcs: net:delaynet_0_core_clk net:VDD
+        bbox = (8.6580, 1.3230) - (8.6940, 1.3410) on Layer M1
+
+None of those nets was among the touched ones, and the detailed route
+before the stage had left no marker; why the bounded route put them there
+was not found. The stage then took its scripted fallback (every signal
+wire destroyed, a whole detailed route from the guides, from 18:36), whose
+first pass left 25,618 markers.
+
+What is open
+------------
+
+- The ECO stage's whole detailed route, the final stage, the GDS and the
+  hand-off views: not ended when this record was written.
+- The whole sign-off of the base partition, the eco revision (ECO 1 and
+  ECO 2 on this partition) and its sign-off, and the top in both revisions
+  with this partition's views: not run.

@@ -46,9 +46,12 @@ fourth was found after those were mended: a frame that arrived without an
 `ing_sof` on its first word did the same to the TC sinks and put the port's
 originated multiframe one frame behind. The mend of the fourth made a fifth:
 a frame with stray TOH markers counted as two frames, with the same effect.
-The sources are mended since commits f9a657b, b00bf13 and 13b0df8 (see
-Status), so the present RTL is not the RTL of these layouts, and the closed
-items below are closed for release 1.0 only.
+The mend of the fifth made a sixth: a frame without `ing_sof` right after a
+discarded frame counted no frame, with the same effect. The sources are
+mended since commits f9a657b, b00bf13 and 5c4d28f (see Status), so the
+present RTL is not the RTL of these layouts, and the closed items below are
+closed for release 1.0 only. No layout of the present RTL has been run to
+its end yet.
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -67,8 +70,8 @@ routing check finds 8 markers that port-route-7 carries as well.
 | lane throughput | 1 word a cycle | 1.0 | 1.0 | bench, workload run |
 | lane latency | 6 cycles, equal for every slot | 6 (spread 0) | 6 (spread 0) | bench, every run |
 | bench runs | all pass, under 40 s | `tcm_port` 11 of 11, `tcm_top` 11 of 11 | `tcm_port` 12 of 12, `tcm_top` 12 of 12 | whole sign-off runs |
-| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from a CI dry run of commit 3d1e1b2 |
-| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 18 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from a CI dry run of commit 3d1e1b2, whose survivor 104 the bench of commit 7c27a70 catches (shown by hand, the draws not run again) |
+| mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from the function groups on a clean clone of commit 9dc887b |
+| mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from the function groups on a clean clone of commit 9dc887b |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (RTL of commit 13b0df8: 53,389, runs/port-route-12) | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
@@ -129,11 +132,26 @@ words in one row or in every row, or stray markers, that a frame without
 
 No layout of the present RTL is signed off. The last `tcm_port` layout
 with SIGNOFF PASS is runs/port-route-9 (`base`, RTL of commit c8ca038,
-which lacks the frame count mends of commits b00bf13, eafa603 and
-13b0df8); the last one of the `eco` revision is release 1.0's
+which lacks the frame count mends of commits b00bf13, eafa603, 13b0df8 and
+5c4d28f); the last one of the `eco` revision is release 1.0's
 runs/port-eco-2, and the last top signed off in part is release 1.0's
-runs/top-route-8.
+runs/top-route-8. The last `tcm_port` layout run to its end is
+runs/port-route-12 (`base`, RTL of commit 13b0df8, not signed off).
 
+- `tcm_port` `base` on the present RTL (runs/port-route-13, RTL of commit
+  5c4d28f, flow of commit 8ab9b65, unchanged since): laid out again from
+  synthesis (53,478 cells), the clock tree stage moving twelve far clock
+  buffers, and routed with no marker in 1 h 24 min (flow timing on the
+  extracted wires setup -46.2 ps at WC, hold -9.8 ps at BC). The ECO
+  stage's 131 threshold swaps in place and one hold buffer gave setup +7.8
+  ps and hold +6.0 ps on those wires; its bounded route of the touched nets
+  left 33 spacing markers on M1 and M2, all on clock nets at the clock
+  port's corner (`clknet_0_clk`, `clk_gated`, `delaynet_*`) beside the VDD
+  rails, so the stage went on to its scripted fallback, a whole detailed
+  route from the guides. That route had not ended when these figures were
+  written: the partition on the present RTL has no final database, no
+  sign-off and no eco revision yet, and the top has not been laid out
+  with it.
 - `tcm_port` `base` (runs/port-route-12, RTL of commit
   13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
   cells), with the clock tree stage now moving the clock buffers that stand
@@ -350,9 +368,10 @@ runs/top-route-8.
   revisions where run. The sign-off's surviving mutants on the present
   sources (6 in the partition, 3 in the top) change no result that the
   specification defines, as that document explains, so no test was added
-  for them. A new survivor in the TC sink's frame-8 bound gave the `frames`
-  run a check of the loss of multiframe alignment in third 0 of port 2,
-  which catches it.
+  for them. New survivors gave the `frames` run a check of the loss of
+  multiframe alignment in third 0 of port 2 (the TC sink's frame-8 bound)
+  and discarded frames on port 0 (the frame count's row phase), which catch
+  them.
 - Design review: row C4 (alarm flops) is met on runs/top-route-7, and row
   C8 (the top's clock trunk) records the lane-hold against wake-setup
   conflict at `u_port3` and the view-mean balance target as open.
@@ -375,7 +394,11 @@ runs/top-route-8.
   machine.
 
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
-runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-12
+runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-13
+comes from the RTL of commit 5c4d28f with the flow scripts of commit 8ab9b65
+(unchanged since), and the function groups named in the targets table ran on
+a clean clone of commit 9dc887b, whose later changes are documents, run
+records and signoff/pending. runs/port-route-12
 comes from the RTL of commit 13b0df8 with the flow scripts of commit
 8ab9b65, and its sign-off ran at commit 8ab9b65 (whose bench has the test
 change of commit 7c27a70) with the pending list of the commit that brings
