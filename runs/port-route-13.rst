@@ -7,7 +7,7 @@ frame count tells rows by their content, so that a frame without
 NUM_CORES=10``, 14:57 to 15:22, then ``make port-handoff port-gds
 NUM_CORES=8 ROUTE_CORES=10``, from 15:22, the detailed route beside bench,
 unit and sign-off function runs), with the flow scripts of commit 8ab9b65
-(unchanged since). No routed database of earlier RTL was left on the
+(up to the first ECO stage). No routed database of earlier RTL was left on the
 machine, which was replaced since runs/port-route-12, so this is a new
 layout run rather than an ECO.
 
@@ -79,16 +79,44 @@ die, near (2, 1) to (12, 2) um (``eco_drc.rpt``)::
         bbox = (8.6580, 1.3230) - (8.6940, 1.3410) on Layer M1
 
 None of those nets was among the touched ones, and the detailed route
-before the stage had left no marker; why the bounded route put them there
-was not found. The stage then took its scripted fallback (every signal
-wire destroyed, a whole detailed route from the guides, from 18:36), whose
-first pass left 25,618 markers.
+before the stage had left no marker. All of them carry the tree builder's
+non-default rules (``CTS_NDR_0`` to ``CTS_NDR_2``, double spacing), and the
+flagged gaps are 25 nm between a tree net's wire and a rail, where the
+technology's own spacing on M1 and M2 is 18 nm: read back from the routed
+database, the stage's router judged the first route's wires beside the
+tree's first buffers (``clkbuf_0_clk``, ``delaybuf_*_core_clk``,
+``clkbuf_0_clk_regs``, all in the bottom rows) by the doubled spacing. The
+stage then took its scripted fallback (every signal wire destroyed, a whole
+detailed route from the guides, from 18:36), which went 25,618 -> 5,898 ->
+4,395 -> 348 -> 74 -> 39 -> 35 markers and stopped there after seven
+passes, since the bounded route's limit of six passes stays set in the
+session. 35 markers were left (12 spacing on M1, 21 on M2, one on M3, one
+short on M2; the tree nets' 25 nm gaps among them, the rest between signal
+nets and rails), and the stage stopped on its error (FLW-0075, 19:55)::
+
+    ECO: 33 markers after the bounded detailed route
+    ECO: wires of all 59979 signal nets destroyed; detailed route again from the guides
+    ECO: 35 markers after the whole detailed route
+    Error: eco.tcl, 273 FLW-0075
+
+So this layout has no ECO database, final database or GDS.
+
+A second ECO stage
+------------------
+
+The commit that brings this section changes ``eco.tcl`` on these findings:
+the tree nets' non-default rules are taken off for the stage's routes (their
+wires keep their widths and places), and the fallback route gets the
+router's own pass limit of 64 again. The stage was started again on the same
+routed database at 19:59 and had not ended when this record was written.
 
 What is open
 ------------
 
-- The ECO stage's whole detailed route, the final stage, the GDS and the
-  hand-off views: not ended when this record was written.
+- The ECO stage, the final stage, the GDS and the hand-off views of this
+  layout: not ended.
+- Whether the sign-off's routing check reads the tree nets' 25 nm gaps as
+  the stage's router did: not known until a final database is signed off.
 - The whole sign-off of the base partition, the eco revision (ECO 1 and
   ECO 2 on this partition) and its sign-off, and the top in both revisions
   with this partition's views: not run.

@@ -139,19 +139,21 @@ runs/top-route-8. The last `tcm_port` layout run to its end is
 runs/port-route-12 (`base`, RTL of commit 13b0df8, not signed off).
 
 - `tcm_port` `base` on the present RTL (runs/port-route-13, RTL of commit
-  5c4d28f, flow of commit 8ab9b65, unchanged since): laid out again from
+  5c4d28f, flow of commit 8ab9b65 up to its detailed route): laid out again from
   synthesis (53,478 cells), the clock tree stage moving twelve far clock
   buffers, and routed with no marker in 1 h 24 min (flow timing on the
   extracted wires setup -46.2 ps at WC, hold -9.8 ps at BC). The ECO
   stage's 131 threshold swaps in place and one hold buffer gave setup +7.8
-  ps and hold +6.0 ps on those wires; its bounded route of the touched nets
-  left 33 spacing markers on M1 and M2, all on clock nets at the clock
-  port's corner (`clknet_0_clk`, `clk_gated`, `delaynet_*`) beside the VDD
-  rails, so the stage went on to its scripted fallback, a whole detailed
-  route from the guides. That route had not ended when these figures were
-  written: the partition on the present RTL has no final database, no
-  sign-off and no eco revision yet, and the top has not been laid out
-  with it.
+  ps and hold +6.0 ps on those wires, but its routes stopped on 35 markers:
+  read back from the routed database, its router judged 25 nm gaps between
+  the clock tree's first nets and the rails by the tree's doubled spacing
+  (the technology's own is 18 nm), and its fallback whole route kept the
+  bounded route's six-pass limit. `eco.tcl` now takes the tree nets'
+  non-default rules off for its routes and gives the fallback the router's
+  own limit; the stage was started again on the same routed database and
+  had not ended when these figures were written. So the partition on the
+  present RTL has no final database, no sign-off and no eco revision yet,
+  and the top has not been laid out with it.
 - `tcm_port` `base` (runs/port-route-12, RTL of commit
   13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
   cells), with the clock tree stage now moving the clock buffers that stand
@@ -396,7 +398,7 @@ runs/port-route-12 (`base`, RTL of commit 13b0df8, not signed off).
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
 runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-13
 comes from the RTL of commit 5c4d28f with the flow scripts of commit 8ab9b65
-(unchanged since), and the function groups named in the targets table ran on
+up to its first ECO stage, and the function groups named in the targets table ran on
 a clean clone of commit 9dc887b, whose later changes are documents, run
 records and signoff/pending. runs/port-route-12
 comes from the RTL of commit 13b0df8 with the flow scripts of commit
