@@ -48,9 +48,9 @@ port-route-11_  ECO, extracted     +14.7     0           +5.9       0         0 
 port-route-12_  ECO, extracted     +5.3      0           +4.8       0         0       16,592 (51%)  any-marker fix laid out, clock buffers
                                                                                                     moved at the clock tree stage; sign-off
                                                                                                     fails gatesim (frames run time-out)
-port-route-13_  routed, extracted  -46.2     -2,006.4    -9.8       0         0       16,633 (52%)  content row count laid out; ECO stage
-                                                                                                    stopped on 35 markers (tree nets' rules
-                                                                                                    read back, pass limit kept)
+port-route-13_  ECO, extracted     +7.8      0           +4.7       0         0       16,633 (52%)  content row count laid out; first ECO
+                                                                                                    stage stopped on 35 markers (tree nets'
+                                                                                                    rules read back); second routed clean
 port-eco-1_     ECO 1, extracted   +2.4      0           +0.8       not run   0 (1)   16,518 (51%)  136 cells added, none moved, held-net
                                                                                                     route, then clean-up with every net plain
 port-eco-2_     ECO 2, extracted   -55.3     not read    +0.8       not run   0 (1)   16,523 (51%)  59 cells added, 4 removed, none moved;

@@ -14,8 +14,7 @@ layout run rather than an ECO.
 .. image:: img/port-route-13.png
    :width: 600
 
-The routed database before the ECO stage (``droute.odb``). Grey: macros.
-Blue: cells. Green: pins.
+The final database. Grey: macros. Blue: cells. Green: pins.
 
 Netlist
 -------
@@ -49,6 +48,9 @@ routed, extracted               -46.2 ps     -9.8 ps      0 markers, 1 h 24 min
 ECO, before its route           +7.8 ps      +6.0 ps      107 setup and 26 hold
                                                           swaps in place, 1 hold
                                                           buffer
+second ECO stage, extracted     +7.8 ps      +6.0 ps      0 markers, 48 min
+final stage                     +7.8 ps      +6.0 ps      its own extraction, 52%
+swaps on re-read constraints    +7.8 ps      +4.7 ps      1 hold swap in place
 ==============================  ===========  ===========  ==========================
 
 Setup is at WC and hold at BC. The placement's worst paths run from
@@ -104,19 +106,32 @@ So this layout has no ECO database, final database or GDS.
 A second ECO stage
 ------------------
 
-The commit that brings this section changes ``eco.tcl`` on these findings:
-the tree nets' non-default rules are taken off for the stage's routes (their
+Commit 6e22441 changes ``eco.tcl`` on these findings: the tree nets'
+non-default rules are taken off for the stage's routes (22 clock nets; their
 wires keep their widths and places), and the fallback route gets the
-router's own pass limit of 64 again. The stage was started again on the same
-routed database at 19:59 and had not ended when this record was written.
+router's own pass limit of 64 again. The stage ran again on the same routed
+database (19:59 to 20:47): the same swaps and hold buffer, the bounded route
+stopped once more on DRT-1231 (a scan enable pin of
+``u_engine/g_slot[0]``), and its second attempt went 11 -> 0 markers, so the
+fallback was not needed::
+
+    ECO: non-default rules taken off 22 clock nets for the route
+    ECO: detailed route attempt 1 stopped on DRT-1231; wires of 1 more nets destroyed
+    ECO: 0 markers after the bounded detailed route
+
+The final stage (20:48 to 20:52) read setup +7.8 ps at WC and hold +6.0 ps at
+BC on its own extraction, and the swap session on the constraints read
+again on those wires one hold swap in place (hold +4.7 ps at BC); the
+hand-off views were then written a corner a session (``views.tcl``) and the
+GDS streamed. The final database carries no non-default rule on its clock
+nets.
 
 What is open
 ------------
 
-- The ECO stage, the final stage, the GDS and the hand-off views of this
-  layout: not ended.
+- The whole sign-off of this final database (with ``--record``): not run.
+  Groups run by hand on it are in the section below, when they ended.
 - Whether the sign-off's routing check reads the tree nets' 25 nm gaps as
-  the stage's router did: not known until a final database is signed off.
-- The whole sign-off of the base partition, the eco revision (ECO 1 and
-  ECO 2 on this partition) and its sign-off, and the top in both revisions
-  with this partition's views: not run.
+  the first ECO stage's router did.
+- The eco revision (ECO 1 and ECO 2 on this partition) and its sign-off,
+  and the top in both revisions with this partition's views: not run.

@@ -12,9 +12,9 @@ ring slave and the defect summary. The specification is
 [doc/physical.rst](doc/physical.rst), and the integration notes for the chip
 team are in [doc/integration.rst](doc/integration.rst).
 
-![tcm_port routed](runs/img/port-route-12.png)
+![tcm_port routed](runs/img/port-route-13.png)
 
-`tcm_port` on the RTL of commit 13b0df8 as routed in runs/port-route-12 (release
+`tcm_port` on the present RTL (commit 5c4d28f) as routed in runs/port-route-13 (release
 1.0's partition is in runs/img/port-route-6.png, and its whole top in
 runs/img/top-route-8.png).
 
@@ -50,8 +50,8 @@ The mend of the fifth made a sixth: a frame without `ing_sof` right after a
 discarded frame counted no frame, with the same effect. The sources are
 mended since commits f9a657b, b00bf13 and 5c4d28f (see Status), so the
 present RTL is not the RTL of these layouts, and the closed items below are
-closed for release 1.0 only. No layout of the present RTL has been run to
-its end yet.
+closed for release 1.0 only. The present RTL's partition is laid out
+(runs/port-route-13) but not signed off.
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -73,7 +73,7 @@ routing check finds 8 markers that port-route-7 carries as well.
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from the function groups on a clean clone of commit 9dc887b |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from the function groups on a clean clone of commit 9dc887b |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
-| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (RTL of commit 13b0df8: 53,389, runs/port-route-12) | 52,192 synthesized | whole sign-off runs |
+| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (present RTL: 53,478 in the flow's synthesis, runs/port-route-13) | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
 | `tcm_top` outline | die at most 206,000 um2, gaps 12 um at most | 230.742 x 878.850 um (202,788 um2), widest gap 10.814 um | the same layout | `make check-top-final-floorplan`, runs/top-route-8 |
 | core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (RTL of commit 13b0df8: +5.3 ps and +4.8 ps, runs/port-route-12, not signed off: gatesim open) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
@@ -136,24 +136,26 @@ which lacks the frame count mends of commits b00bf13, eafa603, 13b0df8 and
 5c4d28f); the last one of the `eco` revision is release 1.0's
 runs/port-eco-2, and the last top signed off in part is release 1.0's
 runs/top-route-8. The last `tcm_port` layout run to its end is
-runs/port-route-12 (`base`, RTL of commit 13b0df8, not signed off).
+runs/port-route-13 (`base`, RTL of commit 5c4d28f, not signed off).
 
 - `tcm_port` `base` on the present RTL (runs/port-route-13, RTL of commit
   5c4d28f, flow of commit 8ab9b65 up to its detailed route): laid out again from
   synthesis (53,478 cells), the clock tree stage moving twelve far clock
   buffers, and routed with no marker in 1 h 24 min (flow timing on the
-  extracted wires setup -46.2 ps at WC, hold -9.8 ps at BC). The ECO
-  stage's 131 threshold swaps in place and one hold buffer gave setup +7.8
-  ps and hold +6.0 ps on those wires, but its routes stopped on 35 markers:
-  read back from the routed database, its router judged 25 nm gaps between
-  the clock tree's first nets and the rails by the tree's doubled spacing
-  (the technology's own is 18 nm), and its fallback whole route kept the
-  bounded route's six-pass limit. `eco.tcl` now takes the tree nets'
-  non-default rules off for its routes and gives the fallback the router's
-  own limit; the stage was started again on the same routed database and
-  had not ended when these figures were written. So the partition on the
-  present RTL has no final database, no sign-off and no eco revision yet,
-  and the top has not been laid out with it.
+  extracted wires setup -46.2 ps at WC, hold -9.8 ps at BC). The first
+  ECO stage stopped on 35 markers: read back from the routed database, its
+  router judged 25 nm gaps between the clock tree's first nets and the
+  rails by the tree's doubled spacing (the technology's own is 18 nm), and
+  its fallback whole route kept the bounded route's six-pass limit. With
+  `eco.tcl` of commit 6e22441 (the tree nets' non-default rules taken off
+  for the stage's routes, the router's own pass limit for the fallback) the
+  stage ran again on the same routed database: 131 threshold swaps in place
+  and one hold buffer, 0 markers, setup +7.8 ps at WC and hold +6.0 ps at
+  BC on the extracted wires; the final stage and its swap session on the
+  re-read constraints leave setup +7.8 ps and hold +4.7 ps, and the GDS and
+  the hand-off views are written. Its whole sign-off has not been run, so
+  the partition on the present RTL is not signed off; the eco revision is
+  not laid out on it, and the top has not been laid out with it.
 - `tcm_port` `base` (runs/port-route-12, RTL of commit
   13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
   cells), with the clock tree stage now moving the clock buffers that stand
@@ -398,7 +400,8 @@ runs/port-route-12 (`base`, RTL of commit 13b0df8, not signed off).
 The sign-off figures are in [runs/signoff.csv](runs/signoff.csv), and the
 runs are listed in [runs/README.rst](runs/README.rst). runs/port-route-13
 comes from the RTL of commit 5c4d28f with the flow scripts of commit 8ab9b65
-up to its first ECO stage, and the function groups named in the targets table ran on
+up to its first ECO stage and of commit 6e22441 from its second, and the
+function groups named in the targets table ran on
 a clean clone of commit 9dc887b, whose later changes are documents, run
 records and signoff/pending. runs/port-route-12
 comes from the RTL of commit 13b0df8 with the flow scripts of commit
