@@ -126,12 +126,44 @@ hand-off views were then written a corner a session (``views.tcl``) and the
 GDS streamed. The final database carries no non-default rule on its clock
 nets.
 
+Sign-off groups run on the final database
+-----------------------------------------
+
+No whole run with ``--record`` was made. The groups were run in three
+parts at once on the final database (signoff 1.6d, 20:54 to 21:35, work
+tree at commit 2628515, whose sources are those of commit 9dc887b):
+
+- ``--only routing,slack,clocks,electrical,parasitics,corners,equiv``
+  (846 s): all 7 pass. Slack 36 of 36: setup +7.8 ps at SS
+  (``u_engine/u_trace_fifo/_767_`` to ``u_engine/dfc_valid``), hold +5.0
+  ps at FF (``scan_in[4]`` to a scan input of ``u_lane/u_ais_flags``);
+  clocks 10 of 10 (port skew 18.1 ps at SS against 47.05 ps, clock slew
+  47.2 ps at TT); electrical 13 of 13 (worst slew 0.276 ns at SS); routing
+  6 of 6 (0 rule violations, 0 shorts, 0 opens), which answers the question
+  of the first ECO stage: sign-off's routing check finds nothing at the
+  tree nets' 25 nm gaps.
+- ``--only size,rtl,structure,crossings,frozen,placement,macros,grid,
+  antenna,power,ir,drc,lvs,sdc,constrained,exceptions,rebuilt,levels,goals,
+  faults`` (1,682 s): 14 pass, among them DRC, LVS, IR, power (100.79 mW at
+  TT) and size (53,466 synthesized cells, cell area 8,267.5 um2); frozen,
+  antenna, rebuilt, levels and faults not applicable; goals fails only
+  because this part measured no bench figure (lane throughput and latency),
+  which the bench group gives in a whole run.
+- ``--only gatesim`` (2,716 s): every run passes on the synthesized and
+  the final netlist from all four starts (22 of 22), the final netlist's
+  ``frames`` run among them (about 26 minutes from each start, four at once
+  beside the other parts, against 7 to 10 minutes on the synthesized
+  netlist). Its one failing item was the pending rule: nothing failed under
+  the ``tcm_port:gatesim`` row, which the commit that brings this section
+  removes from signoff/pending.
+
+The function groups (lock, design, bench, coverage, mutants) of these
+sources ran on a clean clone of commit 9dc887b and passed (doc/checks.rst).
+
 What is open
 ------------
 
-- The whole sign-off of this final database (with ``--record``): not run.
-  Groups run by hand on it are in the section below, when they ended.
-- Whether the sign-off's routing check reads the tree nets' 25 nm gaps as
-  the first ECO stage's router did.
+- The whole sign-off of this final database with ``--record``: not run,
+  so runs/signoff.csv keeps runs/port-route-12's ``tcm_port`` figures.
 - The eco revision (ECO 1 and ECO 2 on this partition) and its sign-off,
   and the top in both revisions with this partition's views: not run.

@@ -51,7 +51,8 @@ discarded frame counted no frame, with the same effect. The sources are
 mended since commits f9a657b, b00bf13 and 5c4d28f (see Status), so the
 present RTL is not the RTL of these layouts, and the closed items below are
 closed for release 1.0 only. The present RTL's partition is laid out
-(runs/port-route-13) but not signed off.
+(runs/port-route-13) and passes every sign-off group run in parts, but has
+no whole sign-off run and is not signed off.
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -73,10 +74,10 @@ routing check finds 8 markers that port-route-7 carries as well.
 | mutants, `tcm_port` | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (present sources: 28 of 30, 16 of 20) | 27 of 30, 16 of 20 | whole sign-off runs; present sources from the function groups on a clean clone of commit 9dc887b |
 | mutants, `tcm_top` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (present sources: 28 of 30, 19 of 20) | 28 of 30, 19 of 20 | whole sign-off runs; present sources from the function groups on a clean clone of commit 9dc887b |
 | coverage, lines and branches | 90% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | `tcm_port` 99.4% / 99.5%, `tcm_top` 99.5% / 99.6% | whole sign-off runs |
-| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (present RTL: 53,478 in the flow's synthesis, runs/port-route-13) | 52,192 synthesized | whole sign-off runs |
+| `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (present RTL: 53,466, runs/port-route-13) | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
 | `tcm_top` outline | die at most 206,000 um2, gaps 12 um at most | 230.742 x 878.850 um (202,788 um2), widest gap 10.814 um | the same layout | `make check-top-final-floorplan`, runs/top-route-8 |
-| core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (RTL of commit 13b0df8: +5.3 ps and +4.8 ps, runs/port-route-12, not signed off: gatesim open) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
+| core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (present RTL: +7.8 ps and +5.0 ps, runs/port-route-13, sign-off groups run in parts, no whole run) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
 | core clock, `tcm_top` | no negative slack | setup -10.2 ps at SS (8 endpoints), hold -12.6 ps at FF (70 endpoints) | setup -10.2 ps at SS (8 endpoints), hold -12.9 ps at FF (71 endpoints) | whole sign-off runs |
 | IR drop | 0.5% in a partition, 2.5% at the top | `tcm_port` 0.33% / 0.39%; top VSS 4.67% at the partitions' nodes in the analysis (`tool:` row), the top's own cells 1.07% / 1.99% | `tcm_port` 0.33% / 0.39%; top VSS 4.68% at the partitions' nodes (`tool:` row) | whole sign-off runs, `make check-top-ir` |
 | power at TT, workload | specification | `tcm_port` 100.8 mW, `tcm_top` 479.7 mW | `tcm_port` 100.8 mW, `tcm_top` 480.0 mW | whole sign-off runs |
@@ -153,9 +154,18 @@ runs/port-route-13 (`base`, RTL of commit 5c4d28f, not signed off).
   and one hold buffer, 0 markers, setup +7.8 ps at WC and hold +6.0 ps at
   BC on the extracted wires; the final stage and its swap session on the
   re-read constraints leave setup +7.8 ps and hold +4.7 ps, and the GDS and
-  the hand-off views are written. Its whole sign-off has not been run, so
-  the partition on the present RTL is not signed off; the eco revision is
-  not laid out on it, and the top has not been laid out with it.
+  the hand-off views are written. The sign-off's groups, run in three parts
+  on the final database and in the function groups on a clean clone of
+  commit 9dc887b, all pass: slack 36 of 36 (setup +7.8 ps at SS, hold +5.0
+  ps at FF), clocks (port skew 18.1 ps), electrical, routing, DRC, LVS,
+  equiv, IR, power (100.79 mW at TT), gatesim 22 of 22 (the final
+  netlist's `frames` run now ends, in about 26 minutes, so the gatesim row
+  of signoff/pending is removed), bench, coverage and mutants; goals failed
+  in its part only for want of the bench's figures there. No whole run
+  with `--record` has been made, so the partition on the present RTL is
+  not signed off and runs/signoff.csv keeps runs/port-route-12's figures;
+  the eco revision is not laid out on it, and the top has not been laid
+  out with it.
 - `tcm_port` `base` (runs/port-route-12, RTL of commit
   13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
   cells), with the clock tree stage now moving the clock buffers that stand
@@ -171,11 +181,11 @@ runs/port-route-13 (`base`, RTL of commit 5c4d28f, not signed off).
   equiv, IR, bench 14 of 14, coverage, mutants) and gatesim fails on one
   of 22 runs: the final netlist's `frames` run, which then held the
   stray-marker parts too, gave no verdict within the 20-minute time-out
-  from any of its four starts (a `signoff/pending` row). Runs of their own
-  for those parts would exceed the design check's limit of 12 bench runs (a
-  try with 13 failed it in a CI dry run and was reverted); the present
-  bench's `frames` run is about half as long, and that partition is not
-  signed off. Its
+  from any of its four starts. Runs of their own for those parts would
+  exceed the design check's limit of 12 bench runs (a try with 13 failed it
+  in a CI dry run and was reverted); the present bench runs them as one
+  pass, whose `frames` run ends on runs/port-route-13's final netlist, and
+  that partition is not signed off. Its
   figures are now the `tcm_port` rows of runs/signoff.csv. ECO 1 on it is
   laid out (136 cells added, none moved, ECO COUNT PASS, one clean-up
   session with no marker, setup +5.2 ps at WC and hold +5.8 ps at BC);
