@@ -160,10 +160,17 @@ tree at commit 2628515, whose sources are those of commit 9dc887b):
 The function groups (lock, design, bench, coverage, mutants) of these
 sources ran on a clean clone of commit 9dc887b and passed (doc/checks.rst).
 
+Whole sign-off
+--------------
+
+The whole run with ``--record`` on the final database (``signoff run
+signoff/tcm_port.toml --record -j 14``, signoff 1.6d, from 21:42, 46 min, at
+commit d9a5218): **SIGNOFF PASS, 28 checks**. Its figures are now the ``tcm_port`` rows of
+runs/signoff.csv (runs/port-route-12's stand in that file at commit
+d9a5218).
+
 What is open
 ------------
 
-- The whole sign-off of this final database with ``--record``: not run,
-  so runs/signoff.csv keeps runs/port-route-12's ``tcm_port`` figures.
 - The eco revision (ECO 1 and ECO 2 on this partition) and its sign-off,
   and the top in both revisions with this partition's views: not run.

@@ -3,20 +3,20 @@ tcm_port,bench_lane_latency_cycles,6
 tcm_port,bench_lane_words_per_cycle,1
 tcm_port,bench_workload_end_ns,139663
 tcm_port,bench_workload_start_ns,113646
-tcm_port,cell_area_um2,8226.5
+tcm_port,cell_area_um2,8267.52
 tcm_port,core_area_um2,32245.7
 tcm_port,die_area_um2,33042.1
 tcm_port,excepted_endpoints,4
 tcm_port,exceptions,6
-tcm_port,hold_slack_ns,0.004799
+tcm_port,hold_slack_ns,0.005007
 tcm_port,lane_latency_spread_cycles,0
 tcm_port,max_delays_ns,0.941
 tcm_port,period_ns,0.941
-tcm_port,power_mw,100.648
-tcm_port,setup_slack_ns,0.005309
-tcm_port,synth_cells,53389
-tcm_port,timed_endpoints,32756
-tcm_port,wire_length_um,548911
+tcm_port,power_mw,100.787
+tcm_port,setup_slack_ns,0.007816
+tcm_port,synth_cells,53466
+tcm_port,timed_endpoints,32798
+tcm_port,wire_length_um,551171
 tcm_port.eco,bench_lane_latency_cycles,6
 tcm_port.eco,bench_lane_words_per_cycle,1
 tcm_port.eco,bench_workload_end_ns,139663

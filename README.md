@@ -161,11 +161,10 @@ runs/port-route-13 (`base`, RTL of commit 5c4d28f, not signed off).
   equiv, IR, power (100.79 mW at TT), gatesim 22 of 22 (the final
   netlist's `frames` run now ends, in about 26 minutes, so the gatesim row
   of signoff/pending is removed), bench, coverage and mutants; goals failed
-  in its part only for want of the bench's figures there. No whole run
-  with `--record` has been made, so the partition on the present RTL is
-  not signed off and runs/signoff.csv keeps runs/port-route-12's figures;
-  the eco revision is not laid out on it, and the top has not been laid
-  out with it.
+  in its part only for want of the bench's figures there. The whole run
+  with `--record` then gives **SIGNOFF PASS, 28 checks** (46 min); its figures are now the
+  `tcm_port` rows of runs/signoff.csv. The eco revision is not laid out on
+  it, and the top has not been laid out with it.
 - `tcm_port` `base` (runs/port-route-12, RTL of commit
   13b0df8, flow of commit 8ab9b65): laid out again from synthesis (53,401
   cells), with the clock tree stage now moving the clock buffers that stand
