@@ -51,8 +51,8 @@ discarded frame counted no frame, with the same effect. The sources are
 mended since commits f9a657b, b00bf13 and 5c4d28f (see Status), so the
 present RTL is not the RTL of these layouts, and the closed items below are
 closed for release 1.0 only. The present RTL's partition is laid out
-(runs/port-route-13) and passes every sign-off group run in parts, but has
-no whole sign-off run and is not signed off.
+(runs/port-route-13), and its `base` partition is signed off (SIGNOFF
+PASS); its `eco` revision and the top are not laid out on it.
 
 Closed: both revisions of the partition, the ECO size limits, the
 function targets (bench, coverage, mutants) at both levels, the top's
@@ -77,7 +77,7 @@ routing check finds 8 markers that port-route-7 carries as well.
 | `tcm_port` cells | about 24,000 estimated, 72,000 at most | 51,958 synthesized (present RTL: 53,466, runs/port-route-13) | 52,192 synthesized | whole sign-off runs |
 | `tcm_port` outline | 46% at the start, 1.5:1, die at most 33,100 um2 | 45.8% start, 1.500, die 33,042 um2 | the same outline | `make check-port-final-floorplan`, runs/port-route-7 |
 | `tcm_top` outline | die at most 206,000 um2, gaps 12 um at most | 230.742 x 878.850 um (202,788 um2), widest gap 10.814 um | the same layout | `make check-top-final-floorplan`, runs/top-route-8 |
-| core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (present RTL: +7.8 ps and +5.0 ps, runs/port-route-13, sign-off groups run in parts, no whole run) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
+| core clock, `tcm_port` | no negative slack | setup +16.3 ps at SS, hold +3.3 ps at FF (present RTL: +7.8 ps and +5.0 ps, runs/port-route-13, SIGNOFF PASS) | setup +8.9 ps at SS, hold +1.0 ps at FF | whole sign-off runs |
 | core clock, `tcm_top` | no negative slack | setup -10.2 ps at SS (8 endpoints), hold -12.6 ps at FF (70 endpoints) | setup -10.2 ps at SS (8 endpoints), hold -12.9 ps at FF (71 endpoints) | whole sign-off runs |
 | IR drop | 0.5% in a partition, 2.5% at the top | `tcm_port` 0.33% / 0.39%; top VSS 4.67% at the partitions' nodes in the analysis (`tool:` row), the top's own cells 1.07% / 1.99% | `tcm_port` 0.33% / 0.39%; top VSS 4.68% at the partitions' nodes (`tool:` row) | whole sign-off runs, `make check-top-ir` |
 | power at TT, workload | specification | `tcm_port` 100.8 mW, `tcm_top` 479.7 mW | `tcm_port` 100.8 mW, `tcm_top` 480.0 mW | whole sign-off runs |
@@ -131,13 +131,14 @@ markers, and frames with a payload row a column short, a POH run of 95
 words in one row or in every row, or stray markers, that a frame without
 `ing_sof` follows; and the lane unit bench).
 
-No layout of the present RTL is signed off. The last `tcm_port` layout
-with SIGNOFF PASS is runs/port-route-9 (`base`, RTL of commit c8ca038,
+The present RTL's `base` partition is signed off (runs/port-route-13,
+SIGNOFF PASS); its `eco` revision and the top are not. Before it, the last
+`tcm_port` layout with SIGNOFF PASS was runs/port-route-9 (`base`, RTL of commit c8ca038,
 which lacks the frame count mends of commits b00bf13, eafa603, 13b0df8 and
 5c4d28f); the last one of the `eco` revision is release 1.0's
 runs/port-eco-2, and the last top signed off in part is release 1.0's
 runs/top-route-8. The last `tcm_port` layout run to its end is
-runs/port-route-13 (`base`, RTL of commit 5c4d28f, not signed off).
+runs/port-route-13 (`base`, RTL of commit 5c4d28f, SIGNOFF PASS).
 
 - `tcm_port` `base` on the present RTL (runs/port-route-13, RTL of commit
   5c4d28f, flow of commit 8ab9b65 up to its detailed route): laid out again from
